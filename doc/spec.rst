@@ -1,0 +1,523 @@
+Mugwort-GL specification
+========================
+
+Mugwort-GL is the gamut legalizer and proc amp of one output channel of an
+HD frame synchronizer. It takes 10-bit 4:2:0 video from the frame-store
+reader, rebuilds 4:2:2 chroma from a five-line chroma store, applies luma
+gain and offset and a chroma gain and hue matrix, converts to RGB, pulls
+out-of-gamut colors toward the luma axis with a soft knee, converts back,
+decimates to 4:2:2 and re-checks the decimated chroma before the output
+clip. It sustains one pixel per cycle at 120 MHz.
+
+The block is one flat hard macro, ``mugwort_gl``, on IHP SG13G2 with five
+single-port 512x64 SRAMs. The chip carries two copies, one per output
+channel. Ports and registers are listed in the interface notes
+(*Mugwort-GL interface*). This document fixes the arithmetic, the
+pipeline, the clocking and the floorplan.
+
+Sample formats
+--------------
+
+We use three number formats inside the block.
+
+=================  ===========================================  ======================
+name               meaning                                      range
+=================  ===========================================  ======================
+sample             signed 12-bit whole code on the 10-bit scale  -2048 to 2047
+coefficient        signed 14-bit, 12 fraction bits               -2.0 to 1.99976
+scale              unsigned 13-bit, 12 fraction bits             0 to 1.99976
+=================  ===========================================  ======================
+
+On input, luma Y is taken as its code (0 to 1023). Chroma is taken as the
+difference from mid-scale: ``cb = Cb - 512`` and ``cr = Cr - 512``.
+Out-of-gamut RGB stays inside the sample range without wrapping.
+
+Products and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every product of a sample (or a sum of two samples) and a coefficient is
+rounded half up to a whole code on its own, before any sum::
+
+    P(x, c) = (x * c + 2048) >>> 12          (>>> is an arithmetic shift, floor)
+
+The rounded products of a stage are then summed and saturated::
+
+    SAT(v) = min(max(v, -2048), 2047)
+
+Saturation is applied exactly where the formulas below write ``SAT``. No
+other point clips. The model copies these points one for one.
+
+Data path
+---------
+
+The units follow the data from west to east. Each formula gives the value
+that leaves the unit. Indices of pixels and chroma pairs are taken within
+the current line, and indices of chroma lines within the current field.
+
+Chroma line store (``mg_line_store``)
+  Chroma arrives one Cb/Cr pair per transfer, one pair for every two luma
+  pixels of a chroma line. Two pairs are packed in each 64-bit word
+  (pair ``2w`` in bits 19:0, pair ``2w+1`` in bits 39:20, Cb in the lower
+  ten bits of each pair, bits 63:40 written as zero), so one 512-word SRAM
+  holds one chroma line of up to 1,024 pairs.
+
+Vertical interpolator (``mg_vinterp``)
+  A 4:2:0 field of ``N`` luma lines carries ``Nc = N/2`` chroma lines.
+  Luma line ``n`` takes four chroma lines, clamped to the field::
+
+      top(n) = floor(n/2) - 2 + (n mod 2)
+      line k of the taps = clamp(top(n) + k, 0, Nc - 1),  k = 0..3
+
+  so line ``2m`` reads chroma lines ``m-2`` to ``m+1`` and line ``2m+1``
+  reads ``m-1`` to ``m+2``. The tap set is chosen by the phase
+  ``p = 2 * field + (n mod 2)``, where ``field`` is the field identity
+  taken at the field start. For each chroma pair ``i``::
+
+      cb_v(i) = SAT( sum over k of P(cb_k(i), VINTERP[p][k]) )
+      cr_v(i) = SAT( sum over k of P(cr_k(i), VINTERP[p][k]) )
+
+Proc amp (``mg_procamp``)
+  Luma, per pixel, with ``LUMA_OFFSET`` a signed whole code::
+
+      y_p = SAT( P(y - 64, LUMA_GAIN) + 64 + LUMA_OFFSET )
+
+  Chroma, per pair, by the programmed 2x2 matrix (gain and hue)::
+
+      cb_p = SAT( P(cb_v, CHROMA_M00) + P(cr_v, CHROMA_M01) )
+      cr_p = SAT( P(cb_v, CHROMA_M10) + P(cr_v, CHROMA_M11) )
+
+Horizontal interpolator (``mg_hinterp``)
+  4:2:2 chroma is co-sited with the even pixels. Pair indices are clamped
+  to ``0 .. W/2 - 1``, where ``W`` is the active width. For pixel
+  ``2i`` the chroma is pair ``i`` as it stands. For pixel ``2i+1`` each
+  component is interpolated by the fixed taps (-1, 9, 9, -1)/16::
+
+      c(2i+1) = SAT( P(c(i-1), -256) + P(c(i), 2304)
+                   + P(c(i+1), 2304) + P(c(i+2), -256) )
+
+Color matrix (``mg_ycc_to_rgb``)
+  Unit luma terms and four chroma products::
+
+      R = SAT( y + P(cr, K_R_CR) )
+      G = SAT( y + P(cb, K_G_CB) + P(cr, K_G_CR) )
+      B = SAT( y + P(cb, K_B_CB) )
+
+Soft-knee legalizer (``mg_knee``)
+  The knee scales the difference vector ``(R - y, G - y, B - y)`` by one
+  factor ``g``, so hue and luma are kept. For each component ``C`` of R, G
+  and B::
+
+      d_C = SAT(C - y)
+      a_C = |d_C|                                   (0 to 2048)
+      h_C = clamp(GAMUT_HIGH - y, 0, 2047)  if d_C >= 0
+            clamp(y - GAMUT_LOW,  0, 2047)  if d_C <  0
+      s_C = 8191                                   if a_C = 0
+            min(8191, (h_C * r + 2^(2+e)) >> (3+e)) otherwise
+
+  where ``(r, e) = RECIP(a_C)`` from the reciprocal below, so ``s_C`` is
+  ``h_C / a_C`` as a scale. The hard scale is ``s = min(s_R, s_G, s_B)``.
+  A pixel with ``s`` below 1 is out of gamut. The knee then bends ``s``
+  into the applied factor with a quadratic segment that starts at
+  ``KNEE_START`` and ends ``KNEE_SPAN`` later::
+
+      t = clamp(s - KNEE_START, 0, KNEE_SPAN)
+      u = (t * t + 2048) >> 12
+      q = (u * KNEE_CURVE + 2048) >>> 12
+      g = clamp(s - q, 0, 4096)
+
+  With ``KNEE_CURVE = 1 / (2 * KNEE_SPAN)`` the curve follows ``g = s``
+  below the knee, meets ``g = 1`` with zero slope at
+  ``KNEE_START + KNEE_SPAN``, and never exceeds ``s`` below 1, so a pixel
+  always lands inside the gamut. Firmware computes the three values. The
+  block does not check that they agree. The result is::
+
+      C' = SAT( y + ((d_C * g + 2048) >>> 12) )
+
+  A pixel is counted as corrected by the knee when ``g < 4096``.
+
+Reciprocal (``mg_reciprocal``)
+  ``RECIP(a)`` for ``a`` from 1 to 2048 returns ``(r, e)`` with
+  ``r / 2^(15+e)`` close to ``1/a``. The position of the leading one gives
+  ``e`` (``2^e <= a < 2^(e+1)``). The 12-bit mantissa ``m = a << (11-e)``
+  has bit 11 set. Its bits 10:5 are the table index ``i`` and bits 4:0 the
+  fraction ``f``::
+
+      T[k] = round(2^21 / (64 + k)),  k = 0..64     (T[0] = 32768, T[64] = 16384)
+      r    = T[i] - (((T[i] - T[i+1]) * f + 16) >> 5)
+
+  The 64 entries ``T[0..63]`` are a constant table. ``T[64]`` is the
+  constant 16384. The knee and the re-check each contain their own copies
+  of this design.
+
+Back matrix (``mg_rgb_to_ycc``)
+  Three luma products, then two color-difference scales on the new luma::
+
+      Y  = SAT( P(R, K_Y_R) + P(G, K_Y_G) + P(B, K_Y_B) )
+      cb = SAT( P(SAT(B - Y), K_CB) )
+      cr = SAT( P(SAT(R - Y), K_CR) )
+
+Decimation filter (``mg_decimate``)
+  ``DECIM_TAPS = T`` symmetric taps, odd, 11 to 23, with ``n = (T-1)/2``
+  and the programmed half set ``DECIM_H[0..n]``. Pixel indices are clamped
+  to ``0 .. W-1``. Mirrored samples are added first, as 13-bit values
+  without saturation, then multiplied::
+
+      F(x, j) = SAT( P(x(j), DECIM_H[0])
+                     + sum over k = 1..n of P(x(j-k) + x(j+k), DECIM_H[k]) )
+
+  The filter runs once per pixel and alternates the component. Pixel
+  ``2i`` carries ``cb_d(i) = F(cb, 2i)`` and pixel ``2i+1`` carries
+  ``cr_d(i) = F(cr, 2i)``. Both are sited at the even pixel. Luma passes
+  through unchanged.
+
+Re-check (``mg_recheck``)
+  A downstream interpolator rebuilds 4:4:4 from the decimated pairs, and
+  that can push a pixel out of gamut again. The re-check rebuilds every
+  pixel as such an interpolator would, from the decimated pairs before any
+  re-check correction. For pixel ``j`` with luma ``y(j)``::
+
+      pixel 2i:    (cbx, crx) = (cb_d(i), cr_d(i))
+      pixel 2i+1:  each of cbx, crx by the horizontal interpolator's
+                   formula on pairs i-1 .. i+2 (clamped to 0 .. W/2-1)
+
+  It then converts ``(y(j), cbx, crx)`` with the color matrix formula and
+  the color matrix coefficients, and computes ``s_C`` for R, G and B with
+  the knee's formula (``d_C``, ``a_C``, ``h_C``, ``RECIP``). The pixel's
+  limit is ``v(j) = min(4096, s_R, s_G, s_B)``. Pair ``i`` is scaled by the
+  worst pixel that it feeds::
+
+      g_i = min(v(2i-1), v(2i), v(2i+1))      (v(-1) is left out)
+      pixel 2i:    Cb out = (cb_d(i) * g_i + 2048) >>> 12
+      pixel 2i+1:  Cr out = (cr_d(i) * g_i + 2048) >>> 12
+
+  Luma passes unchanged. Both pixels of a pair are counted as corrected by
+  the re-check when ``g_i < 4096``.
+
+Output (``mg_output``)
+  Luma and chroma are clipped to the legal codes::
+
+      Y code = clamp(y, 4, 1019)
+      C code = clamp(c + 512, 4, 1019)
+      vout_data = {Y code, C code}
+
+  ``C`` is Cb on even pixels and Cr on odd pixels, so the stream starts
+  each line with Cb.
+
+Default coefficients
+~~~~~~~~~~~~~~~~~~~~
+
+Reset values give BT.709 matrices for the 10-bit video range
+(``219/224`` between the luma and chroma excursions), a unity proc amp,
+legal RGB limits of 64 and 940, and a knee with ``w = 5/32``
+(``KNEE_START = 1 - w``, ``KNEE_SPAN = 2w``, ``KNEE_CURVE = 1/(4w)``).
+The vertical taps are Catmull-Rom weights for 4:2:0 chroma sited midway
+between luma lines (1/4 of a chroma line from the nearer tap). The
+decimation taps are a Blackman-windowed half-band filter normalized to a
+DC gain of 4096. The values are listed with the registers in the
+interface notes.
+
+Pipeline
+--------
+
+Stages and latency
+~~~~~~~~~~~~~~~~~~
+
+Every arithmetic stage holds at most one row of products: up to three
+12x14 products, each with its own rounding carry, summed and saturated.
+That leaves about 7 ns of logic after clock-to-output, setup, uncertainty
+and OCV at the slow corner. Luma enters at stage 0 and leaves from stage
+``L - 1``.
+
+=================================  =========================  ==================
+stage group                        unit                       cycles
+=================================  =========================  ==================
+input registers                    ``mg_flow``                1
+chroma read and 4:4:4 rebuild      ``mg_line_store``,         12
+(luma proc amp inside)             ``mg_vinterp``,
+                                   ``mg_procamp``,
+                                   ``mg_hinterp``
+color matrix                       ``mg_ycc_to_rgb``          1
+soft knee                          ``mg_knee``                6
+back matrix                        ``mg_rgb_to_ycc``          2
+decimation                         ``mg_decimate``            D(T)
+re-check                           ``mg_recheck``             12
+output                             ``mg_output``              1
+=================================  =========================  ==================
+
+The decimation takes a lookahead of ``(T-1)/2`` pixels and
+``ceil((T+1)/6)`` stages of up to three products, so::
+
+    D(T) = (T-1)/2 + ceil((T+1)/6)
+    L    = 35 + D(T)
+
+====  =====  =====
+T     D(T)   L
+====  =====  =====
+11    7      42
+13    9      44
+15    10     45
+17    11     46
+19    13     48
+21    14     49
+23    15     50
+====  =====  =====
+
+Every tap count in the range meets the bound of 50 cycles. The front end
+takes 12 cycles rather than the 10 first planned, because the first
+chroma pairs of a line need the SRAM read, four vertical products, the
+chroma matrix and the two-pair lookahead of the horizontal interpolator
+before luma pixel 1 can be completed.
+
+The knee's six stages are: vector and headroom, reciprocal (leading one,
+table and interpolation), ratio ``s_C``, minimum and ``t * t``, knee
+product and ``g``, and apply. The re-check's twelve are: a four-pixel
+lookahead for pair ``i+2``, re-interpolation, color matrix, vector and
+headroom, reciprocal, ratio, the three-pixel minimum, and apply.
+
+Advance and valid bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 0 is the input register. It captures a luma pixel in every cycle in
+which ``vin_y_valid`` and ``vin_y_ready`` are both high. All later stages
+move together on the pipeline advance. The pipeline advances in every
+cycle except one that follows a cycle with no accepted pixel while a line
+was in progress::
+
+    advance(t+1) = not (mid_line(t) and not accept(t))
+
+``mid_line`` is set by the first pixel of a line and cleared by its last.
+The advance is a register, so it can be copied once per unit from the
+same next-state logic. Each copy drives only its own unit's stage
+enables. Under the burst rule of the interface the block never stalls,
+and a pixel accepted in cycle ``c`` leaves with ``vout_valid`` in cycle
+``c + L``. A gap inside a line freezes every stage for the cycles of the
+gap, so a pixel still leaves after exactly ``L`` advancing cycles, and
+the gap sets the sticky status bit ``GAP``.
+
+Each stage carries a sideband with the pixel: ``valid``, ``first`` (first
+pixel of a line), ``last`` (last pixel of a line), ``fstart`` (first pixel
+of a field) and ``field``. Between lines the pipeline advances with
+``valid`` low. Lookahead stages substitute edge samples for anything
+beyond the line, so lines may follow each other back to back.
+
+The output valid bit is the only register outside the advance. It is set
+in a cycle in which a new pixel enters the output register and is low in
+every other cycle, including every frozen cycle, so the SDI formatter
+never sees a pixel twice.
+
+Lines and fields
+~~~~~~~~~~~~~~~~
+
+The active width ``W`` and the luma lines per field ``N`` come from the
+committed register set. The luma side counts pixels and lines with them.
+The line and field flags of the luma stream are checked, not trusted: a
+line-start pixel without ``vin_y_line_start`` sets the sticky bit
+``LINE_ERROR`` and is taken as a line start anyway.
+
+The luma side has three states.
+
+``IDLE``
+  Between fields, and after reset. A pending commit is taken here (see
+  below). ``vin_y_ready`` is high once no commit is pending, the counter
+  transfer is idle, ``bist_en`` is low and chroma lines 0 and 1 of the
+  next field are complete. A pixel accepted with ``vin_y_field_start``
+  and ``vin_y_line_start`` starts the field (``ACTIVE``). Any other pixel
+  is dropped and sets the sticky bit ``DROPPED``.
+
+``ACTIVE``
+  Inside a field. Within a line ``vin_y_ready`` is high unless
+  ``bist_en`` is set. At the start of line ``n`` it is high only once the
+  four chroma lines of that line are complete. The last pixel of line
+  ``N-1`` moves the state to ``DRAIN``.
+
+``DRAIN``
+  ``vin_y_ready`` is low for ``L`` cycles while the field leaves the
+  pipeline. Then the knee and re-check counters are copied into the
+  snapshot registers and cleared, the field counter is incremented, the
+  counter transfer to ``clk_fab`` is started, and the state is ``IDLE``.
+
+So a field-start pixel waits, at most about 100 cycles after the last
+pixel of the field, for the pipeline to drain and the counter transfer to
+finish. The wait falls in vertical blanking.
+
+Coefficient commit
+~~~~~~~~~~~~~~~~~~
+
+The staged set is written over AHB in the ``clk_fab`` domain. A write of
+``CONTROL.COMMIT`` raises a four-phase request and locks the staged set.
+The pixel domain takes the request in ``IDLE`` only, which is at once on
+a stopped channel or after reset, and otherwise at the end of the field
+in progress. Taking it raises the one-cycle load strobe, which copies the
+whole staged set into the active registers of every unit in the same
+cycle, and raises the acknowledge. The new set therefore holds for the
+whole of the next field. The request falls when the acknowledge is seen,
+and the staged set is unlocked when the acknowledge has fallen.
+
+The chroma side uses no register of the set. Chroma lines are delimited
+by the chroma stream's own flags, and the luma side judges whether a
+chroma line is complete with the width that is active when it asks. A
+commit taken in ``IDLE`` is active before the next field-start pixel is
+accepted, so chroma lines of a new format that arrive early are judged
+with the new width (a format change needs no special sequence).
+
+Chroma line store
+~~~~~~~~~~~~~~~~~
+
+Each new chroma line goes into the next of the five SRAM slots in
+rotation, across field boundaries too, so it replaces the line written
+five lines before it. The slot of chroma line 0 of a field is recorded
+when that line starts and handed to the luma side at the luma field start.
+Luma line ``n`` reads the slots of its four tap lines. Reads of all
+non-written macros share one address, one word every four pixels, and the
+taps select among them, so duplicated edge lines need no extra read.
+
+Chroma line ``j`` is needed by luma lines ``2j-3`` to ``2j+4`` (clamped to
+the field). A pair that starts a chroma line is held in the chroma input
+register, with ``vin_c_ready`` low, until the line's slot is free:
+
+* same field as the luma side, ``j >= 5``: after luma line ``2j-6`` is done,
+* same field, ``j <= 4``: at once,
+* chroma one field ahead, ``j <= 4``: once the luma side has done
+  ``min(N - 5 + 2j, N)`` lines of its field (all of them in ``IDLE``),
+* chroma one field ahead, ``j >= 5``: after the luma field starts.
+
+A luma line counts as done for this rule once its last pixel has passed
+the SRAM read stage, at most 16 cycles after it was accepted. Within a
+chroma line ``vin_c_ready`` is high unless ``bist_en`` is set. Chroma
+line ``j`` is complete once a later chroma line or field has started, or
+once ``W/2`` pairs of it are written. Luma line ``n`` can start once chroma
+line ``min(floor(n/2) + 1 + (n mod 2), Nc - 1)`` of its field is complete.
+
+After a pixel reset both streams wait for their field start. Chroma pairs
+are accepted and dropped until a pair with ``vin_c_field_start`` and
+``vin_c_line_start``. The reader must restart both streams at the start
+of the same field after ``rst_pix_n``, because the chip resets the reader
+with the same reset. A chroma line already stored cannot be recovered by
+the block.
+
+SRAM wrapper and BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``mg_sram`` contains one ``RM_IHPSG13_1P_512x64_c2_bm_bist``. It ties
+``A_DLY`` high and clocks the macro from its own ``mg_clock_gate``,
+enabled by a functional access or by its ``bist_select`` bit while BIST is
+on. ``A_BIST_CLK`` takes the same gated clock. ``A_BIST_EN`` comes from a
+registered copy of ``bist_en``, and ``A_MEN`` and ``A_BIST_MEN`` are held
+low in the cycle before and the cycle after each change of it, as the
+macro's datasheet requires. In scan mode both enables are low. Read data
+is captured in registers placed at the macro pins with no logic in front
+of them, because the macro's clock-to-output is about 6.5 ns at the slow
+corner. All 64 bits are captured, on a functional read or a BIST read.
+
+The BIST path drives the macros' BIST pins from the ports with no
+register, so that a read sampled at one clock edge returns its data three
+edges later: the capture register at the macro, a mux and register in the
+channel next to the macro, and a mux and register at the north end of the
+column.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+``clk_pix`` (120 MHz) clocks everything but the AHB slave and the staged
+registers, which run on ``clk_fab`` (60 MHz). The two clocks are
+asynchronous. In scan shift both run at 25 MHz.
+
+Crossings
+~~~~~~~~~
+
+=============================  =================  =====================================
+signal                         direction          scheme
+=============================  =================  =====================================
+commit request                 fab to pix         two-flop synchronizer
+commit acknowledge             pix to fab         two-flop synchronizer
+staged set                     fab to pix         held data, loaded on the request
+counter request                pix to fab         two-flop synchronizer
+counter acknowledge            fab to pix         two-flop synchronizer
+counter snapshot               pix to fab         held data, loaded on the request
+status bits                    pix to fab         two-flop synchronizer
+status clear toggle            fab to pix         two-flop synchronizer, edge detect
+reset state of the other side  both ways          two-flop synchronizer
+=============================  =================  =====================================
+
+Held data changes only while its request is low and the receiver's copy
+of the request is low too.
+
+Resets
+~~~~~~
+
+``rst_fab_n`` is released on a ``clk_fab`` edge, as AMBA requires of
+HRESETn, so the AHB slave takes it directly. An AHB transfer in the first
+cycle after its release is served normally. ``rst_pix_n`` is asserted
+asynchronously and released through ``mg_reset_sync``. In scan mode the
+synchronizer is bypassed so that shifting never resets a register.
+
+Request and acknowledge registers are reset at once. Staged registers
+clear synchronously four ``clk_fab`` cycles after ``rst_fab_n`` falls,
+and the counter snapshot eight ``clk_pix`` cycles after ``rst_pix_n``
+falls, so held data never changes while the other side may still capture
+it. Each side sees the other's reset through a synchronizer and returns
+its end of each handshake to idle.
+
+======================  ===========================================================  ========================
+reset                   effect of this reset alone                                   minimum length
+======================  ===========================================================  ========================
+``rst_pix_n``           Pipeline, line store state, active registers (to their        16 ``clk_pix`` cycles
+                        reset values) and counters reset. Both streams wait for
+                        their field start. A pending commit is cancelled on the
+                        fabric side and a commit written during the reset gets an
+                        ERROR response.
+``rst_fab_n``           AHB slave and staged registers reset. A pending commit is     8 ``clk_fab`` cycles
+                        withdrawn. The active set, the video and the counters in
+                        the pixel domain go on. A counter transfer in progress is
+                        abandoned and the next field's snapshot is delivered.
+======================  ===========================================================  ========================
+
+Clock gating and scan
+---------------------
+
+The idle channel is the design case, because the fanless chassis must
+hold its power with a channel disabled. Every stage register is behind a
+clock gate enabled by the unit's advance and that stage's valid bit.
+Each unit has one coarse gate above its stage gates, placed near the
+clock root. The coarse gate is open while the unit holds valid data or a
+line tail, in the cycle before valid data arrives from the unit upstream,
+for the load strobe, and while ``bist_en`` is set. With ``vin_y_valid``
+low only the trunk to the coarse gates, the flow control registers and
+leakage remain. All gates are ``sg13g2_slgcp_1`` cells behind
+``mg_clock_gate``, with ``scan_en`` on the test enable.
+
+Scan uses mux-D flops: seven chains on ``clk_pix`` and one on
+``clk_fab``, none ending on a synchronizer's first stage. ``scan_en``
+opens every clock gate. ``scan_mode`` bypasses the reset synchronizer and
+disables the SRAMs.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle, wider than tall, sized at RTL freeze for
+54% starting utilization (cells of the placed scan netlist and the
+macros over the core area).
+
+* The five SRAMs (784.48 x 191.34 um) form a column along the west core
+  edge. From south to north: S0 (mirrored, pins up), channel A, S1 (pins
+  down), S2 (mirrored, pins up), channel B, S3 (pins down), S4 (mirrored,
+  pins up), channel C under the north edge. Slot ``k`` of the line store
+  is macro ``Sk``.
+* S1 and S2, and S3 and S4, stand back to back at least 2 um apart,
+  because each macro's Metal2 reaches within 0.025 um of its edge.
+* A channel's height is ``(H - 5 x 191.34 - gaps) / 3`` and must be at
+  least 100 um, so the core must be at least 1,261 um tall. Each channel
+  holds the capture registers, write drivers and address registers of the
+  macros that face it. Halos on the pin sides are small and explicit.
+* Luma pins sit at the west mouth of channel B and chroma pins at
+  channel A. The rotation muxes and the vertical interpolator sit just
+  east of the column, and the data path runs east in unit order to the
+  output pins on the east edge.
+* The register bank sits under the AHB pins on the north edge, and the
+  BIST output mux at the north end of the column next to channel C.
+* Power: Metal1 rails, Metal5 straps (also over the SRAMs, crossing their
+  Metal4 supply pins), and TopMetal1 straps, which are the block's supply
+  pins. Nothing is drawn on TopMetal2.
