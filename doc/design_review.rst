@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits and mode changes, and the budgets.
+Each finding below has its failing case, a severity, the fix that the
+specification now carries, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test=`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - BT.709 terms give B = 1027.1 for Y=940, Cb=560, Cr=512 and G = -12.9
+       for Y=64, Cr=680. Samples with fraction bits in 0 to 1023.75 wrap or
+       clip one component, and the knee then bends hue.
+     - high
+     - Samples are signed 12-bit whole codes, each stage saturates only
+       where the specification writes ``SAT``, the knee works on the
+       difference vector against each limit minus luma, and only the
+       output clips.
+     - ``gamut`` (these pixels and 45 degree hue rotations, bit-exact)
+   * - R2
+     - After vertical blanking every unit is empty, so its coarse gate is
+       shut when the new set should load. In BIST on an idle channel the
+       SRAM gates never pulse.
+     - high
+     - The load strobe and ``bist_en`` open every coarse gate. Each SRAM
+       gate includes its ``bist_select`` bit. ``A_BIST_EN`` comes from a
+       register and the memory enables are low around each change.
+     - ``commit``, ``idle``, ``bist``, also on netlists
+   * - R3
+     - A write in the first cycle after ``rst_fab_n`` rises meets address
+       registers still held by a reset synchronizer and is dropped while
+       OKAY is returned.
+     - high
+     - The AHB slave takes ``rst_fab_n`` directly, released on a
+       ``clk_fab`` edge, with recovery and removal timed.
+     - ``reset_fab``, ``reset_both``
+   * - R4
+     - On a stopped channel, or after a pixel reset, a commit waits for a
+       field start that never comes, and every later staged write gets
+       ERROR.
+     - medium
+     - A commit is taken whenever the luma side is between fields, which
+       is at once on a stopped channel and after reset.
+     - ``commit``, ``reset_pix``
+   * - R5
+     - ``rst_fab_n`` asserted just before the pixel side copies the staged
+       set clears the staging flops under the capture, and a mixed set
+       goes live.
+     - medium
+     - Request and acknowledge reset at once. Staged registers clear four
+       ``clk_fab`` cycles later, the counter snapshot eight ``clk_pix``
+       cycles later, and each reset's minimum length covers that delay.
+     - ``reset_fab`` (assertion swept over the handshake), ``reset_both``
+   * - R6
+     - Chroma line ``j`` is read by luma lines ``2j-3`` to ``2j+4``. A reader
+       two lines further ahead overwrites a line still in use, and one
+       only just ahead lets luma read a stale slot.
+     - medium
+     - The window is specified. ``vin_c_ready`` holds a line-start pair
+       until its slot is free, and ``vin_y_ready`` holds a line start
+       until its chroma lines are complete.
+     - ``chroma_timing``, ``formats`` (ready assertions in every run)
+   * - R7
+     - A BIST read of S0 reaches the north end of the column over more than
+       1,000 um after a 6.77 ns clock-to-output, 8.3 to 9.1 ns against
+       8.08 ns.
+     - high
+     - All 64 bits are captured at the macro pins, muxed and registered in
+       each channel, and muxed and registered at the north end. The read
+       latency is three edges.
+     - ``bist``, and setup in mode ``func`` at the slow corner
+   * - R8
+     - 15 taps need 8 distinct products, three stages after a 7-pixel
+       lookahead, so 10 cycles, not 9.
+     - medium
+     - The decimation takes ``(T-1)/2 + ceil((T+1)/6)`` cycles and the
+       budget is listed for every tap count.
+     - ``FIGURE latency_cycles`` in every run, goal at most 50
+   * - R9
+     - The SRAM column with 120 um channels leaves 18 um in a 1,335 um core,
+       and a smaller netlist shrinks the channels.
+     - low
+     - Channel height is derived from the outline with a minimum of
+       100 um. Pin-side halos are small and explicit.
+     - the floorplan check in CI
+   * - R10
+     - Rounding the sum instead of each product gives Y=6 instead of 5 for
+       R=G=B=6, and 1,033 of 4,096 grays differ by one code.
+     - medium
+     - Each product is rounded half up on its own, then the rounded
+       products are summed.
+     - ``gamut`` (gray ramp), ``workload``
+   * - R11
+     - S1 meets mirrored S2 with 0.05 um of Metal2 spacing against 0.21 um,
+       about 1,300 markers a seam.
+     - low
+     - At least 2 um between back-to-back macros.
+     - the floorplan check in CI, DRC of the first full pass
+   * - R12
+     - Firmware commits 720p during the last 1080i field. The first 720p
+       chroma lines arrive while 960 pairs a line are still counted, so
+       the chroma store waits for pairs that never come, or splits lines
+       at the wrong pairs.
+     - high
+     - The chroma side uses no register of the set. Chroma lines are
+       delimited by the stream's own flags, and completeness is judged
+       with the width that is active when the luma side asks, which is
+       the new one once the field has drained.
+     - ``formats``
+   * - R13
+     - ``rst_pix_n`` during one of the last luma lines of a 720p field
+       loses a chroma line of the next frame that the reader will not
+       resend, so luma and chroma restart one frame apart.
+     - medium
+     - A pixel reset also restarts the reader, and both streams begin at
+       the start of the same field. The block drops each stream until
+       its field start.
+     - ``reset_pix`` (reset within the last six luma lines)
+   * - R14
+     - After a pixel reset alone the pixel domain took the staged set at
+       once, so a half-written, uncommitted set went live, and a write at
+       the capture edge could leave a value that was never written.
+     - high
+     - A pixel reset returns the active set to its reset values. Staged
+       values load only through a commit, and a commit during a pixel
+       reset gets ERROR.
+     - ``reset_pix``
+   * - R15
+     - A one-cycle gap inside a line freezes the output register with
+       ``vout_valid`` high, so the formatter takes the pixel twice and Cb
+       and Cr swap for the rest of the line.
+     - high
+     - ``vout_valid`` is the one register outside the advance and is high
+       only in a cycle in which a new pixel has entered the output
+       register.
+     - ``gaps`` (no repeated pixel, valid low in frozen cycles)
+
+Found sound
+-----------
+
+Line capacity (480 of 512 words at 1,920 pixels), one port a macro (a read
+every four cycles, the written slot never read), utilization near 54% at
+1.4:1 for the first guess, the north-edge pin count (about 317 on
+1,870 um), and idle power with coarse gates near the root.
