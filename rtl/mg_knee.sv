@@ -1,0 +1,372 @@
+// Soft-knee gamut legalizer that scales the RGB difference vector toward the luma axis.
+module mg_knee (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               advance,
+  input  logic               load,
+  // Only the gamut limits and the knee terms of the staged set are used here.
+  // verilator lint_off UNUSEDSIGNAL
+  input  mg_pkg::coeff_set_t staged,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic               in_fstart,
+  input  logic               in_field,
+  input  logic [11:0]        in_y,
+  input  logic [11:0]        in_r,
+  input  logic [11:0]        in_g,
+  input  logic [11:0]        in_b,
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_last,
+  output logic               out_fstart,
+  output logic               out_field,
+  output logic [11:0]        out_r,
+  output logic [11:0]        out_g,
+  output logic [11:0]        out_b,
+  output logic               corrected,
+  output logic               busy
+);
+
+  // The tap count only changes the decimation taps, which this unit does not use.
+  localparam mg_pkg::coeff_set_t RESET_SET = mg_pkg::coeff_reset(15);
+  localparam int STAGES = 6;
+
+  // ACTIVE COEFFICIENTS
+  logic               coeff_clk;
+  logic [9:0]         gamut_low;
+  logic [9:0]         gamut_high;
+  logic [12:0]        knee_start;
+  logic [12:0]        knee_span;
+  logic signed [13:0] knee_curve;
+
+  mg_clock_gate u_gate_coeff (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(coeff_clk));
+
+  always_ff @(posedge coeff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gamut_low <= RESET_SET.gamut_low;
+      gamut_high <= RESET_SET.gamut_high;
+      knee_start <= RESET_SET.knee_start;
+      knee_span <= RESET_SET.knee_span;
+      knee_curve <= RESET_SET.knee_curve;
+    end else begin
+      gamut_low <= staged.gamut_low;
+      gamut_high <= staged.gamut_high;
+      knee_start <= staged.knee_start;
+      knee_span <= staged.knee_span;
+      knee_curve <= staged.knee_curve;
+    end
+  end
+
+  // SIDEBAND
+  logic [STAGES:1] stage_valid;
+  logic [STAGES:1] stage_first;
+  logic [STAGES:1] stage_last;
+  logic [STAGES:1] stage_fstart;
+  logic [STAGES:1] stage_field;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last <= '0;
+      stage_fstart <= '0;
+      stage_field <= '0;
+    end else if (advance) begin
+      stage_valid <= {stage_valid[STAGES-1:1], in_valid};
+      stage_first <= {stage_first[STAGES-1:1], in_first};
+      stage_last <= {stage_last[STAGES-1:1], in_last};
+      stage_fstart <= {stage_fstart[STAGES-1:1], in_fstart};
+      stage_field <= {stage_field[STAGES-1:1], in_field};
+    end
+  end
+
+  assign out_valid = stage_valid[STAGES];
+  assign out_first = stage_first[STAGES];
+  assign out_last = stage_last[STAGES];
+  assign out_fstart = stage_fstart[STAGES];
+  assign out_field = stage_field[STAGES];
+  assign busy = |stage_valid;
+
+  // STAGE 1 VECTOR AND HEADROOM
+  logic signed [11:0] y;
+  logic signed [11:0] component [3];       // R, G, B
+  logic signed [12:0] headroom_high;
+  logic signed [12:0] headroom_low;
+  logic [10:0]        clamped_high;
+  logic [10:0]        clamped_low;
+  logic signed [12:0] difference [3];
+  logic signed [11:0] vector_next [3];
+
+  assign y = in_y;
+  assign component[0] = in_r;
+  assign component[1] = in_g;
+  assign component[2] = in_b;
+  assign headroom_high = $signed({3'b000, gamut_high}) - y;
+  assign headroom_low = y - $signed({3'b000, gamut_low});
+  assign clamped_high = headroom_high[12] ? 11'd0 : (headroom_high > 13'sd2047) ? 11'd2047 : headroom_high[10:0];
+  assign clamped_low = headroom_low[12] ? 11'd0 : (headroom_low > 13'sd2047) ? 11'd2047 : headroom_low[10:0];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      difference[c] = component[c] - y;
+      if (difference[c] > 13'sd2047) begin
+        vector_next[c] = 12'sd2047;
+      end else if (difference[c] < -13'sd2048) begin
+        vector_next[c] = -12'sd2048;
+      end else begin
+        vector_next[c] = difference[c][11:0];
+      end
+    end
+  end
+
+  logic               vector_clk;
+  logic signed [11:0] vector_y;
+  logic signed [11:0] vector_d [3];
+  logic [11:0]        vector_a [3];
+  logic [10:0]        vector_h [3];
+
+  mg_clock_gate u_gate_vector (.clk(clk), .enable(advance & in_valid), .test_enable(scan_en), .gated_clk(vector_clk));
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_y <= '0;
+      for (int c = 0; c < 3; c++) begin
+        vector_d[c] <= '0;
+        vector_a[c] <= '0;
+        vector_h[c] <= '0;
+      end
+    end else begin
+      vector_y <= y;
+      for (int c = 0; c < 3; c++) begin
+        vector_d[c] <= vector_next[c];
+        vector_a[c] <= vector_next[c][11] ? 12'(-vector_next[c]) : vector_next[c];
+        vector_h[c] <= vector_next[c][11] ? clamped_low : clamped_high;
+      end
+    end
+  end
+
+  // STAGE 2 RECIPROCAL
+  logic [15:0] recip_next [3];
+  logic [3:0]  exponent_next [3];
+
+  for (genvar c = 0; c < 3; c++) begin : g_reciprocal
+    mg_reciprocal u_reciprocal (
+      .magnitude(vector_a[c]),
+      .recip    (recip_next[c]),
+      .exponent (exponent_next[c])
+    );
+  end
+
+  logic               recip_clk;
+  logic signed [11:0] recip_y;
+  logic signed [11:0] recip_d [3];
+  logic [10:0]        recip_h [3];
+  logic [15:0]        recip_r [3];
+  logic [3:0]         recip_e [3];
+  logic [2:0]         recip_zero;
+
+  mg_clock_gate u_gate_recip (.clk(clk), .enable(advance & stage_valid[1]), .test_enable(scan_en), .gated_clk(recip_clk));
+
+  always_ff @(posedge recip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_y <= '0;
+      recip_zero <= '0;
+      for (int c = 0; c < 3; c++) begin
+        recip_d[c] <= '0;
+        recip_h[c] <= '0;
+        recip_r[c] <= '0;
+        recip_e[c] <= '0;
+      end
+    end else begin
+      recip_y <= vector_y;
+      for (int c = 0; c < 3; c++) begin
+        recip_d[c] <= vector_d[c];
+        recip_h[c] <= vector_h[c];
+        recip_r[c] <= recip_next[c];
+        recip_e[c] <= exponent_next[c];
+        recip_zero[c] <= vector_a[c] == 12'd0;
+      end
+    end
+  end
+
+  // STAGE 3 RATIO
+  // The ratio is kept one bit wider than the scale, before its final rounding step
+  // and limited to 16382, so that the minimum can be taken ahead of the rounding.
+  logic [26:0] ratio_product [3];
+  logic [26:0] ratio_shifted [3];
+  logic [13:0] ratio_next [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      ratio_product[c] = recip_h[c] * recip_r[c];
+      ratio_shifted[c] = ratio_product[c] >> (recip_e[c] + 4'd2);
+      if (recip_zero[c] || ratio_shifted[c] > 27'd16382) begin
+        ratio_next[c] = 14'd16382;
+      end else begin
+        ratio_next[c] = ratio_shifted[c][13:0];
+      end
+    end
+  end
+
+  logic               ratio_clk;
+  logic signed [11:0] ratio_y;
+  logic signed [11:0] ratio_d [3];
+  logic [13:0]        ratio_w [3];
+
+  mg_clock_gate u_gate_ratio (.clk(clk), .enable(advance & stage_valid[2]), .test_enable(scan_en), .gated_clk(ratio_clk));
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_y <= '0;
+      for (int c = 0; c < 3; c++) begin
+        ratio_d[c] <= '0;
+        ratio_w[c] <= '0;
+      end
+    end else begin
+      ratio_y <= recip_y;
+      for (int c = 0; c < 3; c++) begin
+        ratio_d[c] <= recip_d[c];
+        ratio_w[c] <= ratio_next[c];
+      end
+    end
+  end
+
+  // STAGE 4 MINIMUM AND SQUARE
+  logic [13:0]        ratio_min;
+  // rounded-off half
+  // verilator lint_off UNUSEDSIGNAL
+  logic [14:0]        ratio_rounded;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [12:0]        scale;
+  logic signed [13:0] knee_offset;
+  logic [12:0]        knee_position;
+  // rounded-off fraction
+  // verilator lint_off UNUSEDSIGNAL
+  logic [26:0]        square;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    ratio_min = ratio_w[0];
+    if (ratio_w[1] < ratio_min) begin
+      ratio_min = ratio_w[1];
+    end
+    if (ratio_w[2] < ratio_min) begin
+      ratio_min = ratio_w[2];
+    end
+  end
+
+  assign ratio_rounded = ratio_min + 15'd1;
+  assign scale = ratio_rounded[13:1];
+  assign knee_offset = $signed({1'b0, scale}) - $signed({1'b0, knee_start});
+  assign knee_position = knee_offset[13] ? 13'd0 : (knee_offset > $signed({1'b0, knee_span})) ? knee_span : knee_offset[12:0];
+  assign square = knee_position * knee_position + 27'd2048;
+
+  logic               square_clk;
+  logic signed [11:0] square_y;
+  logic signed [11:0] square_d [3];
+  logic [12:0]        square_s;
+  logic [13:0]        square_u;
+
+  mg_clock_gate u_gate_square (.clk(clk), .enable(advance & stage_valid[3]), .test_enable(scan_en), .gated_clk(square_clk));
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_y <= '0;
+      square_s <= '0;
+      square_u <= '0;
+      for (int c = 0; c < 3; c++) begin
+        square_d[c] <= '0;
+      end
+    end else begin
+      square_y <= ratio_y;
+      square_s <= scale;
+      square_u <= square[25:12];
+      for (int c = 0; c < 3; c++) begin
+        square_d[c] <= ratio_d[c];
+      end
+    end
+  end
+
+  // STAGE 5 KNEE PRODUCT AND GAIN
+  // rounded-off fraction
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [28:0] bend_product;
+  // verilator lint_on UNUSEDSIGNAL
+  logic signed [16:0] bend;
+  logic signed [17:0] gain_difference;
+  logic [12:0]        gain_next;
+
+  assign bend_product = $signed({1'b0, square_u}) * knee_curve + 29'sd2048;
+  assign bend = bend_product[28:12];
+  assign gain_difference = 18'($signed({1'b0, square_s})) - 18'(bend);
+  assign gain_next = gain_difference[17] ? 13'd0 : (gain_difference > 18'sd4096) ? 13'd4096 : gain_difference[12:0];
+
+  logic               gain_clk;
+  logic signed [11:0] gain_y;
+  logic signed [11:0] gain_d [3];
+  logic [12:0]        gain_g;
+
+  mg_clock_gate u_gate_gain (.clk(clk), .enable(advance & stage_valid[4]), .test_enable(scan_en), .gated_clk(gain_clk));
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_y <= '0;
+      gain_g <= '0;
+      for (int c = 0; c < 3; c++) begin
+        gain_d[c] <= '0;
+      end
+    end else begin
+      gain_y <= square_y;
+      gain_g <= gain_next;
+      for (int c = 0; c < 3; c++) begin
+        gain_d[c] <= square_d[c];
+      end
+    end
+  end
+
+  // STAGE 6 APPLY
+  logic signed [25:0] applied_product [3];
+  logic signed [14:0] applied_sum [3];
+  logic [11:0]        applied [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      applied_product[c] = gain_d[c] * $signed({1'b0, gain_g}) + 26'sd2048;
+      applied_sum[c] = 15'(gain_y) + 15'($signed(applied_product[c][25:12]));
+      if (applied_sum[c] > 15'sd2047) begin
+        applied[c] = 12'h7FF;
+      end else if (applied_sum[c] < -15'sd2048) begin
+        applied[c] = 12'h800;
+      end else begin
+        applied[c] = applied_sum[c][11:0];
+      end
+    end
+  end
+
+  logic apply_clk;
+  logic apply_corrected;
+
+  mg_clock_gate u_gate_apply (.clk(clk), .enable(advance & stage_valid[5]), .test_enable(scan_en), .gated_clk(apply_clk));
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_r <= '0;
+      out_g <= '0;
+      out_b <= '0;
+      apply_corrected <= 1'b0;
+    end else begin
+      out_r <= applied[0];
+      out_g <= applied[1];
+      out_b <= applied[2];
+      apply_corrected <= gain_g != 13'd4096;
+    end
+  end
+
+  // The pulse is taken in the advancing cycle that moves the pixel on, so it is high
+  // for exactly one cycle however long the pipeline is frozen.
+  assign corrected = out_valid & apply_corrected & advance;
+
+endmodule

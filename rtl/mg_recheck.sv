@@ -1,0 +1,529 @@
+// Re-check of the decimated chroma against the gamut as a downstream interpolator rebuilds it.
+module mg_recheck (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               advance,
+  input  logic               load,
+  // Only the color matrix terms and the gamut limits of the staged set are used here.
+  // verilator lint_off UNUSEDSIGNAL
+  input  mg_pkg::coeff_set_t staged,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic               in_fstart,
+  input  logic               in_field,
+  input  logic [11:0]        in_y,
+  input  logic [11:0]        in_c,
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_last,
+  output logic               out_fstart,
+  output logic               out_field,
+  output logic [11:0]        out_y,
+  output logic [11:0]        out_c,
+  output logic               corrected,
+  output logic               busy
+);
+
+  // The tap count only changes the decimation taps, which this unit does not use.
+  localparam mg_pkg::coeff_set_t RESET_SET = mg_pkg::coeff_reset(15);
+
+  function automatic logic signed [13:0] scaled(input logic signed [11:0] sample, input logic signed [13:0] coeff);
+    // rounded-off fraction
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [25:0] full;
+    // verilator lint_on UNUSEDSIGNAL
+    full = sample * coeff + 26'sd2048;
+    return full[25:12];
+  endfunction
+
+  function automatic logic signed [11:0] saturate(input logic signed [15:0] value);
+    if (value > 16'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -16'sd2048) begin
+      return -12'sd2048;
+    end
+    return value[11:0];
+  endfunction
+
+  // HORIZONTAL INTERPOLATOR TAPS
+  function automatic logic signed [11:0] interpolate(
+    input logic signed [11:0] previous_pair,
+    input logic signed [11:0] this_pair,
+    input logic signed [11:0] next_pair,
+    input logic signed [11:0] later_pair
+  );
+    return saturate(16'(scaled(previous_pair, -14'sd256)) + 16'(scaled(this_pair, 14'sd2304)) + 16'(scaled(next_pair, 14'sd2304)) + 16'(scaled(later_pair, -14'sd256)));
+  endfunction
+
+  // ACTIVE COEFFICIENTS
+  logic               coeff_clk;
+  logic signed [13:0] k_r_cr;
+  logic signed [13:0] k_g_cb;
+  logic signed [13:0] k_g_cr;
+  logic signed [13:0] k_b_cb;
+  logic [9:0]         gamut_low;
+  logic [9:0]         gamut_high;
+
+  mg_clock_gate u_gate_coeff (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(coeff_clk));
+
+  always_ff @(posedge coeff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_r_cr <= RESET_SET.k_r_cr;
+      k_g_cb <= RESET_SET.k_g_cb;
+      k_g_cr <= RESET_SET.k_g_cr;
+      k_b_cb <= RESET_SET.k_b_cb;
+      gamut_low <= RESET_SET.gamut_low;
+      gamut_high <= RESET_SET.gamut_high;
+    end else begin
+      k_r_cr <= staged.k_r_cr;
+      k_g_cb <= staged.k_g_cb;
+      k_g_cr <= staged.k_g_cr;
+      k_b_cb <= staged.k_b_cb;
+      gamut_low <= staged.gamut_low;
+      gamut_high <= staged.gamut_high;
+    end
+  end
+
+  // WINDOW SIDEBAND
+  logic [3:1] ahead_valid;                 // slot k is k pixels ahead
+  logic [3:1] ahead_first;
+  logic [3:1] ahead_last;
+  logic [3:1] ahead_fstart;
+  logic [3:1] ahead_field;
+  logic [3:1] ahead_odd;
+  logic       center_valid;
+  logic       center_first;
+  logic       center_last;
+  logic       center_fstart;
+  logic       center_field;
+  logic       center_odd;
+  logic       in_odd;
+
+  assign in_odd = ~in_first & ~ahead_odd[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= '0;
+      ahead_first <= '0;
+      ahead_last <= '0;
+      ahead_fstart <= '0;
+      ahead_field <= '0;
+      ahead_odd <= '0;
+      center_valid <= 1'b0;
+      center_first <= 1'b0;
+      center_last <= 1'b0;
+      center_fstart <= 1'b0;
+      center_field <= 1'b0;
+      center_odd <= 1'b0;
+    end else if (advance) begin
+      ahead_valid <= {in_valid, ahead_valid[3:2]};
+      ahead_first <= {in_first, ahead_first[3:2]};
+      ahead_last <= {in_last, ahead_last[3:2]};
+      ahead_fstart <= {in_fstart, ahead_fstart[3:2]};
+      ahead_field <= {in_field, ahead_field[3:2]};
+      ahead_odd <= {in_odd, ahead_odd[3:2]};
+      center_valid <= ahead_valid[1];
+      center_first <= ahead_first[1];
+      center_last <= ahead_last[1];
+      center_fstart <= ahead_fstart[1];
+      center_field <= ahead_field[1];
+      center_odd <= ahead_odd[1];
+    end
+  end
+
+  // WINDOW SAMPLES
+  logic               window_clk;
+  logic signed [11:0] ahead_y [1:3];
+  logic signed [11:0] ahead_c [1:3];
+  logic signed [11:0] center_y;
+  logic signed [11:0] center_c;
+  logic signed [11:0] behind_c [1:3];
+  logic               behind_first;
+
+  mg_clock_gate u_gate_window (
+    .clk        (clk),
+    .enable     (advance & (in_valid | (|ahead_valid) | center_valid)),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= 3; k++) begin
+        ahead_y[k] <= '0;
+        ahead_c[k] <= '0;
+        behind_c[k] <= '0;
+      end
+      center_y <= '0;
+      center_c <= '0;
+      behind_first <= 1'b0;
+    end else begin
+      ahead_y[3] <= in_y;
+      ahead_c[3] <= in_c;
+      for (int k = 1; k < 3; k++) begin
+        ahead_y[k] <= ahead_y[k+1];
+        ahead_c[k] <= ahead_c[k+1];
+      end
+      center_y <= ahead_y[1];
+      center_c <= ahead_c[1];
+      behind_c[1] <= center_c;
+      behind_c[2] <= behind_c[1];
+      behind_c[3] <= behind_c[2];
+      behind_first <= center_valid & center_first;
+    end
+  end
+
+  // PIPELINE SIDEBAND
+  logic [12:5] stage_valid;
+  logic [12:5] stage_first;
+  logic [12:5] stage_last;
+  logic [12:5] stage_fstart;
+  logic [12:5] stage_field;
+  logic [10:5] stage_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last <= '0;
+      stage_fstart <= '0;
+      stage_field <= '0;
+      stage_odd <= '0;
+    end else if (advance) begin
+      stage_valid <= {stage_valid[11:5], center_valid};
+      stage_first <= {stage_first[11:5], center_first};
+      stage_last <= {stage_last[11:5], center_last};
+      stage_fstart <= {stage_fstart[11:5], center_fstart};
+      stage_field <= {stage_field[11:5], center_field};
+      stage_odd <= {stage_odd[9:5], center_odd};
+    end
+  end
+
+  assign out_valid = stage_valid[12];
+  assign out_first = stage_first[12];
+  assign out_last = stage_last[12];
+  assign out_fstart = stage_fstart[12];
+  assign out_field = stage_field[12];
+  assign busy = (|ahead_valid) | center_valid | (|stage_valid);
+
+  // STAGE 5 RE-INTERPOLATION
+  // An odd center holds Cr of pair i, with Cb of the pair one place behind. Pairs
+  // outside the line are replaced by the first or the last pair.
+  logic signed [11:0] cb_previous;
+  logic signed [11:0] cb_next;
+  logic signed [11:0] cb_later;
+  logic signed [11:0] cr_previous;
+  logic signed [11:0] cr_next;
+  logic signed [11:0] cr_later;
+
+  assign cb_previous = behind_first ? behind_c[1] : behind_c[3];
+  assign cb_next = center_last ? behind_c[1] : ahead_c[1];
+  assign cb_later = center_last ? behind_c[1] : ahead_last[2] ? ahead_c[1] : ahead_c[3];
+  assign cr_previous = behind_first ? center_c : behind_c[2];
+  assign cr_next = center_last ? center_c : ahead_c[2];
+  assign cr_later = center_last ? center_c : ahead_last[2] ? ahead_c[2] : $signed(in_c);
+
+  logic               interp_clk;
+  logic signed [11:0] interp_y;
+  logic signed [11:0] interp_cb;
+  logic signed [11:0] interp_cr;
+  logic signed [11:0] interp_own;
+
+  mg_clock_gate u_gate_interp (.clk(clk), .enable(advance & center_valid), .test_enable(scan_en), .gated_clk(interp_clk));
+
+  always_ff @(posedge interp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interp_y <= '0;
+      interp_cb <= '0;
+      interp_cr <= '0;
+      interp_own <= '0;
+    end else begin
+      interp_y <= center_y;
+      interp_own <= center_c;
+      if (center_odd) begin
+        interp_cb <= interpolate(cb_previous, behind_c[1], cb_next, cb_later);
+        interp_cr <= interpolate(cr_previous, center_c, cr_next, cr_later);
+      end else begin
+        interp_cb <= center_c;
+        interp_cr <= ahead_c[1];
+      end
+    end
+  end
+
+  // STAGE 6 COLOR MATRIX
+  logic signed [15:0] sum_rgb [3];
+
+  assign sum_rgb[0] = 16'(interp_y) + 16'(scaled(interp_cr, k_r_cr));
+  assign sum_rgb[1] = 16'(interp_y) + 16'(scaled(interp_cb, k_g_cb)) + 16'(scaled(interp_cr, k_g_cr));
+  assign sum_rgb[2] = 16'(interp_y) + 16'(scaled(interp_cb, k_b_cb));
+
+  // The sums are held unsaturated and saturated in the next stage, which is the
+  // shorter one.
+  logic               matrix_clk;
+  logic signed [11:0] matrix_y;
+  logic signed [11:0] matrix_own;
+  logic signed [15:0] matrix_sum [3];
+
+  mg_clock_gate u_gate_matrix (.clk(clk), .enable(advance & stage_valid[5]), .test_enable(scan_en), .gated_clk(matrix_clk));
+
+  always_ff @(posedge matrix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_y <= '0;
+      matrix_own <= '0;
+      for (int c = 0; c < 3; c++) begin
+        matrix_sum[c] <= '0;
+      end
+    end else begin
+      matrix_y <= interp_y;
+      matrix_own <= interp_own;
+      for (int c = 0; c < 3; c++) begin
+        matrix_sum[c] <= sum_rgb[c];
+      end
+    end
+  end
+
+  // STAGE 7 VECTOR AND HEADROOM
+  logic signed [12:0] headroom_high;
+  logic signed [12:0] headroom_low;
+  logic [10:0]        clamped_high;
+  logic [10:0]        clamped_low;
+  logic signed [11:0] matrix_rgb [3];
+  logic signed [12:0] difference [3];
+  logic signed [11:0] vector_next [3];
+
+  assign headroom_high = $signed({3'b000, gamut_high}) - matrix_y;
+  assign headroom_low = matrix_y - $signed({3'b000, gamut_low});
+  assign clamped_high = headroom_high[12] ? 11'd0 : (headroom_high > 13'sd2047) ? 11'd2047 : headroom_high[10:0];
+  assign clamped_low = headroom_low[12] ? 11'd0 : (headroom_low > 13'sd2047) ? 11'd2047 : headroom_low[10:0];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      matrix_rgb[c] = saturate(matrix_sum[c]);
+      difference[c] = matrix_rgb[c] - matrix_y;
+      if (difference[c] > 13'sd2047) begin
+        vector_next[c] = 12'sd2047;
+      end else if (difference[c] < -13'sd2048) begin
+        vector_next[c] = -12'sd2048;
+      end else begin
+        vector_next[c] = difference[c][11:0];
+      end
+    end
+  end
+
+  logic               vector_clk;
+  logic signed [11:0] vector_y;
+  logic signed [11:0] vector_own;
+  logic [11:0]        vector_a [3];
+  logic [10:0]        vector_h [3];
+
+  mg_clock_gate u_gate_vector (.clk(clk), .enable(advance & stage_valid[6]), .test_enable(scan_en), .gated_clk(vector_clk));
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_y <= '0;
+      vector_own <= '0;
+      for (int c = 0; c < 3; c++) begin
+        vector_a[c] <= '0;
+        vector_h[c] <= '0;
+      end
+    end else begin
+      vector_y <= matrix_y;
+      vector_own <= matrix_own;
+      for (int c = 0; c < 3; c++) begin
+        vector_a[c] <= vector_next[c][11] ? 12'(-vector_next[c]) : vector_next[c];
+        vector_h[c] <= vector_next[c][11] ? clamped_low : clamped_high;
+      end
+    end
+  end
+
+  // STAGE 8 RECIPROCAL
+  logic [15:0] recip_next [3];
+  logic [3:0]  exponent_next [3];
+
+  for (genvar c = 0; c < 3; c++) begin : g_reciprocal
+    mg_reciprocal u_reciprocal (
+      .magnitude(vector_a[c]),
+      .recip    (recip_next[c]),
+      .exponent (exponent_next[c])
+    );
+  end
+
+  logic               recip_clk;
+  logic signed [11:0] recip_y;
+  logic signed [11:0] recip_own;
+  logic [10:0]        recip_h [3];
+  logic [15:0]        recip_r [3];
+  logic [3:0]         recip_e [3];
+  logic [2:0]         recip_zero;
+
+  mg_clock_gate u_gate_recip (.clk(clk), .enable(advance & stage_valid[7]), .test_enable(scan_en), .gated_clk(recip_clk));
+
+  always_ff @(posedge recip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_y <= '0;
+      recip_own <= '0;
+      recip_zero <= '0;
+      for (int c = 0; c < 3; c++) begin
+        recip_h[c] <= '0;
+        recip_r[c] <= '0;
+        recip_e[c] <= '0;
+      end
+    end else begin
+      recip_y <= vector_y;
+      recip_own <= vector_own;
+      for (int c = 0; c < 3; c++) begin
+        recip_h[c] <= vector_h[c];
+        recip_r[c] <= recip_next[c];
+        recip_e[c] <= exponent_next[c];
+        recip_zero[c] <= vector_a[c] == 12'd0;
+      end
+    end
+  end
+
+  // STAGE 9 RATIO
+  // As in the knee, the ratio is kept before its last rounding step and limited to
+  // 16382, so the minimum over pixels can be taken first.
+  logic [26:0] ratio_product [3];
+  logic [26:0] ratio_shifted [3];
+  logic [13:0] ratio_next [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      ratio_product[c] = recip_h[c] * recip_r[c];
+      ratio_shifted[c] = ratio_product[c] >> (recip_e[c] + 4'd2);
+      if (recip_zero[c] || ratio_shifted[c] > 27'd16382) begin
+        ratio_next[c] = 14'd16382;
+      end else begin
+        ratio_next[c] = ratio_shifted[c][13:0];
+      end
+    end
+  end
+
+  logic               ratio_clk;
+  logic signed [11:0] ratio_y;
+  logic signed [11:0] ratio_own;
+  logic [13:0]        ratio_w [3];
+
+  mg_clock_gate u_gate_ratio (.clk(clk), .enable(advance & stage_valid[8]), .test_enable(scan_en), .gated_clk(ratio_clk));
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_y <= '0;
+      ratio_own <= '0;
+      for (int c = 0; c < 3; c++) begin
+        ratio_w[c] <= '0;
+      end
+    end else begin
+      ratio_y <= recip_y;
+      ratio_own <= recip_own;
+      for (int c = 0; c < 3; c++) begin
+        ratio_w[c] <= ratio_next[c];
+      end
+    end
+  end
+
+  // STAGE 10 WAIT FOR THE ODD PIXEL
+  // An even pixel needs the limit of the odd pixel after it, which is one stage behind.
+  logic               wait_clk;
+  logic signed [11:0] wait_y;
+  logic signed [11:0] wait_own;
+  logic [13:0]        wait_w [3];
+
+  mg_clock_gate u_gate_wait (.clk(clk), .enable(advance & stage_valid[9]), .test_enable(scan_en), .gated_clk(wait_clk));
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_y <= '0;
+      wait_own <= '0;
+      for (int c = 0; c < 3; c++) begin
+        wait_w[c] <= '0;
+      end
+    end else begin
+      wait_y <= ratio_y;
+      wait_own <= ratio_own;
+      for (int c = 0; c < 3; c++) begin
+        wait_w[c] <= ratio_w[c];
+      end
+    end
+  end
+
+  // STAGE 11 THREE-PIXEL MINIMUM
+  // The even pixel at stage 10 takes the minimum over itself and the odd pixels at
+  // stages 9 and 11. The odd pixel of its pair keeps that gain.
+  logic [13:0] own_min;
+  logic [13:0] pair_min;
+  logic [13:0] earlier_w;
+  // rounded-off half
+  // verilator lint_off UNUSEDSIGNAL
+  logic [14:0] pair_rounded;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [12:0] gain_next;
+  logic        limit_clk;
+  logic [13:0] limit_w;
+  logic [12:0] limit_g;
+  logic signed [11:0] limit_y;
+  logic signed [11:0] limit_own;
+
+  function automatic logic [13:0] smaller(input logic [13:0] first_value, input logic [13:0] second_value);
+    return (second_value < first_value) ? second_value : first_value;
+  endfunction
+
+  // A line has no pixel before its first, so 16383 stands in, above any ratio.
+  assign earlier_w = stage_first[10] ? 14'd16383 : limit_w;
+  assign own_min = smaller(smaller(wait_w[0], wait_w[1]), wait_w[2]);
+  assign pair_min = smaller(own_min, smaller(smaller(ratio_w[0], ratio_w[1]), smaller(ratio_w[2], earlier_w)));
+
+  assign pair_rounded = pair_min + 15'd1;
+  assign gain_next = (pair_rounded[13:1] > 13'd4096) ? 13'd4096 : pair_rounded[13:1];
+
+  mg_clock_gate u_gate_limit (.clk(clk), .enable(advance & stage_valid[10]), .test_enable(scan_en), .gated_clk(limit_clk));
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_w <= '0;
+      limit_g <= '0;
+      limit_y <= '0;
+      limit_own <= '0;
+    end else begin
+      limit_w <= own_min;
+      limit_y <= wait_y;
+      limit_own <= wait_own;
+      if (!stage_odd[10]) begin
+        limit_g <= gain_next;
+      end
+    end
+  end
+
+  // STAGE 12 APPLY
+  // rounded-off fraction and spare sign bits
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [25:0] applied_product;
+  // verilator lint_on UNUSEDSIGNAL
+  logic               apply_clk;
+  logic               apply_corrected;
+
+  assign applied_product = limit_own * $signed({1'b0, limit_g}) + 26'sd2048;
+
+  mg_clock_gate u_gate_apply (.clk(clk), .enable(advance & stage_valid[11]), .test_enable(scan_en), .gated_clk(apply_clk));
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_y <= '0;
+      out_c <= '0;
+      apply_corrected <= 1'b0;
+    end else begin
+      out_y <= limit_y;
+      out_c <= applied_product[23:12];
+      apply_corrected <= limit_g != 13'd4096;
+    end
+  end
+
+  // The pulse is taken in the advancing cycle that moves the pixel on, so it is high
+  // for exactly one cycle however long the pipeline is frozen.
+  assign corrected = out_valid & apply_corrected & advance;
+
+endmodule
