@@ -271,8 +271,13 @@ before luma pixel 1 can be completed.
 The knee's six stages are: vector and headroom, reciprocal (leading one,
 table and interpolation), ratio ``s_C``, minimum and ``t * t``, knee
 product and ``g``, and apply. The re-check's twelve are: a four-pixel
-lookahead for pair ``i+2``, re-interpolation, color matrix, vector and
-headroom, reciprocal, ratio, the three-pixel minimum, and apply.
+lookahead for pair ``i+2``, re-interpolation, the color matrix sums,
+their saturation with vector and headroom, reciprocal, ratio, a delay
+that pairs each even pixel with its odd neighbor, the three-pixel
+minimum, and apply. The front end's twelve are: the read request, the
+SRAM read, the capture at the macro pins, tap selection, two vertical
+stages, the proc amp, four stages that wait for the two-pair lookahead,
+and the horizontal interpolation.
 
 Advance and valid bits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -484,7 +489,8 @@ clock gate enabled by the unit's advance and that stage's valid bit.
 Each unit has one coarse gate above its stage gates, placed near the
 clock root. The coarse gate is open while the unit holds valid data or a
 line tail, in the cycle before valid data arrives from the unit upstream,
-for the load strobe, and while ``bist_en`` is set. With ``vin_y_valid``
+and for the load strobe. The line store's own gates also open while BIST
+is on, and each SRAM's gate for its ``bist_select`` bit. With ``vin_y_valid``
 low only the trunk to the coarse gates, the flow control registers and
 leakage remain. All gates are ``sg13g2_slgcp_1`` cells behind
 ``mg_clock_gate``, with ``scan_en`` on the test enable.
