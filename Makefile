@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 4
+DECIM_TAPS ?= 15
+
+include tools/flow.mk
+
+TOP := mugwort_gl
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/mugwort_gl_func.sdc
+SDC_SHIFT := constraints/mugwort_gl_shift.sdc
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+ORFS_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
+ORFS_REPORTS := $(CURDIR)/$(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS) $(ORFS_KEEP)
+PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
+
+.PHONY: FORCE all synth floorplan place cts route-global ci-flow check-placed check-floorplan check-floorplan-fails equiv-placed clean-flow
+
+all: place
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+# The tap count of the last synthesis is kept, so that another DECIM_TAPS
+# on the command line synthesizes again.
+$(SYNTH_DIR)/decim_taps.txt: FORCE
+	mkdir -p $(SYNTH_DIR)
+	echo $(DECIM_TAPS) | cmp -s - $@ || echo $(DECIM_TAPS) > $@
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_DIR)/decim_taps.txt
+	$(SYNTH_RUN) $(SYNTH_DIR) $(DECIM_TAPS) $(SDC_FUNC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	NETLIST=$(NETLIST) OUT=$(SYNTH_DIR)/cell_count.txt openroad -no_init -exit flow/count_cells.tcl > $(SYNTH_DIR)/cell_count.log
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# FLOORPLAN
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(FLOW_DIR)/core_size.mk: $(NETLIST) flow/core_size.tcl flow/config.mk
+	mkdir -p $(FLOW_DIR)
+	NETLIST=$(NETLIST) OUT=$@ PLACED_AREA_RATIO=$$(sed -n 's/^export PLACED_AREA_RATIO = //p' flow/config.mk) \
+	  openroad -no_init -exit flow/core_size.tcl > $(FLOW_DIR)/core_size.log
+	tail -1 $(FLOW_DIR)/core_size.log
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $@
+
+$(ORFS_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SDC_FUNC) $@
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/core_size.mk \
+    flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/sram_column.tcl \
+    flow/cut_rows.tcl flow/pdn.tcl flow/scan_swap.tcl
+	$(ORFS) do-1_synth do-floorplan
+
+# PLACEMENT
+place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
+	$(ORFS) do-place
+
+$(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb
+	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(FLOW_DIR)/placed_timing.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_timing.tcl
+	ODB=$< REPORT=$@ SDC_FUNC_FILE=$(SDC_FUNC) $(PNR_RUN) flow/report_timing.tcl
+	cat $@
+
+# CLOCK TREE AND GLOBAL ROUTE
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(ORFS) do-cts
+
+route-global: $(ORFS_RESULTS)/5_1_grt.odb
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/fastroute.tcl
+	$(ORFS) do-5_1_grt
+	cat $(ORFS_REPORTS)/5_1_grt_timing.rpt
+
+# CHECKS
+ci-flow: place check-placed check-floorplan check-floorplan-fails equiv-placed
+
+check-placed: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) SDC_FILES="$(SDC_FUNC) $(SDC_SHIFT)" openroad -no_init -threads $(THREADS) -exit flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed.log
+
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) CHAINS=$(ORFS_RESULTS)/scan_chains.tsv \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# A copy of the placed layout with S1 turned over must fail the check.
+check-floorplan-fails: $(PLACED_DEF)
+	sed -E '/g_slot\\\[1\\\]\.u_sram\.u_macro RM_/ s/\) N /) FS /' $(PLACED_DEF) > $(FLOW_DIR)/flipped.def
+	! cmp -s $(PLACED_DEF) $(FLOW_DIR)/flipped.def
+	! DEF=$(FLOW_DIR)/flipped.def CHAINS=$(ORFS_RESULTS)/scan_chains.tsv \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/flipped_check.log 2>&1
+	grep -q "^S1 orientation .* FAIL" $(FLOW_DIR)/flipped_check.log
+	@echo "check_floorplan rejects the flipped macro, as it must"
+
+# The netlist after placement, scan included, against the RTL.
+equiv-placed: $(ORFS_RESULTS)/3_place.odb $(NETLIST)
+	$(EQUIV_PLACED)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# SIMULATION, BENCH AND SIGN-OFF

@@ -1,0 +1,80 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM_MASTER = $(SRAM)
+
+# DESIGN
+export DESIGN_NAME = mugwort_gl
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/mugwort_gl_func.sdc
+export SDC_FUNC_FILE = $(SDC_FILE)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                        sg13g2_sdfbbp_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
+
+# FLOORPLAN
+# The core is a 1.4:1 rectangle sized for 54% utilization of the placed scan
+# netlist and the macros. Until the outline is frozen, CORE_WIDTH and
+# CORE_HEIGHT come from the synthesized netlist (build/flow/core_size.mk),
+# whose cells grow by the ratio of placed to synthesized scan cell area seen
+# in the last full run. Freezing the outline sets the pair here instead.
+export PLACED_AREA_RATIO = 1.067
+-include $(WORK_HOME)/core_size.mk
+ifeq ($(CORE_WIDTH)$(CORE_HEIGHT),)
+  $(error CORE_WIDTH and CORE_HEIGHT are not set)
+endif
+export CORE_WIDTH CORE_HEIGHT
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export CORE_AREA = $(shell awk 'BEGIN { x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
+  printf "%.2f %.2f %.2f %.2f", x, y, x + $(CORE_WIDTH), y + $(CORE_HEIGHT) }')
+export DIE_AREA = $(shell awk 'BEGIN { x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
+  printf "0 0 %.2f %.2f", 2 * x + $(CORE_WIDTH), 2 * y + $(CORE_HEIGHT) }')
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PIN_HALO = 6
+export MACRO_GAP = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_PIXEL = 7
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. Port budgets follow the
+# tree, so timing repair waits for the constraints to be read again.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
