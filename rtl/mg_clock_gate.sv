@@ -1,0 +1,16 @@
+// Clock gate wrapper around the library's latch-based gate with scan enable.
+module mg_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE(enable),
+    .SCE (test_enable),
+    .CLK (clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Reset synchronizer that asserts at once and releases on the second clock edge.
+module mg_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Scan shift must never reset a register, so scan mode takes the port as it is.
+  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+
+endmodule
