@@ -23,26 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_fab", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "clk_pix",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mugwort_gl_tb",
-    "files": ["model/mg_model_pkg.sv", "tb/mugwort_gl_tb.sv"],
+    "files": [
+      "model/mg_model_pkg.sv",
+      "tb/mg_tb_pkg.sv",
+      "tb/mugwort_gl_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=formats",
+      "+test=gamut",
+      "+test=gaps",
+      "+test=chroma_timing",
+      "+test=commit",
+      "+test=reset_pix",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mg_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mugwort_gl_func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mugwort_gl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
