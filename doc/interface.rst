@@ -123,8 +123,9 @@ response, in which case nothing changes. ERROR is given for:
 * a transfer whose ``ahb_hsize`` is not 2 or whose address is not word
   aligned,
 * a write to a staged register while a commit is pending,
-* a write of ``CONTROL.COMMIT`` while a commit is pending or while
-  ``STATUS.PIX_RESET`` is set.
+* any write to ``CONTROL`` while a commit is pending or while
+  ``STATUS.PIX_RESET`` is set. The response is decided in the address
+  phase, before the write data is seen, so ``CLEAR_STATUS`` must wait too.
 
 Unmapped addresses read as zero, ignore writes and answer OKAY, as do
 read-only registers when written.
