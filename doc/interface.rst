@@ -146,9 +146,9 @@ port                   dir    width  function
 ``bist_data_out``      out    64     read data
 =====================  =====  =====  ===============================================
 
-Both ready outputs are registers. They are low from the second rising
-edge after ``bist_en`` is first sampled high until ``bist_en`` is sampled
-low again. The BIST controller
+Both ready outputs are registers. They are low from the rising edge
+after the one that first samples ``bist_en`` high until ``bist_en`` is
+sampled low again. The BIST controller
 raises ``bist_en`` at least four cycles before its first access, keeps it
 high until four cycles after its last, and accesses only a stopped
 channel. A write goes to every selected macro. A read must select exactly

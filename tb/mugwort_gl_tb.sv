@@ -1,40 +1,4 @@
-// Self-checking top-level testbench of mugwort_gl, written from the specification and the
-// interface notes. Every run checks every output pixel against the reference model, its
-// latency in advancing cycles, the output hold and valid rules, the ready rules and the AHB
-// responses. The runs add these cases:
-//
-//   workload       back-to-back 1,920-pixel lines, several fields with out-of-gamut patches,
-//                  throughput figure and the activity for power
-//   idle           20,000 cycles with both streams idle between two fields
-//   formats        1080i with both field identities (vertical phases 0/1 and 2/3), then a
-//                  format change to 720p committed during the last 1080i field, with the
-//                  chroma of the first 720p field sent one field ahead
-//   gamut          out-of-gamut samples (Y=940 Cb=560 Cr=512, Y=64 Cr=680), full-saturation
-//                  colors with a 45-degree hue rotation, a gray ramp over every sample value
-//                  from -2048 to 2047 (per-product rounding), random pixels, other knee and
-//                  gamut settings
-//   gaps           gaps inside lines: latency in advancing cycles, no repeated pixel in a gap,
-//                  vout_valid low in frozen cycles, GAP, DROPPED and LINE_ERROR
-//   chroma_timing  the chroma line window: chroma as early as allowed (one field ahead) and
-//                  as late as allowed, with the ready rules asserted
-//   commit         register map, the commit on a stopped channel with the next write answered
-//                  once COMMIT_PENDING clears, staged writes while pending, a commit during a
-//                  long idle gap (field-start load through closed coarse gates), a commit
-//                  during a field
-//   reset_pix      rst_pix_n alone at its minimum length within the last six lines of a field
-//                  with an uncommitted staged set, a commit during the pixel reset, a transfer
-//                  on each stream and an AHB access in the first cycle after the reset
-//   reset_fab      rst_fab_n alone in mid-traffic, an AHB write and read in the first cycle
-//                  after it, and the reset swept over a commit and over a counter transfer
-//                  (resets against held data)
-//   reset_both     both resets together from mid-traffic, and rst_pix_n swept over a commit
-//                  and over a counter transfer
-//   bist           every address of the five macros with masks, the three-edge read latency,
-//                  both readies low, coarse gates open in BIST
-//   random         random geometry, coefficients, gaps, chroma timing and commits
-//
-// The decimation latency is checked in every run against L = 35 + (T-1)/2 + ceil((T+1)/6),
-// with T read from PARAMS.
+// Self-checking top-level testbench, written from the specification and the interface notes.
 `timescale 1ns/1ps
 
 module mugwort_gl_tb;
@@ -240,6 +204,7 @@ module mugwort_gl_tb;
   bit advance_prev = 1'b1;
   longint advance_total = 0;
   bit bist_prev = 1'b0;
+  int bist_high = 0;               // falling edges in a row with bist_en high
   bit held_known = 1'b0;
   logic [22:0] held_output;
 
@@ -286,6 +251,7 @@ module mugwort_gl_tb;
       drive_chroma(vin_c_ready === 1'b1);
     end
     bist_prev = bist_en;
+    bist_high = bist_en ? bist_high + 1 : 0;
   end
 
   function automatic void pixel_reset_begin();
@@ -411,7 +377,9 @@ module mugwort_gl_tb;
     int line;
     video_field f;
     bist_on = bist_en || bist_prev;
-    if (bist_en && bist_prev && (vin_y_ready || vin_c_ready)) fail("a ready output is high while bist_en is high");
+    // bist_en is first sampled one rising edge after the first falling edge that sees it,
+    // and the readies are low from the second rising edge after that
+    if (bist_en && bist_high >= 2 && (vin_y_ready || vin_c_ready)) fail("a ready output is high while bist_en is high");
 
     // chroma: the line start is held until its slot is free, then the line runs
     if (vin_c_ready && chroma_current_field >= 0 && !slot_free(chroma_current_field, chroma_current_line)) begin
@@ -1188,6 +1156,14 @@ module mugwort_gl_tb;
     run_field(f);
     reg_read(ADDR_STATUS, status);
     if (status[4:2] != 3'b001) fail($sformatf("STATUS reads %08h after gaps alone", status));
+
+    // A one-cycle gap after each of the first 64 pixels of every line freezes the first
+    // pixel of the field, the first pixel of each line and the last one of the line before
+    // once at every stage, so each sideband flag has to hold through a frozen cycle.
+    f = natural_field(1280, 10, 1, 20);
+    for (int line = 0; line < 10; line++)
+      for (int column = 0; column < 64; column++) f.luma_gap_after[line * 1280 + column] = 1;
+    run_field(f);
   endtask
 
   // CHROMA TIMING
@@ -1604,6 +1580,10 @@ module mugwort_gl_tb;
   task automatic test_bist();
     logic [63:0] data;
     logic [63:0] mask;
+    logic [31:0] status;
+    video_field f;
+    real reset_time;
+    longint give_up;
     use_geometry(640, 10);
     run_field(natural_field(640, 10, 0, 20));
 
@@ -1644,6 +1624,52 @@ module mugwort_gl_tb;
     bist_en = 1'b0;
     bist_select = '0;
     wait_pix(6);
+
+    // scan mode with scan_en low: the pixel reset bypasses its synchronizer
+    pix_drive_point();
+    scan_mode = 1'b1;
+    wait_fab(4);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_PIX_RESET]) fail("STATUS.PIX_RESET set in scan mode with rst_pix_n high");
+    pix_drive_point();
+    reset_time = $realtime;
+    rst_pix_n = 1'b0;
+    wait_fab(4);
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_PIX_RESET]) fail("STATUS.PIX_RESET clear in scan mode with rst_pix_n low");
+    pixel_reset_hold(reset_time);
+    wait_status_clear(STATUS_PIX_RESET, 10);
+
+    // Chroma lines 0 to 4 go to the five macros in turn, but scan mode holds every macro
+    // disabled, so the words written over BIST above must read back unchanged.
+    f = natural_field(128, 10, 0, 0);
+    queue_field(f);
+    chroma_allowed = f.serial + 1;
+    give_up = pix_cycle + 2000;
+    while (f.chroma_done_cycle[4] < 0 && pix_cycle < give_up) @(negedge clk_pix);
+    if (f.chroma_done_cycle[4] < 0) fail("chroma lines 0 to 4 not taken in scan mode");
+    wait_pix(8);
+    pix_drive_point();
+    scan_mode = 1'b0;
+
+    pix_drive_point();
+    bist_en = 1'b1;
+    bist_expected_known = 1'b0;
+    repeat (5) bist_cycle(0, 0, 0, 0, '0, '0);
+    for (int m = 0; m < 5; m++)
+      for (int address = 0; address < 512; address++)
+        bist_cycle(0, 1, 1 << m, address, '0, '0);
+    repeat (5) bist_cycle(0, 0, 0, 0, '0, '0);
+    pix_drive_point();
+    bist_en = 1'b0;
+    bist_select = '0;
+    wait_pix(6);
+
+    // drop the chroma of the field that never started
+    pix_drive_point();
+    pixel_reset_now();
+    wait_status_clear(STATUS_PIX_RESET, 10);
+    use_geometry(640, 10);
     run_field(natural_field(640, 10, 1, 20));
   endtask
 
