@@ -225,8 +225,10 @@ Stages and latency
 Every arithmetic stage holds at most one row of products: up to three
 12x14 products, each with its own rounding carry, summed and saturated.
 That leaves about 7 ns of logic after clock-to-output, setup, uncertainty
-and OCV at the slow corner. Luma enters at stage 0 and leaves from stage
-``L - 1``.
+and OCV at the slow corner. Inside each unit the worst paths of its
+arithmetic stages must end within 20% of the period (1.667 ns) of each
+other, so stages are cut to balance, not just to fit. Luma enters at
+stage 0 and leaves from stage ``L - 1``.
 
 =================================  =========================  ==================
 stage group                        unit                       cycles
@@ -493,7 +495,14 @@ and for the load strobe. The line store's own gates also open while BIST
 is on, and each SRAM's gate for its ``bist_select`` bit. With ``vin_y_valid``
 low only the trunk to the coarse gates, the flow control registers and
 leakage remain. All gates are ``sg13g2_slgcp_1`` cells behind
-``mg_clock_gate``, with ``scan_en`` on the test enable.
+``mg_clock_gate``. The test enable of every pixel gate is ``scan_en`` or
+the pixel reset, so each gated flop sees clock edges while its
+asynchronous reset is asserted, whatever state the gate latch powers up
+in. The fabric gates take ``scan_en`` alone.
+
+Standard-cell power over the 20,000-cycle idle run must be at most 15%
+of the workload's, and at least 90% of the flops must sit behind a clock
+gate.
 
 Scan uses mux-D flops: seven chains on ``clk_pix`` and one on
 ``clk_fab``, none ending on a synchronizer's first stage. ``scan_en``
