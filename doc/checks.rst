@@ -1,0 +1,273 @@
+Project checks
+==============
+
+The sign-off command judges timing, layout, DRC, LVS and the bench. A few
+targets of ``mugwort_gl`` lie outside it: the scan chains as a shift
+register, the control outputs after reset, idle power and clock gating,
+the balance of the arithmetic stages, the replicated advance registers,
+utilization against the frozen outline, and the empty TopMetal2. We
+measure these with our own short checks. Each prints its figures, writes
+them under ``build/checks/``, and exits non-zero on a miss or on anything
+it cannot read: a missing file, a section it cannot parse, a simulation
+that stops early, or a stage table entry that matches no register.
+
+Running the checks
+------------------
+
+The targets are in ``scripts/checks.mk`` and run from the repository root:
+
+* ``make checks`` runs all six checks, ``make check-scan`` and the like
+  one of them.
+* ``make checks-fail`` runs each check on one bad input and passes only
+  when every check rejects its input.
+* The layout checks take the database in ``LAYOUT_ODB``. By default this
+  is the latest stage of the flow (placement, clock tree, route, final)
+  whose database is not older than the stage before it, so that a stale
+  routed database is never taken for the current one. The final stage is
+  timed with its SPEF (``LAYOUT_SPEF``), earlier stages with parasitics
+  estimated from placement.
+* The reset check reads the synthesized netlist (``RESET_NETLIST``).
+
+Database scripts are OpenROAD Tcl and run in the router, which reads the
+flow's databases. Simulations run in the simulator in four states with
+the kit's cell models, no timing, and the SRAM's functional model. The
+tool commands are in ``tools/``. Every run is held to three threads
+(``CHECK_THREADS``), and the checks are meant to run one at a time.
+
+Limits
+------
+
+=====================================  ===========================================
+figure                                 limit
+=====================================  ===========================================
+scan chain delay                       exactly the listed chain length, inverted
+                                       only with an odd number of inverters
+control outputs after reset            known in every cycle of the 64 watched
+idle power, standard cells             at most 15% of the workload's
+flops behind clock gates               at least 90%
+stage spread within a unit             at most 20% of the 8.333 ns period (1.667 ns)
+advance copies                         ten, each with loads, each in its own unit
+utilization at placement               54% +- 1%
+shapes on TopMetal2 (and TopVia2)      none
+=====================================  ===========================================
+
+Scan shift
+----------
+
+The netlist is written from the database, and each chain is traced from
+``scan_in[k]`` through the scan data pins to ``scan_out[k]``. The trace
+must follow the flop order of ``scan_chains.tsv`` and counts the inverters
+that repair left in the chain. Buffers and hold delay cells pass. The
+simulation holds ``scan_en`` and ``scan_mode`` high with both clocks at
+40 ns and the resets released, shifts random bits into all eight chains
+for twice the longest chain plus 64 cycles, and looks for the pattern at
+``scan_out[k]``. A chain passes when the pattern appears after exactly its
+listed length. An inverted pattern is accepted only if the chain holds an
+odd number of inverters. On a miss the bench searches every delay and
+both polarities and reports the delay it found.
+
+The bad input is the netlist with two flops of chain 2 (positions 100 and
+300) trading scan inputs. The chain is cut to 379 flops and the flops in
+between form a loop. The check reports chain 2 seen after 379 cycles
+instead of 579 and fails.
+
+Control outputs after reset
+---------------------------
+
+The synthesized netlist starts from all X. Every input except the resets
+holds an idle value (``scan_en`` and ``scan_mode`` low, no valid, AHB
+idle with ``ahb_hready`` high). After four cycles both resets are
+asserted together, ``rst_pix_n`` for 16 ``clk_pix`` cycles and
+``rst_fab_n`` for 8 ``clk_fab`` cycles, released on a ``clk_fab`` edge.
+From then on the eight control outputs (``vin_y_ready``, ``vin_c_ready``,
+``vout_valid``, ``vout_line_start``, ``vout_field_start``, ``vout_field``,
+``ahb_hreadyout``, ``ahb_hresp``) are sampled on 64 falling edges of
+``clk_pix`` and must never be X or Z.
+
+Note that every pixel clock gate is held open during the pixel reset, so
+a flop that loses its reset still loads a known value within the reset,
+unless it holds its own value. With the reset of each of 259 control
+registers of the flow, line store, register bank and output tied off in
+turn, only three left an output unknown. The check therefore finds a
+missing reset only on registers that hold themselves. The bad input is one
+of them, bit 1 of the chroma field counter, which holds while no chroma
+arrives. ``vin_y_ready`` is then unknown in 61 of the 64 cycles and the
+check fails.
+
+Idle power and clock gating
+---------------------------
+
+The netlist of the database runs in a harness of its own
+(``tests/power/``). After both resets it sets ``LINES`` to 10 over AHB
+and commits, then sends one field of 1,920 x 10 pixels with chroma ahead
+of luma: a luma ramp and smooth chroma with noise, and saturated chroma
+patches that keep the knee and the re-check busy. The luma stream starts
+in cycle 2,600 and never stalls, which the harness checks. Two windows
+are dumped as VCD, each by its own run:
+
+* the work window, 1,920 cycles from cycle 6,600, in the third and fourth
+  lines,
+* the idle window, the 20,000 cycles after the last accepted pixel, with
+  both valid inputs low. The drain of the pipeline and the counter
+  transfer fall inside it, as in the bench's idle run.
+
+Each dump is read back with ``read_vcd`` at the typical corner
+(1.20 V, 25 C), and ``report_power``'s totals less the macro group give
+the standard-cell power. The SRAM macros are left out. Every pin of the
+design must receive activity from the dump. The work dump is about
+300 MB.
+
+For the share of gated flops each flop's clock pin is traced back to its
+port through buffers, inverters and clock gates. A flop counts as gated
+when its path passes an ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. A path
+through any other cell stops the check.
+
+The bad input is a work window without video (the harness's
+``+idle_only=1``), which gives a ratio of about 107% and fails.
+
+Stage spread
+------------
+
+``scripts/arithmetic_stages.tsv`` names every arithmetic stage of the
+eight datapath units and the registers that capture its result, taken
+from each unit's RTL. Registers that only carry luma or the sideband
+along are left out. The decimation rows are for ``DECIM_TAPS = 11``, with
+two product stages. From 13 taps on the decimator has three or four, and
+the table needs a row for each. A row that matches no register stops the
+check.
+
+For each stage the worst setup path into its registers is found in mode
+func at the slow corner (1.08 V, 125 C) with the functional constraints.
+The spread of a unit is the largest minus the smallest worst slack among
+its stages. Slack rather than arrival is used, because once the clock tree
+is built each stage gate adds its own latency to the arrival. The table
+is written to ``build/checks/stage_spread.txt``. A unit with one
+arithmetic stage (the horizontal interpolator, the color matrix) has no
+spread.
+
+The bad input is the stage table with the knee's ratio stage pointed at
+``ratio_y``, which only carries luma. Its worst slack is 7.3 ns, the
+knee's spread grows to 7.0 ns, and the check fails.
+
+Replicated registers
+--------------------
+
+Flops are grouped when they have the same data source and polarity (found
+back through buffers and inverters), the same clock (back to its gate or
+port) and the same reset value. Each group is listed in
+``build/checks/replicated.txt`` with each copy's direct fanout, its loads
+(input pins reached through buffers and inverters, scan data inputs left
+out), the units whose registers and clock gates lie in its fanout cone,
+and the loads that one register would carry for the whole group. The ten
+advance copies of ``mg_flow`` must all be found, each with loads, each
+reaching its own unit only. The knee's and the re-check's copies also
+reach the flow's correction counters, through the pulse that counts a
+corrected pixel, and that is allowed. The ten unreplicated registers with
+the most loads are listed for comparison.
+
+The other groups found are equal by arithmetic, not copies made for load:
+bit 0 of each knee magnitude equals bit 0 of its difference, and the top
+bits of the re-check's matrix sums and of the decimator's first partial
+sum are sign copies. Synthesis keeps them because every register keeps
+its name.
+
+The bad input is the netlist with the knee's advance copy left without
+its output. The copy shows no loads and the check fails.
+
+Utilization and TopMetal2
+-------------------------
+
+Utilization is the area of the standard cells (fill and decap cells left
+out) and the macros over the core area. It is reported for every stage
+database present, marked where a stage is older than the one before, and
+held to 54% +- 1% at placement only.
+
+The TopMetal2 check reads the DEF (the flow's final DEF for the final
+stage, otherwise one written from the database) and counts wires, vias
+with a TopMetal2 shape, pins and fills on the layer. Vias come from the
+DEF's own via section and the technology LEF. Tracks and blockages are
+not drawn, so they are not counted. Once the final GDS exists, KLayout
+counts every shape on GDS layer 134 (TopMetal2) and 133 (TopVia2) below
+the top cell, macros included.
+
+The bad input is the DEF with one TopMetal2 strap added to the supply
+grid. The check counts it and fails.
+
+Clock slew
+----------
+
+Neither mode's constraints limit the slew on clock paths
+(``set_max_transition -clock_path``), so we measure no clock slew of our
+own. If a limit is added, a check of the slew at every clock tree pin at
+each corner and mode is needed with it.
+
+Figures at placement
+--------------------
+
+Measured on the placed database with ``DECIM_TAPS = 11``.
+
+===============================  ==============================================
+check                            figure
+===============================  ==============================================
+scan shift                       8 chains (579 x 5, 580 x 2, 695), each seen
+                                 after exactly its length, none inverted (2 to
+                                 34 inverters a chain, all even)
+control outputs after reset      8 of 8 known (6 unknown before the resets)
+idle power                       0.287 mW idle against 28.17 mW work, 1.02%
+flops behind clock gates         4,671 of 4,750 (98.3%), clk_pix 4,002 of
+                                 4,055 and clk_fab 669 of 695
+stage spread                     largest in the proc amp, 1.361 ns (luma
+                                 0.888, Cb products 2.043, Cr products and
+                                 sums 0.682 ns slack). Knee 1.106, re-check
+                                 0.710, others below 0.2 ns
+advance copies                   10, 333 loads as one register, 1 to 126 a
+                                 copy (re-check 126, decimator 88, knee 61)
+utilization                      54.04% (floorplan 52.41%)
+TopMetal2                        nothing in the placed DEF
+===============================  ==============================================
+
+On the routed database of the same run (clock tree included, parasitics
+estimated from placement) idle power rises to 1.08 mW against 33.89 mW,
+3.2%, because the buffers of the clock tree now toggle in the idle
+window. The proc amp's spread grows to 1.455 ns, and utilization is
+54.77%. The final database of the run before, timed with its SPEF, gives
+a proc amp spread of 1.384 ns, an idle ratio of 3.3%, and nothing on
+TopMetal2 in its DEF or GDS.
+
+Failure tests
+-------------
+
+===========================  =============================================  ========
+check                        bad input                                      outcome
+===========================  =============================================  ========
+scan shift                   two flops of chain 2 trade scan inputs         rejected
+control outputs after reset  no reset on bit 1 of the chroma field counter  rejected
+idle power                   a work window without video                    rejected
+stage spread                 the knee's ratio stage pointed at ``ratio_y``  rejected
+replicated registers         the knee's advance copy without its output     rejected
+utilization and TopMetal2    a TopMetal2 strap in the DEF                   rejected
+===========================  =============================================  ========
+
+Run times
+---------
+
+With three threads, on the placed database: scan shift 1.4 s, reset
+0.2 s, idle power 68 s (two simulations of 8,500 and 41,800 cycles and
+two power reports), stage spread 0.6 s, replicated registers 0.2 s,
+utilization and TopMetal2 2 s. All six took 69 s on the placed database
+and 73 s on the routed one, and the six failure tests 26 s and 34 s.
+
+Not covered
+-----------
+
+* The power windows are short against a real field, and the picture is
+  synthetic. Idle power rests on the typical corner only.
+* The utilization limit covers the placed database only. Later stages
+  are reported.
+* The gated-flop count takes a flop as gated when a gate lies on its
+  clock path. It does not check that the gate's enable ever closes.
+* The idle ratio sits far below its limit, so one coarse gate held open
+  does not fail the check. With the re-check's coarse gate tied open, the
+  final database of the earlier run went from 3.3% to 5.2%.
+* The reset check sees a missing reset only on registers that hold their
+  own value, as described above.

@@ -1,0 +1,249 @@
+include tools/checks.mk
+
+# The including makefile keeps its own default goal.
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 3
+
+# LAYOUT UNDER CHECK
+# The latest stage of the flow whose database is not older than the one
+# before it, so that a stale routed database is never taken for the
+# current one. LAYOUT_ODB=... checks another.
+LAYOUT_STAGES := 3_place 4_cts 5_route 6_final
+LAYOUT_ODB ?= $(shell previous=; for stage in $(LAYOUT_STAGES); do \
+  file=$(ORFS_RESULTS)/$$stage.odb; [ -f $$file ] || break; \
+  [ -z "$$previous" ] || [ ! $$file -ot $$previous ] || break; previous=$$file; done; echo $$previous)
+LAYOUT_SPEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.spef)
+SCAN_CHAINS ?= $(ORFS_RESULTS)/scan_chains.tsv
+SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout
+.PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
+
+checks: $(CHECKS)
+checks-fail: $(addsuffix -fails,$(CHECKS))
+$(CHECKS) $(addsuffix -fails,$(CHECKS)): THREADS = $(CHECK_THREADS)
+
+layout_given = test -n "$(LAYOUT_ODB)" || { echo "no database of the flow in $(ORFS_RESULTS)"; exit 1; }
+
+# SCAN SHIFT
+# The netlist of the database is shifted through in the simulator. Each
+# chain must show its pattern after exactly its listed length, inverted only
+# where its path holds an odd number of inverters.
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+define scan_netlist
+mkdir -p $(SCAN_DIR)
+@$(layout_given)
+ODB=$(LAYOUT_ODB) NETLIST=$(SCAN_DIR)/netlist.v CHAINS=$(SCAN_CHAINS) CHAIN_TABLE=$(SCAN_DIR)/chains.tsv \
+  $(PNR_RUN) scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+endef
+
+# $(1) netlist, $(2) log
+define scan_shift
+$(call sim_run,scan_shift_tb) $(SIM_MODELS) $(1) tests/scan/scan_shift_tb.sv \
+  $$(awk -F'\t' 'NR > 1 { printf " +length_%s=%s +inverted_%s=%d", $$1, $$2, $$1, $$3 % 2 }' $(SCAN_DIR)/chains.tsv) \
+  > $(2) 2>&1; status=$$?; grep '^SCAN' $(2) || tail -5 $(2); \
+  test $$status -eq 0 && test $$(grep -c '^SCAN chain .* PASS$$' $(2)) -eq 8
+endef
+
+check-scan:
+	$(scan_netlist)
+	@echo "scan shift on $(LAYOUT_ODB)"
+	$(call scan_shift,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/shift.log)
+
+# Two flops of chain 2 trade scan inputs, which cuts the chain short and
+# leaves the flops between them in a loop.
+check-scan-fails:
+	$(scan_netlist)
+	python3 scripts/netlist_edit.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/swapped.v swap \
+	  "$$(awk -F'\t' '$$1 == 2 && $$2 == 100 { print $$3 }' $(SCAN_CHAINS))" \
+	  "$$(awk -F'\t' '$$1 == 2 && $$2 == 300 { print $$3 }' $(SCAN_CHAINS))" SCD
+	! { $(call scan_shift,$(SCAN_DIR)/swapped.v,$(SCAN_DIR)/swapped.log); }
+	grep -q '^SCAN chain 2 .* FAIL$$' $(SCAN_DIR)/swapped.log
+	@echo "the shift simulation rejects the swapped chain, as it must"
+
+# CONTROL OUTPUTS AFTER RESET
+# The synthesized netlist starts unknown, gets both resets for their
+# minimum lengths, and must then show every control output known.
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_NETLIST ?= $(NETLIST)
+
+# $(1) netlist, $(2) log
+define reset_run
+$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) tests/scan/reset_x_tb.sv > $(2) 2>&1; \
+  status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
+  test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 8
+endef
+
+check-reset:
+	mkdir -p $(RESET_DIR)
+	test -f $(RESET_NETLIST) || { echo "no synthesized netlist $(RESET_NETLIST)"; exit 1; }
+	$(call reset_run,$(RESET_NETLIST),$(RESET_DIR)/reset.log)
+
+# Every gate is held open during reset, so a flop without reset still
+# loads a known value unless it holds itself. The chroma field counter does
+# while no chroma arrives, and without its reset vin_y_ready stays unknown.
+check-reset-fails:
+	mkdir -p $(RESET_DIR)
+	python3 scripts/netlist_edit.py $(RESET_NETLIST) $(RESET_DIR)/untied.v tie 'u_line_store.chroma_field_q[1]$$_DFFE_PP0P_' RESET_B 1
+	! { $(call reset_run,$(RESET_DIR)/untied.v,$(RESET_DIR)/untied.log); }
+	grep -q '^RESET vin_y_ready .* FAIL$$' $(RESET_DIR)/untied.log
+	@echo "the reset check rejects the flop without reset, as it must"
+
+# IDLE POWER
+# The database's netlist runs one field of video and then 20,000 idle
+# cycles. Each window's activity is dumped by its own run and read back at
+# the typical corner.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_WINDOWS = +work_start=6600 +work_cycles=1920 +idle_cycles=20000
+POWER_LIMITS = IDLE_RATIO_LIMIT=0.15 GATED_SHARE_LIMIT=0.90
+
+define power_netlist
+mkdir -p $(POWER_DIR)
+@$(layout_given)
+ODB=$(LAYOUT_ODB) NETLIST=$(POWER_DIR)/netlist.v $(PNR_RUN) scripts/layout_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+  || { tail -5 $(POWER_DIR)/netlist.log; exit 1; }
+endef
+
+# $(1) window, $(2) dump, $(3) more plusargs
+define power_run
+$(call sim_run,power_tb) $(SIM_MODELS) $(POWER_DIR)/netlist.v tests/power/power_tb.sv $(POWER_WINDOWS) \
+  +window=$(1) +vcd=$(2) $(3) > $(2:.vcd=.log) 2>&1 || { tail -5 $(2:.vcd=.log); exit 1; }
+grep '^POWER' $(2:.vcd=.log)
+endef
+
+# $(1) work dump, $(2) report
+define power_report
+rm -f $(2); ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC_FUNC_FILE=$(SDC_FUNC) VCD_SCOPE=power_tb/dut \
+  WORK_VCD=$(1) IDLE_VCD=$(POWER_DIR)/idle.vcd REPORT=$(2) $(POWER_LIMITS) \
+  $(PNR_RUN) scripts/idle_power.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
+  cat $(2) 2>/dev/null || tail -5 $(2:.txt=.log); exit $$status
+endef
+
+check-power:
+	$(power_netlist)
+	@echo "idle power on $(LAYOUT_ODB)"
+	$(call power_run,work,$(POWER_DIR)/work.vcd)
+	$(call power_run,idle,$(POWER_DIR)/idle.vcd)
+	$(call power_report,$(POWER_DIR)/work.vcd,$(POWER_DIR)/idle_power.txt)
+
+# A work window without video is as idle as the idle window.
+check-power-fails:
+	$(power_netlist)
+	$(call power_run,work,$(POWER_DIR)/work_without_video.vcd,+idle_only=1)
+	$(call power_run,idle,$(POWER_DIR)/idle.vcd)
+	! ( $(call power_report,$(POWER_DIR)/work_without_video.vcd,$(POWER_DIR)/without_video.txt) )
+	grep -q '^idle / work, standard cells .* FAIL$$' $(POWER_DIR)/without_video.txt
+	@echo "the power check rejects a workload without video, as it must"
+
+# ARITHMETIC STAGE SPREAD
+# Within each unit the worst setup paths of the arithmetic stages listed in
+# scripts/arithmetic_stages.tsv must lie within 20% of the pixel period of
+# each other, at the slow corner.
+STAGES_DIR := $(CHECKS_DIR)/stages
+STAGE_TABLE := scripts/arithmetic_stages.tsv
+
+# $(1) stage table, $(2) report
+define stage_spread
+rm -f $(2); ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC_FUNC_FILE=$(SDC_FUNC) STAGES=$(1) SPREAD_LIMIT=0.20 REPORT=$(2) \
+  $(PNR_RUN) scripts/stage_spread.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
+  cat $(2) 2>/dev/null; tail -1 $(2:.txt=.log); exit $$status
+endef
+
+check-stages:
+	mkdir -p $(STAGES_DIR)
+	@$(layout_given)
+	$(call stage_spread,$(STAGE_TABLE),$(CHECKS_DIR)/stage_spread.txt)
+
+# The knee's ratio stage is pointed at ratio_y, which only carries the luma
+# along, so the knee's spread grows to most of the period.
+check-stages-fails:
+	mkdir -p $(STAGES_DIR)
+	@$(layout_given)
+	sed 's/\tu_knee\.ratio_w\*$$/\tu_knee.ratio_y*/' $(STAGE_TABLE) > $(STAGES_DIR)/regrouped.tsv
+	! cmp -s $(STAGE_TABLE) $(STAGES_DIR)/regrouped.tsv
+	! ( $(call stage_spread,$(STAGES_DIR)/regrouped.tsv,$(STAGES_DIR)/regrouped.txt) )
+	grep -A8 '^mg_knee' $(STAGES_DIR)/regrouped.txt | grep -q '^ *spread, .* FAIL$$'
+	@echo "the stage spread check rejects the regrouped knee, as it must"
+
+# REPLICATED REGISTERS
+# Registers that are equal by construction, with each copy's loads and the
+# loads that one register would carry. The ten advance copies must all be
+# there, each driving its own unit.
+REPLICATED_DIR := $(CHECKS_DIR)/replicated
+
+# $(1) source as a variable assignment, $(2) report
+define replicated
+rm -f $(2); $(1) REPORT=$(2) $(PNR_RUN) scripts/replicated.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
+  cat $(2) 2>/dev/null; tail -1 $(2:.txt=.log); exit $$status
+endef
+
+check-replicated:
+	mkdir -p $(REPLICATED_DIR)
+	@$(layout_given)
+	$(call replicated,ODB=$(LAYOUT_ODB),$(CHECKS_DIR)/replicated.txt)
+
+# The knee's advance copy loses its output, so it drives nothing.
+check-replicated-fails:
+	mkdir -p $(REPLICATED_DIR)
+	@$(layout_given)
+	ODB=$(LAYOUT_ODB) NETLIST=$(REPLICATED_DIR)/netlist.v $(PNR_RUN) scripts/layout_netlist.tcl \
+	  > $(REPLICATED_DIR)/netlist.log 2>&1 || { tail -5 $(REPLICATED_DIR)/netlist.log; exit 1; }
+	python3 scripts/netlist_edit.py $(REPLICATED_DIR)/netlist.v $(REPLICATED_DIR)/unloaded.v open 'u_flow.advance_knee$$_DFF_PP1_' Q
+	! ( $(call replicated,NETLIST=$(REPLICATED_DIR)/unloaded.v,$(REPLICATED_DIR)/unloaded.txt) )
+	grep -q '^ *u_flow\.advance_knee.* 0 .* FAIL$$' $(REPLICATED_DIR)/unloaded.txt
+	@echo "the replication check rejects the copy that drives nothing, as it must"
+
+# UTILIZATION AND TOPMETAL2
+# Utilization is reported at every stage present and held to the outline's
+# 54 +- 1% at placement. Nothing may be drawn on TopMetal2, which belongs to
+# the chip grid, in the DEF and, once it exists, the GDS.
+LAYOUT_DIR := $(CHECKS_DIR)/layout
+UTILIZATION_STAGES := 2_floorplan $(LAYOUT_STAGES)
+LAYOUT_DEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.def)
+LAYOUT_GDS ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(wildcard $(ORFS_RESULTS)/6_final.gds))
+CHECK_DEF = $(or $(LAYOUT_DEF),$(LAYOUT_DIR)/layout.def)
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+define layout_def
+mkdir -p $(LAYOUT_DIR)
+@$(layout_given)
+$(if $(LAYOUT_DEF),,ODB=$(LAYOUT_ODB) DEF=$(LAYOUT_DIR)/layout.def $(PNR_RUN) flow/write_def.tcl \
+  > $(LAYOUT_DIR)/layout_def.log 2>&1 || { tail -5 $(LAYOUT_DIR)/layout_def.log; exit 1; })
+endef
+
+check-layout:
+	$(layout_def)
+	@previous=; { printf "%-12s %8s %14s %12s %14s %9s\n" stage cells "cells um2" "macros um2" "core um2" utilization; \
+	for stage in $(UTILIZATION_STAGES); do \
+	  file=$(ORFS_RESULTS)/$$stage.odb; \
+	  if [ ! -f $$file ]; then echo "$$stage not present"; continue; fi; \
+	  note=; if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then note="   older than the stage before"; fi; \
+	  target=; if [ $$stage = 3_place ]; then target="54 1"; fi; \
+	  if ODB=$$file TARGET="$$target" $(PNR_RUN) scripts/utilization.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1; \
+	  then echo "$$(tail -1 $(LAYOUT_DIR)/$$stage.log)$$note"; \
+	  else echo "$$stage FAIL: $$(tail -1 $(LAYOUT_DIR)/$$stage.log)"; fi; \
+	  previous=$$file; \
+	done; } | tee $(CHECKS_DIR)/utilization.txt; \
+	test -f $(ORFS_RESULTS)/3_place.odb || { echo "no placed database"; exit 1; }; \
+	! grep -q FAIL $(CHECKS_DIR)/utilization.txt
+	@echo "TopMetal2 in $(CHECK_DEF) $(LAYOUT_GDS)"
+	$(PYTHON_EXE) scripts/top_metal2.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS))
+
+# A strap of the supply grid is drawn on TopMetal2.
+check-layout-fails:
+	$(layout_def)
+	awk '/^SPECIALNETS/ { grid = 1 } grid && !done && /\+ ROUTED / { print; \
+	  print "      NEW TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 300000 100000 )"; done = 1; next } { print }' \
+	  $(CHECK_DEF) > $(LAYOUT_DIR)/top_metal2.def
+	! cmp -s $(CHECK_DEF) $(LAYOUT_DIR)/top_metal2.def
+	! $(PYTHON_EXE) scripts/top_metal2.py --def $(LAYOUT_DIR)/top_metal2.def --lef $(TECH_LEF) > $(LAYOUT_DIR)/top_metal2.log 2>&1
+	cat $(LAYOUT_DIR)/top_metal2.log
+	grep -q '^DEF SPECIALNETS .* 1 shapes .* FAIL$$' $(LAYOUT_DIR)/top_metal2.log
+	@echo "the TopMetal2 check rejects the strap, as it must"
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,99 @@
+source [file dirname [info script]]/layout_common.tcl
+
+set source [read_layout typ]
+set parasitics [time_layout]
+set block [ord::get_db_block]
+set ratio_limit [need_env IDLE_RATIO_LIMIT]
+set gated_limit [need_env GATED_SHARE_LIMIT]
+set report [open [need_env REPORT] w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+}
+say "Idle power and clock gating, $source, typical corner, $parasitics"
+
+# GATED FLOPS
+proc clock_path {inst} {
+  set iterm [$inst findITerm CLK]
+  set gates 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_source [$iterm getNet]]
+    if {$driver eq ""} { error "the clock of [$inst getName] has no driver" }
+    if {[is_port $driver]} { return [list [$driver getName] $gates] }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[is_clock_gate $master]} {
+      incr gates
+      set iterm [[$driver getInst] findITerm CLK]
+    } elseif {[is_buffer $master] || [is_inverter $master]} {
+      set iterm [[$driver getInst] findITerm A]
+    } else {
+      error "the clock of [$inst getName] passes $master [[$driver getInst] getName]"
+    }
+  }
+  error "the clock of [$inst getName] is deeper than 64 cells"
+}
+
+set flops {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![is_flop [[$inst getMaster] getName]]} continue
+  lassign [clock_path $inst] port gates
+  dict incr flops $port
+  if {$gates > 0} { dict incr gated $port }
+}
+set all_flops 0
+set all_gated 0
+say ""
+say [format "%-10s %8s %8s %8s" clock flops gated share]
+foreach port [lsort [dict keys $flops]] {
+  set count [dict get $flops $port]
+  set behind [expr {[dict exists $gated $port] ? [dict get $gated $port] : 0}]
+  say [format "%-10s %8d %8d %7.1f%%" $port $count $behind [expr {100.0 * $behind / $count}]]
+  incr all_flops $count
+  incr all_gated $behind
+}
+if {$all_flops == 0} { error "no flops found" }
+set share [expr {double($all_gated) / $all_flops}]
+say [format "%-10s %8d %8d %7.1f%%" all $all_flops $all_gated [expr {100.0 * $share}]]
+
+# POWER BY WINDOW
+# The SRAM macros are left out, because the limit is on standard cells.
+set scope [need_env VCD_SCOPE]
+set power {}
+foreach window {work idle} {
+  set dump [need_file [need_env [string toupper $window]_VCD]]
+  read_vcd -scope $scope $dump
+  sta::with_output_to_variable text { report_activity_annotation }
+  if {![regexp -line {^unannotated\s+([0-9]+)} $text -> unannotated]} { error "no annotation summary after reading $dump" }
+  if {$unannotated != 0} { error "$unannotated pins have no activity from $dump" }
+  set values [sta::design_power [sta::cmd_scene]]
+  if {[llength $values] != 24} { error "unexpected power summary: $values" }
+  lassign [lrange $values 0 3] internal switching leakage total
+  lassign [lrange $values 16 19] macro_internal macro_switching macro_leakage macro_total
+  set pad_total [lindex $values 23]
+  dict set power $window [list \
+    [expr {$internal - $macro_internal}] [expr {$switching - $macro_switching}] \
+    [expr {$leakage - $macro_leakage}] [expr {$total - $macro_total - $pad_total}] $macro_total]
+}
+
+# RATIO
+say ""
+say [format "%-8s %12s %12s %12s %12s %12s" window "internal mW" "switching mW" "leakage mW" "cells mW" "SRAMs mW"]
+foreach window {work idle} {
+  say [format "%-8s %12.4f %12.4f %12.4f %12.4f %12.4f" $window {*}[lmap value [dict get $power $window] {expr {$value * 1e3}}]]
+}
+
+set work [lindex [dict get $power work] 3]
+set idle [lindex [dict get $power idle] 3]
+if {$work <= 0} { error "no standard-cell power in the work window" }
+set ratio [expr {$idle / $work}]
+set failures 0
+say ""
+set pass [expr {$ratio <= $ratio_limit}]
+if {!$pass} { incr failures }
+say [format "idle / work, standard cells   %6.2f%%   limit %.0f%%   %s" [expr {100.0 * $ratio}] [expr {100.0 * $ratio_limit}] [expr {$pass ? "PASS" : "FAIL"}]]
+set pass [expr {$share >= $gated_limit}]
+if {!$pass} { incr failures }
+say [format "flops behind clock gates      %6.2f%%   limit %.0f%%   %s" [expr {100.0 * $share}] [expr {100.0 * $gated_limit}] [expr {$pass ? "PASS" : "FAIL"}]]
+close $report
+if {$failures} { exit 1 }

@@ -1,0 +1,77 @@
+source [file dirname [info script]]/layout_common.tcl
+
+# NETLIST
+set odb [need_file [need_env ODB]]
+read_db $odb
+set block [ord::get_db_block]
+write_verilog [need_env NETLIST]
+
+# LISTED CHAINS
+set listed {}
+set file [open [need_file [need_env CHAINS]]]
+if {[gets $file] ne "chain\tposition\tinstance\tclock"} { error "unexpected header in $::env(CHAINS)" }
+while {[gets $file line] >= 0} {
+  if {[llength [split $line \t]] != 4} { error "unreadable line in $::env(CHAINS): $line" }
+  lassign [split $line \t] chain position name
+  if {$position != [expr {[dict exists $listed $chain] ? [llength [dict get $listed $chain]] : 0}]} {
+    error "chain $chain is listed out of order at position $position"
+  }
+  dict lappend listed $chain $name
+}
+close $file
+
+# TRACE
+# Repair may leave buffers, delay cells and inverter pairs in a chain. The
+# inverters are counted, since an odd number turns the pattern over.
+proc scan_loads {net inverters} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_flop $master] && $pin eq "SCD"} {
+      lappend found [list flop $inst $inverters]
+    } elseif {[is_buffer $master]} {
+      lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] $inverters]
+    } elseif {[is_inverter $master]} {
+      lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] [expr {$inverters + 1}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverters] }
+  }
+  return $found
+}
+
+# CHAIN TABLE
+set table [open [need_env CHAIN_TABLE] w]
+puts $table "chain\tlength\tinverters"
+set chains [llength [dict keys $listed]]
+if {$chains != 8} { error "$chains chains listed, not 8" }
+for {set k 0} {$k < $chains} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL"} { error "no port scan_in\[$k\]" }
+  set net [$port getNet]
+  set inverters 0
+  set flops 0
+  while {1} {
+    set loads [scan_loads $net $inverters]
+    if {[llength $loads] != 1} {
+      error "chain $k forks or breaks after $flops flops, at [$net getName]"
+    }
+    lassign [lindex $loads 0] kind object inverters
+    if {$kind eq "port"} break
+    if {[$object getName] ne [lindex [dict get $listed $k] $flops]} {
+      error "chain $k holds [$object getName] at position $flops, not the listed [lindex [dict get $listed $k] $flops]"
+    }
+    incr flops
+    set net [[$object findITerm Q] getNet]
+  }
+  if {$object ne "scan_out\[$k\]"} { error "chain $k ends on $object" }
+  set length [llength [dict get $listed $k]]
+  if {$flops != $length} { error "chain $k has $flops flops in the database, $length listed" }
+  puts $table "$k\t$length\t$inverters"
+  puts "chain $k: $length flops, $inverters inverters, to $object"
+}
+close $table
