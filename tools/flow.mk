@@ -7,9 +7,18 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_EXE := /usr/local/bin/laypnr
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# unbounded it clocked the SRAMs 1.3 ns ahead of the other registers, past
+# the port skew limit. CTS_ARGS replaces the flow's own flags, so the cluster
+# limits of flow/config.mk are repeated here. The builder buffers long clock
+# wires by itself and takes no buffer distance under 40 rows.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -max_skew 0.3
+
 # The stock flow reads the netlist of our own synthesis step. Marking its
 # synthesis results as old keeps each make call from redoing every stage.
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
 ORFS_KEEP = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # EQUIVALENCE
@@ -32,3 +41,10 @@ cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; gre
 endef
 comma := ,
 space := $(empty) $(empty)
+
+# TOOL CHECK
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
