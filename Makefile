@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 THREADS ?= 4
-DECIM_TAPS ?= 15
+DECIM_TAPS ?= 11
 
 include tools/flow.mk
 
@@ -25,9 +25,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS) $(ORFS_KEEP)
 PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 
-.PHONY: FORCE all synth floorplan place cts route-global ci-flow check-placed check-floorplan check-floorplan-fails equiv-placed clean-flow
+.PHONY: FORCE all synth floorplan place cts route-global route final handoff signoff ci-flow check-placed check-floorplan check-floorplan-fails equiv-placed clean-flow
 
 all: place
+
+.DEFAULT_GOAL := all
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -81,14 +83,94 @@ $(FLOW_DIR)/placed_timing.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_timing.tc
 # CLOCK TREE AND GLOBAL ROUTE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/post_cts.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/report_clocks.tcl
 	$(ORFS) do-cts
 
 route-global: $(ORFS_RESULTS)/5_1_grt.odb
 
-$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/fastroute.tcl
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/fastroute.tcl flow/report_timing.tcl
 	$(ORFS) do-5_1_grt
 	cat $(ORFS_REPORTS)/5_1_grt_timing.rpt
+
+# DETAILED ROUTE AND FILL
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+# The final report writes the database, the DEF, the netlist and the SPEF.
+# Sign-off reads the DEF, since it cannot read the router's database.
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(FINAL_DEF): $(ORFS_RESULTS)/6_final.def
+	cp $< $@
+
+$(FINAL_GDS): $(ORFS_RESULTS)/6_final.gds
+	cp $< $@
+
+# HAND-OFF VIEWS
+# The timing views are read from a copy of the functional constraints
+# without the port drivers, which would otherwise count into every arc.
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+
+handoff: $(HANDOFF)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(ORFS_RESULTS)/6_final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(ORFS_RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(ORFS_RESULTS)/6_final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(ORFS_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(ORFS_RESULTS)/6_final.def flow/write_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	ODB=$(ORFS_RESULTS)/6_final.odb LEF=$@ LIBERTY_FILES="$(SLOW_LIBS)" \
+	  $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/lef.log
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(SLOW_LIBS)
+$(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(FAST_LIBS)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sdc flow/write_views.tcl
+	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc SPEF=$(ORFS_RESULTS)/6_final.spef \
+	  CORNER=$* LIBERTY=$@ LIBERTY_FILES="$(LIBERTY_FILES)" $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$*.log
+
+# SIGN-OFF RUN
+# Every check of the sign-off command on the layout rebuilt from the RTL,
+# then the project's own checks, named in SIGNOFF_SCRIPTS as make targets.
+# A failure of either fails the target, but both always run.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_SCRIPTS ?=
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=$$?; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 # CHECKS
 ci-flow: place check-placed check-floorplan check-floorplan-fails equiv-placed
@@ -117,3 +199,32 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # SIMULATION, BENCH AND SIGN-OFF
+
+SIGNOFF_CONFIG := signoff/mugwort_gl.toml
+BENCH_DIR := build/signoff_bench
+
+.PHONY: bench mutants early ci ci-bench
+
+# The testbench on the RTL, as the sign-off command runs it.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_DIR)
+
+# Coverage and mutants on the RTL.
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out build/signoff_mutants
+
+# Constraints and taps on the placed layout, every mode and corner.
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)
+
+# The whole continuous integration: bench, mutants and coverage, the flow
+# through global placement with its checks and equivalence proof, and the
+# early sign-off run on the placed layout.
+ci: ci-bench ci-flow early
+	@echo "ci: 4 passed, 0 failed"
+
+# PROJECT CHECKS
+include scripts/checks.mk

@@ -68,13 +68,20 @@ export SCAN_CHAINS_PIXEL = 7
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. Port budgets follow the
-# tree, so timing repair waits for the constraints to be read again.
+# Liberty's fanout limit of 8 binds the tree too. The coarse gates move next
+# to the clk_pix root before the tree is built. Port budgets follow the tree,
+# so timing repair waits for the constraints to be read again.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# DETAILED ROUTE AND FILL
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

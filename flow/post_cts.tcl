@@ -6,3 +6,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clocks.rpt
+source $::env(FLOW_SCRIPTS)/report_clocks.tcl
