@@ -106,7 +106,9 @@ Findings
      - S1 meets mirrored S2 with 0.05 um of Metal2 spacing against 0.21 um,
        about 1,300 markers a seam.
      - low
-     - At least 2 um between back-to-back macros.
+     - 6 um between back-to-back macros: 2 um for Metal2, and 6 um
+       because the kit's deck also marks NW.b1 inside the macros across a
+       narrower seam (1,032 markers at 2 um).
      - the floorplan check in CI, DRC of the first full pass
    * - R12
      - Firmware commits 720p during the last 1080i field. The first 720p

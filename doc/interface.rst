@@ -64,7 +64,8 @@ port                    dir    width  function
 ``vin_c_data``          in     20     Cr code in bits 19:10, Cb code in bits 9:0
 ``vin_c_line_start``    in     1      first pair of a chroma line
 ``vin_c_field_start``   in     1      first pair of a field (with line start)
-``vin_c_field``         in     1      field identity
+``vin_c_field``         in     1      field identity, not read (the luma stream's
+                                      identity selects the vertical phase)
 ======================  =====  =====  =============================================
 
 A 4:2:0 field of ``N`` luma lines of ``W`` pixels carries ``N/2`` chroma
@@ -167,52 +168,52 @@ sign-extended on read, and unused bits read as zero. Addresses 0x010 to
 value of each staged register is also the reset value of its active
 copy.
 
-=======  =================  ======  ======  ==============================================
-addr     name               access  reset   contents
-=======  =================  ======  ======  ==============================================
+=======  =================  ======  ==========  ==============================================
+addr     name               access  reset       contents
+=======  =================  ======  ==========  ==============================================
 0x000    ID                 RO      0x4D474C01  block identity
-0x004    CONTROL            W       0       bit 0 COMMIT: 1 requests a commit.
-                                            bit 1 CLEAR_STATUS: 1 clears GAP, DROPPED,
-                                            LINE_ERROR. Reads give bit 0 = commit pending.
-0x008    STATUS             RO      0       bit 0 COMMIT_PENDING, bit 1 PIX_RESET, bit 2
-                                            GAP, bit 3 DROPPED, bit 4 LINE_ERROR, bit 5
-                                            FIELD_ACTIVE
-0x00C    PARAMS             RO      T       bits 4:0 ``DECIM_TAPS``
-0x010    WIDTH              RW      1920    bits 11:2, pixels per line, multiple of 4,
-                                            16 to 2048
-0x014    LINES              RW      540     bits 10:1, luma lines per field, even,
-                                            10 to 2046
-0x018    LUMA_GAIN          RW      4096    coefficient
-0x01C    LUMA_OFFSET        RW      0       signed 11-bit whole code
-0x020    CHROMA_M00         RW      4096    coefficient, Cb from Cb
-0x024    CHROMA_M01         RW      0       coefficient, Cb from Cr
-0x028    CHROMA_M10         RW      0       coefficient, Cr from Cb
-0x02C    CHROMA_M11         RW      4096    coefficient, Cr from Cr
-0x030    K_R_CR             RW      6306    coefficient
-0x034    K_G_CB             RW      -750    coefficient
-0x038    K_G_CR             RW      -1875   coefficient
-0x03C    K_B_CB             RW      7431    coefficient
-0x040    GAMUT_LOW          RW      64      bits 9:0, code
-0x044    GAMUT_HIGH         RW      940     bits 9:0, code
-0x048    KNEE_START         RW      3456    bits 12:0, scale
-0x04C    KNEE_SPAN          RW      1280    bits 12:0, scale
-0x050    KNEE_CURVE         RW      6554    coefficient
-0x054    K_Y_R              RW      871     coefficient
-0x058    K_Y_G              RW      2929    coefficient
-0x05C    K_Y_B              RW      296     coefficient
-0x060    K_CB               RW      2258    coefficient
-0x064    K_CR               RW      2660    coefficient
-0x080    VINTERP[p][k]      RW      below   coefficient at 0x080 + 16p + 4k, phase p
-                                            0 to 3, tap k 0 to 3
-0x0C0    DECIM_H[k]         RW      below   coefficient at 0x0C0 + 4k, k = 0 to 11. Taps
-                                            above (T-1)/2 read as zero and ignore writes.
-0x100    KNEE_COUNT         RO      0       pixels corrected by the knee in the last
-                                            field, 24 bits, saturating
-0x104    RECHECK_COUNT      RO      0       pixels corrected by the re-check in the last
-                                            field, 24 bits, saturating
-0x108    FIELD_COUNT        RO      0       fields completed since the pixel reset,
-                                            16 bits, wrapping
-=======  =================  ======  ======  ==============================================
+0x004    CONTROL            W       0           bit 0 COMMIT: 1 requests a commit.
+                                                bit 1 CLEAR_STATUS: 1 clears GAP, DROPPED,
+                                                LINE_ERROR. Reads give bit 0 = commit pending.
+0x008    STATUS             RO      0           bit 0 COMMIT_PENDING, bit 1 PIX_RESET, bit 2
+                                                GAP, bit 3 DROPPED, bit 4 LINE_ERROR, bit 5
+                                                FIELD_ACTIVE
+0x00C    PARAMS             RO      T           bits 4:0 ``DECIM_TAPS``
+0x010    WIDTH              RW      1920        bits 11:2, pixels per line, multiple of 4,
+                                                16 to 2048
+0x014    LINES              RW      540         bits 10:1, luma lines per field, even,
+                                                10 to 2046
+0x018    LUMA_GAIN          RW      4096        coefficient
+0x01C    LUMA_OFFSET        RW      0           signed 11-bit whole code
+0x020    CHROMA_M00         RW      4096        coefficient, Cb from Cb
+0x024    CHROMA_M01         RW      0           coefficient, Cb from Cr
+0x028    CHROMA_M10         RW      0           coefficient, Cr from Cb
+0x02C    CHROMA_M11         RW      4096        coefficient, Cr from Cr
+0x030    K_R_CR             RW      6306        coefficient
+0x034    K_G_CB             RW      -750        coefficient
+0x038    K_G_CR             RW      -1875       coefficient
+0x03C    K_B_CB             RW      7431        coefficient
+0x040    GAMUT_LOW          RW      64          bits 9:0, code
+0x044    GAMUT_HIGH         RW      940         bits 9:0, code
+0x048    KNEE_START         RW      3456        bits 12:0, scale
+0x04C    KNEE_SPAN          RW      1280        bits 12:0, scale
+0x050    KNEE_CURVE         RW      6554        coefficient
+0x054    K_Y_R              RW      871         coefficient
+0x058    K_Y_G              RW      2929        coefficient
+0x05C    K_Y_B              RW      296         coefficient
+0x060    K_CB               RW      2258        coefficient
+0x064    K_CR               RW      2660        coefficient
+0x080    VINTERP[p][k]      RW      below       coefficient at 0x080 + 16p + 4k, phase p
+                                                0 to 3, tap k 0 to 3
+0x0C0    DECIM_H[k]         RW      below       coefficient at 0x0C0 + 4k, k = 0 to 11. Taps
+                                                above (T-1)/2 read as zero and ignore writes.
+0x100    KNEE_COUNT         RO      0           pixels corrected by the knee in the last
+                                                field, 24 bits, saturating
+0x104    RECHECK_COUNT      RO      0           pixels corrected by the re-check in the last
+                                                field, 24 bits, saturating
+0x108    FIELD_COUNT        RO      0           fields completed since the pixel reset,
+                                                16 bits, wrapping
+=======  =================  ======  ==========  ==============================================
 
 WIDTH and LINES hold only the bits listed. Lower bits read as zero.
 Firmware must keep them in range. Other values give unspecified video but

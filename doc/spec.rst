@@ -20,13 +20,13 @@ Sample formats
 
 We use three number formats inside the block.
 
-=================  ===========================================  ======================
-name               meaning                                      range
-=================  ===========================================  ======================
-sample             signed 12-bit whole code on the 10-bit scale  -2048 to 2047
-coefficient        signed 14-bit, 12 fraction bits               -2.0 to 1.99976
-scale              unsigned 13-bit, 12 fraction bits             0 to 1.99976
-=================  ===========================================  ======================
+=================  =============================================  ======================
+name               meaning                                        range
+=================  =============================================  ======================
+sample             signed 12-bit whole code on the 10-bit scale   -2048 to 2047
+coefficient        signed 14-bit, 12 fraction bits                -2.0 to 1.99976
+scale              unsigned 13-bit, 12 fraction bits              0 to 1.99976
+=================  =============================================  ======================
 
 On input, luma Y is taken as its code (0 to 1023). Chroma is taken as the
 difference from mid-scale: ``cb = Cb - 512`` and ``cr = Cr - 512``.
@@ -514,17 +514,28 @@ Floorplan
 
 The die is a 1.4:1 rectangle, wider than tall, sized at RTL freeze for
 54% starting utilization (cells of the placed scan netlist and the
-macros over the core area).
+macros over the core area). The frozen outline, from the synthesized
+netlist at 11 taps, is:
+
+=================  ==============================================
+core               1968.48 x 1406.16 um (1.400:1), 2,767,998 um2
+die                1988.64 x 1428.84 um, 2,841,467 um2
+core margins       10.08 um east and west, 11.34 um north and south
+cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
+                   of macros
+=================  ==============================================
 
 * The five SRAMs (784.48 x 191.34 um) form a column along the west core
   edge. From south to north: S0 (mirrored, pins up), channel A, S1 (pins
   down), S2 (mirrored, pins up), channel B, S3 (pins down), S4 (mirrored,
   pins up), channel C under the north edge. Slot ``k`` of the line store
   is macro ``Sk``.
-* S1 and S2, and S3 and S4, stand back to back at least 2 um apart,
-  because each macro's Metal2 reaches within 0.025 um of its edge.
-* A channel's height is ``(H - 5 x 191.34 - gaps) / 3`` and must be at
-  least 100 um, so the core must be at least 1,261 um tall. Each channel
+* S1 and S2, and S3 and S4, stand back to back 6 um apart. Each macro's
+  Metal2 reaches within 0.025 um of its edge, which needs 2 um, and the
+  kit's DRC deck marks NW.b1 across the seam below 6 um.
+* A channel's height is ``(H - 5 x 191.34 - 2 x 6) / 3`` and must be at
+  least 100 um, so the core must be at least 1,269 um tall. The frozen
+  core (below) gives 145.8 um. Each channel
   holds the capture registers, write drivers and address registers of the
   macros that face it. Halos on the pin sides are small and explicit.
 * Luma pins sit at the west mouth of channel B and chroma pins at

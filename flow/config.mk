@@ -28,13 +28,14 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # netlist and the macros. Until the outline is frozen, CORE_WIDTH and
 # CORE_HEIGHT come from the synthesized netlist (build/flow/core_size.mk),
 # whose cells grow by the ratio of placed to synthesized scan cell area seen
-# in the last full run. Freezing the outline sets the pair here instead.
+# in the last full run.
 export PLACED_AREA_RATIO = 1.067
 -include $(WORK_HOME)/core_size.mk
-ifeq ($(CORE_WIDTH)$(CORE_HEIGHT),)
-  $(error CORE_WIDTH and CORE_HEIGHT are not set)
-endif
-export CORE_WIDTH CORE_HEIGHT
+
+# Outline frozen at RTL freeze, from the synthesized netlist at 11 taps.
+# The estimate above is still written, so a drift of the netlist shows.
+export CORE_WIDTH = 1968.48
+export CORE_HEIGHT = 1406.16
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export CORE_AREA = $(shell awk 'BEGIN { x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
@@ -52,7 +53,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PIN_HALO = 6
-export MACRO_GAP = 2
+# Metal2 alone needs 2 um between back-to-back macros, but the kit's DRC
+# deck marks NW.b1 across the seam of S1/S2 and S3/S4 below 6 um.
+export MACRO_GAP = 6
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 
 # POWER GRID
