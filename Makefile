@@ -164,7 +164,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sd
 # then the project's own checks, named in SIGNOFF_SCRIPTS as make targets.
 # A failure of either fails the target, but both always run.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS ?= checks
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
