@@ -54,3 +54,39 @@ routed figures from the sign-off command (extracted parasitics).
      - not run
      - 53.9% of 1973.76 x 1409.94 um
      - ``synth-taps.rst``
+   * - cts-2
+     - clock tree, 11 taps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - skew 0.14 ns, slew 109 ps
+     - ``cts-root-cluster.rst``
+   * - route-1
+     - sign-off timing, 2 um gaps
+     - +0.713 (shift -3.911)
+     - -3.911
+     - +0.027
+     - 0 over real capacity
+     - 0
+     - 54.8%
+     - ``route-shift-bounds.rst``
+   * - signoff-1
+     - whole sign-off run, 2 um gaps
+     - +0.731
+     - 0
+     - +0.031
+     - 0 over real capacity
+     - 0
+     - 54.8%
+     - ``signoff-first-pass.rst``
+   * - signoff-2
+     - whole sign-off run with ``--record``, 6 um gaps
+     - +0.434
+     - 0
+     - -0.029
+     - 0 over real capacity
+     - 0
+     - 54.7% of 1968.48 x 1406.16 um
+     - ``signoff-first-pass.rst``

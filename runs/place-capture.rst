@@ -1,5 +1,5 @@
 SRAM capture registers pulled away from the macro pins
-=====================================================
+======================================================
 
 The first placement of the full design at 15 taps missed ``clk_pix`` by
 0.185 ns at the slow corner, on one endpoint::
@@ -19,14 +19,14 @@ Fix
 ``flow/macro_place.tcl`` now places the 320 capture registers in the rows
 next to their macro's pins and fixes them before global placement.
 
-====================  ========  ========
-figure                place-1   place-2
-====================  ========  ========
-clk_pix WNS (ns)      -0.185    +0.423
-clk_pix TNS (ns)      -0.185    0
-clk_fab WNS (ns)      +2.610    +3.366
-worst unit            line store (capture)  line store (``A_BIST_MEN``)
-====================  ========  ========
+====================  ======================  ============================
+figure                place-1                 place-2
+====================  ======================  ============================
+clk_pix WNS (ns)      -0.185                  +0.423
+clk_pix TNS (ns)      -0.185                  0
+clk_fab WNS (ns)      +2.610                  +3.366
+worst unit            line store (capture)    line store (``A_BIST_MEN``)
+====================  ======================  ============================
 
 The milestone's bound for placed timing (no worse than -0.42 ns) was met
 with the register fix alone. Hold, routing and DRC were not run at these

@@ -39,11 +39,11 @@ The router's own repair solved neither. ``flow/route_repair.tcl`` now
 routes the nets named in the router's report again below TopMetal1, which
 leaves no marker.
 
-==========================  =========  =========
-figure                      before     after
-==========================  =========  =========
-router markers              2          0
-setup WNS, func, slow (ns)  +0.713     +0.731
-hold WNS, func, fast (ns)   +0.027     +0.031
-setup WNS, shift, slow (ns) -3.911     passes
-==========================  =========  =========
+============================  =========  =========
+figure                        before     after
+============================  =========  =========
+router markers                2          0
+setup WNS, func, slow (ns)    +0.713     +0.731
+hold WNS, func, fast (ns)     +0.027     +0.031
+setup WNS, shift, slow (ns)   -3.911     +23.13
+============================  =========  =========
