@@ -80,7 +80,12 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Repairs work on estimated parasitics. On the routed layout the extracted
+# hold slack of a BIST input into S4 came out 0.13 ns below the estimate,
+# and two repair buffers 10% over their capacitance limit, so both repairs
+# keep that much in hand.
+export HOLD_SLACK_MARGIN = 0.2
+export CAP_MARGIN = 15
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
