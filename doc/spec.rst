@@ -544,6 +544,10 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   output pins on the east edge.
 * The register bank sits under the AHB pins on the north edge, and the
   BIST output mux at the north end of the column next to channel C.
-* Power: Metal1 rails, Metal5 straps (also over the SRAMs, crossing their
-  Metal4 supply pins), and TopMetal1 straps, which are the block's supply
-  pins. Nothing is drawn on TopMetal2.
+* Power: Metal1 rails, TopMetal1 straps (4 um wide at a 75.6 um pitch),
+  which are the block's supply pins and reach the rails through via
+  stacks, and Metal5 straps over the SRAMs, crossing their Metal4 supply
+  pins. Metal5 runs parallel to the rails, so straps over the standard
+  cells would block the rails' via stacks, and there are none. Nothing is
+  drawn on TopMetal2. With the workload's activity the static drop is
+  under 0.1% on each rail, against 3%.
