@@ -90,3 +90,12 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 54.7% of 1968.48 x 1406.16 um
      - ``signoff-first-pass.rst``
+   * - signoff-3
+     - whole sign-off run with ``--record``, repair margins
+     - +0.740
+     - 0
+     - +0.107
+     - 0 over real capacity
+     - 0
+     - 55.7% of 1968.48 x 1406.16 um
+     - ``signoff-first-pass.rst``

@@ -53,9 +53,38 @@ The worst setup path moved from the data path to the BIST enable port
 into S0 (``bist_en`` to ``A_BIST_MEN``, +0.434 ns). Both failures come from
 the flow's repairs working on estimated parasitics: hold repair with a
 margin of 0.1 ns left one BIST input 0.029 ns short once extracted, and
-two repair buffers ended over the capacitance limit. They stand in
-``signoff/pending`` until a scripted repair on the routed database clears
-them.
+two repair buffers ended over the capacitance limit. 
+
+signoff-3, repair margins
+-------------------------
+
+The hold miss was 0.13 ns below the flow's own estimate, and the two
+capacitance misses 10% over, so the flow's repairs now keep a hold margin
+of 0.2 ns and a capacitance margin of 15%. The layout was rebuilt and run
+whole again with ``--record``::
+
+    OPEN  electrical   15 of 19 items passed
+      capacitance/func/slow_1p08V_125C 1 pins over; worst rebuffer6356/X 322 fF (at most 300)
+      slew/func/fast_1p32V_m40C 1 pins over; worst u_line_store.g_slot[2].u_sram.u_macro/A_DIN[16] 0.3864 ns (at most 0.38)
+    PASS  slack        42 of 42 items passed
+    SIGNOFF OPEN mugwort_gl (not signed off): 28 passed; open: electrical
+
+=============================  ==========  ==========
+figure                         signoff-2   signoff-3
+=============================  ==========  ==========
+setup WNS, slow (ns)           +0.434      +0.740
+hold WNS, fast (ns)            -0.029      +0.107
+capacitance over 300 fF        2 pins      1 pin
+slew over the limit            0           1 pin
+placed cells                   54,153      57,221
+utilization                    54.7%       55.7%
+power on the workload (mW)     37.6        37.7
+=============================  ==========  ==========
+
+The capacitance margin did not reach the remaining buffer, because the
+setup repair inserts it after the last capacitance repair. The two items
+stand in ``signoff/pending`` until a scripted repair on the routed
+database, with extracted parasitics, clears them.
 
 Not checked in these runs: metal density (off by default in the sign-off
 configuration) and the current density of the supply grid.
