@@ -96,3 +96,10 @@ max = 50
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE, fixed at RTL freeze: die 1988.64 x 1428.84 um (core 1968.48 x 1406.16 um,
+# 1.4:1 at 54% starting utilization of the DECIM_TAPS = 11 netlist)
+[[goal]]
+figure = "die_area_um2"
+min = 2841000
+max = 2842000
