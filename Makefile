@@ -15,7 +15,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 ORFS_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
@@ -98,6 +98,27 @@ route: $(ORFS_RESULTS)/5_route.odb
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO ON THE ROUTED LAYOUT
+# Extraction and repair run in sessions of their own. The repaired layout
+# is saved as 5_4_eco.odb and stands in for the density fill, which the
+# block does not have, so the final report reads it.
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO_DIR)/eco_drc.rpt SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC)
+
+.PHONY: eco
+eco: $(ORFS_RESULTS)/5_4_eco.odb
+
+$(ECO_DIR)/slow.spef: $(ORFS_RESULTS)/5_route.odb flow/extract.tcl flow/config.mk
+	mkdir -p $(ECO_DIR)
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract > $(ECO_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef flow/eco.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+	rm -f $@
+	$(ECO_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco.rpt
+
 # FINAL DATABASE AND GDS
 # The final report writes the database, the DEF, the netlist and the SPEF.
 # Sign-off reads the DEF, since it cannot read the router's database.
@@ -106,8 +127,9 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_4_eco.odb
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds

@@ -86,10 +86,23 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # keep that much in hand.
 export HOLD_SLACK_MARGIN = 0.2
 export CAP_MARGIN = 15
+# The SRAM inputs' slew limit is 0.38 ns at the fast corner, against
+# 0.595 ns at the slow one, and the extracted slew of a write-data pin came
+# out 0.386 ns where the estimate had met the limit.
+export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
+# The stage's timing repair comes after its repair of the limits, so the
+# hook repairs the limits again.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # DETAILED ROUTE AND FILL
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# The routed layout is extracted with the kit's rules, which the sign-off
+# timing reads too, so the ECO keeps only small margins of its own.
+export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03

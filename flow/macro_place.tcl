@@ -140,3 +140,52 @@ foreach {name span} $channels {
   }
   puts "channel $name: $members cells wired to its macros"
 }
+
+# WRITE DRIVERS
+# A net into macros that face different channels, such as a bit of the
+# shared write data or a BIST input, gets one buffer in each channel beside
+# the pins that it drives. Left to the repair, such a net was buffered as
+# one tree, and a branch from channel A over S1 and S2 reached S2's pins in
+# channel B with an edge over the macro's slew limit.
+set macro_channel {}
+foreach {name span} $channels {
+  foreach slot [lindex $span 2] { dict set macro_channel [[lindex $srams $slot] getName] $name }
+}
+set nets {}
+foreach macro $srams {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+  }
+}
+
+set drivers 0
+set driven_nets 0
+foreach net $nets {
+  set loads {}
+  set constant 0
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$cell getMaster] getName]]} { set constant 1 }
+    if {[dict exists $macro_channel [$cell getName]]} {
+      dict lappend loads [dict get $macro_channel [$cell getName]] $iterm
+    }
+  }
+  if {$constant || [dict size $loads] < 2} continue
+  incr driven_nets
+  dict for {name iterms} $loads {
+    lassign [dict get $channels $name] low high
+    set x 0
+    foreach iterm $iterms { incr x [lindex [$iterm getAvgXY] 1] }
+    set x [expr {double($x) / [llength $iterms] / $dbu}]
+    set y [expr {double($low + $high) / 2 / $dbu}]
+    set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name write_driver -net_name write_data]
+    [$block findGroup channel_$name] addInst [$block findInst [get_full_name $buffer]]
+    incr drivers
+  }
+}
+puts "write drivers: $drivers buffers on $driven_nets nets into macros of several channels"

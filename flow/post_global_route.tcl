@@ -1,3 +1,12 @@
+# LIMITS AFTER TIMING REPAIR
+# The stage's setup repair runs after its repair of slew and capacitance and
+# can leave a new buffer over its capacitance limit, so the limits are
+# repaired again with the same margins and the moved cells routed again.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # ANTENNAS
 # Diodes go in on the global routes with a 30% margin below the allowed
 # ratios, because the detailed routes come out longer than their guides.
