@@ -21,6 +21,9 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
 ORFS_KEEP = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# The ECO's detailed route gets the same repair of leftover markers.
+ECO_TOOL_ENV = ROUTE_REPAIR_TCL=$(CURDIR)/tools/route_repair.tcl
+
 # EQUIVALENCE
 # The placed netlist is proved against the RTL with scan_en held low and the
 # scan outputs taken off both sides, since the RTL ties them low. eqcheck

@@ -6,7 +6,8 @@
 # TopMetal1, which costs a detour round the column but no via on that layer.
 set block [ord::get_db_block]
 set nets {}
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set drc_report [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]
+set report [open $drc_report]
 foreach line [split [read $report] \n] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
@@ -27,5 +28,5 @@ if {[llength $nets]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
