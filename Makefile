@@ -70,7 +70,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+    flow/write_drivers.tcl
 	$(ORFS) do-place
 
 $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb
@@ -141,45 +142,7 @@ $(FINAL_GDS): $(ORFS_RESULTS)/6_final.gds
 	cp $< $@
 
 # HAND-OFF VIEWS
-# The timing views are read from a copy of the functional constraints
-# without the port drivers, which would otherwise count into every arc.
-HANDOFF_DIR := $(FLOW_DIR)/handoff
-FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
-
-handoff: $(HANDOFF)
-
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP).v: $(ORFS_RESULTS)/6_final.def
-	mkdir -p $(HANDOFF_DIR)
-	cp $(ORFS_RESULTS)/6_final.v $@
-
-$(HANDOFF_DIR)/$(TOP).spef: $(ORFS_RESULTS)/6_final.def
-	mkdir -p $(HANDOFF_DIR)
-	cp $(ORFS_RESULTS)/6_final.spef $@
-
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
-	mkdir -p $(HANDOFF_DIR)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(HANDOFF_DIR)/$(TOP).lef: $(ORFS_RESULTS)/6_final.def flow/write_views.tcl
-	mkdir -p $(HANDOFF_DIR)
-	ODB=$(ORFS_RESULTS)/6_final.odb LEF=$@ LIBERTY_FILES="$(SLOW_LIBS)" \
-	  $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/lef.log
-
-$(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(SLOW_LIBS)
-$(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(FAST_LIBS)
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sdc flow/write_views.tcl
-	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc SPEF=$(ORFS_RESULTS)/6_final.spef \
-	  CORNER=$* LIBERTY=$@ LIBERTY_FILES="$(LIBERTY_FILES)" $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$*.log
+include flow/handoff.mk
 
 # SIGN-OFF RUN
 # Every check of the sign-off command on the layout rebuilt from the RTL,
@@ -250,3 +213,6 @@ ci: ci-bench ci-flow early
 
 # PROJECT CHECKS
 include scripts/checks.mk
+
+# LAYOUT PICTURE AND INTEGRATION TABLES
+include scripts/picture.mk
