@@ -150,10 +150,11 @@ include flow/handoff.mk
 # A failure of either fails the target, but both always run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_SCRIPTS ?= checks
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 

@@ -1,23 +1,19 @@
 # SAVED DATABASE
-# Run alone, the script times a saved database with its tree. As a hook it
-# reports the design as the stage leaves it.
+# Run alone, the script times a saved database with its tree, in the mode
+# of SDC at the corners of CORNERS. As a hook it reports the design as the
+# stage leaves it.
 if {[info exists ::env(ODB)]} {
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-  read_db $::env(ODB)
+  source $::env(FLOW_SCRIPTS)/read_routed.tcl
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC_FILE)
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
+  read_sdc $::env(SDC)
+  set heading "mode $::env(MODE), corner $::env(CORNERS), [file tail $::env(ODB)] with [file tail $::env(SPEF)]"
+} else {
+  set heading "stage [file rootname [file tail $::env(CLOCK_REPORT)]]"
 }
 
 # LATE ARRIVAL AND SLEW BY CLOCK
 set out [open $::env(CLOCK_REPORT) w]
+puts $out "Late clock arrival at the register clock pins, $heading"
 puts $out [format "%-8s %-9s %6s %9s %9s %9s %9s %9s" clock sinks pins "min (ns)" "mean (ns)" "max (ns)" "skew (ns)" "slew (ps)"]
 foreach clock {clk_pix clk_fab} {
   set pins [get_pins -quiet [all_registers -clock_pins -clock $clock]]

@@ -1,0 +1,160 @@
+# The views are built from the final routed database in HANDOFF_FROM,
+# which another copy of the routed results can stand in for.
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+HANDOFF_FROM ?= $(ORFS_RESULTS)
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_WORK ?= $(FLOW_DIR)/handoff_checks
+CLOCKS_ROUTED ?= $(FLOW_DIR)/clocks_routed.txt
+
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+ROUTED_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+ROUTED := $(HANDOFF_FROM)/6_final.def
+ROUTED_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow ODB=$(HANDOFF_FROM)/6_final.odb SPEF=$(HANDOFF_FROM)/6_final.spef \
+  LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)"
+
+# The port budgets are resolved and compared in the timer that sign-off
+# uses, on the routed DEF. The reference pins that the router's own timer
+# picks moved port slacks there by up to 5.7 ps.
+TIMER_RUN = openroad -no_init -threads 1 -exit
+TIMER_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow DEF=$(ROUTED) SPEF=$(HANDOFF_FROM)/6_final.spef LEF_FILES="$(ROUTED_LEFS)" \
+  LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)" CORNERS="slow fast"
+VIEW_RUN = sta -no_init -exit
+
+HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef
+
+.PHONY: handoff handoff-fails handoff-table clocks-routed $(HANDOFF_CHECKS) $(addsuffix -fails,$(HANDOFF_CHECKS))
+
+handoff: $(HANDOFF) $(HANDOFF_CHECKS)
+
+handoff-fails: $(addsuffix -fails,$(HANDOFF_CHECKS))
+
+# LAYOUT, NETLIST AND PARASITICS
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(ROUTED)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FROM)/6_final.v $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(ROUTED)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FROM)/6_final.spef $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(ROUTED) flow/write_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	ODB=$(HANDOFF_FROM)/6_final.odb LEF=$@ LIBERTY_FILES="$(SLOW_LIBS)" \
+	  $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/lef.log
+	tail -1 $(HANDOFF_DIR)/lef.log
+
+# CONSTRAINTS
+# Each mode's constraints with the port budgets resolved on the routed
+# layout, so that they no longer source the sign-off helper.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(ROUTED) flow/write_sdc.tcl flow/read_routed.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(TIMER_SESSION) SDC=$< HANDOFF_SDC=$@ $(TIMER_RUN) flow/write_sdc.tcl > $(HANDOFF_DIR)/$*_sdc.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/$*_sdc.log; exit 1; }
+	grep -E '^clk_(pix|fab): ' $(HANDOFF_DIR)/$*_sdc.log
+
+# TIMING VIEWS
+# The timing views are read from a copy of the functional constraints
+# without the port drivers, which would otherwise count into every arc.
+$(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(SLOW_LIBS)
+$(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(FAST_LIBS)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(ROUTED) $(HANDOFF_DIR)/views.sdc flow/write_views.tcl
+	ODB=$(HANDOFF_FROM)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_FROM)/6_final.spef \
+	  CORNER=$* LIBERTY=$@ LIBERTY_FILES="$(LIBERTY_FILES)" $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$*.log
+
+# HAND-OFF SDC AGAINST THE PROJECT'S CONSTRAINTS
+# Every endpoint's slack, both corners loaded, from the project's
+# constraints and from the hand-off SDC of each mode must agree within
+# half a picosecond.
+$(HANDOFF_WORK)/%_project.tsv: constraints/$(TOP)_%.sdc $(ROUTED) scripts/sdc_slacks.tcl flow/read_routed.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(TIMER_SESSION) SDC=$< SLACKS=$@ $(TIMER_RUN) scripts/sdc_slacks.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(HANDOFF_WORK)/%_handoff.tsv: $(HANDOFF_DIR)/$(TOP)_%.sdc $(ROUTED) scripts/sdc_slacks.tcl flow/read_routed.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(TIMER_SESSION) SDC=$< SLACKS=$@ $(TIMER_RUN) scripts/sdc_slacks.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+check-handoff-sdc: $(foreach mode,func shift,$(HANDOFF_WORK)/$(mode)_project.tsv $(HANDOFF_WORK)/$(mode)_handoff.tsv)
+	status=0; for mode in func shift; do \
+	  python3 scripts/compare_slacks.py $$mode $(HANDOFF_WORK)/$${mode}_project.tsv $(HANDOFF_WORK)/$${mode}_handoff.tsv \
+	    || status=1; \
+	done; exit $$status
+
+# A hand-off SDC whose video input budget is 0.1 ns longer must fail.
+$(HANDOFF_WORK)/broken_func.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	mkdir -p $(HANDOFF_WORK)
+	sed 's/-max 3.3 \$$video_in$$/-max 3.4 $$video_in/' $< > $@
+	! cmp -s $< $@
+
+$(HANDOFF_WORK)/broken_slacks.tsv: $(HANDOFF_WORK)/broken_func.sdc $(ROUTED) scripts/sdc_slacks.tcl
+	$(TIMER_SESSION) SDC=$< SLACKS=$@ $(TIMER_RUN) scripts/sdc_slacks.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+check-handoff-sdc-fails: $(HANDOFF_WORK)/func_project.tsv $(HANDOFF_WORK)/broken_slacks.tsv
+	! python3 scripts/compare_slacks.py broken $^ > $(HANDOFF_WORK)/broken_compare.txt
+	grep -E '^  FAIL [0-9]+ endpoint slacks differ' $(HANDOFF_WORK)/broken_compare.txt
+	grep -qE '^  FAIL (fast|slow) setup clk_pix ' $(HANDOFF_WORK)/broken_compare.txt
+	@echo "the comparison rejects the changed video input budget, as it must"
+
+# LEF AGAINST THE ROUTED DEF
+check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef $(ROUTED) scripts/check_lef.py
+	python3 scripts/check_lef.py $< $(ROUTED) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# A LEF whose vout_valid pin is moved to Metal4 must fail.
+check-handoff-lef-fails: $(HANDOFF_DIR)/$(TOP).lef $(ROUTED) scripts/check_lef.py
+	mkdir -p $(HANDOFF_WORK)
+	sed '/^  PIN vout_valid$$/,/^  END vout_valid$$/ s/LAYER Metal[0-9]/LAYER Metal4/' $< > $(HANDOFF_WORK)/broken.lef
+	! cmp -s $< $(HANDOFF_WORK)/broken.lef
+	! python3 scripts/check_lef.py $(HANDOFF_WORK)/broken.lef $(ROUTED) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  > $(HANDOFF_WORK)/broken_lef.txt
+	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/broken_lef.txt
+	@echo "the LEF check rejects the moved pin, as it must"
+
+# VIEWS AGAINST THE BLOCK
+# Port setup, hold and clock-to-output in the functional mode, from each
+# Liberty view in a top of its own and from the routed block.
+$(HANDOFF_WORK)/block_%.tsv: $(ROUTED) scripts/port_timing.tcl flow/read_routed.tcl $(SDC_FUNC)
+	mkdir -p $(HANDOFF_WORK)
+	$(ROUTED_SESSION) CORNERS=$* SDC=$(SDC_FUNC) PORT_TIMING=$@ $(PNR_RUN) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(HANDOFF_WORK)/view_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v scripts/port_timing.tcl $(SDC_FUNC)
+	mkdir -p $(HANDOFF_WORK)
+	VIEW=$< NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(SDC_FUNC) PORT_TIMING=$@ $(VIEW_RUN) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+	grep -q 'ports timed' $(@:.tsv=.log) || { tail -5 $(@:.tsv=.log); exit 1; }
+
+handoff-table: $(foreach corner,slow fast,$(HANDOFF_WORK)/view_$(corner).tsv $(HANDOFF_WORK)/block_$(corner).tsv) scripts/view_table.py
+	python3 scripts/view_table.py $(foreach corner,slow fast,$(HANDOFF_WORK)/view_$(corner).tsv $(HANDOFF_WORK)/block_$(corner).tsv) \
+	  > $(HANDOFF_WORK)/view_table.rst
+	cat $(HANDOFF_WORK)/view_table.rst
+
+# CLOCKS ON THE ROUTED LAYOUT
+# Each mode and corner in a session of its own.
+clocks-routed: $(CLOCKS_ROUTED)
+
+$(CLOCKS_ROUTED): $(ROUTED) flow/report_clocks.tcl flow/read_routed.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@.part
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ROUTED_SESSION) MODE=$$mode CORNERS=$$corner SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLOCK_REPORT=$(HANDOFF_WORK)/clocks_$${mode}_$$corner.txt \
+	    $(PNR_RUN) flow/report_clocks.tcl > $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(HANDOFF_WORK)/clocks_$${mode}_$$corner.txt >> $@.part; echo >> $@.part; \
+	done; done
+	mv $@.part $@
+	cat $@
