@@ -1,0 +1,275 @@
+Mugwort-GL integration notes
+============================
+
+``mugwort_gl`` is a flat hard macro of 1988.64 x 1428.84 um on IHP SG13G2.
+The chip places two instances, one for each output channel. Each instance
+contains five SRAMs in a column along its west edge, its own standard cells
+and its own supply straps on TopMetal1. It uses Metal1 to TopMetal1 and
+draws nothing on TopMetal2, which is left to the chip's supply grid. The
+hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
+and fast corners, the final netlist, the SPEF and both SDC files.
+
+The tables of pins, straps, scan chains and pin antenna state are from the
+layout of commit COMMIT. They were printed by ``make integration-tables``
+(``scripts/integration_tables.py``), which reads the final DEF and the scan
+chain list, and they change with every new layout. Positions are in block
+coordinates, with the origin at the south-west corner.
+
+.. image:: layout.png
+   :width: 1000
+   :alt: The block with the SRAM column and channels A to C on the west,
+         the standard cells coloured by unit, and the pins on the edges.
+
+The picture is drawn from the same DEF by ``make picture``
+(``scripts/layout_picture.py``). Synthesis leaves most cells with generated
+names, so a cell whose name carries no unit is coloured by the unit of the
+cells that it is wired to. The clock tree, the coarse clock gates and the
+reset and scan enable buffers stay grey.
+
+Pins
+----
+
+Every signal pin is a rectangle that touches the die edge. The LEF
+obstructs Metal1 to TopMetal1 over the whole block, so the chip reaches
+each pin from outside the outline.
+
+=================  =====  ======  ====  ========================  ================
+interface          edge   layer   pins  span along the edge (um)  least pitch (um)
+=================  =====  ======  ====  ========================  ================
+luma stream        west   Metal3  15    864.78 to 876.54          0.84
+chroma stream      west   Metal3  25    208.74 to 342.30          0.84
+video output       east   Metal3  24    13.02 to 121.38           0.84
+AHB-Lite slave     north  Metal2  86    796.32 to 1985.76         0.96
+SRAM BIST          north  Metal2  209   13.92 to 794.40           0.96
+clocks and resets  north  Metal2  4     954.72 to 1033.44         0.96
+scan               north  Metal2  18    795.36 to 1891.68         0.96
+=================  =====  ======  ====  ========================  ================
+
+=====  ======  ====  ================  =================================
+edge   layer   pins  least pitch (um)  shape, along x into the edge (um)
+=====  ======  ====  ================  =================================
+east   Metal3  24    0.84              0.20 x 0.72
+north  Metal2  317   0.96              0.20 x 0.72
+west   Metal3  40    0.84              0.20 x 0.72
+=====  ======  ====  ================  =================================
+
+The luma pins sit at the west mouth of channel B and the chroma pins at
+channel A, so the frame-store reader should be placed west of the instance.
+The south edge has no pins. Exact shapes are in the LEF.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the whole core and are pins along their whole length. VDD and VSS
+alternate, 37.8 um apart.
+
+===  =========  ======  ==========  ==========  ============  ===========  ================
+net  layer      straps  width (um)  pitch (um)  first x (um)  last x (um)  y (um)
+===  =========  ======  ==========  ==========  ============  ===========  ================
+VDD  TopMetal1  26      4.00        75.60       61.48         1951.48      11.12 to 1417.72
+VSS  TopMetal1  26      4.00        75.60       23.68         1913.68      10.71 to 1418.13
+===  =========  ======  ==========  ==========  ============  ===========  ================
+
+The chip's grid on TopMetal2 lands on the straps through TopVia2 at every
+crossing with a strap of its own net. A 4 um strap takes two TopVia2 across
+(TV2.a 0.90 um, TV2.b 1.06 um, TV2.c 0.50 um enclosure).
+
+The sign-off IR-drop analysis assumed east-west TopMetal2 straps every
+90 um, VDD and VSS in turn. VDD straps are centred at y = 45 + 180k um and
+VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
+its 26 straps, 208 points a net. The points are listed under ``[power]`` in
+``signoff/mugwort_gl.toml`` and are written from the routed DEF by
+``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
+supplies at those points, the static drop was 0.059% on VDD and 0.048% on
+VSS against 3%, at 37.7 mW on the workload (typical corner), so nearly all
+of the budget is left to the chip grid. A grid that crosses every strap of
+each net at least every 180 um feeds the block as analysed. Rows at other
+positions (those of an instance flipped north to south, for example) move
+the feed points but keep their spacing. A coarser grid should be analysed
+again with its own crossings.
+
+The spacing of the chip's TopMetal2 straps is governed by rule TM2.bR of
+*SG13G2 Open Source Layout Rules* (Rev. 0.4, section 5.25 TopMetal2).
+TopMetal2 lines must be at least 5.00 um apart where at least one of them
+is wider than 5.0 um and they run in parallel for more than 50.0 um. The
+straps over the block run in parallel for its whole width, so with straps
+every 90 um a strap may be at most 85 um wide. TM2.bR is a recommended rule
+and runs in the kit's KLayout deck only with its recommended rules switched
+on. The plain rule TM2.b asks for 2.00 um.
+
+Clocks and resets
+-----------------
+
+========  ==================  ==============  ==========================================
+clock     functional mode     scan shift      clocks
+========  ==================  ==============  ==========================================
+clk_pix   120 MHz (8.333 ns)  25 MHz (40 ns)  the data path, line store, BIST and counters
+clk_fab   60 MHz (16.667 ns)  25 MHz (40 ns)  the AHB slave and the staged registers
+========  ==================  ==============  ==========================================
+
+The two clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block. Both clock pins enter at the middle
+of the north edge. The Liberty views give the insertion delay of the
+block's clock trees (``min_clock_tree_path`` and ``max_clock_tree_path``)
+and time every port from its clock pin. The constraints assume a setup
+uncertainty of 0.25 ns on ``clk_pix`` and 0.5 ns on ``clk_fab``, and
+0.05 ns for hold.
+
+==============  ====================================  ================  ============================
+reset           assertion and release                 minimum length    clock needed during reset
+==============  ====================================  ================  ============================
+``rst_pix_n``   asynchronous, released through the    16 ``clk_pix``    ``clk_pix``
+                block's own two-flop synchronizer     cycles
+``rst_fab_n``   released on a ``clk_fab`` edge, as    8 ``clk_fab``     ``clk_fab``
+                HRESETn, and timed like an AHB input  cycles
+==============  ====================================  ================  ============================
+
+Each reset needs its clock running for its whole minimum length, because
+the clock gates' latches and the staged and snapshot registers need clock
+edges to reach their reset state. At power-up both resets are asserted
+together. They may be released in either order. After the pixel reset is
+released, firmware reads ``STATUS`` until ``PIX_RESET`` is 0 before it
+writes ``CONTROL``, because a write to ``CONTROL`` gets an ERROR response
+while it is set (see *Mugwort-GL interface*, section AHB-Lite slave).
+
+The chip must reset each channel's frame-store reader with the same
+``rst_pix_n`` as the instance, or restart it in step with it. After a
+pixel reset the block drops each stream until a pair or pixel that carries
+both its field start and line start, and a chroma line already stored is
+lost, so the reader must restart luma and chroma at the start of the same
+field (see *Mugwort-GL specification*, section Chroma line store).
+
+The two instances may share ``clk_fab`` and ``rst_fab_n``. Each instance is
+its own AHB-Lite slave with a 4 KB window (``ahb_haddr[11:0]``). The chip's
+decoder drives ``ahb_hsel``, and ``ahb_hready`` takes the bus's HREADY, the
+multiplexed ``ahb_hreadyout`` of every slave.
+
+Port budgets
+------------
+
+Budgets are the external delays of the constraints, counted from the mean
+clock arrival at the block's port registers rather than from the clock
+pin. Every input is driven by an ``sg13g2_buf_4`` and every output sees
+25 fF. A chip path with a weaker driver or a larger load must be timed
+with the Liberty views.
+
+==============================================  =========  ================  =================
+ports                                           clock      input max / min   output max / min
+==============================================  =========  ================  =================
+``vin_*`` (ready outputs included)              clk_pix    3.3 / 0.0 ns      3.3 / 0.0 ns
+``vout_*``                                      clk_pix                      4.2 / 0.0 ns
+``bist_*``                                      clk_pix    3.3 / 0.0 ns      4.2 / 0.0 ns
+``rst_pix_n``, ``scan_en``, ``scan_mode``       clk_pix    3.3 / 0.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]``             clk_pix    3.3 / 0.0 ns      4.2 / 0.0 ns
+``ahb_*``, ``rst_fab_n``                        clk_fab    7.5 / 0.0 ns      7.5 / 0.0 ns
+``scan_in[7]``, ``scan_out[7]``                 clk_fab    3.3 / 0.0 ns      4.2 / 0.0 ns
+every port, scan shift mode                     its clock  10.0 / 0.0 ns     10.0 / 0.0 ns
+==============================================  =========  ================  =================
+
+Functional mode holds ``scan_en`` and ``scan_mode`` low, and scan shift
+mode holds both high. The minimum of 0 ns asks the chip to hold each input
+until the block's clock edge, and the block changes no output before that
+edge.
+
+Test access
+-----------
+
+SRAM BIST
+~~~~~~~~~
+
+The chip's BIST controller runs on ``clk_pix`` and reaches the five SRAMs
+of each instance through the ``bist_*`` pins. It raises ``bist_en`` at
+least four cycles before its first access and keeps it high until four
+cycles after its last, on a stopped channel only. ``bist_select`` has one
+bit per macro (S0 to S4). A write goes to every selected macro, and a read
+must select exactly one. If ``bist_read`` is sampled at rising edge
+``k``, ``bist_data_out`` holds the read word from edge ``k + 3`` until the
+next read's data. One controller can serve both instances if it multiplexes
+their ``bist_data_out``. The full protocol is in *Mugwort-GL interface*,
+section SRAM BIST.
+
+Scan
+~~~~
+
+The block has full mux-D scan in eight chains. ``scan_en`` high shifts
+every chain and opens every clock gate. ``scan_mode`` high disables the
+SRAMs, which are tested by BIST only, and bypasses the pixel reset
+synchronizer, so that ``rst_pix_n`` drives the pixel domain's resets
+directly. Both resets must therefore be held high while shifting. Chains 0
+to 6 shift on ``clk_pix`` and chain 7 on ``clk_fab``. A chip chain that
+joins chains of the two clocks needs a lockup latch between them.
+
+=====  =======  =====  ==========  ===========
+chain  clock    flops  input       output
+=====  =======  =====  ==========  ===========
+0      clk_pix  579    scan_in[0]  scan_out[0]
+1      clk_pix  579    scan_in[1]  scan_out[1]
+2      clk_pix  579    scan_in[2]  scan_out[2]
+3      clk_pix  580    scan_in[3]  scan_out[3]
+4      clk_pix  579    scan_in[4]  scan_out[4]
+5      clk_pix  579    scan_in[5]  scan_out[5]
+6      clk_pix  580    scan_in[6]  scan_out[6]
+7      clk_fab  695    scan_in[7]  scan_out[7]
+=====  =======  =====  ==========  ===========
+
+The project's scan check shifts each chain through in simulation and
+must see its pattern after exactly the listed length (see *Project
+checks*, section Scan shift). Capture, with ``scan_mode`` high and
+``scan_en`` low, was not timed as a mode of its own.
+
+Fill, density and antenna
+-------------------------
+
+The rows are filled with plain fill cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). Decap cells are left out because they break rule M1.b.
+The block has no metal fill on any layer, and its metal density was not
+checked. The global density rules of *SG13G2 Open Source Layout Rules*
+therefore fall to the chip: 35% to 60% on Metal1 to Metal5 (M1.j, M1.k,
+Mn.j, Mn.k) and 25% to 70% on TopMetal1 and TopMetal2 (TM1.c, TM1.d, TM2.c,
+TM2.d). The chip's fill step must cover the block area in the merged GDS or
+make up the difference elsewhere. The TopMetal1 straps alone cover about
+10.3% of the block.
+
+The sign-off antenna check found no net inside the block that breaks a
+rule. At the edge the state is:
+
+========================  =====  =============================================================================================================================================================
+pins                      count  ports
+========================  =====  =============================================================================================================================================================
+input, gates only         207    the others
+input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
+input, with a diode       22     bist_addr[1], bist_data_in[61,55,53,46,35,16,14,12,3], bist_mask[63,9,7], bist_select[3:2], vin_c_data[7,1], vin_c_line_start, vin_y_data[8,2,0], vin_y_field
+output, one driving cell  132    119 sg13g2_buf, 13 sg13g2_dlygate4sd
+========================  =====  =============================================================================================================================================================
+
+The diodes were placed by the antenna repair after global routing. The
+chip's wire to an input adds to the antenna ratio of the gates behind it,
+so the chip's antenna check must read the pins' gate, diffusion and partial
+metal areas from the LEF.
+
+Keep-outs
+---------
+
+* Nothing of the chip's may lie over the block on Metal1 to TopMetal1.
+* TopMetal2 over the block is free for the chip's supply grid. Chip wires
+  on TopMetal2 there must keep TM2.bR spacing to the grid's straps.
+* Routing room must be left along the north edge, which holds most of
+  the pins, at the two west channel mouths and at the south end of the
+  east edge.
+
+What the chip provides
+----------------------
+
+* VDD (1.2 V) and VSS on a TopMetal2 grid over the straps, as above.
+* ``clk_pix`` at 120 MHz for each channel, and ``clk_fab`` at 60 MHz.
+* ``rst_pix_n`` for each channel, shared with that channel's reader, and
+  ``rst_fab_n`` released on a ``clk_fab`` edge.
+* ``scan_en`` and ``scan_mode`` low in functional mode, and every
+  ``scan_in`` driven, tied low if the tester does not reach it.
+  ``scan_out`` may be left open.
+* ``bist_en`` low and the other ``bist_*`` inputs driven whenever BIST is
+  not running.
+* The AHB inputs as the bus defines them. ``ahb_htrans[0]``,
+  ``ahb_hwdata[31:14]`` and ``vin_c_field`` are wired to nothing inside
+  and need no tie.
