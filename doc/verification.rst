@@ -9,6 +9,39 @@ with ``T`` read from ``PARAMS``. Every run also checks the output hold and
 valid rules, the ready rules of the chroma line window, the AHB responses
 and the counters.
 
+Clock gating and the SRAM enables change only power, so the ports cannot
+show them. A second build of the same testbench adds ``tb/mg_cell_probes.sv``,
+which binds a probe into every clock gate cell and every SRAM macro, and
+runs each run with ``+probes``. The probes find their cells by instance
+path, which is the same in the RTL, in the flat netlist of the mutant
+check and in the synthesized netlist. With them the bench checks:
+
+* in every cycle, ``A_MEN``, ``A_WEN``, ``A_REN``, the address and the
+  written word of each SRAM against the schedule of the line store, which
+  the bench derives from its own stimulus (below),
+* in every cycle, ``A_BIST_EN`` against the registered ``bist_en`` and
+  ``A_BIST_MEN`` against the macro's ``bist_select`` bit, both low around
+  each change of the registered ``bist_en`` and in scan mode,
+* in the idle run, once the field has left and its counters have been
+  read (about 140 cycles after the last pixel), that the coarse gate of
+  each unit stays closed in every cycle and that no clock gate of the
+  pixel domain passes an edge for the rest of the 20,000 cycles.
+
+The schedule follows the specification (*Chroma line store*). Pixel ``4w``
+of a luma line reads word ``w`` of every SRAM not written in that cycle, in
+the advancing cycle in which it leaves the read request stage, so a frozen
+cycle repeats no read. The second pair of a word is written in the cycle
+after it is accepted, into the slot of its chroma line, and the slots
+follow S0 to S4. The specification does not fix the slot of the first
+line after a pixel reset, so the bench takes it from the first write.
+
+The bench check of the sign-off command refuses a testbench that reaches
+inside the design, so the probed build stands as an extra bench of the
+sign-off configuration, which counts for coverage and mutants. The bench
+checks the cells wherever the probes are bound, and a run with
+``+probes`` fails when none reports, so the extra bench cannot lose them
+unseen.
+
 Runs
 ----
 
@@ -17,7 +50,8 @@ run                cases
 =================  =========================================================================
 ``workload``       back-to-back 1,920-pixel lines over several fields with out-of-gamut
                    patches; the throughput figure and the activity for power
-``idle``           20,000 cycles with both streams idle between two fields
+``idle``           20,000 cycles with both streams idle between two fields; with probes,
+                   every coarse gate closed and no pixel clock gate clocked once settled
 ``formats``        1080i with both field identities (vertical phases 0 to 3), then 720p
                    committed during the last 1080i field, with the first 720p chroma sent
                    one field ahead
@@ -32,12 +66,15 @@ run                cases
                    commit during a long idle gap (field-start load through closed gates),
                    commit during a field
 ``reset_pix``      ``rst_pix_n`` alone at its minimum length within the last six lines of a
-                   field with an uncommitted staged set, a commit during the reset, and an
-                   access on each interface in the first cycle after it
+                   field with an uncommitted staged set, a commit during the reset, an
+                   access on each interface in the first cycle after it, and the reset
+                   swept over ``CLEAR_STATUS`` (below)
 ``reset_fab``      ``rst_fab_n`` alone in mid-traffic, an AHB write and read in the first
-                   cycle after it, and the reset swept over a commit and a counter transfer
-``reset_both``     both resets together in mid-traffic, and ``rst_pix_n`` swept over a
-                   commit and a counter transfer
+                   cycle after it, the reset swept over a commit (a new WIDTH and LINES
+                   where the outcome is fixed) and a counter transfer, and over
+                   ``CLEAR_STATUS``
+``reset_both``     both resets together in mid-traffic, ``rst_pix_n`` swept over a commit
+                   and a counter transfer, and both resets swept over ``CLEAR_STATUS``
 ``bist``           every address of the five macros with masks, the three-edge read latency,
                    the readies low, then scan mode: the pixel reset seen directly and the
                    macros disabled
@@ -47,20 +84,75 @@ run                cases
 The design review table (*Design review*) names the run that covers each
 finding.
 
+Reset sweeps
+------------
+
+Each sweep asserts the reset at points from 1.3 ns after the falling
+``clk_fab`` edge that starts the address phase of the ``CONTROL`` write:
+16 points half a fabric period apart over a commit, and 8 points 0.8
+fabric periods apart over ``CLEAR_STATUS``.
+The write takes effect at the end of its data phase, 1.5 fabric periods
+after that edge. A reset asserted before then undoes the write, and one
+asserted eight pixel periods or more after it comes once the request or
+the toggle has passed its two-flop synchronizer and been taken. The
+outcome of each step is therefore one of these:
+
+=============================  ======================================================
+reset asserted                 expected
+=============================  ======================================================
+before the end of the write    old set active, sticky bits still set
+at least 8 pixel periods       new set active, sticky bits cleared
+after it
+in between                     either set as a whole (same geometry in both), sticky
+                               bits all set or all clear
+=============================  ======================================================
+
+In the commit sweep the new set has WIDTH 64 and LINES 12 against 32 and
+10 in the old set in the eight steps whose outcome is fixed (three old,
+five new), and the next field is sent with the geometry of the expected
+set. The ``CLEAR_STATUS`` sweep starts from GAP, DROPPED and LINE_ERROR
+set by a short field with gaps, a stray pixel and an unflagged line, and
+runs each point once with the clear toggle low before the write and once
+high. The fall of the toggle in a fabric reset ahead of the write must
+not clear the bits. After every step a new field sets the bits again,
+they must still be set 200 cycles later, and a clear must then clear
+them. A pixel reset clears the bits in every step.
+
+Equivalent mutants
+------------------
+
+The mutant of the proc amp's luma saturation compare (bit 2 of
+``luma_sum`` stuck at 0 at the input of ``value > 2047`` in the logic of
+``out_y``) cannot change a result: for a 15-bit sum, clearing bit 2 never
+moves it across 2047. The mutant check leaves it undecided, so we prove
+it with the equivalence checker. ``make proof-procamp`` makes the mutated
+copy of ``mg_procamp`` from the frozen RTL with a one-line edit,
+synthesizes it, and proves that netlist equal from reset to the reference
+of the mutated copy and to the reference of the original unit, which
+makes the two units equal from reset. Both proofs pass in about 7 s.
+``make proof-procamp-fails`` sticks bit 11 instead, which lets sums of
+2048 to 4095 through unclipped, and passes only when the second proof
+reports the difference.
+
 Known weaknesses
 ----------------
 
-* Five mutants survive because they change only power or nothing at the
-  ports: the re-check's coarse gate enable stuck at 1, a bit of the proc
-  amp's luma saturation compare that cannot change the result, extra reads
-  of S4 at the same address, S1's BIST enable without its select (S1's
-  clock gate still follows the select), and a hinterp busy bit stuck at 1.
-  The idle power check is the only check that sees the gate and busy
-  cases.
-* The fabric-reset sweep keeps WIDTH and LINES equal in the old and new
-  sets, so a mixed geometry would not be seen.
-* The status-clear toggle and the status synchronizers are not swept
-  against resets.
+* The checks of clock gating and SRAM enables need the probed build,
+  which the bench check alone does not run. Extra benches do not count at
+  a release, so there the mutants that change only power (the re-check's
+  coarse gate enable stuck at 1, extra reads of S4, S1's BIST enable
+  without its select, and a hinterp busy bit stuck at 1) survive again.
+* In the fabric-reset sweep over a commit, the eight steps between the end
+  of the write and eight pixel periods after it keep WIDTH and LINES equal
+  in the old and new sets, because the bench cannot tell from the ports
+  which set became active. Only two points of the ``CLEAR_STATUS`` sweep
+  lie ahead of the write and one after the window.
+* Outside the idle run the clock gates are not checked, so a gate that
+  opens in extra cycles during traffic is seen only by the idle power
+  check.
+* A reset of the synchronizer of the status-clear toggle by the pixel
+  reset would not be seen, because the false edge it gives comes while
+  the sticky bits are still clear from that reset.
 * The 24-bit counter saturation and the FIELD_COUNT wrap are not reached
   in the bench's runs.
 * Only ``DECIM_TAPS = 11`` is run on the full design.

@@ -24,6 +24,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the chain outputs low"
 
+# PROBED BENCH
+# The same runs with probes bound into every clock gate and SRAM, so that
+# gates that stay open, extra SRAM enables and BIST enables without their
+# select fail. The main bench reaches nothing inside the design.
+[[extra_bench]]
+top = "mugwort_gl_tb"
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_cell_probes.sv"]
+plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +probes", "+test=gamut +probes",
+            "+test=gaps +probes", "+test=chroma_timing +probes", "+test=commit +probes", "+test=reset_pix +probes",
+            "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist +probes", "+test=random +seed=1 +probes"]
+
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]
 scheme = "synchroniser"

@@ -218,6 +218,50 @@ package mg_tb_pkg;
     return set;
   endfunction
 
+  // CELL PROBES
+  // Filled only in a build that binds the probes into the kit's clock gate
+  // and SRAM cells. The bench then checks clock gating and SRAM enables.
+  typedef struct packed {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [63:0] din;
+    logic        bist_en;
+    logic        bist_men;
+  } macro_pins_t;
+
+  string gate_paths[$];
+  logic gate_open[$];              // GATE or SCE
+  int unsigned gate_edges[$];      // rising edges of GCLK
+  string macro_paths[$];
+  macro_pins_t macro_pins[$];
+
+  function automatic int probe_gate(input string path);
+    gate_paths.push_back(path);
+    gate_open.push_back(1'bx);
+    gate_edges.push_back(0);
+    return gate_paths.size() - 1;
+  endfunction
+
+  function automatic void gate_seen(input int index, input logic open);
+    gate_open[index] = open;
+  endfunction
+
+  function automatic void gate_clocked(input int index);
+    gate_edges[index]++;
+  endfunction
+
+  function automatic int probe_macro(input string path);
+    macro_paths.push_back(path);
+    macro_pins.push_back('x);
+    return macro_paths.size() - 1;
+  endfunction
+
+  function automatic void macro_seen(input int index, input macro_pins_t pins);
+    macro_pins[index] = pins;
+  endfunction
+
   // FIELD RECORD
   typedef enum int {CHROMA_EARLY, CHROMA_LATE} chroma_timing_t;
 

@@ -216,6 +216,48 @@ module mugwort_gl_tb;
   longint last_accept_cycle = -1;
   real last_pixel_ns = 0.0;
 
+  // PROBED CELLS
+  // Where the probes are bound, the coarse gate of each unit and the five
+  // SRAMs are found by their instance paths.
+  localparam int COARSE_GATES = 11;
+  localparam int SLOTS = 5;
+  string coarse_names[COARSE_GATES] = '{"u_gate_vinterp", "u_gate_procamp", "u_gate_hinterp", "u_gate_ycc_to_rgb",
+                                        "u_gate_knee", "u_gate_rgb_to_ycc", "u_gate_decimate", "u_gate_recheck",
+                                        "u_gate_output", "u_line_store.u_gate_read", "u_line_store.u_gate_write"};
+  int coarse_index[COARSE_GATES];
+  int macro_index[SLOTS];
+  bit probes_on = 1'b0;
+  bit idle_watch = 1'b0;
+  bit coarse_reported[COARSE_GATES];
+  int unsigned idle_edges[$];
+
+  // LINE-STORE SCHEDULE
+  // Pixel 4w of a luma line reads word w of every SRAM not written in the
+  // same cycle, in the advancing cycle in which it leaves the read request
+  // stage. The second pair of a word is written in the cycle after it is
+  // accepted, into the slot of its chroma line, and the slots follow S0 to
+  // S4 in turn. The slot of the first line after a pixel reset is not fixed
+  // by the specification, so the bench takes it from the first write.
+  typedef struct {
+    longint advances;
+    int word;
+  } read_due_t;
+
+  typedef struct {
+    bit due;
+    int slot;
+    int word;
+    logic [63:0] data;
+  } write_due_t;
+
+  read_due_t reads_due[$];
+  write_due_t write_due = '{1'b0, 0, 0, '0};
+  write_due_t write_following = '{1'b0, 0, 0, '0};
+  int line_slot = -1;
+  bit bist_registered = 1'b0;      // bist_en as the line store's registered copies hold it
+  bit bist_settled = 1'b0;
+  int macro_errors = 0;
+
   // PIXEL-DOMAIN ENGINE
   // All stream inputs are driven and all outputs sampled at the falling edge of clk_pix,
   // so the design sees stable values at every rising edge, gated clocks included.
@@ -231,6 +273,7 @@ module mugwort_gl_tb;
       if (pix_judging) begin
         if (vin_y_ready !== 1'b0 || vin_c_ready !== 1'b0) fail("a ready output is not low while rst_pix_n is low");
         if (vout_valid !== 1'b0) fail("vout_valid is not low while rst_pix_n is low");
+        check_macros();
       end
       drive_luma(1'b0);
       drive_chroma(1'b0);
@@ -246,10 +289,16 @@ module mugwort_gl_tb;
       if (pix_judging) begin
         check_outputs();
         check_readies();
+        check_macros();
+        if (idle_watch) check_coarse_gates();
       end
       drive_luma(vin_y_ready === 1'b1);
       drive_chroma(vin_c_ready === 1'b1);
     end
+    write_due = write_following;
+    write_following.due = 1'b0;
+    bist_settled = bist_registered;
+    bist_registered = rst_pix_n && bist_en;
     bist_prev = bist_en;
     bist_high = bist_en ? bist_high + 1 : 0;
   end
@@ -280,6 +329,129 @@ module mugwort_gl_tb;
     commit_armed = 1'b0;
     either_armed = 1'b0;
     active_set = reset_set(taps);
+    reads_due.delete();
+    write_due.due = 1'b0;
+    write_following.due = 1'b0;
+    line_slot = -1;
+  endfunction
+
+  // SRAM AND GATE CHECKS
+  task automatic find_probes();
+    bit required;
+    string dut_path;
+    required = $test$plusargs("probes");
+    if (gate_paths.size() == 0 && macro_paths.size() == 0) begin
+      if (required) fail("+probes is given, but no clock gate or SRAM cell reports to the bench");
+      return;
+    end
+    dut_path = "mugwort_gl_tb.dut.";
+    foreach (coarse_index[u]) begin
+      coarse_index[u] = -1;
+      foreach (gate_paths[k])
+        if (gate_paths[k] == {dut_path, coarse_names[u], ".u_cell.u_probe"}) coarse_index[u] = k;
+      if (coarse_index[u] < 0) fail($sformatf("no probe on the coarse clock gate %s", coarse_names[u]));
+    end
+    foreach (macro_index[slot]) begin
+      macro_index[slot] = -1;
+      foreach (macro_paths[k])
+        if (macro_paths[k] == $sformatf("%su_line_store.g_slot[%0d].u_sram.u_macro.u_probe", dut_path, slot))
+          macro_index[slot] = k;
+      if (macro_index[slot] < 0) fail($sformatf("no probe on SRAM S%0d", slot));
+    end
+    if (error_count != 0) return;
+    probes_on = 1'b1;
+    $display("probes: %0d clock gates and %0d SRAMs report to the bench", gate_paths.size(), macro_paths.size());
+  endtask
+
+  function automatic void check_macros();
+    bit read_now;
+    int read_word;
+    bit hold;
+    longint stage;
+    int written;
+    macro_pins_t pins;
+    macro_pins_t expected;
+    if (!probes_on) return;
+
+    // the read of this cycle, if the pixel at the head of the list leaves the request stage now
+    read_now = 1'b0;
+    read_word = 0;
+    if (reads_due.size() > 0) begin
+      stage = advance_total - advance_now - reads_due[0].advances;
+      if (stage > 1) fail("bench: the line-store schedule passed a read");
+      if (stage == 1 && advance_now) begin
+        read_now = 1'b1;
+        read_word = reads_due[0].word;
+        void'(reads_due.pop_front());
+      end
+    end
+
+    // the first write after a pixel reset names the slot of its line
+    if (write_due.due && write_due.slot < 0) begin
+      written = 0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (macro_pins[macro_index[slot]].wen === 1'b1) begin
+          written++;
+          write_due.slot = slot;
+        end
+      if (written != 1) fail($sformatf("%0d SRAMs written by the first word after a pixel reset, not one", written));
+      line_slot = write_due.slot;
+    end
+
+    // A_MEN and A_BIST_MEN are low around each change of the registered bist_en
+    hold = (bist_en !== bist_registered) || (bist_registered != bist_settled);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pins = macro_pins[macro_index[slot]];
+      expected = 'x;
+      expected.wen = write_due.due && write_due.slot == slot;
+      expected.ren = read_now && !expected.wen;
+      expected.men = (expected.wen || expected.ren) && !hold && scan_mode !== 1'b1;
+      expected.bist_en = bist_registered;
+      expected.bist_men = bist_select[slot] && !hold && scan_mode !== 1'b1;
+      if ({pins.men, pins.wen, pins.ren, pins.bist_en, pins.bist_men}
+          !== {expected.men, expected.wen, expected.ren, expected.bist_en, expected.bist_men}) begin
+        macro_errors++;
+        if (macro_errors <= 4)
+          fail($sformatf("S%0d: A_MEN A_WEN A_REN A_BIST_EN A_BIST_MEN are %b%b%b %b%b, expected %b%b%b %b%b",
+                         slot, pins.men, pins.wen, pins.ren, pins.bist_en, pins.bist_men,
+                         expected.men, expected.wen, expected.ren, expected.bist_en, expected.bist_men));
+      end else if (expected.ren && pins.addr !== 9'(read_word)) begin
+        macro_errors++;
+        if (macro_errors <= 4) fail($sformatf("S%0d read at address %0d, expected word %0d", slot, pins.addr, read_word));
+      end else if (expected.wen && (pins.addr !== 9'(write_due.word) || pins.din !== write_due.data)) begin
+        macro_errors++;
+        if (macro_errors <= 4)
+          fail($sformatf("S%0d written with %016h at address %0d, expected %016h at word %0d",
+                         slot, pins.din, pins.addr, write_due.data, write_due.word));
+      end
+    end
+  endfunction
+
+  function automatic void check_coarse_gates();
+    for (int u = 0; u < COARSE_GATES; u++)
+      if (gate_open[coarse_index[u]] !== 1'b0 && !coarse_reported[u]) begin
+        coarse_reported[u] = 1'b1;
+        fail($sformatf("coarse clock gate %s is open in the settled idle run", coarse_names[u]));
+      end
+  endfunction
+
+  // every pixel-domain gate stays closed from here until idle_gates_end
+  function automatic void idle_gates_begin();
+    idle_edges = gate_edges;
+    foreach (coarse_reported[u]) coarse_reported[u] = 1'b0;
+    idle_watch = 1'b1;
+  endfunction
+
+  function automatic void idle_gates_end(input longint cycles);
+    int opened;
+    idle_watch = 1'b0;
+    opened = 0;
+    foreach (gate_paths[k])
+      if (gate_edges[k] != idle_edges[k] && gate_paths[k].substr(0, 24) != "mugwort_gl_tb.dut.u_regs.") begin
+        opened++;
+        if (opened <= 4) fail($sformatf("%s clocked %0d times in the settled idle run", gate_paths[k], gate_edges[k] - idle_edges[k]));
+      end
+    $display("idle: %0d coarse gates closed and no pixel clock gate clocked for %0d cycles", COARSE_GATES, cycles);
   endfunction
 
   // OUTPUT CHECKS
@@ -495,6 +667,7 @@ module mugwort_gl_tb;
   function automatic void luma_accept(video_field f, input int index);
     if (index == 0) field_start_accepted(f);
     in_flight.push_back('{f.serial, index, pix_cycle, advance_total});
+    if (luma_pixel % 4 == 0) reads_due.push_back('{advance_total, luma_pixel / 4});
     luma_accepted++;
     if (first_accept_cycle < 0) first_accept_cycle = pix_cycle;
     last_accept_cycle = pix_cycle;
@@ -610,6 +783,10 @@ module mugwort_gl_tb;
       chroma_current_field = f.serial;
       chroma_current_line = chroma_line;
     end
+    if (chroma_pair == 0 && line_slot >= 0) line_slot = (line_slot + 1) % SLOTS;
+    if (chroma_pair % 2 == 1)
+      write_following = '{1'b1, line_slot, chroma_pair / 2,
+                          {24'd0, 10'(f.cr[index]), 10'(f.cb[index]), 10'(f.cr[index - 1]), 10'(f.cb[index - 1])}};
     f.chroma_pairs_done[chroma_line]++;
     chroma_wait = f.chroma_gap_after[index];
     chroma_pair++;
@@ -980,6 +1157,7 @@ module mugwort_gl_tb;
     video_field first;
     video_field second;
     longint last_cycle;
+    longint settled_cycle;
     real idle_start;
     logic [31:0] status;
     use_geometry(1920, 10);
@@ -1000,7 +1178,12 @@ module mugwort_gl_tb;
     check_counters(first);
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_FIELD_ACTIVE]) fail("STATUS.FIELD_ACTIVE set with the channel idle");
+
+    // settled once the field has left and its counters have been read
+    settled_cycle = pix_cycle;
+    if (probes_on) idle_gates_begin();
     while (pix_cycle < last_cycle + 20000) @(posedge clk_pix);
+    if (probes_on) idle_gates_end(pix_cycle - settled_cycle);
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     if (vin_y_valid || vin_c_valid) fail("bench: a stream was not idle through the window");
@@ -1356,6 +1539,111 @@ module mugwort_gl_tb;
     queue_field(f);
     allow_all();
     check_counters(f);
+
+    status_sweep(1'b1, 1'b0);
+  endtask
+
+  // SWEPT RESETS
+  // A reset asserted before the end of the data phase of a CONTROL write
+  // (1.5 fabric periods after the falling edge that starts its address
+  // phase) undoes it. One asserted eight pixel periods after that end comes
+  // after the request or toggle has passed its synchronizer and been taken.
+  typedef enum int {OUTCOME_OLD, OUTCOME_NEW, OUTCOME_EITHER} sweep_outcome_t;
+
+  function automatic sweep_outcome_t sweep_outcome(input real asserted);
+    if (asserted < 1.5 * FAB_PERIOD_NS) return OUTCOME_OLD;
+    if (asserted >= 1.5 * FAB_PERIOD_NS + 8.0 * pix_period_ns) return OUTCOME_NEW;
+    return OUTCOME_EITHER;
+  endfunction
+
+  // STATUS AGAINST RESETS
+  bit clear_toggle = 1'b0;         // parity of the CLEAR_STATUS writes since the fabric reset
+
+  // a short field that sets GAP, DROPPED and LINE_ERROR
+  task automatic sticky_field();
+    video_field f;
+    f = random_field(16, 10, 0);
+    stimulus.add_gaps(f, 10, 0);
+    f.unflagged_line = 3;
+    f.stray_pixel = 1'b1;
+    run_field(f);
+  endtask
+
+  task automatic expect_sticky(input logic [2:0] expected, input string when);
+    logic [31:0] status;
+    wait_fab(4);
+    reg_read(ADDR_STATUS, status);
+    if (status[4:2] !== expected)
+      fail($sformatf("STATUS reads %08h %s, GAP, DROPPED and LINE_ERROR expected %03b", status, when, expected));
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_CONTROL, 32'd2);
+    clear_toggle = !clear_toggle;
+  endtask
+
+  // CLEAR_STATUS swept against the pixel reset, the fabric reset or both, at
+  // eight points, each once with the clear toggle low before the write and
+  // once high. A fall of the toggle in a fabric reset is no clear, and a
+  // toggle edge taken during a pixel reset never clears bits set after it.
+  task automatic status_sweep(input bit pixel, input bit fabric);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    real asserted;
+    sweep_outcome_t outcome;
+    string name;
+    name = pixel ? (fabric ? "both resets" : "the pixel reset") : "the fabric reset";
+    use_geometry(16, 10);
+    for (int step = 0; step < 16; step++) begin
+      if (clear_toggle != step[0]) clear_status();
+      sticky_field();
+      expect_sticky(3'b111, "after a field with gaps, a stray pixel and an unflagged line");
+      asserted = (step / 2) * FAB_PERIOD_NS * 0.8 + 1.3;
+      outcome = sweep_outcome(asserted);
+      fork
+        ahb_access(1'b1, ADDR_CONTROL, 32'd2, 2, unused, error);
+        begin
+          @(negedge clk_fab);
+          #(asserted);
+          fork
+            if (pixel) pixel_reset_now();
+            if (fabric) fabric_reset_hold();
+          join
+        end
+      join
+      if (fabric) begin
+        @(negedge clk_fab);
+        rst_fab_n = 1'b1;
+        staged_set = reset_set(taps);
+        clear_toggle = 1'b0;
+      end else if (!error) begin
+        clear_toggle = !clear_toggle;
+      end
+      if (pixel) begin
+        wait_status_clear(STATUS_PIX_RESET, 10);
+        expect_sticky(3'b000, $sformatf("after %s", name));
+      end else if (outcome == OUTCOME_OLD) begin
+        expect_sticky(3'b111, $sformatf("after %s ahead of CLEAR_STATUS", name));
+      end else if (outcome == OUTCOME_NEW) begin
+        expect_sticky(3'b000, $sformatf("after %s behind CLEAR_STATUS", name));
+      end else begin
+        wait_fab(4);
+        reg_read(ADDR_STATUS, status);
+        if (status[4:2] != 3'b000 && status[4:2] != 3'b111)
+          fail($sformatf("STATUS reads %08h after %s over CLEAR_STATUS, a partial clear", status, name));
+      end
+
+      // bits set after the reset stay set until the next clear
+      write_set(set_geometry(staged_set, 16, 10), 1'b0);
+      commit_stopped();
+      sticky_field();
+      expect_sticky(3'b111, $sformatf("from a field after %s", name));
+      wait_pix(200);
+      expect_sticky(3'b111, $sformatf("200 cycles after a field after %s", name));
+      clear_status();
+      expect_sticky(3'b000, $sformatf("after CLEAR_STATUS behind %s", name));
+    end
   endtask
 
   // FABRIC RESET
@@ -1371,6 +1659,8 @@ module mugwort_gl_tb;
     logic [31:0] unused;
     bit error;
     real start;
+    real asserted;
+    sweep_outcome_t outcome;
     old_set = set_geometry(staged_set, 1280, 10);
     write_set(old_set, 1'b1);
     commit_stopped();
@@ -1389,18 +1679,23 @@ module mugwort_gl_tb;
     check_counters(f[0]);
     check_counters(f[1]);
 
-    // the reset swept over a commit: the active set is always one whole set
+    // The reset swept over a commit: the active set is always one whole set.
+    // Where the specification fixes the outcome, the new set has another
+    // geometry. Elsewhere both sets share it and either is accepted.
     old_set = set_geometry(reset_set(taps), 32, 10);
     write_set(old_set, 1'b1);
     commit_stopped();
     for (int step = 0; step < 16; step++) begin
+      asserted = step * FAB_PERIOD_NS * 0.5 + 1.3;
+      outcome = sweep_outcome(asserted);
       new_set = stimulus.set_variant(old_set, taps);
+      if (outcome != OUTCOME_EITHER) new_set = set_geometry(new_set, 64, 12);
       write_set(new_set, 1'b1);
       fork
         ahb_access(1'b1, ADDR_CONTROL, 32'd1, 2, unused, error);
         begin
           @(negedge clk_fab);
-          #(step * FAB_PERIOD_NS * 0.5 + 1.3);
+          #(asserted);
           fabric_reset_hold();
         end
       join
@@ -1408,9 +1703,12 @@ module mugwort_gl_tb;
       rst_fab_n = 1'b1;
       staged_set = reset_set(taps);
       wait_status_clear(STATUS_COMMIT_PENDING, 10);
-      either_set = new_set;
-      either_armed = 1'b1;
-      g = random_field(32, 10, step % 2);
+      if (outcome == OUTCOME_NEW) active_set = new_set;
+      if (outcome == OUTCOME_EITHER) begin
+        either_set = new_set;
+        either_armed = 1'b1;
+      end
+      g = random_field(int'(active_set.width), int'(active_set.lines), step % 2);
       run_field(g);
       write_set(old_set, 1'b1);
       commit_stopped();
@@ -1439,6 +1737,8 @@ module mugwort_gl_tb;
       last_field = random_field(32, 10, 1);
       run_field(last_field);
     end
+
+    status_sweep(1'b0, 1'b1);
   endtask
 
   // BOTH RESETS
@@ -1532,6 +1832,8 @@ module mugwort_gl_tb;
       previous = random_field(32, 10, 1);
       run_field(previous);
     end
+
+    status_sweep(1'b1, 1'b1);
   endtask
 
   // BIST
@@ -1748,6 +2050,7 @@ module mugwort_gl_tb;
     join_none
 
     power_up();
+    find_probes();
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();

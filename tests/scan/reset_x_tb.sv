@@ -1,4 +1,4 @@
-// Applies both resets for their minimum lengths to a netlist that starts unknown and checks the control outputs.
+// Applies both resets for their minimum lengths to a netlist that starts unknown and checks every flop and the control outputs.
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -7,10 +7,13 @@ module reset_x_tb;
   localparam int FAB_RESET_CYCLES = 8;
   localparam int WATCH_CYCLES = 64;
   localparam int OUTPUTS = 8;
+  localparam int LISTED = 12;
 
   // CLOCKS
   logic clk_pix = 1'b0;
   logic clk_fab = 1'b0;
+  int pix_edges = 0;
+  int fab_edges = 0;
 
   initial begin
     #1ns;
@@ -31,6 +34,9 @@ module reset_x_tb;
       #8.334ns;
     end
   end
+
+  always @(posedge clk_pix) pix_edges++;
+  always @(posedge clk_fab) fab_edges++;
 
   // DESIGN
   // Every input but the resets holds an idle value from the start. The
@@ -88,18 +94,86 @@ module reset_x_tb;
   string names [OUTPUTS] = '{"vin_y_ready", "vin_c_ready", "vout_valid", "vout_line_start",
                              "vout_field_start", "vout_field", "ahb_hreadyout", "ahb_hresp"};
 
+  // REGISTERS WITHOUT AN ASYNCHRONOUS RESET
+  // The staged set and the counter snapshot clear synchronously, their
+  // delay lines and the reset-free synchronizers settle from clocked inputs.
+  // Every other flop must be known as soon as its reset is asserted.
+  string unreset [$] = '{"u_regs.g_staged[", "u_regs.reset_age[", "u_regs.u_sync_pix_reset.",
+                         "u_flow.snap_knee[", "u_flow.snap_recheck[", "u_flow.snap_fields[",
+                         "u_flow.reset_age[", "u_flow.clear_toggle_delayed", "u_flow.clear_toggle_previous",
+                         "u_flow.u_sync_status_clear.", "u_flow.u_sync_fab_reset."};
+
+  // FLOP WATCH
+  // Each flop of the netlist reports itself at the two sampling points.
+  event at_assertion;
+  event after_watch;
+  int flops = 0;
+  int unknown_at_assertion = 0;
+  int unknown_unlisted = 0;
+  int unknown_after = 0;
+
+  function automatic string flop_name(input string path);
+    string prefix;
+    prefix = "reset_x_tb.dut.";
+    if (path.len() > prefix.len() && path.substr(0, prefix.len() - 1) == prefix)
+      path = path.substr(prefix.len(), path.len() - 1);
+    for (int position = 0; position < path.len(); position++)
+      if (path[position] == "$") return path.substr(0, position - 1);
+    return path;
+  endfunction
+
+  function automatic bit listed_unreset(input string name);
+    foreach (unreset[k])
+      if (name.len() >= unreset[k].len() && name.substr(0, unreset[k].len() - 1) == unreset[k]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void flop_seen();
+    flops++;
+  endfunction
+
+  function automatic void flop_at_assertion(input string path, input logic q);
+    string name;
+    if (q === 1'b0 || q === 1'b1) return;
+    unknown_at_assertion++;
+    name = flop_name(path);
+    if (listed_unreset(name)) return;
+    unknown_unlisted++;
+    if (unknown_unlisted <= LISTED) $display("RESET flop %s unknown with its reset asserted", name);
+  endfunction
+
+  function automatic void flop_after_watch(input string path, input logic q);
+    if (q === 1'b0 || q === 1'b1) return;
+    unknown_after++;
+    if (unknown_after <= LISTED) $display("RESET flop %s unknown after the resets", flop_name(path));
+  endfunction
+
   // RESETS
   // Both are asserted together between clock edges. rst_fab_n is released
   // on its clock edge, as AMBA asks of HRESETn, and rst_pix_n between edges.
   logic pix_done = 1'b0;
   logic fab_done = 1'b0;
+  logic assertion_sampled = 1'b0;
 
   initial begin
+    int pix_before;
+    int fab_before;
     repeat (4) @(posedge clk_pix);
     #2ns;
     $display("RESET before the resets: %0d of %0d control outputs unknown", $countbits(control, 1'bx, 1'bz), OUTPUTS);
     rst_pix_n = 1'b0;
     rst_fab_n = 1'b0;
+    pix_before = pix_edges;
+    fab_before = fab_edges;
+
+    // The flops are sampled before either clock has an edge, so that a flop
+    // clocked through the open gates cannot hide a reset it lacks.
+    #1ns;
+    if (pix_edges != pix_before || fab_edges != fab_before) $error("a clock edge fell between the assertion and the sample");
+    -> at_assertion;
+    #0.1ns;
+    assertion_sampled = 1'b1;
+
     fork
       begin
         repeat (PIX_RESET_CYCLES) @(posedge clk_pix);
@@ -132,6 +206,9 @@ module reset_x_tb;
       end
       @(negedge clk_pix);
     end
+    -> after_watch;
+    #0.1ns;
+
     failures = 0;
     for (int k = 0; k < OUTPUTS; k++) begin
       if (unknown[k] == 0) begin
@@ -141,8 +218,44 @@ module reset_x_tb;
         $display("RESET %s %b unknown in %0d of %0d cycles FAIL", names[k], first_value[k], unknown[k], WATCH_CYCLES);
       end
     end
-    if (failures != 0) $error("%0d control outputs unknown after reset", failures);
+
+    if (flops == 0 || !assertion_sampled) begin
+      failures++;
+      $display("RESET flops not watched: %0d flop cells found FAIL", flops);
+    end else if (unknown_unlisted == 0) begin
+      $display("RESET flops at the assertion: %0d of %0d unknown, all without a reset by design PASS",
+               unknown_at_assertion, flops);
+    end else begin
+      failures++;
+      $display("RESET flops at the assertion: %0d of %0d unknown, %0d of them meant to reset at once FAIL",
+               unknown_at_assertion, flops, unknown_unlisted);
+    end
+    if (flops > 0 && unknown_after == 0) begin
+      $display("RESET flops after the resets: 0 of %0d unknown PASS", flops);
+    end else begin
+      failures++;
+      $display("RESET flops after the resets: %0d of %0d unknown FAIL", unknown_after, flops);
+    end
+
+    if (failures != 0) $error("%0d reset checks failed", failures);
     $finish;
   end
 
 endmodule
+
+// One per flop cell of the kit, bound in below.
+module reset_flop_watch (input wire Q);
+  initial reset_x_tb.flop_seen();
+  always @(reset_x_tb.at_assertion) reset_x_tb.flop_at_assertion($sformatf("%m"), Q);
+  always @(reset_x_tb.after_watch) reset_x_tb.flop_after_watch($sformatf("%m"), Q);
+endmodule
+
+bind sg13g2_dfrbp_1 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_dfrbp_2 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_dfrbpq_1 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_dfrbpq_2 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_sdfrbp_1 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_sdfrbp_2 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_sdfrbpq_1 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_sdfrbpq_2 reset_flop_watch u_reset_watch (.Q(Q));
+bind sg13g2_sdfbbp_1 reset_flop_watch u_reset_watch (.Q(Q));
