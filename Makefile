@@ -214,6 +214,8 @@ ci: ci-bench ci-flow early
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/seams.mk
+include tools/proofs.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk

@@ -5,7 +5,8 @@ The sign-off command judges timing, layout, DRC, LVS and the bench. A few
 targets of ``mugwort_gl`` lie outside it: the scan chains as a shift
 register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
-utilization against the frozen outline, and the empty TopMetal2. We
+utilization against the frozen outline, the empty TopMetal2, and the
+kit's DRC deck across the back-to-back SRAM seams. We
 measure these with our own short checks. Each prints its figures, writes
 them under ``build/checks/``, and exits non-zero on a miss or on anything
 it cannot read: a missing file, a section it cannot parse, a simulation
@@ -16,7 +17,7 @@ Running the checks
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all six checks, ``make check-scan`` and the like
+* ``make checks`` runs all seven checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -42,6 +43,8 @@ figure                                 limit
 =====================================  ===========================================
 scan chain delay                       exactly the listed chain length, inverted
                                        only with an odd number of inverters
+flops at the reset's assertion         known, except the groups without reset
+flops after reset                      all known
 control outputs after reset            known in every cycle of the 64 watched
 idle power, standard cells             at most 15% of the workload's
 flops behind clock gates               at least 90%
@@ -71,28 +74,31 @@ The bad input is the netlist with two flops of chain 2 (positions 100 and
 between form a loop. The check reports chain 2 seen after 379 cycles
 instead of 579 and fails.
 
-Control outputs after reset
----------------------------
+Flops and control outputs after reset
+------------------------------------
 
 The synthesized netlist starts from all X. Every input except the resets
 holds an idle value (``scan_en`` and ``scan_mode`` low, no valid, AHB
 idle with ``ahb_hready`` high). After four cycles both resets are
 asserted together, ``rst_pix_n`` for 16 ``clk_pix`` cycles and
 ``rst_fab_n`` for 8 ``clk_fab`` cycles, released on a ``clk_fab`` edge.
-From then on the eight control outputs (``vin_y_ready``, ``vin_c_ready``,
-``vout_valid``, ``vout_line_start``, ``vout_field_start``, ``vout_field``,
+
+Every flop is sampled right after the resets are asserted, before any
+clock edge. There, only the register groups that the RTL gives no
+asynchronous reset (the data-path stage registers and the like, 11 groups
+listed in ``tests/scan/reset_x_tb.sv``) may still be unknown. Every flop
+must be known once the resets are over. From then on the eight control
+outputs (``vin_y_ready``, ``vin_c_ready``, ``vout_valid``,
+``vout_line_start``, ``vout_field_start``, ``vout_field``,
 ``ahb_hreadyout``, ``ahb_hresp``) are sampled on 64 falling edges of
 ``clk_pix`` and must never be X or Z.
 
-Note that every pixel clock gate is held open during the pixel reset, so
-a flop that loses its reset still loads a known value within the reset,
-unless it holds its own value. With the reset of each of 259 control
-registers of the flow, line store, register bank and output tied off in
-turn, only three left an output unknown. The check therefore finds a
-missing reset only on registers that hold themselves. The bad input is one
-of them, bit 1 of the chroma field counter, which holds while no chroma
-arrives. ``vin_y_ready`` is then unknown in 61 of the 64 cycles and the
-check fails.
+The sample at the assertion is what finds a missing reset. Every pixel
+clock gate is held open during the pixel reset, so a flop that loses its
+reset usually loads a known value from its next-state logic before the
+reset ends. The bad input is the register bank's commit request with its
+reset pin tied off. The pixel reset clears it within the reset, so the
+later samples pass, and only the sample at the assertion sees it unknown.
 
 Idle power and clock gating
 ---------------------------
@@ -193,6 +199,80 @@ the top cell, macros included.
 The bad input is the DEF with one TopMetal2 strap added to the supply
 grid. The check counts it and fails.
 
+SRAM seams
+----------
+
+S1 and S2, and S3 and S4, stand back to back 6 um apart. Sign-off's DRC
+reads the SRAMs as black boxes, so the kit's deck never sees the shapes of
+two macros face each other across the gap. ``make check-seams`` (in
+``scripts/seams.mk``) runs the kit's deck over these seams in the final
+GDS, where the macros' own layout is merged.
+
+The SRAM placements are read from the final DEF, and each is matched to
+its instance in the GDS by position and orientation. Two macros stacked
+with facing edges less than 20 um apart form a seam, and exactly two
+seams must be found. Around each seam a window is clipped from the GDS:
+the full macro width plus 10 um at each end, and 10 um of each macro
+above and below the gap. The kit's deck runs flat on each clip through
+its own runner, with the main and the extra rule sets (862 rules) and
+three threads. Density is left out, because a clip has no meaningful
+density windows.
+
+The cut at the window's border leaves slivers, open wells and lost ties,
+which the deck marks by the thousand. On the final GDS the two clips held
+11,230 and 11,332 markers, every one within 0.8 um of the cut. Only markers
+that reach the seam zone are judged. The zone is the gap and 1 um of each
+macro along it, over the macros' common width. Markers outside it are
+counted in ``seams.txt`` and do not fail. The check fails on:
+
+* any marker in the zone, or a marker without geometry,
+* a missing file, tool or report, or a report that lacks a rule of
+  either rule set (``NW.b``, ``NW.b1``, ``NW.a``),
+* a component of the DEF that cannot be parsed, a macro without a
+  matching instance in the GDS, or a seam count other than two,
+* a deck run over 20 minutes on one clip.
+
+We ran it on the final GDS, on the same GDS with S2 moved down, and on a
+pair of the kit's SRAM cells placed as in the column (N below, FS
+above):
+
+===============================  ======  ====================  =======
+input                            gap     markers in the zone   outcome
+===============================  ======  ====================  =======
+final GDS, S1/S2 and S3/S4       6 um    none                  pass
+final GDS, S2 moved down         2 um    none                  pass
+final GDS, S2 moved down         0.5 um  NW.b 260              fail
+pair of SRAM cells               6 um    none                  pass
+pair of SRAM cells               2 um    none                  pass
+pair of SRAM cells               0.5 um  NW.b 260              fail
+===============================  ======  ====================  =======
+
+Note that the deck marks nothing across a 2 um seam. The NWell of each
+macro reaches its back edge, so the PWell between them is as wide as the
+gap, above the 1.8 um of NW.b1. The deck also takes the NWells of both
+macros as one net, so NW.b (0.62 um) is the rule that applies, and it
+marks the seam only below 0.62 um. The nwell rules run over the whole GDS
+with S2 at 2 um marked nothing either. We could not reproduce the 1,032
+NW.b1 markers at 2 um of the run record (First whole sign-off runs).
+
+``make check-seams-fails`` builds the pair 0.5 um apart and passes only
+when the check fails with NW.b in the zone. ``make check-seams-pair``
+runs the same pair at 6 um (``SEAM_PAIR_GAP``), which must pass. A clip
+takes about 2 minutes, most of it in the extra rule set, and the final
+GDS about 4 minutes.
+
+Not covered:
+
+* Markers more than 1 um inside a macro are not judged, so an effect of
+  the seam that the deck marks deeper (a latch-up distance, for example)
+  is missed, as is anything near the window's border.
+* Net-aware rules see the nets of the clip, not of the chip, because the
+  connections outside the window are cut.
+* Only macros stacked one above the other are paired, in orientations N,
+  S, FN and FS. The pin sides, the channels and the standard cells at the
+  ends of a seam lie outside the zone.
+* Density and antenna rules are not run.
+
 Clock slew
 ----------
 
@@ -241,11 +321,12 @@ Failure tests
 check                        bad input                                      outcome
 ===========================  =============================================  ========
 scan shift                   two flops of chain 2 trade scan inputs         rejected
-control outputs after reset  no reset on bit 1 of the chroma field counter  rejected
+flops after reset            no reset on the register bank's commit request rejected
 idle power                   a work window without video                    rejected
 stage spread                 the knee's ratio stage pointed at ``ratio_y``  rejected
 replicated registers         the knee's advance copy without its output     rejected
 utilization and TopMetal2    a TopMetal2 strap in the DEF                   rejected
+SRAM seams                   two SRAMs back to back 0.5 um apart            rejected
 ===========================  =============================================  ========
 
 Run times
@@ -269,5 +350,5 @@ Not covered
 * The idle ratio sits far below its limit, so one coarse gate held open
   does not fail the check. With the re-check's coarse gate tied open, the
   final database of the earlier run went from 3.3% to 5.2%.
-* The reset check sees a missing reset only on registers that hold their
-  own value, as described above.
+* The reset check cannot see a missing reset on a register of the groups
+  that the RTL leaves without one.

@@ -107,9 +107,11 @@ Findings
        about 1,300 markers a seam.
      - low
      - 6 um between back-to-back macros: 2 um for Metal2, and 6 um
-       because the kit's deck also marks NW.b1 inside the macros across a
-       narrower seam (1,032 markers at 2 um).
-     - the floorplan check in CI, DRC of the first full pass
+       because a run of the kit's deck over the whole GDS reported NW.b1
+       inside the macros at 2 um (1,032 markers). The seam check could
+       not reproduce that run: it marks the seam only below 0.62 um (NW.b).
+     - the floorplan check in CI, DRC of the first full pass, the seam
+       check of the project checks
    * - R12
      - Firmware commits 720p during the last 1080i field. The first 720p
        chroma lines arrive while 960 pairs a line are still counted, so

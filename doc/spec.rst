@@ -531,13 +531,18 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   pins up), channel C under the north edge. Slot ``k`` of the line store
   is macro ``Sk``.
 * S1 and S2, and S3 and S4, stand back to back 6 um apart. Each macro's
-  Metal2 reaches within 0.025 um of its edge, which needs 2 um, and the
-  kit's DRC deck marks NW.b1 across the seam below 6 um.
+  Metal2 reaches within 0.025 um of its edge, which needs 2 um. The 6 um
+  were set when one run of the kit's DRC deck reported NW.b1 inside the
+  macros at 2 um. The seam check later marked the seam only below 0.62 um
+  (NW.b), and the gap stays at 6 um with the frozen outline.
 * A channel's height is ``(H - 5 x 191.34 - 2 x 6) / 3`` and must be at
   least 100 um, so the core must be at least 1,269 um tall. The frozen
   core (below) gives 145.8 um. Each channel
   holds the capture registers, write drivers and address registers of the
   macros that face it. Halos on the pin sides are small and explicit.
+* A net into macros of more than one channel (the shared write data and
+  the BIST inputs) gets a write driver in each channel, beside the pins
+  that it drives, so no branch of it crosses the column to reach a macro.
 * Luma pins sit at the west mouth of channel B and chroma pins at
   channel A. The rotation muxes and the vertical interpolator sit just
   east of the column, and the data path runs east in unit order to the
@@ -551,3 +556,32 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   cells would block the rails' via stacks, and there are none. Nothing is
   drawn on TopMetal2. With the workload's activity the static drop is
   under 0.1% on each rail, against 3%.
+
+Repair margins and ECO
+----------------------
+
+The flow repairs on estimated parasitics up to the routed layout, and an
+ECO stage repairs what is left on the extracted layout. Sign-off reads the
+wire capacitance 12% above nominal at the slow corner and 12% below at the
+fast corner, and the ECO extracts the same way. The margins are set from
+the gaps seen between estimate and extraction:
+
+=====================  ==========  ==================================================
+margin                 value       reason
+=====================  ==========  ==================================================
+hold                   0.2 ns      extracted hold of a BIST input into S4 came out
+                                   0.13 ns below its estimate
+capacitance            15%         the slow corner's 12% and two repair buffers seen
+                                   10% over their limit once extracted
+slew                   10%         the SRAM inputs' limit is 0.38 ns at the fast
+                                   corner, and one write-data pin was extracted at
+                                   0.386 ns where its estimate had met the limit
+ECO setup              0.05 ns     the ECO works on the extracted layout
+ECO hold               0.03 ns     the ECO works on the extracted layout
+=====================  ==========  ==================================================
+
+Each repair of slew and capacitance comes after the timing repair of its
+stage (global route and ECO), because buffers of the timing repair can
+drive more than their limit. The ECO places only new and resized cells,
+with the others locked, and routes again only the nets that they touch.
+

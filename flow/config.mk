@@ -53,8 +53,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PIN_HALO = 6
-# Metal2 alone needs 2 um between back-to-back macros, but the kit's DRC
-# deck marks NW.b1 across the seam of S1/S2 and S3/S4 below 6 um.
+# Metal2 alone needs 2 um between back-to-back macros. The 6 um date from
+# a DRC run that reported NW.b1 inside S1/S2 and S3/S4 at 2 um, and stay
+# with the frozen outline.
 export MACRO_GAP = 6
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 

@@ -20,7 +20,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout
+CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
@@ -66,9 +66,11 @@ check-scan-fails:
 	grep -q '^SCAN chain 2 .* FAIL$$' $(SCAN_DIR)/swapped.log
 	@echo "the shift simulation rejects the swapped chain, as it must"
 
-# CONTROL OUTPUTS AFTER RESET
-# The synthesized netlist starts unknown, gets both resets for their
-# minimum lengths, and must then show every control output known.
+# FLOPS AND CONTROL OUTPUTS AFTER RESET
+# The synthesized netlist starts unknown and gets both resets for their
+# minimum lengths. Every flop with an asynchronous reset must be known
+# before the first clock edge inside the reset, every flop once the resets
+# are over, and every control output from then on.
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_NETLIST ?= $(NETLIST)
 
@@ -76,7 +78,7 @@ RESET_NETLIST ?= $(NETLIST)
 define reset_run
 $(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) tests/scan/reset_x_tb.sv > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
-  test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 8
+  test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 10
 endef
 
 check-reset:
@@ -84,15 +86,16 @@ check-reset:
 	test -f $(RESET_NETLIST) || { echo "no synthesized netlist $(RESET_NETLIST)"; exit 1; }
 	$(call reset_run,$(RESET_NETLIST),$(RESET_DIR)/reset.log)
 
-# Every gate is held open during reset, so a flop without reset still
-# loads a known value unless it holds itself. The chroma field counter does
-# while no chroma arrives, and without its reset vin_y_ready stays unknown.
+# The commit request of the register bank loses its reset. The pixel reset
+# clears it through its next-state logic within the reset, so only the
+# sample taken at the assertion sees it unknown.
 check-reset-fails:
 	mkdir -p $(RESET_DIR)
-	python3 scripts/netlist_edit.py $(RESET_NETLIST) $(RESET_DIR)/untied.v tie 'u_line_store.chroma_field_q[1]$$_DFFE_PP0P_' RESET_B 1
+	python3 scripts/netlist_edit.py $(RESET_NETLIST) $(RESET_DIR)/untied.v tie 'u_regs.commit_req$$_DFF_PN0_' RESET_B 1
 	! { $(call reset_run,$(RESET_DIR)/untied.v,$(RESET_DIR)/untied.log); }
-	grep -q '^RESET vin_y_ready .* FAIL$$' $(RESET_DIR)/untied.log
-	@echo "the reset check rejects the flop without reset, as it must"
+	grep -q '^RESET flop u_regs.commit_req unknown with its reset asserted$$' $(RESET_DIR)/untied.log
+	grep -q '^RESET flops at the assertion: .* 1 of them meant to reset at once FAIL$$' $(RESET_DIR)/untied.log
+	@echo "the reset check rejects the register bank flop without reset, as it must"
 
 # IDLE POWER
 # The database's netlist runs one field of video and then 20,000 idle
