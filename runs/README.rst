@@ -99,3 +99,58 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 55.7% of 1968.48 x 1406.16 um
      - ``signoff-first-pass.rst``
+   * - closure-1
+     - ECO stage, write drivers kept from repair
+     - not run
+     - not run
+     - not run
+     - 0 over real capacity
+     - 0 router markers
+     - not recorded
+     - ``closure.rst``
+   * - closure-2
+     - sign-off slack and electrical, ECO limits before timing
+     - +0.523
+     - 0
+     - +0.144
+     - 0 over real capacity
+     - 0 router markers
+     - not recorded
+     - ``closure.rst``
+   * - closure-3
+     - sign-off slack and electrical, ECO in the new order
+     - +0.526
+     - 0
+     - +0.126
+     - 0 over real capacity
+     - 0 router markers
+     - not recorded
+     - ``closure.rst``
+   * - closure-4
+     - sign-off slack and electrical, write drivers after placement
+     - +0.559
+     - 0
+     - +0.132
+     - 0 over real capacity
+     - 0 router markers
+     - not recorded
+     - ``closure.rst``
+   * - closure-5
+     - whole sign-off run on closure-4's layout
+     - +0.559
+     - 0
+     - +0.132
+     - 0 over real capacity
+     - 0
+     - 55.8% of 1968.48 x 1406.16 um
+     - ``closure.rst``
+   * - signoff-4
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``05686b8``: SIGNOFF PASS, project checks pass
+     - +0.559
+     - 0
+     - +0.132
+     - 0 over real capacity
+     - 0
+     - 55.8% of 1968.48 x 1406.16 um
+     - ``closure.rst``

@@ -7,13 +7,9 @@ slow and fast corner, the routed netlist, its SPEF, and one SDC for each
 mode. The same target runs two checks on the set, the SDC comparison and
 the LEF check below. ``make handoff-fails`` runs both on broken inputs.
 
-The figures here come from a copy of the flow's routed results written at
-17:30 on the day of the run (after commit 72b469d), with the scripts of
-the commit that adds this record, on top of d3a77e6. The commands were::
-
-    make -j3 handoff handoff-table clocks-routed handoff-fails THREADS=3 \
-      HANDOFF_FROM=<copy of the routed results> HANDOFF_GDS=<copy of final.gds> \
-      HANDOFF_DIR=... HANDOFF_WORK=... CLOCKS_ROUTED=...
+The figures here come from the closing run's build (commit ``05686b8``,
+``make signoff`` from a clean checkout), followed by
+``make handoff-table clocks-routed`` in the same checkout.
 
 Constraints
 -----------
@@ -27,8 +23,8 @@ place of the call. The propagated clocks no longer depend on the flow's
 switch. Everything else stays as written. The pins were the same in both
 modes::
 
-    clk_pix: u_rgb_to_ycc.k_y_g[2]$_DFF_PP0_/CLK
-    clk_fab: u_regs.g_staged[52].g_register.value[1]$_DFF_P_/CLK
+    clk_pix: u_recheck.k_r_cr[11]$_DFF_PP1_/CLK
+    clk_fab: u_regs.g_staged[50].g_register.value[8]$_DFF_P_/CLK
 
 ``check-handoff-sdc`` times the routed DEF with its SPEF in the timer that
 sign-off uses, both corners in one session, once with the project's
@@ -39,8 +35,8 @@ difference over 0.5 ps or on an endpoint timed by only one side.
 =====  ==================  ==================  ==================
 mode   endpoints compared  largest difference  worst setup (slow)
 =====  ==================  ==================  ==================
-func   58,116              0.000000 ns         0.4822 ns
-shift  53,952              0.000000 ns         23.7975 ns
+func   58,116              0.000000 ns         0.4479 ns
+shift  53,952              0.000000 ns         24.4426 ns
 =====  ==================  ==================  ==================
 
 With the functional video input budget raised from 3.3 to 3.4 ns in a
@@ -75,33 +71,32 @@ rest. All times are in ns, for a 25 fF load on every output.
 =========  ======================  =====================  =========  ==========  =========  ==========
 interface  figure                  worst port             slow view  slow block  fast view  fast block
 =========  ======================  =====================  =========  ==========  =========  ==========
-video in   setup                   ``vin_c_line_start``   1.469      1.469       0.601      0.601
-video in   hold                    ``vin_y_data[4]``      1.215      1.215       0.493      0.493
-video in   clock to output, late   ``vin_y_ready``        4.141      4.141       1.713      1.713
-video in   clock to output, early  ``vin_c_ready``        3.206      3.206       1.322      1.322
-video out  clock to output, late   ``vout_data[8]``       2.888      2.887       1.230      1.229
-video out  clock to output, early  ``vout_data[2]``       2.059      2.060       0.872      0.872
-AHB-Lite   setup                   ``ahb_haddr[8]``       2.486      2.485       0.963      0.961
-AHB-Lite   hold                    ``ahb_hwdata[12]``     0.387      0.387       0.177      0.177
-AHB-Lite   clock to output, late   ``ahb_hrdata[8]``      6.269      6.263       2.597      2.597
-AHB-Lite   clock to output, early  ``ahb_hrdata[21]``     1.536      1.536       0.651      0.651
-BIST       setup                   ``bist_en``            2.159      2.159       0.938      0.938
-BIST       hold                    ``bist_mask[18]``      1.130      1.130       0.463      0.463
-BIST       clock to output, late   ``bist_data_out[17]``  3.287      3.286       1.366      1.366
-BIST       clock to output, early  ``bist_data_out[60]``  2.215      2.215       0.925      0.926
-scan       setup                   ``scan_in[7]``         0.216      0.216       0.069      0.069
-scan       hold                    ``scan_in[0]``         1.033      1.033       0.424      0.424
-scan       clock to output, late   ``scan_out[2]``        2.820      2.818       1.195      1.194
-scan       clock to output, early  ``scan_out[7]``        1.646      1.646       0.701      0.701
+video in   setup                   ``vin_c_line_start``   1.714      1.714       0.715      0.714
+video in   hold                    ``vin_y_data[3]``      1.158      1.158       0.441      0.441
+video in   clock to output, late   ``vin_c_ready``        3.746      3.747       1.553      1.553
+video in   clock to output, early  ``vin_y_ready``        2.853      2.853       1.179      1.179
+video out  clock to output, late   ``vout_data[0]``       2.560      2.560       1.075      1.075
+video out  clock to output, early  ``vout_data[17]``      2.132      2.133       0.893      0.893
+AHB-Lite   setup                   ``ahb_haddr[8]``       2.208      2.207       0.857      0.853
+AHB-Lite   hold                    ``ahb_hwdata[6]``      0.518      0.518       0.228      0.228
+AHB-Lite   clock to output, late   ``ahb_hrdata[10]``     6.079      6.074       2.536      2.536
+AHB-Lite   clock to output, early  ``ahb_hrdata[12]``     1.713      1.714       0.721      0.721
+BIST       setup                   ``bist_en``            2.556      2.556       1.064      1.063
+BIST       hold                    ``bist_mask[2]``       1.072      1.072       0.429      0.429
+BIST       clock to output, late   ``bist_data_out[5]``   3.267      3.267       1.354      1.354
+BIST       clock to output, early  ``bist_data_out[30]``  2.246      2.248       0.935      0.936
+scan       setup                   ``scan_in[7]``         0.094      0.094       0.025      0.025
+scan       hold                    ``scan_in[1]``         0.953      0.953       0.407      0.407
+scan       clock to output, late   ``scan_out[0]``        2.934      2.932       1.226      1.225
+scan       clock to output, early  ``scan_out[7]``        1.787      1.787       0.753      0.753
 =========  ======================  =====================  =========  ==========  =========  ==========
 
-Setup and hold agree within 2.1 ps and clock-to-output within 6 ps
-(``ahb_hrdata[8]``, late, at the slow corner). Note that the views'
+Setup and hold agree within 4 ps (``ahb_haddr[8]`` at the fast corner)
+and clock-to-output within 5 ps (``ahb_hrdata[10]``, late, at the slow
+corner). Note that the views'
 clock-to-output arcs leave out the 5% derates, which the top's own
-derates put back. At the smallest load of its table (1.2 fF),
-``vout_valid`` reads 2.330 ns in the slow view, 2.334 ns on the block
-without derates and 2.450 ns with them. A top timed without derates will
-therefore see clock-to-output 5% short.
+derates put back. A top timed without derates will therefore
+see clock-to-output 5% short.
 
 Abstract
 --------
@@ -137,20 +132,20 @@ figures as ``func``, since the gates are not held closed in either.
 Mode ``func``, slow corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     1.425     1.585     1.734     0.309     100.7
-    clk_pix  macros         5     1.409     1.440     1.486     0.077     110.7
-    clk_pix  all         4060     1.409     1.585     1.734     0.325     110.7
-    clk_fab  registers    695     0.996     1.022     1.049     0.052      97.1
-    clk_fab  all          695     0.996     1.022     1.049     0.052      97.1
+    clk_pix  registers   4055     1.486     1.604     1.734     0.247     106.1
+    clk_pix  macros         5     1.401     1.474     1.559     0.158     114.9
+    clk_pix  all         4060     1.401     1.604     1.734     0.333     114.9
+    clk_fab  registers    695     1.097     1.187     1.231     0.134      95.2
+    clk_fab  all          695     1.097     1.187     1.231     0.134      95.2
 
 Mode ``func``, fast corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     0.621     0.683     0.739     0.118      46.8
-    clk_pix  macros         5     0.608     0.619     0.631     0.023      47.3
-    clk_pix  all         4060     0.608     0.683     0.739     0.131      47.3
-    clk_fab  registers    695     0.429     0.444     0.455     0.026      44.1
-    clk_fab  all          695     0.429     0.444     0.455     0.026      44.1
+    clk_pix  registers   4055     0.630     0.686     0.738     0.109      48.5
+    clk_pix  macros         5     0.607     0.628     0.660     0.053      49.6
+    clk_pix  all         4060     0.607     0.685     0.738     0.131      49.6
+    clk_fab  registers    695     0.464     0.505     0.527     0.062      44.9
+    clk_fab  all          695     0.464     0.505     0.527     0.062      44.9
 
 Not checked
 -----------
@@ -161,5 +156,11 @@ Not checked
   unchanged and not compared with the LEF.
 * The views were compared in mode ``func`` only. No view was written at
   the typical corner or for mode ``shift``.
-* The video inputs load their drivers with up to 0.295 pF in the views
-  (``vin_y_data[9]``, ``vin_c_field_start``), which the top must drive.
+* The video inputs loaded their drivers with up to 0.295 pF in the views
+  of the layout before closure (``vin_y_data[9]``, ``vin_c_field_start``),
+  which the top must drive. This was not measured again on the closing
+  layout.
+* The SPEF, the views and the SDC comparison use the final report's
+  extraction with the flow platform's rules file. Sign-off and the ECO
+  extract with the kit's rules: on the closing layout the comparison read
+  setup 0.448 ns at the slow corner where sign-off read 0.559 ns.
