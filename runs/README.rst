@@ -154,3 +154,12 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 55.8% of 1968.48 x 1406.16 um
      - ``closure.rst``
+   * - release-1.0
+     - ``signoff run --release`` on signoff-4's build: SIGNOFF PASS
+     - +0.559
+     - 0
+     - +0.132
+     - 0 over real capacity
+     - 0
+     - 55.8% of 1968.48 x 1406.16 um
+     - ``release-1.0.rst``
