@@ -284,35 +284,29 @@ each corner and mode is needed with it.
 Figures at placement
 --------------------
 
-Measured on the placed database with ``DECIM_TAPS = 11``.
+Measured by ``make checks`` in the closing run (``make signoff`` from a
+clean checkout of commit 05686b8), on the final database with its SPEF.
 
 ===============================  ==============================================
 check                            figure
 ===============================  ==============================================
 scan shift                       8 chains (579 x 5, 580 x 2, 695), each seen
                                  after exactly its length, none inverted (2 to
-                                 34 inverters a chain, all even)
-control outputs after reset      8 of 8 known (6 unknown before the resets)
-idle power                       0.287 mW idle against 28.17 mW work, 1.02%
+                                 36 inverters a chain, all even)
+flops and control outputs        672 of 4,750 flops unknown at the reset's
+after reset                      assertion, all in the groups without reset,
+                                 none after the resets, 8 of 8 outputs known
+idle power                       1.27 mW idle against 33.84 mW work, 3.76%
 flops behind clock gates         4,671 of 4,750 (98.3%), clk_pix 4,002 of
                                  4,055 and clk_fab 669 of 695
-stage spread                     largest in the proc amp, 1.361 ns (luma
-                                 0.888, Cb products 2.043, Cr products and
-                                 sums 0.682 ns slack). Knee 1.106, re-check
-                                 0.710, others below 0.2 ns
-advance copies                   10, 333 loads as one register, 1 to 126 a
-                                 copy (re-check 126, decimator 88, knee 61)
-utilization                      54.04% (floorplan 52.41%)
-TopMetal2                        nothing in the placed DEF
+stage spread                     largest in the proc amp, 1.363 ns, then the
+                                 re-check 0.646 and the knee 0.698 ns
+advance copies                   10, 333 loads as one register
+utilization                      54.00% after placement (floorplan 52.41%,
+                                 final 55.82%)
+TopMetal2                        nothing in the final DEF or GDS
+SRAM seams                       2 seams, no marker in either zone
 ===============================  ==============================================
-
-On the routed database of the same run (clock tree included, parasitics
-estimated from placement) idle power rises to 1.08 mW against 33.89 mW,
-3.2%, because the buffers of the clock tree now toggle in the idle
-window. The proc amp's spread grows to 1.455 ns, and utilization is
-54.77%. The final database of the run before, timed with its SPEF, gives
-a proc amp spread of 1.384 ns, an idle ratio of 3.3%, and nothing on
-TopMetal2 in its DEF or GDS.
 
 Failure tests
 -------------
@@ -329,6 +323,9 @@ utilization and TopMetal2    a TopMetal2 strap in the DEF                   reje
 SRAM seams                   two SRAMs back to back 0.5 um apart            rejected
 ===========================  =============================================  ========
 
+All seven were run by ``make checks-fail`` on the closing run's build
+(commit 05686b8), in 2.4 minutes with three threads.
+
 Run times
 ---------
 
@@ -336,7 +333,9 @@ With three threads, on the placed database: scan shift 1.4 s, reset
 0.2 s, idle power 68 s (two simulations of 8,500 and 41,800 cycles and
 two power reports), stage spread 0.6 s, replicated registers 0.2 s,
 utilization and TopMetal2 2 s. All six took 69 s on the placed database
-and 73 s on the routed one, and the six failure tests 26 s and 34 s.
+and 73 s on the routed one, and the six failure tests 26 s and 34 s. The
+seam check took 227 s on the final GDS and its failure test 109 s, with
+one thread a job.
 
 Not covered
 -----------
