@@ -71,7 +71,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
-    flow/write_drivers.tcl
+    flow/write_drivers.tcl flow/port_buffers.tcl flow/pre_resize.tcl
 	$(ORFS) do-place
 
 $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb

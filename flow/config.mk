@@ -68,7 +68,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/write_drivers.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export SCAN_CHAINS_PIXEL = 7
 export SKIP_REPORT_METRICS = 1
 

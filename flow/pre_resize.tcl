@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+source $::env(FLOW_SCRIPTS)/write_drivers.tcl
