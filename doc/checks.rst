@@ -285,25 +285,25 @@ Figures at placement
 --------------------
 
 Measured by ``make checks`` in the closing run (``make signoff`` from a
-clean checkout of commit 05686b8), on the final database with its SPEF.
+clean checkout of commit 8c30ad4), on the final database with its SPEF.
 
 ===============================  ==============================================
 check                            figure
 ===============================  ==============================================
 scan shift                       8 chains (579 x 5, 580 x 2, 695), each seen
                                  after exactly its length, none inverted (2 to
-                                 36 inverters a chain, all even)
+                                 40 inverters a chain, all even)
 flops and control outputs        672 of 4,750 flops unknown at the reset's
 after reset                      assertion, all in the groups without reset,
                                  none after the resets, 8 of 8 outputs known
-idle power                       1.27 mW idle against 33.84 mW work, 3.76%
+idle power                       1.13 mW idle against 34.92 mW work, 3.23%
 flops behind clock gates         4,671 of 4,750 (98.3%), clk_pix 4,002 of
                                  4,055 and clk_fab 669 of 695
-stage spread                     largest in the proc amp, 1.363 ns, then the
-                                 re-check 0.646 and the knee 0.698 ns
+stage spread                     largest in the proc amp, 1.359 ns, then the
+                                 knee 0.837 and the re-check 0.769 ns
 advance copies                   10, 333 loads as one register
-utilization                      54.00% after placement (floorplan 52.41%,
-                                 final 55.82%)
+utilization                      54.01% after placement (floorplan 52.41%,
+                                 final 56.05%)
 TopMetal2                        nothing in the final DEF or GDS
 SRAM seams                       2 seams, no marker in either zone
 ===============================  ==============================================
@@ -324,7 +324,7 @@ SRAM seams                   two SRAMs back to back 0.5 um apart            reje
 ===========================  =============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build
-(commit 05686b8), in 2.4 minutes with three threads.
+(commit 8c30ad4).
 
 Run times
 ---------

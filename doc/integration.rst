@@ -10,7 +10,7 @@ hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
 and fast corners, the final netlist, the SPEF and both SDC files.
 
 The tables of pins, straps, scan chains and pin antenna state are from the
-layout of commit 05686b8. They were printed by ``make integration-tables``
+layout of commit 8c30ad4. They were printed by ``make integration-tables``
 (``scripts/integration_tables.py``), which reads the final DEF and the scan
 chain list, and they change with every new layout. Positions are in block
 coordinates, with the origin at the south-west corner.
@@ -81,8 +81,8 @@ VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
 its 26 straps, 208 points a net. The points are listed under ``[power]`` in
 ``signoff/mugwort_gl.toml`` and are written from the routed DEF by
 ``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
-supplies at those points, the static drop was 0.045% on VDD and 0.079% on
-VSS against 3%, at 37.6 mW on the workload (typical corner), so nearly all
+supplies at those points, the static drop was 0.068% on VDD and 0.054% on
+VSS against 3%, at 38.7 mW on the workload (typical corner), so nearly all
 of the budget is left to the chip grid. A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
@@ -234,17 +234,16 @@ make up the difference elsewhere. The TopMetal1 straps alone cover about
 The sign-off antenna check found no net inside the block that breaks a
 rule. At the edge the state is:
 
-========================  =====  ==============================================================================================================================================
+========================  =====  =============================================
 pins                      count  ports
-========================  =====  ==============================================================================================================================================
-input, gates only         205    the others
+========================  =====  =============================================
+input, gates only         229    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-input, with a diode       24     bist_addr[6,1], bist_data_in[51,46,26:25,18,13,10,5], bist_mask[38,31,19,6], bist_select[3:2], vin_c_valid, vin_y_data[9:8,6,2:0], vin_y_field
-output, one driving cell  132    112 sg13g2_buf, 20 sg13g2_dlygate4sd
-========================  =====  ==============================================================================================================================================
+output, one driving cell  132    116 sg13g2_buf, 16 sg13g2_dlygate4sd
+========================  =====  =============================================
 
-The diodes were placed by the antenna repair after global routing. The
-chip's wire to an input adds to the antenna ratio of the gates behind it,
+No input pin has a diode, because every port buffer stands at its pin and
+the wire between them is short. The chip's wire to an input adds to the antenna ratio of the gates behind it,
 so the chip's antenna check must read the pins' gate, diffusion and partial
 metal areas from the LEF.
 

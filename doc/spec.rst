@@ -544,7 +544,8 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   the BIST inputs) gets a write driver in each channel, beside the pins
   that it drives, so no branch of it crosses the column to reach a macro.
 * Luma pins sit at the west mouth of channel B and chroma pins at
-  channel A. The rotation muxes and the vertical interpolator sit just
+  channel A. Every port's buffer stands at its pin, so that no port
+  carries a long wire. The rotation muxes and the vertical interpolator sit just
   east of the column, and the data path runs east in unit order to the
   output pins on the east edge.
 * The register bank sits under the AHB pins on the north edge, and the

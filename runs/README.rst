@@ -154,7 +154,7 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 55.8% of 1968.48 x 1406.16 um
      - ``closure.rst``
-   * - release-1.0
+   * - release-check
      - ``signoff run --release`` on signoff-4's build: SIGNOFF PASS
      - +0.559
      - 0
@@ -162,4 +162,32 @@ routed figures from the sign-off command (extracted parasitics).
      - 0 over real capacity
      - 0
      - 55.8% of 1968.48 x 1406.16 um
+     - ``closure.rst``
+   * - closure-6
+     - sign-off slack and electrical, port buffers at their pins
+     - +0.558
+     - 0
+     - +0.139
+     - 0 over real capacity
+     - 0 router markers
+     - not recorded
+     - ``closure.rst``
+   * - signoff-5
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``8c30ad4``: SIGNOFF PASS, project checks pass
+     - +0.558
+     - 0
+     - +0.139
+     - 0 over real capacity
+     - 0
+     - 56.0% of 1968.48 x 1406.16 um
+     - ``closure.rst``
+   * - release-1.0
+     - ``signoff run --release`` on signoff-5's build
+     - +0.558
+     - 0
+     - +0.139
+     - 0 over real capacity
+     - 0
+     - 56.0% of 1968.48 x 1406.16 um
      - ``release-1.0.rst``

@@ -94,38 +94,22 @@ closure-5, whole run on closure-4's layout
    The pending list was then emptied, and the closing run (signoff-4 in
    the run table) was made with ``make signoff`` from a clean checkout.
 
-=============================  ============  =========  =========  =========  =========
-figure                         signoff-3     closure-2  closure-3  closure-4  closure-5
-=============================  ============  =========  =========  =========  =========
-setup WNS, slow (ns)           +0.740        +0.523     +0.526     +0.559     +0.559
-hold WNS, fast (ns)            +0.107        +0.144     +0.126     +0.132     +0.132
-capacitance over 300 fF        1 pin         1 pin      0          0          0
-worst SRAM input slew, fast    0.386         not        0.147      0.127      0.127
-(ns, limit 0.38)                             recorded
-electrical                     open          fail       pass       pass       pass
-=============================  ============  =========  =========  =========  =========
+=============================  =========  =========  =========  =========  =========  =========
+figure                         signoff-3  closure-2  closure-3  closure-4  closure-6  signoff-5
+=============================  =========  =========  =========  =========  =========  =========
+setup WNS, slow (ns)           +0.740     +0.523     +0.526     +0.559     +0.558     +0.558
+hold WNS, fast (ns)            +0.107     +0.144     +0.126     +0.132     +0.139     +0.139
+capacitance over 300 fF        1 pin      1 pin      0          0          0          0
+worst SRAM input slew, fast    0.386      not        0.147      0.127      not        0.123
+(ns, limit 0.38)                          recorded                         recorded
+largest video input load (pF)  not        not        not        0.315      0.015      0.015
+                               recorded   recorded   recorded
+electrical                     open       fail       pass       pass       pass       pass
+=============================  =========  =========  =========  =========  =========  =========
 
-signoff-4, the closing run
-   ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean checkout
-   of commit ``05686b8`` with an empty ``build/`` took 33 minutes: the
-   RTL, the flow to GDS, the hand-off views with their checks, the whole
-   sign-off run and the project's checks. Its final DEF was byte for byte
-   the one of closure-4, so the flow and the ECO repeat exactly at a pinned
-   thread count. The lock was compared, and the probed bench now ran as an
-   extra bench::
-
-       PASS  electrical   19 of 19 items passed
-       PASS  slack        42 of 42 items passed
-       PASS  mutants      2 of 2 items passed
-       PASS  drc          3 of 3 items passed, 1268 s
-       SIGNOFF PASS mugwort_gl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-   ``record`` is not applicable in a run that writes the figures. Mutants
-   rose to 29 of 30 (all) and 20 of 20 (control). The project's checks
-   passed on the same layout: scan shift exact in all eight chains, idle
-   power 3.76% with 98.34% of flops gated, worst stage spread 1.363 ns in
-   the proc amp, utilization 54.00% after placement, nothing on TopMetal2,
-   and no marker at either SRAM seam.
+closure-5 read the same layout as closure-4 and gave the same figures.
+signoff-4 read the same layout as closure-4, and signoff-5 the same as
+closure-6.
 
 What was not checked in these runs: closure-1 to closure-4 ran only the
 slack and electrical checks. The ECO's report uses the router's own timer,

@@ -7,7 +7,7 @@ slow and fast corner, the routed netlist, its SPEF, and one SDC for each
 mode. The same target runs two checks on the set, the SDC comparison and
 the LEF check below. ``make handoff-fails`` runs both on broken inputs.
 
-The figures here come from the closing run's build (commit ``05686b8``,
+The figures here come from the closing run's build (commit ``8c30ad4``,
 ``make signoff`` from a clean checkout), followed by
 ``make handoff-table clocks-routed`` in the same checkout.
 
@@ -23,8 +23,8 @@ place of the call. The propagated clocks no longer depend on the flow's
 switch. Everything else stays as written. The pins were the same in both
 modes::
 
-    clk_pix: u_recheck.k_r_cr[11]$_DFF_PP1_/CLK
-    clk_fab: u_regs.g_staged[50].g_register.value[8]$_DFF_P_/CLK
+    clk_pix: u_line_store.out_taps[18]$_DFF_PP0_/CLK
+    clk_fab: u_regs.g_staged[50].g_register.value[3]$_DFF_P_/CLK
 
 ``check-handoff-sdc`` times the routed DEF with its SPEF in the timer that
 sign-off uses, both corners in one session, once with the project's
@@ -35,8 +35,8 @@ difference over 0.5 ps or on an endpoint timed by only one side.
 =====  ==================  ==================  ==================
 mode   endpoints compared  largest difference  worst setup (slow)
 =====  ==================  ==================  ==================
-func   58,116              0.000000 ns         0.4479 ns
-shift  53,952              0.000000 ns         24.4426 ns
+func   58,116              0.000000 ns         0.4671 ns
+shift  53,952              0.000000 ns         23.5024 ns
 =====  ==================  ==================  ==================
 
 With the functional video input budget raised from 3.3 to 3.4 ns in a
@@ -71,28 +71,28 @@ rest. All times are in ns, for a 25 fF load on every output.
 =========  ======================  =====================  =========  ==========  =========  ==========
 interface  figure                  worst port             slow view  slow block  fast view  fast block
 =========  ======================  =====================  =========  ==========  =========  ==========
-video in   setup                   ``vin_c_line_start``   1.714      1.714       0.715      0.714
-video in   hold                    ``vin_y_data[3]``      1.158      1.158       0.441      0.441
-video in   clock to output, late   ``vin_c_ready``        3.746      3.747       1.553      1.553
-video in   clock to output, early  ``vin_y_ready``        2.853      2.853       1.179      1.179
-video out  clock to output, late   ``vout_data[0]``       2.560      2.560       1.075      1.075
-video out  clock to output, early  ``vout_data[17]``      2.132      2.133       0.893      0.893
-AHB-Lite   setup                   ``ahb_haddr[8]``       2.208      2.207       0.857      0.853
-AHB-Lite   hold                    ``ahb_hwdata[6]``      0.518      0.518       0.228      0.228
-AHB-Lite   clock to output, late   ``ahb_hrdata[10]``     6.079      6.074       2.536      2.536
-AHB-Lite   clock to output, early  ``ahb_hrdata[12]``     1.713      1.714       0.721      0.721
-BIST       setup                   ``bist_en``            2.556      2.556       1.064      1.063
-BIST       hold                    ``bist_mask[2]``       1.072      1.072       0.429      0.429
-BIST       clock to output, late   ``bist_data_out[5]``   3.267      3.267       1.354      1.354
-BIST       clock to output, early  ``bist_data_out[30]``  2.246      2.248       0.935      0.936
-scan       setup                   ``scan_in[7]``         0.094      0.094       0.025      0.025
-scan       hold                    ``scan_in[1]``         0.953      0.953       0.407      0.407
-scan       clock to output, late   ``scan_out[0]``        2.934      2.932       1.226      1.225
-scan       clock to output, early  ``scan_out[7]``        1.787      1.787       0.753      0.753
+video in   setup                   ``vin_c_valid``        1.541      1.541       0.676      0.676
+video in   hold                    ``vin_y_data[9]``      1.023      1.023       0.457      0.457
+video in   clock to output, late   ``vin_c_ready``        4.417      4.413       1.815      1.815
+video in   clock to output, early  ``vin_y_ready``        2.984      2.984       1.237      1.237
+video out  clock to output, late   ``vout_field_start``   2.936      2.936       1.243      1.242
+video out  clock to output, early  ``vout_data[17]``      2.253      2.254       0.951      0.952
+AHB-Lite   setup                   ``ahb_haddr[8]``       2.187      2.186       0.846      0.844
+AHB-Lite   hold                    ``ahb_hwdata[8]``      0.502      0.502       0.224      0.224
+AHB-Lite   clock to output, late   ``ahb_hrdata[0]``      6.155      6.148       2.548      2.547
+AHB-Lite   clock to output, early  ``ahb_hrdata[17]``     1.785      1.785       0.747      0.747
+BIST       setup                   ``bist_mask[46]``      2.279      2.279       1.014      1.014
+BIST       hold                    ``bist_mask[56]``      1.031      1.031       0.444      0.444
+BIST       clock to output, late   ``bist_data_out[6]``   3.646      3.645       1.505      1.505
+BIST       clock to output, early  ``bist_data_out[60]``  2.396      2.396       0.995      0.995
+scan       setup                   ``scan_in[1]``         0.042      0.042       -0.016     -0.016
+scan       hold                    ``scan_in[0]``         0.960      0.960       0.444      0.444
+scan       clock to output, late   ``scan_out[2]``        3.093      3.091       1.305      1.303
+scan       clock to output, early  ``scan_out[7]``        1.872      1.873       0.789      0.789
 =========  ======================  =====================  =========  ==========  =========  ==========
 
-Setup and hold agree within 4 ps (``ahb_haddr[8]`` at the fast corner)
-and clock-to-output within 5 ps (``ahb_hrdata[10]``, late, at the slow
+Setup and hold agree within 2 ps (``ahb_haddr[8]`` at the fast corner)
+and clock-to-output within 7 ps (``ahb_hrdata[0]``, late, at the slow
 corner). Note that the views'
 clock-to-output arcs leave out the 5% derates, which the top's own
 derates put back. A top timed without derates will therefore
@@ -132,20 +132,20 @@ figures as ``func``, since the gates are not held closed in either.
 Mode ``func``, slow corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     1.486     1.604     1.734     0.247     106.1
-    clk_pix  macros         5     1.401     1.474     1.559     0.158     114.9
-    clk_pix  all         4060     1.401     1.604     1.734     0.333     114.9
-    clk_fab  registers    695     1.097     1.187     1.231     0.134      95.2
-    clk_fab  all          695     1.097     1.187     1.231     0.134      95.2
+    clk_pix  registers   4055     1.715     1.834     1.954     0.239      93.6
+    clk_pix  macros         5     1.666     1.678     1.704     0.038     108.8
+    clk_pix  all         4060     1.666     1.834     1.954     0.288     108.8
+    clk_fab  registers    695     1.209     1.269     1.302     0.093      90.8
+    clk_fab  all          695     1.209     1.269     1.302     0.093      90.8
 
 Mode ``func``, fast corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     0.630     0.686     0.738     0.109      48.5
-    clk_pix  macros         5     0.607     0.628     0.660     0.053      49.6
-    clk_pix  all         4060     0.607     0.685     0.738     0.131      49.6
-    clk_fab  registers    695     0.464     0.505     0.527     0.062      44.9
-    clk_fab  all          695     0.464     0.505     0.527     0.062      44.9
+    clk_pix  registers   4055     0.721     0.781     0.833     0.112      42.7
+    clk_pix  macros         5     0.712     0.716     0.722     0.010      46.7
+    clk_pix  all         4060     0.712     0.781     0.833     0.121      46.7
+    clk_fab  registers    695     0.513     0.538     0.550     0.037      41.6
+    clk_fab  all          695     0.513     0.538     0.550     0.037      41.6
 
 Not checked
 -----------
@@ -156,11 +156,11 @@ Not checked
   unchanged and not compared with the LEF.
 * The views were compared in mode ``func`` only. No view was written at
   the typical corner or for mode ``shift``.
-* The video inputs loaded their drivers with up to 0.295 pF in the views
-  of the layout before closure (``vin_y_data[9]``, ``vin_c_field_start``),
-  which the top must drive. This was not measured again on the closing
-  layout.
+* The largest input loads in the slow view are ``scan_en`` (0.058 pF) and
+  ``scan_mode`` (0.055 pF), which have no port buffer because they are
+  held by case analysis. The video inputs are at most 0.015 pF, since
+  their port buffers stand at the pins (0.315 pF before that change).
 * The SPEF, the views and the SDC comparison use the final report's
   extraction with the flow platform's rules file. Sign-off and the ECO
   extract with the kit's rules: on the closing layout the comparison read
-  setup 0.448 ns at the slow corner where sign-off read 0.559 ns.
+  setup 0.467 ns at the slow corner where sign-off read 0.558 ns.

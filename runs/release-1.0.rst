@@ -2,16 +2,18 @@ Release 1.0
 ===========
 
 Release 1.0 of ``mugwort_gl`` is the design, flow and constraints of
-commit ``05686b8``. The records of its runs were committed after it and
-change nothing that the build reads.
+commit ``8c30ad4``. The records of its runs were committed after it and
+change nothing that the build reads. The commit before it, ``05686b8``,
+had passed both runs as well, but its port buffers stood far from their
+pins (``closure.rst``, closure-6), and it was not released.
 
 Runs
 ----
 
-Both runs were made in a clean checkout of ``05686b8`` with an empty
+Both runs were made in a clean checkout of ``8c30ad4`` with an empty
 ``build/``, at a pinned thread count of 8.
 
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (33 minutes)
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (41 minutes)
    RTL to GDS with the ECO stage, the hand-off views and their checks, the
    whole sign-off run with ``--record``, then ``make checks``. It ended::
 
@@ -46,19 +48,20 @@ Results
 =====================================  =======================================
 figure                                 release 1.0
 =====================================  =======================================
-setup, slow corner, mode ``func``      +0.559 ns
-hold, fast corner                      +0.132 ns
-scan shift setup, slow corner          +22.4 ns
-worst SRAM input slew, fast corner     0.127 ns (limit 0.38 ns)
+setup, slow corner, mode ``func``      +0.558 ns
+hold, fast corner                      +0.139 ns
+scan shift setup, slow corner          +23.0 ns
+worst SRAM input slew, fast corner     0.123 ns (limit 0.38 ns)
 DRC, LVS, antenna                      0 markers, clean, 0 nets
-static IR drop                         0.079% (VSS)
-power on the workload, typical         37.6 mW
+static IR drop                         0.068% (VDD)
+power on the workload, typical         38.7 mW
 latency and throughput                 42 cycles, 0.998 pixels per cycle
 mutants                                29 of 30 (all), 20 of 20 (control)
 coverage                               98.6% of lines, 96.8% of branches
-placed cells, routed utilization       57,304, 55.8%
-idle power, gated flops                3.76%, 98.34% (project checks)
-worst stage spread                     1.363 ns, proc amp (project check)
+placed cells, routed utilization       57,181, 56.0%
+idle power, gated flops                3.23%, 98.34% (project checks)
+worst stage spread                     1.359 ns, proc amp (project check)
+largest input load of the views        0.058 pF (``scan_en``), video 0.015 pF
 =====================================  =======================================
 
 Hand-off views
@@ -85,4 +88,4 @@ Not checked
 * The hand-off views were not read by a top-level timer or router, no
   view was written at the typical corner, and the SPEF and views come
   from the flow platform's extraction rules rather than the kit's.
-* The size is above the plan: 57,304 placed cells against about 32,000.
+* The size is above the plan: 57,181 placed cells against about 32,000.

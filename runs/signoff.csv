@@ -4,17 +4,17 @@ mugwort_gl,bench_idle_end_ns,344748
 mugwort_gl,bench_idle_start_ns,178077
 mugwort_gl,bench_latency_cycles,42
 mugwort_gl,bench_pixels_per_cycle,0.9981
-mugwort_gl,cell_area_um2,794504
+mugwort_gl,cell_area_um2,800822
 mugwort_gl,core_area_um2,2.768e+06
 mugwort_gl,die_area_um2,2.84145e+06
 mugwort_gl,excepted_endpoints,2984
 mugwort_gl,exceptions,20
-mugwort_gl,hold_slack_ns,0.132081
+mugwort_gl,hold_slack_ns,0.139034
 mugwort_gl,latency_spread_cycles,0
 mugwort_gl,max_delays_ns,65
 mugwort_gl,period_ns,8.333
-mugwort_gl,power_mw,37.6002
-mugwort_gl,setup_slack_ns,0.559325
+mugwort_gl,power_mw,38.7209
+mugwort_gl,setup_slack_ns,0.557534
 mugwort_gl,synth_cells,46817
 mugwort_gl,timed_endpoints,28699
-mugwort_gl,wire_length_um,2.82497e+06
+mugwort_gl,wire_length_um,2.71794e+06
