@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 of ``mugwort_gl`` is the design, flow and constraints of
 commit ``8c30ad4``. The records of its runs were committed after it and
-change nothing that the build reads. The commit before it, ``05686b8``,
-had passed both runs as well, but its port buffers stood far from their
-pins (``closure.rst``, closure-6), and it was not released.
+change no input of the RTL, the constraints or the flow. The commit before
+it, ``05686b8``, had passed both runs as well, but its port buffers stood
+far from their pins (``closure.rst``, closure-6), and it was not released.
 
 Runs
 ----
