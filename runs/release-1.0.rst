@@ -36,9 +36,9 @@ Both runs were made in a clean checkout of ``8c30ad4`` with an empty
 Tools
 -----
 
-The versions are those of ``tools/README.rst``: gatesyn 0.19.0, laypnr
-0.25.0, poppy of 2026-12-14 and eqcheck 0.14.0. Beside them ran the
-sign-off command 1.6d, OpenROAD 26Q2, Yosys 0.69, Verilator 5.046 and
+The synthesis, layout, simulation and equivalence tools ran at the
+versions listed in ``tools/README.rst`` at this commit. Beside them ran
+the sign-off command 1.6d, OpenROAD 26Q2, Yosys 0.69, Verilator 5.046 and
 KLayout 0.30.8, with OpenROAD-flow-scripts and the IHP SG13G2 kit 0.3.0
 as installed on the build machine.
 
