@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-THREADS ?= 4
+THREADS ?= 8
 DECIM_TAPS ?= 11
 
 include tools/flow.mk
