@@ -219,3 +219,6 @@ include tools/proofs.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
+
+# RELEASE 1.1 ECO
+include eco/eco.mk
