@@ -1,9 +1,9 @@
 Mugwort-GL interface
 ====================
 
-This note gives what is seen at the ports and registers of ``mugwort_gl``,
-enough to verify the block from outside. The arithmetic and the pipeline
-are in the specification (*Mugwort-GL specification*).
+This note gives what is seen at the ports and registers of ``mugwort_gl``
+in release 1.1, enough to verify the block from outside. The arithmetic
+and the pipeline are in the specification (*Mugwort-GL specification*).
 
 Ports
 -----
@@ -171,7 +171,7 @@ copy.
 =======  =================  ======  ==========  ==============================================
 addr     name               access  reset       contents
 =======  =================  ======  ==========  ==============================================
-0x000    ID                 RO      0x4D474C01  block identity
+0x000    ID                 RO      0x4D474C02  block identity and release
 0x004    CONTROL            W       0           bit 0 COMMIT: 1 requests a commit.
                                                 bit 1 CLEAR_STATUS: 1 clears GAP, DROPPED,
                                                 LINE_ERROR. Reads give bit 0 = commit pending.
@@ -213,6 +213,8 @@ addr     name               access  reset       contents
                                                 field, 24 bits, saturating
 0x108    FIELD_COUNT        RO      0           fields completed since the pixel reset,
                                                 16 bits, wrapping
+0x10C    CLIP_COUNT         RO      0           output samples clipped in the last field,
+                                                24 bits, saturating
 =======  =================  ======  ==========  ==============================================
 
 WIDTH and LINES hold only the bits listed. Lower bits read as zero.
@@ -251,8 +253,17 @@ domain's acknowledge has been seen to rise and fall. ``PIX_RESET`` and
 ``FIELD_ACTIVE`` are pixel domain states seen through a synchronizer, two
 to three ``clk_fab`` cycles late. ``GAP``, ``DROPPED`` and ``LINE_ERROR``
 are sticky in the pixel domain and cleared by ``CLEAR_STATUS`` or by
-``rst_pix_n``. The three counters are written together in one
-``clk_fab`` cycle when a field's snapshot arrives.
+``rst_pix_n``.
+
+``CLIP_COUNT`` counts samples, not pixels. A luma or chroma sample is
+counted when the output clip changes its value to code 4 or 1019, so a
+pixel adds two when both of its samples are clipped (see the
+specification, *Data path*).
+
+The four counters come from one snapshot, which the pixel domain takes
+when a field has drained. They are written together in one ``clk_fab``
+cycle when the snapshot arrives, and read zero from a pixel reset until
+the first field after it has been delivered.
 
 Where requests meet
 -------------------
@@ -274,10 +285,19 @@ pixel reset with a commit pending        the commit is cancelled, ``COMMIT_PENDI
 fabric reset with a commit pending       the commit is withdrawn, the active set keeps
                                          the set it had; it is always one whole set
 counter snapshot against a read of a     the read returns the value before or after the
-counter                                  update, and all three counters change in the
+counter                                  update, and all four counters change in the
                                          same cycle
 field start against the counter          the field-start pixel waits until the transfer
 transfer                                 is idle
+pixel reset against the counters         all four are cleared while
+                                         ``STATUS.PIX_RESET`` is set, and the samples of
+                                         a field cut short by the reset are never
+                                         delivered
+fabric reset against the counter         all four read zero after the reset until a
+transfer                                 snapshot arrives, and always hold one whole
+                                         snapshot. A transfer in progress may be
+                                         abandoned, and the next field's snapshot is
+                                         then the first delivered
 BIST against traffic                     both ready outputs are low while ``bist_en`` is
                                          set, stored chroma is unspecified
 chroma ahead of luma                     stored until its slot is free, up to one field
@@ -290,3 +310,11 @@ fabric reset in mid-traffic              video goes on unchanged
 AHB transfer in the first cycle after    served normally
 ``rst_fab_n`` rises
 =======================================  ===============================================
+
+Releases
+--------
+
+Release 1.1 adds ``CLIP_COUNT`` and a new ``ID`` value. Release 1.0
+reads ``ID`` as 0x4D474C01 and has no ``CLIP_COUNT``, so 0x10C reads zero
+there like any unmapped address. Ports, latency, throughput and every
+other register are the same in both releases.

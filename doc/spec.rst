@@ -13,7 +13,7 @@ The block is one flat hard macro, ``mugwort_gl``, on IHP SG13G2 with five
 single-port 512x64 SRAMs. The chip carries two copies, one per output
 channel. Ports and registers are listed in the interface notes
 (*Mugwort-GL interface*). This document fixes the arithmetic, the
-pipeline, the clocking and the floorplan.
+pipeline, the clocking and the floorplan of release 1.1.
 
 Sample formats
 --------------
@@ -203,6 +203,11 @@ Output (``mg_output``)
   ``C`` is Cb on even pixels and Cr on odd pixels, so the stream starts
   each line with Cb.
 
+  A sample is counted as clipped when the clamp changes it, that is when
+  ``y < 4`` or ``y > 1019`` for luma and ``c + 512 < 4`` or
+  ``c + 512 > 1019`` for chroma. A pixel adds one for each clipped
+  sample, so up to two.
+
 Default coefficients
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -339,9 +344,11 @@ The luma side has three states.
 
 ``DRAIN``
   ``vin_y_ready`` is low for ``L`` cycles while the field leaves the
-  pipeline. Then the knee and re-check counters are copied into the
+  pipeline. Then the knee, re-check and clip counters are copied into the
   snapshot registers and cleared, the field counter is incremented, the
   counter transfer to ``clk_fab`` is started, and the state is ``IDLE``.
+  The last pixel of the field enters the output register in the cycle
+  before, so the snapshot holds every sample of the field.
 
 So a field-start pixel waits, at most about 100 cycles after the last
 pixel of the field, for the pipeline to drain and the counter transfer to
@@ -586,3 +593,16 @@ stage (global route and ECO), because buffers of the timing repair can
 drive more than their limit. The ECO places only new and resized cells,
 with the others locked, and routes again only the nets that they touch.
 
+Revisions
+---------
+
+Release 1.1 adds the clip counter. ``mg_output`` flags each clipped
+sample, ``mg_flow`` counts the flags beside the knee and re-check
+counters and snapshots the sum with them, and ``mg_regs`` serves it as
+``CLIP_COUNT`` at 0x10C. The output stage lies at the far end of the die
+from the counters, so ``mg_flow`` registers the flags behind the counters'
+clock gate and counts them a cycle later. The drain of a field ends a
+cycle after its last output load, so the last pixel's flags still count
+in its field. ``ID`` reads 0x4D474C02, against 0x4D474C01 in
+release 1.0. Ports, latency, throughput, the data path and every other
+register are unchanged.

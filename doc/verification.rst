@@ -7,7 +7,8 @@ pixel with the reference model (``model/``), bit for bit, and checks its
 latency in advancing cycles against ``L = 35 + (T-1)/2 + ceil((T+1)/6)``
 with ``T`` read from ``PARAMS``. Every run also checks the output hold and
 valid rules, the ready rules of the chroma line window, the AHB responses
-and the counters.
+and, after each field, the four counters against the model's counts for
+that field.
 
 Clock gating and the SRAM enables change only power, so the ports cannot
 show them. A second build of the same testbench adds ``tb/mg_cell_probes.sv``,
@@ -57,18 +58,20 @@ run                cases
                    one field ahead
 ``gamut``          Y=940 Cb=560 Cr=512 and Y=64 Cr=680, full-saturation colors with a
                    45 degree hue rotation, a gray ramp over every sample value (per-product
-                   rounding), random pixels, other knee and gamut settings
+                   rounding), random pixels, other knee and gamut settings, the output
+                   clip at both limits of luma and chroma, then a field that clips
+                   nothing (below)
 ``gaps``           gaps inside lines, no repeated pixel and ``vout_valid`` low in frozen
                    cycles, the status bits, and every flag frozen once at every stage
 ``chroma_timing``  chroma as early as the window allows (one field ahead) and as late as
                    allowed
 ``commit``         register map, commit on a stopped channel, staged writes while pending,
                    commit during a long idle gap (field-start load through closed gates),
-                   commit during a field
+                   commit during a field, counter reads swept over the snapshot (below)
 ``reset_pix``      ``rst_pix_n`` alone at its minimum length within the last six lines of a
-                   field with an uncommitted staged set, a commit during the reset, an
-                   access on each interface in the first cycle after it, and the reset
-                   swept over ``CLEAR_STATUS`` (below)
+                   field that has clipped samples, with an uncommitted staged set, a commit
+                   during the reset, an access on each interface in the first cycle after
+                   it, and the reset swept over ``CLEAR_STATUS`` (below)
 ``reset_fab``      ``rst_fab_n`` alone in mid-traffic, an AHB write and read in the first
                    cycle after it, the reset swept over a commit (a new WIDTH and LINES
                    where the outcome is fixed) and a counter transfer, and over
@@ -83,6 +86,54 @@ run                cases
 
 The design review table (*Design review*) names the run that covers each
 finding.
+
+Counters
+--------
+
+The model counts corrected pixels and clipped samples as it computes each
+field. Once the field has left, the bench reads ``KNEE_COUNT``,
+``RECHECK_COUNT``, ``FIELD_COUNT`` and ``CLIP_COUNT`` and compares them
+with these counts. The model counts a sample from the value that it
+clamps, so a sample that is exactly 4 or 1019 before the clip is not
+counted.
+
+The clip field of the ``gamut`` run has 1024 x 10 pixels. Its set makes
+the color path a unity matrix (``K_R_CR``, ``K_B_CB``, ``K_Y_G``, ``K_CB``
+and ``K_CR`` at 4096, the other matrix terms 0), opens the gamut to codes
+0 and 1023 with a hard knee, and sets a luma gain of 1.25 with an offset
+of -16 and a chroma gain of 1.5. The knee then only keeps ``y + cb`` and
+``y + cr`` within codes 0 to 1023, so chroma passes its limits where luma
+is far enough from mid-scale. The field's patches put:
+
+* luma past both limits and exactly on them, with neutral chroma,
+* each chroma component far past both limits (input code 0 at luma 634,
+  1023 at luma 234), just past them and exactly on them,
+* luma and chroma past opposite limits in the same pixel.
+
+The bench fails the run if the model counts no clipped sample or its
+output lacks code 4 or 1019 in either component, so that a change of the
+patches cannot silently leave a limit untested. The next field uses the
+default set with natural pictures, in which the model clips nothing, and
+``CLIP_COUNT`` must then read 0.
+
+The ``commit`` run ends with 36 fields of 16 x 10 pixels, each with one
+more luma pixel at code 0 or 1023 than the one before, so that every step
+changes ``CLIP_COUNT`` and ``FIELD_COUNT``. In each step eight pairs of
+reads start between 19 and 1.5 fabric periods before the field has
+drained, half a period later in each step, and run over the cycle in
+which the snapshot is written. The two reads of a pair fall in
+consecutive cycles, the second in the data phase of the first, and the
+pairs set ``CLIP_COUNT`` against each other counter in both orders. In
+some step every counter is read in the cycle of the write, and the write
+falls between the two reads of every pair. Each read must return the old
+or the new value, and no read may return an old value after any counter
+has shown the new one.
+
+The sweeps of a reset over a counter transfer (``reset_fab`` and
+``reset_both``) add clipped pixels to each field, so that ``CLIP_COUNT``
+differs from field to field, and all four counters must read one whole
+snapshot or zero. In ``reset_pix`` the field that the reset cuts short
+has clipped samples, which must not reach the next field's count.
 
 Reset sweeps
 ------------
@@ -153,6 +204,12 @@ Known weaknesses
 * A reset of the synchronizer of the status-clear toggle by the pixel
   reset would not be seen, because the false edge it gives comes while
   the sticky bits are still clear from that reset.
-* The 24-bit counter saturation and the FIELD_COUNT wrap are not reached
-  in the bench's runs.
+* No field can reach the 24-bit saturation of the counters: a field has at
+  most 2048 x 2046 pixels, so at most 8,380,416 clipped samples and half
+  as many corrected pixels. The
+  saturating logic is never exercised, and the ``FIELD_COUNT`` wrap is not
+  reached in the bench's runs.
+* Counters that were written one ``clk_fab`` cycle apart would pass,
+  because one AHB port cannot read two registers in the same cycle. Two
+  cycles apart they fail the counter read sweep.
 * Only ``DECIM_TAPS = 11`` is run on the full design.

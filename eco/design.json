@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=idle",
