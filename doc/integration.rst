@@ -7,7 +7,8 @@ contains five SRAMs in a column along its west edge, its own standard cells
 and its own supply straps on TopMetal1. It uses Metal1 to TopMetal1 and
 draws nothing on TopMetal2, which is left to the chip's supply grid. The
 hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
-and fast corners, the final netlist, the SPEF and both SDC files.
+and fast corners, the final netlist, a SPEF for each of the two corners and
+both SDC files (see *Hand-off views*).
 
 The tables of pins, straps, scan chains and pin antenna state are from the
 layout of commit 8c30ad4. They were printed by ``make integration-tables``
@@ -171,6 +172,47 @@ Functional mode holds ``scan_en`` and ``scan_mode`` low, and scan shift
 mode holds both high. The minimum of 0 ns asks the chip to hold each input
 until the block's clock edge, and the block changes no output before that
 edge.
+
+Hand-off views
+--------------
+
+The views of release 1.0 were built by ``make handoff`` from a clean build
+of commit 8c30ad4, release 1.0, and checked as recorded in
+``runs/handoff-views.rst``.
+
+========================  ==================================================
+file                      contents
+========================  ==================================================
+``mugwort_gl.gds``        the layout
+``mugwort_gl.lef``        the abstract, with the pins, the strap pins and the
+                          obstructions
+``mugwort_gl_slow.lib``   timing at the slow corner (1.08 V, 125 C)
+``mugwort_gl_fast.lib``   timing at the fast corner (1.32 V, -40 C, the SRAMs
+                          at -55 C)
+``mugwort_gl.v``          the routed netlist
+``mugwort_gl_slow.spef``  parasitics of the routed netlist at the slow corner
+``mugwort_gl_fast.spef``  parasitics of the routed netlist at the fast corner
+``mugwort_gl_func.sdc``   constraints of the functional mode
+``mugwort_gl_shift.sdc``  constraints of the scan shift mode
+========================  ==================================================
+
+The SPEF files hold the parasitics that sign-off timed. The routed layout
+was extracted with the PDK's extraction rules and the via resistances of
+the technology LEF, and the wire capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast corner (``*C_UNIT``). Resistance is nominal at
+both. Each Liberty view was written from the SPEF of its corner, with the
+functional constraints and no port drivers.
+
+The Liberty views use the PDK's standard-cell libraries (revision 0.1.4).
+Sign-off timed the block with the stock flow platform's copies (revision
+0.1.3), against which the views are pessimistic at every port, by up to
+0.46 ns of input setup and 0.14 ns of clock-to-output at the slow corner.
+The views' clock-to-output arcs leave out the block's 5% derates, so the
+chip must time them with its own derates.
+
+The SDC files need nothing outside themselves. Each clock's reference pin
+for the port budgets is written in, as resolved on this layout, and the
+clocks are propagated.
 
 Test access
 -----------

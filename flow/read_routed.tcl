@@ -29,10 +29,14 @@ if {[info exists ::env(ODB)]} {
 }
 
 # PARASITICS
+# SPEF_<CORNER> names a corner's own parasitics, and SPEF serves a corner
+# without one.
 foreach corner $corners {
+  set variable SPEF_[string toupper $corner]
+  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : $::env(SPEF)}]
   if {[llength $corners] > 1} {
-    read_spef -corner $corner $::env(SPEF)
+    read_spef -corner $corner $spef
   } else {
-    read_spef $::env(SPEF)
+    read_spef $spef
   }
 }

@@ -1,15 +1,85 @@
 Hand-off views of the routed block
 ==================================
 
-The hand-off set of ``mugwort_gl`` is built by ``make handoff`` from the
-final routed database into ``build/flow/handoff``: GDS, LEF, Liberty at the
-slow and fast corner, the routed netlist, its SPEF, and one SDC for each
-mode. The same target runs two checks on the set, the SDC comparison and
-the LEF check below. ``make handoff-fails`` runs both on broken inputs.
+The hand-off set of ``mugwort_gl`` is built by ``make handoff`` from a
+results folder (``HANDOFF_FROM``, holding ``6_final.odb``, ``.def`` and
+``.v``) and a GDS (``HANDOFF_GDS``) into ``HANDOFF_DIR``, by default the
+flow's own final results and ``build/flow/handoff``. The set is the GDS, the
+LEF, Liberty at the slow and fast corner, the routed netlist, a SPEF for
+each of the two corners, and one SDC for each mode. The same target runs
+the SDC comparison and the LEF check below. Given ``REFERENCE_LEF``, it also
+compares the LEF with that of an earlier release. ``make handoff-fails``
+runs every check on a broken input.
 
-The figures here come from the closing run's build (commit ``8c30ad4``,
-``make signoff`` from a clean checkout), followed by
-``make handoff-table clocks-routed`` in the same checkout.
+The figures here come from a clean build of commit 8c30ad4, release 1.0.
+Its results folder and GDS were copied unchanged into a scratch folder, and
+the checkout that holds this record ran on them::
+
+    make handoff handoff-table clocks-routed HANDOFF_FROM=<copy> HANDOFF_GDS=<copy>/final.gds \
+      REFERENCE_LEF=<release 1.0 hand-off>/mugwort_gl.lef
+    make handoff-fails
+    make check-handoff-spef SIGNOFF_PARASITICS=<sign-off run of that build>/parasitics
+
+The reference LEF is the one that the same build handed off for release
+1.0. A second run from the build's own results folder, into fresh
+folders, rebuilt every file and gave the same views, SDC and LEF byte for
+byte.
+
+Parasitics
+----------
+
+The release review found that the SPEF and the Liberty views came from the
+final report's extraction, with the flow platform's rules and nominal
+capacitance at both corners, while sign-off extracts with the kit's rules
+and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
+corner. The hand-off now extracts the routed DEF as sign-off does. The
+routed DEF is saved as a database, and ``flow/extract.tcl``, the ECO's
+extraction script, runs on it unchanged under the stock flow's run target,
+with OpenROAD as the tool. Its ``slow.spef`` and ``fast.spef`` become
+``mugwort_gl_slow.spef`` and ``mugwort_gl_fast.spef``. Each Liberty view,
+the SDC comparison, the view table and the clock report read the SPEF of
+their corner.
+
+``check-handoff-spef`` compares each SPEF with the one that a sign-off run
+of the same layout timed, line by line apart from the date. On release 1.0
+both corners matched exactly::
+
+    nets              57728      57728
+    compare_spef: PASS (0 lines differ)
+
+A copy of the slow SPEF with nominal capacitance fails::
+
+    FAIL hand-off line 12: *C_UNIT 1 PF
+
+We first ran the same script in the router on its own database, as the ECO
+stage does. That extraction had 4.1% more capacitance in total than
+sign-off's, and 7% more on the median net, so it is not used for the
+hand-off.
+
+Setup in mode ``func`` at the slow corner, timed on the routed DEF in the
+timer that sign-off uses, in the session of ``check-handoff-sdc`` (both
+corners loaded), against sign-off's own figure:
+
+=================================  ========================  ================
+parasitics                         standard-cell Liberty     worst setup (ns)
+=================================  ========================  ================
+final report's, nominal (before)   PDK, revision 0.1.4       0.467
+router's, kit's rules              PDK, revision 0.1.4       0.332
+hand-off's, as sign-off (after)    PDK, revision 0.1.4       0.448
+hand-off's, as sign-off            flow platform, 0.1.3      0.556
+sign-off run of the build          flow platform, 0.1.3      0.558
+=================================  ========================  ================
+
+The parasitics now agree with sign-off's, but the setup figure does not.
+The remaining 0.110 ns comes from the standard-cell Liberty. Sign-off reads
+the stock flow platform's copies (revision 0.1.3), while the project's flow
+and the hand-off read the PDK's (revision 0.1.4), which are slower on this
+block. The SRAM's Liberty is the same in both. With sign-off's copies and
+the hand-off SPEF, hold came out at sign-off's figures (0.287 ns slow,
+0.139 ns fast), and setup 1.1 ps below it, since the worst path starts at
+a port and the reference pin of the two-corner session is another. Timed
+at the slow corner alone, as sign-off times, it read 0.5575 ns, which is
+sign-off's figure.
 
 Constraints
 -----------
@@ -23,20 +93,20 @@ place of the call. The propagated clocks no longer depend on the flow's
 switch. Everything else stays as written. The pins were the same in both
 modes::
 
-    clk_pix: u_line_store.out_taps[18]$_DFF_PP0_/CLK
-    clk_fab: u_regs.g_staged[50].g_register.value[3]$_DFF_P_/CLK
+    clk_pix: u_line_store.out_taps[0]$_DFF_PP0_/CLK
+    clk_fab: u_regs.g_staged[52].g_register.value[0]$_DFF_P_/CLK
 
-``check-handoff-sdc`` times the routed DEF with its SPEF in the timer that
-sign-off uses, both corners in one session, once with the project's
-constraints and once with the hand-off SDC. It compares the worst slack by
-corner, check and clock, and the slack of every endpoint, and fails on a
-difference over 0.5 ps or on an endpoint timed by only one side.
+``check-handoff-sdc`` times the routed DEF with the hand-off SPEF in the
+timer that sign-off uses, both corners in one session, once with the
+project's constraints and once with the hand-off SDC. It compares the worst
+slack by corner, check and clock, and the slack of every endpoint, and
+fails on a difference over 0.5 ps or on an endpoint timed by only one side.
 
 =====  ==================  ==================  ==================
 mode   endpoints compared  largest difference  worst setup (slow)
 =====  ==================  ==================  ==================
-func   58,116              0.000000 ns         0.4671 ns
-shift  53,952              0.000000 ns         23.5024 ns
+func   58,116              0.000000 ns         0.4482 ns
+shift  53,952              0.000000 ns         23.3677 ns
 =====  ==================  ==================  ==================
 
 With the functional video input budget raised from 3.3 to 3.4 ns in a
@@ -47,56 +117,74 @@ copy of the hand-off SDC, the check fails as it must::
 Note that one reference pin per clock cannot match every way of timing
 the project's constraints. Sign-off reads them at one corner per session,
 and the helper then picks the register nearest the mean at that corner
-alone. Timed that way (mode ``func`` only), the hand-off SDC moved port
-paths by up to 2.6 ps at the slow corner and 4.7 ps at the fast corner.
-The chosen pin's early and late arrivals spread wider than those of the
-single-corner pins, although its midpoint is within 1.3 ps of the mean. A
-hand-off SDC resolved in the router's own timer instead picked another
-clk_pix pin and moved port slacks by up to 5.7 ps in the sign-off timer,
-so the budgets are resolved in the sign-off timer.
+alone. Timed that way (mode ``func`` only, hand-off SPEF), the hand-off SDC
+moved port paths by up to 6.9 ps at the slow corner (the output hold of
+``vin_y_ready``) and 1.9 ps at the fast corner. With the earlier
+parasitics, a hand-off SDC resolved in the router's own timer picked
+another clk_pix pin and moved port slacks by up to 5.7 ps in the sign-off
+timer, so the budgets are resolved in the sign-off timer.
 
 Timing views
 ------------
 
 Each corner's Liberty view is written in a session of its own from the
-functional constraints without the port drivers. ``make handoff-table``
-runs ``scripts/port_timing.tcl`` twice at each corner with every port
-budget at zero against the clock edge at the port and no clock
-uncertainty: on the routed block, and on the view alone in a top of its
-own, in a plain timer with the project's derates. ``scripts/view_table.py``
-then picks the worst port of each interface from the view, at the slow
-corner for setup and late clock-to-output and at the fast corner for the
-rest. All times are in ns, for a 25 fF load on every output.
+functional constraints without the port drivers, with that corner's SPEF.
+``make handoff-table`` runs ``scripts/port_timing.tcl`` twice at each
+corner with every port budget at zero against the clock edge at the port
+and no clock uncertainty: on the routed block with the same SPEF, and on
+the view alone in a top of its own, in a plain timer with the project's
+derates. ``scripts/view_table.py`` then picks the worst port of each
+interface from the view, at the slow corner for setup and late
+clock-to-output and at the fast corner for the rest. All times are in ns,
+for a 25 fF load on every output.
 
 =========  ======================  =====================  =========  ==========  =========  ==========
 interface  figure                  worst port             slow view  slow block  fast view  fast block
 =========  ======================  =====================  =========  ==========  =========  ==========
-video in   setup                   ``vin_c_valid``        1.541      1.541       0.676      0.676
-video in   hold                    ``vin_y_data[9]``      1.023      1.023       0.457      0.457
-video in   clock to output, late   ``vin_c_ready``        4.417      4.413       1.815      1.815
-video in   clock to output, early  ``vin_y_ready``        2.984      2.984       1.237      1.237
-video out  clock to output, late   ``vout_field_start``   2.936      2.936       1.243      1.242
-video out  clock to output, early  ``vout_data[17]``      2.253      2.254       0.951      0.952
-AHB-Lite   setup                   ``ahb_haddr[8]``       2.187      2.186       0.846      0.844
-AHB-Lite   hold                    ``ahb_hwdata[8]``      0.502      0.502       0.224      0.224
-AHB-Lite   clock to output, late   ``ahb_hrdata[0]``      6.155      6.148       2.548      2.547
-AHB-Lite   clock to output, early  ``ahb_hrdata[17]``     1.785      1.785       0.747      0.747
-BIST       setup                   ``bist_mask[46]``      2.279      2.279       1.014      1.014
-BIST       hold                    ``bist_mask[56]``      1.031      1.031       0.444      0.444
-BIST       clock to output, late   ``bist_data_out[6]``   3.646      3.645       1.505      1.505
-BIST       clock to output, early  ``bist_data_out[60]``  2.396      2.396       0.995      0.995
-scan       setup                   ``scan_in[1]``         0.042      0.042       -0.016     -0.016
-scan       hold                    ``scan_in[0]``         0.960      0.960       0.444      0.444
-scan       clock to output, late   ``scan_out[2]``        3.093      3.091       1.305      1.303
-scan       clock to output, early  ``scan_out[7]``        1.872      1.873       0.789      0.789
+video in   setup                   ``vin_c_valid``        1.839      1.839       0.732      0.732
+video in   hold                    ``vin_y_data[5]``      1.034      1.034       0.478      0.478
+video in   clock to output, late   ``vin_c_ready``        4.733      4.729       1.770      1.770
+video in   clock to output, early  ``vin_y_ready``        3.137      3.137       1.237      1.237
+video out  clock to output, late   ``vout_field_start``   3.038      3.037       1.225      1.225
+video out  clock to output, early  ``vout_data[17]``      2.290      2.291       0.948      0.948
+AHB-Lite   setup                   ``ahb_haddr[9]``       2.370      2.369       0.799      0.796
+AHB-Lite   hold                    ``ahb_hwdata[8]``      0.486      0.486       0.229      0.229
+AHB-Lite   clock to output, late   ``ahb_hrdata[0]``      6.473      6.465       2.475      2.474
+AHB-Lite   clock to output, early  ``ahb_hreadyout``      1.838      1.838       0.733      0.733
+BIST       setup                   ``bist_mask[46]``      2.442      2.442       0.908      0.908
+BIST       hold                    ``bist_mask[56]``      0.909      0.909       0.481      0.481
+BIST       clock to output, late   ``bist_data_out[6]``   3.731      3.731       1.430      1.430
+BIST       clock to output, early  ``bist_data_out[60]``  2.445      2.446       0.976      0.976
+scan       setup                   ``scan_in[1]``         0.104      0.104       -0.060     -0.060
+scan       hold                    ``scan_in[0]``         0.911      0.911       0.419      0.419
+scan       clock to output, late   ``scan_out[2]``        3.132      3.130       1.298      1.297
+scan       clock to output, early  ``scan_out[7]``        1.891      1.891       0.780      0.780
 =========  ======================  =====================  =========  ==========  =========  ==========
 
-Setup and hold agree within 2 ps (``ahb_haddr[8]`` at the fast corner)
-and clock-to-output within 7 ps (``ahb_hrdata[0]``, late, at the slow
-corner). Note that the views'
-clock-to-output arcs leave out the 5% derates, which the top's own
-derates put back. A top timed without derates will therefore
-see clock-to-output 5% short.
+Setup and hold agree within 3 ps (``ahb_haddr[9]`` at the fast corner)
+and clock-to-output within 8 ps (``ahb_hrdata[0]``, late, at the slow
+corner). Note that the views' clock-to-output arcs leave out the 5%
+derates, which the top's own derates put back. A top timed without
+derates will therefore see clock-to-output 5% short.
+
+The views are written and the block column is timed in the router's
+timer. Timed on the routed DEF in the timer that sign-off uses, with the
+same SPEF and Liberty, every port's figure came within 4.7 ps of the block
+column (the hold of ``vin_y_field`` at the slow corner). With sign-off's
+standard-cell Liberty instead, the block is faster at every port, so the
+views are pessimistic against sign-off by up to:
+
+=========================  ==========  ==========
+figure                     slow (ns)   fast (ns)
+=========================  ==========  ==========
+input setup                0.462       0.182
+input hold                 0.063       0.038
+clock to output, late      0.141       0.087
+clock to output, early     0.102       0.045
+=========================  ==========  ==========
+
+The largest setup difference is on ``rst_fab_n`` and the largest
+clock-to-output differences are on ``ahb_hrdata``.
 
 Abstract
 --------
@@ -120,47 +208,72 @@ a strap of the DEF. A copy with ``vout_valid`` moved to Metal4 fails::
 
     FAIL pin vout_valid [('Metal4', (1987.92, 121.28, 1988.64, 121.48))] against the DEF's [('Metal3', ...)]
 
+An ECO release keeps the pins, the outline and the obstructions, so its
+LEF must equal the previous release's. ``check-handoff-lef-same
+REFERENCE_LEF=...`` (``scripts/compare_lef.py``) compares the outline, every
+pin's direction, use, shapes and antenna figures, the obstructions and the
+other statements, and ignores comments. Against release 1.0's own
+hand-off LEF::
+
+                          reference   hand-off
+    pins                        383        383
+    pin shapes                  433        433
+    obstructions                162        162
+    compare_lef: PASS (0 faults)
+
+A copy with ``vout_valid`` moved one pitch (0.84 um) north fails::
+
+    FAIL pin vout_valid [('Metal3', (1987.92, 122.12, 1988.64, 122.32))] against the reference's [('Metal3', (1987.92, 121.28, 1988.64, 121.48))]
+
 Clocks
 ------
 
 ``make clocks-routed`` writes ``build/flow/clocks_routed.txt`` with the
 late arrival at every register clock pin, by clock, at both corners in
-both modes, each in a session of its own on the routed database with its
-SPEF. Skew is the spread of these arrivals. Mode ``shift`` gave the same
-figures as ``func``, since the gates are not held closed in either.
+both modes, each in a session of its own on the routed database with that
+corner's SPEF. Skew is the spread of these arrivals. Mode ``shift`` gave
+the same figures as ``func``, since the gates are not held closed in
+either. With the corner-scaled parasitics, the slow corner's mean arrivals
+are 21 ps (clk_fab) and 39 ps (clk_pix) later than with the earlier SPEF,
+and the fast corner's 3 to 4 ps earlier.
 
 Mode ``func``, slow corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     1.715     1.834     1.954     0.239      93.6
-    clk_pix  macros         5     1.666     1.678     1.704     0.038     108.8
-    clk_pix  all         4060     1.666     1.834     1.954     0.288     108.8
-    clk_fab  registers    695     1.209     1.269     1.302     0.093      90.8
-    clk_fab  all          695     1.209     1.269     1.302     0.093      90.8
+    clk_pix  registers   4055     1.756     1.873     2.008     0.252      93.9
+    clk_pix  macros         5     1.707     1.719     1.743     0.036     110.5
+    clk_pix  all         4060     1.707     1.872     2.008     0.301     110.5
+    clk_fab  registers    695     1.228     1.290     1.325     0.097      89.4
+    clk_fab  all          695     1.228     1.290     1.325     0.097      89.4
 
 Mode ``func``, fast corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4055     0.721     0.781     0.833     0.112      42.7
-    clk_pix  macros         5     0.712     0.716     0.722     0.010      46.7
-    clk_pix  all         4060     0.712     0.781     0.833     0.121      46.7
-    clk_fab  registers    695     0.513     0.538     0.550     0.037      41.6
-    clk_fab  all          695     0.513     0.538     0.550     0.037      41.6
+    clk_pix  registers   4055     0.714     0.778     0.833     0.119      40.7
+    clk_pix  macros         5     0.715     0.718     0.720     0.006      45.5
+    clk_pix  all         4060     0.714     0.778     0.833     0.119      45.5
+    clk_fab  registers    695     0.509     0.534     0.547     0.038      39.4
+    clk_fab  all          695     0.509     0.534     0.547     0.038      39.4
+
+The report runs in the router's timer with the PDK's Liberty, so its
+figures are not sign-off's clock figures.
 
 Not checked
 -----------
 
+* The views, the view table and the clock report use the PDK's
+  standard-cell Liberty, not the copies that sign-off reads. The views are
+  pessimistic against sign-off at every port (see *Timing views*).
 * The hand-off SDC was timed only in OpenSTA. Its pin names hold
   brackets, which a timer that reads them as a pattern would not match.
+* The corner SPEF files differ from the nominal extraction only in their
+  capacitance unit (1.12 and 0.88 pF), as sign-off's do. Resistance is
+  nominal at both corners.
 * The LEF was not read by a top-level router, and the GDS was copied
   unchanged and not compared with the LEF.
-* The views were compared in mode ``func`` only. No view was written at
-  the typical corner or for mode ``shift``.
-* The largest input loads in the slow view are ``scan_en`` (0.058 pF) and
-  ``scan_mode`` (0.055 pF), which have no port buffer because they are
-  held by case analysis. The video inputs are at most 0.015 pF, since
+* The views were compared in mode ``func`` only. No view or SPEF was
+  written at the typical corner, and no view for mode ``shift``.
+* The largest input loads in the slow view are ``scan_mode`` (0.063 pF)
+  and ``scan_en`` (0.061 pF), which have no port buffer because they are
+  held by case analysis. The video inputs are at most 0.016 pF, since
   their port buffers stand at the pins (0.315 pF before that change).
-* The SPEF, the views and the SDC comparison use the final report's
-  extraction with the flow platform's rules file. Sign-off and the ECO
-  extract with the kit's rules: on the closing layout the comparison read
-  setup 0.467 ns at the slow corner where sign-off read 0.558 ns.

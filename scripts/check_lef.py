@@ -227,9 +227,11 @@ def check(lef_path, def_path, tech_path):
     return failures
 
 
-def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_lef.py BLOCK.lef ROUTED.def TECH.lef")
+def run(check, usage):
+    """Runs a check on the files named in the usage line, and exits 1 if it finds a fault."""
+    name, *files = usage.split()
+    if len(sys.argv) != len(files) + 1:
+        sys.exit(f"usage: {usage}")
     try:
         failures = check(*sys.argv[1:])
     except (OSError, Unparsed) as error:
@@ -237,9 +239,9 @@ def main():
         sys.exit(1)
     for failure in failures[:20]:
         print(f"FAIL {failure}")
-    print(f"check_lef: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")
+    print(f"{name.removesuffix('.py')}: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")
     sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
-    main()
+    run(check, "check_lef.py BLOCK.lef ROUTED.def TECH.lef")
