@@ -145,16 +145,18 @@ $(FINAL_GDS): $(ORFS_RESULTS)/6_final.gds
 include flow/handoff.mk
 
 # SIGN-OFF RUN
-# Every check of the sign-off command on the layout rebuilt from the RTL,
-# then the project's own checks, named in SIGNOFF_SCRIPTS as make targets.
-# A failure of either fails the target, but both always run.
+# Every check of the sign-off command on release 1.0's layout rebuilt from
+# the RTL and on the release 1.1 ECO built on it, then the project's own
+# checks on both layouts, named in SIGNOFF_SCRIPTS as make targets. A
+# failure of any fails the target, but all always run.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_SCRIPTS ?= checks
+SIGNOFF_SCRIPTS ?= checks eco-checks check-handoff-spef eco-check-handoff-spef
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff eco-final eco-handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -207,10 +209,11 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)
 
 # The whole continuous integration: bench, mutants and coverage, the flow
-# through global placement with its checks and equivalence proof, and the
-# early sign-off run on the placed layout.
-ci: ci-bench ci-flow early
-	@echo "ci: 4 passed, 0 failed"
+# through global placement with its checks and equivalence proof, the
+# early sign-off run on the placed layout, and the release 1.1 ECO's lock,
+# design and bench checks on its patched sources.
+ci: ci-bench ci-flow early eco-bench
+	@echo "ci: 5 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -38,6 +38,22 @@ proc net_pins {} {
 # place, are locked while the legalizer places the others, and none of
 # them may move.
 proc place_new_cells {states_before} {
+  # New cells keep clear of the wires of the nets at the pins, which the
+  # router is to leave as they are and which would shut in their pins.
+  set block [ord::get_db_block]
+  set blockages {}
+  set shape [odb::dbShape]
+  foreach net [port_nets {}] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+      lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -48,9 +64,11 @@ proc place_new_cells {states_before} {
     lappend locked $inst
   }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+
   set moved {}
   foreach inst $locked {
-    $inst setPlacementStatus PLACED
     set before [dict get $states_before [$inst getName]]
     if {[$inst getLocation] ne [lindex $before 1] || [$inst getOrient] ne [lindex $before 2]} {
       lappend moved [$inst getName]
@@ -165,4 +183,101 @@ proc changed_endpoint_hold {channel} {
       [get_property $worst slack] [llength $pins] [get_full_name [get_property $worst endpoint]]]
   }
   flush $channel
+}
+
+# The router moves the wires of other nets to make way, dont_touch or not,
+# but routes round special wires. The held nets' wires are set aside, their
+# shapes stand in as special wires while the router runs, and the wires
+# come back unchanged afterwards.
+proc hold_nets {nets} {
+  set held {}
+  set shape [odb::dbShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { error "net [$net getName] holds a block via" }
+        odb::dbSBox_create $special $via [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+          [expr {([$shape yMin] + [$shape yMax]) / 2}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $special
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach {net wire special} $held {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# The nets at the pins, but for those listed.
+proc port_nets {except} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $except [$net getName]] >= 0} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# A wire as a list of steps, and a wire built again from such a list, so
+# that a wire outlives its net.
+proc wire_steps {wire} {
+  set steps {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while 1 {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend steps [list via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lappend steps [list rect {*}[$decoder getRect]]
+    } elseif {$op in [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM $::odb::dbWireDecoder_RULE]} {
+      continue
+    } else {
+      error "wire of [[$wire getNet] getName] has a step of kind $op that cannot be kept"
+    }
+  }
+  return $steps
+}
+
+proc build_wire {net steps} {
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids {}
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path { $encoder newPath [$tech findLayer [lindex $step 1]] [lindex $step 2] }
+      junction { $encoder newPath [dict get $ids [lindex $step 1]] [lindex $step 2] }
+      point { dict set ids [lindex $step 1] [$encoder addPoint [lindex $step 2] [lindex $step 3]] }
+      point_ext { dict set ids [lindex $step 1] [$encoder addPoint [lindex $step 2] [lindex $step 3] [lindex $step 4]] }
+      via { dict set ids [lindex $step 1] [$encoder addTechVia [$tech findVia [lindex $step 2]]] }
+      rect { $encoder addRect {*}[lrange $step 1 4] }
+    }
+  }
+  $encoder end
 }

@@ -163,3 +163,30 @@ $(ECO_LAYOUT_DIR)/final/slow.spef: $(ECO_LAYOUT_DIR)/eco.odb flow/extract.tcl
 eco-timing: $(ECO_LAYOUT_DIR)/final/slow.spef
 	$(call eco_report,$(ECO_LAYOUT_DIR)/eco.odb,$(ECO_LAYOUT_DIR)/final,func,$(ECO_LAYOUT_DIR)/final/func.rpt)
 	$(call eco_report,$(ECO_LAYOUT_DIR)/eco.odb,$(ECO_LAYOUT_DIR)/final,shift,$(ECO_LAYOUT_DIR)/final/shift.rpt)
+
+
+
+# SIGN-OFF OF THE ECO
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# Built as release 1.0's are, from the ECO's results folder. The LEF must
+# equal release 1.0's, since the ECO changes no pin, outline or blockage.
+ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_RESULTS) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_BUILD)/handoff \
+  HANDOFF_WORK=$(ECO_BUILD)/handoff_checks CLOCKS_ROUTED=$(ECO_BUILD)/clocks_routed.txt \
+  REFERENCE_LEF=$(HANDOFF_DIR)/$(TOP).lef SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics
+
+.PHONY: eco-handoff eco-handoff-table eco-clocks-routed eco-check-handoff-spef
+eco-handoff: eco-final $(HANDOFF_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-table eco-clocks-routed eco-check-handoff-spef: eco-%: eco-final
+	$(MAKE) --no-print-directory $* $(ECO_HANDOFF_VARS)
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+-include eco/checks.mk

@@ -9,8 +9,10 @@ set rounds 0
 while {[check_antennas]} {
   if {$rounds == 3} { error "antenna violations remain after $rounds rounds of repair" }
   repair_antennas
+  set held [hold_nets [port_nets {}]]
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
   if {[info exists ::env(ROUTE_REPAIR_TCL)]} { source $::env(ROUTE_REPAIR_TCL) }
+  release_nets $held
   incr rounds
 }
 puts $finish_report "antenna repair rounds: $rounds"

@@ -21,7 +21,50 @@ close $names
 # NETLIST UPDATE
 remove_fillers
 global_route -start_incremental
+# PORT CELLS
+# The update replaces the buffer of an output whose logic changed. The new
+# buffer takes the old one's name, kind and place, so that the net at the
+# pin, and with it the abstract's antenna figures, comes out as before.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  dict set port_cells [$bterm getName] [$inst getName]
+}
+# The wires of the nets at the pins are kept as steps while the update
+# runs, and built again where a net again joins its pin to the same cell.
+set port_wires {}
+dict for {port name} $port_cells {
+  set wire [[[$block findBTerm $port] getNet] getWire]
+  if {$wire ne "NULL"} { dict set port_wires $port [wire_steps $wire] }
+}
 source $::env(ECO_NETLIST_TCL)
+set restored 0
+dict for {port name} $port_cells {
+  if {[$block findInst $name] ne "NULL"} continue
+  set iterms [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} { error "port $port reaches [llength $iterms] cells after the update" }
+  set cell [[lindex $iterms 0] getInst]
+  if {[dict exists $cells_before [$cell getName]]} { error "port $port reaches [$cell getName] of release 1.0 in place of $name" }
+  lassign [dict get $cells_before $name] master location orient
+  $cell swapMaster [[ord::get_db] findMaster $master]
+  $cell rename $name
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  incr restored
+}
+set rewired 0
+dict for {port steps} $port_wires {
+  set net [[$block findBTerm $port] getNet]
+  set iterms [$net getITerms]
+  if {[$net getWire] eq "NULL" && [llength $iterms] == 1 && [[lindex $iterms 0] getInst] eq [$block findInst [dict get $port_cells $port]]} {
+    build_wire $net $steps
+    incr rewired
+  }
+}
 
 # DEAD CELLS
 # Any cell whose outputs reach nothing is removed, until none is left.
@@ -54,6 +97,8 @@ while 1 {
     incr swept
   }
 }
+
+puts $patch_report "port cells given back their names and places: $restored, nets at the pins with their wires: $rewired of [dict size $port_wires]"
 puts $patch_report "dead cells swept after the update: $swept"
 
 # NEW, CHANGED AND REMOVED CELLS
@@ -209,7 +254,11 @@ write_touched_inputs $::env(ECO_LAYOUT_DIR)/touched_inputs.txt $release_cells $t
 global_route -end_incremental
 
 # DETAILED ROUTE
+# The nets at the pins that the ECO does not change are held, so that the
+# abstract stays as it is.
+set held [hold_nets [port_nets $touched]]
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 if {[info exists ::env(ROUTE_REPAIR_TCL)]} { source $::env(ROUTE_REPAIR_TCL) }
+release_nets $held
 close $patch_report
 write_db $::env(ECO_LAYOUT_DIR)/patched.odb

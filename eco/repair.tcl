@@ -8,16 +8,27 @@ set mode $::env(ECO_MODE)
 set repair_report [open $::env(ECO_REPORT) w]
 timing_summary $repair_report "$mode mode before the repair, extracted"
 
-set kept 0
+# Release 1.0's cells are also locked in place, since hold repair shifts
+# neighbours to make room for its cells.
+set kept {}
 set names [open $::env(ECO_LAYOUT_DIR)/release_cells.txt]
 foreach name [split [string trim [read $names]] \n] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   $inst setDoNotTouch 1
-  incr kept
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
 }
 close $names
-puts $repair_report "release 1.0 cells kept as they are: $kept"
+
+# The nets at the pins are held too, so that the abstract stays as it is.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+}
+puts $repair_report "release 1.0 cells kept as they are: [llength $kept]"
 
 set states_before [cell_states]
 set pins_before [net_pins]
@@ -29,7 +40,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 
@@ -42,6 +53,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -ski
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 
 # PLACEMENT AND ROUTING
+foreach inst $kept { $inst setPlacementStatus PLACED }
 place_new_cells $states_before
 set touched [unwire_changed_nets $states_before $pins_before]
 set added 0
@@ -51,7 +63,9 @@ foreach inst [$block getInsts] {
 puts $repair_report "cells added $added, nets routed again [llength $touched]"
 global_route -end_incremental
 timing_summary $repair_report "$mode mode repaired, extracted where the nets are unchanged"
+set held [hold_nets [port_nets {}]]
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 if {[info exists ::env(ROUTE_REPAIR_TCL)]} { source $::env(ROUTE_REPAIR_TCL) }
+release_nets $held
 close $repair_report
 write_db $::env(ECO_OUT_ODB)

@@ -79,8 +79,9 @@ Not checked
   was not judged.
 * Capture mode (``scan_mode`` high, ``scan_en`` low) is not constrained
   as a mode of its own.
-* The RTL comparison leaves 513 of 15,826 points in the decimator to
-  20,000 random cycles rather than proof.
+* The RTL comparison left 513 of 15,826 points in the decimator to 20,000
+  random cycles rather than proof in the closing run (signoff-5). The count
+  moves from run to run: a clean rerun of the same commit left 517.
 * The probed bench runs as an extra bench, which a release run does not
   count, so there the four mutants that change only power survive again.
 * The seam check marks the back-to-back SRAM seams only below 0.62 um. The

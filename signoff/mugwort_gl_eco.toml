@@ -509,20 +509,20 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is an ECO on release 1.0's routed layout, whose pins and outline are fixed on the chip; the netlist update removes only the cells listed"
 except = [
 # BEGIN REMOVED CELLS (written by eco/frozen_except.py)
-# 64 scan-link hold buffers: hold buffers of release 1.0 on scan links that the new flops split, whose ends now take another signal
-  "hold11362", "hold11442", "hold11470", "hold11538", "hold11539", "hold11551",
-  "hold11759", "hold11814", "hold11902", "hold12040", "hold12460", "hold12470",
-  "hold12535", "hold12636", "hold12715", "hold12730", "hold12787", "hold12805",
-  "hold12850", "hold12865", "hold12885", "hold12887", "hold12917", "hold12948",
-  "hold12983", "hold12999", "hold13001", "hold13024", "hold13025", "hold13032",
-  "hold13050", "hold13101", "hold13131", "hold13144", "hold13179", "hold13185",
-  "hold13191", "hold13323", "hold13360", "hold13386", "hold13408", "hold13431",
-  "hold13441", "hold13477", "hold13478", "hold13484", "hold13489", "hold13510",
-  "hold13562", "hold13594", "hold13620", "hold13664", "hold13678", "hold13690",
-  "hold13727", "hold13786", "hold13800", "hold13848", "hold13858", "hold13970",
-  "hold14005", "hold14010", "hold14587", "hold14621",
-# 4 port buffers: output buffers of read-data ports that the patched read logic drives through a buffer of its own
-  "output1371", "output1372", "output1389", "output1464",
+# 63 scan-link hold buffers: hold buffers of release 1.0 on scan links that the new flops split, whose ends now take another signal
+  "hold11362", "hold11470", "hold11538", "hold11539", "hold11551", "hold11759",
+  "hold11814", "hold11902", "hold12040", "hold12460", "hold12470", "hold12535",
+  "hold12636", "hold12715", "hold12730", "hold12787", "hold12805", "hold12850",
+  "hold12865", "hold12885", "hold12887", "hold12917", "hold12948", "hold12983",
+  "hold12999", "hold13001", "hold13024", "hold13025", "hold13032", "hold13050",
+  "hold13101", "hold13131", "hold13144", "hold13179", "hold13185", "hold13191",
+  "hold13323", "hold13360", "hold13386", "hold13408", "hold13431", "hold13441",
+  "hold13477", "hold13478", "hold13484", "hold13489", "hold13510", "hold13562",
+  "hold13594", "hold13620", "hold13664", "hold13678", "hold13690", "hold13727",
+  "hold13786", "hold13800", "hold13848", "hold13858", "hold13970", "hold14005",
+  "hold14010", "hold14587", "hold14621",
+# 1 port buffers: output buffers of read-data ports that the patched read logic drives through a buffer of its own
+  "output1464",
 # 23 logic: gates and buffers of the read-data and counter-enable cones, which the patched netlist computes anew
   "_43210_", "_43242_", "_43255_", "_43258_", "_43259_", "_43274_",
   "_43375_", "_43376_", "_43377_", "_44164_", "_52563_", "_52564_",
@@ -532,20 +532,24 @@ except = [
 ]
 
 # ECO TARGETS
-# The patch brings 74 flops and about 260 gates, and the clock leaves and
-# the repair add some tens of cells. A bound of about one percent of the
-# 57,000 placed cells leaves room for the repair and still fails a patch
-# that spreads beyond the counter and read-data cones.
+# The netlist update brings about 350 cells (74 flops, their gates and
+# clock leaves). The register inputs that the ECO touches are padded to the
+# flow's 0.2 ns hold margin, about two delay cells for each of some 140
+# that fall short, and the limit and setup repair add some tens of buffers.
+# A bound of 800, 1.4% of the 57,000 placed cells, leaves room for that
+# and still fails a patch that spreads beyond the counter and read-data
+# cones.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 800
 
 # Every net of a new or changed cell is routed again, with the scan links
-# and clock trunks that the new flops join. Two percent of the 57,750 nets
-# bounds that in the same way.
+# and clock trunks that the new flops join: about one and a half nets for
+# each added cell. 1,500 nets, 2.6% of the 57,750, bounds that in the same
+# way.
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1500
 
 # Release 1.0's cells stay as they are: the repair sizes only new cells.
 [[goal]]
