@@ -314,7 +314,21 @@ AHB transfer in the first cycle after    served normally
 Releases
 --------
 
-Release 1.1 adds ``CLIP_COUNT`` and a new ``ID`` value. Release 1.0
-reads ``ID`` as 0x4D474C01 and has no ``CLIP_COUNT``, so 0x10C reads zero
-there like any unmapped address. Ports, latency, throughput and every
-other register are the same in both releases.
+Release 1.1 adds ``CLIP_COUNT`` and a new ``ID`` value. ``ID`` bits 31:8
+read 0x4D474C in every release, and bits 7:0 give the release: 0x01 for
+1.0, 0x02 for 1.1. Release 1.0 has no ``CLIP_COUNT``, so 0x10C reads zero
+there like any unmapped address, which looks like a field without clipped
+samples. Firmware must therefore read ``ID`` before it uses
+``CLIP_COUNT``. Ports, latency, throughput and every other register are
+the same in both releases.
+
+Reading the counters of one field
+---------------------------------
+
+A snapshot can arrive between two reads, so reads of several counters can
+mix two fields. To get the four counters of one field, read
+``FIELD_COUNT``, then the other three, then ``FIELD_COUNT`` again, and
+read all again if the two ``FIELD_COUNT`` values differ. Snapshots come
+once a field, so the second attempt always succeeds.
+
+``CLIP_COUNT`` can never saturate: a field has at most 8,380,416 samples.

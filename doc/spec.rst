@@ -348,7 +348,10 @@ The luma side has three states.
   snapshot registers and cleared, the field counter is incremented, the
   counter transfer to ``clk_fab`` is started, and the state is ``IDLE``.
   The last pixel of the field enters the output register in the cycle
-  before, so the snapshot holds every sample of the field.
+  before. Its clip flags are registered on that same edge, and the
+  snapshot takes the clip count plus the registered flags, so it holds
+  every sample of the field. There is no cycle to spare: one more register
+  on the flag path would need a drain one cycle longer.
 
 So a field-start pixel waits, at most about 100 cycles after the last
 pixel of the field, for the pipeline to drain and the counter transfer to
@@ -603,6 +606,16 @@ counters and snapshots the sum with them, and ``mg_regs`` serves it as
 from the counters, so ``mg_flow`` registers the flags behind the counters'
 clock gate and counts them a cycle later. The drain of a field ends a
 cycle after its last output load, so the last pixel's flags still count
-in its field. ``ID`` reads 0x4D474C02, against 0x4D474C01 in
+in its field (see ``DRAIN`` under *Flow control*).
+
+The 74 new flops are scan flops. Each follows the register of the same
+counter in release 1.0's chains, so chain 3 takes the 50 pixel-clock flops
+(630 flops against 580) and chain 7 the 24 fabric-clock flops (719 against
+695); the other chains keep their lengths.
+
+A field has at most 2 x 2048 x 2046 = 8,380,416 samples, so
+``CLIP_COUNT`` cannot reach its saturation value of 16,777,215. The
+saturation is kept as the register's definition asks, and is the one
+branch that no test reaches. ``ID`` reads 0x4D474C02, against 0x4D474C01 in
 release 1.0. Ports, latency, throughput, the data path and every other
 register are unchanged.
