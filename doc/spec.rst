@@ -596,6 +596,48 @@ stage (global route and ECO), because buffers of the timing repair can
 drive more than their limit. The ECO places only new and resized cells,
 with the others locked, and routes again only the nets that they touch.
 
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 is built as an ECO on release 1.0's final routed database,
+because the floorplan and pins of both instances are fixed on the chip.
+The frozen RTL, constraints and flow scripts are not changed, so make
+still rebuilds release 1.0 exactly. The steps (``eco/eco.mk``) are:
+
+* The patches of ``eco/`` are applied to a copy of the RTL, model and
+  bench, and the copy is synthesized with the frozen synthesis script.
+* The patched netlist gets release 1.0's scan: every flop is swapped to
+  its scan twin, the chains are stitched in release 1.0's recorded order,
+  and each new flop follows the register of the same counter.
+* The netlist update brings each changed cone into the routed database.
+  Registers, macros and ports pair by name, nets proved equal keep their
+  cells and wires, and cells that nothing reads any more are swept.
+* Output buffers that the update replaced take back their names, kinds
+  and places, and every net at a pin that joins its pin to the same cell
+  as before gets its wire back. With that, the abstract equals release
+  1.0's.
+* New cells are drawn to the middle of what they connect to, a flop to
+  its loads only, and new flops get leaf clock buffers of their own, at
+  most eight flops each. The legalizer places them with every cell of
+  release 1.0 locked, and keeps them clear of the pin nets' wires.
+* Only nets whose pins changed are routed again. The router holds the pin
+  nets as special wires, since it moves other nets to make way.
+* Each mode is repaired on its own extraction with the kit's rules, the
+  functional mode for setup, hold and the limits, then the shift mode for
+  hold and the limits. Release 1.0's cells are neither resized nor moved,
+  so the repair adds buffers and sizes only its own cells. It keeps
+  release 1.0's margins: capacitance 15%, slew 10%, the ECO's 0.05 ns
+  setup and 0.03 ns hold on the extracted layout, and the flow's 0.2 ns
+  hold margin at every register input that the ECO touched.
+* Antennas are checked and repaired, fill is placed and the supplies are
+  connected, and the stock flow writes the final views and the GDS.
+
+The ECO's sign-off configuration (``signoff/mugwort_gl_eco.toml``)
+includes the same locked limits, holds pins, pin order, outline and the
+placement of every release 1.0 cell against release 1.0's DEF, lists the
+cells that the update removed with their reasons, and bounds the cells
+added and the nets routed again.
+
 Revisions
 ---------
 
