@@ -5,6 +5,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 3
+CHECK_TESTS ?= tests
 
 # LAYOUT UNDER CHECK
 # The latest stage of the flow whose database is not older than the one
@@ -44,7 +45,7 @@ endef
 
 # $(1) netlist, $(2) log
 define scan_shift
-$(call sim_run,scan_shift_tb) $(SIM_MODELS) $(1) tests/scan/scan_shift_tb.sv \
+$(call sim_run,scan_shift_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/scan_shift_tb.sv \
   $$(awk -F'\t' 'NR > 1 { printf " +length_%s=%s +inverted_%s=%d", $$1, $$2, $$1, $$3 % 2 }' $(SCAN_DIR)/chains.tsv) \
   > $(2) 2>&1; status=$$?; grep '^SCAN' $(2) || tail -5 $(2); \
   test $$status -eq 0 && test $$(grep -c '^SCAN chain .* PASS$$' $(2)) -eq 8
@@ -76,7 +77,7 @@ RESET_NETLIST ?= $(NETLIST)
 
 # $(1) netlist, $(2) log
 define reset_run
-$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) tests/scan/reset_x_tb.sv > $(2) 2>&1; \
+$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
   test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 10
 endef
@@ -114,7 +115,7 @@ endef
 
 # $(1) window, $(2) dump, $(3) more plusargs
 define power_run
-$(call sim_run,power_tb) $(SIM_MODELS) $(POWER_DIR)/netlist.v tests/power/power_tb.sv $(POWER_WINDOWS) \
+$(call sim_run,power_tb) $(SIM_MODELS) $(POWER_DIR)/netlist.v $(CHECK_TESTS)/power/power_tb.sv $(POWER_WINDOWS) \
   +window=$(1) +vcd=$(2) $(3) > $(2:.vcd=.log) 2>&1 || { tail -5 $(2:.vcd=.log); exit 1; }
 grep '^POWER' $(2:.vcd=.log)
 endef
@@ -178,10 +179,11 @@ check-stages-fails:
 # loads that one register would carry. The ten advance copies must all be
 # there, each driving its own unit.
 REPLICATED_DIR := $(CHECKS_DIR)/replicated
+ADVANCE_REACH ?=
 
 # $(1) source as a variable assignment, $(2) report
 define replicated
-rm -f $(2); $(1) REPORT=$(2) $(PNR_RUN) scripts/replicated.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
+rm -f $(2); $(1) REPORT=$(2) ADVANCE_REACH='$(ADVANCE_REACH)' $(PNR_RUN) scripts/replicated.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
   cat $(2) 2>/dev/null; tail -1 $(2:.txt=.log); exit $$status
 endef
 
@@ -207,6 +209,8 @@ check-replicated-fails:
 # the chip grid, in the DEF and, once it exists, the GDS.
 LAYOUT_DIR := $(CHECKS_DIR)/layout
 UTILIZATION_STAGES := 2_floorplan $(LAYOUT_STAGES)
+UTILIZATION_ODBS ?= $(foreach stage,$(UTILIZATION_STAGES),$(ORFS_RESULTS)/$(stage).odb)
+PLACED_ODB ?= $(ORFS_RESULTS)/3_place.odb
 LAYOUT_DEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.def)
 LAYOUT_GDS ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(wildcard $(ORFS_RESULTS)/6_final.gds))
 CHECK_DEF = $(or $(LAYOUT_DEF),$(LAYOUT_DIR)/layout.def)
@@ -222,17 +226,17 @@ endef
 check-layout:
 	$(layout_def)
 	@previous=; { printf "%-12s %8s %14s %12s %14s %9s\n" stage cells "cells um2" "macros um2" "core um2" utilization; \
-	for stage in $(UTILIZATION_STAGES); do \
-	  file=$(ORFS_RESULTS)/$$stage.odb; \
+	for file in $(UTILIZATION_ODBS); do \
+	  stage=$$(basename $$file .odb); \
 	  if [ ! -f $$file ]; then echo "$$stage not present"; continue; fi; \
 	  note=; if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then note="   older than the stage before"; fi; \
-	  target=; if [ $$stage = 3_place ]; then target="54 1"; fi; \
+	  target=; if [ $$file = $(PLACED_ODB) ]; then target="54 1"; fi; \
 	  if ODB=$$file TARGET="$$target" $(PNR_RUN) scripts/utilization.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1; \
 	  then echo "$$(tail -1 $(LAYOUT_DIR)/$$stage.log)$$note"; \
 	  else echo "$$stage FAIL: $$(tail -1 $(LAYOUT_DIR)/$$stage.log)"; fi; \
 	  previous=$$file; \
 	done; } | tee $(CHECKS_DIR)/utilization.txt; \
-	test -f $(ORFS_RESULTS)/3_place.odb || { echo "no placed database"; exit 1; }; \
+	test -f $(PLACED_ODB) || { echo "no placed database"; exit 1; }; \
 	! grep -q FAIL $(CHECKS_DIR)/utilization.txt
 	@echo "TopMetal2 in $(CHECK_DEF) $(LAYOUT_GDS)"
 	$(PYTHON_EXE) scripts/top_metal2.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS))

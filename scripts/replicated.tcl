@@ -127,6 +127,15 @@ set advance_units {
   u_recheck {u_flow u_recheck}
 }
 
+# ADVANCE_REACH widens the list, as pairs of a unit and the units that its
+# copy may reach.
+if {[info exists ::env(ADVANCE_REACH)] && $::env(ADVANCE_REACH) ne ""} {
+  dict for {unit allowed} $::env(ADVANCE_REACH) {
+    dict set advance_units $unit $allowed
+    say "The advance copy of $unit may reach [join $allowed {, }]."
+  }
+}
+
 set failures 0
 set advance_copies 0
 foreach key [lsort [dict keys $groups]] {

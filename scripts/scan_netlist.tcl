@@ -7,11 +7,17 @@ set block [ord::get_db_block]
 write_verilog [need_env NETLIST]
 
 # LISTED CHAINS
+# The clock column of release 1.0's record is not read, and the ECO's
+# record leaves it out.
 set listed {}
 set file [open [need_file [need_env CHAINS]]]
-if {[gets $file] ne "chain\tposition\tinstance\tclock"} { error "unexpected header in $::env(CHAINS)" }
+set header [gets $file]
+if {$header ni {"chain\tposition\tinstance\tclock" "chain\tposition\tinstance"}} {
+  error "unexpected header in $::env(CHAINS)"
+}
+set columns [llength [split $header \t]]
 while {[gets $file line] >= 0} {
-  if {[llength [split $line \t]] != 4} { error "unreadable line in $::env(CHAINS): $line" }
+  if {[llength [split $line \t]] != $columns} { error "unreadable line in $::env(CHAINS): $line" }
   lassign [split $line \t] chain position name
   if {$position != [expr {[dict exists $listed $chain] ? [llength [dict get $listed $chain]] : 0}]} {
     error "chain $chain is listed out of order at position $position"
