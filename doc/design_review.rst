@@ -151,6 +151,63 @@ Findings
        register.
      - ``gaps`` (no repeated pixel, valid low in frozen cycles)
 
+Release 1.1
+-----------
+
+The clip counter of release 1.1 was reviewed the same way, against the
+requirements, the change request and the specification and interface
+notes as changed for it. No case lost or miscounted a sample. The
+findings are about what the documents left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The documents did not say how the last pixel's clip flags reach the
+       snapshot. Read literally, flags counted a cycle late would be
+       cleared with the counter at the end of the drain, and a field whose
+       only clipped sample is its last pixel would read 0.
+     - low
+     - ``DRAIN`` states that the flags are registered with the last output
+       load and that the snapshot takes the count plus the registered
+       flags, with no cycle to spare.
+     - ``gamut`` (a field clipped only in its last pixel, then one
+       clipped only in its first, back to back)
+   * - R17
+     - A field has at most 8,380,416 samples, so ``CLIP_COUNT`` never
+       reaches its saturation value and the saturating branch is dead.
+     - low
+     - The bound is stated in the specification and the interface notes.
+       The saturation stays, as the register's definition asks.
+     - none possible; listed in *Verification plan*
+   * - R18
+     - Release 1.0 reads 0x10C as zero, which firmware for 1.1 takes for a
+       field without clipped samples.
+     - low
+     - ``ID`` bits 7:0 give the release, and firmware reads ``ID`` before
+       it uses ``CLIP_COUNT`` (*Mugwort-GL interface*, *Releases*).
+     - every run checks ``ID``
+   * - R19
+     - Reads of ``FIELD_COUNT`` and ``CLIP_COUNT`` in consecutive cycles
+       around a snapshot gave counts of two different fields.
+     - low
+     - The interface notes give a read sequence that brackets the counters
+       with two reads of ``FIELD_COUNT``.
+     - ``commit`` (reads in both orders over each snapshot)
+   * - R20
+     - The documents did not say where the 74 new flops go in the scan
+       chains, which the shift check needs.
+     - low
+     - The specification gives the chains that take them and their new
+       lengths.
+     - ``make eco-checks`` (shift through every chain of the ECO layout)
+
 Found sound
 -----------
 

@@ -58,9 +58,9 @@ run                cases
                    one field ahead
 ``gamut``          Y=940 Cb=560 Cr=512 and Y=64 Cr=680, full-saturation colors with a
                    45 degree hue rotation, a gray ramp over every sample value (per-product
-                   rounding), random pixels, other knee and gamut settings, the output
-                   clip at both limits of luma and chroma, then a field that clips
-                   nothing (below)
+                   rounding), random pixels, other knee and gamut settings, fields
+                   clipped only in their last or first pixel, the output clip at both
+                   limits of luma and chroma, then a field that clips nothing (below)
 ``gaps``           gaps inside lines, no repeated pixel and ``vout_valid`` low in frozen
                    cycles, the status bits, and every flag frozen once at every stage
 ``chroma_timing``  chroma as early as the window allows (one field ahead) and as late as
@@ -115,6 +115,13 @@ output lacks code 4 or 1019 in either component, so that a change of the
 patches cannot silently leave a limit untested. The next field uses the
 default set with natural pictures, in which the model clips nothing, and
 ``CLIP_COUNT`` must then read 0.
+
+The ``gamut`` run begins with two fields of 64 x 10 pixels in the clip
+set, sent back to back, whose only clipped samples are the luma of the
+last pixel of the first field and of the first pixel of the second. The
+last pixel's flag reaches the snapshot in the last cycle of the drain, so
+``CLIP_COUNT`` is compared with 1 as well as with the model after each
+field.
 
 The ``commit`` run ends with 36 fields of 16 x 10 pixels, each with one
 more luma pixel at code 0 or 1023 than the one before, so that every step

@@ -460,7 +460,7 @@
    endtask
  
    function automatic void check_either(input video_field f);
-@@ -1249,6 +1267,69 @@
+@@ -1249,6 +1267,130 @@
      if (!ended || gamut_cases.size() < 2) fail("the gamut case list could not be read or has no end marker");
    endtask
  
@@ -527,10 +527,81 @@
 +      fail($sformatf("bench: the clip field has %0d clipped samples and limit codes %b", f.clip_count, seen));
 +  endfunction
 +
++  // CLIPS AT THE FIELD EDGES
++  // a luma ramp that the clip set passes, with one clipped pixel
++  function automatic video_field edge_field(input int identity, input bit at_end);
++    video_field f;
++    f = make_field(64, 10, identity);
++    foreach (f.luma[k]) f.luma[k] = 200 + 8 * (k % 64) + 10 * (k / 64);
++    foreach (f.cb[k]) begin
++      f.cb[k] = 512;
++      f.cr[k] = 512;
++    end
++    if (at_end) f.luma[f.luma.size() - 1] = 1023;
++    else f.luma[0] = 0;
++    return f;
++  endfunction
++
++  function automatic bit at_limit(input logic [9:0] code);
++    return code == 10'd4 || code == 10'd1019;
++  endfunction
++
++  // the model clips the luma of that pixel and nothing else
++  function automatic void check_edge_clip(input video_field f, input int index);
++    int others;
++    others = 0;
++    foreach (f.video[k])
++      if (k != index) others += int'(at_limit(f.video[k][19:10])) + int'(at_limit(f.video[k][9:0]));
++    if (f.clip_count != 1 || others != 0 || !at_limit(f.video[index][19:10]) || at_limit(f.video[index][9:0]))
++      fail($sformatf("bench: field %0d has %0d clipped samples and %0d limit codes outside pixel %0d",
++                     f.serial, f.clip_count, others, index));
++  endfunction
++
++  // The last pixel's clip flag reaches the snapshot in the last cycle of the
++  // drain, with no cycle to spare. Both counts are checked against 1 as well
++  // as against the model, so that a model fault cannot hide a design fault.
++  task automatic clip_at_field_edges(input coeff_set_t base);
++    video_field last;
++    video_field first;
++    longint wait_cycles;
++    write_set(set_geometry(clip_set(base), 64, 10), 1'b0);
++    commit_stopped();
++    last = edge_field(0, 1'b1);
++    first = edge_field(1, 1'b0);
++    queue_field(last);
++    queue_field(first);
++    allow_all();
++
++    check_counters(last);
++    reg_check(ADDR_CLIP_COUNT, 32'd1);
++    check_edge_clip(last, last.video.size() - 1);
++    check_counters(first);
++    reg_check(ADDR_CLIP_COUNT, 32'd1);
++    check_edge_clip(first, 0);
++
++    // the next field start is offered from the cycle after the last pixel
++    wait_cycles = first.start_cycle - last.line_done_cycle[last.lines - 1];
++    $display("clip edges: field %0d started %0d cycles after the last pixel of field %0d", first.serial, wait_cycles,
++             last.serial);
++    if (wait_cycles > latency + READY_SLACK)
++      fail($sformatf("bench: field %0d started %0d cycles after the last pixel of field %0d, not back to back",
++                     first.serial, wait_cycles, last.serial));
++  endtask
++
    task automatic gamut_field(input coeff_set_t set, input video_field f);
      write_set(set, 1'b0);
      commit_stopped();
-@@ -1308,6 +1389,15 @@
+@@ -1262,6 +1404,9 @@
+     load_cases();
+     base = set_geometry(staged_set, 1024, 10);
+ 
++    // one clipped sample on each side of a field boundary, back to back
++    clip_at_field_edges(base);
++
+     // the cases at unity proc amp, then rotated by 45 degrees with more gain
+     f = make_field(1024, 10, 0);
+     stimulus.fill_cases(f, gamut_cases, 0);
+@@ -1308,6 +1453,15 @@
      gamut_field(set, random_field(640, 10, 0));
      set = stimulus.set_random(set_geometry(base, 640, 10), taps, 1'b0);
      gamut_field(set, random_field(640, 10, 1));
@@ -546,7 +617,7 @@
    endtask
  
    // GAPS
-@@ -1384,13 +1474,16 @@
+@@ -1384,13 +1538,16 @@
        reg_check(address, 32'd0);
      end
      for (int address = 'h0F0; address < 'h200; address += 'h14) begin
@@ -564,7 +635,7 @@
  
      // every staged register with random data and its complement
      for (int round = 0; round < 2; round++)
-@@ -1471,6 +1564,72 @@
+@@ -1471,6 +1628,72 @@
      check_counters(during[0]);
      check_counters(during[1]);
      wait_status_clear(STATUS_COMMIT_PENDING, 10);
@@ -637,7 +708,7 @@
    endtask
  
    // PIXEL RESET
-@@ -1487,6 +1646,7 @@
+@@ -1487,6 +1710,7 @@
      commit_stopped();
      f = natural_field(1280, 10, 0, 20);
      cut = natural_field(1280, 10, 1, 20);
@@ -645,7 +716,7 @@
      queue_field(f);
      queue_field(cut);
      allow_all();
-@@ -1656,6 +1816,7 @@
+@@ -1656,6 +1880,7 @@
      logic [31:0] knee;
      logic [31:0] recheck;
      logic [31:0] count;
@@ -653,7 +724,7 @@
      logic [31:0] unused;
      bit error;
      real start;
-@@ -1717,6 +1878,7 @@
+@@ -1717,6 +1942,7 @@
      // the reset swept over a counter transfer: the counters are one whole snapshot
      for (int step = 0; step < 16; step++) begin
        g = random_field(32, 10, 0);
@@ -661,7 +732,7 @@
        queue_field(g);
        hold_after(g);
        while (!g.complete) @(negedge clk_pix);
-@@ -1731,10 +1893,13 @@
+@@ -1731,10 +1957,13 @@
        reg_read(ADDR_KNEE_COUNT, knee);
        reg_read(ADDR_RECHECK_COUNT, recheck);
        reg_read(ADDR_FIELD_COUNT, count);
@@ -678,7 +749,7 @@
        run_field(last_field);
      end
  
-@@ -1750,6 +1915,7 @@
+@@ -1750,6 +1979,7 @@
      logic [31:0] knee;
      logic [31:0] recheck;
      logic [31:0] count;
@@ -686,7 +757,7 @@
      logic [31:0] unused;
      bit error;
      real start;
-@@ -1812,6 +1978,7 @@
+@@ -1812,6 +2042,7 @@
      run_field(previous);
      for (int step = 0; step < 10; step++) begin
        g = random_field(32, 10, 0);
@@ -694,7 +765,7 @@
        queue_field(g);
        hold_after(g);
        while (!g.complete) @(negedge clk_pix);
-@@ -1822,14 +1989,18 @@
+@@ -1822,14 +2053,18 @@
        reg_read(ADDR_KNEE_COUNT, knee);
        reg_read(ADDR_RECHECK_COUNT, recheck);
        reg_read(ADDR_FIELD_COUNT, count);
