@@ -14,7 +14,11 @@ The tables of pins, straps, scan chains and pin antenna state are from the
 layout of commit 8c30ad4. They were printed by ``make integration-tables``
 (``scripts/integration_tables.py``), which reads the final DEF and the scan
 chain list, and they change with every new layout. Positions are in block
-coordinates, with the origin at the south-west corner.
+coordinates, with the origin at the south-west corner. Release 1.1 is an
+ECO on that layout: its pins, straps and pin antenna figures are the same
+(its hand-off LEF equals release 1.0's), and only the scan chains differ.
+Its chain 3 holds 630 flops and its chain 7 719; the table below gives
+release 1.0's lengths. The picture is of release 1.1.
 
 .. image:: layout.png
    :width: 1000

@@ -258,6 +258,58 @@ Mode ``func``, fast corner::
 The report runs in the router's timer with the PDK's Liberty, so its
 figures are not sign-off's clock figures.
 
+Release 1.1
+-----------
+
+``make eco-handoff`` builds the release 1.1 set the same way from the
+ECO's results folder into ``build/eco/handoff``, and
+``check-handoff-lef-same`` holds its LEF to release 1.0's: pins, layers,
+obstructions and every antenna figure are equal. The figures below come
+from the ECO layout of commit ``03c205c``, whose DEF the closing run of
+release 1.1 rebuilt byte for byte, with ``make eco-handoff-table
+eco-clocks-routed``.
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_c_valid``        1.842      1.842       0.732      0.732
+    video in   hold                    ``vin_y_data[5]``      1.037      1.037       0.479      0.479
+    video in   clock to output, late   ``vin_c_ready``        4.735      4.731       1.770      1.770
+    video in   clock to output, early  ``vin_y_ready``        3.139      3.140       1.238      1.238
+    video out  clock to output, late   ``vout_valid``         3.434      3.434       1.398      1.398
+    video out  clock to output, early  ``vout_data[8]``       2.689      2.691       1.100      1.101
+    AHB-Lite   setup                   ``ahb_haddr[8]``       2.489      2.488       0.834      0.832
+    AHB-Lite   hold                    ``ahb_hwdata[8]``      0.489      0.489       0.230      0.230
+    AHB-Lite   clock to output, late   ``ahb_hrdata[7]``      7.224      7.216       2.736      2.735
+    AHB-Lite   clock to output, early  ``ahb_hrdata[2]``      2.005      2.005       0.802      0.802
+    BIST       setup                   ``bist_mask[46]``      2.441      2.441       0.908      0.908
+    BIST       hold                    ``bist_data_in[1]``    1.066      1.066       0.474      0.474
+    BIST       clock to output, late   ``bist_data_out[6]``   3.731      3.731       1.430      1.430
+    BIST       clock to output, early  ``bist_data_out[31]``  2.799      2.801       1.097      1.097
+    scan       setup                   ``scan_in[1]``         0.104      0.104       -0.060     -0.060
+    scan       hold                    ``scan_in[0]``         0.911      0.911       0.420      0.420
+    scan       clock to output, late   ``scan_out[4]``        3.250      3.249       1.335      1.335
+    scan       clock to output, early  ``scan_out[7]``        2.040      2.040       0.829      0.829
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+The AHB read data leaves 0.75 ns later than in release 1.0 at the slow
+corner (``ahb_hrdata[7]`` 7.224 against 6.473 ns), since the read
+multiplexer now has the clip count among its inputs; the budget allows
+9.167 ns. Clock arrival in mode ``func`` at the slow corner::
+
+    clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
+    clk_pix  registers   4105     1.762     1.879     2.104     0.342     209.1
+    clk_pix  macros         5     1.708     1.720     1.745     0.038     110.5
+    clk_pix  all         4110     1.708     1.879     2.104     0.397     209.1
+    clk_fab  registers    719     1.232     1.297     1.329     0.097      89.4
+    clk_fab  all          719     1.232     1.297     1.329     0.097      89.4
+
+The new flops hang on leaf buffers of their own beside the old leaves, so
+the latest pixel-clock register arrives 0.096 ns later than in release 1.0
+(2.104 against 2.008 ns).
+
 Not checked
 -----------
 

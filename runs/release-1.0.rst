@@ -87,6 +87,9 @@ Not checked
 * The seam check marks the back-to-back SRAM seams only below 0.62 um. The
   NW.b1 markers at 2 um that set the 6 um gap were not reproduced.
 * The hand-off views were not read by a top-level timer or router, no
-  view was written at the typical corner, and the SPEF and views come
-  from the flow platform's extraction rules rather than the kit's.
+  view was written at the typical corner, and the SPEF and views of this
+  release came from the flow platform's extraction rules rather than the
+  kit's. The hand-off now extracts as sign-off does, a SPEF for each
+  corner, and release 1.0's views were built again that way
+  (``handoff-views.rst``).
 * The size is above the plan: 57,181 placed cells against about 32,000.

@@ -18,3 +18,22 @@ mugwort_gl,setup_slack_ns,0.557534
 mugwort_gl,synth_cells,46817
 mugwort_gl,timed_endpoints,28699
 mugwort_gl,wire_length_um,2.71794e+06
+mugwort_gl_eco,bench_cycles,92333
+mugwort_gl_eco,bench_idle_end_ns,344748
+mugwort_gl_eco,bench_idle_start_ns,178077
+mugwort_gl_eco,bench_latency_cycles,42
+mugwort_gl_eco,bench_pixels_per_cycle,0.9981
+mugwort_gl_eco,cell_area_um2,810467
+mugwort_gl_eco,core_area_um2,2.768e+06
+mugwort_gl_eco,die_area_um2,2.84145e+06
+mugwort_gl_eco,excepted_endpoints,3080
+mugwort_gl_eco,exceptions,20
+mugwort_gl_eco,hold_slack_ns,0.138481
+mugwort_gl_eco,latency_spread_cycles,0
+mugwort_gl_eco,max_delays_ns,65
+mugwort_gl_eco,period_ns,8.333
+mugwort_gl_eco,power_mw,38.8272
+mugwort_gl_eco,setup_slack_ns,0.551603
+mugwort_gl_eco,synth_cells,47627
+mugwort_gl_eco,timed_endpoints,29095
+mugwort_gl_eco,wire_length_um,2.76801e+06
