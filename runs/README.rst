@@ -191,3 +191,85 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 56.0% of 1968.48 x 1406.16 um
      - ``release-1.0.rst``
+   * - eco-1
+     - ECO, clip flags combinational to the counters, repaired (router's
+       timer, extracted where unchanged)
+     - -3.163
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``eco-1.1.rst``
+   * - eco-2
+     - ECO, clip flags registered in the output unit, repaired (router's
+       timer)
+     - -3.251
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``eco-1.1.rst``
+   * - eco-3
+     - ECO, as eco-2 with new cells drawn to their connections, repaired
+       (router's timer)
+     - -1.388
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``eco-1.1.rst``
+   * - eco-4
+     - ECO, clip flags registered in the flow unit, routed and extracted:
+       sign-off ``--only logic,timing,layout``, all passed but power and
+       IR (bench of release 1.0)
+     - +0.553
+     - 0
+     - +0.137
+     - not recorded
+     - 0
+     - 402 cells added
+     - ``eco-1.1.rst``
+   * - eco-5
+     - ECO with the hold pass of touched inputs: whole sign-off run,
+       frozen placement and the cell bound failed
+     - +0.553
+     - 0
+     - +0.139
+     - not recorded
+     - 0
+     - 704 cells added
+     - ``eco-1.1.rst``
+   * - eco-6
+     - ECO with release 1.0's cells locked and the pin nets held: whole
+       sign-off run, all passed but the record (no row yet)
+     - +0.552
+     - 0
+     - +0.138
+     - not recorded
+     - 0
+     - 56.4% of 1968.48 x 1406.16 um
+     - ``eco-1.1.rst``
+   * - signoff-6
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``03c205c``: SIGNOFF PASS for release 1.0 and for the release 1.1
+       ECO, project checks pass on both layouts (release 1.1 figures)
+     - +0.552
+     - 0
+     - +0.138
+     - 0 over real capacity
+     - 0
+     - 56.4% of 1968.48 x 1406.16 um
+     - ``eco-1.1.rst``
+   * - release-1.1
+     - ``signoff run --release`` of the ECO configuration on signoff-6's
+       build
+     - +0.552
+     - 0
+     - +0.138
+     - 0 over real capacity
+     - 0
+     - 56.4% of 1968.48 x 1406.16 um
+     - ``release-1.1.rst``
