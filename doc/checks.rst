@@ -390,7 +390,8 @@ ECO, and each is taken from the ECO's own data:
   placement, clock tree and route, then the ECO's final database.
 
 Measured by ``make eco-checks`` on the ECO layout built from commit
-cc93150:
+cc93150. The closing run of release 1.1 (commit 03c205c, whose ECO DEF is
+byte-identical) gave the same figures:
 
 ===============================  ==============================================
 check                            figure
