@@ -51,7 +51,3 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-# RELEASE 1.1 ECO
-# The netlist update of the ECO is the router's own command.
-ECO_NETLIST_TCL := $(CURDIR)/tools/eco_netlist.tcl
