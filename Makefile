@@ -145,18 +145,16 @@ $(FINAL_GDS): $(ORFS_RESULTS)/6_final.gds
 include flow/handoff.mk
 
 # SIGN-OFF RUN
-# Every check of the sign-off command on release 1.0's layout rebuilt from
-# the RTL and on the release 1.1 ECO built on it, then the project's own
-# checks on both layouts, named in SIGNOFF_SCRIPTS as make targets. A
-# failure of any fails the target, but all always run.
+# Every check of the sign-off command on the layout rebuilt from the RTL,
+# then the project's own checks on it, named in SIGNOFF_SCRIPTS as make
+# targets. A failure of any fails the target, but all always run.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_SCRIPTS ?= checks eco-checks check-handoff-spef eco-check-handoff-spef
+SIGNOFF_SCRIPTS ?= checks check-handoff-spef
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff eco-final eco-handoff
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -209,11 +207,10 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)
 
 # The whole continuous integration: bench, mutants and coverage, the flow
-# through global placement with its checks and equivalence proof, the
-# early sign-off run on the placed layout, and the release 1.1 ECO's lock,
-# design and bench checks on its patched sources.
-ci: ci-bench ci-flow early eco-bench
-	@echo "ci: 5 passed, 0 failed"
+# through global placement with its checks and equivalence proof, and the
+# early sign-off run on the placed layout.
+ci: ci-bench ci-flow early
+	@echo "ci: 4 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk
@@ -222,6 +219,3 @@ include tools/proofs.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
-
-# RELEASE 1.1 ECO
-include eco/eco.mk

@@ -197,13 +197,23 @@ package mg_model_pkg;
     return {luma_code, chroma_code};
   endfunction
 
+  // samples of a pixel that the clip moves to 4 or 1019
+  function automatic int clipped_samples(input int y, input int chroma);
+    int count;
+    count = 0;
+    if (y < 4 || y > 1019) count++;
+    if (chroma + 512 < 4 || chroma + 512 > 1019) count++;
+    return count;
+  endfunction
+
   // ONE LINE
   // Both entry points stay out of line, so the model is compiled once however often it is called.
   // luma holds the W codes of the line, cb_lines/cr_lines the chroma codes of the field
   function automatic void model_line(input coeff_set_t set, input int taps, input int line,
                                      input int field, input int luma[], input int cb_lines[],
                                      input int cr_lines[], output logic [19:0] video[],
-                                     output int knee_count, output int recheck_count);
+                                     output int knee_count, output int recheck_count,
+                                     output int clip_count);
     /* verilator no_inline_task */
     int width;
     int pairs;
@@ -237,6 +247,7 @@ package mg_model_pkg;
     video = new[width];
     knee_count = 0;
     recheck_count = 0;
+    clip_count = 0;
 
     // vertical interpolation and chroma proc amp, per pair
     for (int i = 0; i < pairs; i++) begin
@@ -274,10 +285,15 @@ package mg_model_pkg;
 
     for (int i = 0; i < pairs; i++) begin
       int g;
+      int cb_out;
+      int cr_out;
       g = min3((i > 0) ? limit[2 * i - 1] : UNITY, limit[2 * i], limit[2 * i + 1]);
       if (g < UNITY) recheck_count += 2;
-      video[2 * i] = output_word(y_back[2 * i], scale_chroma(cb_d[i], g));
-      video[2 * i + 1] = output_word(y_back[2 * i + 1], scale_chroma(cr_d[i], g));
+      cb_out = scale_chroma(cb_d[i], g);
+      cr_out = scale_chroma(cr_d[i], g);
+      video[2 * i] = output_word(y_back[2 * i], cb_out);
+      video[2 * i + 1] = output_word(y_back[2 * i + 1], cr_out);
+      clip_count += clipped_samples(y_back[2 * i], cb_out) + clipped_samples(y_back[2 * i + 1], cr_out);
     end
   endfunction
 
@@ -287,7 +303,7 @@ package mg_model_pkg;
   function automatic void model_field(input coeff_set_t set, input int taps, input int field,
                                       input int luma[], input int cb_lines[], input int cr_lines[],
                                       output logic [19:0] video[], output int knee_count,
-                                      output int recheck_count);
+                                      output int recheck_count, output int clip_count);
     /* verilator no_inline_task */
     int width;
     int lines;
@@ -295,6 +311,7 @@ package mg_model_pkg;
     logic [19:0] line_video[];
     int line_knee;
     int line_recheck;
+    int line_clip;
 
     width = int'(set.width);
     lines = luma.size() / width;
@@ -302,15 +319,19 @@ package mg_model_pkg;
     line_luma = new[width];
     knee_count = 0;
     recheck_count = 0;
+    clip_count = 0;
     for (int n = 0; n < lines; n++) begin
       for (int j = 0; j < width; j++) line_luma[j] = luma[n * width + j];
-      model_line(set, taps, n, field, line_luma, cb_lines, cr_lines, line_video, line_knee, line_recheck);
+      model_line(set, taps, n, field, line_luma, cb_lines, cr_lines, line_video, line_knee, line_recheck,
+                 line_clip);
       for (int j = 0; j < width; j++) video[n * width + j] = line_video[j];
       knee_count += line_knee;
       recheck_count += line_recheck;
+      clip_count += line_clip;
     end
     if (knee_count > COUNT_MAX) knee_count = COUNT_MAX;
     if (recheck_count > COUNT_MAX) recheck_count = COUNT_MAX;
+    if (clip_count > COUNT_MAX) clip_count = COUNT_MAX;
   endfunction
 
 endpackage

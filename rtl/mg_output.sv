@@ -19,6 +19,8 @@ module mg_output (
   output logic        vout_line_start,
   output logic        vout_field_start,
   output logic        vout_field,
+  output logic        clip_luma,
+  output logic        clip_chroma,
   output logic        busy
 );
 
@@ -50,6 +52,10 @@ module mg_output (
       c_code = c_offset[9:0];
     end
   end
+
+  // CLIPPED SAMPLES
+  assign clip_luma = advance && in_valid && (y < 12'sd4 || y > 12'sd1019);
+  assign clip_chroma = advance && in_valid && (c_offset < 13'sd4 || c_offset > 13'sd1019);
 
   // OUTPUT REGISTER
   logic output_clk;

@@ -27,6 +27,7 @@ module mg_regs #(
   input  logic [23:0]        snap_knee,
   input  logic [23:0]        snap_recheck,
   input  logic [15:0]        snap_fields,
+  input  logic [23:0]        snap_clip,
   input  logic               count_req,
   output logic               count_ack,
   input  logic               status_gap,
@@ -37,7 +38,7 @@ module mg_regs #(
 );
 
   localparam mg_pkg::coeff_set_t RESET_SET = mg_pkg::coeff_reset(DECIM_TAPS);
-  localparam logic [31:0] ID_VALUE = 32'h4D474C01;
+  localparam logic [31:0] ID_VALUE = 32'h4D474C02;
   localparam int DECIM_USED = (DECIM_TAPS - 1) / 2 + 1;
 
   // WORD ADDRESSES
@@ -72,6 +73,7 @@ module mg_regs #(
   localparam int WORD_KNEE_COUNT    = 64;
   localparam int WORD_RECHECK_COUNT = 65;
   localparam int WORD_FIELD_COUNT   = 66;
+  localparam int WORD_CLIP_COUNT    = 67;
 
   localparam int STAGED_FIRST = WORD_WIDTH;
   localparam int STAGED_LAST  = WORD_DECIM_H + 11;
@@ -434,6 +436,7 @@ module mg_regs #(
   logic [23:0] knee_count;
   logic [23:0] recheck_count;
   logic [15:0] field_count;
+  logic [23:0] clip_count;
 
   assign count_capture = count_req_sync && !count_ack && !pix_in_reset;
 
@@ -461,14 +464,17 @@ module mg_regs #(
       knee_count <= 24'd0;
       recheck_count <= 24'd0;
       field_count <= 16'd0;
+      clip_count <= 24'd0;
     end else if (pix_in_reset) begin
       knee_count <= 24'd0;
       recheck_count <= 24'd0;
       field_count <= 16'd0;
+      clip_count <= 24'd0;
     end else begin
       knee_count <= snap_knee;
       recheck_count <= snap_recheck;
       field_count <= snap_fields;
+      clip_count <= snap_clip;
     end
   end
 
@@ -490,6 +496,7 @@ module mg_regs #(
       10'(WORD_KNEE_COUNT):    read_value = {8'd0, knee_count};
       10'(WORD_RECHECK_COUNT): read_value = {8'd0, recheck_count};
       10'(WORD_FIELD_COUNT):   read_value = {16'd0, field_count};
+      10'(WORD_CLIP_COUNT):    read_value = {8'd0, clip_count};
       default:                 ;
     endcase
   end

@@ -80,6 +80,7 @@ module mugwort_gl #(
   logic [23:0] snap_knee;
   logic [23:0] snap_recheck;
   logic [15:0] snap_fields;
+  logic [23:0] snap_clip;
   logic        count_req;
   logic        count_ack;
   logic        status_gap;
@@ -97,6 +98,8 @@ module mugwort_gl #(
   logic        luma_line_ok;
   logic        knee_corrected;
   logic        recheck_corrected;
+  logic        clip_luma;
+  logic        clip_chroma;
   logic        s0_valid;
   logic        s0_first;
   logic        s0_last;
@@ -128,9 +131,12 @@ module mugwort_gl #(
     .load                (load),
     .knee_corrected      (knee_corrected),
     .recheck_corrected   (recheck_corrected),
+    .clip_luma           (clip_luma),
+    .clip_chroma         (clip_chroma),
     .snap_knee           (snap_knee),
     .snap_recheck        (snap_recheck),
     .snap_fields         (snap_fields),
+    .snap_clip           (snap_clip),
     .count_req           (count_req),
     .count_ack           (count_ack),
     .status_clear        (status_clear),
@@ -542,6 +548,8 @@ module mugwort_gl #(
     .vout_line_start  (vout_line_start),
     .vout_field_start (vout_field_start),
     .vout_field       (vout_field),
+    .clip_luma        (clip_luma),
+    .clip_chroma      (clip_chroma),
     .busy             (busy_output)
   );
 
@@ -637,6 +645,7 @@ module mugwort_gl #(
     .snap_knee           (snap_knee),
     .snap_recheck        (snap_recheck),
     .snap_fields         (snap_fields),
+    .snap_clip           (snap_clip),
     .count_req           (count_req),
     .count_ack           (count_ack),
     .status_gap          (status_gap),

@@ -57,8 +57,8 @@ reason = "the pixel domain sees the fabric reset through its own two-flop synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_flow.snap_recheck", "u_flow.snap_knee", "u_flow.snap_fields"]
-to = ["u_regs.recheck_count", "u_regs.knee_count", "u_regs.field_count"]
+from = ["u_flow.snap_recheck", "u_flow.snap_knee", "u_flow.snap_fields", "u_flow.snap_clip"]
+to = ["u_regs.recheck_count", "u_regs.knee_count", "u_regs.field_count", "u_regs.clip_count"]
 reason = "the counter snapshots are held from the field start until the synchronized count request has loaded them on the fabric side"
 
 [[crossing]]

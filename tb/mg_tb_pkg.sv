@@ -35,8 +35,9 @@ package mg_tb_pkg;
   localparam int ADDR_KNEE_COUNT = 'h100;
   localparam int ADDR_RECHECK_COUNT = 'h104;
   localparam int ADDR_FIELD_COUNT = 'h108;
+  localparam int ADDR_CLIP_COUNT = 'h10C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D47_4C01;
+  localparam logic [31:0] ID_VALUE = 32'h4D47_4C02;
 
   localparam int STATUS_COMMIT_PENDING = 0;
   localparam int STATUS_PIX_RESET = 1;
@@ -156,6 +157,7 @@ package mg_tb_pkg;
       ADDR_KNEE_COUNT: return "KNEE_COUNT";
       ADDR_RECHECK_COUNT: return "RECHECK_COUNT";
       ADDR_FIELD_COUNT: return "FIELD_COUNT";
+      ADDR_CLIP_COUNT: return "CLIP_COUNT";
       default: return $sformatf("0x%03h", address);
     endcase
   endfunction
@@ -295,8 +297,10 @@ package mg_tb_pkg;
     logic [19:0] other_video[];
     int knee_count;
     int recheck_count;
+    int clip_count;
     int other_knee_count;
     int other_recheck_count;
+    int other_clip_count;
     bit matches_set;
     bit matches_other;
     int field_number;                // FIELD_COUNT after this field
@@ -342,8 +346,10 @@ package mg_tb_pkg;
       either = 0;
       knee_count = 0;
       recheck_count = 0;
+      clip_count = 0;
       other_knee_count = 0;
       other_recheck_count = 0;
+      other_clip_count = 0;
       matches_set = 1;
       matches_other = 1;
       field_number = 0;
@@ -519,6 +525,11 @@ package mg_tb_pkg;
             end
         end
       end
+    endfunction
+
+    // the first pixels of the field at codes 0 and 1023, past both luma clip limits
+    function void add_clipped(video_field f, input int count);
+      for (int index = 0; index < count && index < f.luma.size(); index++) f.luma[index] = (index % 2 == 0) ? 0 : 1023;
     endfunction
 
     function void fill_random(video_field f);

@@ -1,557 +1,0 @@
-include = "signoff/mugwort_gl.limits.toml"
-design = "eco/design.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth/mugwort_gl.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mugwort_gl_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mugwort_gl_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis; the RTL ties the chain outputs low"
-
-# PROBED BENCH
-# The same runs with probes bound into every clock gate and SRAM, so that
-# gates that stay open, extra SRAM enables and BIST enables without their
-# select fail. The main bench reaches nothing inside the design.
-[[extra_bench]]
-top = "mugwort_gl_tb"
-files = ["build/eco/src/model/mg_model_pkg.sv", "build/eco/src/tb/mg_tb_pkg.sv", "build/eco/src/tb/mugwort_gl_tb.sv", "build/eco/src/tb/mg_cell_probes.sv"]
-plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +probes", "+test=gamut +probes",
-            "+test=gaps +probes", "+test=chroma_timing +probes", "+test=commit +probes", "+test=reset_pix +probes",
-            "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist +probes", "+test=random +seed=1 +probes"]
-
-# CROSSINGS BETWEEN clk_fab AND clk_pix
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_flow.commit_ack", "u_flow.count_req", "u_flow.status_dropped", "u_flow.status_field_active", "u_flow.status_gap", "u_flow.status_line_error", "u_regs.commit_req", "u_regs.count_ack", "u_regs.status_clear"]
-reason = "handshake requests and acknowledges and the status bits each enter a two-flop synchronizer of the other domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync.second_stage"]
-to = ["u_regs.u_sync_pix_reset.first_stage"]
-modes = ["func"]
-reason = "the fabric domain sees the synchronized pixel reset through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fab_n"]
-to = ["u_flow.u_sync_fab_reset.first_stage"]
-modes = ["func"]
-reason = "the pixel domain sees the fabric reset through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_flow.snap_recheck", "u_flow.snap_knee", "u_flow.snap_fields", "u_flow.snap_clip"]
-to = ["u_regs.recheck_count", "u_regs.knee_count", "u_regs.field_count", "u_regs.clip_count"]
-reason = "the counter snapshots are held from the field start until the synchronized count request has loaded them on the fabric side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.g_staged[*].g_register.value"]
-reason = "the staged coefficient set is held while the commit request passes its synchronizer, which enables the copy into the active registers"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave treats sequential and nonsequential transfers alike, and no register field lies above bit 13"
-
-[[allow]]
-what = "unread_input"
-names = ["vin_c_field"]
-reason = "the field identity that picks the vertical phase comes from the luma stream (vin_y_field)"
-
-# POWER
-# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
-# straps, as flow/power_sources.tcl writes them from the routed DEF.
-[power]
-sources.VDD = [
-  ["TopMetal1", 1951.48, 45.00],
-  ["TopMetal1", 1951.48, 225.00],
-  ["TopMetal1", 1951.48, 405.00],
-  ["TopMetal1", 1951.48, 585.00],
-  ["TopMetal1", 1951.48, 765.00],
-  ["TopMetal1", 1951.48, 945.00],
-  ["TopMetal1", 1951.48, 1125.00],
-  ["TopMetal1", 1951.48, 1305.00],
-  ["TopMetal1", 1875.88, 45.00],
-  ["TopMetal1", 1875.88, 225.00],
-  ["TopMetal1", 1875.88, 405.00],
-  ["TopMetal1", 1875.88, 585.00],
-  ["TopMetal1", 1875.88, 765.00],
-  ["TopMetal1", 1875.88, 945.00],
-  ["TopMetal1", 1875.88, 1125.00],
-  ["TopMetal1", 1875.88, 1305.00],
-  ["TopMetal1", 1800.28, 45.00],
-  ["TopMetal1", 1800.28, 225.00],
-  ["TopMetal1", 1800.28, 405.00],
-  ["TopMetal1", 1800.28, 585.00],
-  ["TopMetal1", 1800.28, 765.00],
-  ["TopMetal1", 1800.28, 945.00],
-  ["TopMetal1", 1800.28, 1125.00],
-  ["TopMetal1", 1800.28, 1305.00],
-  ["TopMetal1", 1724.68, 45.00],
-  ["TopMetal1", 1724.68, 225.00],
-  ["TopMetal1", 1724.68, 405.00],
-  ["TopMetal1", 1724.68, 585.00],
-  ["TopMetal1", 1724.68, 765.00],
-  ["TopMetal1", 1724.68, 945.00],
-  ["TopMetal1", 1724.68, 1125.00],
-  ["TopMetal1", 1724.68, 1305.00],
-  ["TopMetal1", 1649.08, 45.00],
-  ["TopMetal1", 1649.08, 225.00],
-  ["TopMetal1", 1649.08, 405.00],
-  ["TopMetal1", 1649.08, 585.00],
-  ["TopMetal1", 1649.08, 765.00],
-  ["TopMetal1", 1649.08, 945.00],
-  ["TopMetal1", 1649.08, 1125.00],
-  ["TopMetal1", 1649.08, 1305.00],
-  ["TopMetal1", 1573.48, 45.00],
-  ["TopMetal1", 1573.48, 225.00],
-  ["TopMetal1", 1573.48, 405.00],
-  ["TopMetal1", 1573.48, 585.00],
-  ["TopMetal1", 1573.48, 765.00],
-  ["TopMetal1", 1573.48, 945.00],
-  ["TopMetal1", 1573.48, 1125.00],
-  ["TopMetal1", 1573.48, 1305.00],
-  ["TopMetal1", 1497.88, 45.00],
-  ["TopMetal1", 1497.88, 225.00],
-  ["TopMetal1", 1497.88, 405.00],
-  ["TopMetal1", 1497.88, 585.00],
-  ["TopMetal1", 1497.88, 765.00],
-  ["TopMetal1", 1497.88, 945.00],
-  ["TopMetal1", 1497.88, 1125.00],
-  ["TopMetal1", 1497.88, 1305.00],
-  ["TopMetal1", 1422.28, 45.00],
-  ["TopMetal1", 1422.28, 225.00],
-  ["TopMetal1", 1422.28, 405.00],
-  ["TopMetal1", 1422.28, 585.00],
-  ["TopMetal1", 1422.28, 765.00],
-  ["TopMetal1", 1422.28, 945.00],
-  ["TopMetal1", 1422.28, 1125.00],
-  ["TopMetal1", 1422.28, 1305.00],
-  ["TopMetal1", 1346.68, 45.00],
-  ["TopMetal1", 1346.68, 225.00],
-  ["TopMetal1", 1346.68, 405.00],
-  ["TopMetal1", 1346.68, 585.00],
-  ["TopMetal1", 1346.68, 765.00],
-  ["TopMetal1", 1346.68, 945.00],
-  ["TopMetal1", 1346.68, 1125.00],
-  ["TopMetal1", 1346.68, 1305.00],
-  ["TopMetal1", 1271.08, 45.00],
-  ["TopMetal1", 1271.08, 225.00],
-  ["TopMetal1", 1271.08, 405.00],
-  ["TopMetal1", 1271.08, 585.00],
-  ["TopMetal1", 1271.08, 765.00],
-  ["TopMetal1", 1271.08, 945.00],
-  ["TopMetal1", 1271.08, 1125.00],
-  ["TopMetal1", 1271.08, 1305.00],
-  ["TopMetal1", 1195.48, 45.00],
-  ["TopMetal1", 1195.48, 225.00],
-  ["TopMetal1", 1195.48, 405.00],
-  ["TopMetal1", 1195.48, 585.00],
-  ["TopMetal1", 1195.48, 765.00],
-  ["TopMetal1", 1195.48, 945.00],
-  ["TopMetal1", 1195.48, 1125.00],
-  ["TopMetal1", 1195.48, 1305.00],
-  ["TopMetal1", 1119.88, 45.00],
-  ["TopMetal1", 1119.88, 225.00],
-  ["TopMetal1", 1119.88, 405.00],
-  ["TopMetal1", 1119.88, 585.00],
-  ["TopMetal1", 1119.88, 765.00],
-  ["TopMetal1", 1119.88, 945.00],
-  ["TopMetal1", 1119.88, 1125.00],
-  ["TopMetal1", 1119.88, 1305.00],
-  ["TopMetal1", 1044.28, 45.00],
-  ["TopMetal1", 1044.28, 225.00],
-  ["TopMetal1", 1044.28, 405.00],
-  ["TopMetal1", 1044.28, 585.00],
-  ["TopMetal1", 1044.28, 765.00],
-  ["TopMetal1", 1044.28, 945.00],
-  ["TopMetal1", 1044.28, 1125.00],
-  ["TopMetal1", 1044.28, 1305.00],
-  ["TopMetal1", 968.68, 45.00],
-  ["TopMetal1", 968.68, 225.00],
-  ["TopMetal1", 968.68, 405.00],
-  ["TopMetal1", 968.68, 585.00],
-  ["TopMetal1", 968.68, 765.00],
-  ["TopMetal1", 968.68, 945.00],
-  ["TopMetal1", 968.68, 1125.00],
-  ["TopMetal1", 968.68, 1305.00],
-  ["TopMetal1", 893.08, 45.00],
-  ["TopMetal1", 893.08, 225.00],
-  ["TopMetal1", 893.08, 405.00],
-  ["TopMetal1", 893.08, 585.00],
-  ["TopMetal1", 893.08, 765.00],
-  ["TopMetal1", 893.08, 945.00],
-  ["TopMetal1", 893.08, 1125.00],
-  ["TopMetal1", 893.08, 1305.00],
-  ["TopMetal1", 817.48, 45.00],
-  ["TopMetal1", 817.48, 225.00],
-  ["TopMetal1", 817.48, 405.00],
-  ["TopMetal1", 817.48, 585.00],
-  ["TopMetal1", 817.48, 765.00],
-  ["TopMetal1", 817.48, 945.00],
-  ["TopMetal1", 817.48, 1125.00],
-  ["TopMetal1", 817.48, 1305.00],
-  ["TopMetal1", 741.88, 45.00],
-  ["TopMetal1", 741.88, 225.00],
-  ["TopMetal1", 741.88, 405.00],
-  ["TopMetal1", 741.88, 585.00],
-  ["TopMetal1", 741.88, 765.00],
-  ["TopMetal1", 741.88, 945.00],
-  ["TopMetal1", 741.88, 1125.00],
-  ["TopMetal1", 741.88, 1305.00],
-  ["TopMetal1", 666.28, 45.00],
-  ["TopMetal1", 666.28, 225.00],
-  ["TopMetal1", 666.28, 405.00],
-  ["TopMetal1", 666.28, 585.00],
-  ["TopMetal1", 666.28, 765.00],
-  ["TopMetal1", 666.28, 945.00],
-  ["TopMetal1", 666.28, 1125.00],
-  ["TopMetal1", 666.28, 1305.00],
-  ["TopMetal1", 590.68, 45.00],
-  ["TopMetal1", 590.68, 225.00],
-  ["TopMetal1", 590.68, 405.00],
-  ["TopMetal1", 590.68, 585.00],
-  ["TopMetal1", 590.68, 765.00],
-  ["TopMetal1", 590.68, 945.00],
-  ["TopMetal1", 590.68, 1125.00],
-  ["TopMetal1", 590.68, 1305.00],
-  ["TopMetal1", 515.08, 45.00],
-  ["TopMetal1", 515.08, 225.00],
-  ["TopMetal1", 515.08, 405.00],
-  ["TopMetal1", 515.08, 585.00],
-  ["TopMetal1", 515.08, 765.00],
-  ["TopMetal1", 515.08, 945.00],
-  ["TopMetal1", 515.08, 1125.00],
-  ["TopMetal1", 515.08, 1305.00],
-  ["TopMetal1", 439.48, 45.00],
-  ["TopMetal1", 439.48, 225.00],
-  ["TopMetal1", 439.48, 405.00],
-  ["TopMetal1", 439.48, 585.00],
-  ["TopMetal1", 439.48, 765.00],
-  ["TopMetal1", 439.48, 945.00],
-  ["TopMetal1", 439.48, 1125.00],
-  ["TopMetal1", 439.48, 1305.00],
-  ["TopMetal1", 363.88, 45.00],
-  ["TopMetal1", 363.88, 225.00],
-  ["TopMetal1", 363.88, 405.00],
-  ["TopMetal1", 363.88, 585.00],
-  ["TopMetal1", 363.88, 765.00],
-  ["TopMetal1", 363.88, 945.00],
-  ["TopMetal1", 363.88, 1125.00],
-  ["TopMetal1", 363.88, 1305.00],
-  ["TopMetal1", 288.28, 45.00],
-  ["TopMetal1", 288.28, 225.00],
-  ["TopMetal1", 288.28, 405.00],
-  ["TopMetal1", 288.28, 585.00],
-  ["TopMetal1", 288.28, 765.00],
-  ["TopMetal1", 288.28, 945.00],
-  ["TopMetal1", 288.28, 1125.00],
-  ["TopMetal1", 288.28, 1305.00],
-  ["TopMetal1", 212.68, 45.00],
-  ["TopMetal1", 212.68, 225.00],
-  ["TopMetal1", 212.68, 405.00],
-  ["TopMetal1", 212.68, 585.00],
-  ["TopMetal1", 212.68, 765.00],
-  ["TopMetal1", 212.68, 945.00],
-  ["TopMetal1", 212.68, 1125.00],
-  ["TopMetal1", 212.68, 1305.00],
-  ["TopMetal1", 137.08, 45.00],
-  ["TopMetal1", 137.08, 225.00],
-  ["TopMetal1", 137.08, 405.00],
-  ["TopMetal1", 137.08, 585.00],
-  ["TopMetal1", 137.08, 765.00],
-  ["TopMetal1", 137.08, 945.00],
-  ["TopMetal1", 137.08, 1125.00],
-  ["TopMetal1", 137.08, 1305.00],
-  ["TopMetal1", 61.48, 45.00],
-  ["TopMetal1", 61.48, 225.00],
-  ["TopMetal1", 61.48, 405.00],
-  ["TopMetal1", 61.48, 585.00],
-  ["TopMetal1", 61.48, 765.00],
-  ["TopMetal1", 61.48, 945.00],
-  ["TopMetal1", 61.48, 1125.00],
-  ["TopMetal1", 61.48, 1305.00],
-]
-sources.VSS = [
-  ["TopMetal1", 1913.68, 135.00],
-  ["TopMetal1", 1913.68, 315.00],
-  ["TopMetal1", 1913.68, 495.00],
-  ["TopMetal1", 1913.68, 675.00],
-  ["TopMetal1", 1913.68, 855.00],
-  ["TopMetal1", 1913.68, 1035.00],
-  ["TopMetal1", 1913.68, 1215.00],
-  ["TopMetal1", 1913.68, 1395.00],
-  ["TopMetal1", 1838.08, 135.00],
-  ["TopMetal1", 1838.08, 315.00],
-  ["TopMetal1", 1838.08, 495.00],
-  ["TopMetal1", 1838.08, 675.00],
-  ["TopMetal1", 1838.08, 855.00],
-  ["TopMetal1", 1838.08, 1035.00],
-  ["TopMetal1", 1838.08, 1215.00],
-  ["TopMetal1", 1838.08, 1395.00],
-  ["TopMetal1", 1762.48, 135.00],
-  ["TopMetal1", 1762.48, 315.00],
-  ["TopMetal1", 1762.48, 495.00],
-  ["TopMetal1", 1762.48, 675.00],
-  ["TopMetal1", 1762.48, 855.00],
-  ["TopMetal1", 1762.48, 1035.00],
-  ["TopMetal1", 1762.48, 1215.00],
-  ["TopMetal1", 1762.48, 1395.00],
-  ["TopMetal1", 1686.88, 135.00],
-  ["TopMetal1", 1686.88, 315.00],
-  ["TopMetal1", 1686.88, 495.00],
-  ["TopMetal1", 1686.88, 675.00],
-  ["TopMetal1", 1686.88, 855.00],
-  ["TopMetal1", 1686.88, 1035.00],
-  ["TopMetal1", 1686.88, 1215.00],
-  ["TopMetal1", 1686.88, 1395.00],
-  ["TopMetal1", 1611.28, 135.00],
-  ["TopMetal1", 1611.28, 315.00],
-  ["TopMetal1", 1611.28, 495.00],
-  ["TopMetal1", 1611.28, 675.00],
-  ["TopMetal1", 1611.28, 855.00],
-  ["TopMetal1", 1611.28, 1035.00],
-  ["TopMetal1", 1611.28, 1215.00],
-  ["TopMetal1", 1611.28, 1395.00],
-  ["TopMetal1", 1535.68, 135.00],
-  ["TopMetal1", 1535.68, 315.00],
-  ["TopMetal1", 1535.68, 495.00],
-  ["TopMetal1", 1535.68, 675.00],
-  ["TopMetal1", 1535.68, 855.00],
-  ["TopMetal1", 1535.68, 1035.00],
-  ["TopMetal1", 1535.68, 1215.00],
-  ["TopMetal1", 1535.68, 1395.00],
-  ["TopMetal1", 1460.08, 135.00],
-  ["TopMetal1", 1460.08, 315.00],
-  ["TopMetal1", 1460.08, 495.00],
-  ["TopMetal1", 1460.08, 675.00],
-  ["TopMetal1", 1460.08, 855.00],
-  ["TopMetal1", 1460.08, 1035.00],
-  ["TopMetal1", 1460.08, 1215.00],
-  ["TopMetal1", 1460.08, 1395.00],
-  ["TopMetal1", 1384.48, 135.00],
-  ["TopMetal1", 1384.48, 315.00],
-  ["TopMetal1", 1384.48, 495.00],
-  ["TopMetal1", 1384.48, 675.00],
-  ["TopMetal1", 1384.48, 855.00],
-  ["TopMetal1", 1384.48, 1035.00],
-  ["TopMetal1", 1384.48, 1215.00],
-  ["TopMetal1", 1384.48, 1395.00],
-  ["TopMetal1", 1308.88, 135.00],
-  ["TopMetal1", 1308.88, 315.00],
-  ["TopMetal1", 1308.88, 495.00],
-  ["TopMetal1", 1308.88, 675.00],
-  ["TopMetal1", 1308.88, 855.00],
-  ["TopMetal1", 1308.88, 1035.00],
-  ["TopMetal1", 1308.88, 1215.00],
-  ["TopMetal1", 1308.88, 1395.00],
-  ["TopMetal1", 1233.28, 135.00],
-  ["TopMetal1", 1233.28, 315.00],
-  ["TopMetal1", 1233.28, 495.00],
-  ["TopMetal1", 1233.28, 675.00],
-  ["TopMetal1", 1233.28, 855.00],
-  ["TopMetal1", 1233.28, 1035.00],
-  ["TopMetal1", 1233.28, 1215.00],
-  ["TopMetal1", 1233.28, 1395.00],
-  ["TopMetal1", 1157.68, 135.00],
-  ["TopMetal1", 1157.68, 315.00],
-  ["TopMetal1", 1157.68, 495.00],
-  ["TopMetal1", 1157.68, 675.00],
-  ["TopMetal1", 1157.68, 855.00],
-  ["TopMetal1", 1157.68, 1035.00],
-  ["TopMetal1", 1157.68, 1215.00],
-  ["TopMetal1", 1157.68, 1395.00],
-  ["TopMetal1", 1082.08, 135.00],
-  ["TopMetal1", 1082.08, 315.00],
-  ["TopMetal1", 1082.08, 495.00],
-  ["TopMetal1", 1082.08, 675.00],
-  ["TopMetal1", 1082.08, 855.00],
-  ["TopMetal1", 1082.08, 1035.00],
-  ["TopMetal1", 1082.08, 1215.00],
-  ["TopMetal1", 1082.08, 1395.00],
-  ["TopMetal1", 1006.48, 135.00],
-  ["TopMetal1", 1006.48, 315.00],
-  ["TopMetal1", 1006.48, 495.00],
-  ["TopMetal1", 1006.48, 675.00],
-  ["TopMetal1", 1006.48, 855.00],
-  ["TopMetal1", 1006.48, 1035.00],
-  ["TopMetal1", 1006.48, 1215.00],
-  ["TopMetal1", 1006.48, 1395.00],
-  ["TopMetal1", 930.88, 135.00],
-  ["TopMetal1", 930.88, 315.00],
-  ["TopMetal1", 930.88, 495.00],
-  ["TopMetal1", 930.88, 675.00],
-  ["TopMetal1", 930.88, 855.00],
-  ["TopMetal1", 930.88, 1035.00],
-  ["TopMetal1", 930.88, 1215.00],
-  ["TopMetal1", 930.88, 1395.00],
-  ["TopMetal1", 855.28, 135.00],
-  ["TopMetal1", 855.28, 315.00],
-  ["TopMetal1", 855.28, 495.00],
-  ["TopMetal1", 855.28, 675.00],
-  ["TopMetal1", 855.28, 855.00],
-  ["TopMetal1", 855.28, 1035.00],
-  ["TopMetal1", 855.28, 1215.00],
-  ["TopMetal1", 855.28, 1395.00],
-  ["TopMetal1", 779.68, 135.00],
-  ["TopMetal1", 779.68, 315.00],
-  ["TopMetal1", 779.68, 495.00],
-  ["TopMetal1", 779.68, 675.00],
-  ["TopMetal1", 779.68, 855.00],
-  ["TopMetal1", 779.68, 1035.00],
-  ["TopMetal1", 779.68, 1215.00],
-  ["TopMetal1", 779.68, 1395.00],
-  ["TopMetal1", 704.08, 135.00],
-  ["TopMetal1", 704.08, 315.00],
-  ["TopMetal1", 704.08, 495.00],
-  ["TopMetal1", 704.08, 675.00],
-  ["TopMetal1", 704.08, 855.00],
-  ["TopMetal1", 704.08, 1035.00],
-  ["TopMetal1", 704.08, 1215.00],
-  ["TopMetal1", 704.08, 1395.00],
-  ["TopMetal1", 628.48, 135.00],
-  ["TopMetal1", 628.48, 315.00],
-  ["TopMetal1", 628.48, 495.00],
-  ["TopMetal1", 628.48, 675.00],
-  ["TopMetal1", 628.48, 855.00],
-  ["TopMetal1", 628.48, 1035.00],
-  ["TopMetal1", 628.48, 1215.00],
-  ["TopMetal1", 628.48, 1395.00],
-  ["TopMetal1", 552.88, 135.00],
-  ["TopMetal1", 552.88, 315.00],
-  ["TopMetal1", 552.88, 495.00],
-  ["TopMetal1", 552.88, 675.00],
-  ["TopMetal1", 552.88, 855.00],
-  ["TopMetal1", 552.88, 1035.00],
-  ["TopMetal1", 552.88, 1215.00],
-  ["TopMetal1", 552.88, 1395.00],
-  ["TopMetal1", 477.28, 135.00],
-  ["TopMetal1", 477.28, 315.00],
-  ["TopMetal1", 477.28, 495.00],
-  ["TopMetal1", 477.28, 675.00],
-  ["TopMetal1", 477.28, 855.00],
-  ["TopMetal1", 477.28, 1035.00],
-  ["TopMetal1", 477.28, 1215.00],
-  ["TopMetal1", 477.28, 1395.00],
-  ["TopMetal1", 401.68, 135.00],
-  ["TopMetal1", 401.68, 315.00],
-  ["TopMetal1", 401.68, 495.00],
-  ["TopMetal1", 401.68, 675.00],
-  ["TopMetal1", 401.68, 855.00],
-  ["TopMetal1", 401.68, 1035.00],
-  ["TopMetal1", 401.68, 1215.00],
-  ["TopMetal1", 401.68, 1395.00],
-  ["TopMetal1", 326.08, 135.00],
-  ["TopMetal1", 326.08, 315.00],
-  ["TopMetal1", 326.08, 495.00],
-  ["TopMetal1", 326.08, 675.00],
-  ["TopMetal1", 326.08, 855.00],
-  ["TopMetal1", 326.08, 1035.00],
-  ["TopMetal1", 326.08, 1215.00],
-  ["TopMetal1", 326.08, 1395.00],
-  ["TopMetal1", 250.48, 135.00],
-  ["TopMetal1", 250.48, 315.00],
-  ["TopMetal1", 250.48, 495.00],
-  ["TopMetal1", 250.48, 675.00],
-  ["TopMetal1", 250.48, 855.00],
-  ["TopMetal1", 250.48, 1035.00],
-  ["TopMetal1", 250.48, 1215.00],
-  ["TopMetal1", 250.48, 1395.00],
-  ["TopMetal1", 174.88, 135.00],
-  ["TopMetal1", 174.88, 315.00],
-  ["TopMetal1", 174.88, 495.00],
-  ["TopMetal1", 174.88, 675.00],
-  ["TopMetal1", 174.88, 855.00],
-  ["TopMetal1", 174.88, 1035.00],
-  ["TopMetal1", 174.88, 1215.00],
-  ["TopMetal1", 174.88, 1395.00],
-  ["TopMetal1", 99.28, 135.00],
-  ["TopMetal1", 99.28, 315.00],
-  ["TopMetal1", 99.28, 495.00],
-  ["TopMetal1", 99.28, 675.00],
-  ["TopMetal1", 99.28, 855.00],
-  ["TopMetal1", 99.28, 1035.00],
-  ["TopMetal1", 99.28, 1215.00],
-  ["TopMetal1", 99.28, 1395.00],
-  ["TopMetal1", 23.68, 135.00],
-  ["TopMetal1", 23.68, 315.00],
-  ["TopMetal1", 23.68, 495.00],
-  ["TopMetal1", 23.68, 675.00],
-  ["TopMetal1", 23.68, 855.00],
-  ["TopMetal1", 23.68, 1035.00],
-  ["TopMetal1", 23.68, 1215.00],
-  ["TopMetal1", 23.68, 1395.00],
-]
-
-# RELEASE 1.0 AS THE START
-[frozen]
-start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is an ECO on release 1.0's routed layout, whose pins and outline are fixed on the chip; the netlist update removes only the cells listed"
-except = [
-# BEGIN REMOVED CELLS (written by eco/frozen_except.py)
-# 63 scan-link hold buffers: hold buffers of release 1.0 on scan links that the new flops split, whose ends now take another signal
-  "hold11362", "hold11470", "hold11538", "hold11539", "hold11551", "hold11759",
-  "hold11814", "hold11902", "hold12040", "hold12460", "hold12470", "hold12535",
-  "hold12636", "hold12715", "hold12730", "hold12787", "hold12805", "hold12850",
-  "hold12865", "hold12885", "hold12887", "hold12917", "hold12948", "hold12983",
-  "hold12999", "hold13001", "hold13024", "hold13025", "hold13032", "hold13050",
-  "hold13101", "hold13131", "hold13144", "hold13179", "hold13185", "hold13191",
-  "hold13323", "hold13360", "hold13386", "hold13408", "hold13431", "hold13441",
-  "hold13477", "hold13478", "hold13484", "hold13489", "hold13510", "hold13562",
-  "hold13594", "hold13620", "hold13664", "hold13678", "hold13690", "hold13727",
-  "hold13786", "hold13800", "hold13848", "hold13858", "hold13970", "hold14005",
-  "hold14010", "hold14587", "hold14621",
-# 1 port buffers: output buffers of read-data ports that the patched read logic drives through a buffer of its own
-  "output1464",
-# 23 logic: gates and buffers of the read-data and counter-enable cones, which the patched netlist computes anew
-  "_43210_", "_43242_", "_43255_", "_43258_", "_43259_", "_43274_",
-  "_43375_", "_43376_", "_43377_", "_44164_", "_52563_", "_52564_",
-  "_52565_", "_52567_", "_52570_", "_57055_", "_57056_", "_57058_",
-  "_70090_", "_70092_", "_75205_", "rebuffer4882", "rebuffer6947",
-# END REMOVED CELLS
-]
-
-# ECO TARGETS
-# The netlist update brings about 350 cells (74 flops, their gates and
-# clock leaves). The register inputs that the ECO touches are padded to the
-# flow's 0.2 ns hold margin, about two delay cells for each of some 140
-# that fall short, and the limit and setup repair add some tens of buffers.
-# A bound of 800, 1.4% of the 57,000 placed cells, leaves room for that
-# and still fails a patch that spreads beyond the counter and read-data
-# cones.
-[[goal]]
-figure = "cells_added"
-max = 800
-
-# Every net of a new or changed cell is routed again, with the scan links
-# and clock trunks that the new flops join: about one and a half nets for
-# each added cell. 1,500 nets, 2.6% of the 57,750, bounds that in the same
-# way.
-[[goal]]
-figure = "nets_rerouted"
-max = 1500
-
-# Release 1.0's cells stay as they are: the repair sizes only new cells.
-[[goal]]
-figure = "cells_resized"
-max = 0
