@@ -70,7 +70,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/frozen_pins.tcl signoff/release-1.1.def \
+    flow/scan_stitch.tcl flow/scan_trace.tcl \
     flow/write_drivers.tcl flow/port_buffers.tcl flow/pre_resize.tcl
 	$(ORFS) do-place
 
@@ -214,6 +215,7 @@ ci: ci-bench ci-flow early
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include tests/equivalence/equivalence.mk
 include scripts/seams.mk
 include tools/proofs.mk
 

@@ -1,3 +1,10 @@
+# A layout that replaces a released one takes that release's pins as they
+# are (FROZEN_PINS_DEF); the regions below placed them first.
+if {[info exists ::env(FROZEN_PINS_DEF)] && $::env(FROZEN_PINS_DEF) ne ""} {
+  source $::env(FLOW_SCRIPTS)/frozen_pins.tcl
+  return
+}
+
 source $::env(FLOW_SCRIPTS)/sram_column.tcl
 
 set block [ord::get_db_block]

@@ -2,10 +2,14 @@ include = "signoff/mugwort_gl.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout's work folder under build/; -D flow=NAME judges another one.
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/mugwort_gl.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/$flow/final.def"
+gds = "build/$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -501,3 +505,14 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1215.00],
   ["TopMetal1", 23.68, 1395.00],
 ]
+
+# RELEASE 1.1'S PINS AND OUTLINE
+# The chip takes this layout in place of release 1.1, so every pin's shape,
+# layer and place (the TopMetal1 supply straps among them), the order of
+# the pins on each edge, and the die and core stay as in release 1.1.
+# signoff/release-1.1.def holds them, written by scripts/frozen_start.py
+# from release 1.1's final DEF.
+[frozen]
+start = "signoff/release-1.1.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in replacement for release 1.1 on the chip, whose outline, pins and feed straps are fixed"
