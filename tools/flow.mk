@@ -11,14 +11,22 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 # unbounded it clocked the SRAMs 1.3 ns ahead of the other registers, past
 # the port skew limit. CTS_ARGS replaces the flow's own flags, so the cluster
 # limits of flow/config.mk are repeated here. The builder buffers long clock
-# wires by itself and takes no buffer distance under 40 rows.
+# wires by itself and takes no buffer distance under 40 rows. By default it
+# aims at 92.5 ps of slew at the registers. An aim of 0.16 ns at the slow
+# corner (about 100 ps at the typical one, limit 150) took 1 mW off the
+# clock network, since the registers' clock-pin energy is flat in slew up to
+# 0.17 ns.
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -max_skew 0.3
+  -sink_clustering_max_diameter 120 -max_skew 0.3 -max_slew 0.16
+
+# Settings that only laypnr has (tools/pnr_settings.tcl) are stored in the
+# design at the floorplan, by the hook that PNR_SETTINGS_TCL names.
+PNR_SETTINGS_TCL := $(CURDIR)/tools/pnr_settings.tcl
 
 # The stock flow reads the netlist of our own synthesis step. Marking its
 # synthesis results as old keeps each make call from redoing every stage.
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" \
-  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL)
 ORFS_KEEP = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The ECO's detailed route gets the same repair of leftover markers.
