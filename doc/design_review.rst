@@ -208,6 +208,76 @@ findings are about what the documents left out.
        lengths.
      - ``make eco-checks`` (shift through every chain of the ECO layout)
 
+Release 2.0
+-----------
+
+The register power change of release 2.0 (rotating stores for carried
+values, gated sideband and rare-enable registers) was called for by the
+baseline line "registers, 16.6 mW (43%)" of the power record
+(*Release 2.0 power recovery*, *Where the 38.83 mW goes*): almost all of
+it is clock-pin energy of registers whose gates are open in 97% of the
+workload's cycles. It was reviewed by one reviewer given only the
+specification and the change. The reviewer found no cycle in which a port
+or register differs, and listed these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - The sideband gates of the decimator and the re-check opened on
+       every advance, because the pixel-parity bits in the compare flip on
+       every advance. They saved nothing and added a wide compare in front
+       of the gate.
+     - medium
+     - The parity bits are back on the unit clock and out of the compare.
+     - ``make check-rtl-equivalence``; power in the sign-off run
+   * - R22
+     - The new gates take the unit's ``scan_en`` input as test enable, and
+       the specification asks for ``scan_en`` or the pixel reset on every
+       pixel gate.
+     - low
+     - None needed: the top level drives each unit's ``scan_en`` input
+       with ``scan_en`` or the pixel reset, as for the gates that were
+       there before.
+     - ``make check-reset`` (reset X check on the layout)
+   * - R23
+     - New logic stands in front of clock gate enables (the sideband
+       compares and the line gate of the flow unit).
+     - low
+     - Timed as clock gating checks by sign-off at every corner.
+     - sign-off ``slack`` (gating checks)
+   * - R24
+     - Exactness rests on enables and drivers outside the diff and was not
+       proved for every tap count.
+     - medium
+     - A cycle-by-cycle comparison of every output port against the RTL of
+       release 1.1, on random traffic with gaps, stalls, commits, BIST and
+       resets inside lines, five seeds of 300,000 cycles at 11 taps, fails
+       on a planted pointer fault. Other tap counts are not run on the full
+       design, as before.
+     - ``make check-rtl-equivalence`` and its ``-fails`` twin
+   * - R25
+     - The line store's new line and field gates do not open for BIST as
+       the specification's rule for the line store's gates says.
+     - low
+     - The rule is for the gates of the read and BIST path. The registers
+       behind the new gates are not used by BIST, and no pixel is taken
+       while ``bist_en`` is high. The specification now names the new
+       gates apart.
+     - ``bist`` run
+   * - R26
+     - The stores' one-hot pointers have no recovery: after scan they may
+       hold any value until the pixel reset.
+     - low
+     - The specification requires a pixel reset after scan before video.
+     - ``make check-scan`` (shift), ``reset_x`` check
+
 Found sound
 -----------
 

@@ -13,7 +13,8 @@ The block is one flat hard macro, ``mugwort_gl``, on IHP SG13G2 with five
 single-port 512x64 SRAMs. The chip carries two copies, one per output
 channel. Ports and registers are listed in the interface notes
 (*Mugwort-GL interface*). This document fixes the arithmetic, the
-pipeline, the clocking and the floorplan of release 1.1.
+pipeline, the clocking and the floorplan of release 2.0, which has release
+1.1's function and pins in a new layout for lower power.
 
 Sample formats
 --------------
@@ -497,7 +498,27 @@ Clock gating and scan
 
 The idle channel is the design case, because the fanless chassis must
 hold its power with a channel disabled. Every stage register is behind a
-clock gate enabled by the unit's advance and that stage's valid bit.
+clock gate enabled by the unit's advance and that stage's valid bit, with
+two kinds of exception that draw less:
+
+* Values that stages only carry ride in rotating stores: luma and the
+  difference vector through stages 2 to 4 of the knee, luma and the
+  pair's own chroma through the re-check's stages 7 to 11, and the
+  lookahead luma of the decimator and the re-check. A store has one entry
+  for each stage that it replaces. It is written from the chain's first
+  register on every advance, valid or not, so that the entry under its
+  one-hot pointer is the one written that many advances ago, which is
+  what the last copy held. Each entry has its own gate, opened by the
+  advance when the pointer selects it, and the chain's last register
+  keeps its stage gate. Per advance one entry loads in place of every
+  copy.
+* The sideband bits (valid, first, last, field start and field) of the
+  knee, re-check, decimator, horizontal interpolator and both color
+  matrices shift through one gate for each unit, which opens only when an
+  advance would change one of them, that is at line and field edges. The
+  pixel-parity bits flip on every advance and stay on the unit clock.
+  The flow unit's line counters and the line store's line and field
+  registers have gates on their own enables.
 Each unit has one coarse gate above its stage gates, placed near the
 clock root. The coarse gate is open while the unit holds valid data or a
 line tail, in the cycle before valid data arrives from the unit upstream,
@@ -517,7 +538,8 @@ gate.
 Scan uses mux-D flops: seven chains on ``clk_pix`` and one on
 ``clk_fab``, none ending on a synchronizer's first stage. ``scan_en``
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizer and
-disables the SRAMs.
+disables the SRAMs. The stores' pointers are scanned like any flop, so
+video may start only after a pixel reset that follows scan.
 
 Floorplan
 ---------
@@ -580,8 +602,10 @@ the gaps seen between estimate and extraction:
 =====================  ==========  ==================================================
 margin                 value       reason
 =====================  ==========  ==================================================
-hold                   0.2 ns      extracted hold of a BIST input into S4 came out
-                                   0.13 ns below its estimate
+hold, scan links       0.07 ns     99% of scan data inputs extract within 0.07 ns
+                                   of their placement estimate
+hold, other            0.2 ns      functional data inputs 0.19 ns, ports 0.17 ns
+                                   (99%), SRAM pins further, which the ECO mends
 capacitance            15%         the slow corner's 12% and two repair buffers seen
                                    10% over their limit once extracted
 slew                   10%         the SRAM inputs' limit is 0.38 ns at the fast
@@ -593,53 +617,34 @@ ECO hold               0.03 ns     the ECO works on the extracted layout
 
 Each repair of slew and capacitance comes after the timing repair of its
 stage (global route and ECO), because buffers of the timing repair can
-drive more than their limit. The ECO places only new and resized cells,
+drive more than their limit. In the ECO, hold is repaired once more after
+the limits, because a driver sized up for slew speeds up its padded path.
+The hold margins come from every endpoint's hold slack on a routed layout
+of release 2.0's flow, from the placement estimate and from the kit's
+extraction (``make hold-correlation``). The ECO places only new and resized cells,
 with the others locked, and routes again only the nets that they touch.
 
 Release 1.1 ECO
 ~~~~~~~~~~~~~~~
 
-Release 1.1 is built as an ECO on release 1.0's final routed database,
-because the floorplan and pins of both instances are fixed on the chip.
-The frozen RTL, constraints and flow scripts are not changed, so make
-still rebuilds release 1.0 exactly. The steps (``eco/eco.mk``) are:
-
-* The patches of ``eco/`` are applied to a copy of the RTL, model and
-  bench, and the copy is synthesized with the frozen synthesis script.
-* The patched netlist gets release 1.0's scan: every flop is swapped to
-  its scan twin, the chains are stitched in release 1.0's recorded order,
-  and each new flop follows the register of the same counter.
-* The netlist update brings each changed cone into the routed database.
-  Registers, macros and ports pair by name, nets proved equal keep their
-  cells and wires, and cells that nothing reads any more are swept.
-* Output buffers that the update replaced take back their names, kinds
-  and places, and every net at a pin that joins its pin to the same cell
-  as before gets its wire back. With that, the abstract equals release
-  1.0's.
-* New cells are drawn to the middle of what they connect to, a flop to
-  its loads only, and new flops get leaf clock buffers of their own, at
-  most eight flops each. The legalizer places them with every cell of
-  release 1.0 locked, and keeps them clear of the pin nets' wires.
-* Only nets whose pins changed are routed again. The router holds the pin
-  nets as special wires, since it moves other nets to make way.
-* Each mode is repaired on its own extraction with the kit's rules, the
-  functional mode for setup, hold and the limits, then the shift mode for
-  hold and the limits. Release 1.0's cells are neither resized nor moved,
-  so the repair adds buffers and sizes only its own cells. It keeps
-  release 1.0's margins: capacitance 15%, slew 10%, the ECO's 0.05 ns
-  setup and 0.03 ns hold on the extracted layout, and the flow's 0.2 ns
-  hold margin at every register input that the ECO touched.
-* Antennas are checked and repaired, fill is placed and the supplies are
-  connected, and the stock flow writes the final views and the GDS.
-
-The ECO's sign-off configuration (``signoff/mugwort_gl_eco.toml``)
-includes the same locked limits, holds pins, pin order, outline and the
-placement of every release 1.0 cell against release 1.0's DEF, lists the
-cells that the update removed with their reasons, and bounds the cells
-added and the nets routed again.
+Release 1.1 (commit ``03c205c``) was built as an ECO on release 1.0's
+routed database, with the RTL change as patches to a copy of the sources.
+That commit holds the ECO's scripts and configuration and rebuilds it.
+Release 2.0 carries the same function in a layout of its own, and keeps
+release 1.1's pins and outline.
 
 Revisions
 ---------
+
+Release 2.0 keeps release 1.1's function, register map (``ID``
+0x4D474C02 included), latency, ports, pins and outline, and lowers the
+workload power. The rotating stores and sideband gates above replace
+about 440 register loads per cycle. The flow builds the clock tree with
+leaf clusters up to 120 um across and a slew aim of 0.16 ns at the slow
+corner, places at a density of 0.7, and pads scan links for hold to
+0.07 ns. The flow places every pin from release 1.1's layout. The scan
+chains are stitched again and come out balanced.
+
 
 Release 1.1 adds the clip counter. ``mg_output`` flags each clipped
 sample, ``mg_flow`` counts the flags beside the knee and re-check

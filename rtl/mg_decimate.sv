@@ -84,57 +84,17 @@ module mg_decimate #(
   assign in_odd = ~in_first & ~ahead_odd[HALF-1];
   assign new_line = ahead_valid[1] & ahead_first[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_valid <= '0;
-      ahead_first <= '0;
-      ahead_last <= '0;
-      ahead_fstart <= '0;
-      ahead_field <= '0;
-      ahead_odd <= '0;
-      center_valid <= 1'b0;
-      center_first <= 1'b0;
-      center_last <= 1'b0;
-      center_fstart <= 1'b0;
-      center_field <= 1'b0;
-      center_odd <= 1'b0;
-    end else if (advance) begin
-      ahead_valid <= {in_valid, ahead_valid[HALF-1:2]};
-      ahead_first <= {in_first, ahead_first[HALF-1:2]};
-      ahead_last <= {in_last, ahead_last[HALF-1:2]};
-      ahead_fstart <= {in_fstart, ahead_fstart[HALF-1:2]};
-      ahead_field <= {in_field, ahead_field[HALF-1:2]};
-      ahead_odd <= {in_odd, ahead_odd[HALF-1:2]};
-      center_valid <= ahead_valid[1];
-      center_first <= ahead_first[1];
-      center_last <= ahead_last[1];
-      center_fstart <= ahead_fstart[1];
-      center_field <= ahead_field[1];
-      center_odd <= ahead_odd[1];
-    end
-  end
-
   // LINE END
   // Once the last pixel of the center's line has come in, every later sample is
   // replaced by it. Bit k of beyond marks slot k as past that pixel, and line_done
   // does the same for the input.
   logic            line_done;
   logic [HALF-1:1] beyond;
+  logic            line_done_next;
+  logic [HALF-1:1] beyond_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_done <= 1'b0;
-      beyond <= '0;
-    end else if (advance) begin
-      if (new_line) begin
-        line_done <= 1'b0;
-        beyond <= '0;
-      end else begin
-        line_done <= line_done | (in_valid & in_last);
-        beyond <= {line_done, beyond[HALF-1:2]};
-      end
-    end
-  end
+  assign line_done_next = ~new_line & (line_done | (in_valid & in_last));
+  assign beyond_next = new_line ? '0 : {line_done, beyond[HALF-1:2]};
 
   logic               edge_clk;
   logic signed [11:0] edge_cb;
@@ -155,8 +115,9 @@ module mg_decimate #(
   // WINDOW SAMPLES
   // Behind the center the slots are filled with the first pixel when a line starts,
   // which clamps the look-behind to the line.
+  logic               window_enable;
   logic               window_clk;
-  logic signed [11:0] ahead_y [1:HALF-1];
+  logic signed [11:0] window_y;
   logic signed [11:0] ahead_cb [1:HALF-1];
   logic signed [11:0] ahead_cr [1:HALF-1];
   logic signed [11:0] center_y;
@@ -165,9 +126,11 @@ module mg_decimate #(
   logic signed [11:0] behind_cb [1:HALF];
   logic signed [11:0] behind_cr [1:HALF+1];
 
+  assign window_enable = advance & (in_valid | (|ahead_valid) | center_valid);
+
   mg_clock_gate u_gate_window (
     .clk        (clk),
-    .enable     (advance & (in_valid | (|ahead_valid) | center_valid)),
+    .enable     (window_enable),
     .test_enable(scan_en),
     .gated_clk  (window_clk)
   );
@@ -175,7 +138,6 @@ module mg_decimate #(
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k < HALF; k++) begin
-        ahead_y[k] <= '0;
         ahead_cb[k] <= '0;
         ahead_cr[k] <= '0;
       end
@@ -189,15 +151,13 @@ module mg_decimate #(
         behind_cr[k] <= '0;
       end
     end else begin
-      ahead_y[HALF-1] <= in_y;
       ahead_cb[HALF-1] <= in_cb;
       ahead_cr[HALF-1] <= in_cr;
       for (int k = 1; k < HALF - 1; k++) begin
-        ahead_y[k] <= ahead_y[k+1];
         ahead_cb[k] <= ahead_cb[k+1];
         ahead_cr[k] <= ahead_cr[k+1];
       end
-      center_y <= ahead_y[1];
+      center_y <= window_y;
       center_cb <= ahead_cb[1];
       center_cr <= ahead_cr[1];
       if (new_line) begin
@@ -217,6 +177,42 @@ module mg_decimate #(
           behind_cr[k] <= behind_cr[k-1];
         end
       end
+    end
+  end
+
+  // WINDOW LUMA STORE
+  // Luma is only carried through the lookahead slots. It goes into a store written
+  // on every window shift, and the entry under the pointer is the one the last slot
+  // would hold.
+  logic [HALF-2:0]    window_pointer;
+  logic signed [11:0] window_store [HALF-1];
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_pointer <= {{(HALF-2){1'b0}}, 1'b1};
+    end else begin
+      window_pointer <= {window_pointer[HALF-3:0], window_pointer[HALF-2]};
+    end
+  end
+
+  for (genvar i = 0; i < HALF - 1; i++) begin : g_window_store
+    logic entry_clk;
+
+    mg_clock_gate u_gate_entry (.clk(clk), .enable(window_enable & window_pointer[i]), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_store[i] <= '0;
+      end else begin
+        window_store[i] <= in_y;
+      end
+    end
+  end
+
+  always_comb begin
+    window_y = '0;
+    for (int i = 0; i < HALF - 1; i++) begin
+      window_y = window_y | (window_store[i] & {12{window_pointer[i]}});
     end
   end
 
@@ -248,19 +244,70 @@ module mg_decimate #(
   logic [STAGES:1] stage_fstart;
   logic [STAGES:1] stage_field;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SIDEBAND CLOCK
+  // Window, line-end and stage sideband change only at line and field edges, so
+  // they are clocked only when an advance would change a bit. The odd bits flip
+  // on every advance and stay on the unit clock.
+  localparam int SIDEBAND_BITS = 5 * (HALF - 1) + 5 + HALF + 5 * STAGES;
+
+  logic [SIDEBAND_BITS-1:0] sideband;
+  logic [SIDEBAND_BITS-1:0] sideband_next;
+  logic                     sideband_clk;
+
+  assign sideband = {ahead_valid, ahead_first, ahead_last, ahead_fstart, ahead_field,
+                     center_valid, center_first, center_last, center_fstart, center_field,
+                     line_done, beyond,
+                     stage_valid, stage_first, stage_last, stage_fstart, stage_field};
+  assign sideband_next = {in_valid, ahead_valid[HALF-1:2], in_first, ahead_first[HALF-1:2],
+                          in_last, ahead_last[HALF-1:2], in_fstart, ahead_fstart[HALF-1:2],
+                          in_field, ahead_field[HALF-1:2],
+                          ahead_valid[1], ahead_first[1], ahead_last[1], ahead_fstart[1], ahead_field[1],
+                          line_done_next, beyond_next,
+                          stage_valid[STAGES-1:1], center_valid, stage_first[STAGES-1:1], center_first,
+                          stage_last[STAGES-1:1], center_last, stage_fstart[STAGES-1:1], center_fstart,
+                          stage_field[STAGES-1:1], center_field};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
+      ahead_valid <= '0;
+      ahead_first <= '0;
+      ahead_last <= '0;
+      ahead_fstart <= '0;
+      ahead_field <= '0;
+      center_valid <= 1'b0;
+      center_first <= 1'b0;
+      center_last <= 1'b0;
+      center_fstart <= 1'b0;
+      center_field <= 1'b0;
+      line_done <= 1'b0;
+      beyond <= '0;
       stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
       stage_fstart <= '0;
       stage_field <= '0;
+    end else begin
+      {ahead_valid, ahead_first, ahead_last, ahead_fstart, ahead_field,
+       center_valid, center_first, center_last, center_fstart, center_field,
+       line_done, beyond,
+       stage_valid, stage_first, stage_last, stage_fstart, stage_field} <= sideband_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_odd <= '0;
+      center_odd <= 1'b0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[STAGES-1:1], center_valid};
-      stage_first <= {stage_first[STAGES-1:1], center_first};
-      stage_last <= {stage_last[STAGES-1:1], center_last};
-      stage_fstart <= {stage_fstart[STAGES-1:1], center_fstart};
-      stage_field <= {stage_field[STAGES-1:1], center_field};
+      ahead_odd <= {in_odd, ahead_odd[HALF-1:2]};
+      center_odd <= ahead_odd[1];
     end
   end
 

@@ -201,6 +201,8 @@ module mg_flow #(
   // already low sees no reset edge, and the first clock in reset clears them.
   logic in_reset;
   logic pixel_clk;
+  logic line_change;
+  logic line_clk;
 
   assign in_reset = !rst_n;
 
@@ -214,32 +216,51 @@ module mg_flow #(
   always_ff @(posedge pixel_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_count <= 11'd0;
-      line_count <= 11'd0;
       mid_line <= 1'b0;
       s0_y <= 10'd0;
       s0_first <= 1'b0;
       s0_last <= 1'b0;
       s0_fstart <= 1'b0;
       s0_field <= 1'b0;
-      s0_line <= 11'd0;
     end else if (field_begin) begin
       pixel_count <= line_end_start ? 11'd0 : 11'd1;
-      line_count <= line_end_start ? 11'd1 : 11'd0;
       mid_line <= !line_end_start;
       s0_y <= vin_y_data;
       s0_first <= 1'b1;
       s0_last <= line_end_start;
       s0_fstart <= 1'b1;
       s0_field <= vin_y_field;
-      s0_line <= 11'd0;
     end else begin
       pixel_count <= pixel_count_inside;
-      line_count <= line_count_inside;
       mid_line <= !line_end_inside;
       s0_y <= vin_y_data;
       s0_first <= pixel_count == 11'd0;
       s0_last <= line_end_inside;
       s0_fstart <= 1'b0;
+    end
+  end
+
+  // LINE POSITION
+  // The line registers change only at a field start, at a line end, and on the
+  // pixel after a line end. Outside ACTIVE a taken pixel is a field start.
+  assign line_change = state != ACTIVE || line_end_inside || s0_line != line_count;
+
+  mg_clock_gate u_gate_line (
+    .clk        (clk),
+    .enable     ((pixel_taken && line_change) || in_reset),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= 11'd0;
+      s0_line <= 11'd0;
+    end else if (field_begin) begin
+      line_count <= line_end_start ? 11'd1 : 11'd0;
+      s0_line <= 11'd0;
+    end else begin
+      line_count <= line_count_inside;
       s0_line <= line_count;
     end
   end

@@ -75,20 +75,6 @@ module mg_hinterp (
 
   assign in_side = '{first: in_first, last: in_last, fstart: in_fstart, field: in_field, odd: in_odd, y: in_y};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_8_q <= 1'b0;
-      valid_9_q <= 1'b0;
-      valid_10_q <= 1'b0;
-      valid_11_q <= 1'b0;
-    end else if (advance) begin
-      valid_8_q <= in_valid;
-      valid_9_q <= valid_8_q;
-      valid_10_q <= valid_9_q;
-      valid_11_q <= valid_10_q;
-    end
-  end
-
   mg_clock_gate u_gate_stage_8 (
     .clk(clk),
     .enable(advance & in_valid),
@@ -203,13 +189,32 @@ module mg_hinterp (
     .gated_clk(stage_14_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // VALID BITS
+  // Clocked only when an advance would change a bit.
+  logic [5:0] sideband;
+  logic [5:0] sideband_next;
+  logic       sideband_clk;
+
+  assign sideband = {valid_8_q, valid_9_q, valid_10_q, valid_11_q, out_valid, valid_13_q};
+  assign sideband_next = {in_valid, valid_8_q, valid_9_q, valid_10_q, valid_11_q, out_valid};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_8_q <= 1'b0;
+      valid_9_q <= 1'b0;
+      valid_10_q <= 1'b0;
+      valid_11_q <= 1'b0;
       out_valid <= 1'b0;
       valid_13_q <= 1'b0;
-    end else if (advance) begin
-      out_valid <= valid_11_q;
-      valid_13_q <= out_valid;
+    end else begin
+      {valid_8_q, valid_9_q, valid_10_q, valid_11_q, out_valid, valid_13_q} <= sideband_next;
     end
   end
 

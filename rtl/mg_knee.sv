@@ -61,25 +61,38 @@ module mg_knee (
   end
 
   // SIDEBAND
+  // The bits change only at line and field edges, so their clock runs only when
+  // the shift would change one of them.
   logic [STAGES:1] stage_valid;
   logic [STAGES:1] stage_first;
   logic [STAGES:1] stage_last;
   logic [STAGES:1] stage_fstart;
   logic [STAGES:1] stage_field;
+  logic [5*STAGES-1:0] sideband;
+  logic [5*STAGES-1:0] sideband_next;
+  logic            sideband_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sideband = {stage_valid, stage_first, stage_last, stage_fstart, stage_field};
+  assign sideband_next = {stage_valid[STAGES-1:1], in_valid, stage_first[STAGES-1:1], in_first,
+                          stage_last[STAGES-1:1], in_last, stage_fstart[STAGES-1:1], in_fstart,
+                          stage_field[STAGES-1:1], in_field};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
       stage_fstart <= '0;
       stage_field <= '0;
-    end else if (advance) begin
-      stage_valid <= {stage_valid[STAGES-1:1], in_valid};
-      stage_first <= {stage_first[STAGES-1:1], in_first};
-      stage_last <= {stage_last[STAGES-1:1], in_last};
-      stage_fstart <= {stage_fstart[STAGES-1:1], in_fstart};
-      stage_field <= {stage_field[STAGES-1:1], in_field};
+    end else begin
+      {stage_valid, stage_first, stage_last, stage_fstart, stage_field} <= sideband_next;
     end
   end
 
@@ -148,6 +161,61 @@ module mg_knee (
     end
   end
 
+  // DELAY STORE
+  // Luma and the difference vector are only carried through stages 2 to 4. The
+  // store is written from stage 1 on every advance, valid or not, because stage 1
+  // holds the last valid pixel through bubbles just as the copies did. The entry
+  // under the pointer is the one written DELAY advances ago, which is what stage 4
+  // would hold.
+  localparam int DELAY = 3;
+
+  logic [DELAY-1:0]   store_pointer;
+  logic signed [11:0] delay_store_y [DELAY];
+  logic signed [11:0] delay_store_d [DELAY][3];
+  logic signed [11:0] delay_y;
+  logic signed [11:0] delay_d [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pointer <= DELAY'(1);
+    end else if (advance) begin
+      store_pointer <= {store_pointer[DELAY-2:0], store_pointer[DELAY-1]};
+    end
+  end
+
+  for (genvar i = 0; i < DELAY; i++) begin : g_delay
+    logic entry_clk;
+
+    mg_clock_gate u_gate_entry (.clk(clk), .enable(advance & store_pointer[i]), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_store_y[i] <= '0;
+        for (int c = 0; c < 3; c++) begin
+          delay_store_d[i][c] <= '0;
+        end
+      end else begin
+        delay_store_y[i] <= vector_y;
+        for (int c = 0; c < 3; c++) begin
+          delay_store_d[i][c] <= vector_d[c];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    delay_y = '0;
+    for (int c = 0; c < 3; c++) begin
+      delay_d[c] = '0;
+    end
+    for (int i = 0; i < DELAY; i++) begin
+      delay_y = delay_y | (delay_store_y[i] & {12{store_pointer[i]}});
+      for (int c = 0; c < 3; c++) begin
+        delay_d[c] = delay_d[c] | (delay_store_d[i][c] & {12{store_pointer[i]}});
+      end
+    end
+  end
+
   // STAGE 2 RECIPROCAL
   logic [15:0] recip_next [3];
   logic [3:0]  exponent_next [3];
@@ -161,8 +229,6 @@ module mg_knee (
   end
 
   logic               recip_clk;
-  logic signed [11:0] recip_y;
-  logic signed [11:0] recip_d [3];
   logic [10:0]        recip_h [3];
   logic [15:0]        recip_r [3];
   logic [3:0]         recip_e [3];
@@ -172,18 +238,14 @@ module mg_knee (
 
   always_ff @(posedge recip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_y <= '0;
       recip_zero <= '0;
       for (int c = 0; c < 3; c++) begin
-        recip_d[c] <= '0;
         recip_h[c] <= '0;
         recip_r[c] <= '0;
         recip_e[c] <= '0;
       end
     end else begin
-      recip_y <= vector_y;
       for (int c = 0; c < 3; c++) begin
-        recip_d[c] <= vector_d[c];
         recip_h[c] <= vector_h[c];
         recip_r[c] <= recip_next[c];
         recip_e[c] <= exponent_next[c];
@@ -212,23 +274,17 @@ module mg_knee (
   end
 
   logic               ratio_clk;
-  logic signed [11:0] ratio_y;
-  logic signed [11:0] ratio_d [3];
   logic [13:0]        ratio_w [3];
 
   mg_clock_gate u_gate_ratio (.clk(clk), .enable(advance & stage_valid[2]), .test_enable(scan_en), .gated_clk(ratio_clk));
 
   always_ff @(posedge ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ratio_y <= '0;
       for (int c = 0; c < 3; c++) begin
-        ratio_d[c] <= '0;
         ratio_w[c] <= '0;
       end
     end else begin
-      ratio_y <= recip_y;
       for (int c = 0; c < 3; c++) begin
-        ratio_d[c] <= recip_d[c];
         ratio_w[c] <= ratio_next[c];
       end
     end
@@ -265,8 +321,6 @@ module mg_knee (
   assign square = knee_position * knee_position + 27'd2048;
 
   logic               square_clk;
-  logic signed [11:0] square_y;
-  logic signed [11:0] square_d [3];
   logic [12:0]        square_s;
   logic [13:0]        square_u;
 
@@ -274,19 +328,11 @@ module mg_knee (
 
   always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_y <= '0;
       square_s <= '0;
       square_u <= '0;
-      for (int c = 0; c < 3; c++) begin
-        square_d[c] <= '0;
-      end
     end else begin
-      square_y <= ratio_y;
       square_s <= scale;
       square_u <= square[25:12];
-      for (int c = 0; c < 3; c++) begin
-        square_d[c] <= ratio_d[c];
-      end
     end
   end
 
@@ -319,10 +365,10 @@ module mg_knee (
         gain_d[c] <= '0;
       end
     end else begin
-      gain_y <= square_y;
+      gain_y <= delay_y;
       gain_g <= gain_next;
       for (int c = 0; c < 3; c++) begin
-        gain_d[c] <= square_d[c];
+        gain_d[c] <= delay_d[c];
       end
     end
   end

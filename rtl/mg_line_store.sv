@@ -197,7 +197,17 @@ module mg_line_store #(
 
   // A luma line is done for the window rules once its last pixel enters
   // stage 3, after the last read of the line has been captured.
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  logic luma_line_clk;
+  logic need_clk;
+
+  mg_clock_gate u_gate_luma_line (
+    .clk(read_clk),
+    .enable(field_begin | line_done),
+    .test_enable(scan_en),
+    .gated_clk(luma_line_clk)
+  );
+
+  always_ff @(posedge luma_line_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_field_q <= 2'd0;
       luma_parity_q <= 1'b0;
@@ -210,7 +220,7 @@ module mg_line_store #(
       luma_slot0_q <= chroma_slot0_q;
       lines_done_q <= 11'd0;
       field_done_q <= 1'b0;
-    end else if (line_done) begin
+    end else begin
       lines_done_q <= lines_done_q + 11'd1;
       if ({1'b0, lines_done_q} + 12'd1 >= {1'b0, lines}) begin
         field_done_q <= 1'b1;
@@ -222,18 +232,23 @@ module mg_line_store #(
   // them keeps them stable when a commit between fields changes the line
   // count. Line n + 1 needs chroma line floor(n/2) + 2 of the field, or
   // line 1 of the next field after the last line.
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  mg_clock_gate u_gate_need (
+    .clk(read_clk),
+    .enable(line_begin),
+    .test_enable(scan_en),
+    .gated_clk(need_clk)
+  );
+
+  always_ff @(posedge need_clk or negedge rst_n) begin
     if (!rst_n) begin
       need_line_q <= 11'd1;
       next_new_field_q <= 1'b1;
-    end else if (line_begin) begin
-      if ({1'b0, s0_line} + 12'd1 >= {1'b0, lines}) begin
-        need_line_q <= 11'd1;
-        next_new_field_q <= 1'b1;
-      end else begin
-        need_line_q <= {1'b0, s0_line[10:1]} + 11'd2;
-        next_new_field_q <= 1'b0;
-      end
+    end else if ({1'b0, s0_line} + 12'd1 >= {1'b0, lines}) begin
+      need_line_q <= 11'd1;
+      next_new_field_q <= 1'b1;
+    end else begin
+      need_line_q <= {1'b0, s0_line[10:1]} + 11'd2;
+      next_new_field_q <= 1'b0;
     end
   end
 

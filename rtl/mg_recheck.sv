@@ -105,48 +105,21 @@ module mg_recheck (
 
   assign in_odd = ~in_first & ~ahead_odd[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_valid <= '0;
-      ahead_first <= '0;
-      ahead_last <= '0;
-      ahead_fstart <= '0;
-      ahead_field <= '0;
-      ahead_odd <= '0;
-      center_valid <= 1'b0;
-      center_first <= 1'b0;
-      center_last <= 1'b0;
-      center_fstart <= 1'b0;
-      center_field <= 1'b0;
-      center_odd <= 1'b0;
-    end else if (advance) begin
-      ahead_valid <= {in_valid, ahead_valid[3:2]};
-      ahead_first <= {in_first, ahead_first[3:2]};
-      ahead_last <= {in_last, ahead_last[3:2]};
-      ahead_fstart <= {in_fstart, ahead_fstart[3:2]};
-      ahead_field <= {in_field, ahead_field[3:2]};
-      ahead_odd <= {in_odd, ahead_odd[3:2]};
-      center_valid <= ahead_valid[1];
-      center_first <= ahead_first[1];
-      center_last <= ahead_last[1];
-      center_fstart <= ahead_fstart[1];
-      center_field <= ahead_field[1];
-      center_odd <= ahead_odd[1];
-    end
-  end
-
   // WINDOW SAMPLES
+  logic               window_enable;
   logic               window_clk;
-  logic signed [11:0] ahead_y [1:3];
+  logic signed [11:0] window_y;
   logic signed [11:0] ahead_c [1:3];
   logic signed [11:0] center_y;
   logic signed [11:0] center_c;
   logic signed [11:0] behind_c [1:3];
   logic               behind_first;
 
+  assign window_enable = advance & (in_valid | (|ahead_valid) | center_valid);
+
   mg_clock_gate u_gate_window (
     .clk        (clk),
-    .enable     (advance & (in_valid | (|ahead_valid) | center_valid)),
+    .enable     (window_enable),
     .test_enable(scan_en),
     .gated_clk  (window_clk)
   );
@@ -154,7 +127,6 @@ module mg_recheck (
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= 3; k++) begin
-        ahead_y[k] <= '0;
         ahead_c[k] <= '0;
         behind_c[k] <= '0;
       end
@@ -162,18 +134,52 @@ module mg_recheck (
       center_c <= '0;
       behind_first <= 1'b0;
     end else begin
-      ahead_y[3] <= in_y;
       ahead_c[3] <= in_c;
       for (int k = 1; k < 3; k++) begin
-        ahead_y[k] <= ahead_y[k+1];
         ahead_c[k] <= ahead_c[k+1];
       end
-      center_y <= ahead_y[1];
+      center_y <= window_y;
       center_c <= ahead_c[1];
       behind_c[1] <= center_c;
       behind_c[2] <= behind_c[1];
       behind_c[3] <= behind_c[2];
       behind_first <= center_valid & center_first;
+    end
+  end
+
+  // WINDOW LUMA STORE
+  // Luma is only carried through the three lookahead slots. It goes into a store
+  // written on every window shift, and the entry under the pointer is the one the
+  // last slot would hold.
+  logic [2:0]         window_pointer;
+  logic signed [11:0] window_store [3];
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_pointer <= 3'b001;
+    end else begin
+      window_pointer <= {window_pointer[1:0], window_pointer[2]};
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_window_store
+    logic entry_clk;
+
+    mg_clock_gate u_gate_entry (.clk(clk), .enable(window_enable & window_pointer[i]), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_store[i] <= '0;
+      end else begin
+        window_store[i] <= in_y;
+      end
+    end
+  end
+
+  always_comb begin
+    window_y = '0;
+    for (int i = 0; i < 3; i++) begin
+      window_y = window_y | (window_store[i] & {12{window_pointer[i]}});
     end
   end
 
@@ -185,21 +191,73 @@ module mg_recheck (
   logic [12:5] stage_field;
   logic [10:5] stage_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SIDEBAND CLOCK
+  // Window and pipeline sideband change only at line and field edges, so they are
+  // clocked only when the shift would change a bit. The odd bits flip on every
+  // advance and stay on the unit clock.
+  logic [51:0] sideband;
+  logic [51:0] sideband_next;
+  logic        sideband_clk;
+
+  assign sideband = {ahead_valid, ahead_first, ahead_last, ahead_fstart, ahead_field,
+                     center_valid, center_first, center_last, center_fstart, center_field,
+                     stage_valid, stage_first, stage_fstart, stage_field};
+  assign sideband_next = {in_valid, ahead_valid[3:2], in_first, ahead_first[3:2], in_last, ahead_last[3:2],
+                          in_fstart, ahead_fstart[3:2], in_field, ahead_field[3:2],
+                          ahead_valid[1], ahead_first[1], ahead_last[1], ahead_fstart[1], ahead_field[1],
+                          stage_valid[11:5], center_valid, stage_first[11:5], center_first,
+                          stage_fstart[11:5], center_fstart,
+                          stage_field[11:5], center_field};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
+      ahead_valid <= '0;
+      ahead_first <= '0;
+      ahead_last <= '0;
+      ahead_fstart <= '0;
+      ahead_field <= '0;
+      center_valid <= 1'b0;
+      center_first <= 1'b0;
+      center_last <= 1'b0;
+      center_fstart <= 1'b0;
+      center_field <= 1'b0;
       stage_valid <= '0;
       stage_first <= '0;
-      stage_last <= '0;
       stage_fstart <= '0;
       stage_field <= '0;
+    end else begin
+      {ahead_valid, ahead_first, ahead_last, ahead_fstart, ahead_field,
+       center_valid, center_first, center_last, center_fstart, center_field,
+       stage_valid, stage_first, stage_fstart, stage_field} <= sideband_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_odd <= '0;
+      center_odd <= 1'b0;
       stage_odd <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[11:5], center_valid};
-      stage_first <= {stage_first[11:5], center_first};
-      stage_last <= {stage_last[11:5], center_last};
-      stage_fstart <= {stage_fstart[11:5], center_fstart};
-      stage_field <= {stage_field[11:5], center_field};
+      ahead_odd <= {in_odd, ahead_odd[3:2]};
+      center_odd <= ahead_odd[1];
       stage_odd <= {stage_odd[9:5], center_odd};
+    end
+  end
+
+  // The last flags past the center feed only out_last, which the output stage does
+  // not use. They stay on the advance so that synthesis still removes them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_last <= '0;
+    end else if (advance) begin
+      stage_last <= {stage_last[11:5], center_last};
     end
   end
 
@@ -265,7 +323,6 @@ module mg_recheck (
   // shorter one.
   logic               matrix_clk;
   logic signed [11:0] matrix_y;
-  logic signed [11:0] matrix_own;
   logic signed [15:0] matrix_sum [3];
 
   mg_clock_gate u_gate_matrix (.clk(clk), .enable(advance & stage_valid[5]), .test_enable(scan_en), .gated_clk(matrix_clk));
@@ -273,16 +330,61 @@ module mg_recheck (
   always_ff @(posedge matrix_clk or negedge rst_n) begin
     if (!rst_n) begin
       matrix_y <= '0;
-      matrix_own <= '0;
       for (int c = 0; c < 3; c++) begin
         matrix_sum[c] <= '0;
       end
     end else begin
       matrix_y <= interp_y;
-      matrix_own <= interp_own;
       for (int c = 0; c < 3; c++) begin
         matrix_sum[c] <= sum_rgb[c];
       end
+    end
+  end
+
+  // DELAY STORE
+  // Luma is only carried from stage 6 to stage 12, and the center chroma from
+  // stage 5 to stage 11. Both are written on every advance, valid or not, from
+  // the first register, which holds the last valid pixel through bubbles just as
+  // the copies did. The entry under the pointer is the one written DELAY advances
+  // ago.
+  localparam int DELAY = 5;
+
+  logic [DELAY-1:0]   store_pointer;
+  logic signed [11:0] delay_store_y [DELAY];
+  logic signed [11:0] delay_store_own [DELAY];
+  logic signed [11:0] delay_y;
+  logic signed [11:0] delay_own;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pointer <= DELAY'(1);
+    end else if (advance) begin
+      store_pointer <= {store_pointer[DELAY-2:0], store_pointer[DELAY-1]};
+    end
+  end
+
+  for (genvar i = 0; i < DELAY; i++) begin : g_delay
+    logic entry_clk;
+
+    mg_clock_gate u_gate_entry (.clk(clk), .enable(advance & store_pointer[i]), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_store_y[i] <= '0;
+        delay_store_own[i] <= '0;
+      end else begin
+        delay_store_y[i] <= matrix_y;
+        delay_store_own[i] <= interp_own;
+      end
+    end
+  end
+
+  always_comb begin
+    delay_y = '0;
+    delay_own = '0;
+    for (int i = 0; i < DELAY; i++) begin
+      delay_y = delay_y | (delay_store_y[i] & {12{store_pointer[i]}});
+      delay_own = delay_own | (delay_store_own[i] & {12{store_pointer[i]}});
     end
   end
 
@@ -315,8 +417,6 @@ module mg_recheck (
   end
 
   logic               vector_clk;
-  logic signed [11:0] vector_y;
-  logic signed [11:0] vector_own;
   logic [11:0]        vector_a [3];
   logic [10:0]        vector_h [3];
 
@@ -324,15 +424,11 @@ module mg_recheck (
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_y <= '0;
-      vector_own <= '0;
       for (int c = 0; c < 3; c++) begin
         vector_a[c] <= '0;
         vector_h[c] <= '0;
       end
     end else begin
-      vector_y <= matrix_y;
-      vector_own <= matrix_own;
       for (int c = 0; c < 3; c++) begin
         vector_a[c] <= vector_next[c][11] ? 12'(-vector_next[c]) : vector_next[c];
         vector_h[c] <= vector_next[c][11] ? clamped_low : clamped_high;
@@ -353,8 +449,6 @@ module mg_recheck (
   end
 
   logic               recip_clk;
-  logic signed [11:0] recip_y;
-  logic signed [11:0] recip_own;
   logic [10:0]        recip_h [3];
   logic [15:0]        recip_r [3];
   logic [3:0]         recip_e [3];
@@ -364,8 +458,6 @@ module mg_recheck (
 
   always_ff @(posedge recip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_y <= '0;
-      recip_own <= '0;
       recip_zero <= '0;
       for (int c = 0; c < 3; c++) begin
         recip_h[c] <= '0;
@@ -373,8 +465,6 @@ module mg_recheck (
         recip_e[c] <= '0;
       end
     end else begin
-      recip_y <= vector_y;
-      recip_own <= vector_own;
       for (int c = 0; c < 3; c++) begin
         recip_h[c] <= vector_h[c];
         recip_r[c] <= recip_next[c];
@@ -404,22 +494,16 @@ module mg_recheck (
   end
 
   logic               ratio_clk;
-  logic signed [11:0] ratio_y;
-  logic signed [11:0] ratio_own;
   logic [13:0]        ratio_w [3];
 
   mg_clock_gate u_gate_ratio (.clk(clk), .enable(advance & stage_valid[8]), .test_enable(scan_en), .gated_clk(ratio_clk));
 
   always_ff @(posedge ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ratio_y <= '0;
-      ratio_own <= '0;
       for (int c = 0; c < 3; c++) begin
         ratio_w[c] <= '0;
       end
     end else begin
-      ratio_y <= recip_y;
-      ratio_own <= recip_own;
       for (int c = 0; c < 3; c++) begin
         ratio_w[c] <= ratio_next[c];
       end
@@ -429,22 +513,16 @@ module mg_recheck (
   // STAGE 10 WAIT FOR THE ODD PIXEL
   // An even pixel needs the limit of the odd pixel after it, which is one stage behind.
   logic               wait_clk;
-  logic signed [11:0] wait_y;
-  logic signed [11:0] wait_own;
   logic [13:0]        wait_w [3];
 
   mg_clock_gate u_gate_wait (.clk(clk), .enable(advance & stage_valid[9]), .test_enable(scan_en), .gated_clk(wait_clk));
 
   always_ff @(posedge wait_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_y <= '0;
-      wait_own <= '0;
       for (int c = 0; c < 3; c++) begin
         wait_w[c] <= '0;
       end
     end else begin
-      wait_y <= ratio_y;
-      wait_own <= ratio_own;
       for (int c = 0; c < 3; c++) begin
         wait_w[c] <= ratio_w[c];
       end
@@ -463,9 +541,9 @@ module mg_recheck (
   // verilator lint_on UNUSEDSIGNAL
   logic [12:0] gain_next;
   logic        limit_clk;
+  logic        gain_clk;
   logic [13:0] limit_w;
   logic [12:0] limit_g;
-  logic signed [11:0] limit_y;
   logic signed [11:0] limit_own;
 
   function automatic logic [13:0] smaller(input logic [13:0] first_value, input logic [13:0] second_value);
@@ -485,16 +563,21 @@ module mg_recheck (
   always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_w <= '0;
-      limit_g <= '0;
-      limit_y <= '0;
       limit_own <= '0;
     end else begin
       limit_w <= own_min;
-      limit_y <= wait_y;
-      limit_own <= wait_own;
-      if (!stage_odd[10]) begin
-        limit_g <= gain_next;
-      end
+      limit_own <= delay_own;
+    end
+  end
+
+  // The gain is taken on even pixels only.
+  mg_clock_gate u_gate_gain (.clk(clk), .enable(advance & stage_valid[10] & ~stage_odd[10]), .test_enable(scan_en), .gated_clk(gain_clk));
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_g <= '0;
+    end else begin
+      limit_g <= gain_next;
     end
   end
 
@@ -516,7 +599,7 @@ module mg_recheck (
       out_c <= '0;
       apply_corrected <= 1'b0;
     end else begin
-      out_y <= limit_y;
+      out_y <= delay_y;
       out_c <= applied_product[23:12];
       apply_corrected <= limit_g != 13'd4096;
     end

@@ -135,7 +135,24 @@ module mg_rgb_to_ycc (
   end
 
   // SIDEBAND
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only when an advance would change a bit.
+  logic [9:0] sideband;
+  logic [9:0] sideband_next;
+  logic       sideband_clk;
+
+  assign sideband = {luma_valid, luma_first, luma_last, luma_fstart, luma_field,
+                     out_valid, out_first, out_last, out_fstart, out_field};
+  assign sideband_next = {in_valid, in_first, in_last, in_fstart, in_field,
+                          luma_valid, luma_first, luma_last, luma_fstart, luma_field};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_valid <= 1'b0;
       luma_first <= 1'b0;
@@ -147,17 +164,9 @@ module mg_rgb_to_ycc (
       out_last <= 1'b0;
       out_fstart <= 1'b0;
       out_field <= 1'b0;
-    end else if (advance) begin
-      luma_valid <= in_valid;
-      luma_first <= in_first;
-      luma_last <= in_last;
-      luma_fstart <= in_fstart;
-      luma_field <= in_field;
-      out_valid <= luma_valid;
-      out_first <= luma_first;
-      out_last <= luma_last;
-      out_fstart <= luma_fstart;
-      out_field <= luma_field;
+    end else begin
+      {luma_valid, luma_first, luma_last, luma_fstart, luma_field,
+       out_valid, out_first, out_last, out_fstart, out_field} <= sideband_next;
     end
   end
 

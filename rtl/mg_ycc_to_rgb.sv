@@ -108,19 +108,30 @@ module mg_ycc_to_rgb (
   end
 
   // SIDEBAND
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only when an advance would change a bit.
+  logic [4:0] sideband;
+  logic [4:0] sideband_next;
+  logic       sideband_clk;
+
+  assign sideband = {out_valid, out_first, out_last, out_fstart, out_field};
+  assign sideband_next = {in_valid, in_first, in_last, in_fstart, in_field};
+
+  mg_clock_gate u_gate_sideband (
+    .clk        (clk),
+    .enable     (advance & (sideband_next != sideband)),
+    .test_enable(scan_en),
+    .gated_clk  (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_fstart <= 1'b0;
       out_field <= 1'b0;
-    end else if (advance) begin
-      out_valid <= in_valid;
-      out_first <= in_first;
-      out_last <= in_last;
-      out_fstart <= in_fstart;
-      out_field <= in_field;
+    end else begin
+      {out_valid, out_first, out_last, out_fstart, out_field} <= sideband_next;
     end
   end
 

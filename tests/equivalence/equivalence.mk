@@ -1,0 +1,41 @@
+# RTL EQUIVALENCE
+# The current RTL against that of the release 1.1 merge, every output in
+# every cycle, on random traffic with resets, stalls and commits.
+MITER_BASE ?= 0d4b2b5
+MITER_DIR := build/miter
+MITER_SEEDS ?= 1 2 3
+MITER_CYCLES ?= 200000
+MITER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MITER_OLD = $(addprefix $(MITER_DIR)/old/,$(notdir $(filter-out rtl/mg_pkg.sv,$(RTL_FILES))))
+
+.PHONY: check-rtl-equivalence check-rtl-equivalence-fails
+
+# Every module but the package gets the suffix _old.
+$(MITER_DIR)/old/%.sv: FORCE
+	mkdir -p $(@D)
+	git show $(MITER_BASE):rtl/$*.sv | sed -E 's/\b(mugwort_gl|mg_[a-z0-9_]+)\b/\1_old/g; s/\bmg_pkg_old\b/mg_pkg/g' > $@
+
+# $(1) RTL files under test, $(2) log folder, $(3) seeds, $(4) cycles
+define equivalence_runs
+mkdir -p $(2); status=0; for seed in $(3); do \
+  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(MITER_OLD) tests/equivalence/pipeline_miter_tb.sv \
+    +seed=$$seed +cycles=$(4) > $(2)/seed_$$seed.log 2>&1 || status=1; \
+  grep -h '^MITER\|^MISMATCH' $(2)/seed_$$seed.log | head -4 || tail -5 $(2)/seed_$$seed.log; \
+  grep -q '^MITER PASS' $(2)/seed_$$seed.log || status=1; \
+done; exit $$status
+endef
+
+check-rtl-equivalence: $(MITER_OLD)
+	$(call equivalence_runs,$(RTL_FILES),$(MITER_DIR)/runs,$(MITER_SEEDS),$(MITER_CYCLES))
+
+# The knee's store pointer resets to no slot in a copy of the RTL, so the
+# store is never written. The comparison must fail.
+check-rtl-equivalence-fails: $(MITER_OLD)
+	mkdir -p $(MITER_DIR)/planted
+	cp $(RTL_FILES) $(MITER_DIR)/planted/
+	sed -i "s/store_pointer <= DELAY'(1);/store_pointer <= DELAY'(0);/" $(MITER_DIR)/planted/mg_knee.sv
+	! cmp -s rtl/mg_knee.sv $(MITER_DIR)/planted/mg_knee.sv
+	! ( $(call equivalence_runs,$(addprefix $(MITER_DIR)/planted/,$(notdir $(RTL_FILES))),$(MITER_DIR)/planted_runs,1,20000) )
+	@echo "the comparison rejects the planted difference, as it must"
