@@ -85,12 +85,12 @@ $(FLOW_DIR)/placed_timing.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_timing.tc
 # CLOCK TREE AND GLOBAL ROUTE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/report_clocks.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/hold_repair.tcl flow/report_clocks.tcl
 	$(ORFS) do-cts
 
 route-global: $(ORFS_RESULTS)/5_1_grt.odb
 
-$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/fastroute.tcl flow/report_timing.tcl
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/hold_repair.tcl flow/fastroute.tcl flow/report_timing.tcl
 	$(ORFS) do-5_1_grt
 	cat $(ORFS_REPORTS)/5_1_grt_timing.rpt
 
@@ -102,13 +102,19 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl
 
 # ECO ON THE ROUTED LAYOUT
 # Extraction and repair run in sessions of their own. The repaired layout
-# is saved as 5_4_eco.odb and stands in for the density fill, which the
-# block does not have, so the final report reads it.
+# is saved as 5_4_eco.odb. A second round extracts that layout and repairs
+# what the first round's rerouted nets left, since the first round times
+# them on estimates, and its 5_5_eco.odb stands in for the density fill,
+# which the block does not have, so the final report reads it.
 ECO_DIR := $(FLOW_DIR)/eco
-ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO_DIR)/eco_drc.rpt SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC)
+ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO_DIR)/eco_drc.rpt SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC) \
+  ECO_INPUT=5_route ECO_OUTPUT=5_4_eco
+ECO2_DIR := $(FLOW_DIR)/eco2
+ECO2_ENV = ECO_DIR=$(CURDIR)/$(ECO2_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO2_DIR)/eco_drc.rpt SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC) \
+  ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco
 
 .PHONY: eco
-eco: $(ORFS_RESULTS)/5_4_eco.odb
+eco: $(ORFS_RESULTS)/5_5_eco.odb
 
 $(ECO_DIR)/slow.spef: $(ORFS_RESULTS)/5_route.odb flow/extract.tcl flow/config.mk
 	mkdir -p $(ECO_DIR)
@@ -121,6 +127,30 @@ $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef fl
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	cat $(ECO_DIR)/eco.rpt
 
+$(ECO2_DIR)/slow.spef: $(ORFS_RESULTS)/5_4_eco.odb flow/extract.tcl flow/config.mk
+	mkdir -p $(ECO2_DIR)
+	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract > $(ECO2_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/extract.log; exit 1; }
+
+$(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ECO2_DIR)/slow.spef flow/eco.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+	rm -f $@
+	$(ECO2_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco > $(ECO2_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/eco.log; exit 1; }
+	cat $(ECO2_DIR)/eco.rpt
+
+# HOLD MARGIN MEASUREMENT
+# Hold slack of every endpoint at the fast corner on the routed layout,
+# from the placement estimate and from the kit's extraction, by endpoint
+# class. It sets HOLD_SLACK_MARGIN and FUNCTIONAL_HOLD_MARGIN.
+.PHONY: hold-correlation
+hold-correlation: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef scripts/hold_correlation.tcl scripts/hold_correlation.py
+	for mode in func shift; do \
+	  ODB=$(ORFS_RESULTS)/5_route.odb SDC=constraints/$(TOP)_$$mode.sdc LIBERTY="$(FAST_LIBS)" SPEF=$(ECO_DIR)/fast.spef \
+	    RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SLACKS=$(FLOW_DIR)/hold_$$mode.tsv \
+	    $(PNR_RUN) scripts/hold_correlation.tcl > $(FLOW_DIR)/hold_$$mode.log 2>&1 || { tail -5 $(FLOW_DIR)/hold_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_correlation.py $(FLOW_DIR)/hold_func.tsv $(FLOW_DIR)/hold_shift.tsv
+
 # FINAL DATABASE AND GDS
 # The final report writes the database, the DEF, the netlist and the SPEF.
 # Sign-off reads the DEF, since it cannot read the router's database.
@@ -129,8 +159,8 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_4_eco.odb
-	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_5_eco.odb
+	cp $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
@@ -215,7 +245,6 @@ ci: ci-bench ci-flow early
 
 # PROJECT CHECKS
 include scripts/checks.mk
-include tests/equivalence/equivalence.mk
 include tests/equivalence/equivalence.mk
 include scripts/seams.mk
 include tools/proofs.mk

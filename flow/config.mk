@@ -63,7 +63,10 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The core is sized for 54% utilization. Spreading the cells over all of it
+# (density 0.55) left long clock leaves and data wires. At 0.7 the cells
+# pack closer, clock wire fell by a tenth and the workload power by 1.5 mW.
+export PLACE_DENSITY = 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
@@ -77,18 +80,26 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. The coarse gates move next
 # to the clk_pix root before the tree is built. Port budgets follow the tree,
-# so timing repair waits for the constraints to be read again.
+# so timing repair waits for the constraints to be read again. Clusters of
+# 60 um held 3 to 5 registers a leaf. At 120 um most leaves drive 8, with a
+# third fewer clock buffers.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 120
 export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Repairs work on estimated parasitics. On the routed layout the extracted
 # hold slack of a BIST input into S4 came out 0.13 ns below the estimate,
 # and two repair buffers 10% over their capacitance limit, so both repairs
-# keep that much in hand.
-export HOLD_SLACK_MARGIN = 0.2
+# keep that much in hand. Measured on every endpoint of a routed layout
+# (runs/power-2.0.rst), the placement estimate of a scan link's hold slack
+# lies within 0.07 ns of the extracted one for 99% of them, and that of
+# functional inputs, SRAM pins and ports within 0.19, 0.33 and 0.17 ns. The
+# scan links get 0.07 ns, the rest keep 0.2 ns (flow/hold_repair.tcl), and
+# the ECO stage mends the few that the extraction shows short.
+export HOLD_SLACK_MARGIN = 0.07
+export FUNCTIONAL_HOLD_MARGIN = 0.2
 export CAP_MARGIN = 15
 # The SRAM inputs' slew limit is 0.38 ns at the fast corner, against
 # 0.595 ns at the slow one, and the extracted slew of a write-data pin came

@@ -4,7 +4,7 @@
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -60,6 +60,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# Sizing for the limits can speed up a padded path again (a BIST input into
+# S3 lost 0.1 ns of hold that way), so hold is repaired once more.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # PLACEMENT OF NEW AND CHANGED CELLS
 # Cells that the repair left alone are locked while the legalizer runs, so
@@ -133,4 +136,4 @@ global_connect
 check_placement
 close $eco_report
 close $limits_report
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

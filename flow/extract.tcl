@@ -3,7 +3,7 @@
 # memory. The kit's rules give nominal parasitics. The slow corner reads
 # the wire capacitance 12% higher and the fast corner 12% lower, as the
 # sign-off timing does.
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 
 # The database holds a tenth of the kit's via resistances, so the cut
 # layers take theirs from the kit's technology LEF.

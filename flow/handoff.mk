@@ -27,8 +27,12 @@ TIMER_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow DEF=$(ROUTED) LEF_FILES="$(ROUTED_LE
 VIEW_RUN = sta -no_init -exit
 
 HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _func.sdc _shift.sdc) $(HANDOFF_SPEF)
-HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef
+HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef check-handoff-lef-pins
 HANDOFF_FAILS := $(addsuffix -fails,$(HANDOFF_CHECKS) check-handoff-lef-same check-handoff-spef)
+
+# The layout replaces release 1.1 on the chip, whose pins and outline it
+# must keep.
+REFERENCE_PINS_LEF ?= signoff/release-1.1.lef
 
 # A later release whose LEF must not change names the earlier LEF.
 ifdef REFERENCE_LEF
@@ -36,6 +40,7 @@ HANDOFF_CHECKS += check-handoff-lef-same
 endif
 
 .PHONY: handoff handoff-fails handoff-table clocks-routed $(HANDOFF_CHECKS) check-handoff-lef-same check-handoff-spef \
+  check-handoff-lef-pins \
   $(HANDOFF_FAILS)
 
 handoff: $(HANDOFF) $(HANDOFF_CHECKS)
@@ -80,7 +85,7 @@ $(EXTRACTION_DIR)/slow.spef $(EXTRACTION_DIR)/fast.spef &: $(ROUTED) $(HANDOFF_S
 	mkdir -p $(EXTRACTION_RESULTS)
 	LEF_FILES="$(ROUTED_LEFS)" DEF=$(ROUTED) ODB=$(EXTRACTION_RESULTS)/5_route.odb \
 	  $(TIMER_RUN) flow/write_db.tcl > $(EXTRACTION_DIR)/database.log 2>&1 || { tail -5 $(EXTRACTION_DIR)/database.log; exit 1; }
-	ECO_DIR=$(EXTRACTION_DIR) $(EXTRACTION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=handoff_extract \
+	ECO_DIR=$(EXTRACTION_DIR) ECO_INPUT=5_route $(EXTRACTION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=handoff_extract \
 	  > $(EXTRACTION_DIR)/extract.log 2>&1 || { tail -20 $(EXTRACTION_DIR)/extract.log; exit 1; }
 	grep -E 'RCX-0045|^extraction: ' $(EXTRACTION_DIR)/extract.log
 
@@ -129,8 +134,15 @@ $(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
 	mkdir -p $(HANDOFF_DIR)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(SLOW_LIBS)
-$(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(FAST_LIBS)
+# The views are timed with the cell and SRAM Liberty that sign-off reads,
+# the flow platform's copies, so that they agree with the sign-off timing.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+$(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(VIEW_SLOW_LIBS)
+$(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(VIEW_FAST_LIBS)
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(ROUTED) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc flow/write_views.tcl
 	ODB=$(HANDOFF_FROM)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 	  CORNER=$* LIBERTY=$@ LIBERTY_FILES="$(LIBERTY_FILES)" $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$*.log
@@ -201,6 +213,22 @@ check-handoff-lef-same-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef.py s
 	! python3 -B scripts/compare_lef.py $< $(HANDOFF_WORK)/moved.lef > $(HANDOFF_WORK)/moved_lef.txt
 	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_lef.txt
 	@echo "the LEF comparison rejects the moved pin, as it must"
+
+# PINS AND OUTLINE AGAINST THE RELEASE REPLACED
+# Outline and pin shapes must equal the reference's. Antenna figures and
+# obstructions follow the layout and are listed.
+check-handoff-lef-pins: $(HANDOFF_DIR)/$(TOP).lef $(REFERENCE_PINS_LEF) scripts/compare_lef_pins.py scripts/compare_lef.py scripts/check_lef.py
+	python3 -B scripts/compare_lef_pins.py $(REFERENCE_PINS_LEF) $< | tee $(HANDOFF_DIR)/lef_pins.txt
+
+# A copy with vout_valid moved one pitch north must fail.
+check-handoff-lef-pins-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_pins.py
+	mkdir -p $(HANDOFF_WORK)
+	perl -pe 'if (/^  PIN vout_valid$$/ .. /^  END vout_valid$$/) { s/^(\s*RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)/sprintf("%s%.3f%s%.3f", $$1, $$2 + 0.84, $$3, $$4 + 0.84)/e }' \
+	  $< > $(HANDOFF_WORK)/moved_pins.lef
+	! cmp -s $< $(HANDOFF_WORK)/moved_pins.lef
+	! python3 -B scripts/compare_lef_pins.py $(REFERENCE_PINS_LEF) $(HANDOFF_WORK)/moved_pins.lef > $(HANDOFF_WORK)/moved_pins.txt
+	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_pins.txt
+	@echo "the pin comparison rejects the moved pin, as it must"
 
 # VIEWS AGAINST THE BLOCK
 # Port setup, hold and clock-to-output in the functional mode, from each

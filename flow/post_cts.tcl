@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+functional_hold_repair
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,3 +1,10 @@
+# HOLD OF FUNCTIONAL ENDPOINTS
+# The stage's timing repair padded every endpoint to the scan links'
+# margin. The functional endpoints get theirs here, ahead of the limits
+# and the incremental route below.
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+functional_hold_repair
+
 # LIMITS AFTER TIMING REPAIR
 # The stage's setup repair runs after its repair of slew and capacitance and
 # can leave a new buffer over its capacitance limit, so the limits are

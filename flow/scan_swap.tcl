@@ -42,3 +42,9 @@ read_sdc $::env(SDC_FUNC_FILE)
 set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 puts [format "scan swap: %d flops, %.0f um2 of flops became %.0f um2" $swapped [expr {$area_before / $um2}] [expr {$area_after / $um2}]]
 if {$swapped == 0} { error "scan swap found no flops" }
+
+# ROUTER SETTINGS
+# Settings that only the router knows are kept with the tool notes.
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+  source $::env(PNR_SETTINGS_TCL)
+}
