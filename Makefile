@@ -246,6 +246,7 @@ ci: ci-bench ci-flow early
 # PROJECT CHECKS
 include scripts/checks.mk
 include tests/equivalence/equivalence.mk
+include tests/gaps/gaps.mk
 include scripts/seams.mk
 include tools/proofs.mk
 

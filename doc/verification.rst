@@ -176,6 +176,107 @@ not clear the bits. After every step a new field sets the bits again,
 they must still be set 200 cycles later, and a clear must then clear
 them. A pixel reset clears the bits in every step.
 
+Bound checkers
+--------------
+
+A third build of the testbench adds ``tb/mg_counter_probes.sv`` and runs
+with ``+counter_probes`` (``make check-gap-bench``), in the runs
+``commit``, ``reset_fab``, ``reset_both``, ``reset_pix``, ``gamut``,
+``workload``, ``idle`` and ``random`` with seeds 1, 8 and 11. Seeds 8 and
+11 are the runs in which a field's first and last pixel clip their chroma
+sample, and the build fails if the checkers no longer see those cases. It stands in the
+sign-off configuration as the extra bench ``COUNTER PROBES``. Its checkers
+drive nothing. Those bound into the register bank, the flow control and the
+output stage read the units' own signals, so they attach only to the RTL.
+The power rules read top-level ports and count the edges of three clock
+gate cells by instance path, so they attach to the flat netlist of the
+mutant check as well.
+
+=====================  =================================================================
+checker                rule
+=====================  =================================================================
+counter registers      the four counters change in the same cycle, to the snapshot or
+                       to zero
+clip count             ``CLIP_COUNT`` of each field equals the clip flags of the output
+                       stage in that field
+snapshot clear         a snapshot whose field count is cleared holds zero counts
+committed set          a load takes the staged set as it stood at the commit request
+synchronizers          the status-clear and fabric reset synchronizers follow an input
+                       that was steady for three cycles
+decimation window      the window gate passes at most ``n`` edges (5 for 11 taps)
+                       before the first product stage is clocked, and the stage is never
+                       clocked without the window
+chroma write side      the write gate passes no edge in a cycle in which ``vin_c_ready``
+                       is low both before and after the edge
+=====================  =================================================================
+
+A pixel that enters the decimation window is its center ``n`` advances
+later, and the window is clocked in each of these advances. The checker
+takes ``n`` as one more than the number of luma store entries of the
+window, which it counts by cell. An edge passed by the scan enable, which
+the pixel reset also raises, empties the window for the rule.
+
+Outside BIST, ``vin_c_ready`` stays low across an edge only while a line
+start waits in the chroma input register for its slot. Nothing on the
+write side changes in such a cycle, so its gate must stay closed. The rule
+relies on chroma lines of ``W/2`` pairs, which is even. A line with an odd
+pair count would leave a half word to flush while its successor waits.
+Both power rules are skipped while ``bist_en`` or ``scan_mode`` is high.
+
+``make check-gap-bench-fails`` plants a fault for each rule in a copy of
+the RTL and requires the rule's message:
+
+==================  ==========================================================  ============
+fault               change                                                      run
+==================  ==========================================================  ============
+``snapshot_clear``  ``snap_recheck`` cleared to 32 by a long pixel reset        ``idle``
+``held_write``      ``~pending_q`` inverted in ``input_held``                   ``workload``
+``window_open``     the window enable reduced to ``advance``                    ``idle``
+==================  ==========================================================  ============
+
+``make check-gap-bench-fails`` also plants a fault for each of the first
+five rules (``CLIP_COUNT`` loaded a fabric cycle after the other counters,
+the chroma flag of a field's last pixel dropped, the staged set cleared in
+the first cycle of a fabric reset, and each pixel-domain synchronizer
+reset by the pixel reset). The locked bench alone passes three of them.
+
+RTL against the previous release
+--------------------------------
+
+Release 2.0 changes how registers are clocked, not what they hold.
+``make check-rtl-equivalence`` builds the block twice, from the current
+RTL and from the RTL of release 1.1's merge (commit ``0d4b2b5``, modules
+renamed), drives both with the same random traffic (gaps, stray line and
+field flags, AHB writes, reads and commits, BIST bursts, and pixel and
+fabric resets inside lines) and compares every output port in every
+cycle, valid or not. Three seeds of 200,000 cycles run by default; five of
+300,000 gave no mismatch. ``make check-rtl-equivalence-fails`` resets the
+knee's store pointer to no slot in a copy and must see a mismatch.
+
+Surviving mutants
+-----------------
+
+Three mutants survived the locked bench and the probed build. They are
+the planted faults above, and none of them changes a port in any cycle.
+
+* Bit 5 of the clear value of ``snap_recheck`` (mutant 29) leaves 32 in
+  the snapshot after a pixel reset of eight cycles or more. The count
+  request is low by then, and the next snapshot is written in the cycle in
+  which the request rises, so no read returns the cleared value.
+* ``~pending_q`` inverted in ``input_held`` (mutant 31) keeps the write
+  gate open while a line start waits for its slot. ``pending_q`` is low in
+  every such cycle, because a legal chroma line ends on a whole word.
+* ``in_valid | (|ahead_valid)`` stuck at 1 in the window enable (mutant 91)
+  clocks the window on every advance. With the window empty it shifts only
+  samples that no valid pixel uses. The two product stages behind the last
+  pixel of a line keep the unit clocked, so the rule fails at the next line.
+
+The power rules catch mutants 31 and 91 in the mutant check, in the
+``commit`` run of the extra bench. The snapshot clear checker binds into
+``mg_flow``, which the flat netlist does not contain, so mutant 29 stays
+a survivor there. The mutant check's own proof leaves it undecided within
+its time limit.
+
 Equivalent mutants
 ------------------
 
@@ -208,15 +309,19 @@ Known weaknesses
 * Outside the idle run the clock gates are not checked, so a gate that
   opens in extra cycles during traffic is seen only by the idle power
   check.
-* A reset of the synchronizer of the status-clear toggle by the pixel
-  reset would not be seen, because the false edge it gives comes while
-  the sticky bits are still clear from that reset.
 * No field can reach the 24-bit saturation of the counters: a field has at
   most 2048 x 2046 pixels, so at most 8,380,416 clipped samples and half
   as many corrected pixels. The
   saturating logic is never exercised, and the ``FIELD_COUNT`` wrap is not
   reached in the bench's runs.
-* Counters that were written one ``clk_fab`` cycle apart would pass,
-  because one AHB port cannot read two registers in the same cycle. Two
-  cycles apart they fail the counter read sweep.
+* Counters written one ``clk_fab`` cycle apart, a reset of a pixel-domain
+  synchronizer by the pixel reset and a gate held open during traffic at
+  the decimation window or the chroma write side are caught only by the
+  bound checkers, which count at no release.
+* The snapshot clear is seen only in the RTL, so mutant 29 survives the
+  mutant check.
+* The write-side rule assumes even chroma lines. The bench sends no odd
+  line, so the flush of a half word is not exercised.
+* The comparison with the previous release runs at 11 taps only, on
+  random traffic. It is a simulation, not a proof.
 * Only ``DECIM_TAPS = 11`` is run on the full design.
