@@ -39,6 +39,25 @@ plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +prob
             "+test=gaps +probes", "+test=chroma_timing +probes", "+test=commit +probes", "+test=reset_pix +probes",
             "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist +probes", "+test=random +seed=1 +probes"]
 
+# COUNTER PROBES
+# The same bench with checkers bound into the register bank, the flow
+# control and the output stage: the four counters written in one cycle, the
+# clip count against the output stage's flags, the cleared snapshot, the
+# committed set at each load and the synchronizers that the pixel reset must
+# not clear. A checker bound into the top level counts the edges of three
+# clock gates by cell, which keep their names in the mutant check's flat
+# netlist: the decimation window runs only while a pixel is on its way to
+# the center, and the chroma write side stops while a line start waits for
+# its slot. Random seeds 8 and 11 clip the chroma sample of a field's first
+# and last pixel.
+[[extra_bench]]
+top = "mugwort_gl_tb"
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_counter_probes.sv"]
+plusargs = ["+test=commit +counter_probes", "+test=reset_fab +counter_probes", "+test=reset_both +counter_probes",
+            "+test=reset_pix +counter_probes", "+test=gamut +counter_probes", "+test=workload +counter_probes",
+            "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=8 +counter_probes",
+            "+test=random +seed=11 +counter_probes"]
+
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]
 scheme = "synchroniser"
@@ -505,6 +524,15 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1215.00],
   ["TopMetal1", 23.68, 1395.00],
 ]
+
+# RELEASE 2.0 POWER
+# Two instances share a fanless chassis, so the workload power sets its
+# heat. Release 2.0 must draw at least 10% less than release 1.1's
+# 38.83 mW (closing run of commit 03c205c), on the same workload, corner
+# and figure.
+[[goal]]
+figure = "power_mw"
+max = 34.9
 
 # RELEASE 1.1'S PINS AND OUTLINE
 # The chip takes this layout in place of release 1.1, so every pin's shape,
