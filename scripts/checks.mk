@@ -179,7 +179,10 @@ check-stages-fails:
 # loads that one register would carry. The ten advance copies must all be
 # there, each driving its own unit.
 REPLICATED_DIR := $(CHECKS_DIR)/replicated
-ADVANCE_REACH ?=
+# The clip flags are decoded from the output unit's advance and counted in
+# the flow unit, as the corrected-pixel pulses of the knee and the re-check
+# are, so the output unit's copy may reach the flow unit as well.
+ADVANCE_REACH ?= u_output {u_flow u_output}
 
 # $(1) source as a variable assignment, $(2) report
 define replicated
