@@ -322,6 +322,12 @@ samples. Firmware must therefore read ``ID`` before it uses
 ``CLIP_COUNT``. Ports, latency, throughput and every other register are
 the same in both releases.
 
+Release 2.0 is a new layout of release 1.1 with lower power. Its ports,
+pins, registers, latency and throughput are release 1.1's, and ``ID``
+reads 0x4D474C02 as there, so that the chip takes it in place of release
+1.1 without any change. Firmware cannot tell the two apart, and has no
+need to.
+
 Reading the counters of one field
 ---------------------------------
 

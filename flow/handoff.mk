@@ -8,6 +8,14 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_WORK ?= $(FLOW_DIR)/handoff_checks
 CLOCKS_ROUTED ?= $(FLOW_DIR)/clocks_routed.txt
 
+# Every view and every timing of the hand-off reads the cell and SRAM
+# Liberty that sign-off reads, the flow platform's copies, so that they
+# agree with the sign-off timing.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 ROUTED_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -16,14 +24,14 @@ ROUTED_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 ROUTED := $(HANDOFF_FROM)/6_final.def
 HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
 ROUTED_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow ODB=$(HANDOFF_FROM)/6_final.odb \
-  LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)"
+  LIBERTY_SLOW="$(VIEW_SLOW_LIBS)" LIBERTY_FAST="$(VIEW_FAST_LIBS)"
 
 # The port budgets are resolved and compared in the timer that sign-off
 # uses, on the routed DEF. The reference pins that the router's own timer
 # picks moved port slacks there by up to 5.7 ps.
 TIMER_RUN = openroad -no_init -threads 1 -exit
 TIMER_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow DEF=$(ROUTED) LEF_FILES="$(ROUTED_LEFS)" CORNERS="slow fast" \
-  LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)" SPEF_SLOW=$(word 1,$(HANDOFF_SPEF)) SPEF_FAST=$(word 2,$(HANDOFF_SPEF))
+  LIBERTY_SLOW="$(VIEW_SLOW_LIBS)" LIBERTY_FAST="$(VIEW_FAST_LIBS)" SPEF_SLOW=$(word 1,$(HANDOFF_SPEF)) SPEF_FAST=$(word 2,$(HANDOFF_SPEF))
 VIEW_RUN = sta -no_init -exit
 
 HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _func.sdc _shift.sdc) $(HANDOFF_SPEF)
@@ -134,13 +142,6 @@ $(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
 	mkdir -p $(HANDOFF_DIR)
 	sed '/^set_driving_cell/d' $< > $@
 
-# The views are timed with the cell and SRAM Liberty that sign-off reads,
-# the flow platform's copies, so that they agree with the sign-off timing.
-PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 $(HANDOFF_DIR)/$(TOP)_slow.lib: LIBERTY_FILES = $(VIEW_SLOW_LIBS)
 $(HANDOFF_DIR)/$(TOP)_fast.lib: LIBERTY_FILES = $(VIEW_FAST_LIBS)
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(ROUTED) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc flow/write_views.tcl

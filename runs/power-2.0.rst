@@ -15,8 +15,8 @@ run of commit ``03c205c`` (run ``signoff-6`` of ``runs/README.rst``): its
 ``scripts/power_breakdown.py`` with the final DEF of the same run. Cell
 classes are those of the script's header. The flattened logic carries no
 unit name, so a logic, hold, repair or clock-buffer cell counts to the unit
-of the nearest register by place; registers, clock gates and SRAMs count by
-name.
+of the nearest register by place. Registers, clock gates and SRAMs count
+by name.
 
 Sign-off figures (mW)::
 
@@ -71,11 +71,11 @@ Where the 38.83 mW goes
   or field condition can: the line-store slots run at 24%, the register
   bank at 0.1%. A valid condition therefore saves nothing more on this
   workload. The 306 registers with a multiplexer enable (``$_DFFE_``) take
-  1.4 mW; their enable is ``advance`` (97% on) for all but about 60 bits.
+  1.4 mW. Their enable is ``advance`` (97% on) for all but about 60 bits.
 * Clock network, 8.0 mW (21%): 1,835 buffers and gates. Release 1.0's tree
   had 1,395 buffers on ``clk_pix`` for 4,065 sinks, 1,058 of them leaves
   with mostly 3 to 5 sinks (limit 8), 10 to 11 levels, and 300 on
-  ``clk_fab`` for 695 sinks; the 60 um cluster diameter, not the fanout
+  ``clk_fab`` for 695 sinks. The 60 um cluster diameter, not the fanout
   limit of 8, sized the leaves. The release 1.1 ECO added leaf buffers on
   top. About 1.3 mW of the network's switching is the registers' clock pin
   capacitance, which no tree avoids.
@@ -91,8 +91,224 @@ Where the 38.83 mW goes
 * Repair buffers 1.24 mW, SRAMs 0.92 mW, port buffers 0.12 mW.
 
 Release 1.1's function laid out afresh with release 1.0's flow unchanged
-(the merged sources at commit ``0d4b2b5``, 4 threads; run ``b20-base``
+(the merged sources at commit ``0d4b2b5``, 4 threads, run ``b20-base``
 below) gave 39.83 mW, clock 8.98, sequential 16.68,
 combinational 13.24 mW, setup +0.653 ns: a fresh tree of 1,527 buffers on
 ``clk_pix`` (1,159 leaves) costs 1 mW more than release 1.1's. The savings
 below are reckoned from that layout, and must reach 4.9 mW there.
+
+Causes and fixes
+----------------
+
+Every trial below is a whole layout (about 4 minutes at 4 threads) judged
+by the sign-off command's ``power``, ``slack`` and, where named,
+``clocks`` and ``electrical`` checks (``signoff run ... -D flow=NAME``),
+so that each fix is measured the same way as the goal. The trials ran at 4
+threads from the merged sources, so figures differ from run to run by a
+few tenths of a milliwatt from placement alone (compare ``c1`` with
+``pd7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 9 8 9 9 8 8
+
+   * - run
+     - change (cumulative where marked +)
+     - power
+     - clock
+     - regs
+     - logic
+     - setup
+     - hold
+   * - b20-base
+     - release 1.0's flow on the merged sources
+     - 39.83
+     - 8.98
+     - 16.68
+     - 13.24
+     - +0.653
+     - +0.134
+   * - d120
+     - clock clusters up to 120 um (60 before)
+     - 38.81
+     - 8.04
+     - 16.67
+     - 13.18
+     - +0.596
+     - +0.075
+   * - d120h
+     - + hold margin 0.05 ns at every endpoint
+     - 38.16
+     - 7.79
+     - 16.82
+     - 12.63
+     - +0.676
+     - +0.106
+   * - h
+     - d120 + scan links 0.07 ns, other endpoints 0.2 ns
+     - 38.49
+     - 7.78
+     - 16.80
+     - 12.99
+     - +0.689
+     - +0.107
+   * - s16
+     - + clock slew aim 0.16 ns
+     - 37.48
+     - 6.83
+     - 16.71
+     - 13.02
+     - +0.771
+     - +0.092
+   * - s19
+     - h + clock slew aim 0.19 ns
+     - 37.88
+     - 7.16
+     - 16.74
+     - 13.05
+     - +0.716
+     - +0.105
+   * - d200
+     - h + clock clusters up to 200 um
+     - 38.19
+     - 7.62
+     - 16.80
+     - 12.85
+     - +0.589
+     - +0.110
+   * - pd7
+     - h + placement density 0.7
+     - 37.02
+     - 6.48
+     - 16.83
+     - 12.79
+     - +0.509
+     - +0.096
+   * - c1
+     - pd7 + clock slew aim 0.16 ns
+     - 37.39
+     - 6.93
+     - 16.77
+     - 12.77
+     - +0.495
+     - +0.116
+   * - c2
+     - h + density 0.8, clusters 150 um, slew 0.16 ns
+     - 37.79
+     - 7.37
+     - 16.77
+     - 12.73
+     - +0.659
+     - +0.098
+   * - r1
+     - c1 + RTL stores and sideband gates (first version)
+     - 35.34
+     - 6.58
+     - 15.12
+     - 12.72
+     - +0.629
+     - +0.035
+   * - r2
+     - c1 + RTL as reviewed (parity bits ungated)
+     - 34.60
+     - 6.54
+     - 14.66
+     - 12.48
+     - +0.739
+     - -0.032
+   * - r3
+     - r2 + clock tree built of inverters only
+     - 33.64
+     - 
+     - 
+     - 
+     - +0.621
+     - +0.125
+   * - r4
+     - r2 + spare slack given to power
+     - 34.05
+     - 6.16
+     - 14.68
+     - 12.29
+     - +0.457
+     - +0.048
+
+Power, the network's (``clock``), registers' (``regs``) and logic's share
+in mW, and setup and hold slack in ns, the worst over modes and corners.
+
+We looked at the causes in the baseline's order.
+
+Registers (16.6 mW)
+  The workload keeps the pipeline's gates open, so gating on valid data
+  cannot help. What remains is the number of register loads per cycle.
+  Two kinds of register load every cycle without need: copies that only
+  carry a value from stage to stage, and sideband bits that change only at
+  line edges. The RTL change (*Mugwort-GL specification*, *Clock gating
+  and scan*) puts the copies into rotating stores and gates the sideband,
+  about 440 fewer loads a cycle. We expected 1.5 mW and measured 2.15 mW of
+  register power and 0.3 mW of logic between ``c1`` and ``r2``. Its first
+  version left the decimator's and re-check's sideband gates open on
+  every advance, because the parity bits flip on every advance (review
+  finding R21). The step from ``r1`` to ``r2`` is that fix.
+
+Clock network (8.0 mW, 9.0 mW in a fresh layout)
+  The 60 um cluster diameter held 3 to 5 registers a leaf. At 120 um most
+  leaves drive 8 and the tree has a third fewer buffers (1.0 mW, ``d120``).
+  200 um gave no more. The tree builder aimed at 92.5 ps of slew at the
+  registers, while the registers' clock-pin energy is flat in slew up to
+  0.17 ns and sign-off allows 150 ps at the typical corner. An aim of
+  0.16 ns at the slow corner (about 100 ps typical) took 0.95 mW off
+  (``s16``), and 0.19 ns did worse. Clock slew at the typical corner rises from
+  release 1.0's 59 ps to 97 ps, and port skew from 0.131 to 0.182 ns
+  (limit 0.5), both for this power.
+
+Placement density
+  The core is sized for 54% utilization and the placer spread the cells
+  over all of it at a density of 0.55. At 0.7 the logic packs closer:
+  clock wire 117 mm in place of 131 mm, 1.5 mW less (``pd7``). At 0.8 with
+  150 um clusters (``c2``) it was worse again.
+
+Hold padding (0.86 mW in 4,010 cells)
+  The 0.2 ns margin was set in release 1.0 by one BIST input into an SRAM.
+  We measured every endpoint's fast-corner hold slack on the routed
+  ``b20-base`` layout from the placement estimate that the tree stage's
+  repair uses and from the kit's extraction (``make hold-correlation``):
+
+  ======================  =====  =====  =====  =====  =====
+  class                   count  p50    p90    p99    max
+  ======================  =====  =====  =====  =====  =====
+  scan data inputs        4755   0.008  0.029  0.070  0.263
+  functional data inputs  2834   0.011  0.104  0.192  0.313
+  SRAM pins               649    0.116  0.213  0.325  0.368
+  output ports            120    0.031  0.104  0.170  0.178
+  ======================  =====  =====  =====  =====  =====
+
+  Estimate minus extraction in ns, endpoints under 0.4 ns extracted. Scan
+  links, most of the padding, need 0.07 ns. The others keep 0.2 ns, and the
+  ECO on the extracted layout mends the rest. The hold cells fell from
+  3,833 to 1,974 and the power by 0.3 mW (``d120`` to ``h``). A margin of
+  0.05 ns everywhere (``d120h``) saved 0.33 mW more but leaves functional
+  and SRAM endpoints to the ECO beyond what the measurement covers.
+
+Spare slack
+  Setup had 0.74 ns to spare. The router's setting that gives slack beyond
+  the target to power in placement and setup repair took 0.55 mW more off
+  (``r4``), setup +0.457 ns.
+
+Not taken
+  OpenROAD's ``repair_timing -recover_power`` stopped on a session with
+  two corners loaded. A tree of inverters alone (``r3``) drew 1 mW less but
+  broke the clock slew limit (320 ps at registers, slow corner). Synthesis
+  with a power weight (``-power 1`` of the synthesis script's command) gave
+  0.8% more cells, and its gating of words is not available with the
+  register names kept, so it was not laid out. SRAM reads (0.92 mW) follow
+  the line schedule that the bench checks, one read every four cycles, and
+  were left. The sign-off power counts no glitches, and none of the fixes
+  claims a saving from glitches.
+
+Second ECO round
+  ``r2`` missed hold by 0.032 ns at a BIST input into S2. The ECO had
+  sized up a buffer on that path for capacitance and routed its net again,
+  then timed the new net on an estimate. Hold is now repaired once more
+  after the limits, and a second ECO round extracts the first round's
+  layout and repairs what remains.
