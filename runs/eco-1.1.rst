@@ -13,10 +13,9 @@ Netlist update
 --------------
 
 The update of the routed database with the plain patched netlist read
-every scan flop as a changed register::
-
-    [INFO ECO-0022] ... 72 come, 0 go, 4750 change their kind ...
-    [INFO ECO-0023] Of 163871 cells 7618 go and 5087 come ...
+every scan flop as a changed register: 72 registers came and 4,750
+changed their kind, and of 163,871 cells 7,618 would have gone and 5,087
+come (the router's messages are quoted in ``tools/README.rst``).
 
 The patched netlist therefore gets release 1.0's scan first
 (``eco/scan_netlist.tcl``). With it the update brought 330 cells, removed
