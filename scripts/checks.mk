@@ -163,12 +163,12 @@ check-stages:
 	@$(layout_given)
 	$(call stage_spread,$(STAGE_TABLE),$(CHECKS_DIR)/stage_spread.txt)
 
-# The knee's ratio stage is pointed at ratio_y, which only carries the luma
-# along, so the knee's spread grows to most of the period.
+# The knee's ratio stage is pointed at gain_y, which only takes the luma
+# from the knee's store, so the knee's spread grows to most of the period.
 check-stages-fails:
 	mkdir -p $(STAGES_DIR)
 	@$(layout_given)
-	sed 's/\tu_knee\.ratio_w\*$$/\tu_knee.ratio_y*/' $(STAGE_TABLE) > $(STAGES_DIR)/regrouped.tsv
+	sed 's/\tu_knee\.ratio_w\*$$/\tu_knee.gain_y*/' $(STAGE_TABLE) > $(STAGES_DIR)/regrouped.tsv
 	! cmp -s $(STAGE_TABLE) $(STAGES_DIR)/regrouped.tsv
 	! ( $(call stage_spread,$(STAGES_DIR)/regrouped.tsv,$(STAGES_DIR)/regrouped.txt) )
 	grep -A8 '^mg_knee' $(STAGES_DIR)/regrouped.txt | grep -q '^ *spread, .* FAIL$$'
