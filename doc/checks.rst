@@ -28,9 +28,15 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   timed with its SPEF (``LAYOUT_SPEF``), earlier stages with parasitics
   estimated from placement.
 * The reset check reads the synthesized netlist (``RESET_NETLIST``).
-* ``make eco-checks`` and ``make eco-checks-fail`` run the same checks on
-  the release 1.1 ECO layout, and ``make eco-check-scan`` and the like one
-  of them (see *The ECO layout* below).
+* ``make check-rtl-equivalence`` compares the RTL with that of release
+  1.1 in simulation, and ``make check-gap-bench`` runs the bench with the
+  bound checkers (*Verification plan*, sections RTL against the previous
+  release and Bound checkers). Each has a ``-fails`` twin.
+* ``make hold-correlation`` measures the hold margins of the flow on the
+  routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
+* The hand-off's own checks, ``check-handoff-lef-pins`` among them, which
+  holds the LEF to release 1.1's pins and outline, run with
+  ``make handoff``.
 
 Database scripts are OpenROAD Tcl and run in the router, which reads the
 flow's databases. Simulations run in the simulator in four states with
@@ -155,8 +161,10 @@ arithmetic stage (the horizontal interpolator, the color matrix) has no
 spread.
 
 The bad input is the stage table with the knee's ratio stage pointed at
-``ratio_y``, which only carries luma. Its worst slack is 7.0 ns, the
-knee's spread grows to 6.5 ns, and the check fails.
+``gain_y``, which only takes the luma from the knee's store. Its worst
+slack is 5.9 ns, the knee's spread grows to 5.7 ns, and the check fails.
+Up to release 1.1 the bad input named ``ratio_y``, which release 2.0's
+RTL no longer has.
 
 Replicated registers
 --------------------
@@ -284,32 +292,41 @@ Neither mode's constraints limit the slew on clock paths
 own. If a limit is added, a check of the slew at every clock tree pin at
 each corner and mode is needed with it.
 
-Figures at placement
---------------------
+Figures
+-------
 
-Measured by ``make checks`` in the closing run (``make signoff`` from a
-clean checkout of commit 8c30ad4), on the final database with its SPEF.
+Measured by ``make checks`` in the closing run of release 2.0 (``make
+signoff`` from a clean checkout of commit ``eae5ac8``), on the final
+database with its SPEF. Release 1.1's figure follows in brackets where it
+differs.
 
 ===============================  ==============================================
 check                            figure
 ===============================  ==============================================
-scan shift                       8 chains (579 x 5, 580 x 2, 695), each seen
-                                 after exactly its length, none inverted (2 to
-                                 40 inverters a chain, all even)
-flops and control outputs        672 of 4,750 flops unknown at the reset's
+scan shift                       8 chains (588 x 3, 589 x 4, 719), each seen
+                                 after exactly its length, none inverted
+                                 [579 x 5, 580, 630, 719]
+flops and control outputs        696 of 4,839 flops unknown at the reset's
 after reset                      assertion, all in the groups without reset,
                                  none after the resets, 8 of 8 outputs known
-idle power                       1.13 mW idle against 34.92 mW work, 3.23%
-flops behind clock gates         4,671 of 4,750 (98.3%), clk_pix 4,002 of
-                                 4,055 and clk_fab 669 of 695
-stage spread                     largest in the proc amp, 1.359 ns, then the
-                                 knee 0.837 and the re-check 0.769 ns
-advance copies                   10, 333 loads as one register
-utilization                      54.01% after placement (floorplan 52.41%,
-                                 final 56.05%)
+idle power                       1.01 mW idle against 30.82 mW work, 3.29%
+                                 [3.23%]
+flops behind clock gates         4,760 of 4,839 (98.4%), clk_pix 4,067 of
+                                 4,120 and clk_fab 693 of 719
+stage spread                     largest in the proc amp, 1.311 ns, then the
+                                 re-check 1.281 and the knee 1.090 ns
+                                 [1.348, 0.769, 0.836]
+advance copies                   10, 98 loads as one register [333]
+utilization                      54.20% after placement (floorplan 52.89%,
+                                 final 55.21%) [54.01%, 56.39%]
 TopMetal2                        nothing in the final DEF or GDS
 SRAM seams                       2 seams, no marker in either zone
 ===============================  ==============================================
+
+The rotating stores and gated sideband leave fewer loads on the advance
+copies (98 against 333), and the store entries and pointers are new flops,
+all behind gates. The knee and the re-check spread further than in release
+1.1 and stay within the limit. We did not look for the cause.
 
 Failure tests
 -------------
@@ -320,14 +337,15 @@ check                        bad input                                        ou
 scan shift                   two flops of chain 2 trade scan inputs           rejected
 flops after reset            no reset on the register bank's commit request   rejected
 idle power                   a work window without video                      rejected
-stage spread                 the knee's ratio stage pointed at ``ratio_y``    rejected
+stage spread                 the knee's ratio stage pointed at ``gain_y``     rejected
 replicated registers         the knee's advance copy without its output       rejected
 utilization and TopMetal2    a TopMetal2 strap in the DEF                     rejected
 SRAM seams                   two SRAMs back to back 0.5 um apart              rejected
 ===========================  ===============================================  ========
 
-All seven were run by ``make checks-fail`` on the closing run's build
-(commit 8c30ad4).
+All seven were run by ``make checks-fail`` on the closing run's build of
+release 2.0 (commit ``eae5ac8``, with the stage spread's bad input as
+fixed after it).
 
 Run times
 ---------
@@ -340,104 +358,15 @@ and 73 s on the routed one, and the six failure tests 26 s and 34 s. The
 seam check took 227 s on the final GDS and its failure test 109 s, with
 one thread a job.
 
-The ECO layout
---------------
+Release 1.1
+-----------
 
-Release 1.1 adds the clip counter to release 1.0's routed layout as an
-ECO. ``make eco-checks`` (in ``eco/checks.mk``) runs every check above in
-a make of its own, with its inputs pointed at the ECO's results:
-
-=======================  ===================================================
-input                    on the ECO layout
-=======================  ===================================================
-database and SPEF        ``6_final.odb`` and ``6_final.spef`` in
-                         ``build/eco/layout/results/ihp-sg13g2/mugwort_gl/base``
-DEF and GDS              ``6_final.def`` and ``6_final.gds`` in the same folder
-seam check               ``build/eco/final.def`` and ``build/eco/final.gds``
-scan chains              ``build/eco/scan/scan_chains.tsv``
-reset netlist            ``build/eco/synth/mugwort_gl.v``, the patched RTL's
-                         synthesis
-testbenches              ``build/eco/src/tests``, a copy of ``tests/`` with
-                         ``eco/checks_tests.patch`` applied
-results                  ``build/eco/checks``
-=======================  ===================================================
-
-No ECO result is a prerequisite of these targets, so they never rebuild
-the ECO or release 1.0's flow. A missing result stops them, and
-``make eco-final`` builds it.
-
-The limits are those of release 1.0. Four expectations change with the
-ECO, and each is taken from the ECO's own data:
-
-* The chain lengths come from the ECO's scan record. It adds the 50 new
-  flops of ``u_flow`` to chain 3 (580 to 630) and the 24 of ``u_regs`` to
-  chain 7 (695 to 719). The record has no clock column, which the trace
-  never read, so ``scripts/scan_netlist.tcl`` takes the record with or
-  without it.
-* ``u_flow.snap_clip`` is part of the counter snapshot, which clears
-  synchronously, so it has no asynchronous reset, as ``snap_knee`` and
-  ``snap_recheck`` have none. ``eco/checks_tests.patch`` adds it to the
-  reset bench's groups without reset (12 groups). With the bench
-  unpatched, the patched netlist fails on exactly those 24 flops, unknown
-  at the assertion, and passes everything else.
-* The clip flags are decoded from the output unit's advance and counted
-  in ``u_flow``, as the corrected-pixel pulses of the knee and the
-  re-check are. The output unit's advance copy therefore reaches
-  ``u_flow`` as well, which ``ADVANCE_REACH`` allows for the ECO only.
-  Without it, that copy fails and every other copy passes.
-* Utilization is held to 54% +- 1% on release 1.0's placed database,
-  which the ECO did not change. The table lists release 1.0's floorplan,
-  placement, clock tree and route, then the ECO's final database.
-
-Measured by ``make eco-checks`` on the ECO layout built from commit
-cc93150. The closing run of release 1.1 (commit 03c205c, whose ECO DEF is
-byte-identical) gave the same figures:
-
-===============================  ==============================================
-check                            figure
-===============================  ==============================================
-scan shift                       8 chains (579 x 5, 580, 630, 719), each seen
-                                 after exactly its length, none inverted (the
-                                 same 2 to 40 inverters a chain)
-flops and control outputs        696 of 4,824 flops unknown at the reset's
-after reset                      assertion, all in the groups without reset,
-                                 none after the resets, 8 of 8 outputs known
-idle power                       1.13 mW idle against 35.04 mW work, 3.23%
-flops behind clock gates         4,745 of 4,824 (98.4%), clk_pix 4,052 of
-                                 4,105 and clk_fab 693 of 719
-stage spread                     largest in the proc amp, 1.348 ns, then the
-                                 knee 0.836 and the re-check 0.769 ns
-advance copies                   10, 333 loads as one register
-utilization                      54.01% after placement (release 1.0), ECO
-                                 final 56.39% with 57,795 cells
-TopMetal2                        nothing in the ECO's DEF or GDS
-SRAM seams                       2 seams, no marker in either zone
-===============================  ==============================================
-
-Every new flop is behind a clock gate, so the gated share rises from
-98.34% to 98.36%. The proc amp's spread moves from 1.359 to 1.348 ns,
-since the slack of its Cb products fell by 7 ps and that of its Cr
-products rose by 5 ps.
-
-``make eco-checks-fail`` on the same layout rejected all seven bad
-inputs, much as on release 1.0. Chain 2 is seen after 379 cycles instead
-of 579, and the commit request is the one flop unknown at the assertion
-outside the groups without reset (697 of 4,824 unknown). The work window
-without video gives 102.2%, the knee's spread grows to 6.52 ns, the
-knee's advance copy shows no loads, and the strap is counted in the DEF. The seam test builds its own pair and does not read
-the layout. A swap of two new flops in chain 3 (positions 1 and 100) and
-two in chain 7 (662 and 718), made by hand, was also rejected, with the
-chains seen after 531 and 663 cycles. With three threads,
-``make eco-checks`` took 5.7 minutes and ``make eco-checks-fail`` 2.8,
-most of it in the seam check and the power simulations.
-
-Not covered on the ECO layout:
-
-* The power picture never clips at the output, so the clip counter does
-  not switch in the work window. Its power is missing from the work
-  figure, which makes the ratio slightly pessimistic.
-* The seam check reads the ECO's GDS, but its failure test builds the
-  same pair of SRAM cells as for release 1.0.
+Release 1.1 was an ECO on release 1.0's layout, and its commit
+(``03c205c``) held ``make eco-checks``, which ran these checks on the ECO
+layout. Two of its allowances are now the checks' own: ``u_flow.snap_clip``
+is in the reset bench's groups without reset, and the output unit's
+advance copy may reach the flow unit (``ADVANCE_REACH``), because the clip
+flags are decoded from it and counted there.
 
 Not covered
 -----------

@@ -11,14 +11,13 @@ and fast corners, the final netlist, a SPEF for each of the two corners and
 both SDC files (see *Hand-off views*).
 
 The tables of pins, straps, scan chains and pin antenna state are from the
-layout of commit 8c30ad4. They were printed by ``make integration-tables``
+layout of release 2.0. They were printed by ``make integration-tables``
 (``scripts/integration_tables.py``), which reads the final DEF and the scan
 chain list, and they change with every new layout. Positions are in block
-coordinates, with the origin at the south-west corner. Release 1.1 is an
-ECO on that layout: its pins, straps and pin antenna figures are the same
-(its hand-off LEF equals release 1.0's), and only the scan chains differ.
-Its chain 3 holds 630 flops and its chain 7 719; the table below gives
-release 1.0's lengths. The picture is of release 1.1.
+coordinates, with the origin at the south-west corner. Release 2.0 keeps
+release 1.1's pins, pin shapes, straps and outline, which were release
+1.0's. Its scan chains and the antenna figures at the pins are its own.
+The picture is of release 2.0.
 
 .. image:: layout.png
    :width: 1000
@@ -86,9 +85,9 @@ VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
 its 26 straps, 208 points a net. The points are listed under ``[power]`` in
 ``signoff/mugwort_gl.toml`` and are written from the routed DEF by
 ``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
-supplies at those points, the static drop was 0.068% on VDD and 0.054% on
-VSS against 3%, at 38.7 mW on the workload (typical corner), so nearly all
-of the budget is left to the chip grid. A grid that crosses every strap of
+supplies at those points, the static drop was 0.051% on VDD and 0.046% on
+VSS against 3%, at 34.05 mW on the workload (typical corner), so nearly
+all of the budget is left to the chip grid. A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
 the feed points but keep their spacing. A coarser grid should be analysed
@@ -180,9 +179,12 @@ edge.
 Hand-off views
 --------------
 
-The views of release 1.0 were built by ``make handoff`` from a clean build
-of commit 8c30ad4, release 1.0, and checked as recorded in
-``runs/handoff-views.rst``.
+The views of release 2.0 were built by ``make handoff`` in the closing
+run of release 2.0 and checked as recorded in ``runs/handoff-views.rst``.
+Their LEF has release 1.1's pins, pin shapes and outline
+(``check-handoff-lef-pins``). Its obstructions and the antenna figures of
+353 of the 383 pins follow the new layout, so the chip's antenna check must
+read them from this LEF.
 
 ========================  ==================================================
 file                      contents
@@ -207,10 +209,11 @@ corner and 0.88 at the fast corner (``*C_UNIT``). Resistance is nominal at
 both. Each Liberty view was written from the SPEF of its corner, with the
 functional constraints and no port drivers.
 
-The Liberty views use the PDK's standard-cell libraries (revision 0.1.4).
-Sign-off timed the block with the stock flow platform's copies (revision
-0.1.3), against which the views are pessimistic at every port, by up to
-0.46 ns of input setup and 0.14 ns of clock-to-output at the slow corner.
+The Liberty views, like every timing of the hand-off, use the flow
+platform's standard-cell and SRAM libraries (revision 0.1.3), which
+sign-off reads, so the views agree with the block's own timing to a few
+picoseconds. The flow's repairs read the PDK's copies (revision 0.1.4),
+which on release 1.1 timed the ports up to 0.11 ns more pessimistically.
 The views' clock-to-output arcs leave out the block's 5% derates, so the
 chip must time them with its own derates.
 
@@ -249,14 +252,14 @@ joins chains of the two clocks needs a lockup latch between them.
 =====  =======  =====  ==========  ===========
 chain  clock    flops  input       output
 =====  =======  =====  ==========  ===========
-0      clk_pix  579    scan_in[0]  scan_out[0]
-1      clk_pix  579    scan_in[1]  scan_out[1]
-2      clk_pix  579    scan_in[2]  scan_out[2]
-3      clk_pix  580    scan_in[3]  scan_out[3]
-4      clk_pix  579    scan_in[4]  scan_out[4]
-5      clk_pix  579    scan_in[5]  scan_out[5]
-6      clk_pix  580    scan_in[6]  scan_out[6]
-7      clk_fab  695    scan_in[7]  scan_out[7]
+0      clk_pix  588    scan_in[0]  scan_out[0]
+1      clk_pix  589    scan_in[1]  scan_out[1]
+2      clk_pix  588    scan_in[2]  scan_out[2]
+3      clk_pix  589    scan_in[3]  scan_out[3]
+4      clk_pix  588    scan_in[4]  scan_out[4]
+5      clk_pix  589    scan_in[5]  scan_out[5]
+6      clk_pix  589    scan_in[6]  scan_out[6]
+7      clk_fab  719    scan_in[7]  scan_out[7]
 =====  =======  =====  ==========  ===========
 
 The project's scan check shifts each chain through in simulation and
@@ -285,7 +288,7 @@ pins                      count  ports
 ========================  =====  =============================================
 input, gates only         229    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-output, one driving cell  132    116 sg13g2_buf, 16 sg13g2_dlygate4sd
+output, one driving cell  132    110 sg13g2_buf, 22 sg13g2_dlygate4sd
 ========================  =====  =============================================
 
 No input pin has a diode, because every port buffer stands at its pin and

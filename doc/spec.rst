@@ -618,7 +618,9 @@ ECO hold               0.03 ns     the ECO works on the extracted layout
 Each repair of slew and capacitance comes after the timing repair of its
 stage (global route and ECO), because buffers of the timing repair can
 drive more than their limit. In the ECO, hold is repaired once more after
-the limits, because a driver sized up for slew speeds up its padded path.
+the limits, because a driver sized up for slew speeds up its padded path,
+and a second round extracts the first round's layout and repairs what the
+nets that it routed again left.
 The hold margins come from every endpoint's hold slack on a routed layout
 of release 2.0's flow, from the placement estimate and from the kit's
 extraction (``make hold-correlation``). The ECO places only new and resized cells,
@@ -638,12 +640,15 @@ Revisions
 
 Release 2.0 keeps release 1.1's function, register map (``ID``
 0x4D474C02 included), latency, ports, pins and outline, and lowers the
-workload power. The rotating stores and sideband gates above replace
-about 440 register loads per cycle. The flow builds the clock tree with
-leaf clusters up to 120 um across and a slew aim of 0.16 ns at the slow
-corner, places at a density of 0.7, and pads scan links for hold to
-0.07 ns. The flow places every pin from release 1.1's layout. The scan
-chains are stitched again and come out balanced.
+workload power from 38.83 mW to at most 34.9 mW. The rotating stores and
+sideband gates above replace about 440 register loads per cycle, for 15
+more flops (the stores' pointers, 4,839 in all) and 25 more clock gates.
+The flow builds the clock tree with leaf clusters up to 120 um across and
+a slew aim of 0.16 ns at the slow corner, places at a density of 0.7,
+gives spare setup slack to power, pads scan links for hold to 0.07 ns, and
+runs the ECO twice. It places every pin from release 1.1's layout. The
+scan chains are stitched again: chains 0 to 6 hold 588 or 589 flops and
+chain 7 719.
 
 
 Release 1.1 adds the clip counter. ``mg_output`` flags each clipped

@@ -273,3 +273,57 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 56.4% of 1968.48 x 1406.16 um
      - ``release-1.1.rst``
+   * - b20-base
+     - release 1.0's flow on release 1.1's merged sources (commit
+       ``0d4b2b5``), whole layout, sign-off ``power``, ``slack``,
+       ``clocks``: 39.83 mW
+     - +0.653
+     - 0
+     - +0.134
+     - not recorded
+     - not run
+     - not recorded
+     - ``power-2.0.rst``
+   * - power-trials
+     - 14 whole layouts (d120 to r4) of clock tree, hold margin, density,
+       RTL and repair settings, each judged by sign-off ``power`` and
+       ``slack``: 39.83 to 34.05 mW
+     - +0.457 to +0.771
+     - 0
+     - -0.032 to +0.125
+     - not recorded
+     - not run
+     - 54% placed
+     - ``power-2.0.rst``
+   * - f8
+     - release 2.0's settings at 8 threads, sign-off ``power``, ``slack``,
+       ``clocks``, ``electrical``, ``frozen``, project checks and hand-off:
+       34.05 mW, all passed but the replicated-register check (output
+       unit's advance copy)
+     - +0.457
+     - 0
+     - +0.109
+     - not recorded
+     - not run
+     - 55.2% of 1968.48 x 1406.16 um
+     - ``power-2.0.rst``
+   * - signoff-7
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``eae5ac8``: SIGNOFF PASS (30 passed, lock judged, power 34.05 mW),
+       project checks and hand-off checks pass, DEF equal to f8's
+     - +0.457
+     - 0
+     - +0.109
+     - 0 over real capacity
+     - 0
+     - 55.2% of 1968.48 x 1406.16 um
+     - ``release-2.0.rst``
+   * - release-2.0
+     - ``signoff run --release`` on signoff-7's build
+     - +0.457
+     - 0
+     - +0.109
+     - 0 over real capacity
+     - 0
+     - 55.2% of 1968.48 x 1406.16 um
+     - ``release-2.0.rst``

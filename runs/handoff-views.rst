@@ -310,12 +310,73 @@ The new flops hang on leaf buffers of their own beside the old leaves, so
 the latest pixel-clock register arrives 0.096 ns later than in release 1.0
 (2.104 against 2.008 ns).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout with release 1.1's pins and outline. Its set
+comes from the closing run of commit ``eae5ac8`` (``make signoff`` runs
+``make handoff``), whose final DEF is byte-identical to that of the trial
+layout ``build/x_f8`` on which the tables below were printed with
+``make handoff-table clocks-routed``. Two things changed in the hand-off:
+
+* Every timing of the hand-off (the views, the SDC comparison, the view
+  table and the clock report) reads the flow platform's Liberty, which
+  sign-off reads, in place of the PDK's. View and block now agree within
+  6 ps at every port.
+* ``check-handoff-lef-pins`` holds the LEF to release 1.1's
+  (``signoff/release-1.1.lef``): the outline and every pin's direction,
+  use and shapes are equal. It lists the pin figures that follow the
+  layout: 353 of the 383 pins have other antenna figures, and the
+  obstructions are the new layout's (162 rectangles, as before). A copy
+  with ``vout_valid`` moved one pitch fails it
+  (``check-handoff-lef-pins-fails``).
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_c_field_start``  1.844      1.844       0.743      0.743
+    video in   hold                    ``vin_c_data[0]``      0.883      0.883       0.380      0.380
+    video in   clock to output, late   ``vin_c_ready``        3.374      3.373       1.324      1.324
+    video in   clock to output, early  ``vin_y_ready``        2.621      2.622       1.034      1.035
+    video out  clock to output, late   ``vout_data[18]``      3.037      3.036       1.180      1.180
+    video out  clock to output, early  ``vout_data[17]``      2.414      2.414       0.961      0.961
+    AHB-Lite   setup                   ``ahb_hwdata[2]``      2.631      2.631       0.900      0.900
+    AHB-Lite   hold                    ``ahb_haddr[4]``       0.351      0.351       0.210      0.210
+    AHB-Lite   clock to output, late   ``ahb_hrdata[22]``     7.756      7.750       2.836      2.835
+    AHB-Lite   clock to output, early  ``ahb_hresp``          1.785      1.785       0.723      0.723
+    BIST       setup                   ``bist_select[4]``     2.474      2.474       0.683      0.683
+    BIST       hold                    ``bist_mask[16]``      1.026      1.026       0.400      0.400
+    BIST       clock to output, late   ``bist_data_out[2]``   4.056      4.056       1.488      1.487
+    BIST       clock to output, early  ``bist_data_out[34]``  2.472      2.472       0.972      0.972
+    scan       setup                   ``scan_in[7]``         -0.256     -0.256      -0.149     -0.149
+    scan       hold                    ``scan_in[0]``         0.912      0.912       0.418      0.418
+    scan       clock to output, late   ``scan_out[6]``        3.232      3.232       1.278      1.278
+    scan       clock to output, early  ``scan_out[7]``        1.990      1.990       0.795      0.795
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+Clock arrival in mode ``func`` at the slow corner::
+
+    clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
+    clk_pix  registers   4120     1.585     1.776     1.892     0.307     151.8
+    clk_pix  macros         5     1.677     1.695     1.702     0.024     109.1
+    clk_pix  all         4125     1.585     1.776     1.892     0.307     151.8
+    clk_fab  registers    719     1.135     1.185     1.219     0.084     114.8
+    clk_fab  all          719     1.135     1.185     1.219     0.084     114.8
+
+At the typical corner sign-off reads 97 ps of clock slew at the registers
+against 59 ps in release 1.0 (limit 150 ps), because the tree aims at a
+slower edge for power (``runs/power-2.0.rst``). The AHB read data leaves
+at 7.756 ns at the slow corner against a budget of 9.167 ns.
+
 Not checked
 -----------
 
-* The views, the view table and the clock report use the PDK's
-  standard-cell Liberty, not the copies that sign-off reads. The views are
-  pessimistic against sign-off at every port (see *Timing views*).
+* Up to release 1.1 the views, the view table and the clock report used
+  the PDK's standard-cell Liberty, not the copies that sign-off reads, and
+  the views were pessimistic against sign-off at every port (see *Timing
+  views*). Release 2.0's use sign-off's.
 * The hand-off SDC was timed only in OpenSTA. Its pin names hold
   brackets, which a timer that reads them as a pattern would not match.
 * The corner SPEF files differ from the nominal extraction only in their

@@ -312,3 +312,93 @@ Second ECO round
   then timed the new net on an estimate. Hold is now repaired once more
   after the limits, and a second ECO round extracts the first round's
   layout and repairs what remains.
+
+Result
+------
+
+Release 2.0 against release 1.1, both from their closing runs (``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout, commit ``03c205c``
+for release 1.1 and commit ``eae5ac8`` for release 2.0), summed by
+``scripts/power_breakdown.py``. The trial layout ``r4`` and its run at 8
+threads with the second ECO round (``f8``) gave the same power, and
+``f8``'s DEF equals the closing run's. Idle ratio and gated share are
+from ``make checks`` in the same runs.
+
+Sign-off figures, mW:
+
+=====================  ===========  ===========  ========
+figure                 release 1.1  release 2.0  change
+=====================  ===========  ===========  ========
+power                  38.827       34.053       -12.3%
+internal               25.780       21.861       -15.2%
+switching              13.035       12.180       -6.6%
+leakage                0.013        0.012
+clock network          8.015        6.161        -23.1%
+sequential             16.639       14.680       -11.8%
+combinational          13.250       12.289       -7.3%
+SRAMs                  0.923        0.923
+=====================  ===========  ===========  ========
+
+By cell class, cells and mW:
+
+========  ===========  ===========  =========  =========
+class     cells, 1.1   cells, 2.0   mW, 1.1    mW, 2.0
+========  ===========  ===========  =========  =========
+flops     4,824        4,839        16.639     14.680
+clock     1,835        1,372        8.015      6.161
+logic     39,410       40,329       11.037     10.814
+hold      4,090        1,734        0.859      0.332
+repair    6,081        5,148        1.239      1.023
+ports     412          448          0.115      0.119
+SRAMs     5            5            0.923      0.923
+========  ===========  ===========  =========  =========
+
+By unit, mW:
+
+=============  =======  =======
+unit           1.1      2.0
+=============  =======  =======
+u_recheck      10.119   8.401
+u_knee         6.921    6.194
+u_decimate     6.482    5.505
+u_line_store   5.072    4.597
+u_hinterp      2.725    2.321
+u_vinterp      1.675    1.866
+u_rgb_to_ycc   1.469    1.383
+u_procamp      1.261    1.059
+u_ycc_to_rgb   1.053    0.951
+u_flow         1.053    0.824
+u_regs         0.607    0.510
+u_output       0.375    0.428
+=============  =======  =======
+
+The logic of a unit counts by the nearest register, so units whose cells
+sit closer together in the denser placement (the vertical interpolator,
+the output stage) take some logic of their neighbours.
+
+Timing, clocks and gating:
+
+===================================  ===========  ===========
+figure                               release 1.1  release 2.0
+===================================  ===========  ===========
+setup, slow corner (ns)              +0.552       +0.457
+hold, fast corner (ns)               +0.138       +0.109
+hold, slow corner (ns)               +0.286       +0.340
+clock slew at registers, typ (ps)    127          97
+clock skew at registers (ns)         0.319        0.293
+port skew (ns)                       0.187        0.182
+idle power / work power              3.23%        3.29%
+flops behind clock gates             98.36%       98.37%
+placed cells                         57,795       55,007
+utilization, final                   56.39%       55.21%
+static IR drop, worst rail           0.069%       0.051%
+===================================  ===========  ===========
+
+Release 1.0 had 59 ps of clock slew at the typical corner and 0.131 ns of
+port skew. Release 2.0's tree aims at a slower edge for power (see Clock
+network), which gives 97 ps. Port skew is lower than release 1.1's ECO
+tree, which had hung leaf buffers at the ends of the trunks, and higher
+than release 1.0's. Both are well inside their limits (150 ps and
+0.5 ns). At the slow corner the clock report reads 151.8 ps of slew at the
+registers, against 209.1 ps for release 1.1 with the PDK's Liberty
+(``runs/handoff-views.rst``).

@@ -4,20 +4,20 @@ mugwort_gl,bench_idle_end_ns,344748
 mugwort_gl,bench_idle_start_ns,178077
 mugwort_gl,bench_latency_cycles,42
 mugwort_gl,bench_pixels_per_cycle,0.9981
-mugwort_gl,cell_area_um2,800822
+mugwort_gl,cell_area_um2,777630
 mugwort_gl,core_area_um2,2.768e+06
 mugwort_gl,die_area_um2,2.84145e+06
-mugwort_gl,excepted_endpoints,2984
+mugwort_gl,excepted_endpoints,3080
 mugwort_gl,exceptions,20
-mugwort_gl,hold_slack_ns,0.139034
+mugwort_gl,hold_slack_ns,0.109265
 mugwort_gl,latency_spread_cycles,0
 mugwort_gl,max_delays_ns,65
 mugwort_gl,period_ns,8.333
-mugwort_gl,power_mw,38.7209
-mugwort_gl,setup_slack_ns,0.557534
-mugwort_gl,synth_cells,46817
-mugwort_gl,timed_endpoints,28699
-mugwort_gl,wire_length_um,2.71794e+06
+mugwort_gl,power_mw,34.0528
+mugwort_gl,setup_slack_ns,0.457192
+mugwort_gl,synth_cells,47521
+mugwort_gl,timed_endpoints,29260
+mugwort_gl,wire_length_um,2.67e+06
 mugwort_gl_eco,bench_cycles,92333
 mugwort_gl_eco,bench_idle_end_ns,344748
 mugwort_gl_eco,bench_idle_start_ns,178077
