@@ -28,7 +28,10 @@ read_rtl -top mugwort_gl -parameter DECIM_TAPS=$decim_taps {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# At 6.734 ns the default effort left the deep arithmetic stages up to
+# 0.9 ns short after placement; high effort took them to 0.4 ns for 1.5%
+# more area.
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/mugwort_gl.v
 write_register_record $out_dir/registers.tsv
 
