@@ -69,6 +69,11 @@ set_input_delay {*}$pixel_clock -max 3.3 $pixel_other_in
 set_input_delay {*}$pixel_clock -min 0.0 $pixel_other_in
 set_output_delay {*}$pixel_clock -max 4.2 $pixel_scan_out
 set_output_delay {*}$pixel_clock -min 0.0 $pixel_scan_out
+# rst_pix_n also pulls the readies and vout_valid low at once, through an
+# AND gate at each port. Their flops are held clear by the synchronized reset
+# whenever rst_pix_n rises (asserted by the counter probes), so this path only
+# carries the asynchronous assertion and has no cycle to meet.
+set_false_path -setup -from [get_ports rst_pix_n] -to [get_ports {vin_y_ready vin_c_ready vout_valid}]
 set_input_delay {*}$fabric_clock -max 3.3 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_clock -max 4.2 [get_ports {scan_out[7]}]

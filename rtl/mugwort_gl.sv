@@ -73,6 +73,19 @@ module mugwort_gl #(
 
   assign gate_test_pix = scan_en | !rst_pix_sync_n;
 
+  // HANDSHAKE OUTPUTS IN RESET
+  // The readies and vout_valid follow rst_pix_n low in the same instant,
+  // not only once the synchronizer's clear has reached their flops. Their
+  // flops are still held clear when rst_pix_n rises, so the input only ever
+  // pulls these outputs low.
+  logic luma_ready;
+  logic chroma_ready;
+  logic output_valid;
+
+  assign vin_y_ready = luma_ready & rst_pix_n;
+  assign vin_c_ready = chroma_ready & rst_pix_n;
+  assign vout_valid = output_valid & rst_pix_n;
+
   // CROSSING SIGNALS
   mg_pkg::coeff_set_t staged;
   logic        commit_req;
@@ -116,7 +129,7 @@ module mugwort_gl #(
     .scan_en             (gate_test_pix),
     .rst_fab_n           (rst_fab_n),
     .vin_y_valid         (vin_y_valid),
-    .vin_y_ready         (vin_y_ready),
+    .vin_y_ready         (luma_ready),
     .vin_y_data          (vin_y_data),
     .vin_y_line_start    (vin_y_line_start),
     .vin_y_field_start   (vin_y_field_start),
@@ -270,7 +283,7 @@ module mugwort_gl #(
     .scan_en(gate_test_pix),
     .scan_mode(scan_mode),
     .vin_c_valid(vin_c_valid),
-    .vin_c_ready(vin_c_ready),
+    .vin_c_ready(chroma_ready),
     .vin_c_data(vin_c_data),
     .vin_c_line_start(vin_c_line_start),
     .vin_c_field_start(vin_c_field_start),
@@ -543,7 +556,7 @@ module mugwort_gl #(
     .in_field         (final_field),
     .in_y             (final_y),
     .in_c             (final_c),
-    .vout_valid       (vout_valid),
+    .vout_valid       (output_valid),
     .vout_data        (vout_data),
     .vout_line_start  (vout_line_start),
     .vout_field_start (vout_field_start),

@@ -227,7 +227,11 @@ endmodule
 
 module mg_gate_rules (
   input wire clk_pix,
+  input wire rst_pix_n,
   input wire vin_c_ready,
+  input wire luma_ready,
+  input wire chroma_ready,
+  input wire output_valid,
   input wire bist_en,
   input wire scan_mode
 );
@@ -244,6 +248,7 @@ module mg_gate_rules (
   bit held_reported = 1'b0;
   logic ready_before = 1'b1;
   bit quiet_before = 1'b0;
+  bit released = 1'b0;
 
   initial begin
     enabled = $test$plusargs("counter_probes");
@@ -297,6 +302,18 @@ module mg_gate_rules (
     end
     ready_before = vin_c_ready;
     quiet_before = quiet;
+  end
+
+  // RESET RELEASE
+  // rst_pix_n reaches the readies and vout_valid through an AND gate whose
+  // path is false for setup. That holds only while their flops are clear
+  // whenever rst_pix_n rises.
+  always @(posedge rst_pix_n) if (enabled) begin
+    if (luma_ready !== 1'b0 || chroma_ready !== 1'b0 || output_valid !== 1'b0)
+      $error("counter probe: a ready or vout_valid flop is not clear as rst_pix_n rises (%b%b%b)",
+             luma_ready, chroma_ready, output_valid);
+    else if (!released) $display("counter probes: the readies and vout_valid were clear at a pixel reset release");
+    released = 1'b1;
   end
 
 endmodule

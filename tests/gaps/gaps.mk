@@ -35,7 +35,7 @@ check-gap-bench:
 # message. The locked bench alone passes clip_late, reset_sync,
 # reset_fab_sync, snapshot_clear, held_write and window_open.
 GAP_BAD := $(GAP_DIR)/bad
-GAP_FAULTS := clip_late last_chroma early_clear reset_sync reset_fab_sync snapshot_clear held_write window_open
+GAP_FAULTS := clip_late last_chroma early_clear reset_sync reset_fab_sync snapshot_clear held_write window_open ready_reset
 
 # CLIP_COUNT loaded one fabric cycle after the other counters
 GAP_FILE_clip_late := mg_regs.sv
@@ -86,6 +86,13 @@ GAP_FILE_window_open := mg_decimate.sv
 GAP_EDIT_window_open := -e 's/assign window_enable = advance & (in_valid | (|ahead_valid) | center_valid);/assign window_enable = advance \& (1'"'"'b1 | center_valid);/'
 GAP_RUNS_window_open := idle
 GAP_MESSAGE_window_open := counter probe: the decimation window was clocked
+
+# vin_y_ready's flop set by the pixel reset, which the AND gate with
+# rst_pix_n hides at the port until the release
+GAP_FILE_ready_reset := mg_flow.sv
+GAP_EDIT_ready_reset := -e "0,/vin_y_ready <= 1'b0;/s//vin_y_ready <= 1'b1;/"
+GAP_RUNS_ready_reset := reset_pix
+GAP_MESSAGE_ready_reset := counter probe: a ready or vout_valid flop is not clear
 
 # $(1) fault
 define gap_fault
