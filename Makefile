@@ -6,7 +6,7 @@ DECIM_TAPS ?= 11
 include tools/flow.mk
 
 TOP := mugwort_gl
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_148.json"))["files"]))')
 SDC_FUNC := constraints/mugwort_gl_func.sdc
 SDC_SHIFT := constraints/mugwort_gl_shift.sdc
 
@@ -70,7 +70,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/frozen_pins.tcl signoff/release-1.1.def \
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/frozen_pins.tcl signoff/release-2.0.def \
     flow/scan_stitch.tcl flow/scan_trace.tcl \
     flow/write_drivers.tcl flow/port_buffers.tcl flow/pre_resize.tcl
 	$(ORFS) do-place
@@ -185,7 +185,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -217,7 +217,7 @@ clean-flow:
 
 # SIMULATION, BENCH AND SIGN-OFF
 
-SIGNOFF_CONFIG := signoff/mugwort_gl.toml
+SIGNOFF_CONFIG := signoff/mugwort_gl_148.toml
 BENCH_DIR := build/signoff_bench
 
 .PHONY: bench mutants early ci ci-bench

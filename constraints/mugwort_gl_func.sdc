@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_pix -period 8.333 [get_ports clk_pix]
+create_clock -name clk_pix -period 6.734 [get_ports clk_pix]
 create_clock -name clk_fab -period 16.667 [get_ports clk_fab]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_fab]
@@ -88,7 +88,7 @@ set fabric_sync_first [get_pins u_regs.u_sync_*.first_stage*/D]
 # The staged coefficient set is held while the commit request passes a
 # two-flop synchronizer, so its copy into the active registers needs only a
 # bound of one pixel period on the data skew.
-set_max_delay 8.333 -ignore_clock_latency -from $staged -to [get_clocks clk_pix]
+set_max_delay 6.734 -ignore_clock_latency -from $staged -to [get_clocks clk_pix]
 # The staged set does not change while it is copied, so hold is not checked.
 set_false_path -hold -from $staged -to [get_clocks clk_pix]
 
@@ -106,6 +106,6 @@ set_max_delay 16.667 -ignore_clock_latency -from [get_clocks clk_fab] -to $pixel
 # A first synchronizer stage samples asynchronously, so hold does not apply.
 set_false_path -hold -from [get_clocks clk_fab] -to $pixel_sync_first
 # The same bound of one source period holds into the fabric side.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pix] -to $fabric_sync_first
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks clk_pix] -to $fabric_sync_first
 # A first synchronizer stage samples asynchronously, so hold does not apply.
 set_false_path -hold -from [get_clocks clk_pix] -to $fabric_sync_first

@@ -70,8 +70,9 @@ export PLACE_DENSITY = 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
-# Release 2.0 replaces release 1.1 on the chip: its pins are release 1.1's.
-export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-1.1.def
+# Release 3.0 replaces release 2.0 on the chip: its pins are release 2.0's,
+# which are release 1.1's.
+export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-2.0.def
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export SCAN_CHAINS_PIXEL = 7

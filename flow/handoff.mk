@@ -38,9 +38,9 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _f
 HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef check-handoff-lef-pins
 HANDOFF_FAILS := $(addsuffix -fails,$(HANDOFF_CHECKS) check-handoff-lef-same check-handoff-spef)
 
-# The layout replaces release 1.1 on the chip, whose pins and outline it
+# The layout replaces release 2.0 on the chip, whose pins and outline it
 # must keep.
-REFERENCE_PINS_LEF ?= signoff/release-1.1.lef
+REFERENCE_PINS_LEF ?= signoff/release-2.0.lef
 
 # A later release whose LEF must not change names the earlier LEF.
 ifdef REFERENCE_LEF

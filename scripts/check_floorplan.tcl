@@ -24,7 +24,7 @@ proc setting {name} {
   return [dict get $::settings $name]
 }
 
-set limits [open $project/signoff/mugwort_gl.limits.toml]
+set limits [open $project/signoff/mugwort_gl_148.limits.toml]
 set limits_text [read $limits]
 close $limits
 if {![regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits_text -> top_layer]} {

@@ -1,96 +1,0 @@
-{
-  "top": "mugwort_gl",
-  "files": [
-    "rtl/mg_pkg.sv",
-    "rtl/mg_clock_gate.sv",
-    "rtl/mg_sync.sv",
-    "rtl/mg_reset_sync.sv",
-    "rtl/mg_flow.sv",
-    "rtl/mg_sram.sv",
-    "rtl/mg_line_store.sv",
-    "rtl/mg_vinterp.sv",
-    "rtl/mg_procamp.sv",
-    "rtl/mg_hinterp.sv",
-    "rtl/mg_ycc_to_rgb.sv",
-    "rtl/mg_reciprocal.sv",
-    "rtl/mg_knee.sv",
-    "rtl/mg_rgb_to_ycc.sv",
-    "rtl/mg_decimate.sv",
-    "rtl/mg_recheck.sv",
-    "rtl/mg_output.sv",
-    "rtl/mg_regs.sv",
-    "rtl/mugwort_gl.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_pix",
-      "period_ns": 8.333,
-      "target_ns": 8.333
-    },
-    {
-      "port": "clk_fab",
-      "period_ns": 16.667,
-      "target_ns": 16.667
-    }
-  ],
-  "reset": {
-    "port": "rst_pix_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_fab_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mugwort_gl_tb",
-    "files": [
-      "model/mg_model_pkg.sv",
-      "tb/mg_tb_pkg.sv",
-      "tb/mugwort_gl_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 12,
-    "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=formats",
-      "+test=gamut",
-      "+test=gaps",
-      "+test=chroma_timing",
-      "+test=commit",
-      "+test=reset_pix",
-      "+test=reset_fab",
-      "+test=reset_both",
-      "+test=bist",
-      "+test=random +seed=1"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/mg_model_pkg.sv",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/mugwort_gl_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "die_area_um2",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
