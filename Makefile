@@ -247,6 +247,7 @@ ci: ci-bench ci-flow early
 include scripts/checks.mk
 include tests/equivalence/equivalence.mk
 include tests/gaps/gaps.mk
+include tests/transfer/transfer.mk
 include scripts/seams.mk
 include tools/proofs.mk
 

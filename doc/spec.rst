@@ -354,9 +354,61 @@ The luma side has three states.
   every sample of the field. There is no cycle to spare: one more register
   on the flag path would need a drain one cycle longer.
 
-So a field-start pixel waits, at most about 100 cycles after the last
-pixel of the field, for the pipeline to drain and the counter transfer to
-finish. The wait falls in vertical blanking.
+So a field-start pixel waits for the pipeline to drain and the counter
+transfer to finish. The wait falls in vertical blanking.
+
+Wait at a field start
+~~~~~~~~~~~~~~~~~~~~~
+
+When fields follow each other back to back, the field-start pixel waits
+for the drain and for the whole four-phase counter handshake. We count the
+wait in ``clk_pix`` cycles from the edge that takes the last pixel of a
+field to the edge that takes the field-start pixel of the next. The reader
+offers that pixel from the first cycle, so ``vin_y_ready`` is low for one
+cycle less. The wait is made of:
+
+* the drain of ``L`` cycles, at whose end ``count_req`` rises,
+* the round trip of the rising request, which waits for a ``clk_fab``
+  edge, takes two ``clk_fab`` cycles through the synchronizer to
+  ``count_ack``, waits for a ``clk_pix`` edge and takes two ``clk_pix``
+  cycles until ``count_req`` falls,
+* the same round trip for the falling request, whose two ``clk_pix``
+  cycles bring ``count_ack_sync`` low and then ``vin_y_ready`` high,
+* the cycle in which the field-start pixel is taken.
+
+A synchronizer samples a change at the first edge of its own clock after
+it. The four waits for an edge of the other clock therefore depend on the
+relative phase of the two clocks, and we take the bounds below over every
+phase. The two round trips cannot both take their longest, so the whole
+wait is less than the sum of the parts.
+
+=============================  ==========  ===========
+part (``clk_pix`` cycles)      120 MHz     148.5 MHz
+=============================  ==========  ===========
+drain (``L`` at 11 taps)       42          42
+round trip of the rise         7 to 9      7 to 10
+round trip of the fall         7 to 9      7 to 10
+field-start pixel taken        1           1
+whole wait                     57 to 60    58 to 63
+allowance (``L`` + 24)         66          66
+margin                         6           3
+=============================  ==========  ===========
+
+At 120 MHz the clocks are close to 2 to 1. The wait is then 58 or 59
+cycles, and 57 or 60 only when an edge of one clock falls within a few
+picoseconds of an edge of the other. A synchronizer that resolves such a
+change early can shorten the wait to 55 cycles, which is still far past
+the drain. No resolution lengthens it beyond the bounds in the table.
+
+Fields of one length sent back to back lock their starts to ``clk_fab``,
+so each field then sees nearly the same phase. A testbench must vary the
+phase, or the field length, to reach both bounds.
+
+The integration allowance for a ready output held low is the latency plus
+24 cycles. At 148.5 MHz the margin of 3 cycles is about 1.2 ``clk_fab``
+periods. One more ``clk_fab`` register in the handshake would take the
+worst wait to 67 cycles, past the allowance, and one more stage in the
+``clk_pix`` synchronizer of the acknowledge would take it to 64.
 
 Coefficient commit
 ~~~~~~~~~~~~~~~~~~
