@@ -82,10 +82,21 @@ $(FLOW_DIR)/placed_timing.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_timing.tc
 	ODB=$< REPORT=$@ SDC_FUNC_FILE=$(SDC_FUNC) $(PNR_RUN) flow/report_timing.tcl
 	cat $@
 
+# STAGE SLACKS
+# The worst setup path of every arithmetic stage and of the SRAM, BIST,
+# flow control and port paths, at the slow corner, on the layout under
+# check (LAYOUT_ODB), with the endpoints that fail in each.
+.PHONY: stage-slacks
+stage-slacks:
+	@$(layout_given)
+	ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC_FUNC_FILE=$(SDC_FUNC) STAGES=$(STAGE_TABLE) REPORT=$(FLOW_DIR)/stage_slacks.txt \
+	  $(PNR_RUN) scripts/stage_slacks.tcl > $(FLOW_DIR)/stage_slacks.log 2>&1 || { tail -5 $(FLOW_DIR)/stage_slacks.log; exit 1; }
+	cat $(FLOW_DIR)/stage_slacks.txt
+
 # CLOCK TREE AND GLOBAL ROUTE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/hold_repair.tcl flow/report_clocks.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/hold_repair.tcl flow/report_clocks.tcl
 	$(ORFS) do-cts
 
 route-global: $(ORFS_RESULTS)/5_1_grt.odb

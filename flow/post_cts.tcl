@@ -3,6 +3,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/sram_clocks.tcl
+set sram_clocks [delay_sram_clocks $::env(SRAM_MACRO_CLOCK_LATE) $::env(SRAM_CAPTURE_CLOCK_LATE)]
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 functional_hold_repair
