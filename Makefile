@@ -6,7 +6,8 @@ DECIM_TAPS ?= 11
 include tools/flow.mk
 
 TOP := mugwort_gl
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_148.json"))["files"]))')
+DESIGN_FILE := design_148.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FUNC := constraints/mugwort_gl_func.sdc
 SDC_SHIFT := constraints/mugwort_gl_shift.sdc
 

@@ -30,6 +30,15 @@ $(CHECKS) $(addsuffix -fails,$(CHECKS)): THREADS = $(CHECK_THREADS)
 
 layout_given = test -n "$(LAYOUT_ODB)" || { echo "no database of the flow in $(ORFS_RESULTS)"; exit 1; }
 
+# PIXEL CLOCK
+# The benches run clk_pix at the period of the design file, which the
+# sign-off bench gets as well. None of them has a default.
+DESIGN_FILE ?= design_148.json
+PIX_PERIOD_NS := $(shell python3 -c 'import json, sys; \
+  periods = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_pix"]; \
+  print(float(periods[0]) if len(periods) == 1 and float(periods[0]) > 0 else "")' $(DESIGN_FILE) 2> /dev/null)
+period_given = test -n "$(PIX_PERIOD_NS)" || { echo "no period_ns of clk_pix in $(DESIGN_FILE)"; exit 1; }
+
 # SCAN SHIFT
 # The netlist of the database is shifted through in the simulator. Each
 # chain must show its pattern after exactly its listed length, inverted only
@@ -77,12 +86,13 @@ RESET_NETLIST ?= $(NETLIST)
 
 # $(1) netlist, $(2) log
 define reset_run
-$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv > $(2) 2>&1; \
+$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv +period_ns=$(PIX_PERIOD_NS) > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
   test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 10
 endef
 
 check-reset:
+	@$(period_given)
 	mkdir -p $(RESET_DIR)
 	test -f $(RESET_NETLIST) || { echo "no synthesized netlist $(RESET_NETLIST)"; exit 1; }
 	$(call reset_run,$(RESET_NETLIST),$(RESET_DIR)/reset.log)
@@ -91,6 +101,7 @@ check-reset:
 # clears it through its next-state logic within the reset, so only the
 # sample taken at the assertion sees it unknown.
 check-reset-fails:
+	@$(period_given)
 	mkdir -p $(RESET_DIR)
 	python3 scripts/netlist_edit.py $(RESET_NETLIST) $(RESET_DIR)/untied.v tie 'u_regs.commit_req$$_DFF_PN0_' RESET_B 1
 	! { $(call reset_run,$(RESET_DIR)/untied.v,$(RESET_DIR)/untied.log); }
@@ -101,12 +112,16 @@ check-reset-fails:
 # IDLE POWER
 # The database's netlist runs one field of video and then 20,000 idle
 # cycles. Each window's activity is dumped by its own run and read back at
-# the typical corner.
+# the typical corner, where each dump must span its cycles at the SDC's
+# clk_pix period.
 POWER_DIR := $(CHECKS_DIR)/power
-POWER_WINDOWS = +work_start=6600 +work_cycles=1920 +idle_cycles=20000
+POWER_WORK_CYCLES := 1920
+POWER_IDLE_CYCLES := 20000
+POWER_WINDOWS = +work_start=6600 +work_cycles=$(POWER_WORK_CYCLES) +idle_cycles=$(POWER_IDLE_CYCLES) +period_ns=$(PIX_PERIOD_NS)
 POWER_LIMITS = IDLE_RATIO_LIMIT=0.15 GATED_SHARE_LIMIT=0.90
 
 define power_netlist
+@$(period_given)
 mkdir -p $(POWER_DIR)
 @$(layout_given)
 ODB=$(LAYOUT_ODB) NETLIST=$(POWER_DIR)/netlist.v $(PNR_RUN) scripts/layout_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
@@ -123,7 +138,8 @@ endef
 # $(1) work dump, $(2) report
 define power_report
 rm -f $(2); ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC_FUNC_FILE=$(SDC_FUNC) VCD_SCOPE=power_tb/dut \
-  WORK_VCD=$(1) IDLE_VCD=$(POWER_DIR)/idle.vcd REPORT=$(2) $(POWER_LIMITS) \
+  WORK_VCD=$(1) IDLE_VCD=$(POWER_DIR)/idle.vcd WORK_CYCLES=$(POWER_WORK_CYCLES) IDLE_CYCLES=$(POWER_IDLE_CYCLES) \
+  REPORT=$(2) $(POWER_LIMITS) \
   $(PNR_RUN) scripts/idle_power.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
   cat $(2) 2>/dev/null || tail -5 $(2:.txt=.log); exit $$status
 endef

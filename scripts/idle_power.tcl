@@ -5,12 +5,58 @@ set parasitics [time_layout]
 set block [ord::get_db_block]
 set ratio_limit [need_env IDLE_RATIO_LIMIT]
 set gated_limit [need_env GATED_SHARE_LIMIT]
+
+# DUMP PERIOD
+# The power tool gives the clock trees up to the gates the SDC's period,
+# and every pin behind a gate the toggles of the dump over the dump's time
+# span. Each dump must span its window at the SDC's clk_pix period, within
+# 1%, or the two would be mixed.
+proc dump_cycle_ns {dump cycles} {
+  set units {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6}
+  set file [open $dump]
+  set scale ""
+  set first ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\$timescale\s+([0-9]+)\s*([munpf]?s)\s+\$end} $line -> number unit]} {
+      set scale [expr {$number * [dict get $units $unit]}]
+    } elseif {[regexp {^#([0-9]+)$} $line -> first]} {
+      break
+    }
+  }
+  if {$scale eq "" || $first eq ""} { error "no timescale or no time in $dump" }
+  seek $file 0 end
+  set size [tell $file]
+  set last ""
+  for {set chunk 65536} {$last eq ""} {set chunk [expr {$chunk * 16}]} {
+    seek $file [expr {max(0, $size - $chunk)}]
+    set times [regexp -all -inline -line {^#([0-9]+)$} [read $file]]
+    if {[llength $times]} { set last [lindex $times end] }
+    if {$chunk >= $size} break
+  }
+  close $file
+  if {$last eq ""} { error "no time at the end of $dump" }
+  return [expr {($last - $first) * $scale / $cycles}]
+}
+
+set period [get_property [get_clocks clk_pix] period]
+set cycle_ns {}
+foreach window {work idle} {
+  set upper [string toupper $window]
+  set cycle [dump_cycle_ns [need_file [need_env ${upper}_VCD]] [need_env ${upper}_CYCLES]]
+  if {abs($cycle - $period) > 0.01 * $period} {
+    error [format "the %s dump runs %.3f ns a cycle, the SDC's clk_pix %.3f ns" $window $cycle $period]
+  }
+  dict set cycle_ns $window $cycle
+}
+
 set report [open [need_env REPORT] w]
 proc say {text} {
   puts $text
   puts $::report $text
 }
 say "Idle power and clock gating, $source, typical corner, $parasitics"
+say [format "clk_pix %.3f ns in the SDC, %.3f ns a cycle in the work dump and %.3f ns in the idle dump" \
+  $period [dict get $cycle_ns work] [dict get $cycle_ns idle]]
 
 # GATED FLOPS
 proc clock_path {inst} {

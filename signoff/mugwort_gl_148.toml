@@ -50,15 +50,14 @@ plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +prob
 # clock gates by cell, which keep their names in the mutant check's flat
 # netlist: the decimation window runs only while a pixel is on its way to
 # the center, and the chroma write side stops while a line start waits for
-# its slot. Random seeds 8 and 11 clip the chroma sample of a field's first
-# and last pixel.
+# its slot. At 6.734 ns random seed 16 clips the chroma sample of a field's
+# first and of its last pixel.
 [[extra_bench]]
 top = "mugwort_gl_tb"
 files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_counter_probes.sv"]
 plusargs = ["+test=commit +counter_probes", "+test=reset_fab +counter_probes", "+test=reset_both +counter_probes",
             "+test=reset_pix +counter_probes", "+test=gamut +counter_probes", "+test=workload +counter_probes",
-            "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=8 +counter_probes",
-            "+test=random +seed=11 +counter_probes"]
+            "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=16 +counter_probes"]
 
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]

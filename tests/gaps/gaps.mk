@@ -2,11 +2,12 @@
 # The testbench again, with tb/mg_counter_probes.sv bound into the register
 # bank, the flow control, the output stage, the top level and every clock
 # gate cell. A run is named by its test, and a random run by its seed as
-# well. Seeds 8 and 11 are the only ones among the first 37 whose fields
-# clip the chroma sample of their first and of their last pixel.
+# well. The random draws follow the pixel period. At 6.734 ns seed 16 is
+# the only one among the first 40 whose fields clip the chroma sample of
+# their first and of their last pixel.
 GAP_DIR := build/gap_bench
 GAP_BENCH := model/mg_model_pkg.sv tb/mg_tb_pkg.sv tb/mugwort_gl_tb.sv tb/mg_counter_probes.sv
-GAP_RUNS := commit reset_fab reset_both reset_pix gamut workload idle random-1 random-8 random-11
+GAP_RUNS := commit reset_fab reset_both reset_pix gamut workload idle random-1 random-16
 
 .PHONY: check-gap-bench check-gap-bench-fails
 
@@ -15,7 +16,7 @@ GAP_RUNS := commit reset_fab reset_both reset_pix gamut workload idle random-1 r
 gap_runs = mkdir -p $(2); failed=0; for run in $(3); do \
   case $$run in *-*) args="+test=$${run%-*} +seed=$${run\#\#*-}" ;; *) args="+test=$$run" ;; esac; \
   log=$(2)/$$run.log; \
-  if $(call sim_run,mugwort_gl_tb) $(SIM_MODELS) $(1) $(GAP_BENCH) $$args +counter_probes +period_ns=8.333 > $$log 2>&1 \
+  if $(call sim_run,mugwort_gl_tb) $(SIM_MODELS) $(1) $(GAP_BENCH) $$args +counter_probes +period_ns=$(PIX_PERIOD_NS) > $$log 2>&1 \
       && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ $$(grep -c '^counter probes: .* checked in ' $$log) -eq 3 ]; then \
     echo "$$run PASS"; \
   else \
@@ -24,9 +25,10 @@ gap_runs = mkdir -p $(2); failed=0; for run in $(3); do \
 done; exit $$failed
 
 check-gap-bench:
+	@$(period_given)
 	$(call gap_runs,$(RTL_FILES),$(GAP_DIR)/good,$(GAP_RUNS))
-	grep -q '^counter probes: the first pixel of a field clips its chroma' $(GAP_DIR)/good/random-8.log
-	grep -q '^counter probes: the last pixel of a field clips its chroma' $(GAP_DIR)/good/random-11.log
+	grep -q '^counter probes: the first pixel of a field clips its chroma' $(GAP_DIR)/good/random-16.log
+	grep -q '^counter probes: the last pixel of a field clips its chroma' $(GAP_DIR)/good/random-16.log
 	@echo "the counter probes pass on the RTL, and the field edges clip chroma"
 
 # PLANTED FAULTS
@@ -48,7 +50,7 @@ GAP_MESSAGE_clip_late := counter probe: KNEE_COUNT
 # the chroma flag of a field's last pixel dropped
 GAP_FILE_last_chroma := mg_flow.sv
 GAP_EDIT_last_chroma := -e "s/2'(clip_chroma_seen);/2'(clip_chroma_seen \&\& !drain_done);/"
-GAP_RUNS_last_chroma := random-11
+GAP_RUNS_last_chroma := random-16
 GAP_MESSAGE_last_chroma := counter probe: field .* closed with a clip count
 
 # the staged set cleared in the first cycle of a fabric reset
@@ -107,4 +109,5 @@ grep -h -m1 '$(GAP_MESSAGE_$(1))' $(GAP_BAD)/$(1)/runs/*.log
 endef
 
 check-gap-bench-fails:
+	@$(period_given)
 	$(foreach fault,$(GAP_FAULTS),$(call gap_fault,$(fault)))

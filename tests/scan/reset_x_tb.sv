@@ -10,18 +10,26 @@ module reset_x_tb;
   localparam int LISTED = 12;
 
   // CLOCKS
+  // Both phases of clk_pix are whole picoseconds, so that the period is
+  // exactly the one given.
   logic clk_pix = 1'b0;
   logic clk_fab = 1'b0;
   int pix_edges = 0;
   int fab_edges = 0;
+  real pix_period_ns;
+  real pix_high_ns;
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period_ns)) $fatal(1, "no +period_ns for clk_pix");
+    if (pix_period_ns <= 0.0) $fatal(1, "+period_ns=%0f is no period for clk_pix", pix_period_ns);
+    pix_high_ns = $rtoi(pix_period_ns * 500.0 + 0.5) / 1000.0;
+    $display("RESET clk_pix period %0.3f ns", pix_period_ns);
     #1ns;
     forever begin
       clk_pix = 1'b1;
-      #4.166ns;
+      #(pix_high_ns);
       clk_pix = 1'b0;
-      #4.167ns;
+      #(pix_period_ns - pix_high_ns);
     end
   end
 
