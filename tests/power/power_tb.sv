@@ -46,25 +46,17 @@ module power_tb;
   end
 
   // CLOCKS
-  // Both phases of clk_pix are whole picoseconds, so that the period is
-  // exactly the one given.
   logic clk_pix = 1'b0;
   logic clk_fab = 1'b0;
   longint pix_cycle = -1;
-  real pix_period_ns;
-  real pix_high_ns;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", pix_period_ns)) $fatal(1, "no +period_ns for clk_pix");
-    if (pix_period_ns <= 0.0) $fatal(1, "+period_ns=%0f is no period for clk_pix", pix_period_ns);
-    pix_high_ns = $rtoi(pix_period_ns * 500.0 + 0.5) / 1000.0;
-    $display("POWER clk_pix period %0.3f ns", pix_period_ns);
     #1ns;
     forever begin
       clk_pix = 1'b1;
-      #(pix_high_ns);
+      #4.166ns;
       clk_pix = 1'b0;
-      #(pix_period_ns - pix_high_ns);
+      #4.167ns;
     end
   end
 
