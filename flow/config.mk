@@ -91,13 +91,16 @@ export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Each SRAM's capture registers are clocked after its macro, since the
-# macro's clock-to-output fills the period (flow/sram_clocks.tcl). The
-# capture needs 0.45 ns at the slow corner and must stay under about 2 ns at
-# the fast one, against the next read's data; its own paths have over 2 ns
-# to spare. The macro runs 0.25 ns late for the BIST inputs, inside the
-# 0.5 ns that macros on port paths may lie from the mean clock arrival.
-export SRAM_MACRO_CLOCK_LATE = 0.25
-export SRAM_CAPTURE_CLOCK_LATE = 0.9
+# macro's clock-to-output with its 5% derate fills the period
+# (flow/sram_clocks.tcl). On a routed trial the capture met with 0.24 ns to
+# spare at 1.13 ns, so 1.0 ns is asked for; at the fast corner the delay is
+# about half, far under the 2.35 ns in which the next read's data comes. A
+# late macro clock left the BIST inputs no better off, since their hold
+# padding grew by as much, and its capture registers, which are on the
+# scan enable's paths in shift mode, 1.36 ns from the mean clock arrival
+# against 1.2 allowed. The macro is only kept from running early.
+export SRAM_MACRO_CLOCK_LATE = 0.0
+export SRAM_CAPTURE_CLOCK_LATE = 1.0
 # Repairs work on estimated parasitics. On the routed layout the extracted
 # hold slack of a BIST input into S4 came out 0.13 ns below the estimate,
 # and two repair buffers 10% over their capacitance limit, so both repairs
