@@ -1,2 +1,3 @@
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+source $::env(FLOW_SCRIPTS)/bist_trunks.tcl
 source $::env(FLOW_SCRIPTS)/write_drivers.tcl
