@@ -227,11 +227,7 @@ endmodule
 
 module mg_gate_rules (
   input wire clk_pix,
-  input wire rst_pix_n,
   input wire vin_c_ready,
-  input wire luma_ready,
-  input wire chroma_ready,
-  input wire output_valid,
   input wire bist_en,
   input wire scan_mode
 );
@@ -248,7 +244,6 @@ module mg_gate_rules (
   bit held_reported = 1'b0;
   logic ready_before = 1'b1;
   bit quiet_before = 1'b0;
-  bit released = 1'b0;
 
   initial begin
     enabled = $test$plusargs("counter_probes");
@@ -304,15 +299,23 @@ module mg_gate_rules (
     quiet_before = quiet;
   end
 
-  // RESET RELEASE
-  // rst_pix_n reaches the readies and vout_valid through an AND gate whose
-  // path is false for setup. That holds only while their flops are clear
-  // whenever rst_pix_n rises.
-  always @(posedge rst_pix_n) if (enabled) begin
-    if (luma_ready !== 1'b0 || chroma_ready !== 1'b0 || output_valid !== 1'b0)
-      $error("counter probe: a ready or vout_valid flop is not clear as rst_pix_n rises (%b%b%b)",
-             luma_ready, chroma_ready, output_valid);
-    else if (!released) $display("counter probes: the readies and vout_valid were clear at a pixel reset release");
+endmodule
+
+// A ready or vout_valid flop, whose output reaches its port through an AND
+// gate with rst_pix_n. That path is false for setup, which holds only while
+// the flop is clear whenever rst_pix_n rises.
+module mg_release_probe (
+  input wire flop
+);
+
+  bit enabled = 1'b0;
+  bit released = 1'b0;
+
+  initial enabled = $test$plusargs("counter_probes");
+
+  always @(posedge mugwort_gl_tb.rst_pix_n) if (enabled) begin
+    if (flop !== 1'b0) $error("counter probe: a ready or vout_valid flop is not clear as rst_pix_n rises (%m)");
+    else if (!released) $display("counter probes: the flop was clear at a pixel reset release in %m");
     released = 1'b1;
   end
 
@@ -322,4 +325,7 @@ bind mg_regs mg_counter_probe u_counter_probe (.*);
 bind mg_flow mg_flow_probe u_counter_probe (.*);
 bind mg_output mg_output_probe u_counter_probe (.*);
 bind mugwort_gl mg_gate_rules u_gate_rules (.*);
+bind mg_flow mg_release_probe u_release_probe (.flop(vin_y_ready));
+bind mg_line_store mg_release_probe u_release_probe (.flop(vin_c_ready));
+bind mg_output mg_release_probe u_release_probe (.flop(vout_valid));
 bind sg13g2_slgcp_1 mg_gate_counter u_gate_counter (.*);
