@@ -7,14 +7,16 @@ reader, rebuilds 4:2:2 chroma from a five-line chroma store, applies luma
 gain and offset and a chroma gain and hue matrix, converts to RGB, pulls
 out-of-gamut colors toward the luma axis with a soft knee, converts back,
 decimates to 4:2:2 and re-checks the decimated chroma before the output
-clip. It sustains one pixel per cycle at 120 MHz.
+clip. It sustains one pixel per cycle at 148.5 MHz, the sample rate of
+1080p50 and 1080p60.
 
 The block is one flat hard macro, ``mugwort_gl``, on IHP SG13G2 with five
 single-port 512x64 SRAMs. The chip carries two copies, one per output
 channel. Ports and registers are listed in the interface notes
 (*Mugwort-GL interface*). This document fixes the arithmetic, the
-pipeline, the clocking and the floorplan of release 2.0, which has release
-1.1's function and pins in a new layout for lower power.
+pipeline, the clocking and the floorplan of release 3.0, the 148.5 MHz
+speed grade, which has release 2.0's function, latency, register map,
+pins and outline. Release 2.0 is the 120 MHz grade.
 
 Sample formats
 --------------
@@ -230,9 +232,9 @@ Stages and latency
 
 Every arithmetic stage holds at most one row of products: up to three
 12x14 products, each with its own rounding carry, summed and saturated.
-That leaves about 7 ns of logic after clock-to-output, setup, uncertainty
+That leaves about 5.4 ns of logic after clock-to-output, setup, uncertainty
 and OCV at the slow corner. Inside each unit the worst paths of its
-arithmetic stages must end within 20% of the period (1.667 ns) of each
+arithmetic stages must end within 20% of the period (1.347 ns) of each
 other, so stages are cut to balance, not just to fit. Luma enters at
 stage 0 and leaves from stage ``L - 1``.
 
@@ -470,14 +472,23 @@ SRAM wrapper and BIST
 
 Each ``mg_sram`` contains one ``RM_IHPSG13_1P_512x64_c2_bm_bist``. It ties
 ``A_DLY`` high and clocks the macro from its own ``mg_clock_gate``,
-enabled by a functional access or by its ``bist_select`` bit while BIST is
-on. ``A_BIST_CLK`` takes the same gated clock. ``A_BIST_EN`` comes from a
+enabled by a functional access or while BIST is on. In BIST every macro is
+clocked and only ``A_BIST_MEN`` follows the macro's ``bist_select`` bit,
+because the select arrives from a north pin in the same cycle and the gate
+samples its enable before the macro sees the clock. ``A_BIST_CLK`` takes
+the same gated clock. ``A_BIST_EN`` comes from a
 registered copy of ``bist_en``, and ``A_MEN`` and ``A_BIST_MEN`` are held
 low in the cycle before and the cycle after each change of it, as the
 macro's datasheet requires. In scan mode both enables are low. Read data
 is captured in registers placed at the macro pins with no logic in front
-of them, because the macro's clock-to-output is about 6.5 ns at the slow
-corner. All 64 bits are captured, on a functional read or a BIST read.
+of them. The macro's clock-to-output is 6.42 to 6.73 ns at the slow corner,
+with a 5% late derate on top, so the capture registers are clocked 1.0 ns
+after their macro by delay cells behind the capture gate (the layout's
+*SRAM clocks* step). At the fast corner that delay is about half, well
+inside the 2.35 ns clock-to-output before the next read's data can reach
+the capture. BIST reads come every cycle, so the read takes one cycle and
+no multicycle path is declared. All 64 bits are captured, on a functional
+read or a BIST read.
 
 The BIST path drives the macros' BIST pins from the ports with no
 register, so that a read sampled at one clock edge returns its data three
@@ -491,7 +502,7 @@ Clocks, resets and crossings
 Clocks
 ~~~~~~
 
-``clk_pix`` (120 MHz) clocks everything but the AHB slave and the staged
+``clk_pix`` (148.5 MHz, 6.734 ns) clocks everything but the AHB slave and the staged
 registers, which run on ``clk_fab`` (60 MHz). The two clocks are
 asynchronous. In scan shift both run at 25 MHz.
 
@@ -574,8 +585,8 @@ two kinds of exception that draw less:
 Each unit has one coarse gate above its stage gates, placed near the
 clock root. The coarse gate is open while the unit holds valid data or a
 line tail, in the cycle before valid data arrives from the unit upstream,
-and for the load strobe. The line store's own gates also open while BIST
-is on, and each SRAM's gate for its ``bist_select`` bit. With ``vin_y_valid``
+and for the load strobe. The line store's own gates, the SRAM gates among
+them, also open while BIST is on. With ``vin_y_valid``
 low only the trunk to the coarse gates, the flow control registers and
 leakage remain. All gates are ``sg13g2_slgcp_1`` cells behind
 ``mg_clock_gate``. The test enable of every pixel gate is ``scan_en`` or
@@ -624,9 +635,14 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   core (below) gives 145.8 um. Each channel
   holds the capture registers, write drivers and address registers of the
   macros that face it. Halos on the pin sides are small and explicit.
-* A net into macros of more than one channel (the shared write data and
-  the BIST inputs) gets a write driver in each channel, beside the pins
-  that it drives, so no branch of it crosses the column to reach a macro.
+* A net into macros of more than one channel (the shared write data)
+  gets a write driver in each channel, beside the pins that it drives, so
+  no branch of it crosses the column to reach a macro.
+* Each BIST data, mask and address input runs down the column as a trunk:
+  from its port buffer one x8 buffer in each channel, north to south, each
+  driving the next and an x4 local driver for the channel's pins. The
+  trunk is kept from the repairs, so that hold padding for the near
+  channel goes on its local net and does not delay the far ones.
 * Luma pins sit at the west mouth of channel B and chroma pins at
   channel A. Every port's buffer stands at its pin, so that no port
   carries a long wire. The rotation muxes and the vertical interpolator sit just

@@ -28,11 +28,15 @@ module mg_sram (
   logic [63:0] macro_out;
 
   // MACRO CLOCK
+  // In BIST mode every macro's clock runs, and only the memory enable
+  // follows bist_select. The select comes from a north pin in the same
+  // cycle, and the gate samples its enable a gate delay before the macro
+  // sees the clock, so it had no time left for the trip to the south slots.
   assign access = read | write;
 
   mg_clock_gate u_gate_macro (
     .clk(clk),
-    .enable(access | (bist_active & bist_select)),
+    .enable(access | bist_active),
     .test_enable(scan_en),
     .gated_clk(macro_clk)
   );
