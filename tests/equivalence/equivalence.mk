@@ -1,7 +1,7 @@
 # RTL EQUIVALENCE
-# The current RTL against that of the release 1.1 merge, every output in
+# The current RTL against that of release 2.0, every output in
 # every cycle, on random traffic with resets, stalls and commits.
-MITER_BASE ?= 0d4b2b5
+MITER_BASE ?= eae5ac8
 MITER_DIR := build/miter
 MITER_SEEDS ?= 1 2 3
 MITER_CYCLES ?= 200000
