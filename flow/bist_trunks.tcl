@@ -128,4 +128,5 @@ foreach bterm [$block getBTerms] {
   foreach object $kept { $object setDoNotTouch 1 }
   incr rebuilt
 }
+global_connect
 puts "BIST trunks: $rebuilt inputs rebuilt, $removed buffers and inverters of their old trees removed"
