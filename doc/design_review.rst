@@ -277,6 +277,115 @@ or register differs, and listed these points.
      - low
      - The specification requires a pixel reset after scan before video.
      - ``make check-scan`` (shift), ``reset_x`` check
+   * - R27
+     - Release 3.0 plan: a two-cycle path for the SRAM read data is false
+       for BIST, whose reads come every cycle, so the next read's data
+       reaches the capture before the second edge.
+     - high
+     - No multicycle path is declared. Each capture register is clocked
+       0.95 ns after its macro by delay cells behind the capture gate, so
+       the read takes one cycle at the slow corner, and at the fast corner
+       the delay is about half the macro's 2.35 ns clock-to-output.
+     - ``bist`` run on the 3.0 netlists at 6.734 ns (sign-off
+       ``gatesim``), sign-off ``slack`` setup and hold of the capture at
+       both corners
+   * - R28
+     - Release 3.0 plan: the BIST inputs reach the macro pins in the same
+       cycle and missed by about 1.07 ns at 3.3 ns in. A late macro clock
+       is bounded by the 0.5 ns that macros on port paths may lie from the
+       mean clock arrival.
+     - high
+     - The BIST data, mask and address inputs run down the column as
+       trunks kept from the repairs, with a local driver in each channel.
+       The macro clock is not delayed, since hold padding of the near
+       macros grew by as much. The SRAM gates open for all of BIST, so
+       ``bist_select`` only reaches ``A_BIST_MEN``.
+     - sign-off ``slack`` (port budgets) and ``clocks``
+   * - R29
+     - Release 3.0 plan: a bench at 120 MHz never exercises the grade's
+       clock ratio, and the field-start wait grows at 148.5 MHz.
+     - medium
+     - Every bench run takes ``clk_pix`` from the grade's design file
+       (6.734 ns). The wait is derived and measured: 58 to 63 cycles
+       against the bench's 66, at both ratios from random phases. The
+       locked bench at 6.734 ns also found the reset race of R35.
+     - ``make check-transfer-margin`` and its ``-fails`` twin, every bench
+       run of the sign-off command
+   * - R30
+     - Release 3.0 plan: a power goal scaled from release 1.1's energy per
+       pixel would give back release 2.0's saving.
+     - medium
+     - The goal is release 2.0's 34.9 mW scaled by 148.5/120, 43.1 mW.
+     - sign-off ``power`` and ``goals``
+   * - R31
+     - Release 3.0 plan: port budgets scaled with the period would relax
+       the specification's 3.3 and 4.2 ns.
+     - medium
+     - The budgets stay at 3.3 ns in and 4.2 ns out on the pixel clock and
+       7.5 ns on AHB-Lite.
+     - sign-off ``sdc`` and ``slack``
+   * - R32
+     - Release 2.0 review: the knee's and the re-check's stage spread grew
+       (0.84 to 1.09 ns, 0.77 to 1.28 ns) and no cause was looked for.
+     - medium
+     - Cause: the router's setting that gives spare slack to power sizes
+       the deep stages down to the repair target, while the shallow stages
+       are all x1 cells and keep their slack. A trial without the setting
+       read 0.83 and 0.88 ns, one with it 1.11 and 1.29 ns. At 148.5 MHz
+       every deep stage is near its target, so the spread shrinks.
+     - ``runs/speed-3.0.rst`` (*Stage spread*), ``make check-stages`` at
+       1.347 ns
+   * - R33
+     - Release 2.0 review: the idle power bench is locked with a 120 MHz
+       clock.
+     - low
+     - The idle check times both dumps at their own cycle, so the trees
+       and the pins behind the gates see one clock. Idle and work power
+       scale alike with the clock but for leakage (0.012 mW), so the
+       ratio holds at 148.5 MHz. The gated share does not depend on the
+       clock.
+     - ``make check-power`` and its ``-fails`` twin
+   * - R34
+     - Release 2.0 review: project checks took the pixel period from
+       constants.
+     - low
+     - The benches take ``+period_ns`` from the design file and stop
+       without it. Stage spread reads the SDC's period.
+     - ``check-stages-fails``, ``check-reset-fails``,
+       ``check-gap-bench-fails``
+   * - R35
+     - Release 3.0 change: ``vin_y_ready``, ``vin_c_ready`` and
+       ``vout_valid`` become their registers ANDed with ``rst_pix_n``. The
+       interface said every such output is a register, and the path from
+       ``rst_pix_n`` to them is declared false for setup.
+     - medium
+     - Kept: at 6.734 ns the locked bench samples the outputs at the very
+       edge where ``rst_pix_n`` falls, and only a gate on the pin makes
+       them low at that instant. The interface and the integration notes
+       state it. The three registers reset to 0 and are clear whenever
+       ``rst_pix_n`` rises, which the counter probes assert.
+     - ``reset_both`` at 6.734 ns, ``make check-gap-bench`` and the planted
+       fault ``ready_reset``
+   * - R36
+     - Release 3.0 change: with every SRAM clocked in BIST, which macro a
+       BIST write reaches rests on ``A_BIST_MEN`` alone.
+     - low
+     - ``A_BIST_MEN`` is ``bist_select`` and not held and not scan mode,
+       unchanged. The probed bench fails a BIST enable without its select.
+     - ``bist +probes``
+   * - R37
+     - Release 3.0 change: capture registers of unselected macros might
+       load during BIST.
+     - low
+     - The capture gate follows the read request and the select-qualified
+       BIST read, not the macro's gate.
+     - ``make check-rtl-equivalence`` against release 2.0 (BIST traffic)
+   * - R38
+     - Release 3.0 change: every macro clock runs during BIST.
+     - low
+     - Clock power in BIST only. Workload and idle power are unchanged,
+       since ``bist_active`` is low outside BIST.
+     - sign-off ``power``, ``make check-power``
 
 Found sound
 -----------

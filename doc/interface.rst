@@ -2,7 +2,7 @@ Mugwort-GL interface
 ====================
 
 This note gives what is seen at the ports and registers of ``mugwort_gl``
-in release 1.1, enough to verify the block from outside. The arithmetic
+in release 3.0, enough to verify the block from outside. The arithmetic
 and the pipeline are in the specification (*Mugwort-GL specification*).
 
 Ports
@@ -10,7 +10,12 @@ Ports
 
 All video and BIST ports are on ``clk_pix``, all AHB ports on ``clk_fab``.
 Inputs are sampled on the rising edge. Every output comes from a register
-except ``ahb_hrdata``, which is muxed from registers.
+except ``ahb_hrdata``, which is muxed from registers, and ``vin_y_ready``,
+``vin_c_ready`` and ``vout_valid``, each of which is its register ANDed
+with ``rst_pix_n``. These three go low within a gate delay of
+``rst_pix_n`` falling. Their registers are clear whenever ``rst_pix_n``
+rises, so the path from ``rst_pix_n`` to them only carries the
+asynchronous assertion, and the constraints declare it false for setup.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -18,7 +23,7 @@ Clocks, resets and test
 ===============  =====  =====  ===================================================
 port             dir    width  function
 ===============  =====  =====  ===================================================
-``clk_pix``      in     1      pixel clock, 120 MHz
+``clk_pix``      in     1      pixel clock, 148.5 MHz (120 MHz in release 2.0)
 ``clk_fab``      in     1      fabric clock, 60 MHz, asynchronous to ``clk_pix``
 ``rst_pix_n``    in     1      pixel domain reset, active low, asserted
                                asynchronously, at least 16 ``clk_pix`` cycles
@@ -147,7 +152,7 @@ port                   dir    width  function
 ``bist_data_out``      out    64     read data
 =====================  =====  =====  ===============================================
 
-Both ready outputs are registers. They are low from the rising edge
+Both ready outputs follow their registers. They are low from the rising edge
 after the one that first samples ``bist_en`` high until ``bist_en`` is
 sampled low again. The BIST controller
 raises ``bist_en`` at least four cycles before its first access, keeps it
@@ -327,6 +332,12 @@ pins, registers, latency and throughput are release 1.1's, and ``ID``
 reads 0x4D474C02 as there, so that the chip takes it in place of release
 1.1 without any change. Firmware cannot tell the two apart, and has no
 need to.
+
+Release 3.0 is the 148.5 MHz speed grade for 1080p50 and 1080p60, with
+release 2.0's ports, pins, registers, latency (42 cycles), throughput and
+``ID`` (0x4D474C02). Release 2.0 stays the 120 MHz grade. In release 3.0
+the readies and ``vout_valid`` also follow ``rst_pix_n`` low at once (see
+*Ports*). Firmware cannot tell the grades apart.
 
 Reading the counters of one field
 ---------------------------------

@@ -582,6 +582,7 @@ two kinds of exception that draw less:
   pixel-parity bits flip on every advance and stay on the unit clock.
   The flow unit's line counters and the line store's line and field
   registers have gates on their own enables.
+
 Each unit has one coarse gate above its stage gates, placed near the
 clock root. The coarse gate is open while the unit holds valid data or a
 line tail, in the cycle before valid data arrives from the unit upstream,
