@@ -26,6 +26,12 @@ set_design_rules -same_polarity
 # DESIGN
 read_rtl -top mugwort_gl -parameter DECIM_TAPS=$decim_taps {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+# Synthesis sizes every path to its estimate of the clock and gives the rest
+# to area, so the layout's wires push the deep stages negative and its
+# repair buffers them. 0.2 ns more setup uncertainty in synthesis alone
+# left fewer repair buffers and 0.28 mW less workload power on a 148.5 MHz
+# trial.
+set_clock_uncertainty -setup 0.45 [get_clocks clk_pix]
 
 # SYNTHESIS
 # At 6.734 ns the default effort left the deep arithmetic stages up to
