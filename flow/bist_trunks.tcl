@@ -1,5 +1,5 @@
 # BIST INPUT TRUNKS
-# The BIST data, mask and address inputs reach the macro pins in the cycle
+# The BIST data, mask, address and write inputs reach the macro pins in the cycle
 # they arrive, from pins on the north edge, 1.1 mm from channel A. The
 # timing-driven placement splits each such net with small inverter pairs,
 # and the repair then drove the wire to channel A from an x1 buffer with
@@ -51,10 +51,11 @@ proc input_iterm {inst} {
 }
 
 # The macro pins that a port buffer reaches through buffers and inverters
-# only, with those cells, or nothing if the tree holds other logic or an odd
-# number of inverters to some pin.
+# only, with those cells, and the other loads of that tree, which must see
+# the port's polarity. Nothing is returned for a tree that reaches a macro
+# pin or another load through an odd number of inverters.
 proc distribution_tree {net inverted} {
-  upvar pins pins cells cells
+  upvar pins pins cells cells others others
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -66,7 +67,8 @@ proc distribution_tree {net inverted} {
       lappend cells $inst
       if {![distribution_tree [[output_iterm $inst] getNet] [expr {$inverted ^ ($kind eq "inv")}]]} { return 0 }
     } else {
-      return 0
+      if {$inverted} { return 0 }
+      lappend others $iterm
     }
   }
   return 1
@@ -75,14 +77,15 @@ proc distribution_tree {net inverted} {
 set rebuilt 0
 set removed 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^bist_(data_in|mask|addr)\[} [$bterm getName]]} continue
+  if {![regexp {^bist_(data_in|mask|addr)\[|^bist_write$} [$bterm getName]]} continue
   set port_iterms [[$bterm getNet] getITerms]
   if {[llength $port_iterms] != 1} { error "[$bterm getName] drives no single port buffer" }
   set port_buffer [[lindex $port_iterms 0] getInst]
   set source [[output_iterm $port_buffer] getNet]
   set pins {}
   set cells {}
-  if {![distribution_tree $source 0]} { error "[$bterm getName] reaches the macros through logic or inverted" }
+  set others {}
+  if {![distribution_tree $source 0]} { error "[$bterm getName] reaches the macros or its logic inverted" }
 
   # Take the old tree apart.
   set by_channel {}
@@ -90,11 +93,25 @@ foreach bterm [$block getBTerms] {
     dict lappend by_channel [dict get $::bist_macro_channel [[$iterm getInst] getName]] $iterm
     $iterm disconnect
   }
+  foreach iterm $others { $iterm disconnect }
   foreach inst $cells {
     set net [[output_iterm $inst] getNet]
     odb::dbInst_destroy $inst
     if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
     incr removed
+  }
+  # Logic that the input also feeds (bist_write's) gets a buffer of its own
+  # beside the port buffer, so that its padding and sizing stay off the
+  # trunk as well.
+  if {[llength $others]} {
+    set stem "[regsub -all {[^a-z]} [$bterm getName] {}][regsub -all {[^0-9]} [$bterm getName] {}]"
+    set logic [odb::dbInst_create $block $local_master "bist_logic_$stem"]
+    $logic setLocation {*}[$port_buffer getLocation]
+    $logic setPlacementStatus PLACED
+    [input_iterm $logic] connect $source
+    set logic_net [odb::dbNet_create $block "bist_logic_net_$stem"]
+    [output_iterm $logic] connect $logic_net
+    foreach iterm $others { $iterm connect $logic_net }
   }
 
   # North to south, each channel's trunk buffer drives the next one and

@@ -66,7 +66,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # The core is sized for 54% utilization. Spreading the cells over all of it
 # (density 0.55) left long clock leaves and data wires. At 0.7 the cells
 # pack closer, clock wire fell by a tenth and the workload power by 1.5 mW.
-export PLACE_DENSITY = 0.7
+# At 148.5 MHz a trial at 0.75 drew 0.39 mW less than one at 0.7, with
+# shorter data wires and less repair; one at 0.8 drew more.
+export PLACE_DENSITY = 0.75
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
@@ -100,7 +102,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # scan enable's paths in shift mode, 1.36 ns from the mean clock arrival
 # against 1.2 allowed. The macro is only kept from running early.
 export SRAM_MACRO_CLOCK_LATE = 0.0
-export SRAM_CAPTURE_CLOCK_LATE = 1.0
+export SRAM_CAPTURE_CLOCK_LATE = 0.95
 # Repairs work on estimated parasitics. On the routed layout the extracted
 # hold slack of a BIST input into S4 came out 0.13 ns below the estimate,
 # and two repair buffers 10% over their capacitance limit, so both repairs

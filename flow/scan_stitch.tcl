@@ -59,15 +59,36 @@ for {set k 0} {$k < $pixel_chains} {incr k} {
 }
 lappend chains [serpentine [dict get $flops clk_fab]]
 
-# A chain must not end on a synchronizer's first stage: the nearest earlier
-# flop that is none takes the last place instead.
+# A chain must not end on a synchronizer's first stage, nor start or end on
+# an SRAM capture register: those are clocked about 1 ns after the mean
+# clock arrival, and a chain's first flop takes a scan input and its last
+# drives a scan output, which makes either a port register in both modes.
+# The nearest flop further in takes the place instead.
+proc capture_register {inst} {
+  return [string match {u_line_store.g_slot*.u_sram.read_data*} [$inst getName]]
+}
+
+proc chain_end_allowed {inst clock_of} {
+  if {[capture_register $inst]} { return 0 }
+  return [expr {![sync_first_stage $inst $clock_of]}]
+}
+
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    if {![capture_register [lindex $chain $i 0]]} break
+  }
+  if {$i == [llength $chain]} { error "chain $k holds only capture registers" }
+  if {$i != 0} {
+    set moved [lindex $chain $i]
+    set chain [linsert [lreplace $chain $i $i] 0 $moved]
+    lset chains $k $chain
+  }
   set last [expr {[llength $chain] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
-    if {![sync_first_stage [lindex $chain $i 0] $clock_of]} break
+    if {[chain_end_allowed [lindex $chain $i 0] $clock_of]} break
   }
-  if {$i < 0} { error "chain $k holds only synchronizer first stages" }
+  if {$i < 0} { error "chain $k holds only synchronizer first stages and capture registers" }
   if {$i != $last} {
     set moved [lindex $chain $i]
     set chain [linsert [lreplace $chain $i $i] end $moved]
