@@ -57,7 +57,7 @@ flops after reset                      all known
 control outputs after reset            known in every cycle of the 64 watched
 idle power, standard cells             at most 15% of the workload's
 flops behind clock gates               at least 90%
-stage spread within a unit             at most 20% of the 8.333 ns period (1.667 ns)
+stage spread within a unit             at most 20% of the 6.734 ns period (1.347 ns)
 advance copies                         ten, each with loads, each in its own unit
 utilization at placement               54% +- 1%
 shapes on TopMetal2 (and TopVia2)      none
@@ -126,9 +126,16 @@ are dumped as VCD, each by its own run:
   both valid inputs low. The drain of the pipeline and the counter
   transfer fall inside it, as in the bench's idle run.
 
-Each dump is read back with ``read_vcd`` at the typical corner
-(1.20 V, 25 C), and ``report_power``'s totals less the macro group give
-the standard-cell power. The SRAM macros are left out. Every pin of the
+The harness is locked with ``clk_pix`` at 120 MHz. Each dump is read back
+with ``read_vcd`` at the typical corner (1.20 V, 25 C), with ``clk_pix``
+set to the dumps' own cycle, which both must share within 1%: the power
+tool gives the clock trees up to the gates the constraints' period and
+every pin behind a gate the dump's toggles, so the two must agree. Idle
+and work power scale alike with the clock but for leakage (0.012 mW), so
+the ratio stands for 148.5 MHz as well, and the gated share does not
+depend on the clock. The sign-off command's own power figure is the
+workload at the design file's 6.734 ns. ``report_power``'s totals less the
+macro group give the standard-cell power. The SRAM macros are left out. Every pin of the
 design must receive activity from the dump. The work dump is about
 300 MB.
 

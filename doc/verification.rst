@@ -243,15 +243,43 @@ reset by the pixel reset). The locked bench alone passes three of them.
 RTL against the previous release
 --------------------------------
 
-Release 2.0 changes how registers are clocked, not what they hold.
-``make check-rtl-equivalence`` builds the block twice, from the current
-RTL and from the RTL of release 1.1's merge (commit ``0d4b2b5``, modules
+Release 3.0 changes no register's value in any cycle. Its RTL differs from
+release 2.0's in two places: the readies and ``vout_valid`` are their
+registers ANDed with ``rst_pix_n``, and every SRAM clock gate is open
+during BIST. ``make check-rtl-equivalence`` builds the block twice, from
+the current RTL and from release 2.0's (commit ``eae5ac8``, modules
 renamed), drives both with the same random traffic (gaps, stray line and
 field flags, AHB writes, reads and commits, BIST bursts, and pixel and
 fabric resets inside lines) and compares every output port in every
-cycle, valid or not. Three seeds of 200,000 cycles run by default; five of
-300,000 gave no mismatch. ``make check-rtl-equivalence-fails`` resets the
-knee's store pointer to no slot in a copy and must see a mismatch.
+cycle, valid or not. Three seeds of 200,000 cycles run by default and
+gave no mismatch. ``make check-rtl-equivalence-fails`` resets the knee's
+store pointer to no slot in a copy and must see a mismatch. Release 2.0
+was compared the same way against release 1.1.
+
+Clock ratio and field-start wait
+--------------------------------
+
+Every bench run takes ``clk_pix`` from the grade's design file, 6.734 ns,
+against ``clk_fab`` at 16.667 ns (a ratio of 2.475 against 2.000 in
+release 2.0). At that period the locked bench's ``reset_both`` run first
+asserted ``rst_pix_n`` at the very instant of a falling pixel edge, where
+it samples the outputs, and saw two outputs still high. The gate on
+``rst_pix_n`` (design review R35) cures it, and the counter probes assert
+at every release of the pixel reset that the three registers behind the
+gate are clear.
+
+The counter transfer at each field start holds the next field's first
+pixel for the drain and the handshake's two round trips: 57 to 60 cycles
+at 120 MHz and 58 to 63 at 148.5 MHz over every clock phase, against the
+bench's allowance of the latency plus 24, 66 cycles (specification, *Wait
+at a field start*). ``make check-transfer-margin`` runs back-to-back
+fields at both periods, 20 seeds each with random phases of both clocks,
+and checks every wait against an edge model, the derived bounds and the
+stated margin: 240 field starts at each period measured 58 to 59 and 58
+to 63 cycles. Its ``-fails`` twin adds a third acknowledge stage and is
+rejected. The locked bench sees one phase per period and would miss such
+a fault. At 6.734 ns the gap bench's random seed 16 clips the chroma of a
+field's first and last pixel, in place of seeds 8 and 11 at 120 MHz.
 
 Surviving mutants
 -----------------
