@@ -210,6 +210,7 @@ check-placed: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) CHAINS=$(ORFS_RESULTS)/scan_chains.tsv \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	ODB=$(ORFS_RESULTS)/2_floorplan.odb TARGET="54 1" $(PNR_RUN) scripts/utilization.tcl | tail -1
 
 # A copy of the placed layout with S1 turned over must fail the check.
 check-floorplan-fails: $(PLACED_DEF)

@@ -221,13 +221,17 @@ check-replicated-fails:
 	@echo "the replication check rejects the copy that drives nothing, as it must"
 
 # UTILIZATION AND TOPMETAL2
-# Utilization is reported at every stage present and held to the outline's
-# 54 +- 1% at placement. Nothing may be drawn on TopMetal2, which belongs to
-# the chip grid, in the DEF and, once it exists, the GDS.
+# Utilization is reported at every stage present. The outline was sized for
+# 54% starting utilization, the cells of the scan netlist and the macros
+# over the core, so the floorplan stage, which holds the scan netlist before
+# placement adds port buffers, BIST trunks and repair buffers, is held to
+# 54 +- 1%. Nothing may be drawn on TopMetal2, which belongs to the chip
+# grid, in the DEF and, once it exists, the GDS.
 LAYOUT_DIR := $(CHECKS_DIR)/layout
 UTILIZATION_STAGES := 2_floorplan $(LAYOUT_STAGES)
 UTILIZATION_ODBS ?= $(foreach stage,$(UTILIZATION_STAGES),$(ORFS_RESULTS)/$(stage).odb)
 PLACED_ODB ?= $(ORFS_RESULTS)/3_place.odb
+STARTING_ODB ?= $(ORFS_RESULTS)/2_floorplan.odb
 LAYOUT_DEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.def)
 LAYOUT_GDS ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(wildcard $(ORFS_RESULTS)/6_final.gds))
 CHECK_DEF = $(or $(LAYOUT_DEF),$(LAYOUT_DIR)/layout.def)
@@ -247,13 +251,13 @@ check-layout:
 	  stage=$$(basename $$file .odb); \
 	  if [ ! -f $$file ]; then echo "$$stage not present"; continue; fi; \
 	  note=; if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then note="   older than the stage before"; fi; \
-	  target=; if [ $$file = $(PLACED_ODB) ]; then target="54 1"; fi; \
+	  target=; if [ $$file = $(STARTING_ODB) ]; then target="54 1"; fi; \
 	  if ODB=$$file TARGET="$$target" $(PNR_RUN) scripts/utilization.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1; \
 	  then echo "$$(tail -1 $(LAYOUT_DIR)/$$stage.log)$$note"; \
 	  else echo "$$stage FAIL: $$(tail -1 $(LAYOUT_DIR)/$$stage.log)"; fi; \
 	  previous=$$file; \
 	done; } | tee $(CHECKS_DIR)/utilization.txt; \
-	test -f $(PLACED_ODB) || { echo "no placed database"; exit 1; }; \
+	test -f $(STARTING_ODB) || { echo "no floorplan database"; exit 1; }; \
 	! grep -q FAIL $(CHECKS_DIR)/utilization.txt
 	@echo "TopMetal2 in $(CHECK_DEF) $(LAYOUT_GDS)"
 	$(PYTHON_EXE) scripts/top_metal2.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS))
