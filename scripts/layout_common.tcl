@@ -21,9 +21,14 @@ proc need_file {path} {
 # LAYOUT
 # A gate-level netlist (NETLIST) stands in for the database in some of the
 # failure tests.
+# The cells' Liberty is the PDK's unless CELL_LIBERTY_DIR names another
+# folder, such as the flow platform's, whose copies sign-off reads.
 proc read_layout {corner} {
   lassign [dict get $::libraries $corner] cells macro
-  read_liberty [need_file $::kit/sg13g2_stdcell/lib/$cells.lib]
+  set cell_dir [expr {[info exists ::env(CELL_LIBERTY_DIR)] && $::env(CELL_LIBERTY_DIR) ne "" ?
+    $::env(CELL_LIBERTY_DIR) : "$::kit/sg13g2_stdcell/lib"}]
+  set ::cell_liberty [need_file $cell_dir/$cells.lib]
+  read_liberty $::cell_liberty
   read_liberty [need_file $::kit/sg13g2_sram/lib/$macro.lib]
   if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
     read_lef $::platform/lef/sg13g2_tech.lef

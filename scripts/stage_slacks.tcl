@@ -116,7 +116,7 @@ proc say {text} {
   puts $text
   puts $::report $text
 }
-say "Worst setup path of each stage, mode func, slow corner, clk_pix [format %.3f $period] ns, $source, $parasitics"
+say "Worst setup path of each stage, mode func, slow corner, clk_pix [format %.3f $period] ns, $source, $parasitics, cells $::cell_liberty"
 say ""
 say [format "%-14s %-48s %8s %7s %6s %7s %7s  %s" unit stage "slack" failing cells "wire" fanout "worst path"]
 foreach row $rows {
