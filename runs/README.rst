@@ -327,3 +327,57 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 55.2% of 1968.48 x 1406.16 um
      - ``release-2.0.rst``
+   * - x_t1
+     - release 2.0's RTL and flow at 6.734 ns, placed (the 3.0 baseline)
+     - -0.897
+     - -283.5
+     - not run
+     - not run
+     - not run
+     - 48,406 synthesized cells
+     - ``speed-3.0.rst``
+   * - speed-trials
+     - 22 whole layouts (x_t2 to x_mix) of synthesis effort and margin,
+       SRAM capture, BIST trunks, density, power price and Liberty
+       revision, each judged by sign-off ``slack``, ``power`` and most by
+       ``clocks``: 42.84 to 44.18 mW
+     - -0.259 to +0.221
+     - not recorded
+     - +0.101 to +0.108 (last four)
+     - not recorded
+     - not run
+     - not recorded
+     - ``speed-3.0.rst``
+   * - signoff-30a
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``5d40681`` (trial x_t16's flow, DEF equal): SIGNOFF OPEN (29
+       passed, power goal open at 43.519 mW), project checks pass
+     - +0.071
+     - 0
+     - +0.116
+     - 0 over real capacity
+     - 0
+     - 56.8% final
+     - ``release-3.0.rst``
+   * - signoff-30b
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``8fc32b0`` (trial x_mix's flow, DEF equal): SIGNOFF OPEN (29
+       passed, power goal open at 43.132 mW), project checks, hand-off
+       checks and failure tests pass
+     - +0.122
+     - 0
+     - +0.101
+     - 0 over real capacity
+     - 0
+     - 56.4% final
+     - ``release-3.0.rst``
+   * - release-3.0
+     - ``signoff run --release`` on signoff-30b's build: SIGNOFF FAIL on
+       the power goal alone (30 passed, record 21 of 21)
+     - +0.122
+     - 0
+     - +0.101
+     - 0 over real capacity
+     - 0
+     - 56.4% final
+     - ``release-3.0.rst``

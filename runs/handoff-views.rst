@@ -370,6 +370,64 @@ against 59 ps in release 1.0 (limit 150 ps), because the tree aims at a
 slower edge for power (``runs/power-2.0.rst``). The AHB read data leaves
 at 7.756 ns at the slow corner against a budget of 9.167 ns.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 148.5 MHz grade with release 2.0's pins and outline.
+Its set comes from the closing run of commit ``8fc32b0`` (``make signoff``
+runs ``make handoff``), on whose build the tables below were printed with
+``make handoff-table clocks-routed``. ``check-handoff-lef-pins`` holds the
+LEF to release 2.0's (``signoff/release-2.0.lef``): the outline and every
+pin's direction, use and shapes are equal, and 356 of the 383 pins have
+other antenna figures; the obstructions are the layout's own (162
+rectangles). The functional SDC has ``clk_pix`` at 6.734 ns, with the port
+budgets in nanoseconds as before. Both SPEF files equal sign-off's
+extraction line for line (``check-handoff-spef``, 58,107 nets).
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_c_line_start``   1.136      1.136       0.407      0.407
+    video in   hold                    ``vin_y_data[3]``      0.823      0.823       0.377      0.377
+    video in   clock to output, late   ``vin_y_ready``        4.087      4.086       1.510      1.510
+    video in   clock to output, early  ``vin_c_ready``        2.081      2.082       0.765      0.765
+    video out  clock to output, late   ``vout_valid``         2.683      2.682       1.035      1.035
+    video out  clock to output, early  ``vout_valid``         1.885      1.886       0.698      0.698
+    AHB-Lite   setup                   ``ahb_hwdata[4]``      2.672      2.672       0.892      0.892
+    AHB-Lite   hold                    ``ahb_haddr[9]``       0.458      0.458       0.205      0.205
+    AHB-Lite   clock to output, late   ``ahb_hrdata[3]``      7.883      7.876       2.808      2.807
+    AHB-Lite   clock to output, early  ``ahb_hreadyout``      1.700      1.700       0.699      0.699
+    BIST       setup                   ``bist_en``            1.340      1.340       0.475      0.475
+    BIST       hold                    ``bist_read``          0.698      0.698       0.384      0.384
+    BIST       clock to output, late   ``bist_data_out[28]``  3.317      3.316       1.279      1.278
+    BIST       clock to output, early  ``bist_data_out[53]``  2.269      2.269       0.920      0.920
+    scan       setup                   ``scan_in[1]``         -0.124     -0.124      -0.061     -0.061
+    scan       hold                    ``scan_in[2]``         0.968      0.968       0.390      0.390
+    scan       clock to output, late   ``scan_out[0]``        3.044      3.044       1.205      1.204
+    scan       clock to output, early  ``scan_out[7]``        1.752      1.752       0.716      0.716
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+Clock arrival in mode ``func`` at the slow corner::
+
+    clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
+    clk_pix  registers   4120     1.446     1.687     2.743     1.297     153.7
+    clk_pix  macros         5     1.636     1.649     1.664     0.027      58.7
+    clk_pix  all         4125     1.446     1.687     2.743     1.297     153.7
+    clk_fab  registers    719     1.156     1.209     1.258     0.102     129.8
+    clk_fab  all          719     1.156     1.209     1.258     0.102     129.8
+
+The latest pixel-clock registers are the SRAM capture registers, clocked
+1.03 to 1.10 ns after their macros (``flow/sram_clocks.tcl``), so the
+register skew is no longer the tree's alone. The figures are each port's
+own setup, hold or clock-to-output time at the pin; a negative setup time
+(``scan_in``, as in release 2.0) lets the data arrive after the clock edge
+at the pin, since the clock reaches the registers later. The worst video
+input setup time is shorter than release 2.0's (1.136 against 1.844 ns at
+the slow corner, 0.407 against 0.743 ns at the fast one); the cause was
+not looked into.
+
 Not checked
 -----------
 
