@@ -28,14 +28,18 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   timed with its SPEF (``LAYOUT_SPEF``), earlier stages with parasitics
   estimated from placement.
 * The reset check reads the synthesized netlist (``RESET_NETLIST``).
+* The database scripts time the cells with the PDK's Liberty (revision
+  0.1.4), as synthesis does. ``CELL_LIBERTY_DIR`` names another folder,
+  such as the flow platform's copies (revision 0.1.3), which sign-off and
+  the layout stages read; ``make stage-slacks`` names the file it read.
 * ``make check-rtl-equivalence`` compares the RTL with that of release
-  1.1 in simulation, and ``make check-gap-bench`` runs the bench with the
+  2.0 in simulation, and ``make check-gap-bench`` runs the bench with the
   bound checkers (*Verification plan*, sections RTL against the previous
   release and Bound checkers). Each has a ``-fails`` twin.
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks, ``check-handoff-lef-pins`` among them, which
-  holds the LEF to release 1.1's pins and outline, run with
+  holds the LEF to release 2.0's pins and outline, run with
   ``make handoff``.
 
 Database scripts are OpenROAD Tcl and run in the router, which reads the
@@ -310,38 +314,39 @@ each corner and mode is needed with it.
 Figures
 -------
 
-Measured by ``make checks`` in the closing run of release 2.0 (``make
-signoff`` from a clean checkout of commit ``eae5ac8``), on the final
-database with its SPEF. Release 1.1's figure follows in brackets where it
-differs.
+Measured by ``make checks`` in the closing run of release 3.0 (``make
+signoff`` from a clean checkout of commit ``8fc32b0``), on the final
+database with its SPEF and the PDK's cell Liberty. Release 2.0's figure
+follows in brackets where it differs.
 
 ===============================  ==============================================
 check                            figure
 ===============================  ==============================================
 scan shift                       8 chains (588 x 3, 589 x 4, 719), each seen
                                  after exactly its length, none inverted
-                                 [579 x 5, 580, 630, 719]
 flops and control outputs        696 of 4,839 flops unknown at the reset's
 after reset                      assertion, all in the groups without reset,
                                  none after the resets, 8 of 8 outputs known
-idle power                       1.01 mW idle against 30.82 mW work, 3.29%
-                                 [3.23%]
+idle power                       0.99 mW idle against 31.81 mW work, 3.11%,
+                                 both timed at the dumps' 8.333 ns cycle
+                                 [1.01 against 30.82 mW, 3.29%]
 flops behind clock gates         4,760 of 4,839 (98.4%), clk_pix 4,067 of
                                  4,120 and clk_fab 693 of 719
-stage spread                     largest in the proc amp, 1.311 ns, then the
-                                 re-check 1.281 and the knee 1.090 ns
-                                 [1.348, 0.769, 0.836]
-advance copies                   10, 98 loads as one register [333]
-utilization                      54.20% after placement (floorplan 52.89%,
-                                 final 55.21%) [54.01%, 56.39%]
+stage spread                     largest in the proc amp, 1.124 ns, then the
+                                 knee 0.435 and the re-check 0.318 ns
+                                 [1.311, 1.090, 1.281]
+advance copies                   10, 98 loads as one register
+utilization                      53.74% at the floorplan (the limit), 55.02%
+                                 after placement, 56.43% final [52.89%,
+                                 54.20%, 55.21%]
 TopMetal2                        nothing in the final DEF or GDS
 SRAM seams                       2 seams, no marker in either zone
 ===============================  ==============================================
 
-The rotating stores and gated sideband leave fewer loads on the advance
-copies (98 against 333), and the store entries and pointers are new flops,
-all behind gates. The knee and the re-check spread further than in release
-1.1 and stay within the limit. We did not look for the cause.
+Release 2.0's knee and re-check spread further than release 1.1's because
+its flow gave slack beyond the target to power, which sized the deep
+stages down (*Release 3.0 speed grade*, section Stage spread). At 148.5 MHz every
+deep stage sits near its target, and the spread is smaller.
 
 Failure tests
 -------------
@@ -359,8 +364,10 @@ SRAM seams                   two SRAMs back to back 0.5 um apart              re
 ===========================  ===============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build of
-release 2.0 (commit ``eae5ac8``, with the stage spread's bad input as
-fixed after it).
+release 3.0 (commit ``8fc32b0``), and each rejected its input: the
+swapped chain, the flop without reset, the workload without video (idle
+ratio 102.17%), the regrouped knee (spread 4.248 ns), the copy that drives
+nothing, the strap and the SRAM pair 0.5 um apart.
 
 Run times
 ---------

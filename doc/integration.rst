@@ -11,13 +11,15 @@ and fast corners, the final netlist, a SPEF for each of the two corners and
 both SDC files (see *Hand-off views*).
 
 The tables of pins, straps, scan chains and pin antenna state are from the
-layout of release 2.0. They were printed by ``make integration-tables``
-(``scripts/integration_tables.py``), which reads the final DEF and the scan
-chain list, and they change with every new layout. Positions are in block
-coordinates, with the origin at the south-west corner. Release 2.0 keeps
-release 1.1's pins, pin shapes, straps and outline, which were release
-1.0's. Its scan chains and the antenna figures at the pins are its own.
-The picture is of release 2.0.
+layout of release 3.0, the 148.5 MHz grade. They were printed by ``make
+integration-tables`` (``scripts/integration_tables.py``), which reads the
+final DEF and the scan chain list, and they change with every new layout.
+Positions are in block coordinates, with the origin at the south-west
+corner. Release 3.0 keeps release 2.0's pins, pin shapes, straps and
+outline, which were release 1.0's. Its scan chains and the antenna
+figures at the pins are its own. The picture is of release 3.0. Release
+2.0, the 120 MHz grade, has the same pins, straps and outline, and its
+own notes at its commit.
 
 .. image:: layout.png
    :width: 1000
@@ -83,10 +85,11 @@ The sign-off IR-drop analysis assumed east-west TopMetal2 straps every
 90 um, VDD and VSS in turn. VDD straps are centred at y = 45 + 180k um and
 VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
 its 26 straps, 208 points a net. The points are listed under ``[power]`` in
-``signoff/mugwort_gl.toml`` and are written from the routed DEF by
+``signoff/mugwort_gl_148.toml`` and are written from the routed DEF by
 ``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
-supplies at those points, the static drop was 0.051% on VDD and 0.046% on
-VSS against 3%, at 34.05 mW on the workload (typical corner), so nearly
+supplies at those points, the static drop was 0.067% on VDD (0.80 mV) and
+0.061% on VSS (0.73 mV) against 3%, at 43.13 mW on the workload (typical
+corner, 148.5 MHz), so nearly
 all of the budget is left to the chip grid. A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
@@ -105,12 +108,12 @@ on. The plain rule TM2.b asks for 2.00 um.
 Clocks and resets
 -----------------
 
-========  ==================  ==============  ==========================================
-clock     functional mode     scan shift      clocks
-========  ==================  ==============  ==========================================
-clk_pix   120 MHz (8.333 ns)  25 MHz (40 ns)  the data path, line store, BIST and counters
-clk_fab   60 MHz (16.667 ns)  25 MHz (40 ns)  the AHB slave and the staged registers
-========  ==================  ==============  ==========================================
+========  ====================  ==============  ==========================================
+clock     functional mode       scan shift      clocks
+========  ====================  ==============  ==========================================
+clk_pix   148.5 MHz (6.734 ns)  25 MHz (40 ns)  the data path, line store, BIST and counters
+clk_fab   60 MHz (16.667 ns)    25 MHz (40 ns)  the AHB slave and the staged registers
+========  ====================  ==============  ==========================================
 
 The two clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block. Both clock pins enter at the middle
@@ -128,6 +131,13 @@ reset           assertion and release                 minimum length    clock ne
 ``rst_fab_n``   released on a ``clk_fab`` edge, as    8 ``clk_fab``     ``clk_fab``
                 HRESETn, and timed like an AHB input  cycles
 ==============  ====================================  ================  ============================
+
+``vin_y_ready``, ``vin_c_ready`` and ``vout_valid`` are their registers
+ANDed with ``rst_pix_n``, so they fall within a gate delay of the pin.
+Their registers are clear whenever ``rst_pix_n`` rises, so the path from
+the pin to these outputs carries only the asynchronous assertion. The
+functional SDC declares it false for setup, and the chip should treat it
+the same way. The Liberty views carry the arcs.
 
 Each reset needs its clock running for its whole minimum length, because
 the clock gates' latches and the staged and snapshot registers need clock
@@ -176,15 +186,40 @@ mode holds both high. The minimum of 0 ns asks the chip to hold each input
 until the block's clock edge, and the block changes no output before that
 edge.
 
+The budgets of the 148.5 MHz grade are release 2.0's in nanoseconds, not
+scaled with the period, so the chip keeps the same margins on its side.
+The ports with the least slack in the slow view of this layout are
+``vin_c_line_start`` (1.136 ns of setup left) and ``bist_en`` (1.340 ns);
+the AHB read data leaves at 7.883 ns against the 9.167 ns that its budget
+leaves in the 16.667 ns fabric cycle (*Hand-off views of the routed block*, section Release 3.0).
+
+Inside the block the SRAM read takes one cycle: each slot's capture
+registers are clocked about 1.0 ns after their macro at the slow corner
+(0.45 ns at the fast), by delay cells behind the capture clock gate. No
+multicycle or false path covers the read. The one timing exception new in
+this grade is the false setup path from ``rst_pix_n`` to the readies and
+``vout_valid`` (see *Clocks and resets*).
+
+Power
+-----
+
+On the sign-off workload at 148.5 MHz and the typical corner the block
+draws 43.13 mW, about 36 mA from the 1.2 V supply: 18.19 mW in the
+registers, 7.71 mW in the clock network, 16.07 mW in the other cells and
+1.16 mW in the SRAMs. In the idle window of the power bench, with the
+clocks running, the standard cells draw 3.11% of their workload power
+(*Project checks*, section Idle power and clock gating). Release 2.0 drew 34.05 mW at
+120 MHz.
+
 Hand-off views
 --------------
 
-The views of release 2.0 were built by ``make handoff`` in the closing
-run of release 2.0 and checked as recorded in ``runs/handoff-views.rst``.
-Their LEF has release 1.1's pins, pin shapes and outline
+The views of release 3.0 were built by ``make handoff`` in the closing
+run of release 3.0 and checked as recorded in ``runs/handoff-views.rst``.
+Their LEF has release 2.0's pins, pin shapes and outline
 (``check-handoff-lef-pins``). Its obstructions and the antenna figures of
-353 of the 383 pins follow the new layout, so the chip's antenna check must
-read them from this LEF.
+356 of the 383 pins follow the new layout, so the chip's antenna check must
+read them from this LEF. The functional SDC is at 148.5 MHz.
 
 ========================  ==================================================
 file                      contents
@@ -212,8 +247,14 @@ functional constraints and no port drivers.
 The Liberty views, like every timing of the hand-off, use the flow
 platform's standard-cell and SRAM libraries (revision 0.1.3), which
 sign-off reads, so the views agree with the block's own timing to a few
-picoseconds. The flow's repairs read the PDK's copies (revision 0.1.4),
-which on release 1.1 timed the ports up to 0.11 ns more pessimistically.
+picoseconds. The layout's repairs read the same cell revision. The PDK
+carries a later one (0.1.4) with the same delay tables but input pin
+capacitance ranges whose upper end, which setup timing uses, is on average
+12% higher. Timed with it, the block's own paths miss 148.5 MHz at the slow
+corner: the worst by 0.138 ns, 98 endpoints in all, with hold still met
+(*Release 3.0 speed grade*, section Liberty revisions). A chip that signs off with
+revision 0.1.4 cannot take these views as they are; the block would need
+new views and closure at that revision.
 The views' clock-to-output arcs leave out the block's 5% derates, so the
 chip must time them with its own derates.
 
@@ -234,7 +275,8 @@ cycles after its last, on a stopped channel only. ``bist_select`` has one
 bit per macro (S0 to S4). A write goes to every selected macro, and a read
 must select exactly one. If ``bist_read`` is sampled at rising edge
 ``k``, ``bist_data_out`` holds the read word from edge ``k + 3`` until the
-next read's data. One controller can serve both instances if it multiplexes
+next read's data. While ``bist_en`` is high every SRAM of the instance is
+clocked, and only the selected ones are enabled. One controller can serve both instances if it multiplexes
 their ``bist_data_out``. The full protocol is in *Mugwort-GL interface*,
 section SRAM BIST.
 
@@ -288,7 +330,7 @@ pins                      count  ports
 ========================  =====  =============================================
 input, gates only         229    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-output, one driving cell  132    110 sg13g2_buf, 22 sg13g2_dlygate4sd
+output, one driving cell  132    130 sg13g2_buf, 2 sg13g2_dlygate4sd
 ========================  =====  =============================================
 
 No input pin has a diode, because every port buffer stands at its pin and
@@ -310,7 +352,8 @@ What the chip provides
 ----------------------
 
 * VDD (1.2 V) and VSS on a TopMetal2 grid over the straps, as above.
-* ``clk_pix`` at 120 MHz for each channel, and ``clk_fab`` at 60 MHz.
+* ``clk_pix`` at 148.5 MHz for each channel (120 MHz for release 2.0),
+  and ``clk_fab`` at 60 MHz.
 * ``rst_pix_n`` for each channel, shared with that channel's reader, and
   ``rst_fab_n`` released on a ``clk_fab`` edge.
 * ``scan_en`` and ``scan_mode`` low in functional mode, and every

@@ -684,6 +684,13 @@ ECO setup              0.05 ns     the ECO works on the extracted layout
 ECO hold               0.03 ns     the ECO works on the extracted layout
 =====================  ==========  ==================================================
 
+From release 3.0 the layout stages time the cells with the Liberty that
+sign-off reads (the flow platform's revision 0.1.3), and synthesis with the
+PDK's revision 0.1.4, whose higher input pin capacitance for setup gives
+the deep arithmetic stages about 0.25 ns of guard band at the slow corner
+(*Release 3.0 speed grade*, section Liberty revisions). The hold margins
+above were measured with the PDK's revision.
+
 Each repair of slew and capacitance comes after the timing repair of its
 stage (global route and ECO), because buffers of the timing repair can
 drive more than their limit. In the ECO, hold is repaired once more after
