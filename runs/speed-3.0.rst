@@ -78,7 +78,7 @@ Causes, by the miss:
   input budget (``vin_c_line_start`` to ``vin_c_ready``'s register,
   ``vin_y_valid`` to ``vin_y_ready``'s).
 
-The issue's figures from release 2.0's views, known before the trial,
+The figures read from release 2.0's hand-off views before the trial
 agree: the BIST inputs took about 4.2 ns from the mean clock arrival to
 the macro's setup, and ``vin_c_field_start`` and ``bist_data_out`` missed
 by 0.44 and 0.11 ns.
