@@ -337,13 +337,13 @@ routed figures from the sign-off command (extracted parasitics).
      - 48,406 synthesized cells
      - ``speed-3.0.rst``
    * - speed-trials
-     - 22 whole layouts (x_t2 to x_mix) of synthesis effort and margin,
+     - 23 whole layouts (x_t2 to x_u70) of synthesis effort and margin,
        SRAM capture, BIST trunks, density, power price and Liberty
        revision, each judged by sign-off ``slack``, ``power`` and most by
-       ``clocks``: 42.84 to 44.18 mW
-     - -0.259 to +0.221
+       ``clocks``: 42.69 to 44.18 mW
+     - -0.287 to +0.221
      - not recorded
-     - +0.101 to +0.108 (last four)
+     - +0.095 to +0.108 (last five)
      - not recorded
      - not run
      - not recorded

@@ -161,7 +161,7 @@ Routed trials, each judged by the sign-off command's ``slack``,
 power,slack,clocks``). Setup is the worst slack of both modes at the slow
 corner, power the workload figure at the typical corner (goal 43.1 mW).
 Threads: 5 up to ``x_t9``, 7 from ``x_d75`` on, 8 for ``x_t10``,
-``x_t16``, ``x_t18`` and the last four; the flow's results depend on the
+``x_t16``, ``x_t18`` and the last five; the flow's results depend on the
 thread count.
 
 =======  ================================================  ========  =========  ===============
@@ -197,6 +197,8 @@ x_m15    x_lib with 0.15 ns of setup margin in the clock    -0.157    42.99     
 x_m25    the same with 0.25 ns                              -0.198    42.98     slack
 x_mix    x_t16 with sign-off's cell Liberty in the layout   +0.122    43.13
          stages only (the committed flow)
+x_u70    x_lib with 0.70 ns of setup uncertainty in         -0.287    42.69     slack
+         synthesis in place of 0.45
 =======  ================================================  ========  =========  ===============
 
 Up to ``x_t19`` eight trials of the flow's kind drew 43.2 to 43.9 mW,
@@ -260,6 +262,13 @@ Trials:
   for ``x_t16``: 348 fewer hold cells (0.17 mW), 673 fewer repair cells
   (0.23 mW) and 0.11 mW less in the clock network. This is the committed
   flow (``flow/config.mk``).
+* ``x_u70``: sign-off's revision everywhere again, with the guard band
+  given to synthesis as 0.25 ns more setup uncertainty (0.70 ns in all)
+  instead of the PDK's capacitances. Synthesis then judged the clock out of
+  reach by 1.18 ns of its own estimate and aimed only at what it could
+  reach (``tools/README.rst``, *Synthesis*), with 876 fewer cells; the knee
+  missed by 0.287 ns at 42.69 mW. With the PDK's revision and 0.45 ns it
+  estimates a miss of 0.63 ns and still works on every path.
 
 What it gives up: timed with the PDK's revision the layout has a little
 less margin than before. In the same session as the table above, the
