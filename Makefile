@@ -116,8 +116,9 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl
 # Extraction and repair run in sessions of their own. The repaired layout
 # is saved as 5_4_eco.odb. A second round extracts that layout and repairs
 # what the first round's rerouted nets left, since the first round times
-# them on estimates, and its 5_5_eco.odb stands in for the density fill,
-# which the block does not have, so the final report reads it.
+# them on estimates. The clock tree's power recovery follows, and its
+# 5_6_clock_power.odb stands in for the density fill, which the block does
+# not have, so the final report reads it.
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO_DIR)/eco_drc.rpt SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC) \
   ECO_INPUT=5_route ECO_OUTPUT=5_4_eco
@@ -133,7 +134,7 @@ $(ECO_DIR)/slow.spef: $(ORFS_RESULTS)/5_route.odb flow/extract.tcl flow/config.m
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
 
-$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef flow/eco.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
 	rm -f $@
 	$(ECO_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
@@ -144,11 +145,43 @@ $(ECO2_DIR)/slow.spef: $(ORFS_RESULTS)/5_4_eco.odb flow/extract.tcl flow/config.
 	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract > $(ECO2_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/extract.log; exit 1; }
 
-$(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ECO2_DIR)/slow.spef flow/eco.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+$(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ECO2_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
 	rm -f $@
 	$(ECO2_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco > $(ECO2_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/eco.log; exit 1; }
 	cat $(ECO2_DIR)/eco.rpt
+
+# POWER RECOVERY IN THE CLOCK TREE
+# The clock buffers are sized down where timing, slew and the limits allow,
+# on the extraction of the second round's layout (flow/clock_power.tcl).
+# Its 5_6_clock_power.odb stands in for the density fill.
+ECO3_DIR := $(FLOW_DIR)/eco3
+ECO3_ENV = ECO_DIR=$(CURDIR)/$(ECO3_DIR) ECO_DRC_REPORT=$(CURDIR)/$(ECO3_DIR)/eco_drc.rpt \
+  SDC_FUNC_FILE=$(CURDIR)/$(SDC_FUNC) SDC_SHIFT_FILE=$(CURDIR)/$(SDC_SHIFT) ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_clock_power
+
+# This stage spends slack up to small floors, so its extraction is sign-off's:
+# OpenROAD's on the DEF, as for the hand-off SPEF (flow/handoff.mk). The
+# router's own extraction of 5_5_eco.odb read 5% more wire capacitance and
+# the slow corner's worst slack 0.07 ns lower than sign-off's.
+ECO3_EXTRACTION := $(abspath $(ECO3_DIR))/extraction
+ECO3_EXTRACTION_RESULTS := $(ECO3_EXTRACTION)/results/ihp-sg13g2/$(TOP)/base
+
+$(ECO3_DIR)/slow.spef: $(ORFS_RESULTS)/5_5_eco.odb flow/write_def.tcl flow/write_db.tcl flow/extract.tcl flow/config.mk
+	rm -f $(ECO3_DIR)/*.spef
+	mkdir -p $(ECO3_EXTRACTION_RESULTS)
+	ODB=$< DEF=$(ECO3_EXTRACTION)/5_5_eco.def $(PNR_RUN) flow/write_def.tcl > $(ECO3_EXTRACTION)/def.log 2>&1 \
+	  || { tail -5 $(ECO3_EXTRACTION)/def.log; exit 1; }
+	LEF_FILES="$(ROUTED_LEFS)" DEF=$(ECO3_EXTRACTION)/5_5_eco.def ODB=$(ECO3_EXTRACTION_RESULTS)/5_5_eco.odb \
+	  $(TIMER_RUN) flow/write_db.tcl > $(ECO3_EXTRACTION)/database.log 2>&1 || { tail -5 $(ECO3_EXTRACTION)/database.log; exit 1; }
+	ECO_DIR=$(abspath $(ECO3_DIR)) ECO_INPUT=5_5_eco $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ECO3_EXTRACTION) NUM_CORES=$(THREADS) OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_6_extract > $(ECO3_DIR)/extract.log 2>&1 || { tail -20 $(ECO3_DIR)/extract.log; exit 1; }
+
+$(ORFS_RESULTS)/5_6_clock_power.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ECO3_DIR)/slow.spef flow/clock_power.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/route_repair.tcl
+	rm -f $@
+	$(ECO3_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_power.tcl RUN_LOG_NAME_STEM=5_6_clock_power > $(ECO3_DIR)/clock_power.log 2>&1 \
+	  || { tail -20 $(ECO3_DIR)/clock_power.log; exit 1; }
+	tail -12 $(ECO3_DIR)/clock_power.rpt
 
 # HOLD MARGIN MEASUREMENT
 # Hold slack of every endpoint at the fast corner on the routed layout,
@@ -171,8 +204,8 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_5_eco.odb
-	cp $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_6_clock_power.odb
+	cp $(ORFS_RESULTS)/5_6_clock_power.odb $(ORFS_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def

@@ -148,3 +148,15 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
+# The clock tree's power recovery (flow/clock_power.tcl) keeps setup and hold
+# slack above these floors at every mode and corner, the clock slew at the
+# slow corner under the tree's aim (tools/flow.mk), and the registers on
+# port paths CLOCK_POWER_SKEW_MARGIN inside sign-off's limit on their
+# distance from the mean clock arrival. On release 3.0's layout sign-off
+# then read setup 6 ps and hold 8 ps under the stage's own figures (the new
+# reference register of the port budgets, and the clock nets routed
+# again), so the floors keep 0.05 ns above the ECO's margins.
+export CLOCK_POWER_SETUP_FLOOR = 0.10
+export CLOCK_POWER_HOLD_FLOOR = 0.08
+export CLOCK_POWER_SLEW = 0.16
+export CLOCK_POWER_SKEW_MARGIN = 0.02
