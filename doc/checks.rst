@@ -315,7 +315,7 @@ Figures
 -------
 
 Measured by ``make checks`` in the closing run of release 3.0 (``make
-signoff`` from a clean checkout of commit ``8fc32b0``), on the final
+signoff`` from a clean checkout of commit ``b677599``), on the final
 database with its SPEF and the PDK's cell Liberty. Release 2.0's figure
 follows in brackets where it differs.
 
@@ -327,17 +327,17 @@ scan shift                       8 chains (588 x 3, 589 x 4, 719), each seen
 flops and control outputs        696 of 4,839 flops unknown at the reset's
 after reset                      assertion, all in the groups without reset,
                                  none after the resets, 8 of 8 outputs known
-idle power                       0.99 mW idle against 31.81 mW work, 3.11%,
+idle power                       0.95 mW idle against 31.53 mW work, 3.02%,
                                  both timed at the dumps' 8.333 ns cycle
                                  [1.01 against 30.82 mW, 3.29%]
 flops behind clock gates         4,760 of 4,839 (98.4%), clk_pix 4,067 of
                                  4,120 and clk_fab 693 of 719
 stage spread                     largest in the proc amp, 1.124 ns, then the
-                                 knee 0.435 and the re-check 0.318 ns
+                                 knee 0.430 and the re-check 0.351 ns
                                  [1.311, 1.090, 1.281]
 advance copies                   10, 98 loads as one register
 utilization                      53.74% at the floorplan (the limit), 55.02%
-                                 after placement, 56.43% final [52.89%,
+                                 after placement, 56.38% final [52.89%,
                                  54.20%, 55.21%]
 TopMetal2                        nothing in the final DEF or GDS
 SRAM seams                       2 seams, no marker in either zone
@@ -364,9 +364,9 @@ SRAM seams                   two SRAMs back to back 0.5 um apart              re
 ===========================  ===============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build of
-release 3.0 (commit ``8fc32b0``), and each rejected its input: the
+release 3.0 (commit ``b677599``), and each rejected its input: the
 swapped chain, the flop without reset, the workload without video (idle
-ratio 102.17%), the regrouped knee (spread 4.248 ns), the copy that drives
+ratio 102.22%), the regrouped knee (spread 4.248 ns), the copy that drives
 nothing, the strap and the SRAM pair 0.5 um apart.
 
 Run times

@@ -87,8 +87,8 @@ VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
 its 26 straps, 208 points a net. The points are listed under ``[power]`` in
 ``signoff/mugwort_gl_148.toml`` and are written from the routed DEF by
 ``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
-supplies at those points, the static drop was 0.067% on VDD (0.80 mV) and
-0.061% on VSS (0.73 mV) against 3%, at 43.13 mW on the workload (typical
+supplies at those points, the static drop was 0.063% on VDD (0.76 mV) and
+0.061% on VSS (0.73 mV) against 3%, at 42.78 mW on the workload (typical
 corner, 148.5 MHz), so nearly
 all of the budget is left to the chip grid. A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
@@ -204,10 +204,10 @@ Power
 -----
 
 On the sign-off workload at 148.5 MHz and the typical corner the block
-draws 43.13 mW, about 36 mA from the 1.2 V supply: 18.19 mW in the
-registers, 7.71 mW in the clock network, 16.07 mW in the other cells and
+draws 42.78 mW, about 36 mA from the 1.2 V supply: 18.18 mW in the
+registers, 7.37 mW in the clock network, 16.07 mW in the other cells and
 1.16 mW in the SRAMs. In the idle window of the power bench, with the
-clocks running, the standard cells draw 3.11% of their workload power
+clocks running, the standard cells draw 3.02% of their workload power
 (*Project checks*, section Idle power and clock gating). Release 2.0 drew 34.05 mW at
 120 MHz.
 
@@ -251,8 +251,9 @@ picoseconds. The layout's repairs read the same cell revision. The PDK
 carries a later one (0.1.4) with the same delay tables but input pin
 capacitance ranges whose upper end, which setup timing uses, is on average
 12% higher. Timed with it, the block's own paths miss 148.5 MHz at the slow
-corner: the worst by 0.138 ns, 98 endpoints in all, with hold still met
-(*Release 3.0 speed grade*, section Liberty revisions). A chip that signs off with
+corner: the worst by 0.116 ns, 103 endpoints in all, with hold still met
+(*Release 3.0 speed grade*, section Liberty revisions, where the layout
+before the clock tree's power recovery missed by 0.138 ns on 98). A chip that signs off with
 revision 0.1.4 cannot take these views as they are; the block would need
 new views and closure at that revision.
 The views' clock-to-output arcs leave out the block's 5% derates, so the

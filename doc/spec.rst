@@ -682,7 +682,18 @@ slew                   10%         the SRAM inputs' limit is 0.38 ns at the fast
                                    0.386 ns where its estimate had met the limit
 ECO setup              0.05 ns     the ECO works on the extracted layout
 ECO hold               0.03 ns     the ECO works on the extracted layout
+clock power, setup     0.10 ns     floor of the clock tree's power recovery: the
+                                   ECO's margin and 0.05 ns for the clock nets
+                                   routed again and the moved mean arrival
+clock power, hold      0.08 ns     the same, over the ECO's hold margin
 =====================  ==========  ==================================================
+
+From release 3.0 the clock tree's power recovery follows the ECO rounds:
+it takes clock buffers one size down where both modes at both corners keep
+these floors, the clock slew stays under the tree's aim and the mean clock
+arrival, from which the port budgets count, moves no further than the port
+paths allow. It times on sign-off's extraction (*Release 3.0 speed grade*,
+section Clock power recovery).
 
 From release 3.0 the layout stages time the cells with the Liberty that
 sign-off reads (the flow platform's revision 0.1.3), and synthesis with the

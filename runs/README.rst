@@ -371,12 +371,47 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 56.4% final
      - ``release-3.0.rst``
-   * - release-3.0
+   * - release-30b
      - ``signoff run --release`` on signoff-30b's build: SIGNOFF FAIL on
        the power goal alone (30 passed, record 21 of 21)
      - +0.122
      - 0
      - +0.101
+     - 0 over real capacity
+     - 0
+     - 56.4% final
+     - ``release-3.0.rst``
+   * - clock-power
+     - the clock tree's power recovery on signoff-30b's layout, judged by
+       sign-off ``slack``, ``clocks``, ``electrical`` and ``power``:
+       x_cp1 (router's extraction, mean clock arrival not followed, 461
+       buffers) 41.73 mW; x_cp2 (sign-off's extraction, mean bounded, 160
+       buffers) 42.78 mW
+     - -0.010 (x_cp1), +0.094 (x_cp2)
+     - 0 (x_cp2)
+     - +0.070, +0.076
+     - not recorded
+     - not run
+     - not recorded
+     - ``speed-3.0.rst``
+   * - signoff-30c
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``b677599`` (x_cp2's flow, DEF equal): SIGNOFF PASS (30 passed,
+       power 42.78 mW), project checks, hand-off checks and failure tests
+       pass
+     - +0.094
+     - 0
+     - +0.076
+     - 0 over real capacity
+     - 0
+     - 56.4% final
+     - ``release-3.0.rst``
+   * - release-3.0
+     - ``signoff run --release`` on signoff-30c's build: SIGNOFF PASS
+       (31 passed, record 21 of 21)
+     - +0.094
+     - 0
+     - +0.076
      - 0 over real capacity
      - 0
      - 56.4% final

@@ -374,7 +374,7 @@ Release 3.0
 -----------
 
 Release 3.0 is the 148.5 MHz grade with release 2.0's pins and outline.
-Its set comes from the closing run of commit ``8fc32b0`` (``make signoff``
+Its set comes from the closing run of commit ``b677599`` (``make signoff``
 runs ``make handoff``), on whose build the tables below were printed with
 ``make handoff-table clocks-routed``. ``check-handoff-lef-pins`` holds the
 LEF to release 2.0's (``signoff/release-2.0.lef``): the outline and every
@@ -389,34 +389,34 @@ Views against the block, mode ``func``, ns::
     =========  ======================  =====================  =========  ==========  =========  ==========
     interface  figure                  worst port             slow view  slow block  fast view  fast block
     =========  ======================  =====================  =========  ==========  =========  ==========
-    video in   setup                   ``vin_c_line_start``   1.136      1.136       0.407      0.407
-    video in   hold                    ``vin_y_data[3]``      0.823      0.823       0.377      0.377
-    video in   clock to output, late   ``vin_y_ready``        4.087      4.086       1.510      1.510
-    video in   clock to output, early  ``vin_c_ready``        2.081      2.082       0.765      0.765
-    video out  clock to output, late   ``vout_valid``         2.683      2.682       1.035      1.035
-    video out  clock to output, early  ``vout_valid``         1.885      1.886       0.698      0.698
-    AHB-Lite   setup                   ``ahb_hwdata[4]``      2.672      2.672       0.892      0.892
-    AHB-Lite   hold                    ``ahb_haddr[9]``       0.458      0.458       0.205      0.205
-    AHB-Lite   clock to output, late   ``ahb_hrdata[3]``      7.883      7.876       2.808      2.807
-    AHB-Lite   clock to output, early  ``ahb_hreadyout``      1.700      1.700       0.699      0.699
-    BIST       setup                   ``bist_en``            1.340      1.340       0.475      0.475
-    BIST       hold                    ``bist_read``          0.698      0.698       0.384      0.384
-    BIST       clock to output, late   ``bist_data_out[28]``  3.317      3.316       1.279      1.278
-    BIST       clock to output, early  ``bist_data_out[53]``  2.269      2.269       0.920      0.920
-    scan       setup                   ``scan_in[1]``         -0.124     -0.124      -0.061     -0.061
-    scan       hold                    ``scan_in[2]``         0.968      0.968       0.390      0.390
-    scan       clock to output, late   ``scan_out[0]``        3.044      3.044       1.205      1.204
-    scan       clock to output, early  ``scan_out[7]``        1.752      1.752       0.716      0.716
+    video in   setup                   ``vin_c_line_start``   1.146      1.146       0.411      0.411
+    video in   hold                    ``vin_y_data[3]``      0.826      0.826       0.380      0.380
+    video in   clock to output, late   ``vin_y_ready``        4.091      4.090       1.513      1.513
+    video in   clock to output, early  ``vin_c_ready``        2.095      2.096       0.769      0.770
+    video out  clock to output, late   ``vout_valid``         2.675      2.674       1.032      1.032
+    video out  clock to output, early  ``vout_valid``         1.900      1.901       0.703      0.704
+    AHB-Lite   setup                   ``ahb_hwdata[4]``      2.673      2.673       0.896      0.896
+    AHB-Lite   hold                    ``rst_fab_n``          0.489      0.489       0.220      0.220
+    AHB-Lite   clock to output, late   ``ahb_hrdata[3]``      7.918      7.911       2.815      2.814
+    AHB-Lite   clock to output, early  ``ahb_hreadyout``      1.684      1.685       0.693      0.693
+    BIST       setup                   ``bist_en``            1.349      1.349       0.477      0.477
+    BIST       hold                    ``bist_read``          0.678      0.678       0.375      0.375
+    BIST       clock to output, late   ``bist_data_out[28]``  3.346      3.346       1.277      1.277
+    BIST       clock to output, early  ``bist_data_out[53]``  2.253      2.254       0.903      0.904
+    scan       setup                   ``scan_in[1]``         -0.114     -0.114      -0.058     -0.058
+    scan       hold                    ``scan_in[3]``         0.986      0.986       0.395      0.395
+    scan       clock to output, late   ``scan_out[0]``        3.033      3.032       1.200      1.200
+    scan       clock to output, early  ``scan_out[7]``        1.737      1.737       0.710      0.710
     =========  ======================  =====================  =========  ==========  =========  ==========
 
 Clock arrival in mode ``func`` at the slow corner::
 
     clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
-    clk_pix  registers   4120     1.446     1.687     2.743     1.297     153.7
-    clk_pix  macros         5     1.636     1.649     1.664     0.027      58.7
-    clk_pix  all         4125     1.446     1.687     2.743     1.297     153.7
-    clk_fab  registers    719     1.156     1.209     1.258     0.102     129.8
-    clk_fab  all          719     1.156     1.209     1.258     0.102     129.8
+    clk_pix  registers   4120     1.319     1.707     2.729     1.410     159.4
+    clk_pix  macros         5     1.622     1.639     1.656     0.034      58.7
+    clk_pix  all         4125     1.319     1.707     2.729     1.410     159.4
+    clk_fab  registers    719     1.140     1.231     1.340     0.200     159.5
+    clk_fab  all          719     1.140     1.231     1.340     0.200     159.5
 
 The latest pixel-clock registers are the SRAM capture registers, clocked
 1.03 to 1.10 ns after their macros (``flow/sram_clocks.tcl``), so the
@@ -424,9 +424,13 @@ register skew is no longer the tree's alone. The figures are each port's
 own setup, hold or clock-to-output time at the pin; a negative setup time
 (``scan_in``, as in release 2.0) lets the data arrive after the clock edge
 at the pin, since the clock reaches the registers later. The worst video
-input setup time is shorter than release 2.0's (1.136 against 1.844 ns at
-the slow corner, 0.407 against 0.743 ns at the fast one); the cause was
-not looked into.
+input setup time is shorter than release 2.0's (1.146 against 1.844 ns at
+the slow corner, 0.411 against 0.743 ns at the fast one); the cause was
+not looked into. The clock tree's power recovery sized down 160 clock
+buffers away from the port registers. Against the layout of ``8fc32b0``
+(1.446 to 2.743 ns, mean 1.687) the pixel-clock mean came 0.02 ns later
+and the earliest register 0.13 ns earlier (smaller buffers load their
+drivers less), and no view figure moved by more than 0.04 ns.
 
 Not checked
 -----------

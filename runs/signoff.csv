@@ -23,20 +23,20 @@ mugwort_gl_148,bench_idle_end_ns,278919
 mugwort_gl_148,bench_idle_start_ns,144246
 mugwort_gl_148,bench_latency_cycles,42
 mugwort_gl_148,bench_pixels_per_cycle,0.998
-mugwort_gl_148,cell_area_um2,811385
+mugwort_gl_148,cell_area_um2,810179
 mugwort_gl_148,core_area_um2,2.768e+06
 mugwort_gl_148,die_area_um2,2.84145e+06
 mugwort_gl_148,excepted_endpoints,3083
 mugwort_gl_148,exceptions,21
-mugwort_gl_148,hold_slack_ns,0.101354
+mugwort_gl_148,hold_slack_ns,0.076001
 mugwort_gl_148,latency_spread_cycles,0
 mugwort_gl_148,max_delays_ns,63.401
 mugwort_gl_148,period_ns,6.734
-mugwort_gl_148,power_mw,43.1325
-mugwort_gl_148,setup_slack_ns,0.12233
+mugwort_gl_148,power_mw,42.7814
+mugwort_gl_148,setup_slack_ns,0.093574
 mugwort_gl_148,synth_cells,48578
 mugwort_gl_148,timed_endpoints,29260
-mugwort_gl_148,wire_length_um,2.73369e+06
+mugwort_gl_148,wire_length_um,2.73393e+06
 mugwort_gl_eco,bench_cycles,92333
 mugwort_gl_eco,bench_idle_end_ns,344748
 mugwort_gl_eco,bench_idle_start_ns,178077

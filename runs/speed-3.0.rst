@@ -288,13 +288,75 @@ so. The session::
 
 with the cells' Liberty from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``
 (0.1.4) or ``$FLOW_HOME/platforms/ihp-sg13g2/lib`` (0.1.3), the SRAM's
-from the latter, as ``check-handoff-sdc`` reads them.
+from the latter, as ``check-handoff-sdc`` reads them. Release 3.0's
+layout (``b677599``, after the clock tree's power recovery) reads
+-0.116 ns at the slow corner with 0.1.4, 103 endpoints under zero and
+-3.47 ns in all, and hold +0.056 ns at the fast corner, in a router
+session (``read_db`` of the final database, the hand-off SPEF, the
+functional SDC, the PDK's cell and SRAM Liberty); the same session gives
+``x_mix``'s layout -0.139 ns, 98 endpoints, -4.61 ns and +0.076 ns.
 
-Power: ``x_mix`` is 0.03 mW over the goal, inside the spread of equal
+Power: ``x_mix`` was 0.03 mW over the goal, inside the spread of equal
 flows. Of its 2.77 mW of repair cells, 1.57 mW are setup rebuffers (4,428
 cells) and 1.09 mW logic that the setup repair wrote anew (4,009 cells),
-1.22 mW of it in the decimator. The goal stays open
-(``signoff/pending``).
+1.22 mW of it in the decimator. The clock tree's power recovery below
+took the layout under the goal.
+
+Clock power recovery
+--------------------
+
+Cause. On the closing layout of ``8fc32b0`` (43.13 mW) the clock
+buffers drew 7.1 mW, and many were larger than their loads need: the tree
+builder roots every branch behind a clock gate in an ``sg13g2_buf_8``
+(72 such roots drew 0.85 mW, most driving one to eight cells at 30 to
+70 ps of slew at the typical corner), and 18 leaves were ``sg13g2_buf_16``
+and 150 ``sg13g2_buf_8``. A probe on that database with sign-off's
+Liberty, typical SPEF and workload activity (OpenROAD, instance power
+summed) gave each ``clkbuf_*`` cell of x8 or x16 one size less (333
+cells): 1.25 mW less, with the largest register clock slew unchanged
+(0.124 ns in that session). Sizing the 253 x2 scan flops down instead
+gave only 0.033 mW, since their power is their activity, not their size.
+
+Fix: a scripted stage on the routed layout after the second ECO round
+(``flow/clock_power.tcl``, ``5_6_clock_power.odb``). It takes each clock
+buffer one size down, in passes, and keeps a change only where setup and
+hold stay above floors of 0.10 and 0.08 ns in both modes at both
+corners, the clock slew below the tree's aim, no limit breaks, no
+register is clocked later than the latest one was, and the mean clock
+arrival, from which the port budgets count, moves no further than the
+port paths' slack above the floors and the port registers' distance from
+the mean allow. Branches that reach an SRAM, a register on a port path or
+a register that the port budgets count from keep their buffers. The
+buffers keep their places and only their nets are routed again.
+
+Trials on the closing layout of ``8fc32b0`` (folders ``x_cp1`` and
+``x_cp2``), sign-off's ``slack``, ``clocks``, ``electrical`` and
+``power`` checks:
+
+=======  =================================================  ========  ========  =========
+trial    stage                                              setup ns  hold ns   power mW
+=======  =================================================  ========  ========  =========
+x_cp1    router's extraction; mean arrival not followed     -0.010    +0.070    41.73
+x_cp2    sign-off's extraction; mean arrival bounded        +0.094    +0.076    42.78
+=======  =================================================  ========  ========  =========
+
+``x_cp1`` sized down 461 buffers. Its session read 5% more wire
+capacitance than sign-off's extraction and a worst setup of 0.050 ns
+where sign-off reads 0.122 ns, so its floor of 0.10 ns fell to 0.050 ns,
+and it did not follow the mean clock arrival, which moved 0.12 ns later
+at the slow corner. Sign-off, which counts the port budgets from the
+register nearest the new mean, then missed ``bist_en`` into SRAM 0's
+``A_BIST_MEN`` by 0.010 ns. ``x_cp2`` extracts in OpenROAD on the DEF,
+which gives sign-off's SPEF, and bounds the move of the mean: the BIST
+inputs into the SRAMs, at 0.122 ns the worst path of the layout, leave
+0.022 ns above the floor at the slow corner, and that bound, not slack
+or slew, ended the passes. It sized down 160 of 920 buffers (45 were
+kept for SRAMs and port registers); the mean moved 0.022 ns at the slow
+corner and 0.001 ns at the fast one. Sign-off read the worst setup 6 ps
+and the worst hold 8 ps below the stage's own figures (the register that
+the budgets count from changed, and the clock nets were routed again).
+Clock power fell from 7.66 to 7.32 mW and flop power by 0.01 mW; clock
+slew at the typical corner rose from 101 to 106 ps.
 
 Failed and not taken
 --------------------
@@ -323,11 +385,15 @@ Failed and not taken
 Result
 ------
 
-The closing run of commit ``8fc32b0`` (signoff-30b, ``release-3.0.rst``)
-rebuilt ``x_mix``'s layout byte for byte. 148.5 MHz is met in both modes at
-every corner; the power goal is missed by 0.03 mW. "Before" is the trial
-baseline ``x_t1`` where it was measured, and release 2.0 at 120 MHz from its
-own closing run; "after" is release 3.0.
+The closing run of commit ``b677599`` (signoff-30c, ``release-3.0.rst``)
+rebuilt ``x_cp2``'s layout byte for byte, and ended ``SIGNOFF PASS``:
+148.5 MHz is met in both modes at every corner, and the workload draws
+42.78 mW against the goal of 43.1 mW. "Before" is the trial baseline
+``x_t1`` where it was measured, and release 2.0 at 120 MHz from its own
+closing run; "after" is release 3.0. The stage table is that of the
+closing run of ``8fc32b0``, the layout before the clock tree's power
+recovery, which changed only clock buffers; its sign-off figures and
+power are given beside release 3.0's below.
 
 Slack by stage, ns, slow corner, mode ``func``, ``make stage-slacks``. The
 baseline is placed (estimated parasitics) with the PDK's cell Liberty
@@ -383,38 +449,38 @@ under 0.1.4 are the gap of *Liberty revisions*; sign-off reads 0.1.3::
 Sign-off figures, ns (setup is WNS; TNS was 0 in every mode and corner of
 release 3.0):
 
-======================  =====================  =================  =================
-figure                  x_t1 (placed)          release 2.0        release 3.0
-======================  =====================  =================  =================
-period                  6.734                  8.333              6.734
-setup, func, slow       -0.897 (TNS -283.5)    +0.457             +0.122
-setup, func, typical    not run                not recorded       +1.273
-setup, func, fast       not run                not recorded       +1.676
-setup, shift, slow      not run                +22.9              +16.974
-setup, shift, typical   not run                not recorded       +18.143
-setup, shift, fast      not run                not recorded       +18.782
-hold, slow              not run                +0.340             +0.311
-hold, typical           not run                not recorded       +0.195
-hold, fast              not run                +0.109             +0.101
-======================  =====================  =================  =================
+======================  =====================  =================  =========  =================
+figure                  x_t1 (placed)          release 2.0        8fc32b0    release 3.0
+======================  =====================  =================  =========  =================
+period                  6.734                  8.333              6.734      6.734
+setup, func, slow       -0.897 (TNS -283.5)    +0.457             +0.122     +0.094
+setup, func, typical    not run                not recorded       +1.273     +1.270
+setup, func, fast       not run                not recorded       +1.676     +1.678
+setup, shift, slow      not run                +22.9              +16.974    +16.957
+setup, shift, typical   not run                not recorded       +18.143    +18.134
+setup, shift, fast      not run                not recorded       +18.782    +18.776
+hold, slow              not run                +0.340             +0.311     +0.258
+hold, typical           not run                not recorded       +0.195     +0.145
+hold, fast              not run                +0.109             +0.101     +0.076
+======================  =====================  =================  =========  =================
 
 Power on the workload at the typical corner, mW, by class
 (``scripts/power_breakdown.py`` on sign-off's instance power). Release
 2.0's column is at 120 MHz, and scaled by 148.5/120 beside it; ``x_t16``
 is the closing run of ``5d40681``:
 
-===========  ===========  =============  ======  ===========
-class        2.0, 120     2.0 scaled     x_t16   release 3.0
-===========  ===========  =============  ======  ===========
-flops        14.68        18.17          18.13   18.19
-clock        6.16         7.62           7.77    7.66
-logic        10.81        13.38          12.90   12.96
-hold         0.33         0.41           0.43    0.26
-repair       1.02         1.26           3.00    2.77
-ports        0.12         0.15           0.13    0.13
-SRAMs        0.92         1.14           1.16    1.16
-all          34.05        42.14          43.52   43.13
-===========  ===========  =============  ======  ===========
+===========  ===========  =============  ======  =======  ===========
+class        2.0, 120     2.0 scaled     x_t16   8fc32b0  release 3.0
+===========  ===========  =============  ======  =======  ===========
+flops        14.68        18.17          18.13   18.19    18.18
+clock        6.16         7.62           7.77    7.66     7.32
+logic        10.81        13.38          12.90   12.96    12.96
+hold         0.33         0.41           0.43    0.26     0.26
+repair       1.02         1.26           3.00    2.77     2.77
+ports        0.12         0.15           0.13    0.13     0.13
+SRAMs        0.92         1.14           1.16    1.16     1.16
+all          34.05        42.14          43.52   43.13    42.78
+===========  ===========  =============  ======  =======  ===========
 
 Cells, area and clocks:
 
@@ -424,20 +490,22 @@ figure                              release 2.0 (120 MHz)    release 3.0
 synthesized cells                   47,521                   48,578 (x_t1: 48,406)
 placed / final cells                55,007 placed            54,197 / 57,559
 utilization, floorplan              not recorded             53.74%
-utilization, placed / final         54.20% / 55.21%          55.02% / 56.43%
-clock slew at registers, typical    97 ps                    101 ps
-clock slew at registers, slow       152 ps                   154 ps
-clk_pix insertion, slow             1.585 to 1.892 ns        1.446 to 2.743 ns
-                                    (mean 1.776)             (mean 1.687)
-clk_pix skew at registers, slow     0.307 ns                 1.297 ns, with the SRAM
+utilization, placed / final         54.20% / 55.21%          55.02% / 56.38%
+clock slew at registers, typical    97 ps                    106 ps (8fc32b0: 101)
+clock slew at registers, slow       152 ps                   159 ps (8fc32b0: 154)
+clk_pix insertion, slow             1.585 to 1.892 ns        1.319 to 2.729 ns
+                                    (mean 1.776)             (mean 1.707; 8fc32b0:
+                                                             1.446 to 2.743, 1.687)
+clk_pix skew at registers, slow     0.307 ns                 1.410 ns, with the SRAM
                                                              capture registers 1.03 to
                                                              1.10 ns after their macros
-clk_fab insertion, slow             1.135 to 1.219 ns        1.156 to 1.258 ns
-port skew, func / shift             0.182 ns (func)          0.230 / 1.006 ns
-idle ratio (project check)          3.29%                    3.11%
+clk_fab insertion, slow             1.135 to 1.219 ns        1.140 to 1.340 ns
+port skew, func / shift             0.182 ns (func)          0.257 / 0.973 ns
+                                                             (8fc32b0: 0.230 / 1.006)
+idle ratio (project check)          3.29%                    3.02% (8fc32b0: 3.11%)
 gated flops (project check)         98.37%                   98.37%
 worst stage spread                  1.311 ns                 1.124 ns (proc amp;
-                                                             knee 0.435, re-check 0.318)
+                                                             knee 0.430, re-check 0.351)
 ==================================  =======================  ============================
 
 The clock figures come from ``make clocks-routed`` on the closing layout
