@@ -1,40 +1,37 @@
 import argparse
 import os
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
 
 import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_def import LayoutError, component_box, read_def, read_lef_sizes  # noqa: E402
+from layout_units import FIXED_OTHERS, UNITS as UNIT_NAMES, unit_of_name, units_by_wiring  # noqa: E402
 
 # UNITS AND COLOURS
-UNITS = [
-    ("u_flow", 0x1f77b4),
-    ("u_line_store", 0xff7f0e),
-    ("u_vinterp", 0xd62728),
-    ("u_procamp", 0x17becf),
-    ("u_hinterp", 0x2ca02c),
-    ("u_ycc_to_rgb", 0xe6c700),
-    ("u_knee", 0x9467bd),
-    ("u_rgb_to_ycc", 0xe377c2),
-    ("u_decimate", 0x8c564b),
-    ("u_recheck", 0xbcbd22),
-    ("u_output", 0x1a1a60),
-    ("u_regs", 0x9ec3e6),
-]
+UNIT_COLOURS = {
+    "u_flow": 0x1f77b4,
+    "u_line_store": 0xff7f0e,
+    "u_vinterp": 0xd62728,
+    "u_procamp": 0x17becf,
+    "u_hinterp": 0x2ca02c,
+    "u_ycc_to_rgb": 0xe6c700,
+    "u_knee": 0x9467bd,
+    "u_rgb_to_ycc": 0xe377c2,
+    "u_decimate": 0x8c564b,
+    "u_recheck": 0xbcbd22,
+    "u_output": 0x1a1a60,
+    "u_regs": 0x9ec3e6,
+}
+UNITS = [(name, UNIT_COLOURS[name]) for name in UNIT_NAMES]
 OTHERS = ("others", 0xb4b4b4)
 MACRO_COLOUR = 0x505050
 STRAP_COLOUR = 0xeceef4
 PIN_COLOUR = 0x303030
 CLOCK_PIN_COLOUR = 0xc00000
 TEXT_COLOUR = 0x202020
-
-# Clock and reset pins carry no data, and scan pins join every unit in chain
-# order, so none of them passes a unit on.
-UNWIRED_PINS = {"CLK", "GCLK", "SCD", "SCE", "RESET_B", "SET_B"}
-FIXED_OTHERS = ("clkbuf_", "u_gate_", "u_reset_sync")
 
 PIN_GROUPS = [
     ("LUMA IN", ("vin_y_",), PIN_COLOUR),
@@ -44,46 +41,6 @@ PIN_GROUPS = [
     ("CLOCKS, RESETS", ("clk_", "rst_"), CLOCK_PIN_COLOUR),
     ("AHB, SCAN", ("ahb_", "scan_"), PIN_COLOUR),
 ]
-
-
-def unit_of_name(name):
-    prefix = name.split(".", 1)[0]
-    return prefix if prefix in dict(UNITS) else None
-
-
-# The synthesized logic is flat and its cells have generated names, so most
-# cells carry no unit in their name. Each such cell takes the unit of the
-# cells and macros it is wired to, nearest first, by majority at each step.
-def units_by_wiring(layout, cells):
-    unit = {}
-    fixed = set()
-    for name in cells:
-        if name.startswith(FIXED_OTHERS):
-            fixed.add(name)
-        elif unit_of_name(name):
-            unit[name] = unit_of_name(name)
-
-    members = []
-    for terminals in layout.nets.values():
-        group = [instance for instance, pin in terminals
-                 if instance in cells and instance not in fixed and pin not in UNWIRED_PINS]
-        if len(group) > 1:
-            members.append(group)
-
-    while True:
-        votes = defaultdict(Counter)
-        for group in members:
-            known = Counter(unit[instance] for instance in group if instance in unit)
-            if not known:
-                continue
-            for instance in group:
-                if instance not in unit:
-                    votes[instance].update(known)
-        if not votes:
-            break
-        for instance, counted in votes.items():
-            unit[instance] = max(sorted(counted), key=counted.get)
-    return unit
 
 
 def text_region(text, height, dbu):
