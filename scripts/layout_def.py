@@ -5,6 +5,8 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 RECT = re.compile(r"\+\s*LAYER\s+(\S+)\s*(?:\+\s*\w+\s+\S+\s*)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SWAPPED = {"E", "W", "FE", "FW"}
+WIRE_TOKEN = re.compile(r"RECT\s*\([^)]*\)|\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
+                        r"|\b(?:NEW|ROUTED|FIXED|COVER|NOSHIELD|VIRTUAL)\b|[+;]")
 
 
 class LayoutError(Exception):
@@ -42,6 +44,7 @@ class Layout:
     components: dict = field(default_factory=dict)
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)       # net -> [(instance, pin)], ports as ("PIN", name)
+    wires: dict = field(default_factory=dict)      # net -> routed length, nets with wires only
 
     def microns(self, value):
         return value / self.units_per_micron
@@ -64,12 +67,45 @@ def oriented(rect, orient):
     return min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)
 
 
-def read_def(path, nets=False):
+# Routed length of a net's wire paths, read a line at a time. A path
+# restarts at each NEW, a VIRTUAL point joins without wire, and RECT patches
+# add nothing.
+class WireLength:
+    def __init__(self):
+        self.point = None
+        self.virtual = False
+        self.length = 0
+
+    def restart(self):
+        self.point = None
+        self.virtual = False
+        self.length = 0
+
+    def read(self, text):
+        for token in WIRE_TOKEN.finditer(text):
+            word = token.group(0)
+            if token.group(1) is None:
+                if word == "VIRTUAL":
+                    self.virtual = True
+                elif not word.startswith("RECT"):
+                    self.point = None
+                continue
+            previous = self.point
+            x = previous[0] if token.group(1) == "*" else int(token.group(1))
+            y = previous[1] if token.group(2) == "*" else int(token.group(2))
+            if previous is not None and not self.virtual:
+                self.length += abs(x - previous[0]) + abs(y - previous[1])
+            self.point = (x, y)
+            self.virtual = False
+
+
+def read_def(path, nets=False, wires=False):
     layout = Layout(path)
     section = None
     pin_lines = []
     net = None
     collecting = False
+    wire = WireLength()
 
     def finish_pin():
         if not pin_lines:
@@ -140,16 +176,24 @@ def read_def(path, nets=False):
                 pin_lines.append(line.strip())
 
             elif section == "NETS" and nets:
+                rest = line
                 if words[0] == "-":
                     net = unescape(words[1])
                     layout.nets[net] = []
                     collecting = True
+                    wire.restart()
                 if collecting:
                     head = re.split(r"\s\+\s|;", line, maxsplit=1)
                     for instance, pin in CONNECTION.findall(head[0]):
                         layout.nets[net].append((unescape(instance), unescape(pin)))
+                    rest = ""
                     if len(head) > 1:
                         collecting = False
+                        rest = line[len(head[0]):]
+                if wires and rest and "(" in rest:
+                    wire.read(rest)
+                    if wire.length:
+                        layout.wires[net] = wire.length
 
     if not layout.units_per_micron or not layout.die:
         raise LayoutError(f"{path}: no UNITS or DIEAREA")
@@ -186,3 +230,53 @@ def component_box(component, sizes):
     if component.orient in SWAPPED:
         width, height = height, width
     return component.x, component.y, component.x + width, component.y + height
+
+
+# Direction and port centre of every signal pin, in DEF units from the
+# macro's origin.
+def read_lef_pins(paths, units_per_micron):
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        direction = ""
+        box = None
+        with open(path) as file:
+            for line in file:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and pin is None and words[0] == "PIN" and len(words) > 1:
+                    pin, direction, box = words[1], "", None
+                elif macro and pin and words[0] == "DIRECTION":
+                    direction = words[1]
+                elif macro and pin and words[0] in ("RECT", "POLYGON"):
+                    numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?\d+(\.\d*)?", word)]
+                    if words[0] == "RECT":
+                        numbers = numbers[-4:]
+                    xs, ys = numbers[0::2], numbers[1::2]
+                    if xs and ys:
+                        corners = (min(xs), min(ys), max(xs), max(ys))
+                        box = corners if box is None else (min(box[0], corners[0]), min(box[1], corners[1]),
+                                                           max(box[2], corners[2]), max(box[3], corners[3]))
+                elif macro and pin and words[:2] == ["END", pin]:
+                    if box is not None:
+                        pins[macro][pin] = (direction, round((box[0] + box[2]) / 2 * units_per_micron),
+                                            round((box[1] + box[3]) / 2 * units_per_micron))
+                    pin = None
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    if not any(pins.values()):
+        raise LayoutError(f"no MACRO with a PIN in {', '.join(paths)}")
+    return pins
+
+
+# Position of a point given in the master's frame, once the component is
+# placed with its orientation.
+def placed_point(component, sizes, x, y):
+    width, height = sizes[component.master]
+    frame = oriented((0, 0, width, height), component.orient)
+    px, py, _, _ = oriented((x, y, x, y), component.orient)
+    return component.x + px - frame[0], component.y + py - frame[1]
