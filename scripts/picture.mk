@@ -7,7 +7,7 @@ PICTURE_PYTHON ?= python3
 CELLS_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF ?= $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: picture integration-tables integration-tables-fails
+.PHONY: picture integration-tables integration-tables-fails unit-wires
 
 # LAYOUT PICTURE
 # Drawn from the final DEF as it stands. The target never rebuilds the
@@ -30,3 +30,18 @@ integration-tables-fails:
 	! $(PICTURE_PYTHON) scripts/integration_tables.py $(FINAL_DEF) $$bad > $$bad.log 2>&1 && \
 	  grep -q "chain 3 skips to position 101" $$bad.log || { cat $$bad.log; exit 1; }; \
 	echo "integration_tables refuses the shortened chain list, as it must"
+
+# UNITS AND THE WIRES BETWEEN THEM
+# Place, area and clusters of every unit, the longest signals between units
+# and the unit-to-unit table, from LAYOUT_DEF, else the final or the placed
+# DEF. The report judges nothing, but an unreadable DEF or one without a
+# unit's cells stops the target.
+UNIT_WIRES_DEF = $(or $(LAYOUT_DEF),$(wildcard $(FINAL_DEF)),$(PLACED_DEF))
+UNIT_WIRES_REPORT = $(FLOW_DIR)/unit_wires/$(notdir $(basename $(UNIT_WIRES_DEF))).txt
+
+unit-wires:
+	mkdir -p $(dir $(UNIT_WIRES_REPORT))
+	python3 scripts/unit_wires.py $(UNIT_WIRES_DEF) --cells-lef $(CELLS_LEF) --macro-lef $(SRAM_LEF) \
+	  > $(UNIT_WIRES_REPORT).partial || { rm -f $(UNIT_WIRES_REPORT).partial; exit 1; }
+	mv $(UNIT_WIRES_REPORT).partial $(UNIT_WIRES_REPORT)
+	cat $(UNIT_WIRES_REPORT)
