@@ -21,7 +21,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams
+CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
@@ -273,5 +273,45 @@ check-layout-fails:
 	cat $(LAYOUT_DIR)/top_metal2.log
 	grep -q '^DEF SPECIALNETS .* 1 shapes .* FAIL$$' $(LAYOUT_DIR)/top_metal2.log
 	@echo "the TopMetal2 check rejects the strap, as it must"
+
+# SUPPLY CURRENT DENSITY
+# Sign-off's IR-drop check writes the current of every segment of each
+# supply net at the workload's power, typical corner. Each segment is
+# matched to the wire, via, pin or cell supply pin of the DEF that holds it
+# and judged against the stricter of the kit's process specification and
+# its technology LEFs. It needs sign-off's ir folder, so it runs after a
+# whole sign-off run, as make signoff does.
+CURRENT_DIR := $(CHECKS_DIR)/current
+CURRENT_SIGNOFF ?= $(SIGNOFF_OUT)
+CURRENT_DEF ?= $(FINAL_DEF)
+CURRENT_NETS := VDD VSS
+CURRENT_TECH_LEFS := $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+CURRENT_SPEC := SG13G2 Process Specification Rev. 1.2, section 2.15 Maximum Current Densities, 11 years at 105 C
+
+# $(1) ir folder, $(2) report
+current_density = python3 scripts/current_density.py --ir $(1) --def $(CURRENT_DEF) --tech-lef $(CURRENT_TECH_LEFS) \
+  --cell-lef $(CURRENT_CELL_LEFS) --spec-limits scripts/current_limits.tsv --spec-source "$(CURRENT_SPEC)" \
+  --nets $(CURRENT_NETS) --report $(2)
+
+check-current:
+	mkdir -p $(CURRENT_DIR)
+	@echo "current density of $(CURRENT_SIGNOFF)/ir, DC averages of the workload at the typical corner, on $(CURRENT_DEF)"
+	$(call current_density,$(CURRENT_SIGNOFF)/ir,$(CURRENT_DIR)/current_density.txt)
+
+# The first Metal1 segment of VDD carries 1 mA, over twice what a rail of
+# 0.44 um may take.
+check-current-fails:
+	mkdir -p $(CURRENT_DIR)/raised
+	awk -F, -v OFS=, 'NR > 1 && !raised && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.000e-03"; raised = 1 } { print }' \
+	  $(CURRENT_SIGNOFF)/ir/VDD.current.csv > $(CURRENT_DIR)/raised/VDD.current.csv
+	cp $(CURRENT_SIGNOFF)/ir/VSS.current.csv $(CURRENT_DIR)/raised/
+	! cmp -s $(CURRENT_SIGNOFF)/ir/VDD.current.csv $(CURRENT_DIR)/raised/VDD.current.csv
+	! $(call current_density,$(CURRENT_DIR)/raised,$(CURRENT_DIR)/raised.txt) > $(CURRENT_DIR)/raised.log 2>&1
+	grep '^over the limit: \|^current density' $(CURRENT_DIR)/raised.txt
+	grep -q '^over the limit: VDD Metal1 ' $(CURRENT_DIR)/raised.txt
+	grep -q ', 1 over the limit, 0 unread, 0 without a shape, ' $(CURRENT_DIR)/raised.txt
+	@echo "the current density check rejects the raised segment, as it must"
 
 .DEFAULT_GOAL := $(checks_default_goal)
