@@ -5,8 +5,9 @@ The sign-off command judges timing, layout, DRC, LVS and the bench. A few
 targets of ``mugwort_gl`` lie outside it: the scan chains as a shift
 register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
-utilization against the frozen outline, the empty TopMetal2, and the
-kit's DRC deck across the back-to-back SRAM seams. We
+utilization against the frozen outline, the empty TopMetal2, the
+kit's DRC deck across the back-to-back SRAM seams, and the current
+density in the supply grid. We
 measure these with our own short checks. Each prints its figures, writes
 them under ``build/checks/``, and exits non-zero on a miss or on anything
 it cannot read: a missing file, a section it cannot parse, a simulation
@@ -17,7 +18,7 @@ Running the checks
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all seven checks, ``make check-scan`` and the like
+* ``make checks`` runs all eight checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -28,6 +29,11 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   timed with its SPEF (``LAYOUT_SPEF``), earlier stages with parasitics
   estimated from placement.
 * The reset check reads the synthesized netlist (``RESET_NETLIST``).
+* The current density check reads the ``ir`` folder of a whole sign-off
+  run (``CURRENT_SIGNOFF``, by default ``build/signoff/full``) and the
+  final DEF (``CURRENT_DEF``, by default ``build/flow/final.def``).
+  ``make signoff`` runs the checks after the sign-off command, so the
+  folder is there. Without a sign-off run the check fails.
 * The database scripts time the cells with the PDK's Liberty (revision
   0.1.4), as synthesis does. ``CELL_LIBERTY_DIR`` names another folder,
   such as the flow platform's copies (revision 0.1.3), which sign-off and
@@ -65,6 +71,7 @@ stage spread within a unit             at most 20% of the 6.734 ns period (1.347
 advance copies                         ten, each with loads, each in its own unit
 starting utilization (floorplan)       54% +- 1%
 shapes on TopMetal2 (and TopVia2)      none
+supply current density                 the kit's limit of each layer (below)
 =====================================  ===========================================
 
 Scan shift
@@ -303,6 +310,107 @@ Not covered:
   ends of a seam lie outside the zone.
 * Density and antenna rules are not run.
 
+Supply current density
+----------------------
+
+Sign-off's IR-drop check solves the supply grid at the workload's power
+and writes the current of every segment of VDD and VSS to
+``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in its output folder.
+The currents are DC averages of the workload at the typical corner (1.20
+V, 25 C), as sign-off's power check computes them (42.78 mW at 148.5 MHz
+for release 3.0). Sign-off does not judge them. ``make check-current``
+judges every segment against the kit's limit for its layer and writes
+``build/checks/current/current_density.txt``.
+
+The limits are DC averages. The process specification (*SG13G2 Process
+Specification*, Rev. 1.2, section 2.15 Maximum Current Densities) states
+them for 11 years at 105 C. The technology LEF, the flow platform's and
+the kit's own, gives the same figures as ``DCCURRENTDENSITY AVERAGE``,
+with no temperature. The check reads the LEFs when it runs, takes the
+specification's figures from ``scripts/current_limits.tsv``, and uses the
+strictest on each layer:
+
+==================  ============  ======================================
+layer               limit         source
+==================  ============  ======================================
+Metal1              1 mA/um       specification and LEF
+Metal2 to Metal5    2 mA/um       specification and LEF
+TopMetal1           15 mA/um      specification and LEF
+TopMetal2           16 mA/um      specification and LEF
+Cont                0.3 mA a cut  specification only
+Via1 to Via4        0.4 mA a cut  specification and LEF
+TopVia1             1.4 mA a cut  specification and LEF
+TopVia2             10 mA a cut   specification and LEF
+==================  ============  ======================================
+
+The two sources differ for narrow wires only. Below 0.36 um on Metal1 and
+0.3 um on Metal2 to Metal5 the specification allows a fixed current (0.36
+and 0.6 mA), while the LEF keeps its density. The LEF is stricter there
+and is used, which matters for the cells' own supply pins (0.235 to
+0.26 um). The LEF's figures for the cut layers equal the specification's
+per via, so they are read per cut. Read in the LEF's own unit for a cut
+layer, mA per um2 of cut, they would be 28 times stricter for Via1 to
+Via4 and 5.7 times for TopVia1, and release 3.0's worst vias would reach
+0.48 and 0.07 of them.
+
+Each segment is matched to the shapes of its net: the special wires of the
+DEF (Metal1 rails 0.44 um, Metal5 straps 2 um over the SRAMs, TopMetal1
+straps 4 um), the block pins, the via arrays of the DEF's VIAS section or
+the LEF, the SRAMs' Metal4 supply pins and the standard cells' Metal1
+supply pins, each placed from its LEF. A metal segment takes the width
+across it of the narrowest shape that holds both its ends. The solver
+puts the cells' currents on nodes inside their supply pins, and a segment
+from the rail to such a node takes the narrower of the two touching
+shapes that hold its ends. A via segment is matched to the nearest via
+array whose two metals touch the shapes holding its nodes, because the
+solver's nodes lie on the wires around a via and not always inside it.
+Its current is shared evenly by the array's cuts.
+
+The check prints the limits and their sources, the three worst segments
+of each layer (current, width or cuts, density, limit, ratio and place),
+and the worst ratio by kind of shape. It fails on:
+
+* any segment over its limit,
+* a segment that no shape holds, or a via segment without a via array,
+* a missing file, a missing column or a line that cannot be read,
+* a wire, via or pin form of the DEF or LEF that it does not read.
+
+A layer with segments but no limit in any source is listed as unchecked
+and does not fail. On release 3.0 every layer that carries segments has a
+limit. Its closing run's sign-off output and final DEF gave:
+
+==========  ========  ===========  ==========================================
+layer       segments  worst ratio  worst segment
+==========  ========  ===========  ==========================================
+Metal1       541,454       0.178   0.042 mA in a flop's VSS pin, 0.235 um
+                                   (rails 0.150, 0.066 mA in 0.44 um)
+Via1           6,915       0.017   0.070 mA in 10 cuts, rail to TopMetal1
+Via2           6,915       0.017   the same stack
+Via3           6,915       0.017   the same stack
+Metal4        12,684       0.0007  SRAM supply pin, 2.81 um
+Via4          20,323       0.017   the same stack (SRAM arrays 0.0001)
+Metal5        14,620       0.0005  strap over the SRAMs, 2 um
+TopVia1        9,015       0.012   the same stack, 4 cuts
+TopMetal1      9,047       0.0075  0.448 mA in a 4 um strap
+==========  ========  ===========  ==========================================
+
+The bad input is a copy of the VDD file with its first Metal1 segment, on
+a rail of 0.44 um, raised to 1 mA. The check finds it at 2.27 times the
+limit and fails.
+
+Not covered:
+
+* The limits hold for 105 C. The slow timing corner is 125 C, and the kit
+  gives no derating, so a block that runs above 105 C is not covered.
+* Only DC averages at the typical corner are judged. The fast corner's
+  higher supply draws more. The kit states no RMS or peak limit, so
+  neither is checked, and signal wires are not checked at all.
+* Cont, Metal2 and Metal3 wires, TopVia2 and TopMetal2 carry no segment.
+  The solver's grid starts at the cells' Metal1 supply pins and ends at
+  the SRAMs' Metal4 pins, so the cells' contacts and the SRAMs' own grid
+  are not seen, and the chip's grid on TopMetal2 is not part of the block.
+* A via array's current is taken as evenly shared by its cuts.
+
 Clock slew
 ----------
 
@@ -341,6 +449,10 @@ utilization                      53.74% at the floorplan (the limit), 55.02%
                                  54.20%, 55.21%]
 TopMetal2                        nothing in the final DEF or GDS
 SRAM seams                       2 seams, no marker in either zone
+supply current density           worst 0.178 of the limit (Metal1, a cell's
+                                 supply pin), vias 0.017, TopMetal1 0.0075,
+                                 measured later on the closing run's
+                                 sign-off output
 ===============================  ==============================================
 
 Release 2.0's knee and re-check spread further than release 1.1's because
@@ -361,13 +473,17 @@ stage spread                 the knee's ratio stage pointed at ``gain_y``     re
 replicated registers         the knee's advance copy without its output       rejected
 utilization and TopMetal2    a TopMetal2 strap in the DEF                     rejected
 SRAM seams                   two SRAMs back to back 0.5 um apart              rejected
+supply current density       a Metal1 rail segment raised to 1 mA             rejected
 ===========================  ===============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build of
 release 3.0 (commit ``b677599``), and each rejected its input: the
 swapped chain, the flop without reset, the workload without video (idle
 ratio 102.22%), the regrouped knee (spread 4.248 ns), the copy that drives
-nothing, the strap and the SRAM pair 0.5 um apart.
+nothing, the strap and the SRAM pair 0.5 um apart. The current density
+check was added later, and ``make check-current-fails`` on the closing
+run's sign-off output and final DEF rejected the raised segment at 2.27
+times its limit.
 
 Run times
 ---------
@@ -378,7 +494,8 @@ two power reports), stage spread 0.6 s, replicated registers 0.2 s,
 utilization and TopMetal2 2 s. All six took 69 s on the placed database
 and 73 s on the routed one, and the six failure tests 26 s and 34 s. The
 seam check took 227 s on the final GDS and its failure test 109 s, with
-one thread a job.
+one thread a job. The current density check and its failure test take
+14 s each, on one thread.
 
 Release 1.1
 -----------
