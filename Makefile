@@ -295,6 +295,7 @@ include scripts/checks.mk
 include tests/equivalence/equivalence.mk
 include tests/gaps/gaps.mk
 include tests/transfer/transfer.mk
+include tests/release/release.mk
 include scripts/seams.mk
 include tools/proofs.mk
 

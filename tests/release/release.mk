@@ -1,0 +1,61 @@
+# RELEASE 3.0 SOURCES
+# The next release keeps release 3.0's RTL, reference model, locked
+# testbench, design file and register table byte for byte. The manifest
+# holds their SHA-256 as written from the release's commit, so the check
+# reads no git history and runs in a shallow clone.
+RELEASE_COMMIT := b677599
+RELEASE_NAME := 3.0
+RELEASE_MANIFEST := tests/release/release-$(RELEASE_NAME).sha256
+RELEASE_FOLDERS := rtl model tb
+RELEASE_FILES := design_148.json
+RELEASE_SECTIONS := doc/interface.rst\#Registers
+RELEASE_DIR := build/checks/release
+
+# $(1) tree, $(2) log
+release_check = python3 scripts/release_sources.py check --manifest $(RELEASE_MANIFEST) --root $(1) > $(2) 2>&1; \
+  status=$$?; grep -v '^same ' $(2); exit $$status
+
+.PHONY: release-manifest check-release-sources check-release-sources-fails
+
+# Needs the repository's history back to the release.
+release-manifest:
+	python3 scripts/release_sources.py manifest --commit $(RELEASE_COMMIT) --release $(RELEASE_NAME) \
+	  --folders $(RELEASE_FOLDERS) --files $(RELEASE_FILES) --sections '$(RELEASE_SECTIONS)' > $(RELEASE_MANIFEST).new
+	mv $(RELEASE_MANIFEST).new $(RELEASE_MANIFEST)
+
+check-release-sources:
+	mkdir -p $(RELEASE_DIR)
+	$(call release_check,.,$(RELEASE_DIR)/release_sources.txt)
+
+# A copy of the sources must pass as it is, then fail with one byte changed
+# in the ID of the register bank's RTL, and again with one byte changed in
+# the register table. A paragraph added under Releases, outside the table's
+# section, must pass.
+RELEASE_COPY := $(RELEASE_DIR)/copy
+
+define release_copy
+rm -rf $(RELEASE_COPY)
+mkdir -p $(RELEASE_COPY)/doc
+cp -r $(RELEASE_FOLDERS) $(RELEASE_FILES) $(RELEASE_COPY)/
+cp doc/interface.rst $(RELEASE_COPY)/doc/
+endef
+
+check-release-sources-fails:
+	$(release_copy)
+	$(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/copy.txt)
+	sed -i "s/32'h4D474C02;/32'h4D474C03;/" $(RELEASE_COPY)/rtl/mg_regs.sv
+	test $$(cmp -l rtl/mg_regs.sv $(RELEASE_COPY)/rtl/mg_regs.sv | wc -l) -eq 1
+	! ( $(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/rtl_byte.txt) )
+	grep -q '^CHANGED *rtl/mg_regs.sv$$' $(RELEASE_DIR)/rtl_byte.txt
+	grep -q ', differences: 1$$' $(RELEASE_DIR)/rtl_byte.txt
+	$(release_copy)
+	sed -i 's/^0x000    ID                 RO      0x4D474C02 /0x000    ID                 RO      0x4D474C03 /' $(RELEASE_COPY)/doc/interface.rst
+	test $$(cmp -l doc/interface.rst $(RELEASE_COPY)/doc/interface.rst | wc -l) -eq 1
+	! ( $(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/table_byte.txt) )
+	grep -q '^CHANGED *doc/interface.rst#Registers$$' $(RELEASE_DIR)/table_byte.txt
+	grep -q ', differences: 1$$' $(RELEASE_DIR)/table_byte.txt
+	$(release_copy)
+	sed -i '/^Release 3.0 is the 148.5 MHz speed grade/i Release 4.0 keeps the registers of release 3.0.\n' $(RELEASE_COPY)/doc/interface.rst
+	! cmp -s doc/interface.rst $(RELEASE_COPY)/doc/interface.rst
+	$(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/releases_text.txt)
+	@echo "the release sources check rejects one byte changed in the RTL or the register table, as it must"
