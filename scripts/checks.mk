@@ -21,7 +21,8 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current
+CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current \
+  check-release-sources
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
