@@ -49,13 +49,19 @@ def digest(data):
 
 
 # MANIFEST FROM THE RELEASE COMMIT
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True)
+    if result.returncode:
+        sys.exit(f"release_sources: git {' '.join(words)}: {result.stderr.decode().strip()}")
+    return result.stdout
+
+
 def git_show(commit, path):
-    return subprocess.run(["git", "show", f"{commit}:{path}"], check=True, capture_output=True).stdout
+    return git("show", f"{commit}:{path}")
 
 
 def write_manifest(args):
-    listed = subprocess.run(["git", "ls-tree", "-r", "--name-only", args.commit, "--", *args.folders],
-                            check=True, capture_output=True, text=True).stdout.split()
+    listed = git("ls-tree", "-r", "--name-only", args.commit, "--", *args.folders).decode().split()
     if not listed:
         sys.exit(f"release_sources: no file under {' '.join(args.folders)} at {args.commit}")
     entries = []

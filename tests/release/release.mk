@@ -20,7 +20,8 @@ release_check = python3 scripts/release_sources.py check --manifest $(RELEASE_MA
 # Needs the repository's history back to the release.
 release-manifest:
 	python3 scripts/release_sources.py manifest --commit $(RELEASE_COMMIT) --release $(RELEASE_NAME) \
-	  --folders $(RELEASE_FOLDERS) --files $(RELEASE_FILES) --sections '$(RELEASE_SECTIONS)' > $(RELEASE_MANIFEST).new
+	  --folders $(RELEASE_FOLDERS) --files $(RELEASE_FILES) --sections '$(RELEASE_SECTIONS)' > $(RELEASE_MANIFEST).new \
+	  || { rm -f $(RELEASE_MANIFEST).new; exit 1; }
 	mv $(RELEASE_MANIFEST).new $(RELEASE_MANIFEST)
 
 check-release-sources:
