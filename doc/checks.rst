@@ -419,10 +419,12 @@ The next release must keep release 3.0's RTL, reference model, locked
 testbench, design file and register map byte for byte (commit
 ``b677599``). ``tests/release/release-3.0.sha256`` holds the SHA-256 of
 every file under ``rtl/``, ``model/`` and ``tb/``, of ``design_148.json``,
-and of the section Registers of ``doc/interface.rst``. That section holds
-the register table, the reset values and the status and counter bits.
-The register map is written down only there and in the RTL, so only the
-section is hashed, and the document can gain text about later releases.
+and of section Registers of the interface notes (*Mugwort-GL interface*),
+listed as ``doc/interface.rst#Registers``. That section holds the
+register table, the reset values and the status and counter bits.
+The register map is defined there and in the RTL, and the testbench's
+package repeats it. Only the section of the document is hashed, so that
+the document can gain text about later releases.
 The section runs from its title to the next heading of its level, less
 the blank lines before that heading.
 
