@@ -49,9 +49,14 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_DIR)/decim_taps.txt
 # FLOORPLAN
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
+flow_setting = $(shell sed -n 's/^export $(1) ?*= //p' flow/config.mk)
+CORE_ASPECT ?= $(call flow_setting,CORE_ASPECT)
+STARTING_UTILIZATION := $(call flow_setting,CORE_UTILIZATION_TARGET)
+
 $(FLOW_DIR)/core_size.mk: $(NETLIST) flow/core_size.tcl flow/config.mk
 	mkdir -p $(FLOW_DIR)
-	NETLIST=$(NETLIST) OUT=$@ PLACED_AREA_RATIO=$$(sed -n 's/^export PLACED_AREA_RATIO = //p' flow/config.mk) \
+	NETLIST=$(NETLIST) OUT=$@ PLACED_AREA_RATIO=$(call flow_setting,PLACED_AREA_RATIO) \
+	  CORE_UTILIZATION_TARGET=$(STARTING_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  openroad -no_init -exit flow/core_size.tcl > $(FLOW_DIR)/core_size.log
 	tail -1 $(FLOW_DIR)/core_size.log
 
@@ -71,8 +76,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/frozen_pins.tcl signoff/release-2.0.def \
-    flow/scan_stitch.tcl flow/scan_trace.tcl \
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl signoff/release-2.0.def \
+    flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_regions.tcl \
     flow/write_drivers.tcl flow/bist_trunks.tcl flow/port_buffers.tcl flow/pre_resize.tcl
 	$(ORFS) do-place
 
@@ -243,9 +248,10 @@ check-placed: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) CHAINS=$(ORFS_RESULTS)/scan_chains.tsv \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	ODB=$(ORFS_RESULTS)/2_floorplan.odb TARGET="54 1" $(PNR_RUN) scripts/utilization.tcl | tail -1
+	ODB=$(ORFS_RESULTS)/2_floorplan.odb TARGET="$(STARTING_UTILIZATION) 1" $(PNR_RUN) scripts/utilization.tcl | tail -1
 
-# A copy of the placed layout with S1 turned over must fail the check.
+# Copies of the placed layout with S1 turned over, and with two north pins
+# swapped, must fail the check.
 check-floorplan-fails: $(PLACED_DEF)
 	sed -E '/g_slot\\\[1\\\]\.u_sram\.u_macro RM_/ s/\) N /) FS /' $(PLACED_DEF) > $(FLOW_DIR)/flipped.def
 	! cmp -s $(PLACED_DEF) $(FLOW_DIR)/flipped.def
@@ -253,6 +259,14 @@ check-floorplan-fails: $(PLACED_DEF)
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/flipped_check.log 2>&1
 	grep -q "^S1 orientation .* FAIL" $(FLOW_DIR)/flipped_check.log
 	@echo "check_floorplan rejects the flipped macro, as it must"
+	awk '/^ *- ahb_hwdata\[0\] \+ NET/ { first = NR } /^ *- ahb_hwdata\[1\] \+ NET/ { second = NR } \
+	  { line[NR] = $$0 } END { a = line[first + 3]; line[first + 3] = line[second + 3]; line[second + 3] = a; \
+	  for (k = 1; k <= NR; k++) print line[k] }' $(PLACED_DEF) > $(FLOW_DIR)/swapped.def
+	! cmp -s $(PLACED_DEF) $(FLOW_DIR)/swapped.def
+	! DEF=$(FLOW_DIR)/swapped.def CHAINS=$(ORFS_RESULTS)/scan_chains.tsv \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/swapped_check.log 2>&1
+	grep -q "^pin order on the north edge .* FAIL" $(FLOW_DIR)/swapped_check.log
+	@echo "check_floorplan rejects two north pins out of order, as it must"
 
 # The netlist after placement, scan included, against the RTL.
 equiv-placed: $(ORFS_RESULTS)/3_place.odb $(NETLIST)
@@ -263,7 +277,7 @@ clean-flow:
 
 # SIMULATION, BENCH AND SIGN-OFF
 
-SIGNOFF_CONFIG := signoff/mugwort_gl_148.toml
+SIGNOFF_CONFIG := signoff/mugwort_gl_compact.toml
 BENCH_DIR := build/signoff_bench
 
 .PHONY: bench mutants early ci ci-bench

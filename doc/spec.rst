@@ -608,34 +608,41 @@ video may start only after a pixel reset that follows scan.
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle, wider than tall, sized at RTL freeze for
-54% starting utilization (cells of the placed scan netlist and the
-macros over the core area). The frozen outline, from the synthesized
-netlist at 11 taps, is:
+Release 4.0 is the compact derivative of release 3.0. Its core holds the
+synthesized scan netlist and the macros at 70% starting utilization (cells
+of the scan netlist and macros over the core area, spare cells left out),
+against 53.74% in release 3.0, in a 1.25:1 rectangle that the column's
+global-route trial chose (below):
 
 =================  ==============================================
-core               1968.48 x 1406.16 um (1.400:1), 2,767,998 um2
-die                1988.64 x 1428.84 um, 2,841,467 um2
+core               1630.08 x 1304.10 um (1.250:1), 2,125,787 um2
+die                1650.24 x 1326.78 um, 2,189,505 um2
 core margins       10.08 um east and west, 11.34 um north and south
-cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
-                   of macros
+cells at 70%       735,569 um2 of scan netlist cells and 750,512 um2
+                   of macros (69.98% at the floorplan)
+east of column     843.60 x 1304.10 um, 1,100,138 um2
 =================  ==============================================
+
+About 760,000 um2 of release 3.0's final cells lie outside the channels,
+so the core east of the column is about 69% full (release 3.0: 46%),
+before the spare cells.
 
 * The five SRAMs (784.48 x 191.34 um) form a column along the west core
   edge. From south to north: S0 (mirrored, pins up), channel A, S1 (pins
   down), S2 (mirrored, pins up), channel B, S3 (pins down), S4 (mirrored,
   pins up), channel C under the north edge. Slot ``k`` of the line store
-  is macro ``Sk``.
+  is macro ``Sk``, so the BIST read-back's groups (S0 and S1, S2 and S3,
+  S4) each share a channel.
 * S1 and S2, and S3 and S4, stand back to back 6 um apart. Each macro's
   Metal2 reaches within 0.025 um of its edge, which needs 2 um. The 6 um
   were set when one run of the kit's DRC deck reported NW.b1 inside the
   macros at 2 um. The seam check later marked the seam only below 0.62 um
-  (NW.b), and the gap stays at 6 um with the frozen outline.
+  (NW.b), and the gap stays at 6 um.
 * A channel's height is ``(H - 5 x 191.34 - 2 x 6) / 3`` and must be at
-  least 100 um, so the core must be at least 1,269 um tall. The frozen
-  core (below) gives 145.8 um. Each channel
-  holds the capture registers, write drivers and address registers of the
-  macros that face it. Halos on the pin sides are small and explicit.
+  least 110 um, so the core must be at least 1,299 um tall. The core gives
+  111.8 um. Each channel holds the capture registers, write drivers and
+  address registers of the macros that face it. Halos on the pin sides are
+  small and explicit.
 * A net into macros of more than one channel (the shared write data)
   gets a write driver in each channel, beside the pins that it drives, so
   no branch of it crosses the column to reach a macro.
@@ -644,20 +651,89 @@ cells at 54%       about 745,000 um2 of placed cells and 750,512 um2
   driving the next and an x4 local driver for the channel's pins. The
   trunk is kept from the repairs, so that hold padding for the near
   channel goes on its local net and does not delay the far ones.
-* Luma pins sit at the west mouth of channel B and chroma pins at
-  channel A. Every port's buffer stands at its pin, so that no port
-  carries a long wire. The rotation muxes and the vertical interpolator sit just
-  east of the column, and the data path runs east in unit order to the
-  output pins on the east edge.
+* Every pin keeps the edge and the order along it that it has in release
+  2.0 (and 3.0). Luma pins sit at the west mouth of channel B and chroma
+  pins at channel A, mapped from their old mouth to the new one. North pins
+  over the column keep their place, and those east of it are spread in
+  proportion over what lies east of the column. East pins keep their
+  place. Pins are two tracks apart at least. Every port's buffer stands at
+  its pin, so that no port carries a long wire.
 * The register bank sits under the AHB pins on the north edge, and the
   BIST output mux at the north end of the column next to channel C.
-* Power: Metal1 rails, TopMetal1 straps (4 um wide at a 75.6 um pitch),
-  which are the block's supply pins and reach the rails through via
-  stacks, and Metal5 straps over the SRAMs, crossing their Metal4 supply
-  pins. Metal5 runs parallel to the rails, so straps over the standard
-  cells would block the rails' via stacks, and there are none. Nothing is
-  drawn on TopMetal2. With the workload's activity the static drop is
-  under 0.1% on each rail, against 3%.
+* Power: Metal1 rails, TopMetal1 straps (4 um wide at a 75.6 um pitch, as
+  in release 3.0), which are the block's supply pins and reach the rails
+  through via stacks, and Metal5 straps over the SRAMs, crossing their
+  Metal4 supply pins. Metal5 runs parallel to the rails, so straps over
+  the standard cells would block the rails' via stacks, and there are
+  none. Nothing is drawn on TopMetal2. The chip's TopMetal2 straps are
+  taken at release 3.0's pitch, east to west every 90 um, VDD and VSS in
+  turn, and feed each TopMetal1 strap where they cross it.
+
+Outline shape
+~~~~~~~~~~~~~
+
+The stacked column leaves channels of ``(H - 968.68 um) / 3``, so the
+shape decides how many tracks reach the macros' pins. We placed and
+globally routed the block at three shapes of the same area, with release
+3.0's flow and the pins in their release order, and counted the tracks
+that the global route takes across each channel's east mouth on the two
+layers that cross it (Metal3 and Metal5, 0.42 um pitch):
+
+=========  =======  ===============  ===============  ==============  ==========
+shape      channel  mouth B Metal3   mouth B Metal5   edges over the  setup at
+                    (of real)        (of real)        adjusted cap.   global route
+=========  =======  ===============  ===============  ==============  ==========
+1.40:1     87.9 um  154 of 209, 74%  195 of 209, 93%  533            +0.097 ns
+1.25:1     111.8    195 of 266, 73%  218 of 266, 82%  399            +0.071 ns
+1.12:1     135.7    196 of 323, 61%  248 of 323, 77%  201            +0.066 ns
+3.0        145.8    205 of 347, 59%  250 of 347, 72%  24             (3.0's flow)
+=========  =======  ===============  ===============  ==============  ==========
+
+No gcell edge went over its real capacity at any shape. Channel B carries
+the most: the luma crosses the column there, and the BIST trunks for S2
+and S3 enter it from the east. At 1.40:1 its mouth took 93% of the real
+Metal5 tracks, and the excess over the adjusted capacity lay in the
+channels. The 1.25:1 and 1.12:1 layouts both routed in detail with no
+marker. We took 1.25:1, which leaves the most room east of the column
+(69% full, against 73% at 1.12:1) with channels that route, and set the
+channel rule at 110 um.
+
+Unit regions
+~~~~~~~~~~~~
+
+Placed freely in the compact core, the units took release 3.0's
+arrangement: the back matrix split in two clusters, its luma products next
+to the knee and its chroma terms by the decimator, and the decimator south
+of the vertical interpolator, with the 41 registered signals from the
+matrix to the decimator 452 um long on average. Each arithmetic unit now
+has a region east of the column, in data-flow order. After global placement
+each unit's cells are mapped, in their arrangement, from the box of their
+middle 90% onto the region, and placement goes on from there. The regions
+guide the start and do not fence the cells, since the router's placer
+keeps every cell out of a region that does not belong to it, the
+repairs' buffers too. The flow control, the register bank and the line
+store, which talk to every unit, place freely.
+
+==============  ===========================  ==========  ================
+unit            region x0 y0 x1 y1 (um)      area um2    release 3.0
+                                                         final cells
+==============  ===========================  ==========  ================
+u_vinterp       872 663 999 1185             66,008      41,615 (63%)
+u_procamp       999 663 1092 1185            48,406      29,678 (61%)
+u_hinterp       1092 663 1159 1185           35,204      23,371 (66%)
+u_ycc_to_rgb    1159 663 1261 1185           52,807      32,347 (61%)
+u_knee          1261 663 1640 1185           198,025     143,820 (73%)
+u_rgb_to_ycc    1134 376 1320 663            53,247      43,605 (82%)
+u_decimate      872 11 1134 663              170,522     114,128 (67%)
+u_recheck       1320 11 1640 663             209,026     146,885 (70%)
+==============  ===========================  ==========  ================
+
+The north band runs west to east from the vertical interpolator, which
+faces channel B, to the knee. The back matrix turns the data south between
+the bands, and the south band runs west to east from the decimator to the
+re-check beside the output pins. Between neighbours the buses are short;
+the longest run from the register bank and the flow control, whose
+coefficients and strobes reach every unit.
 
 Repair margins and ECO
 ----------------------

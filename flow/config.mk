@@ -37,18 +37,18 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
                         sg13g2_sdfbbp_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
 
 # FLOORPLAN
-# The core is a 1.4:1 rectangle sized for 54% utilization of the placed scan
-# netlist and the macros. Until the outline is frozen, CORE_WIDTH and
-# CORE_HEIGHT come from the synthesized netlist (build/flow/core_size.mk),
-# whose cells grow by the ratio of placed to synthesized scan cell area seen
-# in the last full run.
-export PLACED_AREA_RATIO = 1.067
+# Release 4.0's core holds the synthesized scan netlist and the macros at
+# 70% (release 3.0: 53.74%), whatever its shape. The column's global-route
+# trial set the shape at 1.25:1, which leaves channels of 112 um
+# (runs/compact-4.0.rst). core_size.mk still gives the size for the present
+# netlist at CORE_ASPECT, so a drift of the netlist shows, but the outline
+# is fixed below.
+export CORE_UTILIZATION_TARGET = 70
+export CORE_ASPECT = 1.25
+export PLACED_AREA_RATIO = 1.0
 -include $(WORK_HOME)/core_size.mk
-
-# Outline frozen at RTL freeze, from the synthesized netlist at 11 taps.
-# The estimate above is still written, so a drift of the netlist shows.
-export CORE_WIDTH = 1968.48
-export CORE_HEIGHT = 1406.16
+export CORE_WIDTH = 1630.08
+export CORE_HEIGHT = 1304.10
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export CORE_AREA = $(shell awk 'BEGIN { x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
@@ -64,6 +64,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+# At 1.4:1 (88 um channels) the global route used 93% of the real Metal5
+# tracks at channel B's mouth, and 82% at 112 um, which routed clean.
+export MIN_CHANNEL = 110
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PIN_HALO = 6
 # Metal2 alone needs 2 um between back-to-back macros. The 6 um date from
@@ -71,6 +74,7 @@ export MACRO_PIN_HALO = 6
 # with the frozen outline.
 export MACRO_GAP = 6
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
+
 
 # POWER GRID
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
@@ -85,10 +89,31 @@ export PLACE_DENSITY = 0.75
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
-# Release 3.0 replaces release 2.0 on the chip: its pins are release 2.0's,
-# which are release 1.1's.
-export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-2.0.def
+# The pins keep release 2.0's edges and their order along each edge
+# (release 2.0's pins are release 1.1's and release 3.0's).
+export PIN_ORDER_DEF = $(PROJECT_DIR)/signoff/release-2.0.def
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# UNIT REGIONS
+# The arithmetic units in data-flow order east of the column, in fractions
+# of that area (left bottom right top). The north band runs west to east
+# from the vertical interpolator, at channel B, to the knee. The back matrix
+# turns south between the bands, and the south band runs west to east from
+# the decimator to the re-check at the output pins. Each region holds its
+# unit's final cells of release 3.0 at 61% to 82%. The flow control, the
+# register bank and the line store talk to every unit and place freely.
+# flow/unit_regions.tcl maps each unit onto its region after global
+# placement, and the placer goes on from there (runs/compact-4.0.rst).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/unit_regions.tcl
+export UNIT_REGIONS = u_vinterp 0.09 0.50 0.24 0.90 \
+                      u_procamp 0.24 0.50 0.35 0.90 \
+                      u_hinterp 0.35 0.50 0.43 0.90 \
+                      u_ycc_to_rgb 0.43 0.50 0.55 0.90 \
+                      u_knee 0.55 0.50 1.0 0.90 \
+                      u_rgb_to_ycc 0.40 0.28 0.62 0.50 \
+                      u_decimate 0.09 0.0 0.40 0.50 \
+                      u_recheck 0.62 0.0 1.0 0.50
+
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export SCAN_CHAINS_PIXEL = 7
 export SKIP_REPORT_METRICS = 1

@@ -1,4 +1,4 @@
-# Core width and height for a utilization of 54% at 1.4:1, from the
+# Core width and height for CORE_UTILIZATION_TARGET at CORE_ASPECT, from the
 # synthesized netlist. Flops count at the area of their scan twins, which
 # replace them after the floorplan, and the cells grow by the share that
 # placement repair added in the last measured run (PLACED_AREA_RATIO).
@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
   set cells [expr {$cells + [area $master] / $um2}]
 }
 
-set utilization 0.54
-set aspect 1.4
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set aspect $::env(CORE_ASPECT)
 set site_width 0.48
 set row_height 3.78
 set cells [expr {$cells * $::env(PLACED_AREA_RATIO)}]

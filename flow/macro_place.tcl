@@ -17,8 +17,8 @@ set macro_width [$master getWidth]
 set macro_height [$master getHeight]
 set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
 set channel [expr {($core_top - $core_bottom - 5 * $macro_height - 2 * $gap) / 3}]
-if {$channel < 100 * $dbu} {
-  error "channel height [expr {double($channel) / $dbu}] um is under 100 um"
+if {$channel < $::env(MIN_CHANNEL) * $dbu} {
+  error "channel height [expr {double($channel) / $dbu}] um is under $::env(MIN_CHANNEL) um"
 }
 set channel [expr {$channel - $channel % 10}]
 

@@ -1,7 +1,12 @@
 # A layout that replaces a released one takes that release's pins as they
-# are (FROZEN_PINS_DEF); the regions below placed them first.
+# are (FROZEN_PINS_DEF); the regions below placed them first. A new outline
+# keeps a release's edges and order (PIN_ORDER_DEF).
 if {[info exists ::env(FROZEN_PINS_DEF)] && $::env(FROZEN_PINS_DEF) ne ""} {
   source $::env(FLOW_SCRIPTS)/frozen_pins.tcl
+  return
+}
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source $::env(FLOW_SCRIPTS)/pin_order.tcl
   return
 }
 

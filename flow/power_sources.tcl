@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The chip's TopMetal2 straps run east to west every 90 um, VDD and VSS in
 # turn. Each supply net is fed where its own TopMetal2 straps cross its
 # TopMetal1 straps, every 180 um up each strap. The lines are the [power]
-# sources of signoff/mugwort_gl_148.toml.
+# sources of signoff/mugwort_gl_compact.toml.
 set out [open $::env(OUT) w]
 set chip_pitch 180.0
 set first_crossing [dict create VDD 45.0 VSS 135.0]

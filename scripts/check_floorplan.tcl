@@ -24,7 +24,7 @@ proc setting {name} {
   return [dict get $::settings $name]
 }
 
-set limits [open $project/signoff/mugwort_gl_148.limits.toml]
+set limits [open $project/signoff/mugwort_gl_compact.limits.toml]
 set limits_text [read $limits]
 close $limits
 if {![regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits_text -> top_layer]} {
@@ -53,7 +53,8 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 check "core width x height (um)" [format "%.2f x %.2f" $core_width $core_height] "from config" 1
 set aspect [expr {$core_width / $core_height}]
-check "core aspect ratio" [format "%.3f" $aspect] "1.400 +- 0.010" [expr {abs($aspect - 1.4) <= 0.01}]
+set want_aspect [setting CORE_ASPECT]
+check "core aspect ratio" [format "%.3f" $aspect] [format "%.3f +- 0.010" $want_aspect] [expr {abs($aspect - $want_aspect) <= 0.01}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -102,7 +103,7 @@ set channels [list \
   B [expr {[[lindex $boxes 3] yMin] - [[lindex $boxes 2] yMax]}] \
   C [expr {[$core yMax] - [[lindex $boxes 4] yMax]}]]
 foreach {name height} $channels {
-  check "channel $name height (um)" [format "%.2f" [um $height]] ">= 100" [expr {[um $height] >= 100}]
+  check "channel $name height (um)" [format "%.2f" [um $height]] ">= [setting MIN_CHANNEL]" [expr {[um $height] >= [setting MIN_CHANNEL]}]
 }
 set heights [dict values $channels]
 set spread [um [expr {[tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights]}]]
@@ -152,6 +153,32 @@ foreach edge {north east west south none} {
 }
 check "pins off their edge or channel mouth" [llength $misplaced] "0" [expr {![llength $misplaced]}]
 foreach item [lrange $misplaced 0 9] { puts "  $item" }
+
+# The order along each edge is that of the released pins in PIN_ORDER_DEF.
+source $project/flow/def_pins.tcl
+set released_def [string map [list {$(PROJECT_DIR)} $project] [setting PIN_ORDER_DEF]]
+set released_pins [frozen_pins_read $released_def]
+lassign [def_die_size $released_def] released_width released_height
+proc along_edge {edge x1 y1 x2 y2} {
+  expr {$edge in {north south} ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}
+}
+set old_order {}
+set new_order {}
+dict for {name pin} $released_pins {
+  lassign $pin layer units x1 y1 x2 y2
+  set edge [expr {$x1 <= 0 ? "west" : $x2 >= $released_width ? "east" : $y2 >= $released_height ? "north" : "south"}]
+  dict lappend old_order $edge [list [along_edge $edge $x1 $y1 $x2 $y2] $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { check "released pin $name" "missing" "present" 0; continue }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set now [edge_of $bterm]
+  dict lappend new_order $now [list [along_edge $now [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $name]
+}
+foreach edge {north east west south} {
+  set old [expr {[dict exists $old_order $edge] ? [lmap item [lsort -real -index 0 [dict get $old_order $edge]] {lindex $item 1}] : {}}]
+  set new [expr {[dict exists $new_order $edge] ? [lmap item [lsort -real -index 0 [dict get $new_order $edge]] {lindex $item 1}] : {}}]
+  check "pin order on the $edge edge" "[llength $new] pins" "[llength $old] in released order" [expr {$old eq $new}]
+}
 
 # ROUTING LAYERS
 set tech [[ord::get_db] getTech]

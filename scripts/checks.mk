@@ -252,7 +252,7 @@ check-layout:
 	  stage=$$(basename $$file .odb); \
 	  if [ ! -f $$file ]; then echo "$$stage not present"; continue; fi; \
 	  note=; if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then note="   older than the stage before"; fi; \
-	  target=; if [ $$file = $(STARTING_ODB) ]; then target="54 1"; fi; \
+	  target=; if [ $$file = $(STARTING_ODB) ]; then target="$(STARTING_UTILIZATION) 1"; fi; \
 	  if ODB=$$file TARGET="$$target" $(PNR_RUN) scripts/utilization.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1; \
 	  then echo "$$(tail -1 $(LAYOUT_DIR)/$$stage.log)$$note"; \
 	  else echo "$$stage FAIL: $$(tail -1 $(LAYOUT_DIR)/$$stage.log)"; fi; \
