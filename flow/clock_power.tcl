@@ -242,9 +242,16 @@ foreach inst [$block getInsts] {
   if {$held} { incr held_count; continue }
   lappend candidates [list [lsearch -exact $sizes $master] $name $pins $registers]
 }
-# Largest cells first, then by name, so that runs repeat.
+# Largest cells first, or with CLOCK_POWER_ORDER = leaves the buffers with
+# the fewest registers below them first, then by name, so that runs repeat.
 set candidates [lsort -index 1 $candidates]
-set candidates [lsort -integer -index 0 $candidates]
+if {$::env(CLOCK_POWER_ORDER) eq "leaves"} {
+  set candidates [lsort -command {apply {{a b} {expr {[llength [lindex $a 3]] - [llength [lindex $b 3]]}}}} $candidates]
+} elseif {$::env(CLOCK_POWER_ORDER) eq "size"} {
+  set candidates [lsort -integer -index 0 $candidates]
+} else {
+  error "CLOCK_POWER_ORDER is $::env(CLOCK_POWER_ORDER), not size or leaves"
+}
 puts $power_report "clock buffers with a smaller size [expr {[llength $candidates] + $held_count}], left as they are for ports and SRAMs $held_count"
 flush $power_report
 

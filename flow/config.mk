@@ -185,3 +185,7 @@ export CLOCK_POWER_SETUP_FLOOR = 0.10
 export CLOCK_POWER_HOLD_FLOOR = 0.08
 export CLOCK_POWER_SLEW = 0.16
 export CLOCK_POWER_SKEW_MARGIN = 0.02
+# On the compact layout, leaves first (the buffers with the fewest registers
+# below them) took 423 buffers down and the workload power to 42.28 mW,
+# against 270 and 42.73 mW for the largest first (runs/compact-4.0.rst).
+export CLOCK_POWER_ORDER = leaves
