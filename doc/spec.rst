@@ -618,7 +618,7 @@ global-route trial chose (below):
 core               1630.08 x 1304.10 um (1.250:1), 2,125,787 um2
 die                1650.24 x 1326.78 um, 2,189,505 um2
 core margins       10.08 um east and west, 11.34 um north and south
-cells at 70%       735,569 um2 of scan netlist cells and 750,512 um2
+cells at 70%       737,051 um2 of scan netlist cells and 750,512 um2
                    of macros (69.98% at the floorplan)
 east of column     843.60 x 1304.10 um, 1,100,138 um2
 =================  ==============================================
@@ -672,7 +672,7 @@ before the spare cells.
 Outline shape
 ~~~~~~~~~~~~~
 
-The stacked column leaves channels of ``(H - 968.68 um) / 3``, so the
+The stacked column leaves channels of ``(H - 968.70 um) / 3``, so the
 shape decides how many tracks reach the macros' pins. We placed and
 globally routed the block at three shapes of the same area, with release
 3.0's flow and the pins in their release order, and counted the tracks

@@ -18,9 +18,11 @@ set unit_of {}
 set neighbours {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   if {[regexp {^(u_[a-z_0-9]+)\.} $name -> prefix]} { dict set unit_of $name $prefix }
 }
+set named [dict size $unit_of]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
@@ -43,6 +45,8 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {![dict size $found]} break
   set unit_of [dict merge $unit_of $found]
 }
+puts "unit regions: $named cells named by unit, [expr {[dict size $unit_of] - $named}] by their neighbours,\
+  [expr {[dict size $neighbours] - [dict size $unit_of]}] on small nets left without a unit"
 
 # MAPPING ONTO THE REGIONS
 set east_left 0
@@ -79,7 +83,10 @@ foreach {unit left bottom right top} $::env(UNIT_REGIONS) {
     lassign [$inst getLocation] x y
     set u [expr {max(0.0, min(1.0, double($x - $fx1) / max(1, $fx2 - $fx1)))}]
     set v [expr {max(0.0, min(1.0, double($y - $fy1) / max(1, $fy2 - $fy1)))}]
-    $inst setLocation [expr {round($tx1 + $u * ($tx2 - $tx1))}] [expr {round($ty1 + $v * ($ty2 - $ty1))}]
+    set master [$inst getMaster]
+    set x [expr {min(round($tx1 + $u * ($tx2 - $tx1)), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(round($ty1 + $v * ($ty2 - $ty1)), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
   }
   puts [format "unit region %-14s %6d cells from %.0f %.0f %.0f %.0f to %.0f %.0f %.0f %.0f um" $unit [llength $cells] \
     {*}[lmap value [concat $from $to] {expr {double($value) / $dbu}}]]
