@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--width", type=float, default=784.48)
     parser.add_argument("--height", type=float, default=191.34)
     parser.add_argument("--label", default="")
+    parser.add_argument("--max-share", type=float, default=0.9,
+                        help="largest share of a layer's real tracks that an east mouth may take")
     options = parser.parse_args()
 
     units, macros, die_height = read_def(options.def_path)
@@ -70,6 +72,7 @@ def main():
     channels = {"A": (top[0], bottom[1]), "B": (top[2], bottom[3]), "C": (top[4], core_top)}
     gcell = min(x2 - x1 for layer in boxes.values() for net, x1, y1, x2, y2 in layer)
 
+    failures = 0
     print(f"{'run':10} {'mouth':6} {'height':>7} {'layer':7} {'tracks':>7} {'adjusted':>9} {'used':>6} {'of real':>8} {'of adj':>7}")
     for name, (low, high) in channels.items():
         for side, edge in (("east", east), ("west", column_left)):
@@ -81,9 +84,15 @@ def main():
                 adjusted = tracks * (1 - adjustment)
                 used = len({(net, round((y1 + y2) / 2 / gcell)) for net, x1, y1, x2, y2 in boxes[layer]
                             if x1 < x < x2 and low <= (y1 + y2) / 2 <= high})
+                verdict = ""
+                if side == "east":
+                    verdict = "PASS" if used <= options.max_share * tracks else "FAIL"
+                    failures += verdict == "FAIL"
                 print(f"{options.label:10} {name + ' ' + side:6} {high - low:7.1f} {layer:7} {tracks:7d} {adjusted:9.0f} "
-                      f"{used:6d} {100 * used / tracks:7.1f}% {100 * used / adjusted:6.1f}%")
+                      f"{used:6d} {100 * used / tracks:7.1f}% {100 * used / adjusted:6.1f}%  {verdict}")
+    print(f"east mouths over {100 * options.max_share:.0f}% of a layer's real tracks: {failures}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -22,7 +22,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current \
-  check-release-sources
+  check-release-sources check-mouths
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
@@ -314,5 +314,24 @@ check-current-fails:
 	grep -q '^over the limit: VDD Metal1 ' $(CURRENT_DIR)/raised.txt
 	grep -q ', 1 over the limit, 0 unread, 0 without a shape, ' $(CURRENT_DIR)/raised.txt
 	@echo "the current density check rejects the raised segment, as it must"
+
+# CHANNEL MOUTHS
+# Tracks that the global route takes across the east mouth of each SRAM
+# channel, on the two layers that cross it, against the real tracks there.
+# The column trial of release 4.0 set the channel rule where channel B took
+# 82% of its Metal5 tracks; 90% is the most a layout may take.
+MOUTHS_GUIDE ?= $(ORFS_RESULTS)/route.guide
+check-mouths: $(PLACED_DEF)
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/channel_mouths.py --def $(PLACED_DEF) --guide $(MOUTHS_GUIDE) --max-share 0.9 \
+	  | tee $(CHECKS_DIR)/mouths.txt
+
+# The same route held to half the real tracks must fail.
+check-mouths-fails: $(PLACED_DEF)
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/channel_mouths.py --def $(PLACED_DEF) --guide $(MOUTHS_GUIDE) --max-share 0.5 \
+	  > $(CHECKS_DIR)/mouths_half.txt
+	grep -q "^east mouths over 50% of a layer's real tracks: [1-9]" $(CHECKS_DIR)/mouths_half.txt
+	@echo "the mouth check rejects the route at half the real tracks, as it must"
 
 .DEFAULT_GOAL := $(checks_default_goal)
