@@ -104,6 +104,337 @@ what = "unread_input"
 names = ["vin_c_field"]
 reason = "the field identity that picks the vertical phase comes from the luma stream (vin_y_field)"
 
+# POWER
+# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
+# straps, as flow/power_sources.tcl writes them from the routed DEF.
+[power]
+sources.VDD = [
+  ["TopMetal1", 1573.48, 45.00],
+  ["TopMetal1", 1573.48, 225.00],
+  ["TopMetal1", 1573.48, 405.00],
+  ["TopMetal1", 1573.48, 585.00],
+  ["TopMetal1", 1573.48, 765.00],
+  ["TopMetal1", 1573.48, 945.00],
+  ["TopMetal1", 1573.48, 1125.00],
+  ["TopMetal1", 1573.48, 1305.00],
+  ["TopMetal1", 1497.88, 45.00],
+  ["TopMetal1", 1497.88, 225.00],
+  ["TopMetal1", 1497.88, 405.00],
+  ["TopMetal1", 1497.88, 585.00],
+  ["TopMetal1", 1497.88, 765.00],
+  ["TopMetal1", 1497.88, 945.00],
+  ["TopMetal1", 1497.88, 1125.00],
+  ["TopMetal1", 1497.88, 1305.00],
+  ["TopMetal1", 1422.28, 45.00],
+  ["TopMetal1", 1422.28, 225.00],
+  ["TopMetal1", 1422.28, 405.00],
+  ["TopMetal1", 1422.28, 585.00],
+  ["TopMetal1", 1422.28, 765.00],
+  ["TopMetal1", 1422.28, 945.00],
+  ["TopMetal1", 1422.28, 1125.00],
+  ["TopMetal1", 1422.28, 1305.00],
+  ["TopMetal1", 1346.68, 45.00],
+  ["TopMetal1", 1346.68, 225.00],
+  ["TopMetal1", 1346.68, 405.00],
+  ["TopMetal1", 1346.68, 585.00],
+  ["TopMetal1", 1346.68, 765.00],
+  ["TopMetal1", 1346.68, 945.00],
+  ["TopMetal1", 1346.68, 1125.00],
+  ["TopMetal1", 1346.68, 1305.00],
+  ["TopMetal1", 1271.08, 45.00],
+  ["TopMetal1", 1271.08, 225.00],
+  ["TopMetal1", 1271.08, 405.00],
+  ["TopMetal1", 1271.08, 585.00],
+  ["TopMetal1", 1271.08, 765.00],
+  ["TopMetal1", 1271.08, 945.00],
+  ["TopMetal1", 1271.08, 1125.00],
+  ["TopMetal1", 1271.08, 1305.00],
+  ["TopMetal1", 1195.48, 45.00],
+  ["TopMetal1", 1195.48, 225.00],
+  ["TopMetal1", 1195.48, 405.00],
+  ["TopMetal1", 1195.48, 585.00],
+  ["TopMetal1", 1195.48, 765.00],
+  ["TopMetal1", 1195.48, 945.00],
+  ["TopMetal1", 1195.48, 1125.00],
+  ["TopMetal1", 1195.48, 1305.00],
+  ["TopMetal1", 1119.88, 45.00],
+  ["TopMetal1", 1119.88, 225.00],
+  ["TopMetal1", 1119.88, 405.00],
+  ["TopMetal1", 1119.88, 585.00],
+  ["TopMetal1", 1119.88, 765.00],
+  ["TopMetal1", 1119.88, 945.00],
+  ["TopMetal1", 1119.88, 1125.00],
+  ["TopMetal1", 1119.88, 1305.00],
+  ["TopMetal1", 1044.28, 45.00],
+  ["TopMetal1", 1044.28, 225.00],
+  ["TopMetal1", 1044.28, 405.00],
+  ["TopMetal1", 1044.28, 585.00],
+  ["TopMetal1", 1044.28, 765.00],
+  ["TopMetal1", 1044.28, 945.00],
+  ["TopMetal1", 1044.28, 1125.00],
+  ["TopMetal1", 1044.28, 1305.00],
+  ["TopMetal1", 968.68, 45.00],
+  ["TopMetal1", 968.68, 225.00],
+  ["TopMetal1", 968.68, 405.00],
+  ["TopMetal1", 968.68, 585.00],
+  ["TopMetal1", 968.68, 765.00],
+  ["TopMetal1", 968.68, 945.00],
+  ["TopMetal1", 968.68, 1125.00],
+  ["TopMetal1", 968.68, 1305.00],
+  ["TopMetal1", 893.08, 45.00],
+  ["TopMetal1", 893.08, 225.00],
+  ["TopMetal1", 893.08, 405.00],
+  ["TopMetal1", 893.08, 585.00],
+  ["TopMetal1", 893.08, 765.00],
+  ["TopMetal1", 893.08, 945.00],
+  ["TopMetal1", 893.08, 1125.00],
+  ["TopMetal1", 893.08, 1305.00],
+  ["TopMetal1", 817.48, 45.00],
+  ["TopMetal1", 817.48, 225.00],
+  ["TopMetal1", 817.48, 405.00],
+  ["TopMetal1", 817.48, 585.00],
+  ["TopMetal1", 817.48, 765.00],
+  ["TopMetal1", 817.48, 945.00],
+  ["TopMetal1", 817.48, 1125.00],
+  ["TopMetal1", 817.48, 1305.00],
+  ["TopMetal1", 741.88, 45.00],
+  ["TopMetal1", 741.88, 225.00],
+  ["TopMetal1", 741.88, 405.00],
+  ["TopMetal1", 741.88, 585.00],
+  ["TopMetal1", 741.88, 765.00],
+  ["TopMetal1", 741.88, 945.00],
+  ["TopMetal1", 741.88, 1125.00],
+  ["TopMetal1", 741.88, 1305.00],
+  ["TopMetal1", 666.28, 45.00],
+  ["TopMetal1", 666.28, 225.00],
+  ["TopMetal1", 666.28, 405.00],
+  ["TopMetal1", 666.28, 585.00],
+  ["TopMetal1", 666.28, 765.00],
+  ["TopMetal1", 666.28, 945.00],
+  ["TopMetal1", 666.28, 1125.00],
+  ["TopMetal1", 666.28, 1305.00],
+  ["TopMetal1", 590.68, 45.00],
+  ["TopMetal1", 590.68, 225.00],
+  ["TopMetal1", 590.68, 405.00],
+  ["TopMetal1", 590.68, 585.00],
+  ["TopMetal1", 590.68, 765.00],
+  ["TopMetal1", 590.68, 945.00],
+  ["TopMetal1", 590.68, 1125.00],
+  ["TopMetal1", 590.68, 1305.00],
+  ["TopMetal1", 515.08, 45.00],
+  ["TopMetal1", 515.08, 225.00],
+  ["TopMetal1", 515.08, 405.00],
+  ["TopMetal1", 515.08, 585.00],
+  ["TopMetal1", 515.08, 765.00],
+  ["TopMetal1", 515.08, 945.00],
+  ["TopMetal1", 515.08, 1125.00],
+  ["TopMetal1", 515.08, 1305.00],
+  ["TopMetal1", 439.48, 45.00],
+  ["TopMetal1", 439.48, 225.00],
+  ["TopMetal1", 439.48, 405.00],
+  ["TopMetal1", 439.48, 585.00],
+  ["TopMetal1", 439.48, 765.00],
+  ["TopMetal1", 439.48, 945.00],
+  ["TopMetal1", 439.48, 1125.00],
+  ["TopMetal1", 439.48, 1305.00],
+  ["TopMetal1", 363.88, 45.00],
+  ["TopMetal1", 363.88, 225.00],
+  ["TopMetal1", 363.88, 405.00],
+  ["TopMetal1", 363.88, 585.00],
+  ["TopMetal1", 363.88, 765.00],
+  ["TopMetal1", 363.88, 945.00],
+  ["TopMetal1", 363.88, 1125.00],
+  ["TopMetal1", 363.88, 1305.00],
+  ["TopMetal1", 288.28, 45.00],
+  ["TopMetal1", 288.28, 225.00],
+  ["TopMetal1", 288.28, 405.00],
+  ["TopMetal1", 288.28, 585.00],
+  ["TopMetal1", 288.28, 765.00],
+  ["TopMetal1", 288.28, 945.00],
+  ["TopMetal1", 288.28, 1125.00],
+  ["TopMetal1", 288.28, 1305.00],
+  ["TopMetal1", 212.68, 45.00],
+  ["TopMetal1", 212.68, 225.00],
+  ["TopMetal1", 212.68, 405.00],
+  ["TopMetal1", 212.68, 585.00],
+  ["TopMetal1", 212.68, 765.00],
+  ["TopMetal1", 212.68, 945.00],
+  ["TopMetal1", 212.68, 1125.00],
+  ["TopMetal1", 212.68, 1305.00],
+  ["TopMetal1", 137.08, 45.00],
+  ["TopMetal1", 137.08, 225.00],
+  ["TopMetal1", 137.08, 405.00],
+  ["TopMetal1", 137.08, 585.00],
+  ["TopMetal1", 137.08, 765.00],
+  ["TopMetal1", 137.08, 945.00],
+  ["TopMetal1", 137.08, 1125.00],
+  ["TopMetal1", 137.08, 1305.00],
+  ["TopMetal1", 61.48, 45.00],
+  ["TopMetal1", 61.48, 225.00],
+  ["TopMetal1", 61.48, 405.00],
+  ["TopMetal1", 61.48, 585.00],
+  ["TopMetal1", 61.48, 765.00],
+  ["TopMetal1", 61.48, 945.00],
+  ["TopMetal1", 61.48, 1125.00],
+  ["TopMetal1", 61.48, 1305.00],
+]
+sources.VSS = [
+  ["TopMetal1", 1611.28, 135.00],
+  ["TopMetal1", 1611.28, 315.00],
+  ["TopMetal1", 1611.28, 495.00],
+  ["TopMetal1", 1611.28, 675.00],
+  ["TopMetal1", 1611.28, 855.00],
+  ["TopMetal1", 1611.28, 1035.00],
+  ["TopMetal1", 1611.28, 1215.00],
+  ["TopMetal1", 1535.68, 135.00],
+  ["TopMetal1", 1535.68, 315.00],
+  ["TopMetal1", 1535.68, 495.00],
+  ["TopMetal1", 1535.68, 675.00],
+  ["TopMetal1", 1535.68, 855.00],
+  ["TopMetal1", 1535.68, 1035.00],
+  ["TopMetal1", 1535.68, 1215.00],
+  ["TopMetal1", 1460.08, 135.00],
+  ["TopMetal1", 1460.08, 315.00],
+  ["TopMetal1", 1460.08, 495.00],
+  ["TopMetal1", 1460.08, 675.00],
+  ["TopMetal1", 1460.08, 855.00],
+  ["TopMetal1", 1460.08, 1035.00],
+  ["TopMetal1", 1460.08, 1215.00],
+  ["TopMetal1", 1384.48, 135.00],
+  ["TopMetal1", 1384.48, 315.00],
+  ["TopMetal1", 1384.48, 495.00],
+  ["TopMetal1", 1384.48, 675.00],
+  ["TopMetal1", 1384.48, 855.00],
+  ["TopMetal1", 1384.48, 1035.00],
+  ["TopMetal1", 1384.48, 1215.00],
+  ["TopMetal1", 1308.88, 135.00],
+  ["TopMetal1", 1308.88, 315.00],
+  ["TopMetal1", 1308.88, 495.00],
+  ["TopMetal1", 1308.88, 675.00],
+  ["TopMetal1", 1308.88, 855.00],
+  ["TopMetal1", 1308.88, 1035.00],
+  ["TopMetal1", 1308.88, 1215.00],
+  ["TopMetal1", 1233.28, 135.00],
+  ["TopMetal1", 1233.28, 315.00],
+  ["TopMetal1", 1233.28, 495.00],
+  ["TopMetal1", 1233.28, 675.00],
+  ["TopMetal1", 1233.28, 855.00],
+  ["TopMetal1", 1233.28, 1035.00],
+  ["TopMetal1", 1233.28, 1215.00],
+  ["TopMetal1", 1157.68, 135.00],
+  ["TopMetal1", 1157.68, 315.00],
+  ["TopMetal1", 1157.68, 495.00],
+  ["TopMetal1", 1157.68, 675.00],
+  ["TopMetal1", 1157.68, 855.00],
+  ["TopMetal1", 1157.68, 1035.00],
+  ["TopMetal1", 1157.68, 1215.00],
+  ["TopMetal1", 1082.08, 135.00],
+  ["TopMetal1", 1082.08, 315.00],
+  ["TopMetal1", 1082.08, 495.00],
+  ["TopMetal1", 1082.08, 675.00],
+  ["TopMetal1", 1082.08, 855.00],
+  ["TopMetal1", 1082.08, 1035.00],
+  ["TopMetal1", 1082.08, 1215.00],
+  ["TopMetal1", 1006.48, 135.00],
+  ["TopMetal1", 1006.48, 315.00],
+  ["TopMetal1", 1006.48, 495.00],
+  ["TopMetal1", 1006.48, 675.00],
+  ["TopMetal1", 1006.48, 855.00],
+  ["TopMetal1", 1006.48, 1035.00],
+  ["TopMetal1", 1006.48, 1215.00],
+  ["TopMetal1", 930.88, 135.00],
+  ["TopMetal1", 930.88, 315.00],
+  ["TopMetal1", 930.88, 495.00],
+  ["TopMetal1", 930.88, 675.00],
+  ["TopMetal1", 930.88, 855.00],
+  ["TopMetal1", 930.88, 1035.00],
+  ["TopMetal1", 930.88, 1215.00],
+  ["TopMetal1", 855.28, 135.00],
+  ["TopMetal1", 855.28, 315.00],
+  ["TopMetal1", 855.28, 495.00],
+  ["TopMetal1", 855.28, 675.00],
+  ["TopMetal1", 855.28, 855.00],
+  ["TopMetal1", 855.28, 1035.00],
+  ["TopMetal1", 855.28, 1215.00],
+  ["TopMetal1", 779.68, 135.00],
+  ["TopMetal1", 779.68, 315.00],
+  ["TopMetal1", 779.68, 495.00],
+  ["TopMetal1", 779.68, 675.00],
+  ["TopMetal1", 779.68, 855.00],
+  ["TopMetal1", 779.68, 1035.00],
+  ["TopMetal1", 779.68, 1215.00],
+  ["TopMetal1", 704.08, 135.00],
+  ["TopMetal1", 704.08, 315.00],
+  ["TopMetal1", 704.08, 495.00],
+  ["TopMetal1", 704.08, 675.00],
+  ["TopMetal1", 704.08, 855.00],
+  ["TopMetal1", 704.08, 1035.00],
+  ["TopMetal1", 704.08, 1215.00],
+  ["TopMetal1", 628.48, 135.00],
+  ["TopMetal1", 628.48, 315.00],
+  ["TopMetal1", 628.48, 495.00],
+  ["TopMetal1", 628.48, 675.00],
+  ["TopMetal1", 628.48, 855.00],
+  ["TopMetal1", 628.48, 1035.00],
+  ["TopMetal1", 628.48, 1215.00],
+  ["TopMetal1", 552.88, 135.00],
+  ["TopMetal1", 552.88, 315.00],
+  ["TopMetal1", 552.88, 495.00],
+  ["TopMetal1", 552.88, 675.00],
+  ["TopMetal1", 552.88, 855.00],
+  ["TopMetal1", 552.88, 1035.00],
+  ["TopMetal1", 552.88, 1215.00],
+  ["TopMetal1", 477.28, 135.00],
+  ["TopMetal1", 477.28, 315.00],
+  ["TopMetal1", 477.28, 495.00],
+  ["TopMetal1", 477.28, 675.00],
+  ["TopMetal1", 477.28, 855.00],
+  ["TopMetal1", 477.28, 1035.00],
+  ["TopMetal1", 477.28, 1215.00],
+  ["TopMetal1", 401.68, 135.00],
+  ["TopMetal1", 401.68, 315.00],
+  ["TopMetal1", 401.68, 495.00],
+  ["TopMetal1", 401.68, 675.00],
+  ["TopMetal1", 401.68, 855.00],
+  ["TopMetal1", 401.68, 1035.00],
+  ["TopMetal1", 401.68, 1215.00],
+  ["TopMetal1", 326.08, 135.00],
+  ["TopMetal1", 326.08, 315.00],
+  ["TopMetal1", 326.08, 495.00],
+  ["TopMetal1", 326.08, 675.00],
+  ["TopMetal1", 326.08, 855.00],
+  ["TopMetal1", 326.08, 1035.00],
+  ["TopMetal1", 326.08, 1215.00],
+  ["TopMetal1", 250.48, 135.00],
+  ["TopMetal1", 250.48, 315.00],
+  ["TopMetal1", 250.48, 495.00],
+  ["TopMetal1", 250.48, 675.00],
+  ["TopMetal1", 250.48, 855.00],
+  ["TopMetal1", 250.48, 1035.00],
+  ["TopMetal1", 250.48, 1215.00],
+  ["TopMetal1", 174.88, 135.00],
+  ["TopMetal1", 174.88, 315.00],
+  ["TopMetal1", 174.88, 495.00],
+  ["TopMetal1", 174.88, 675.00],
+  ["TopMetal1", 174.88, 855.00],
+  ["TopMetal1", 174.88, 1035.00],
+  ["TopMetal1", 174.88, 1215.00],
+  ["TopMetal1", 99.28, 135.00],
+  ["TopMetal1", 99.28, 315.00],
+  ["TopMetal1", 99.28, 495.00],
+  ["TopMetal1", 99.28, 675.00],
+  ["TopMetal1", 99.28, 855.00],
+  ["TopMetal1", 99.28, 1035.00],
+  ["TopMetal1", 99.28, 1215.00],
+  ["TopMetal1", 23.68, 135.00],
+  ["TopMetal1", 23.68, 315.00],
+  ["TopMetal1", 23.68, 495.00],
+  ["TopMetal1", 23.68, 675.00],
+  ["TopMetal1", 23.68, 855.00],
+  ["TopMetal1", 23.68, 1035.00],
+  ["TopMetal1", 23.68, 1215.00],
+]
+
 # PINS
 # The pins keep release 2.0's edges and their order along each edge, in the
 # new outline. signoff/release-2.0.def holds release 2.0's pins, written by
