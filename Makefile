@@ -78,7 +78,7 @@ place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl signoff/release-2.0.def \
     flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_regions.tcl \
-    flow/write_drivers.tcl flow/bist_trunks.tcl flow/port_buffers.tcl flow/pre_resize.tcl
+    flow/write_drivers.tcl flow/bist_trunks.tcl flow/port_buffers.tcl flow/pre_resize.tcl flow/spares.tcl
 	$(ORFS) do-place
 
 $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb

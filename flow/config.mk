@@ -115,6 +115,23 @@ export UNIT_REGIONS = u_vinterp 0.09 0.50 0.24 0.90 \
                       u_recheck 0.62 0.0 1.0 0.50
 
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+# Spare modules for metal-only changes go in with the hook above
+# (flow/spares.tcl), one to a tile of at most SPARE_TILE um on a side.
+# Every standard cell lies within SPARE_TILE of its tile's centre, and the
+# legalizer's moves stay within the rest of SPARE_REACH. The densest tiles
+# of the pool units take the pool mix until the pool carries release 1.1's
+# change: 74 flops, 24 of them on clk_fab, and 330 cells
+# (doc/spec.rst, Spare cells).
+export SPARE_TILE = 140
+export SPARE_REACH = 150
+export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 \
+  xor2 sg13g2_xor2_1 a21oi sg13g2_a21oi_1 a22oi sg13g2_a22oi_1 buf sg13g2_buf_2 clkbuf sg13g2_buf_4 \
+  flop sg13g2_sdfrbpq_1 gate sg13g2_slgcp_1 tie sg13g2_tielo
+export SPARE_MIX = pixflop 2 mux2 2 xor2 2 nand2 4 nor2 4 a21oi 2 a22oi 1 inv 4 buf 2 clkbuf 1
+export SPARE_POOL_MIX = pixflop 8 fabflop 4 mux2 4 xor2 6 nand2 6 nor2 6 a21oi 4 a22oi 2 inv 6 buf 2 clkbuf 2
+export SPARE_POOL_UNITS = u_regs u_flow u_output
+export SPARE_POOL_NEED = 74 24 330
+export SPARE_TIE_FANOUT = 8
 export SCAN_CHAINS_PIXEL = 7
 export SKIP_REPORT_METRICS = 1
 
