@@ -102,7 +102,8 @@ stage-slacks:
 # CLOCK TREE AND GLOBAL ROUTE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/hold_repair.tcl flow/report_clocks.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/hold_repair.tcl flow/report_clocks.tcl \
+    flow/spare_cells.tcl
 	$(ORFS) do-cts
 
 route-global: $(ORFS_RESULTS)/5_1_grt.odb
@@ -139,7 +140,7 @@ $(ECO_DIR)/slow.spef: $(ORFS_RESULTS)/5_route.odb flow/extract.tcl flow/config.m
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
 
-$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
 	rm -f $@
 	$(ECO_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
@@ -150,7 +151,7 @@ $(ECO2_DIR)/slow.spef: $(ORFS_RESULTS)/5_4_eco.odb flow/extract.tcl flow/config.
 	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract > $(ECO2_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/extract.log; exit 1; }
 
-$(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ECO2_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
+$(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ECO2_DIR)/slow.spef flow/eco.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/config.mk $(SDC_FUNC) tools/route_repair.tcl
 	rm -f $@
 	$(ECO2_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco > $(ECO2_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/eco.log; exit 1; }
@@ -182,7 +183,7 @@ $(ECO3_DIR)/slow.spef: $(ORFS_RESULTS)/5_5_eco.odb flow/write_def.tcl flow/write
 	  WORK_HOME=$(ECO3_EXTRACTION) NUM_CORES=$(THREADS) OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_6_extract > $(ECO3_DIR)/extract.log 2>&1 || { tail -20 $(ECO3_DIR)/extract.log; exit 1; }
 
-$(ORFS_RESULTS)/5_6_clock_power.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ECO3_DIR)/slow.spef flow/clock_power.tcl flow/eco_route.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/route_repair.tcl
+$(ORFS_RESULTS)/5_6_clock_power.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ECO3_DIR)/slow.spef flow/clock_power.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/route_repair.tcl
 	rm -f $@
 	$(ECO3_ENV) $(ECO_TOOL_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_power.tcl RUN_LOG_NAME_STEM=5_6_clock_power > $(ECO3_DIR)/clock_power.log 2>&1 \
 	  || { tail -20 $(ECO3_DIR)/clock_power.log; exit 1; }

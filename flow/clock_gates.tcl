@@ -34,12 +34,15 @@ proc move_to {inst x y} {
 # gates stand together under clk_pix, so that only the short root net runs
 # while the pipeline idles, and the tree balances every unit from one point.
 # Gates halfway between the root and their units' registers gave 0.23 ns more
-# insertion delay for the same skew.
+# insertion delay for the same skew. The spare modules' gates, the spare
+# clocks' gates at the clock pins among them, keep the places that
+# flow/spares.tcl gave them.
 set clock_pin [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set coarse {}
 foreach inst [$block getInsts] {
   if {![clock_gate $inst] || ![port_driven [$inst findITerm CLK]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set sinks [gate_sinks $inst]
   if {![llength [lmap iterm $sinks { expr {[clock_gate [$iterm getInst]] ? 1 : [continue]} }]]} continue
   set sum_x 0
@@ -78,6 +81,7 @@ foreach region [$block getRegions] {
 set moved 0
 foreach inst [$block getInsts] {
   if {![clock_gate $inst] || [lsearch -exact -index 0 $coarse $inst] >= 0} continue
+  if {[string match spare_* [$inst getName]]} continue
   set sinks [gate_sinks $inst]
   if {![llength $sinks]} continue
   set sum_x 0
@@ -96,4 +100,11 @@ puts "stage and leaf clock gates at their registers: $moved"
 detailed_placement
 foreach item $coarse {
   [lindex $item 0] setPlacementStatus FIRM
+}
+
+# The spare clocks' gates stay at their clock pins. Left free, the clk_pix
+# one went 700 um into the die in this stage, toward the modules' gates,
+# on a leaf buffer of its own.
+foreach inst [$block getInsts] {
+  if {[string match spare_clock* [$inst getName]] && [clock_gate $inst]} { $inst setPlacementStatus FIRM }
 }

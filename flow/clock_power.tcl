@@ -46,6 +46,8 @@ foreach {mode sdc} $modes {
 
 set block [ord::get_db_block]
 set power_report [open $::env(ECO_DIR)/clock_power.rpt w]
+source [file join [file dirname [info script]] spare_cells.tcl]
+puts $power_report "spare cells kept from the sizing: [hold_spare_cells]"
 set setup_floor $::env(CLOCK_POWER_SETUP_FLOOR)
 set hold_floor $::env(CLOCK_POWER_HOLD_FLOOR)
 set slew_aim $::env(CLOCK_POWER_SLEW)
@@ -110,7 +112,8 @@ proc output_net {inst} {
 # The clock pins below a net, through buffers, inverters, delay cells and
 # clock gates, as names of
 # pins, and the register pins among them; the flag says whether an SRAM or
-# a register on a port path is among them.
+# a register on a port path is among them. The walk stops at a spare
+# clock's gate: nothing behind it toggles, and its tree is held.
 proc branch {net} {
   set pins {}
   set registers {}
@@ -124,6 +127,7 @@ proc branch {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[string match spare_* [$inst getName]]} continue
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
           || [string match sg13g2_dlygate* $master] || [lsearch -exact $::gates $master] >= 0} {
         lappend todo [output_net $inst]
@@ -236,6 +240,8 @@ set held_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match clkbuf_* $name]} continue
+  # Cells held from the repairs, the spare cells among them, keep their size.
+  if {[$inst isDoNotTouch]} continue
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $sizes $master] < 0 || $master eq "sg13g2_buf_1"} continue
   lassign [branch [output_net $inst]] held pins registers

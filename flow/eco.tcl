@@ -18,6 +18,12 @@ source [file join [file dirname [info script]] eco_route.tcl]
 set eco_report [open $::env(ECO_DIR)/eco.rpt w]
 set limits_report [open $::env(ECO_DIR)/eco_limits.rpt w]
 
+# SPARE CELLS
+# Held since the clock tree, and held again here, so that the repairs pass
+# over them whatever database comes in.
+source [file join [file dirname [info script]] spare_cells.tcl]
+puts $eco_report "spare cells kept from the repairs: [hold_spare_cells]"
+
 proc eco_summary {when} {
   set out $::eco_report
   puts $out "== $when"

@@ -1,3 +1,7 @@
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+puts "spare cells kept from the repairs: [hold_spare_cells]"
+
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

@@ -18,13 +18,15 @@ puts $out [format "%-8s %-9s %6s %9s %9s %9s %9s %9s" clock sinks pins "min (ns)
 foreach clock {clk_pix clk_fab} {
   set pins [get_pins -quiet [all_registers -clock_pins -clock $clock]]
   if {![llength $pins]} { error "no clock pins on $clock" }
-  set groups [dict create registers {} macros {}]
+  set groups [dict create registers {} macros {} spares {}]
   foreach pin $pins {
-    set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "macros" : "registers"}]
+    set cell [get_cells -of_objects $pin]
+    set kind [expr {[string match RM_* [get_property $cell ref_name]] ? "macros" : "registers"}]
+    if {[string match spare_* [get_full_name $cell]]} { set kind spares }
     dict lappend groups $kind $pin
     dict lappend groups all $pin
   }
-  foreach kind {registers macros all} {
+  foreach kind {registers macros spares all} {
     set group [dict get $groups $kind]
     if {![llength $group]} continue
     set low 1e9
