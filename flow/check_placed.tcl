@@ -42,6 +42,17 @@ foreach sdc $::env(SDC_FILES) {
   set clean [check_setup -verbose -no_clock -loops -generated_clocks -multiple_clock]
   result "[file tail $sdc]: check_setup" [expr {$clean ? "clean" : "warnings above"}] $clean
 
+  # A register whose clock pin the timer takes for a constant has no clock
+  # and is not reported by check_setup, so the spare flops are asked one by
+  # one.
+  set spare_flops [get_cells -quiet spare_*flop_*]
+  set unclocked [lmap cell $spare_flops {
+    expr {[llength [get_property [get_pins [get_full_name $cell]/CLK] clocks]] ? [continue] : [get_full_name $cell]}
+  }]
+  result "[file tail $sdc]: spare flops with a clock" "[expr {[llength $spare_flops] - [llength $unclocked]}] of [llength $spare_flops]" \
+    [expr {![llength $unclocked]}]
+  foreach name [lrange $unclocked 0 9] { puts "  $name" }
+
   # An endpoint is unconstrained when a path reaches it and none of its paths
   # is constrained. The constants of the mode leave some endpoints no path.
   # Only the functional mode is held to it: in shift mode the disabled SRAMs

@@ -226,12 +226,19 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops (flow/spares.tcl) stay out of the chains and are counted
+# apart.
 set clock_of {}
 set flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![scan_flop $inst]} continue
   dict set clock_of [$inst getName] [clock_port $inst]
-  incr flops
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_flops [$inst getName] 1
+  } else {
+    incr flops
+  }
 }
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]]} { check "plain flop [$inst getName]" "not swapped" "scan flop" 0 }
@@ -261,6 +268,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lassign [lindex $loads 0] kind object
     if {$kind eq "port"} { set end $object; break }
     lappend chain [$object getName]
+    if {[dict exists $spare_flops [$object getName]]} { check "chain $k holds a spare flop" [$object getName] "none" 0 }
     if {[llength $chain] > $flops} { error "scan chain $k loops" }
     set net [[$object findITerm Q] getNet]
   }
@@ -274,6 +282,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   incr stitched [llength $chain]
 }
 check "scan flops in chains" "$stitched of $flops" "all" [expr {$stitched == $flops}]
+check "spare flops set aside" "[dict size $spare_flops] in no chain" "counted" 1
 
 # The scan enable reaches the flops through a buffer tree within the fanout limit.
 proc widest_fanout {net} {
