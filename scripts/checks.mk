@@ -63,6 +63,7 @@ endef
 
 check-scan:
 	$(scan_netlist)
+	@grep '^scan flops:' $(SCAN_DIR)/netlist.log
 	@echo "scan shift on $(LAYOUT_ODB)"
 	$(call scan_shift,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/shift.log)
 
@@ -78,24 +79,37 @@ check-scan-fails:
 	@echo "the shift simulation rejects the swapped chain, as it must"
 
 # FLOPS AND CONTROL OUTPUTS AFTER RESET
-# The synthesized netlist starts unknown and gets both resets for their
-# minimum lengths. Every flop with an asynchronous reset must be known
-# before the first clock edge inside the reset, every flop once the resets
-# are over, and every control output from then on.
+# The netlist of the layout under check starts unknown and gets both resets
+# for their minimum lengths. Every flop with an asynchronous reset must be
+# known before the first clock edge inside the reset, every flop once the
+# resets are over, and every control output from then on. The spare flops
+# are counted apart. RESET_NETLIST=... reads another netlist, such as the
+# synthesized one.
 RESET_DIR := $(CHECKS_DIR)/reset
-RESET_NETLIST ?= $(NETLIST)
+RESET_LAYOUT_NETLIST := $(RESET_DIR)/netlist.v
+RESET_NETLIST ?= $(RESET_LAYOUT_NETLIST)
+
+define reset_netlist
+mkdir -p $(RESET_DIR)
+if [ "$(RESET_NETLIST)" = "$(RESET_LAYOUT_NETLIST)" ]; then \
+  $(layout_given); \
+  ODB=$(LAYOUT_ODB) NETLIST=$(RESET_LAYOUT_NETLIST) $(PNR_RUN) scripts/layout_netlist.tcl > $(RESET_DIR)/netlist.log 2>&1 \
+    || { tail -5 $(RESET_DIR)/netlist.log; exit 1; }; \
+fi
+test -f $(RESET_NETLIST) || { echo "no netlist $(RESET_NETLIST)"; exit 1; }
+endef
 
 # $(1) netlist, $(2) log
 define reset_run
 $(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv +period_ns=$(PIX_PERIOD_NS) > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
-  test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 10
+  test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 11
 endef
 
 check-reset:
 	@$(period_given)
-	mkdir -p $(RESET_DIR)
-	test -f $(RESET_NETLIST) || { echo "no synthesized netlist $(RESET_NETLIST)"; exit 1; }
+	$(reset_netlist)
+	@echo "reset on $(RESET_NETLIST)"
 	$(call reset_run,$(RESET_NETLIST),$(RESET_DIR)/reset.log)
 
 # The commit request of the register bank loses its reset. The pixel reset
@@ -103,7 +117,7 @@ check-reset:
 # sample taken at the assertion sees it unknown.
 check-reset-fails:
 	@$(period_given)
-	mkdir -p $(RESET_DIR)
+	$(reset_netlist)
 	python3 scripts/netlist_edit.py $(RESET_NETLIST) $(RESET_DIR)/untied.v tie 'u_regs.commit_req$$_DFF_PN0_' RESET_B 1
 	! { $(call reset_run,$(RESET_DIR)/untied.v,$(RESET_DIR)/untied.log); }
 	grep -q '^RESET flop u_regs.commit_req unknown with its reset asserted$$' $(RESET_DIR)/untied.log

@@ -85,11 +85,22 @@ proc clock_path {inst} {
   error "the clock of [$inst getName] is deeper than 64 cells"
 }
 
+# The spare flops are counted apart. Each sits behind its module's own
+# gate, which stays shut, so they would only lift the share.
 set flops {}
 set gated {}
+set spare_flops 0
+set spare_gated 0
+set spares {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { lappend spares [$inst getName] }
   if {![is_flop [[$inst getMaster] getName]]} continue
   lassign [clock_path $inst] port gates
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {$gates > 0} { incr spare_gated }
+    continue
+  }
   dict incr flops $port
   if {$gates > 0} { dict incr gated $port }
 }
@@ -107,6 +118,7 @@ foreach port [lsort [dict keys $flops]] {
 if {$all_flops == 0} { error "no flops found" }
 set share [expr {double($all_gated) / $all_flops}]
 say [format "%-10s %8d %8d %7.1f%%" all $all_flops $all_gated [expr {100.0 * $share}]]
+say [format "%-10s %8d %8d   set aside, behind their modules' gates" spare $spare_flops $spare_gated]
 
 # POWER BY WINDOW
 # The SRAM macros are left out, because the limit is on standard cells.
@@ -123,17 +135,25 @@ foreach window {work idle} {
   lassign [lrange $values 0 3] internal switching leakage total
   lassign [lrange $values 16 19] macro_internal macro_switching macro_leakage macro_total
   set pad_total [lindex $values 23]
+  set spare_total 0.0
+  foreach name $spares {
+    set spare_total [expr {$spare_total + [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]}]
+  }
   dict set power $window [list \
     [expr {$internal - $macro_internal}] [expr {$switching - $macro_switching}] \
-    [expr {$leakage - $macro_leakage}] [expr {$total - $macro_total - $pad_total}] $macro_total]
+    [expr {$leakage - $macro_leakage}] [expr {$total - $macro_total - $pad_total}] $macro_total $spare_total]
 }
 
 # RATIO
 say ""
-say [format "%-8s %12s %12s %12s %12s %12s" window "internal mW" "switching mW" "leakage mW" "cells mW" "SRAMs mW"]
+# The spare cells are a part of the cells' figure, shown apart. Their
+# share is what their own pins draw; the clock buffers that reach their
+# gates are counted with the clock tree.
+say [format "%-8s %12s %12s %12s %12s %12s %12s" window "internal mW" "switching mW" "leakage mW" "cells mW" "SRAMs mW" "spares mW"]
 foreach window {work idle} {
-  say [format "%-8s %12.4f %12.4f %12.4f %12.4f %12.4f" $window {*}[lmap value [dict get $power $window] {expr {$value * 1e3}}]]
+  say [format "%-8s %12.4f %12.4f %12.4f %12.4f %12.4f %12.4f" $window {*}[lmap value [dict get $power $window] {expr {$value * 1e3}}]]
 }
+say "spare cells [llength $spares]"
 
 set work [lindex [dict get $power work] 3]
 set idle [lindex [dict get $power idle] 3]
@@ -147,5 +167,8 @@ say [format "idle / work, standard cells   %6.2f%%   limit %.0f%%   %s" [expr {1
 set pass [expr {$share >= $gated_limit}]
 if {!$pass} { incr failures }
 say [format "flops behind clock gates      %6.2f%%   limit %.0f%%   %s" [expr {100.0 * $share}] [expr {100.0 * $gated_limit}] [expr {$pass ? "PASS" : "FAIL"}]]
+set pass [expr {$spare_gated == $spare_flops}]
+if {!$pass} { incr failures }
+say [format "spare flops behind their gates  %d of %d            %s" $spare_gated $spare_flops [expr {$pass ? "PASS" : "FAIL"}]]
 close $report
 if {$failures} { exit 1 }

@@ -99,10 +99,16 @@ proc units_reached {net} {
 
 # GROUPS
 # Registers are equal by construction when they share the data source and
-# its polarity, the clock and the reset value.
+# its polarity, the clock and the reset value. The spare flops are tied and
+# counted apart.
 set groups {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set data [data_source $inst]
   if {$data eq ""} continue
   set name [plain_name [$inst getName]]
@@ -176,6 +182,7 @@ dict for {key copies} $groups {
 set singles {}
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]] || [dict exists $grouped $inst]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm Q] getNet]
   lappend singles [list [plain_name [$inst getName]] [direct_fanout $net] [loads $net]]
 }
@@ -188,6 +195,7 @@ foreach row [lrange [lsort -integer -decreasing -index 2 $singles] 0 9] {
 
 # Each of the ten advance copies must drive loads of its own unit only.
 say ""
+say "spare flops set aside: $spare_flops"
 set pass [expr {$advance_copies == 10}]
 if {!$pass} { incr failures }
 say "advance copies found: $advance_copies of 10 [expr {$pass ? "PASS" : "FAIL"}]"

@@ -55,6 +55,7 @@ set table [open [need_env CHAIN_TABLE] w]
 puts $table "chain\tlength\tinverters"
 set chains [llength [dict keys $listed]]
 if {$chains != 8} { error "$chains chains listed, not 8" }
+set in_chain {}
 for {set k 0} {$k < $chains} {incr k} {
   set port [$block findBTerm "scan_in\[$k\]"]
   if {$port eq "NULL"} { error "no port scan_in\[$k\]" }
@@ -72,6 +73,7 @@ for {set k 0} {$k < $chains} {incr k} {
       error "chain $k holds [$object getName] at position $flops, not the listed [lindex [dict get $listed $k] $flops]"
     }
     incr flops
+    dict set in_chain [$object getName] 1
     set net [[$object findITerm Q] getNet]
   }
   if {$object ne "scan_out\[$k\]"} { error "chain $k ends on $object" }
@@ -81,3 +83,23 @@ for {set k 0} {$k < $chains} {incr k} {
   puts "chain $k: $length flops, $inverters inverters, to $object"
 }
 close $table
+
+# FLOPS OUTSIDE THE CHAINS
+# Only the spare flops (flow/spares.tcl) may stay out of the chains, and
+# they are counted as a class of their own.
+set spares 0
+set unchained {}
+foreach inst [$block getInsts] {
+  if {![is_flop [[$inst getMaster] getName]]} continue
+  set spare [string match spare_* [$inst getName]]
+  if {$spare && [dict exists $in_chain [$inst getName]]} { error "spare flop [$inst getName] is in a chain" }
+  if {$spare} {
+    incr spares
+  } elseif {![dict exists $in_chain [$inst getName]]} {
+    lappend unchained [$inst getName]
+  }
+}
+if {[llength $unchained]} {
+  error "[llength $unchained] flops are in no chain, [lindex $unchained 0] among them"
+}
+puts "scan flops: [dict size $in_chain] in 8 chains, $spares spare flops set aside in no chain"

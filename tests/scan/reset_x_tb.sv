@@ -112,13 +112,17 @@ module reset_x_tb;
                          "u_flow.u_sync_status_clear.", "u_flow.u_sync_fab_reset."};
 
   // FLOP WATCH
-  // Each flop of the netlist reports itself at the two sampling points.
+  // Each flop of the netlist reports itself at the two sampling points. The
+  // spare flops of a layout netlist are counted as a class of their own.
+  // They are held in reset by tie cells, so they must be known at both.
   event at_assertion;
   event after_watch;
   int flops = 0;
   int unknown_at_assertion = 0;
   int unknown_unlisted = 0;
   int unknown_after = 0;
+  int spare_flops = 0;
+  int spare_unknown = 0;
 
   function automatic string flop_name(input string path);
     string prefix;
@@ -136,15 +140,25 @@ module reset_x_tb;
     return 1'b0;
   endfunction
 
-  function automatic void flop_seen();
-    flops++;
+  function automatic bit spare(input string name);
+    return name.len() > 6 && name.substr(0, 5) == "spare_";
+  endfunction
+
+  function automatic void flop_seen(input string path);
+    if (spare(flop_name(path))) spare_flops++;
+    else flops++;
   endfunction
 
   function automatic void flop_at_assertion(input string path, input logic q);
     string name;
     if (q === 1'b0 || q === 1'b1) return;
-    unknown_at_assertion++;
     name = flop_name(path);
+    if (spare(name)) begin
+      spare_unknown++;
+      if (spare_unknown <= LISTED) $display("RESET spare flop %s unknown at the assertion", name);
+      return;
+    end
+    unknown_at_assertion++;
     if (listed_unreset(name)) return;
     unknown_unlisted++;
     if (unknown_unlisted <= LISTED) $display("RESET flop %s unknown with its reset asserted", name);
@@ -152,6 +166,11 @@ module reset_x_tb;
 
   function automatic void flop_after_watch(input string path, input logic q);
     if (q === 1'b0 || q === 1'b1) return;
+    if (spare(flop_name(path))) begin
+      spare_unknown++;
+      if (spare_unknown <= LISTED) $display("RESET spare flop %s unknown after the resets", flop_name(path));
+      return;
+    end
     unknown_after++;
     if (unknown_after <= LISTED) $display("RESET flop %s unknown after the resets", flop_name(path));
   endfunction
@@ -244,6 +263,12 @@ module reset_x_tb;
       failures++;
       $display("RESET flops after the resets: %0d of %0d unknown FAIL", unknown_after, flops);
     end
+    if (spare_unknown == 0) begin
+      $display("RESET spare flops: %0d set aside, all known at the assertion and after the resets PASS", spare_flops);
+    end else begin
+      failures++;
+      $display("RESET spare flops: %0d set aside, %0d samples unknown FAIL", spare_flops, spare_unknown);
+    end
 
     if (failures != 0) $error("%0d reset checks failed", failures);
     $finish;
@@ -253,7 +278,7 @@ endmodule
 
 // One per flop cell of the kit, bound in below.
 module reset_flop_watch (input wire Q);
-  initial reset_x_tb.flop_seen();
+  initial reset_x_tb.flop_seen($sformatf("%m"));
   always @(reset_x_tb.at_assertion) reset_x_tb.flop_at_assertion($sformatf("%m"), Q);
   always @(reset_x_tb.after_watch) reset_x_tb.flop_after_watch($sformatf("%m"), Q);
 endmodule
