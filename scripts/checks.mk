@@ -22,7 +22,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current \
-  check-release-sources check-mouths
+  check-release-sources check-mouths check-spares
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
@@ -347,5 +347,45 @@ check-mouths-fails: $(PLACED_DEF)
 	  > $(CHECKS_DIR)/mouths_half.txt
 	grep -q "^east mouths over 50% of a layer's real tracks: [1-9]" $(CHECKS_DIR)/mouths_half.txt
 	@echo "the mouth check rejects the route at half the real tracks, as it must"
+
+# SPARE CELLS
+# The spare modules of the layout under check, listed by module and type
+# for the next change (build/checks/spare_list.tsv), and held to the modules
+# that the flow inserted (spares.tsv beside the databases) and to the
+# settings of flow/config.mk: the mix of every module, tied inputs and open
+# outputs, the gates and their clocks, the reach and the pool.
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARE_REQUEST ?= $(ORFS_RESULTS)/spares.tsv
+STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+spare_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+# $(1) DEF, $(2) list, $(3) log
+define spare_list
+python3 scripts/spare_list.py --def $(1) --lef $(STDCELL_LEF) --request $(SPARE_REQUEST) \
+  --mix "$(call spare_setting,SPARE_MIX)" --pool-mix "$(call spare_setting,SPARE_POOL_MIX)" \
+  --pool-units "$(call spare_setting,SPARE_POOL_UNITS)" --pool-need "$(call spare_setting,SPARE_POOL_NEED)" \
+  --reach "$(call spare_setting,SPARE_REACH)" --tile "$(call spare_setting,SPARE_TILE)" --tie-fanout "$(call spare_setting,SPARE_TIE_FANOUT)" \
+  --list $(2) > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+endef
+
+check-spares:
+	$(layout_def)
+	mkdir -p $(SPARES_DIR)
+	$(call spare_list,$(CHECK_DEF),$(CHECKS_DIR)/spare_list.tsv,$(SPARES_DIR)/spares.log)
+
+# Module m0x0 taken out of the layout, and one spare output wired to the
+# scan enable's net: each must fail.
+check-spares-fails:
+	$(layout_def)
+	mkdir -p $(SPARES_DIR)
+	sed -E '/^ *- spare_m0x0_[a-z0-9_]+ sg13g2_/d; s/ \( spare_m0x0_[a-z0-9_]+ [A-Z0-9_]+ \)//g' $(CHECK_DEF) > $(SPARES_DIR)/deleted.def
+	! cmp -s $(CHECK_DEF) $(SPARES_DIR)/deleted.def
+	! ( $(call spare_list,$(SPARES_DIR)/deleted.def,$(SPARES_DIR)/deleted.tsv,$(SPARES_DIR)/deleted.log) )
+	grep -q '^  module m0x0: cells by type differ from the request' $(SPARES_DIR)/deleted.log
+	sed -E 's/^( *- scan_en \( PIN scan_en \))/\1 ( spare_a0_nand2_0 Y )/' $(CHECK_DEF) > $(SPARES_DIR)/wired.def
+	! cmp -s $(CHECK_DEF) $(SPARES_DIR)/wired.def
+	! ( $(call spare_list,$(SPARES_DIR)/wired.def,$(SPARES_DIR)/wired.tsv,$(SPARES_DIR)/wired.log) )
+	grep -q '^  spare_a0_nand2_0 Y is wired to .* pins, not left open' $(SPARES_DIR)/wired.log
+	@echo "the spare check rejects the missing module and the wired output, as it must"
 
 .DEFAULT_GOAL := $(checks_default_goal)
