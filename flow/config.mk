@@ -146,6 +146,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
 export SKIP_CTS_REPAIR_TIMING = 1
+# The compact layout lost 0.24 to 0.34 ns of setup between the global route's
+# estimate and the routed extraction, where the ECO can only size cells,
+# so the repairs after the tree and at global route aim 0.2 ns above the
+# target (runs/compact-4.0.rst).
+export SETUP_SLACK_MARGIN = 0.2
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Each SRAM's capture registers are clocked after its macro, since the
 # macro's clock-to-output with its 5% derate fills the period
