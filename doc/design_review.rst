@@ -387,6 +387,133 @@ or register differs, and listed these points.
        since ``bist_active`` is low outside BIST.
      - sign-off ``power``, ``make check-power``
 
+   * - C1
+     - Release 4.0 plan: at 70% starting utilization the stacked column
+       leaves channels of 88 um at 1.4:1 and 112 um at 1.25:1. Release
+       1.0's global route at 148.5 um already went over the adjusted
+       capacity at the east mouths of channels A and B, and a mouth has 353
+       tracks a layer at 148.5 um, 266 at 112 um and 209 at 88 um for the
+       same ~700 macro pins.
+     - high
+     - The shape was settled first by a global-route trial of the column
+       at 1.40, 1.25 and 1.12:1 (specification, *Outline shape*). 1.25:1
+       takes 82% of channel B's real Metal5 tracks and routes with no
+       marker. The channel rule is 110 um, and the mouth check holds every
+       east mouth to 90% of a layer's real tracks.
+     - the column trial (``runs/compact-4.0.rst``), ``make check-floorplan``
+       (channel heights), ``make check-mouths``, the routed run
+   * - C2
+     - Release 4.0 plan: the cells outside the channels (about 760,000
+       um2) fill the core east of the column to about 70%, not the 59% of
+       an average over the whole core.
+     - high
+     - Density, unit regions and the spares' room are set from the region
+       east of the column (69% full before the spares). Placement stays at
+       a density of 0.75, and the repairs after the tree and at global
+       route aim 0.2 ns above the target, because the routed extraction
+       read up to 0.34 ns below the global route's estimate.
+     - the trial placements and global routes (overflow, placed and
+       global-route timing) in ``runs/compact-4.0.rst``, sign-off ``slack``
+   * - C3
+     - Release 4.0 plan: a pool of 1% to 2% of the cells with one mux and
+       one XOR a module, unscanned flops and tied clocks could not carry
+       release 1.1's clip counter (74 scan flops on both clocks, about 330
+       cells, around the flow control, register bank and output stage).
+     - high
+     - Modules on tiles of at most 140 um, every standard cell within
+       150 um of one. The tiles densest in ``u_regs``, ``u_flow`` and
+       ``u_output`` carry the pool mix until the pool holds at least 74
+       flops (24 on ``clk_fab``) and 330 cells. Spare flops are scan flops
+       with reset, scan enable and scan input tied, and spare clock buffers
+       stand beside them.
+     - ``make check-spares`` (the spare list by region and type against
+       the layout) and its failing twin
+   * - C4
+     - Release 4.0 plan: a spare flop with its clock pin tied low shows as
+       unclocked in CI's placed-design check, and the gated-share trace
+       stops at the tie cell.
+     - low
+     - Spare flops are clocked through a gate of their module, enabled by a
+       flop held in reset, on a spare clock that one gate at the clock pin
+       keeps shut. The checks count spares as a class of their own.
+     - ``make check-placed`` in CI, ``make checks``, sign-off ``clocks``
+       and ``constrained``
+   * - C5
+     - Release 4.0 change: the mouth budget was measured at 1.25:1 without
+       the unit regions, and nothing checked it once they were on.
+     - medium
+     - The mouth check runs on every layout with the project's checks.
+     - ``make check-mouths`` and its failing twin
+   * - C6
+     - Release 4.0 change: the back matrix's region (53,247 um2) is smaller
+       than its cells at a density of 0.75 (58,140 um2).
+     - medium
+     - The regions place each unit's start, not its cells, and the placer
+       spreads them to the density. The matrix stays in one cluster of 98%
+       of its cells on the trial layouts, and a larger region (down to
+       0.22) drew more power. No change.
+     - the unit report (``make unit-wires``) in ``runs/compact-4.0.rst``
+   * - C7
+     - Release 4.0 change: nothing fails if the units leave their regions
+       or the mapping step does not run.
+     - medium
+     - Open. The unit report shows the arrangement and the buses, but no
+       check judges it.
+     - ``make unit-wires`` (report only)
+   * - C8
+     - Release 4.0 change: every cell named by a unit was mapped,
+       the units' clock gates among them, and cells without a unit were not
+       counted.
+     - medium
+     - Clock gates are left out of the mapping (the gate placement before
+       the tree moves the coarse gates to the root anyway), mapped cells
+       stay inside the core, and the log counts the cells by how they got
+       their unit.
+     - the placement log, ``make check-power`` (idle ratio)
+   * - C9
+     - Release 4.0 change: the scan chains are stitched on the first
+       placement, before the units move, so links grow.
+     - medium
+     - Open. The links are padded for hold from the measured correlation,
+       and the scan shift and hold checks judge the result.
+     - ``make check-scan``, sign-off ``slack`` in mode ``shift``
+   * - C10
+     - Release 4.0 change: the same power on a core 23% smaller, and VSS fed
+       on 7 rows of the chip's straps (y = 135 to 1215 um) against 8 for
+       VDD.
+     - medium
+     - The chip's strap pitch is kept (integration notes), and the drop and
+       the current density are judged on the compact layout.
+     - sign-off ``ir``, ``make check-current``
+   * - C11
+     - Release 4.0 change: the hold and slew margins were measured on
+       release 2.0's layout, not on the fuller compact one.
+     - medium
+     - The margins stay. The correlation was measured again on the
+       compact layout (``make hold-correlation``), and the ECO mends what
+       extraction shows short.
+     - ``make hold-correlation`` in ``runs/compact-4.0.rst``, sign-off
+       ``slack`` and ``electrical``
+   * - C12
+     - Release 4.0 change: only the pin order is checked, not the places
+       that the specification keeps or the two-track spacing.
+     - low
+     - Open. Pins are on multiples of the track pitch from the origin, as
+       in the released DEF, and the placer stops on a pin without room.
+     - ``make check-floorplan`` (order), sign-off ``frozen`` (pin order)
+   * - C13
+     - Release 4.0 change: cells mapped onto a region at the core's east
+       edge would stand outside the core.
+     - low
+     - The mapping keeps every cell inside the core.
+     - the placement log, sign-off ``placement``
+   * - C14
+     - Release 4.0 change: utilization and the column height in the
+       specification did not match the floorplan database.
+     - low
+     - Corrected (69.98% with 737,051 um2 of cells, 968.70 um).
+     - ``make check-layout`` (utilization at the floorplan)
+
 Found sound
 -----------
 
@@ -394,3 +521,11 @@ Line capacity (480 of 512 words at 1,920 pixels), one port a macro (a read
 every four cycles, the written slot never read), utilization near 54% at
 1.4:1 for the first guess, the north-edge pin count (about 317 on
 1,870 um), and idle power with coarse gates near the root.
+
+For release 4.0's change to the floorplan, one reviewer with only the
+specification and the change found sound: the core and die areas, the
+margins in whole tracks, the channel height of (1304.10 - 968.70) / 3 =
+111.80 um against the shared rule, the trial table's tracks, the region
+coordinates and densities against the specification's table, the pin maps
+(monotonic, with an error where an edge runs out of room, so that the
+order cannot change) and the failing copy of the pin order check.
