@@ -38,8 +38,8 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _f
 HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef check-handoff-lef-pins
 HANDOFF_FAILS := $(addsuffix -fails,$(HANDOFF_CHECKS) check-handoff-lef-same check-handoff-spef)
 
-# The layout replaces release 2.0 on the chip, whose pins and outline it
-# must keep.
+# Release 4.0 keeps release 2.0's pins, each on its edge and in its order
+# along the edge, in an outline of its own.
 REFERENCE_PINS_LEF ?= signoff/release-2.0.lef
 
 # A later release whose LEF must not change names the earlier LEF.
@@ -215,21 +215,26 @@ check-handoff-lef-same-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef.py s
 	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_lef.txt
 	@echo "the LEF comparison rejects the moved pin, as it must"
 
-# PINS AND OUTLINE AGAINST THE RELEASE REPLACED
-# Outline and pin shapes must equal the reference's. Antenna figures and
-# obstructions follow the layout and are listed.
-check-handoff-lef-pins: $(HANDOFF_DIR)/$(TOP).lef $(REFERENCE_PINS_LEF) scripts/compare_lef_pins.py scripts/compare_lef.py scripts/check_lef.py
-	python3 -B scripts/compare_lef_pins.py $(REFERENCE_PINS_LEF) $< | tee $(HANDOFF_DIR)/lef_pins.txt
+# PINS AGAINST THE RELEASE WHOSE ORDER THEY KEEP
+# Each signal pin's direction, layer, shape, edge and place in the order
+# along its edge must equal the reference's, and the supply straps their
+# layer and width. Positions, the outline, antenna figures and obstructions
+# follow the layout and are listed.
+check-handoff-lef-pins: $(HANDOFF_DIR)/$(TOP).lef $(REFERENCE_PINS_LEF) scripts/compare_lef_order.py scripts/compare_lef.py scripts/check_lef.py
+	python3 -B scripts/compare_lef_order.py $(REFERENCE_PINS_LEF) $< | tee $(HANDOFF_DIR)/lef_pins.txt
 
-# A copy with vout_valid moved one pitch north must fail.
-check-handoff-lef-pins-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_pins.py
+# A copy with the shapes of ahb_hwdata[0] and ahb_hwdata[1] swapped must fail.
+check-handoff-lef-pins-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_order.py
 	mkdir -p $(HANDOFF_WORK)
-	perl -pe 'if (/^  PIN vout_valid$$/ .. /^  END vout_valid$$/) { s/^(\s*RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)/sprintf("%s%.3f%s%.3f", $$1, $$2 + 0.84, $$3, $$4 + 0.84)/e }' \
-	  $< > $(HANDOFF_WORK)/moved_pins.lef
-	! cmp -s $< $(HANDOFF_WORK)/moved_pins.lef
-	! python3 -B scripts/compare_lef_pins.py $(REFERENCE_PINS_LEF) $(HANDOFF_WORK)/moved_pins.lef > $(HANDOFF_WORK)/moved_pins.txt
-	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_pins.txt
-	@echo "the pin comparison rejects the moved pin, as it must"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pins = [re.search(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", text, re.M | re.S) for name in ("ahb_hwdata[0]", "ahb_hwdata[1]")]; \
+	  rects = [re.findall(r"RECT [^;]*;", pin.group(0)) for pin in pins]; \
+	  first = pins[0].group(0).replace(rects[0][0], rects[1][0]); second = pins[1].group(0).replace(rects[1][0], rects[0][0]); \
+	  sys.stdout.write(text.replace(pins[0].group(0), first).replace(pins[1].group(0), second))' $< > $(HANDOFF_WORK)/swapped_pins.lef
+	! cmp -s $< $(HANDOFF_WORK)/swapped_pins.lef
+	! python3 -B scripts/compare_lef_order.py $(REFERENCE_PINS_LEF) $(HANDOFF_WORK)/swapped_pins.lef > $(HANDOFF_WORK)/swapped_pins.txt
+	grep '^FAIL pin ahb_hwdata' $(HANDOFF_WORK)/swapped_pins.txt
+	@echo "the pin comparison rejects the two pins out of order, as it must"
 
 # VIEWS AGAINST THE BLOCK
 # Port setup, hold and clock-to-output in the functional mode, from each
