@@ -5,9 +5,9 @@ The sign-off command judges timing, layout, DRC, LVS and the bench. A few
 targets of ``mugwort_gl`` lie outside it: the scan chains as a shift
 register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
-utilization against the frozen outline, the empty TopMetal2, the
-kit's DRC deck across the back-to-back SRAM seams, the current
-density in the supply grid, and release 3.0's sources. We
+utilization against the outline, the empty TopMetal2, the kit's DRC
+deck across the back-to-back SRAM seams, the current density in the supply
+grid, release 3.0's sources, the SRAM channel mouths and the spare cells. We
 measure these with our own short checks. Each prints its figures, writes
 them under ``build/checks/``, and exits non-zero on a miss or on anything
 it cannot read: a missing file, a section it cannot parse, a simulation
@@ -18,7 +18,7 @@ Running the checks
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all nine checks, ``make check-scan`` and the like
+* ``make checks`` runs all eleven checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -28,7 +28,12 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   routed database is never taken for the current one. The final stage is
   timed with its SPEF (``LAYOUT_SPEF``), earlier stages with parasitics
   estimated from placement.
-* The reset check reads the synthesized netlist (``RESET_NETLIST``).
+* The reset check reads the netlist of the layout under check, written
+  from its database, so that the scan flops and the spare cells are in it.
+  ``RESET_NETLIST`` names another, such as the synthesized netlist.
+* The spare cells (*Mugwort-GL specification*, *Spare cells*) are a class
+  of their own in every check that meets them. The scan, reset, power and
+  replication checks count them apart and say how many they set aside.
 * The current density check reads the ``ir`` folder of a whole sign-off
   run (``CURRENT_SIGNOFF``, by default ``build/signoff/full``) and the
   final DEF (``CURRENT_DEF``, by default ``build/flow/final.def``).
@@ -69,10 +74,15 @@ idle power, standard cells             at most 15% of the workload's
 flops behind clock gates               at least 90%
 stage spread within a unit             at most 20% of the 6.734 ns period (1.347 ns)
 advance copies                         ten, each with loads, each in its own unit
-starting utilization (floorplan)       54% +- 1%
+starting utilization (floorplan)       70% +- 1%
 shapes on TopMetal2 (and TopVia2)      none
 supply current density                 the kit's limit of each layer (below)
 release 3.0 sources                    every hash as in the manifest, no file added
+spare flops                            in no chain, known at and after the reset,
+                                       each behind its module's gate
+spare modules                          the mix, ties and open outputs of
+                                       ``flow/config.mk``, every standard cell
+                                       within 150 um of one
 =====================================  ===========================================
 
 Scan shift
@@ -81,7 +91,9 @@ Scan shift
 The netlist is written from the database, and each chain is traced from
 ``scan_in[k]`` through the scan data pins to ``scan_out[k]``. The trace
 must follow the flop order of ``scan_chains.tsv`` and counts the inverters
-that repair left in the chain. Buffers and hold delay cells pass. The
+that repair left in the chain. Every flop of the database must lie in a
+chain, except the spare flops, which must lie in none. The check prints
+how many spare flops it set aside. Buffers and hold delay cells pass. The
 simulation holds ``scan_en`` and ``scan_mode`` high with both clocks at
 40 ns and the resets released, shifts random bits into all eight chains
 for twice the longest chain plus 64 cycles, and looks for the pattern at
@@ -98,7 +110,7 @@ instead of 579 and fails.
 Flops and control outputs after reset
 -------------------------------------
 
-The synthesized netlist starts from all X. Every input except the resets
+The netlist of the layout starts from all X. Every input except the resets
 holds an idle value (``scan_en`` and ``scan_mode`` low, no valid, AHB
 idle with ``ahb_hready`` high). After four cycles both resets are
 asserted together, ``rst_pix_n`` for 16 ``clk_pix`` cycles and
@@ -113,6 +125,9 @@ outputs (``vin_y_ready``, ``vin_c_ready``, ``vout_valid``,
 ``vout_line_start``, ``vout_field_start``, ``vout_field``,
 ``ahb_hreadyout``, ``ahb_hresp``) are sampled on 64 falling edges of
 ``clk_pix`` and must never be X or Z.
+
+The spare flops are counted apart, in a line of their own. Tie cells hold
+them in reset from the start, so they must be known at both samples.
 
 The sample at the assertion is what finds a missing reset. Every pixel
 clock gate is held open during the pixel reset, so a flop that loses its
@@ -154,7 +169,11 @@ design must receive activity from the dump. The work dump is about
 For the share of gated flops each flop's clock pin is traced back to its
 port through buffers, inverters and clock gates. A flop counts as gated
 when its path passes an ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. A path
-through any other cell stops the check.
+through any other cell stops the check. The spare flops are left out of
+the share, which they would only lift, and listed apart. Each must sit
+behind its module's gate. The spare cells' own power is shown in each
+window as a part of the cells' figure. The clock buffers that reach the
+spare gates are counted with the clock tree.
 
 The bad input is a work window without video (the harness's
 ``+idle_only=1``), which gives a ratio of about 102% and fails.
@@ -200,6 +219,8 @@ reaching its own unit only. The knee's and the re-check's copies also
 reach the flow's correction counters, through the pulse that counts a
 corrected pixel, and that is allowed. The ten unreplicated registers with
 the most loads are listed for comparison.
+
+The spare flops have tied data inputs. They are set aside and counted.
 
 The other groups found are equal by arithmetic, not copies made for load:
 bit 0 of each knee magnitude equals bit 0 of its difference, and the top
@@ -331,7 +352,7 @@ with no temperature. The check reads the LEFs when it runs, takes the
 specification's figures from ``scripts/current_limits.tsv``, and uses the
 strictest on each layer:
 
-==================  ============  ======================================
+==================  ============  ===============================
 layer               limit         source
 ==================  ============  ======================================
 Metal1              1 mA/um       specification and LEF
@@ -451,6 +472,67 @@ paragraph added to the copy under Releases must pass.
 
 Not covered: the constraints, the flow, the project's own benches under
 ``tests/`` and the rest of the interface notes.
+=======
+Channel mouths
+--------------
+
+``make check-mouths`` reads the placed DEF, for the SRAM column, and the
+global route's guides. At the east mouth of each channel it counts, on
+Metal3 and Metal5 (the layers that cross the mouth), the nets whose route
+crosses the gcell edge just east of the macros, one track each for every
+gcell row, and compares them with the real tracks of the mouth at a pitch
+of 0.42 um. Each layer may take at most 90% of its real tracks. The west
+mouths, where the video pins enter, are listed and not judged. The
+global route's adjusted capacity (the router's reserve of 50% on Metal3
+and 15% on Metal5) is listed too, and may be exceeded.
+
+The bad input is the same route held to half the real tracks, which fails
+at channel B. The check reads the guides as the global route wrote them,
+not the detailed routes.
+
+Spare cells
+-----------
+
+``make check-spares`` reads the layout's DEF (the final DEF, or one written
+from the database under check) and the modules that the flow inserted
+(``spares.tsv`` beside the databases, written by ``flow/spares.tcl``). It
+writes the list for the next change to ``build/checks/spare_list.tsv``:
+every module with its region (a channel, a tile east of the column, or a
+spare clock at its pin), its place, the unit with the most registers
+within the reach, its pool unit and its cells by type. The summary gives
+cells and area by type, modules by region, the flops on each clock and
+the pool.
+
+The check fails on:
+
+* a module whose cells by type differ from the flow's record, a record
+  that differs from the plain or the pool mix of ``flow/config.mk`` with a
+  gate for each clock that has flops, or a spare cell that the flow did
+  not insert,
+* a spare input that is not tied to a tie cell of its own module, other
+  than the clock and enable of a gate and the clock of a flop,
+* a tie cell without loads, with loads outside its module or with more
+  than 8,
+* a spare output that is not open, other than a gate's enable from its
+  first flop, a module gate's clock to its flops and a spare clock to the
+  modules' gates,
+* a module gate that is not on its spare clock, a spare clock's gate that
+  is not on its clock port, or a flop that its module's gate does not
+  clock, through the tree's buffers,
+* a spare cell more than 140 um (``SPARE_TILE``) from the place where the
+  flow put its module, which finds a spare clock's gate moved off its pin,
+* a standard cell more than 150 um (``SPARE_REACH``) from every module,
+  Manhattan, from its centre to the mean of the module's cell centres,
+* a pool module without a register of its unit within the reach, or a
+  pool short of 74 flops, 24 on ``clk_fab``, or 330 cells (ties left out),
+* a component it cannot read, or a net that names no component.
+
+The bad inputs are module ``m0x0`` taken out of the DEF, cells and
+connections, which fails on the module's counts, and the output of
+``spare_a0_nand2_0`` wired to the scan enable's net, which fails on the
+open output. ``make check-spares-fails`` passes only when both are
+rejected. Note that m0x0 stands in the empty south-west corner east of
+S0, so taking it out leaves every standard cell within the reach.
 
 Clock slew
 ----------
@@ -509,6 +591,8 @@ Failure tests
 ===========================  ===============================================  ========
 check                        bad input                                        outcome
 ===========================  ===============================================  ========
+spare cells                  module m0x0 taken out, and apart from that a     rejected
+                             spare output wired to the scan enable
 scan shift                   two flops of chain 2 trade scan inputs           rejected
 flops after reset            no reset on the register bank's commit request   rejected
 idle power                   a work window without video                      rejected

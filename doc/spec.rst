@@ -735,6 +735,171 @@ re-check beside the output pins. Between neighbours the buses are short;
 the longest run from the register bank and the flow control, whose
 coefficients and strobes reach every unit.
 
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes, in modules spread
+over the standard-cell area. A change of release 1.1's size must fit in
+the modules near the units that it touches: the clip counter took 74 scan
+flops, 50 on ``clk_pix`` and 24 on ``clk_fab``, and 330 cells (*Release
+1.1 ECO*, Netlist update).
+
+Tiles and reach
+~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` inserts the modules from the hook before the
+placement's repair (``flow/pre_resize.tcl``), after the timing-driven
+global placement and the mapping of the units onto their regions, and so
+before the clock tree. It takes the standard-cell area as zones: the three
+channels that the macro placement makes (the exclusive regions
+``channel_A`` to ``channel_C``) and the core east of the SRAM column with
+its halos. Each zone is cut into equal tiles of at most 140 um on a side
+(``SPARE_TILE``), and each tile gets one module at its centre. The cells
+are put on legal sites in a few rows round the centre, and the detailed
+placement legalizes them with the rest. A module in a channel joins the
+channel's group, or the placer would push it out.
+
+No point of a tile lies more than half its width and half its height,
+under 140 um, from the centre. The step fails if a placed cell lies
+further from every centre. We state the reach as 150 um
+(``SPARE_REACH``): every placed standard cell lies within 150 um,
+Manhattan, of a module, which leaves 10 um to the legalizer. Nothing
+depends on the outline's size. On the compact outline the tiles are:
+
+=====================  ======  ===================
+zone                   tiles   tile (um)
+=====================  ======  ===================
+channels A and B       6 each  131.1 x 99.8
+channel C              6       131.1 x 105.8
+east of the column     7 x 10  120.5 x 130.4
+=====================  ======  ===================
+
+Module mix
+~~~~~~~~~~
+
+A plain module is sized for the end of a register change: a field of two
+bits taken from the active registers of the shadow set to a few gates at
+the point of use.
+
+========================================  ======================================
+function                                  cells
+========================================  ======================================
+the two bits registered at the point      2 scan flops (``sg13g2_sdfrbpq_1``)
+of use, with a leaf for up to 8 flops     behind 1 clock gate, 1 clock buffer
+                                          (``sg13g2_buf_4``)
+load or select, one per bit               2 MUX2
+invert or compare, one per bit            2 XOR2
+decode and qualify with a valid bit       4 NAND2, 4 NOR2
+merge into a stage's select               2 a21oi, 1 a22oi
+polarity                                  4 inverters
+drive into the next tile                  2 buffers (``sg13g2_buf_2``)
+========================================  ======================================
+
+That is 25 cells and 7 tie cells, about 440 um2. The pool module near
+``u_regs``, ``u_flow`` and ``u_output`` carries a share of a counter
+change like release 1.1's, which took 3.5 cells of logic for each flop: a
+counter bit needs an XOR2 for its sum and a NAND2 and inverter or an
+AND-OR for its carry, a register bit a MUX2 for its write enable and an
+AND-OR for its read-back. The pool module has 12 flops, 8 on ``clk_pix``
+and 4 on ``clk_fab``, a gate for each clock, 2 clock buffers and 36 cells
+of logic (4 MUX2, 6 XOR2, 6 NAND2, 6 NOR2, 4 a21oi, 2 a22oi, 6 inverters,
+2 buffers), 52 cells in all. It holds at least as many of each type as a
+plain module.
+
+The pool is chosen from the placement. The tile that holds the most
+registers of ``u_regs`` takes the pool mix, then that of ``u_flow``, then
+that of ``u_output``, then each unit's next, until the pool carries 74
+flops, 24 of them on ``clk_fab``, and 330 cells (``SPARE_POOL_NEED``, tie
+cells left out). On the compact layout seven tiles do, three for
+``u_regs``, two for ``u_flow`` and two for ``u_output``, with 84 flops,
+28 on ``clk_fab``, and 364 cells.
+
+Ties, outputs and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every spare input is tied low, at most 8 pins to a tie cell, which is
+  Liberty's fanout limit and what sign-off's electrical check holds.
+  Outputs are left open.
+* A spare flop has its data, scan input, scan enable and reset tied low.
+  It is held in reset, so it is known in simulation from the start, and
+  lies in no scan chain. A change that uses it links it into a chain to
+  keep full scan.
+* Each module's flops hang on a gate (``sg13g2_slgcp_1``) of their own for
+  each clock. The gate's scan enable is tied low and its enable comes
+  from the output of the module's first flop, which reset holds at 0, so
+  the gate stays shut.
+* A tie on the gate's enable does not serve. We tried it on the placed
+  layout: the router's timer carries the constant through the gate and
+  reports the flops as unclocked registers, and OpenROAD's timer takes
+  their clock pins for constants and leaves them without a clock, while
+  its ``check_setup`` stays silent. Both timers read a flop's output as
+  unknown, so with the flop on the enable the clock reaches every spare
+  flop in both modes, and the CI check asks each spare flop for it.
+* The modules' gates hang on a spare clock of each clock, the output of
+  one more gate at the clock pin, shut in the same way. Of the spares only
+  these two gates' clock pins toggle. With the modules' gates on the
+  free-running clocks instead, a trial on release 3.0's outline drew
+  1.14 mW more in the project's idle power check after global route
+  (2.14 against 1.00 mW, at 120 MHz), several times the margin under the
+  power goal.
+* A change that needs a clock in a module opens its spare clock's gate,
+  which starts the spare clock's tree in every module, or moves the
+  module gate's clock pin to a leaf of the running tree nearby. The
+  clock buffers stand beside the flops, since a leaf drives at most 8.
+
+Every spare cell is named ``spare_<tile>_<type>_<n>``: ``spare_m2x7_fabflop_3``
+is the fourth fabric-clock flop of the pool module in tile ``m2x7``, and
+``spare_clockpix_pixgate_0`` is the gate of the pixel clock's spare clock.
+``make check-spares`` lists them by module and type (*Project checks*,
+Spare cells).
+
+Repairs
+~~~~~~~
+
+* The logic, buffers and ties are kept from the repairs from the moment
+  they are inserted. The flops and gates follow once the clock
+  tree stands (``flow/spare_cells.tcl``, from the tree stage's hook), with
+  the spare clocks' trees, because the tree builder cannot connect a flop
+  that is marked so.
+* The clock gate placement before the tree leaves the spare gates where
+  they stand, and fixes the spare clocks' gates at their pins. Left free,
+  the ``clk_pix`` one moved 700 um into the die with the tree.
+* The functional hold pass leaves out the spare gates' enables, which it
+  cannot pad. Their hold slack is about 0.17 ns.
+* The ECO rounds and the clock tree's power recovery mark the spares
+  again and pass over them. The power recovery sizes only tree buffers
+  that are not kept, and its walk down a branch stops at a spare gate.
+
+Cost
+~~~~
+
+On the compact layout the spares are 88 modules and the two spare clocks,
+3,074 cells of 43,130 um2, 2.0% of the core:
+
+================  =====  =========  ==================================
+type              cells  area um2   cell
+================  =====  =========  ==================================
+flops, clk_pix    219    13,907     ``sg13g2_sdfrbpq_1``
+flops, clk_fab    29     1,842      ``sg13g2_sdfrbpq_1``
+clock gates       97     2,992      ``sg13g2_slgcp_1``
+clock buffers     95     1,379      ``sg13g2_buf_4``
+buffers           176    1,597      ``sg13g2_buf_2``
+NAND2, NOR2       732    5,313      ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+inverters         366    1,992      ``sg13g2_inv_1``
+MUX2              190    3,447      ``sg13g2_mux2_1``
+XOR2              204    2,961      ``sg13g2_xor2_1``
+a21oi, a22oi      285    2,758      ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+tie cells         681    4,942      ``sg13g2_tielo``
+================  =====  =========  ==================================
+
+The flop and gate counts include one flop and one gate for each spare
+clock. The farthest standard cell lies 127 um from a module. The spare
+clocks' trees do not toggle, so the spares draw almost nothing on the
+workload. They take room from the logic, though: with them the knee's
+square stage closed only once the repairs after the tree and at global
+route aimed 0.2 ns above the target (*Compact derivative 4.0*, section
+Spares and setup margin).
+
 Repair margins and ECO
 ----------------------
 
