@@ -167,10 +167,12 @@ def chain_table(layout, path):
         chains[chain].append(clock)
     if sorted(chains) != list(range(len(chains))):
         raise LayoutError(f"{path}: chains {sorted(chains)} are not numbered from 0")
-    flops = sum(1 for component in layout.components.values() if SCAN_FLOP.match(component.master))
+    # Spare flops lie in no chain until a change links them in.
+    flops = sum(1 for name, component in layout.components.items()
+                if SCAN_FLOP.match(component.master) and not name.startswith("spare_"))
     listed = sum(len(clocks) for clocks in chains.values())
     if flops != listed:
-        raise LayoutError(f"{path} lists {listed} flops, the layout holds {flops} scan flops")
+        raise LayoutError(f"{path} lists {listed} flops, the layout holds {flops} scan flops besides the spares")
 
     body = []
     for chain in sorted(chains):
