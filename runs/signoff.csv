@@ -37,6 +37,25 @@ mugwort_gl_148,setup_slack_ns,0.093574
 mugwort_gl_148,synth_cells,48578
 mugwort_gl_148,timed_endpoints,29260
 mugwort_gl_148,wire_length_um,2.73393e+06
+mugwort_gl_compact,bench_cycles,92341
+mugwort_gl_compact,bench_idle_end_ns,278919
+mugwort_gl_compact,bench_idle_start_ns,144246
+mugwort_gl_compact,bench_latency_cycles,42
+mugwort_gl_compact,bench_pixels_per_cycle,0.998
+mugwort_gl_compact,cell_area_um2,856288
+mugwort_gl_compact,core_area_um2,2.12579e+06
+mugwort_gl_compact,die_area_um2,2.18951e+06
+mugwort_gl_compact,excepted_endpoints,3083
+mugwort_gl_compact,exceptions,21
+mugwort_gl_compact,hold_slack_ns,0.079595
+mugwort_gl_compact,latency_spread_cycles,0
+mugwort_gl_compact,max_delays_ns,63.401
+mugwort_gl_compact,period_ns,6.734
+mugwort_gl_compact,power_mw,42.6024
+mugwort_gl_compact,setup_slack_ns,0.089995
+mugwort_gl_compact,synth_cells,48578
+mugwort_gl_compact,timed_endpoints,29454
+mugwort_gl_compact,wire_length_um,2.88972e+06
 mugwort_gl_eco,bench_cycles,92333
 mugwort_gl_eco,bench_idle_end_ns,344748
 mugwort_gl_eco,bench_idle_start_ns,178077
