@@ -416,3 +416,59 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 56.4% final
      - ``release-3.0.rst``
+   * - column-trial
+     - the compact core at 1.40, 1.25 and 1.12:1 (a140, a125, a112),
+       placed and routed globally, a125 and a112 also in detail
+     - +0.097, +0.071, +0.066 (global route)
+     - 0
+     - not run
+     - 533, 399, 201 edges over the adjusted capacity, 0 over real
+     - 0 markers (a125, a112)
+     - 69.98% at the floorplan
+     - ``compact-4.0.rst``
+   * - unit-regions
+     - the units free (a125), in three columns (r125), in two bands (r2)
+       and with a larger back matrix (r3), before the spares; r2 judged by
+       sign-off ``slack`` and ``power`` with the largest and the leaves
+       first: 42.73 and 42.28 mW
+     - +0.071, +0.051, +0.097 (global route); r2 +0.047, r2 leaves first
+       +0.041, r3 +0.094 (sign-off)
+     - 0 (sign-off)
+     - +0.070, +0.064, +0.102
+     - 399, 562, 288 edges over the adjusted capacity, 0 over real
+     - not recorded
+     - not recorded
+     - ``compact-4.0.rst``
+   * - spares-margin
+     - the spares in: m1 (release 3.0's setup margins), e1 (the ECO's
+       area price), e2 (0.2 ns setup margin after the tree and at global
+       route), each to the final layout
+     - -0.030 (m1, sign-off), -0.066 (e1, stage), +0.090 (e2, sign-off)
+     - -0.075 (m1)
+     - +0.088, +0.087, +0.080
+     - 264 edges over the adjusted capacity (e2), 0 over real
+     - 0
+     - 75.6% final
+     - ``compact-4.0.rst``
+   * - signoff-40a
+     - ``make signoff`` with ``--record`` from a clean checkout, commit
+       ``b35b08c`` (e2's flow, DEF equal): SIGNOFF PASS (30 passed,
+       power 42.60 mW), project checks, hand-off checks and failure tests
+       pass
+     - +0.090
+     - 0
+     - +0.080
+     - 0 over real capacity
+     - 0
+     - 75.59% final
+     - ``release-4.0.rst``
+   * - release-4.0
+     - ``signoff run --release`` on signoff-40a's build: SIGNOFF PASS
+       (31 passed, record 21 of 21)
+     - +0.090
+     - 0
+     - +0.080
+     - 0 over real capacity
+     - 0
+     - 75.59% final
+     - ``release-4.0.rst``

@@ -432,6 +432,64 @@ buffers away from the port registers. Against the layout of ``8fc32b0``
 and the earliest register 0.13 ns earlier (smaller buffers load their
 drivers less), and no view figure moved by more than 0.04 ns.
 
+Release 4.0
+-----------
+
+Release 4.0 is the compact derivative, with release 2.0's pins on their
+edges and in their order along each edge, at new positions, in an
+outline of 1650.24 x 1326.78 um. Its set comes from the closing run of
+commit ``b35b08c`` (``make signoff`` runs ``make handoff``), on whose
+build the tables below were printed with ``make handoff-table
+clocks-routed``. ``check-handoff-lef-pins`` now holds the LEF to release
+2.0's (``signoff/release-2.0.lef``) by ``scripts/compare_lef_order.py``:
+every signal pin's direction, use, layer, shape, edge and place in the
+order along its edge are equal, and the supply straps keep their layer and
+width (21 VDD and 22 VSS straps, against 26 each). Its failing copy swaps
+two north pins. The functional SDC has ``clk_pix`` at 6.734 ns, with the
+port budgets in nanoseconds as before. Both SPEF files equal sign-off's
+extraction line for line (``check-handoff-spef``).
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_y_valid``        1.017      1.016       0.359      0.358
+    video in   hold                    ``vin_c_data[10]``     0.957      0.957       0.381      0.381
+    video in   clock to output, late   ``vin_c_ready``        3.888      3.887       1.517      1.517
+    video in   clock to output, early  ``vin_y_ready``        1.858      1.858       0.692      0.692
+    video out  clock to output, late   ``vout_valid``         2.945      2.945       1.125      1.124
+    video out  clock to output, early  ``vout_valid``         1.652      1.653       0.646      0.647
+    AHB-Lite   setup                   ``ahb_hwdata[0]``      3.390      3.390       1.069      1.069
+    AHB-Lite   hold                    ``ahb_hwdata[7]``      0.304      0.304       0.186      0.186
+    AHB-Lite   clock to output, late   ``ahb_hrdata[2]``      8.104      8.094       2.942      2.940
+    AHB-Lite   clock to output, early  ``ahb_hresp``          1.666      1.667       0.685      0.686
+    BIST       setup                   ``bist_en``            1.378      1.378       0.519      0.518
+    BIST       hold                    ``bist_select[3]``     0.957      0.957       0.438      0.438
+    BIST       clock to output, late   ``bist_data_out[42]``  3.406      3.406       1.274      1.274
+    BIST       clock to output, early  ``bist_data_out[32]``  2.379      2.380       0.938      0.938
+    scan       setup                   ``scan_in[7]``         -0.260     -0.260      -0.142     -0.142
+    scan       hold                    ``scan_in[5]``         1.060      1.060       0.427      0.427
+    scan       clock to output, late   ``scan_out[0]``        3.321      3.321       1.296      1.295
+    scan       clock to output, early  ``scan_out[7]``        2.087      2.087       0.812      0.812
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+Clock arrival in mode ``func`` at the slow corner::
+
+    clock    sinks       pins  min (ns) mean (ns)  max (ns) skew (ns) slew (ps)
+    clk_pix  registers   4120     1.356     1.761     2.712     1.357     170.3
+    clk_pix  macros         5     1.577     1.620     1.662     0.085      60.2
+    clk_pix  spares       219     1.556     1.666     1.749     0.193     131.2
+    clk_pix  all         4344     1.356     1.756     2.712     1.357     170.3
+    clk_fab  registers    719     1.042     1.202     1.308     0.266     152.0
+    clk_fab  spares        29     1.054     1.126     1.144     0.090     152.5
+    clk_fab  all          748     1.042     1.199     1.308     0.266     152.5
+
+The spare flops hang on gates that stay shut, so their arrivals are
+listed apart. The capture registers are clocked 1.03 to 1.10 ns after
+their macros, as in release 3.0. The worst scan input setup time is now
+-0.260 ns (``scan_in[7]``), against -0.114 ns.
+
 Not checked
 -----------
 
