@@ -1,7 +1,7 @@
 Mugwort-GL integration notes
 ============================
 
-``mugwort_gl`` is a flat hard macro of 1988.64 x 1428.84 um on IHP SG13G2.
+``mugwort_gl`` is a flat hard macro of 1650.24 x 1326.78 um on IHP SG13G2.
 The chip places two instances, one for each output channel. Each instance
 contains five SRAMs in a column along its west edge, its own standard cells
 and its own supply straps on TopMetal1. It uses Metal1 to TopMetal1 and
@@ -10,16 +10,19 @@ hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
 and fast corners, the final netlist, a SPEF for each of the two corners and
 both SDC files (see *Hand-off views*).
 
+These notes are for release 4.0, the compact derivative of release 3.0:
+the same function, registers, ports, clocks and budgets at 148.5 MHz, in
+an outline 23% smaller (2,189,505 um2 against 2,841,448 um2), with spare
+cells for metal-only changes. Every pin keeps release 3.0's edge and its
+place in the order along that edge, but not its position. A chip that
+took release 3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
+
 The tables of pins, straps, scan chains and pin antenna state are from the
-layout of release 3.0, the 148.5 MHz grade. They were printed by ``make
-integration-tables`` (``scripts/integration_tables.py``), which reads the
-final DEF and the scan chain list, and they change with every new layout.
-Positions are in block coordinates, with the origin at the south-west
-corner. Release 3.0 keeps release 2.0's pins, pin shapes, straps and
-outline, which were release 1.0's. Its scan chains and the antenna
-figures at the pins are its own. The picture is of release 3.0. Release
-2.0, the 120 MHz grade, has the same pins, straps and outline, and its
-own notes at its commit.
+layout of release 4.0. They were printed by ``make integration-tables``
+(``scripts/integration_tables.py``), which reads the final DEF and the
+scan chain list, and they change with every new layout. Positions are in
+block coordinates, with the origin at the south-west corner. The picture
+is of release 4.0.
 
 .. image:: layout.png
    :width: 1000
@@ -42,13 +45,13 @@ each pin from outside the outline.
 =================  =====  ======  ====  ========================  ================
 interface          edge   layer   pins  span along the edge (um)  least pitch (um)
 =================  =====  ======  ====  ========================  ================
-luma stream        west   Metal3  15    864.78 to 876.54          0.84
-chroma stream      west   Metal3  25    208.74 to 342.30          0.84
+luma stream        west   Metal3  15    799.68 to 811.44          0.84
+chroma stream      west   Metal3  25    208.74 to 313.32          0.84
 video output       east   Metal3  24    13.02 to 121.38           0.84
-AHB-Lite slave     north  Metal2  86    796.32 to 1985.76         0.96
+AHB-Lite slave     north  Metal2  86    796.32 to 1647.36         0.96
 SRAM BIST          north  Metal2  209   13.92 to 794.40           0.96
-clocks and resets  north  Metal2  4     954.72 to 1033.44         0.96
-scan               north  Metal2  18    795.36 to 1891.68         0.96
+clocks and resets  north  Metal2  4     909.12 to 966.24          0.96
+scan               north  Metal2  18    795.36 to 1579.68         0.96
 =================  =====  ======  ====  ========================  ================
 
 =====  ======  ====  ================  =================================
@@ -61,7 +64,11 @@ west   Metal3  40    0.84              0.20 x 0.72
 
 The luma pins sit at the west mouth of channel B and the chroma pins at
 channel A, so the frame-store reader should be placed west of the instance.
-The south edge has no pins. Exact shapes are in the LEF.
+The south edge has no pins. Exact shapes are in the LEF. Against release
+3.0 the west pins moved with their channel mouths (the luma 65 um south),
+the north pins over the SRAM column kept their places, those east of it
+were spread over the shorter edge in the same order, and the east pins
+kept their places.
 
 Supply
 ------
@@ -73,8 +80,8 @@ alternate, 37.8 um apart.
 ===  =========  ======  ==========  ==========  ============  ===========  ================
 net  layer      straps  width (um)  pitch (um)  first x (um)  last x (um)  y (um)
 ===  =========  ======  ==========  ==========  ============  ===========  ================
-VDD  TopMetal1  26      4.00        75.60       61.48         1951.48      11.12 to 1417.72
-VSS  TopMetal1  26      4.00        75.60       23.68         1913.68      10.71 to 1418.13
+VDD  TopMetal1  21      4.00        75.60       61.48         1573.48      11.12 to 1316.07
+VSS  TopMetal1  22      4.00        75.60       23.68         1611.28      10.71 to 1315.66
 ===  =========  ======  ==========  ==========  ============  ===========  ================
 
 The chip's grid on TopMetal2 lands on the straps through TopVia2 at every
@@ -83,14 +90,17 @@ crossing with a strap of its own net. A 4 um strap takes two TopVia2 across
 
 The sign-off IR-drop analysis assumed east-west TopMetal2 straps every
 90 um, VDD and VSS in turn. VDD straps are centred at y = 45 + 180k um and
-VSS straps at y = 135 + 180k um, so each net is fed at 8 points on each of
-its 26 straps, 208 points a net. The points are listed under ``[power]`` in
-``signoff/mugwort_gl_148.toml`` and are written from the routed DEF by
-``flow/power_sources.tcl``. In the sign-off run of this layout, with ideal
-supplies at those points, the static drop was 0.063% on VDD (0.76 mV) and
-0.061% on VSS (0.73 mV) against 3%, at 42.78 mW on the workload (typical
-corner, 148.5 MHz), so nearly
-all of the budget is left to the chip grid. A grid that crosses every strap of
+VSS straps at y = 135 + 180k um. On the 1326.78 um die each VDD strap is
+fed at 8 points (y = 45 to 1305 um) and each VSS strap at 7 (y = 135 to
+1215 um), 168 points for VDD and 154 for VSS. The points are listed under
+``[power]`` in ``signoff/mugwort_gl_compact.toml`` and are written from
+the routed DEF by ``flow/power_sources.tcl``. In the sign-off run of this
+layout, with ideal supplies at those points, the static drop was 0.095% on
+VDD (1.14 mV) and 0.053% on VSS (0.63 mV) against 3%, at 42.60 mW on the
+workload (typical corner, 148.5 MHz), so nearly all of the budget is left
+to the chip grid. The worst supply segment carries 19% of the kit's current
+density limit (a cell's Metal1 supply pin), and the straps under 1%
+(*Project checks*, section Supply current density). A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
 the feed points but keep their spacing. A coarser grid should be analysed
@@ -188,10 +198,11 @@ edge.
 
 The budgets of the 148.5 MHz grade are release 2.0's in nanoseconds, not
 scaled with the period, so the chip keeps the same margins on its side.
-The ports with the least slack in the slow view of this layout are
-``vin_c_line_start`` (1.136 ns of setup left) and ``bist_en`` (1.340 ns);
-the AHB read data leaves at 7.883 ns against the 9.167 ns that its budget
-leaves in the 16.667 ns fabric cycle (*Hand-off views of the routed block*, section Release 3.0).
+In the slow view of this layout the inputs with the largest setup time
+at the pin are ``vin_y_valid`` (1.017 ns) and ``bist_en`` (1.378 ns), and
+the AHB read data leaves at 8.104 ns against the 9.167 ns that its budget
+leaves in the 16.667 ns fabric cycle (*Hand-off views of the routed
+block*, section Release 4.0).
 
 Inside the block the SRAM read takes one cycle: each slot's capture
 registers are clocked about 1.0 ns after their macro at the slow corner
@@ -204,22 +215,23 @@ Power
 -----
 
 On the sign-off workload at 148.5 MHz and the typical corner the block
-draws 42.78 mW, about 36 mA from the 1.2 V supply: 18.18 mW in the
-registers, 7.37 mW in the clock network, 16.07 mW in the other cells and
-1.16 mW in the SRAMs. In the idle window of the power bench, with the
-clocks running, the standard cells draw 3.02% of their workload power
-(*Project checks*, section Idle power and clock gating). Release 2.0 drew 34.05 mW at
-120 MHz.
+draws 42.60 mW, about 36 mA from the 1.2 V supply: 18.23 mW in the
+registers, 6.65 mW in the clock network, 16.56 mW in the other cells and
+1.16 mW in the SRAMs. The spare cells draw 0.003 mW. In the idle window of
+the power bench, with the clocks running, the standard cells draw 3.47% of
+their workload power (*Project checks*, section Idle power and clock
+gating). Release 3.0 drew 42.78 mW, and release 2.0 34.05 mW at 120 MHz.
 
 Hand-off views
 --------------
 
-The views of release 3.0 were built by ``make handoff`` in the closing
-run of release 3.0 and checked as recorded in ``runs/handoff-views.rst``.
-Their LEF has release 2.0's pins, pin shapes and outline
-(``check-handoff-lef-pins``). Its obstructions and the antenna figures of
-356 of the 383 pins follow the new layout, so the chip's antenna check must
-read them from this LEF. The functional SDC is at 148.5 MHz.
+The views of release 4.0 were built by ``make handoff`` in the closing
+run of release 4.0 and checked as recorded in ``runs/handoff-views.rst``.
+Their LEF has the compact outline and release 2.0's pins, pin shapes,
+edges and order along each edge (``check-handoff-lef-pins``), at new
+positions. Its obstructions and the antenna figures of the pins follow the
+new layout, so the chip's antenna check must read them from this LEF. The
+functional SDC is at 148.5 MHz.
 
 ========================  ==================================================
 file                      contents
@@ -251,11 +263,11 @@ picoseconds. The layout's repairs read the same cell revision. The PDK
 carries a later one (0.1.4) with the same delay tables but input pin
 capacitance ranges whose upper end, which setup timing uses, is on average
 12% higher. Timed with it, the block's own paths miss 148.5 MHz at the slow
-corner: the worst by 0.116 ns, 103 endpoints in all, with hold still met
-(*Release 3.0 speed grade*, section Liberty revisions, where the layout
-before the clock tree's power recovery missed by 0.138 ns on 98). A chip that signs off with
-revision 0.1.4 cannot take these views as they are; the block would need
-new views and closure at that revision.
+corner: the worst by 0.148 ns, 38 endpoints in all, with hold still met
+at the fast corner by 0.057 ns (*Compact derivative 4.0*, section
+Liberty revision 0.1.4). A chip that signs off with revision 0.1.4 cannot
+take these views as they are; the block would need new views and closure
+at that revision.
 The views' clock-to-output arcs leave out the block's 5% derates, so the
 chip must time them with its own derates.
 
@@ -310,6 +322,24 @@ must see its pattern after exactly the listed length (see *Project
 checks*, section Scan shift). Capture, with ``scan_mode`` high and
 ``scan_en`` low, was not timed as a mode of its own.
 
+Spare cells
+-----------
+
+The block carries 88 modules of spare cells and two spare clocks for a
+metal-only change: 3,074 cells of 43,130 um2, among them 219 scan flops on
+``clk_pix`` and 29 on ``clk_fab``, 95 clock buffers, and NAND2, NOR2,
+inverters, MUX2, XOR2, AND-OR cells and buffers. One module stands in
+each tile of at most 140 um, so every standard cell lies within 150 um of
+one, and the seven modules of the pool near the register bank, the flow
+control and the output stage carry 84 flops (28 on ``clk_fab``) and 364
+cells, enough for a change the size of release 1.1's clip counter. Their
+inputs are tied low and their outputs left open. Spare flops are scan
+flops held in reset, in no chain, behind clock gates that stay shut on a
+spare clock that does not toggle (*Mugwort-GL specification*, section
+Spare cells). ``make check-spares`` lists every spare by module, region
+and type in ``build/checks/spare_list.tsv`` from the final DEF, for the
+next change.
+
 Fill, density and antenna
 -------------------------
 
@@ -321,7 +351,7 @@ therefore fall to the chip: 35% to 60% on Metal1 to Metal5 (M1.j, M1.k,
 Mn.j, Mn.k) and 25% to 70% on TopMetal1 and TopMetal2 (TM1.c, TM1.d, TM2.c,
 TM2.d). The chip's fill step must cover the block area in the merged GDS or
 make up the difference elsewhere. The TopMetal1 straps alone cover about
-10.3% of the block.
+10% of the block.
 
 The sign-off antenna check found no net inside the block that breaks a
 rule. At the edge the state is:
@@ -329,13 +359,14 @@ rule. At the edge the state is:
 ========================  =====  =============================================
 pins                      count  ports
 ========================  =====  =============================================
-input, gates only         229    the others
+input, gates only         228    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-output, one driving cell  132    130 sg13g2_buf, 2 sg13g2_dlygate4sd
+input, with a diode       1      clk_fab
+output, one driving cell  132    128 sg13g2_buf, 4 sg13g2_dlygate4sd
 ========================  =====  =============================================
 
-No input pin has a diode, because every port buffer stands at its pin and
-the wire between them is short. The chip's wire to an input adds to the antenna ratio of the gates behind it,
+Every port buffer stands at its pin, so the wire between them is short.
+Only ``clk_fab`` got a diode from the antenna repair. The chip's wire to an input adds to the antenna ratio of the gates behind it,
 so the chip's antenna check must read the pins' gate, diffusion and partial
 metal areas from the LEF.
 
@@ -353,8 +384,7 @@ What the chip provides
 ----------------------
 
 * VDD (1.2 V) and VSS on a TopMetal2 grid over the straps, as above.
-* ``clk_pix`` at 148.5 MHz for each channel (120 MHz for release 2.0),
-  and ``clk_fab`` at 60 MHz.
+* ``clk_pix`` at 148.5 MHz for each channel, and ``clk_fab`` at 60 MHz.
 * ``rst_pix_n`` for each channel, shared with that channel's reader, and
   ``rst_fab_n`` released on a ``clk_fab`` edge.
 * ``scan_en`` and ``scan_mode`` low in functional mode, and every
