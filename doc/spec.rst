@@ -731,9 +731,14 @@ u_recheck       1320 11 1640 663             209,026     146,885 (70%)
 The north band runs west to east from the vertical interpolator, which
 faces channel B, to the knee. The back matrix turns the data south between
 the bands, and the south band runs west to east from the decimator to the
-re-check beside the output pins. Between neighbours the buses are short;
-the longest run from the register bank and the flow control, whose
-coefficients and strobes reach every unit.
+re-check beside the output pins. On the final layout the back matrix is
+one cluster, and its 41 registered signals to the decimator are 349 um
+long on average (433 um in release 3.0). The bus from the knee into the
+matrix grew to 280 um on average, and the longest wires between units run
+from the line store's status registers to the flow control (up to
+5,978 um of routed wire for ``bist_active_q``) and from the register bank and
+the flow control, whose coefficients and strobes reach every unit
+(*Compact derivative 4.0*, section Wires between units).
 
 Spare cells
 -----------
@@ -965,6 +970,17 @@ release 1.1's pins and outline.
 
 Revisions
 ---------
+
+Release 4.0 keeps release 3.0's RTL, function, register map, latency and
+148.5 MHz grade, and its pins' edges and order, in the compact outline of
+*Floorplan* (2,189,505 um2 against 2,841,448 um2), with the arithmetic
+units guided into data-flow order and the spare cells of *Spare cells*.
+The repairs after the clock tree and at global route aim 0.2 ns above the
+setup target, and the clock tree's power recovery takes the buffers with
+the fewest registers below them first.
+
+Release 3.0 is the 148.5 MHz grade of release 2.0, with its pins and
+outline.
 
 Release 2.0 keeps release 1.1's function, register map (``ID``
 0x4D474C02 included), latency, ports, pins and outline, and lowers the

@@ -90,6 +90,34 @@ every other cell, the repairs' buffers too, out of a region that holds
 cells, and the regions would hold only the registers that keep their
 unit's name (``tools/README.rst``, *Compact layout*).
 
+Wires between units, before and after
+-------------------------------------
+
+``make unit-wires`` on the final DEFs (routed lengths, signals traced
+through repeaters from driver to loads):
+
+==================================  ===================  ===================
+figure                              release 3.0          release 4.0
+==================================  ===================  ===================
+back matrix clusters                54% + 43%            98%
+matrix to decimator, 41 registered  mean 433, max 682    mean 349, max 744
+knee to matrix                      mean 86, max 905     mean 280, max 1367
+color matrix to knee                mean 89, max 484     mean 123, max 624
+decimator to re-check               mean 79, max 524     mean 72, max 262
+signals between units               2,537, 296,206 um    2,436, 313,108 um
+longest: ``bist_active_q``          3,729 um             5,978 um
+longest: ``chroma_words_q``         2,674 um             3,308 um
+==================================  ===================  ===================
+
+Lengths in um. The bus that the placer had stretched, from the matrix to
+the decimator, is shorter, and the matrix is whole. The bus into the
+matrix from the knee, which lies above it in the north band, grew, and
+the signals between units took 6% more wire. The longest wires are still
+the line store's status to the flow control (``bist_active_q`` and the
+word counts), which run from the channels to the flow control's cluster;
+the flow control places freely and landed north of the vertical
+interpolator. They carry slow status and met timing.
+
 Power
 -----
 
