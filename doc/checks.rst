@@ -237,9 +237,11 @@ Utilization and TopMetal2
 Utilization is the area of the standard cells (fill and decap cells left
 out) and the macros over the core area. It is reported for every stage
 database present, marked where a stage is older than the one before, and
-the floorplan stage is held to 54% +- 1%. The outline was sized for 54%
-starting utilization, the cells of the scan netlist and the macros over
-the core. Up to release 2.0 the check held the placed database instead,
+the floorplan stage is held to the starting utilization of
+``flow/config.mk`` +- 1%: 70% for release 4.0's compact outline (54% up
+to release 3.0), the cells of the scan netlist and the macros over the
+core. Release 4.0's floorplan holds 69.98%, its placed database 73.82%
+with the spare cells in. Up to release 2.0 the check held the placed database instead,
 where the placement's port buffers and repair had added under a point. At
 148.5 MHz they add 1.4 points (the BIST trunks 0.6, timing-driven
 repair buffers 1.2, less logic taken out), and release 3.0's placed
