@@ -41,20 +41,21 @@ cp -r $(RELEASE_FOLDERS) $(RELEASE_FILES) $(RELEASE_COPY)/
 cp doc/interface.rst $(RELEASE_COPY)/doc/
 endef
 
+# $(1) sed expression, $(2) file, $(3) name in the report, $(4) report
+define release_byte_changed
+$(release_copy)
+sed -i $(1) $(RELEASE_COPY)/$(2)
+test $$(cmp -l $(2) $(RELEASE_COPY)/$(2) | wc -l) -eq 1
+! ( $(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/$(4)) )
+grep -q '^CHANGED *$(3)$$' $(RELEASE_DIR)/$(4)
+grep -q ', differences: 1$$' $(RELEASE_DIR)/$(4)
+endef
+
 check-release-sources-fails:
 	$(release_copy)
 	$(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/copy.txt)
-	sed -i "s/32'h4D474C02;/32'h4D474C03;/" $(RELEASE_COPY)/rtl/mg_regs.sv
-	test $$(cmp -l rtl/mg_regs.sv $(RELEASE_COPY)/rtl/mg_regs.sv | wc -l) -eq 1
-	! ( $(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/rtl_byte.txt) )
-	grep -q '^CHANGED *rtl/mg_regs.sv$$' $(RELEASE_DIR)/rtl_byte.txt
-	grep -q ', differences: 1$$' $(RELEASE_DIR)/rtl_byte.txt
-	$(release_copy)
-	sed -i 's/^0x000    ID                 RO      0x4D474C02 /0x000    ID                 RO      0x4D474C03 /' $(RELEASE_COPY)/doc/interface.rst
-	test $$(cmp -l doc/interface.rst $(RELEASE_COPY)/doc/interface.rst | wc -l) -eq 1
-	! ( $(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/table_byte.txt) )
-	grep -q '^CHANGED *doc/interface.rst#Registers$$' $(RELEASE_DIR)/table_byte.txt
-	grep -q ', differences: 1$$' $(RELEASE_DIR)/table_byte.txt
+	$(call release_byte_changed,"s/32'h4D474C02;/32'h4D474C03;/",rtl/mg_regs.sv,rtl/mg_regs.sv,rtl_byte.txt)
+	$(call release_byte_changed,'s/^0x000    ID                 RO      0x4D474C02 /0x000    ID                 RO      0x4D474C03 /',doc/interface.rst,doc/interface.rst#Registers,table_byte.txt)
 	$(release_copy)
 	sed -i '/^Release 3.0 is the 148.5 MHz speed grade/i Release 4.0 keeps the registers of release 3.0.\n' $(RELEASE_COPY)/doc/interface.rst
 	! cmp -s doc/interface.rst $(RELEASE_COPY)/doc/interface.rst
