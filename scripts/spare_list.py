@@ -12,14 +12,6 @@ FLOP_MASTER = re.compile(r"^sg13g2_s?dfrbpq?_[0-9]+$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv)_[0-9]+$")
 
 
-class Failures:
-    def __init__(self):
-        self.lines = []
-
-    def add(self, text):
-        self.lines.append(text)
-
-
 def read_lef(path):
     cells = {}
     macro = None
@@ -147,7 +139,7 @@ def main():
     pool_units = args.pool_units.split()
     need_flops, need_fabric, need_cells = (int(word) for word in args.pool_need.split())
     reach = args.reach * units
-    failures = Failures()
+    failures = []
 
     def size(master):
         if master not in lef or lef[master]["size"] is None:
@@ -172,7 +164,7 @@ def main():
             if instance == "PIN":
                 continue
             if instance not in components:
-                failures.add(f"net {net['name']} names {instance}, which is no component")
+                failures.append(f"net {net['name']} names {instance}, which is no component")
                 continue
             net_of[(instance, pin)] = net["name"]
 
@@ -228,7 +220,7 @@ def main():
             continue
         found = SPARE_NAME.match(name)
         if not found:
-            failures.add(f"{name} is named like a spare but not as spare_<tile>_<type>_<n>")
+            failures.append(f"{name} is named like a spare but not as spare_<tile>_<type>_<n>")
             continue
         tile, kind, _ = found.groups()
         modules[tile][kind].append(name)
@@ -238,13 +230,13 @@ def main():
     for tile in sorted(set(request) | set(modules)):
         counts = Counter({kind: len(names) for kind, names in modules.get(tile, {}).items()})
         if tile not in request:
-            failures.add(f"module {tile}: {sum(counts.values())} cells that the flow did not insert")
+            failures.append(f"module {tile}: {sum(counts.values())} cells that the flow did not insert")
             continue
         asked = request[tile]["counts"]
         if counts != asked:
             missing = asked - counts
             extra = counts - asked
-            failures.add(f"module {tile}: cells by type differ from the request, missing "
+            failures.append(f"module {tile}: cells by type differ from the request, missing "
                          f"{dict(missing) or 'none'}, extra {dict(extra) or 'none'}")
         if request[tile]["zone"] == "clock":
             clock = tile[len("clock"):]
@@ -259,7 +251,7 @@ def main():
             what = "pool mix" if request[tile]["pool"] else "plain mix"
         functional = Counter({kind: count for kind, count in asked.items() if kind != "tie"})
         if functional != expected:
-            failures.add(f"module {tile}: the request holds {dict(functional)}, the {what} asks {dict(expected)}")
+            failures.append(f"module {tile}: the request holds {dict(functional)}, the {what} asks {dict(expected)}")
 
     # The gate of each clock's spare clock, which the modules' gates hang on.
     clock_gate = {clock: f"spare_clock{clock}_{clock}gate_0" for clock in CLOCKS}
@@ -285,33 +277,36 @@ def main():
                             bad = [item for item in others if item[0] not in own or item[0] == "PIN"]
                             fanout_worst = max(fanout_worst, len(others))
                             if not others or bad or len(others) > args.tie_fanout:
-                                failures.add(f"{name} {pin} drives {len(others)} pins, {len(bad)} of them outside its module")
+                                failures.append(f"{name} {pin} drives {len(others)} pins, {len(bad)} of them outside its module")
                         elif kind.endswith("gate"):
                             flops = sorted(item[0] for item in sinks(name, pin))
                             wanted = sorted(kinds.get(f"{clock}flop", []))
                             if name == clock_gate.get(clock):
                                 wanted = sorted(wanted + module_gates[clock])
                             if flops != wanted or any(item[1] != "CLK" for item in sinks(name, pin)):
-                                failures.add(f"{name} {pin} clocks {len(flops)} pins, not the {len(wanted)} that its module and clock ask")
+                                failures.append(f"{name} {pin} clocks {len(flops)} pins, not the {len(wanted)} that its module and clock ask")
                         elif kind.endswith("flop") and index == 0:
                             if others != [(f"spare_{tile}_{clock}gate_0", "GATE")]:
-                                failures.add(f"{name} {pin} drives {others}, not its gate's enable alone")
+                                failures.append(f"{name} {pin} drives {others}, not its gate's enable alone")
                         elif others:
-                            failures.add(f"{name} {pin} is wired to {len(others)} pins, not left open")
+                            failures.append(f"{name} {pin} is wired to {len(others)} pins, not left open")
                         continue
                     found = source(name, pin)
                     if kind.endswith("gate") and pin == "CLK":
                         wanted = ("PIN", f"clk_{clock}") if name == clock_gate.get(clock) else (clock_gate.get(clock), "GCLK")
                         if found != wanted:
-                            failures.add(f"{name} CLK comes from {found}, not {wanted[0]} {wanted[1]}")
+                            failures.append(f"{name} CLK comes from {found}, not {wanted[0]} {wanted[1]}")
                     elif kind.endswith("gate") and pin == "GATE":
                         if found != (f"spare_{tile}_{clock}flop_0", "Q"):
-                            failures.add(f"{name} GATE comes from {found}, not its first flop")
+                            failures.append(f"{name} GATE comes from {found}, not its first flop")
                     elif kind.endswith("flop") and pin == "CLK":
                         if found != (f"spare_{tile}_{clock}gate_0", "GCLK"):
-                            failures.add(f"{name} CLK comes from {found}, not its module's gate")
-                    elif found is None or found[0] not in kinds.get("tie", []):
-                        failures.add(f"{name} {pin} comes from {found}, not a tie cell of its module")
+                            failures.append(f"{name} CLK comes from {found}, not its module's gate")
+                    else:
+                        net_name = net_of.get((name, pin))
+                        found = None if net_name is None else driver(net_name)
+                        if found is None or found[0] not in kinds.get("tie", []):
+                            failures.append(f"{name} {pin} comes from {found}, not straight from a tie cell of its module")
 
     # MODULE PLACES AND REACH
     # Every cell stays within a tile's size of the place where the flow put
@@ -326,9 +321,9 @@ def main():
             if abs(x - x0) + abs(y - y0) > args.tile * units:
                 strayed.append((abs(x - x0) + abs(y - y0), name))
     for distance, name in sorted(strayed, reverse=True)[:5]:
-        failures.add(f"{name} lies {distance / units:.1f} um from its module's place")
+        failures.append(f"{name} lies {distance / units:.1f} um from its module's place")
     if len(strayed) > 5:
-        failures.add(f"{len(strayed) - 5} more spare cells lie over {args.tile:g} um from their modules' places")
+        failures.append(f"{len(strayed) - 5} more spare cells lie over {args.tile:g} um from their modules' places")
     places = {}
     for tile, kinds in modules.items():
         if tile.startswith("clock"):
@@ -349,7 +344,7 @@ def main():
         if unit and FLOP_MASTER.match(master):
             registers[unit.group(1)].append(point)
     if not cells:
-        failures.add("no standard cells found")
+        failures.append("no standard cells found")
     worst = (0.0, None)
     beyond = []
     centres = list(places.values())
@@ -360,7 +355,7 @@ def main():
         if nearest > reach:
             beyond.append(name)
     if beyond:
-        failures.add(f"{len(beyond)} standard cells lie beyond {args.reach:g} um of every module, {beyond[0]} among them")
+        failures.append(f"{len(beyond)} standard cells lie beyond {args.reach:g} um of every module, {beyond[0]} among them")
 
     def nearest_unit(point):
         best = ("-", 0)
@@ -380,12 +375,12 @@ def main():
             continue
         count = sum(1 for x, y in registers.get(unit, []) if abs(x - places[tile][0]) + abs(y - places[tile][1]) <= reach)
         if unit not in pool_units or count == 0:
-            failures.add(f"pool module {tile} has no register of {unit} within {args.reach:g} um")
+            failures.append(f"pool module {tile} has no register of {unit} within {args.reach:g} um")
         pool["flops"] += len(kinds.get("pixflop", [])) + len(kinds.get("fabflop", []))
         pool["fab"] += len(kinds.get("fabflop", []))
         pool["cells"] += sum(len(names) for kind, names in kinds.items() if kind != "tie")
     if pool["flops"] < need_flops or pool["fab"] < need_fabric or pool["cells"] < need_cells:
-        failures.add(f"the pool carries {pool['flops']} flops, {pool['fab']} on clk_fab and {pool['cells']} cells, "
+        failures.append(f"the pool carries {pool['flops']} flops, {pool['fab']} on clk_fab and {pool['cells']} cells, "
                      f"short of {need_flops}, {need_fabric} and {need_cells}")
 
     # TABLE
@@ -424,12 +419,12 @@ def main():
           f"{pool['flops']} flops, {pool['fab']} on clk_fab, {pool['cells']} cells (at least {need_flops}, {need_fabric}, {need_cells})")
     print(f"farthest standard cell {worst[0] / units:.1f} um from a module ({worst[1]}), reach {args.reach:g} um")
     print(f"widest tie fanout {fanout_worst} (limit {args.tie_fanout})")
-    for line in failures.lines[:20]:
+    for line in failures[:20]:
         print(f"  {line}")
-    if len(failures.lines) > 20:
-        print(f"  and {len(failures.lines) - 20} more")
-    print(f"spare check: {len(failures.lines)} failures {'FAIL' if failures.lines else 'PASS'}")
-    sys.exit(1 if failures.lines else 0)
+    if len(failures) > 20:
+        print(f"  and {len(failures) - 20} more")
+    print(f"spare check: {len(failures)} failures {'FAIL' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
