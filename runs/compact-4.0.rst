@@ -148,6 +148,33 @@ routed extraction then read -0.265 ns, but the ECO rounds ended at
 +0.102 ns, and sign-off read +0.090 ns of setup, +0.080 ns of hold and
 42.60 mW, with 379 clock buffers sized down.
 
+Stage by stage
+--------------
+
+The closing layout, setup at the slow corner in mode ``func``:
+
+=====================================  ==========  =========  ========  ==================
+stage                                  WNS (ns)    TNS (ns)   failing   other
+=====================================  ==========  =========  ========  ==================
+placement, ideal clocks                -0.724      -270.5     662       release 3.0: -1.183
+                                                                        ns, 741 failing
+clock tree and global route            +0.057      0          0         264 edges over the
+(estimated parasitics)                                                  adjusted capacity
+routed, extracted (router)             -0.265                           0 markers
+first ECO round                        +0.055                           23 cells changed
+second ECO round                       +0.102                           6 cells changed
+clock tree power recovery              +0.114                           379 buffers down
+(sign-off's extraction)
+sign-off                               +0.090      0          0         hold +0.080 ns
+=====================================  ==========  =========  ========  ==================
+
+The placement figures are timed with ideal clocks before the repair that
+follows the tree, so the SRAM reads, whose capture registers are clocked
+0.95 ns late only once the tree stands, and the deepest stages (the
+knee's squares, the decimator's sums) miss there by up to 10.8% of the
+period (release 3.0's flow: 17.6%). The guide of about 5% was judged at
+global route, after the tree and its repair, where every endpoint met.
+
 Hold margins
 ------------
 
