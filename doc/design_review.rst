@@ -514,6 +514,94 @@ or register differs, and listed these points.
      - Corrected (69.98% with 737,051 um2 of cells, 968.70 um).
      - ``make check-layout`` (utilization at the floorplan)
 
+   * - C15
+     - Release 4.0 change: the pool carries 28 flops on ``clk_fab`` in all,
+       but its three ``u_regs`` tiles hold 12 of them (20 with the
+       neighbouring ``u_flow`` tiles), where release 1.1's ``CLIP_COUNT``
+       took 24; and the two ``u_flow`` tiles hold 16 of the 50 pixel-clock
+       flops that its counter took. The pool is sized in total over the
+       three units, not unit by unit.
+     - high
+     - Open. The fix is a need for each unit and clock within the reach
+       of that unit's registers, in ``flow/spares.tcl`` and the spare
+       check. The plain modules' two pixel-clock flops each add to the
+       pixel-clock side.
+     - ``make check-spares`` with a need per unit (to come)
+   * - C16
+     - Release 4.0 change: the pool's 364 cells include its 84 flops, 14
+       gates and 14 clock buffers, so it holds 252 cells of logic, and 28
+       MUX2 where a change of release 1.1's size takes 24 to 48.
+     - medium
+     - Open, with C15.
+     - ``make check-spares``
+   * - C17
+     - Release 4.0 change: a used spare flop needs a clock. Opening the
+       pixel clock's spare gate clocks every module's gate (a trial drew
+       1.14 mW more at 120 MHz), and moving a module gate onto a running
+       leaf makes that leaf drive a ninth pin.
+     - medium
+     - Open. A change either opens the spare clock and pays its power, or
+       takes a spare clock buffer as a new leaf beside the module, as the
+       specification says. No separate spare clock serves the pool.
+     - the next metal-only change
+   * - C18
+     - Release 4.0 change: a spare flop linked into a scan chain or a spare
+       cell wired into the logic fails the spare check and the floorplan
+       and scan checks, which expect every spare unused.
+     - medium
+     - Open. A change that uses spares must list them for the checks.
+     - the next metal-only change
+   * - C19
+     - Release 4.0 change: the reset check's expected count of passing
+       lines rose without a change to its testbench in the change
+       reviewed.
+     - medium
+     - The check passed on release 4.0's layout with the spares counted
+       apart, and its failing twin failed (the testbench prints the spare
+       line).
+     - ``make check-reset``, ``make check-reset-fails``
+   * - C20
+     - Release 4.0 change: the spares go in after the timing-driven
+       placement, and their tiles displace the logic there, which the
+       0.2 ns setup margin then pays for.
+     - medium
+     - Open. A trial on release 3.0's outline fixed the modules through
+       the placement instead and needed a placement density of 0.77; that
+       was not tried on the compact outline.
+     - the trials of ``runs/compact-4.0.rst``
+   * - C21
+     - Release 4.0 change: the 0.2 ns setup margin is global, and its cost
+       in power was not measured apart from the spares'.
+     - medium
+     - Measured only together: 42.60 mW with spares and margin against
+       42.28 mW without either (``runs/compact-4.0.rst``). The margin is
+       read by the repair after the tree and at global route.
+     - sign-off ``slack`` and ``power``
+   * - C22
+     - Release 4.0 change: the leaves-first order was measured before the
+       spares and the margin.
+     - low
+     - Measured again on the closing layout (``runs/compact-4.0.rst``,
+       *Power*).
+     - sign-off ``power``
+   * - C23
+     - Release 4.0 change: the spare check passes a layout whose spares
+       hang on the free-running clock, and its figures have no limit on
+       the spares' power.
+     - low
+     - Open. The power check lists the spares' power (0.003 mW) and the
+       clock report their arrivals.
+     - ``make check-power``, ``make clocks-routed``
+   * - C24
+     - Release 4.0 change: the flow's own reach test cannot fail for a
+       cell inside a tile (125 um worst against 140 um), and a spare
+       clock's gate at a channel mouth would belong to no region.
+     - low
+     - The spare check measures the reach on the final layout (127 um
+       against 150 um). The clock pins are on the north edge east of
+       the column.
+     - ``make check-spares``
+
 Found sound
 -----------
 
@@ -529,3 +617,13 @@ margins in whole tracks, the channel height of (1304.10 - 968.70) / 3 =
 coordinates and densities against the specification's table, the pin maps
 (monotonic, with an error where an edge runs out of room, so that the
 order cannot change) and the failing copy of the pin order check.
+
+For the spare cells, the setup margin and the leaves-first order, a
+second reviewer with only the specification and the change found sound:
+the cell mixes and tie counts, the totals of 3,074 cells and 43,130 um2,
+the pool of seven tiles (three, two and two) with 84 flops, 28 on
+``clk_fab``, and 364 cells, the tile grids, the halos, tie fanout, tied
+inputs with open outputs, the hold on the spare gates' enables, the
+spares held from the repairs, the power recovery's walk stopping at the
+spares, the known reset state, and the spares left out of the gated
+share, the replicated registers and the chain counts.
