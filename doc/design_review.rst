@@ -581,7 +581,8 @@ or register differs, and listed these points.
      - Release 4.0 change: the leaves-first order was measured before the
        spares and the margin.
      - low
-     - Measured again on the closing layout (``runs/compact-4.0.rst``,
+     - Measured again on the closing layout: 379 buffers and 42.60 mW
+       leaves first, 166 and 43.33 mW largest first (``runs/compact-4.0.rst``,
        *Power*).
      - sign-off ``power``
    * - C23

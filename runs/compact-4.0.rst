@@ -132,6 +132,10 @@ by the BIST inputs' setup slack (0.094 ns against a floor of 0.10).
 Taking the leaves first (``CLOCK_POWER_ORDER = leaves``) on ``r2``'s
 routed layout sized down 423 buffers and drew 42.28 mW, with setup
 +0.041 ns and hold +0.064 ns at sign-off. That order is now the flow's.
+On the closing layout of release 4.0 (spares and setup margin in), the
+power recovery run again with the largest first (``flowS``, from the same
+second ECO round) sized down 166 buffers and drew 43.33 mW, over the goal,
+with setup +0.095 ns; the leaves first took 379 down and drew 42.60 mW.
 
 Spares and setup margin
 -----------------------
