@@ -354,7 +354,7 @@ with no temperature. The check reads the LEFs when it runs, takes the
 specification's figures from ``scripts/current_limits.tsv``, and uses the
 strictest on each layer:
 
-==================  ============  ===============================
+==================  ============  ======================================
 layer               limit         source
 ==================  ============  ======================================
 Metal1              1 mA/um       specification and LEF

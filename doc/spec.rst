@@ -679,15 +679,15 @@ globally routed the block at three shapes of the same area, with release
 that the global route takes across each channel's east mouth on the two
 layers that cross it (Metal3 and Metal5, 0.42 um pitch):
 
-=========  =======  ===============  ===============  ==============  ==========
+=========  =======  ===============  ===============  ==============  ============
 shape      channel  mouth B Metal3   mouth B Metal5   edges over the  setup at
                     (of real)        (of real)        adjusted cap.   global route
-=========  =======  ===============  ===============  ==============  ==========
-1.40:1     87.9 um  154 of 209, 74%  195 of 209, 93%  533            +0.097 ns
-1.25:1     111.8    195 of 266, 73%  218 of 266, 82%  399            +0.071 ns
-1.12:1     135.7    196 of 323, 61%  248 of 323, 77%  201            +0.066 ns
-3.0        145.8    205 of 347, 59%  250 of 347, 72%  24             (3.0's flow)
-=========  =======  ===============  ===============  ==============  ==========
+=========  =======  ===============  ===============  ==============  ============
+1.40:1     87.9 um  154 of 209, 74%  195 of 209, 93%  533             +0.097 ns
+1.25:1     111.8    195 of 266, 73%  218 of 266, 82%  399             +0.071 ns
+1.12:1     135.7    196 of 323, 61%  248 of 323, 77%  201             +0.066 ns
+3.0        145.8    205 of 347, 59%  250 of 347, 72%  24              3.0's flow
+=========  =======  ===============  ===============  ==============  ============
 
 No gcell edge went over its real capacity at any shape. Channel B carries
 the most: the luma crosses the column there, and the BIST trunks for S2
