@@ -522,11 +522,14 @@ or register differs, and listed these points.
        flops that its counter took. The pool is sized in total over the
        three units, not unit by unit.
      - high
-     - Open. The fix is a need for each unit and clock within the reach
-       of that unit's registers, in ``flow/spares.tcl`` and the spare
-       check. The plain modules' two pixel-clock flops each add to the
+     - Open. A share for each unit, from its own densest tiles, with a
+       spare check that holds each share, was tried: the check rejects
+       release 4.0's layout, and the layout with 14 pool modules missed
+       setup by 0.133 ns on two BIST address inputs at sign-off's
+       extraction (``runs/compact-4.0.rst``, *Spare pool by unit, tried*).
+       The plain modules' two pixel-clock flops each add to the
        pixel-clock side.
-     - ``make check-spares`` with a need per unit (to come)
+     - the trial ``t41``; ``make check-spares`` holds only the total
    * - C16
      - Release 4.0 change: the pool's 364 cells include its 84 flops, 14
        gates and 14 clock buffers, so it holds 252 cells of logic, and 28

@@ -152,6 +152,28 @@ routed extraction then read -0.265 ns, but the ECO rounds ended at
 +0.102 ns, and sign-off read +0.090 ns of setup, +0.080 ns of hold and
 42.60 mW, with 379 clock buffers sized down.
 
+Spare pool by unit, tried
+-------------------------
+
+The second review (C15) found the pool sized only in total: the three
+``u_regs`` pool tiles hold 12 of the 28 flops on ``clk_fab``, where
+release 1.1's ``CLIP_COUNT`` took 24, and the two ``u_flow`` tiles 16 of
+the 50 pixel-clock flops of its counter. A trial (``t41``) gave each pool
+unit a share of its own (``u_regs`` 24 flops on ``clk_fab`` and 100
+cells, ``u_flow`` 50 on ``clk_pix`` and 220 cells, ``u_output`` 10 cells),
+chosen from each unit's densest tiles, and a spare check that holds each
+share; that check rejects release 4.0's layout::
+
+    the pool modules of u_regs carry 24 flops on clk_pix, 12 on clk_fab and 156 cells, short of 0, 24 and 100
+    the pool modules of u_flow carry 16 flops on clk_pix, 8 on clk_fab and 104 cells, short of 50, 0 and 220
+
+The pool grew to 14 modules (168 flops, 56 on ``clk_fab``, 728 cells).
+The ECO rounds ended at +0.052 ns in the router's extraction, but
+sign-off's read -0.133 ns on two BIST address inputs into S1
+(``bist_addr[3]`` to ``A_BIST_ADDR[3]``), and the clock tree's power
+recovery, held by those port paths, sized no buffer down. The release
+keeps the pool sized in total, and C15 stays open.
+
 Stage by stage
 --------------
 
