@@ -527,6 +527,8 @@ or register differs, and listed these points.
        release 4.0's layout, and the layout with 14 pool modules missed
        setup by 0.133 ns on two BIST address inputs at sign-off's
        extraction (``runs/compact-4.0.rst``, *Spare pool by unit, tried*).
+       A second trial with each unit's modules carrying only its flops
+       held every share but drew 43.17 mW and broke a slew limit at S4.
        The plain modules' two pixel-clock flops each add to the
        pixel-clock side.
      - the trial ``t41``; ``make check-spares`` holds only the total

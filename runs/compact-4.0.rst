@@ -171,8 +171,15 @@ The pool grew to 14 modules (168 flops, 56 on ``clk_fab``, 728 cells).
 The ECO rounds ended at +0.052 ns in the router's extraction, but
 sign-off's read -0.133 ns on two BIST address inputs into S1
 (``bist_addr[3]`` to ``A_BIST_ADDR[3]``), and the clock tree's power
-recovery, held by those port paths, sized no buffer down. The release
-keeps the pool sized in total, and C15 stays open.
+recovery, held by those port paths, sized no buffer down. A second trial
+(``t42``) gave each unit's pool modules only the flops of its share (8 on
+``clk_fab`` in each of three ``u_regs`` modules, 10 on ``clk_pix`` in each
+of five ``u_flow`` modules, 2 in one ``u_output`` module): 9 modules, 82
+flops, 24 on ``clk_fab``, 436 cells, and every share held. Sign-off then
+read +0.110 ns of setup, but 43.17 mW, over the goal, and a slew of
+1.007 ns at S4's ``A_DIN[0]`` against 0.595 ns, which the router's
+extraction had not shown. The release keeps the pool sized in total, and
+C15 stays open.
 
 Stage by stage
 --------------
