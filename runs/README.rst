@@ -462,6 +462,18 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 75.59% final
      - ``release-4.0.rst``
+   * - pool-by-unit
+     - the spare pool with a share for each unit: t41 (14 modules of the
+       pool mix), t42 (9 modules with each unit's flops only), judged by
+       sign-off ``slack``, ``power``, ``clocks`` and ``electrical``; t42
+       43.17 mW and a slew miss at S4; neither kept
+     - -0.133 (t41), +0.110 (t42)
+     - -0.19 (t41)
+     - +0.082 (t42)
+     - not recorded
+     - not run
+     - not recorded
+     - ``compact-4.0.rst``
    * - release-4.0
      - ``signoff run --release`` on signoff-40a's build: SIGNOFF PASS
        (31 passed, record 21 of 21)
