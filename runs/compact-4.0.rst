@@ -93,6 +93,15 @@ unit's name (``tools/README.rst``, *Compact layout*).
 Wires between units, before and after
 -------------------------------------
 
+.. image:: ../doc/layout.png
+   :width: 800
+   :alt: Release 4.0's routed layout, cells coloured by unit: the north band
+         from the vertical interpolator to the knee, the back matrix in the
+         middle, the decimator and the re-check in the south band.
+
+The picture is release 4.0's final layout (``make picture`` on the closing
+build); release 3.0's is in its commit.
+
 ``make unit-wires`` on the final DEFs (routed lengths, signals traced
 through repeaters from driver to loads):
 
