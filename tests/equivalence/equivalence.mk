@@ -17,11 +17,12 @@ $(MITER_DIR)/old/%.sv: FORCE
 	mkdir -p $(@D)
 	git show $(MITER_BASE):rtl/$*.sv | sed -E 's/\b(mugwort_gl|mg_[a-z0-9_]+)\b/\1_old/g; s/\bmg_pkg_old\b/mg_pkg/g' > $@
 
-# $(1) RTL files under test, $(2) log folder, $(3) seeds, $(4) cycles
+# $(1) RTL files under test, $(2) log folder, $(3) seeds, $(4) cycles,
+# $(5) the older copy if not release 2.0's, $(6) further plusargs
 define equivalence_runs
 mkdir -p $(2); status=0; for seed in $(3); do \
-  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(MITER_OLD) tests/equivalence/pipeline_miter_tb.sv \
-    +seed=$$seed +cycles=$(4) > $(2)/seed_$$seed.log 2>&1 || status=1; \
+  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(or $(5),$(MITER_OLD)) tests/equivalence/pipeline_miter_tb.sv \
+    +seed=$$seed +cycles=$(4) $(6) > $(2)/seed_$$seed.log 2>&1 || status=1; \
   grep -h '^MITER\|^MISMATCH' $(2)/seed_$$seed.log | head -4 || tail -5 $(2)/seed_$$seed.log; \
   grep -q '^MITER PASS' $(2)/seed_$$seed.log || status=1; \
 done; exit $$status

@@ -277,12 +277,21 @@ module pipeline_miter_tb;
   bit data_write = 1'b0;
   logic [11:0] data_address;
 
-  function automatic logic [11:0] random_address();
+  // Words set in the mask are never addressed (+skip_words=HEX, words 0 to 63).
+  logic [63:0] skip_words = '0;
+
+  function automatic logic [11:0] any_address();
     case ($urandom_range(0, 9))
       0: return 12'h004;
       1, 2: return 12'(4 * $urandom_range(0, 67));
       default: return 12'(4 * $urandom_range(6, 59));
     endcase
+  endfunction
+
+  function automatic logic [11:0] random_address();
+    logic [11:0] address;
+    do address = any_address(); while (address < 12'h100 && skip_words[address[7:2]]);
+    return address;
   endfunction
 
   function automatic logic [31:0] write_value(input logic [11:0] address);
@@ -356,6 +365,7 @@ module pipeline_miter_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("skip_words=%h", skip_words));
     void'($urandom(seed));
     luma_gap = $urandom_range(0, 20);
     chroma_gap = $urandom_range(0, 20);
