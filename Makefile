@@ -313,6 +313,7 @@ include tests/transfer/transfer.mk
 include tests/release/release.mk
 include scripts/seams.mk
 include tools/proofs.mk
+include eco/sources.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
