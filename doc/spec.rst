@@ -211,6 +211,49 @@ Output (``mg_output``)
   ``c + 512 > 1019`` for chroma. A pixel adds one for each clipped
   sample, so up to two.
 
+Bypass controls (release 4.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 adds one staged register that turns off the knee and the
+re-check one at a time, and a new ``ID``. The other registers are those of
+the interface notes.
+
+=======  ==========  ======  ==========  ===================================
+addr     name        access  reset       contents
+=======  ==========  ======  ==========  ===================================
+0x000    ID          RO      0x4D474C03  block identity and release
+0x068    LEGALIZE    RW      0           bit 0 KNEE_BYPASS, bit 1
+                                         RECHECK_BYPASS
+=======  ==========  ======  ==========  ===================================
+
+Bits 31:2 of ``LEGALIZE`` read as zero and ignore writes. The register
+behaves as every other staged register. A write while a commit is pending
+gets the ERROR response and changes nothing. The fabric reset clears it
+with the rest of the staged set, and a commit copies it into the active
+set at the field start, in the same cycle as every other coefficient, so
+a change holds from the first pixel of the next field. The knee keeps the
+active ``KNEE_BYPASS`` bit and the re-check the active ``RECHECK_BYPASS``
+bit, each beside its other active coefficients and cleared by the pixel
+reset. Neither bit adds a cycle.
+
+With ``KNEE_BYPASS`` set, the knee's factor is ``g = 4096`` for every
+pixel in place of the formula above, so ``KNEE_COUNT`` counts no pixel.
+This is not an exact pass-through, because ``d_C`` is still saturated: a
+component with ``|C - y|`` above 2047 leaves as ``y + SAT(C - y)``. For
+example, with a proc amp gain of 2 at 45 degrees of hue (``CHROMA_M01``
+at -5793 and the other three terms at 5793) and flat input codes Cb 0,
+Cr 1023 and luma 264, B saturates at -2048 and ``d_B`` at -2048 again, so
+B leaves the knee as 264 - 2048 = -1784 instead of the -2048 that entered
+it.
+
+With ``RECHECK_BYPASS`` set, the re-check's factor is ``g_i = 4096`` for
+every pair. This is exact, since it scales the chroma sample itself, and
+``RECHECK_COUNT`` counts no pixel.
+
+The output clip and ``CLIP_COUNT`` do not change. With ``LEGALIZE`` at 0
+the video, the latency of 42 cycles, the throughput and every other
+register are those of release 4.0.
+
 Default coefficients
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -970,6 +1013,10 @@ release 1.1's pins and outline.
 
 Revisions
 ---------
+
+Release 4.1 adds ``LEGALIZE`` and its two bypass bits to release 4.0
+(*Bypass controls (release 4.1)*). ``ID`` reads 0x4D474C03. Everything
+else is release 4.0's.
 
 Release 4.0 keeps release 3.0's RTL, function, register map, latency and
 148.5 MHz grade, and its pins' edges and order, in the compact outline of
