@@ -380,6 +380,27 @@ Keep-outs
   the pins, at the two west channel mouths and at the south end of the
   east edge.
 
+Legalizer bypass (release 4.1)
+------------------------------
+
+Release 4.1 adds the staged register ``LEGALIZE`` at 0x068 (bit 0
+``KNEE_BYPASS``, bit 1 ``RECHECK_BYPASS``, reset 0) and reads 0x4D474C03
+at ``ID``. Pins, clocks, resets and budgets are those of release 4.0.
+Firmware that never writes ``LEGALIZE`` gets release 4.0's video.
+
+Firmware sets the bypass as it sets any coefficient:
+
+#. Wait until ``COMMIT_PENDING`` is clear. A write to ``LEGALIZE`` while a
+   commit is pending gets the ERROR response and is lost.
+#. Write ``LEGALIZE``, together with any other staged registers.
+#. Write ``CONTROL.COMMIT``. The bits take effect with the next field.
+
+The fabric reset clears the staged value only. The active bits in the
+knee and the re-check hold until the next commit or the pixel reset.
+``KNEE_BYPASS`` forces unity gain in the knee, which is not an exact
+pass-through for colors that the proc amp drives past the sample range
+(*Mugwort-GL specification*, section Bypass controls (release 4.1)).
+
 What the chip provides
 ----------------------
 
