@@ -87,6 +87,7 @@ tap write_phase {u_regs.write_phase$_DFF_PN0_} Q
 tap read_phase {u_regs.read_phase$_DFF_PN0_} Q
 tap write_phase_next {u_regs.write_phase$_DFF_PN0_} D
 tap response_next {u_regs.ahb_hresp$_DFF_PN0_} D
+# HREADYOUT resets to 1, so its flop holds the inverted value.
 tap ready_next {u_regs.ahb_hreadyout$_DFF_PN1_} D
 tap commit_req_next {u_regs.commit_req$_DFF_PN0_} D
 tap commit_wait_next {u_regs.commit_wait$_DFF_PN0_} D
@@ -147,7 +148,8 @@ wire spare_m2x8_a21oi_1 "write phase next" A1 write_phase_next_n A2 write_phase_
 wire spare_m2x8_nand2_4 "new error, inverted" A write_phase_next B refuse_legalize Y new_error_n
 wire spare_m2x8_inv_1 "response next, inverted" A response_next Y response_next_n
 wire spare_m2x8_nand2_5 "response next" A response_next_n B new_error_n Y response_legal
-wire spare_m2x8_mux2_0 "ready next" A0 new_error_n A1 ready_next S new_error_n X ready_legal
+wire spare_m2x8_inv_2 "ready next, stored inverted" A ready_next Y ready_next_n
+wire spare_m2x8_a21oi_2 "ready next (held inverted), set by a new error" A1 ready_next_n A2 new_error_n Y ready_legal
 wire {u_regs.write_phase$_DFF_PN0_} "" D write_phase_legal
 wire {u_regs.ahb_hresp$_DFF_PN0_} "" D response_legal
 wire {u_regs.ahb_hreadyout$_DFF_PN1_} "" D ready_legal
@@ -287,7 +289,7 @@ proc link {flop before {enable ""}} {
     tap link_enable_$flop $before SCE
     set enable link_enable_$flop
   }
-  wire $flop "" SCD link_in_$flop SCE $enable
+  wire $flop "scan chain link" SCD link_in_$flop SCE $enable
   tap link_out_$flop $flop Q
   wire $before "" SCD link_out_$flop
   dict set ::chains $found [linsert $members $index [list $flop $clock]]
