@@ -69,9 +69,8 @@
       "+test=reset_pix",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=bist",
-      "+test=random +seed=1",
-      "+test=legalize"
+      "+test=bist,legalize",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

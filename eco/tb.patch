@@ -145,15 +145,22 @@
      ahb_issued++;
      wait (ahb_served == ahb_issued);
    endtask
-@@ -999,6 +1026,7 @@
+@@ -996,9 +1023,14 @@
+   endtask
+ 
+   // every staged register against the bench's copy
++  // Only the legalize tests read LEGALIZE here. The locked runs keep release 4.0's register traffic, and
++  // with it the stimulus and the workload's power.
++  bit legalize_checked = 1'b0;
++
    task automatic check_staged();
      for (int address = STAGED_FIRST; address <= STAGED_LAST; address += 4)
        if (is_staged(address, taps)) reg_check(address, staged_read(staged_set, address, taps));
-+    reg_check(ADDR_LEGALIZE, staged_value(ADDR_LEGALIZE));
++    if (legalize_checked) reg_check(ADDR_LEGALIZE, staged_value(ADDR_LEGALIZE));
    endtask
  
    task automatic write_set(input coeff_set_t set, input bit every);
-@@ -1021,6 +1049,7 @@
+@@ -1021,6 +1053,7 @@
      reg_write(ADDR_CONTROL, 32'd1);
      wait_status_clear(STATUS_COMMIT_PENDING, 40);
      active_set = staged_set;
@@ -161,7 +168,7 @@
    endtask
  
    // during a field the commit is taken when the field has drained
-@@ -1029,6 +1058,7 @@
+@@ -1029,6 +1062,7 @@
      reg_write(ADDR_CONTROL, 32'd1);
      if (!f.started || f.complete) fail("bench: the commit meant for the middle of a field came outside it");
      armed_set = staged_set;
@@ -169,7 +176,7 @@
      commit_armed = 1'b1;
    endtask
  
-@@ -1084,7 +1114,7 @@
+@@ -1084,7 +1118,7 @@
      fabric_reset_hold();
      @(negedge clk_fab);
      rst_fab_n = 1'b1;
@@ -178,7 +185,7 @@
    endtask
  
    task automatic delay_until(input real time_ns);
-@@ -1110,7 +1140,7 @@
+@@ -1110,7 +1144,7 @@
      if (params_value[31:5] != 0 || taps < 11 || taps > 23 || taps % 2 == 0)
        fail($sformatf("PARAMS reads %08h, not an odd tap count from 11 to 23", params_value));
      latency = expected_latency(taps);
@@ -187,7 +194,7 @@
      active_set = reset_set(taps);
      reg_check(ADDR_ID, ID_VALUE);
      wait_status_clear(STATUS_PIX_RESET, 10);
-@@ -1523,7 +1553,9 @@
+@@ -1523,7 +1557,9 @@
      logic [31:0] unused;
      bit error;
      coeff_set_t saved;
@@ -197,7 +204,7 @@
  
      // read-only, unmapped and unused bits
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -1533,7 +1565,7 @@
+@@ -1533,7 +1569,7 @@
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
      reg_check(ADDR_STATUS, 32'd0);
      reg_check(ADDR_CONTROL, 32'd0);
@@ -206,7 +213,7 @@
        reg_write(address, 32'hFFFF_FFFF);
        reg_check(address, 32'd0);
      end
-@@ -1552,9 +1584,9 @@
+@@ -1552,9 +1588,9 @@
      // every staged register with random data and its complement
      for (int round = 0; round < 2; round++)
        for (int address = STAGED_FIRST; address <= STAGED_LAST; address += 4) begin
@@ -218,7 +225,7 @@
        end
  
      // a read right behind a write to the same address sees the new value
-@@ -1579,6 +1611,7 @@
+@@ -1579,6 +1615,7 @@
      reg_check(ADDR_CHROMA_M01, value);
  
      write_set(saved, 1'b1);
@@ -226,7 +233,7 @@
      check_staged();
    endtask
  
-@@ -1599,6 +1632,7 @@
+@@ -1599,6 +1636,7 @@
      do reg_read(ADDR_STATUS, status); while (status[STATUS_COMMIT_PENDING]);
      reg_write(ADDR_K_Y_R, 32'd900);
      active_set = set;
@@ -234,7 +241,7 @@
      reg_check(ADDR_LUMA_GAIN, staged_read(set, ADDR_LUMA_GAIN, taps));
      reg_check(ADDR_CONTROL, 32'd0);
      run_field(random_field(640, 10, 0));
-@@ -1839,7 +1873,7 @@
+@@ -1839,7 +1877,7 @@
        if (fabric) begin
          @(negedge clk_fab);
          rst_fab_n = 1'b1;
@@ -243,7 +250,7 @@
          clear_toggle = 1'b0;
        end else if (!error) begin
          clear_toggle = !clear_toggle;
-@@ -1926,7 +1960,7 @@
+@@ -1926,7 +1964,7 @@
        join
        @(negedge clk_fab);
        rst_fab_n = 1'b1;
@@ -252,7 +259,7 @@
        wait_status_clear(STATUS_COMMIT_PENDING, 10);
        if (outcome == OUTCOME_NEW) active_set = new_set;
        if (outcome == OUTCOME_EITHER) begin
-@@ -1951,7 +1985,7 @@
+@@ -1951,7 +1989,7 @@
        fabric_reset_hold();
        @(negedge clk_fab);
        rst_fab_n = 1'b1;
@@ -261,7 +268,7 @@
        wait_field_out(g);
        wait_fab(40);
        reg_read(ADDR_KNEE_COUNT, knee);
-@@ -2210,6 +2244,268 @@
+@@ -2210,6 +2248,268 @@
      run_field(natural_field(640, 10, 1, 20));
    endtask
  
@@ -320,7 +327,7 @@
 +    data = '{32'hFFFF_FFFF, 32'hFFFF_FFFC, 32'h0000_0001, 32'h0000_0002, 32'h8000_0003, 32'h0000_0000,
 +             stimulus.word(), stimulus.word()};
 +
-+    // the two bits and nothing else; every run checks the reset value at power-up
++    // the reset value, then the two bits and nothing else
 +    reg_check(ADDR_ID, 32'h4D47_4C03);
 +    reg_check(ADDR_LEGALIZE, staged_value(ADDR_LEGALIZE));
 +    foreach (data[k]) begin
@@ -530,7 +537,7 @@
    // RANDOM MIX
    task automatic test_random();
      video_field f;
-@@ -2260,18 +2556,35 @@
+@@ -2260,18 +2560,35 @@
    endtask
  
    // RUN
@@ -572,7 +579,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -2286,21 +2599,27 @@
+@@ -2286,21 +2603,29 @@
  
      power_up();
      find_probes();
@@ -591,7 +598,8 @@
 -      "random": test_random();
 -      default: fail($sformatf("unknown test %s", test_name));
 -    endcase
-+    foreach (names[k])
++    foreach (names[k]) begin
++      if (names[k].len() >= 8 && names[k].substr(0, 7) == "legalize") legalize_checked = 1'b1;
 +      case (names[k])
 +        "workload": test_workload();
 +        "idle": test_idle();
@@ -612,6 +620,7 @@
 +        "legalize_traffic": legalize_in_traffic();
 +        default: fail($sformatf("unknown test %s", names[k]));
 +      endcase
++    end
  
      wait_pix(2 * latency);
      if (in_flight.size() != 0) fail($sformatf("%0d accepted pixels never left", in_flight.size()));

@@ -38,7 +38,7 @@ top = "mugwort_gl_tb"
 files = ["build/eco/src/model/mg_model_pkg.sv", "build/eco/src/tb/mg_tb_pkg.sv", "build/eco/src/tb/mugwort_gl_tb.sv", "build/eco/src/tb/mg_cell_probes.sv"]
 plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +probes", "+test=gamut +probes",
             "+test=gaps +probes", "+test=chroma_timing +probes", "+test=commit +probes", "+test=reset_pix +probes",
-            "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist +probes", "+test=random +seed=1 +probes"]
+            "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist,legalize +probes", "+test=random +seed=1 +probes"]
 
 # COUNTER PROBES
 # The same bench with checkers bound into the register bank, the flow
@@ -56,7 +56,8 @@ top = "mugwort_gl_tb"
 files = ["build/eco/src/model/mg_model_pkg.sv", "build/eco/src/tb/mg_tb_pkg.sv", "build/eco/src/tb/mugwort_gl_tb.sv", "build/eco/src/tb/mg_counter_probes.sv"]
 plusargs = ["+test=commit +counter_probes", "+test=reset_fab +counter_probes", "+test=reset_both +counter_probes",
             "+test=reset_pix +counter_probes", "+test=gamut +counter_probes", "+test=workload +counter_probes",
-            "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=16 +counter_probes"]
+            "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=16 +counter_probes",
+            "+test=legalize +counter_probes"]
 
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]
