@@ -317,3 +317,6 @@ include eco/sources.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
+
+# RELEASE 4.1 LAYOUT
+include eco/layout.mk
