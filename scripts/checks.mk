@@ -17,6 +17,11 @@ LAYOUT_ODB ?= $(shell previous=; for stage in $(LAYOUT_STAGES); do \
   [ -z "$$previous" ] || [ ! $$file -ot $$previous ] || break; previous=$$file; done; echo $$previous)
 LAYOUT_SPEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.spef)
 SCAN_CHAINS ?= $(ORFS_RESULTS)/scan_chains.tsv
+# A change that wires spare cells into the logic lists them in a table
+# (instance, cell and the register of a flop), and the checks count them
+# as ordinary cells.
+USED_SPARES ?=
+export USED_SPARES
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -101,7 +106,8 @@ endef
 
 # $(1) netlist, $(2) log
 define reset_run
-$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv +period_ns=$(PIX_PERIOD_NS) > $(2) 2>&1; \
+$(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv +period_ns=$(PIX_PERIOD_NS) \
+  $(if $(USED_SPARES),+used_spares=$(abspath $(USED_SPARES))) > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
   test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 11
 endef
@@ -365,7 +371,7 @@ python3 scripts/spare_list.py --def $(1) --lef $(STDCELL_LEF) --request $(SPARE_
   --mix "$(call spare_setting,SPARE_MIX)" --pool-mix "$(call spare_setting,SPARE_POOL_MIX)" \
   --pool-units "$(call spare_setting,SPARE_POOL_UNITS)" --pool-need "$(call spare_setting,SPARE_POOL_NEED)" \
   --reach "$(call spare_setting,SPARE_REACH)" --tile "$(call spare_setting,SPARE_TILE)" --tie-fanout "$(call spare_setting,SPARE_TIE_FANOUT)" \
-  --list $(2) > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+  $(if $(USED_SPARES),--used $(USED_SPARES)) --list $(2) > $(3) 2>&1; status=$$?; cat $(3); exit $$status
 endef
 
 check-spares:
@@ -374,7 +380,8 @@ check-spares:
 	$(call spare_list,$(CHECK_DEF),$(CHECKS_DIR)/spare_list.tsv,$(SPARES_DIR)/spares.log)
 
 # Module m0x0 taken out of the layout, and one spare output wired to the
-# scan enable's net: each must fail.
+# scan enable's net: each must fail. The wired spare is an unused NAND gate.
+SPARE_WIRED ?= spare_a0_nand2_0
 check-spares-fails:
 	$(layout_def)
 	mkdir -p $(SPARES_DIR)
@@ -382,10 +389,10 @@ check-spares-fails:
 	! cmp -s $(CHECK_DEF) $(SPARES_DIR)/deleted.def
 	! ( $(call spare_list,$(SPARES_DIR)/deleted.def,$(SPARES_DIR)/deleted.tsv,$(SPARES_DIR)/deleted.log) )
 	grep -q '^  module m0x0: cells by type differ from the request' $(SPARES_DIR)/deleted.log
-	sed -E 's/^( *- scan_en \( PIN scan_en \))/\1 ( spare_a0_nand2_0 Y )/' $(CHECK_DEF) > $(SPARES_DIR)/wired.def
+	sed -E 's/^( *- scan_en \( PIN scan_en \))/\1 ( $(SPARE_WIRED) Y )/' $(CHECK_DEF) > $(SPARES_DIR)/wired.def
 	! cmp -s $(CHECK_DEF) $(SPARES_DIR)/wired.def
 	! ( $(call spare_list,$(SPARES_DIR)/wired.def,$(SPARES_DIR)/wired.tsv,$(SPARES_DIR)/wired.log) )
-	grep -q '^  spare_a0_nand2_0 Y is wired to .* pins, not left open' $(SPARES_DIR)/wired.log
+	grep -q '^  $(SPARE_WIRED) Y is wired to .* pins, not left open' $(SPARES_DIR)/wired.log
 	@echo "the spare check rejects the missing module and the wired output, as it must"
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -93,10 +93,10 @@ set spare_flops 0
 set spare_gated 0
 set spares {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} { lappend spares [$inst getName] }
+  if {[is_spare [$inst getName]]} { lappend spares [$inst getName] }
   if {![is_flop [[$inst getMaster] getName]]} continue
   lassign [clock_path $inst] port gates
-  if {[string match spare_* [$inst getName]]} {
+  if {[is_spare [$inst getName]]} {
     incr spare_flops
     if {$gates > 0} { incr spare_gated }
     continue
@@ -119,6 +119,7 @@ if {$all_flops == 0} { error "no flops found" }
 set share [expr {double($all_gated) / $all_flops}]
 say [format "%-10s %8d %8d %7.1f%%" all $all_flops $all_gated [expr {100.0 * $share}]]
 say [format "%-10s %8d %8d   set aside, behind their modules' gates" spare $spare_flops $spare_gated]
+if {[used_spares_found $block] > 0} { say "used spare cells counted as ordinary cells: [dict size $used_spares]" }
 
 # POWER BY WINDOW
 # The SRAM macros are left out, because the limit is on standard cells.

@@ -81,3 +81,35 @@ proc is_port {object} { string match "*dbBTerm*" $object }
 
 # Database names escape brackets. Timing reports and netlists do not.
 proc plain_name {name} { string map {\\ {}} $name }
+
+# SPARE CELLS
+# Spare cells are named spare_*. Those that a change has wired into the
+# logic are listed in the table that USED_SPARES names, by its instance
+# column, and count as ordinary cells. Without the table every spare cell
+# is unused.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set file [open [need_file $::env(USED_SPARES)]]
+  set header [split [gets $file] \t]
+  set column [lsearch -exact $header instance]
+  if {$column < 0} { error "no instance column in $::env(USED_SPARES)" }
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $header]} { error "unreadable line in $::env(USED_SPARES): $line" }
+    set name [lindex $fields $column]
+    if {![string match spare_* $name]} { error "$name in $::env(USED_SPARES) is not a spare cell" }
+    dict set used_spares $name 1
+  }
+  close $file
+}
+
+proc is_spare {name} { expr {[string match spare_* $name] && ![dict exists $::used_spares $name]} }
+
+# Every listed cell must be in the layout. Returns how many there are.
+proc used_spares_found {block} {
+  foreach name [dict keys $::used_spares] {
+    if {[$block findInst $name] eq "NULL"} { error "used spare cell $name is not in the layout" }
+  }
+  return [dict size $::used_spares]
+}

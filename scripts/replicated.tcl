@@ -105,7 +105,7 @@ set groups {}
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[is_spare [$inst getName]]} {
     incr spare_flops
     continue
   }
@@ -182,7 +182,7 @@ dict for {key copies} $groups {
 set singles {}
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]] || [dict exists $grouped $inst]} continue
-  if {[string match spare_* [$inst getName]]} continue
+  if {[is_spare [$inst getName]]} continue
   set net [[$inst findITerm Q] getNet]
   lappend singles [list [plain_name [$inst getName]] [direct_fanout $net] [loads $net]]
 }
@@ -196,6 +196,7 @@ foreach row [lrange [lsort -integer -decreasing -index 2 $singles] 0 9] {
 # Each of the ten advance copies must drive loads of its own unit only.
 say ""
 say "spare flops set aside: $spare_flops"
+if {[used_spares_found $block] > 0} { say "used spare cells counted as ordinary cells: [dict size $used_spares]" }
 set pass [expr {$advance_copies == 10}]
 if {!$pass} { incr failures }
 say "advance copies found: $advance_copies of 10 [expr {$pass ? "PASS" : "FAIL"}]"

@@ -86,12 +86,14 @@ close $table
 
 # FLOPS OUTSIDE THE CHAINS
 # Only the spare flops (flow/spares.tcl) may stay out of the chains, and
-# they are counted as a class of their own.
+# they are counted as a class of their own. A used spare flop is an
+# ordinary flop.
+set used [used_spares_found $block]
 set spares 0
 set unchained {}
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]]} continue
-  set spare [string match spare_* [$inst getName]]
+  set spare [is_spare [$inst getName]]
   if {$spare && [dict exists $in_chain [$inst getName]]} { error "spare flop [$inst getName] is in a chain" }
   if {$spare} {
     incr spares
@@ -103,3 +105,4 @@ if {[llength $unchained]} {
   error "[llength $unchained] flops are in no chain, [lindex $unchained 0] among them"
 }
 puts "scan flops: [dict size $in_chain] in 8 chains, $spares spare flops set aside in no chain"
+if {$used > 0} { puts "used spare cells counted as ordinary cells: $used" }

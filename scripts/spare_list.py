@@ -109,6 +109,22 @@ def read_request(path):
     return modules
 
 
+def read_used(path):
+    used = {}
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if "instance" not in header:
+            sys.exit(f"spare_list: no instance column in {path}")
+        for line in file:
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"spare_list: unreadable line in {path}: {line.strip()}")
+            used[fields[header.index("instance")]] = dict(zip(header, fields))
+    return used
+
+
 def parse_mix(text):
     words = text.split()
     if len(words) % 2:
@@ -128,12 +144,14 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--tile", type=float, required=True, help="how far a cell may stray from its module's place")
     parser.add_argument("--tie-fanout", type=int, required=True)
+    parser.add_argument("--used", help="the spare cells that a change wired into the logic")
     parser.add_argument("--list", required=True, help="the table to write")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
     units, components, nets = read_def(args.def_file)
     request = read_request(args.request)
+    used = read_used(args.used) if args.used else {}
     base_mix = parse_mix(args.mix)
     pool_mix = parse_mix(args.pool_mix)
     pool_units = args.pool_units.split()
@@ -226,6 +244,15 @@ def main():
         modules[tile][kind].append(name)
     modules = {tile: dict(kinds) for tile, kinds in modules.items()}
 
+    # USED CELLS
+    # A used cell is wired into the logic and judged no further. Its module
+    # keeps the rest: a tie may lose its loads, and the gate and first flop
+    # of a module may part.
+    for name in used:
+        if name not in components or not SPARE_NAME.match(name):
+            failures.append(f"used spare {name} is not a spare cell of the layout")
+    used_tiles = {SPARE_NAME.match(name).group(1) for name in used if SPARE_NAME.match(name)}
+
     # COUNTS AGAINST THE REQUEST AND THE MIXES
     for tile in sorted(set(request) | set(modules)):
         counts = Counter({kind: len(names) for kind, names in modules.get(tile, {}).items()})
@@ -264,6 +291,8 @@ def main():
         own = {name for names in kinds.values() for name in names}
         for kind, names in kinds.items():
             for name in names:
+                if name in used:
+                    continue
                 master = components[name][0]
                 for pin, mterm in lef[master]["pins"].items():
                     if mterm["use"] in ("POWER", "GROUND"):
@@ -276,17 +305,20 @@ def main():
                         if kind == "tie":
                             bad = [item for item in others if item[0] not in own or item[0] == "PIN"]
                             fanout_worst = max(fanout_worst, len(others))
-                            if not others or bad or len(others) > args.tie_fanout:
+                            if (not others and tile not in used_tiles) or bad or len(others) > args.tie_fanout:
                                 failures.append(f"{name} {pin} drives {len(others)} pins, {len(bad)} of them outside its module")
                         elif kind.endswith("gate"):
-                            flops = sorted(item[0] for item in sinks(name, pin))
+                            clocked = [item for item in sinks(name, pin) if item[0] not in used]
+                            flops = sorted(item[0] for item in clocked)
                             wanted = sorted(kinds.get(f"{clock}flop", []))
                             if name == clock_gate.get(clock):
                                 wanted = sorted(wanted + module_gates[clock])
-                            if flops != wanted or any(item[1] != "CLK" for item in sinks(name, pin)):
+                            wanted = [item for item in wanted if item not in used]
+                            if flops != wanted or any(item[1] != "CLK" for item in clocked):
                                 failures.append(f"{name} {pin} clocks {len(flops)} pins, not the {len(wanted)} that its module and clock ask")
                         elif kind.endswith("flop") and index == 0:
-                            if others != [(f"spare_{tile}_{clock}gate_0", "GATE")]:
+                            gate = f"spare_{tile}_{clock}gate_0"
+                            if others != [(gate, "GATE")] and not (gate in used and not others):
                                 failures.append(f"{name} {pin} drives {others}, not its gate's enable alone")
                         elif others:
                             failures.append(f"{name} {pin} is wired to {len(others)} pins, not left open")
@@ -296,6 +328,11 @@ def main():
                         wanted = ("PIN", f"clk_{clock}") if name == clock_gate.get(clock) else (clock_gate.get(clock), "GCLK")
                         if found != wanted:
                             failures.append(f"{name} CLK comes from {found}, not {wanted[0]} {wanted[1]}")
+                    elif kind.endswith("gate") and pin == "GATE" and f"spare_{tile}_{clock}flop_0" in used:
+                        net_name = net_of.get((name, pin))
+                        found = None if net_name is None else driver(net_name)
+                        if found is None or found[0] not in kinds.get("tie", []):
+                            failures.append(f"{name} GATE comes from {found}, not from a tie cell of its module once its first flop is used")
                     elif kind.endswith("gate") and pin == "GATE":
                         if found != (f"spare_{tile}_{clock}flop_0", "Q"):
                             failures.append(f"{name} GATE comes from {found}, not its first flop")
@@ -357,6 +394,19 @@ def main():
     if beyond:
         failures.append(f"{len(beyond)} standard cells lie beyond {args.reach:g} um of every module, {beyond[0]} among them")
 
+    # The reach that the unused cells leave is stated, not judged.
+    left_places = {}
+    for tile, kinds in modules.items():
+        points = [centre(name) for names in kinds.values() for name in names if name not in used]
+        if tile.startswith("clock") or not points:
+            continue
+        left_places[tile] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    worst_left = (0.0, None)
+    for name, (x, y) in cells:
+        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in left_places.values()), default=float("inf"))
+        if nearest > worst_left[0]:
+            worst_left = (nearest, name)
+
     def nearest_unit(point):
         best = ("-", 0)
         for unit, points in registers.items():
@@ -386,7 +436,8 @@ def main():
     # TABLE
     kinds_seen = sorted({kind for kinds in modules.values() for kind in kinds})
     with open(args.list, "w") as table:
-        table.write("module\tregion\tx_um\ty_um\tnearest_unit\tpool\t" + "\t".join(kinds_seen) + "\n")
+        table.write("module\tregion\tx_um\ty_um\tnearest_unit\tpool\t" + "\t".join(kinds_seen)
+                    + ("\tused" if args.used else "") + "\n")
         for tile in sorted(modules, key=lambda item: (item[0], [int(n) for n in re.findall(r"[0-9]+", item)])):
             if tile.startswith("clock"):
                 names = [name for names in modules[tile].values() for name in names]
@@ -399,7 +450,10 @@ def main():
                 region = ZONES[tile[0]] if tile[0] in "abc" else f"tile {tile}"
             table.write(f"{tile}\t{region}\t{x / units:.1f}\t{y / units:.1f}\t{unit}\t"
                         f"{request.get(tile, {}).get('pool') or '-'}\t"
-                        + "\t".join(str(len(modules[tile].get(kind, []))) for kind in kinds_seen) + "\n")
+                        + "\t".join(str(sum(1 for name in modules[tile].get(kind, []) if name not in used))
+                                    for kind in kinds_seen)
+                        + (f"\t{sum(1 for names in modules[tile].values() for name in names if name in used)}"
+                           if args.used else "") + "\n")
 
     # SUMMARY
     all_spares = [name for kinds in modules.values() for names in kinds.values() for name in names]
@@ -419,6 +473,18 @@ def main():
           f"{pool['flops']} flops, {pool['fab']} on clk_fab, {pool['cells']} cells (at least {need_flops}, {need_fabric}, {need_cells})")
     print(f"farthest standard cell {worst[0] / units:.1f} um from a module ({worst[1]}), reach {args.reach:g} um")
     print(f"widest tie fanout {fanout_worst} (limit {args.tie_fanout})")
+    if args.used:
+        by_kind = Counter(SPARE_NAME.match(name).group(2) for name in used if SPARE_NAME.match(name))
+        print(f"used spare cells {len(used)}" + (": " + ", ".join(f"{count} {kind}" for kind, count in sorted(by_kind.items()))
+                                                 if used else ""))
+        for name in sorted(used):
+            print(f"  used {name} {used[name].get('register', '-')}")
+        left = [name for name in all_spares if name not in used]
+        print(f"spare cells left {len(left)}, flops on clk_pix "
+              f"{sum(1 for name in left if SPARE_NAME.match(name).group(2) == 'pixflop')}, "
+              f"on clk_fab {sum(1 for name in left if SPARE_NAME.match(name).group(2) == 'fabflop')}")
+        print(f"farthest standard cell {worst_left[0] / units:.1f} um from the unused spares ({worst_left[1]}), "
+              f"stated, not judged")
     for line in failures[:20]:
         print(f"  {line}")
     if len(failures) > 20:

@@ -140,19 +140,63 @@ module reset_x_tb;
     return 1'b0;
   endfunction
 
+  // USED SPARE FLOPS
+  // A change that wires spare flops into the logic lists them in a table
+  // (+used_spares=FILE, columns instance, cell and register). Each is judged
+  // as the register it holds, so that a staged bit may be unknown at the
+  // assertion like the rest of the staged set.
+  string used_register [string];
+  bit used_read = 1'b0;
+  int used_flops = 0;
+
+  function automatic void read_used_spares();
+    string path;
+    string line;
+    string spare_name;
+    string cell_name;
+    string register_name;
+    int file;
+    used_read = 1'b1;
+    if (!$value$plusargs("used_spares=%s", path)) return;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot read %s", path);
+    void'($fgets(line, file));
+    if ($sscanf(line, "%s %s %s", spare_name, cell_name, register_name) != 3 || spare_name != "instance" || register_name != "register")
+      $fatal(1, "%s has no instance, cell and register columns", path);
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", spare_name) != 1) continue;
+      if ($sscanf(line, "%s %s %s", spare_name, cell_name, register_name) != 3) $fatal(1, "unreadable line in %s: %s", path, line);
+      if (register_name != "-") used_register[spare_name] = register_name;
+    end
+    $fclose(file);
+  endfunction
+
+  // The instance of a spare flop, less the watch bound into it.
+  function automatic string used_name(input string name);
+    string watch;
+    watch = ".u_reset_watch";
+    if (!used_read) read_used_spares();
+    if (name.len() > watch.len() && name.substr(name.len() - watch.len(), name.len() - 1) == watch)
+      name = name.substr(0, name.len() - watch.len() - 1);
+    if (used_register.exists(name)) return used_register[name];
+    return "";
+  endfunction
+
   function automatic bit spare(input string name);
-    return name.len() > 6 && name.substr(0, 5) == "spare_";
+    return name.len() > 6 && name.substr(0, 5) == "spare_" && used_name(name) == "";
   endfunction
 
   function automatic void flop_seen(input string path);
     if (spare(flop_name(path))) spare_flops++;
     else flops++;
+    if (used_name(flop_name(path)) != "") used_flops++;
   endfunction
 
   function automatic void flop_at_assertion(input string path, input logic q);
     string name;
     if (q === 1'b0 || q === 1'b1) return;
     name = flop_name(path);
+    if (used_name(name) != "") name = used_name(name);
     if (spare(name)) begin
       spare_unknown++;
       if (spare_unknown <= LISTED) $display("RESET spare flop %s unknown at the assertion", name);
@@ -165,14 +209,17 @@ module reset_x_tb;
   endfunction
 
   function automatic void flop_after_watch(input string path, input logic q);
+    string name;
     if (q === 1'b0 || q === 1'b1) return;
-    if (spare(flop_name(path))) begin
+    name = flop_name(path);
+    if (spare(name)) begin
       spare_unknown++;
-      if (spare_unknown <= LISTED) $display("RESET spare flop %s unknown after the resets", flop_name(path));
+      if (spare_unknown <= LISTED) $display("RESET spare flop %s unknown after the resets", name);
       return;
     end
+    if (used_name(name) != "") name = used_name(name);
     unknown_after++;
-    if (unknown_after <= LISTED) $display("RESET flop %s unknown after the resets", flop_name(path));
+    if (unknown_after <= LISTED) $display("RESET flop %s unknown after the resets", name);
   endfunction
 
   // RESETS
@@ -263,6 +310,7 @@ module reset_x_tb;
       failures++;
       $display("RESET flops after the resets: %0d of %0d unknown FAIL", unknown_after, flops);
     end
+    if (used_flops > 0) $display("RESET used spare flops judged as their registers: %0d", used_flops);
     if (spare_unknown == 0) begin
       $display("RESET spare flops: %0d set aside, all known at the assertion and after the resets PASS", spare_flops);
     end else begin
