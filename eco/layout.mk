@@ -107,7 +107,7 @@ check-eco-layers-fails:
 # one runs, and any failure fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_compact_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
-ECO_SIGNOFF_SCRIPTS ?= check-eco-layers eco-checks eco-check-handoff-spef
+ECO_SIGNOFF_SCRIPTS ?= eco-checks eco-check-handoff-spef
 
 .PHONY: eco-signoff
 eco-signoff: eco-final eco-handoff
@@ -115,3 +115,104 @@ eco-signoff: eco-final eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=$$?; \
 	for target in $(ECO_SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
+
+# CONSTRAINTS OF RELEASE 4.1
+# Each mode's constraints followed by the change's own, for the checks and
+# the hand-off views.
+RELEASE41_CONSTRAINTS := build/eco/constraints
+RELEASE41_SDC := $(foreach mode,func shift,$(RELEASE41_CONSTRAINTS)/$(TOP)_$(mode).sdc)
+
+$(RELEASE41_SDC): $(RELEASE41_CONSTRAINTS)/%: constraints/% $(ECO_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# PROJECT CHECKS ON RELEASE 4.1
+# The checks of scripts/checks.mk and scripts/seams.mk run in a make of
+# their own on the changed layout, with the patched design file, the
+# constraints above and the used spare cells counted as ordinary cells.
+# Placement, the clock tree and the route are release 4.0's, so utilization
+# lists release 4.0's stages with the changed final database. The channel
+# mouths, read from the placed DEF and the global route, are release 4.0's
+# and are not checked again.
+ECO_DESIGN_FILE := eco/design.json
+ECO_CHECK_NAMES := $(filter-out check-mouths,$(CHECKS))
+RELEASE41_USED = $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(ECO_SPARES))
+RELEASE41_SPARE_WIRED = $(firstword $(filter-out $(RELEASE41_USED),$(foreach tile,a0 a1 a2,$(foreach k,0 1 2 3,spare_$(tile)_nand2_$(k)))))
+
+RELEASE41_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_FILE=$(ECO_DESIGN_FILE) \
+  LAYOUT_ODB=$(RELEASE41_RESULTS)/6_final.odb LAYOUT_SPEF=$(RELEASE41_RESULTS)/6_final.spef \
+  LAYOUT_DEF=$(RELEASE41_RESULTS)/6_final.def LAYOUT_GDS=$(RELEASE41_RESULTS)/6_final.gds \
+  SCAN_CHAINS=$(RELEASE41_RESULTS)/scan_chains.tsv SPARE_REQUEST=$(RELEASE41_RESULTS)/spares.tsv \
+  USED_SPARES=$(ECO_SPARES) SPARE_WIRED=$(RELEASE41_SPARE_WIRED) \
+  SDC_FUNC=$(word 1,$(RELEASE41_SDC)) SDC_SHIFT=$(word 2,$(RELEASE41_SDC)) \
+  UTILIZATION_ODBS='$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(RELEASE40_RESULTS)/$(stage).odb) $(RELEASE41_RESULTS)/6_final.odb' \
+  STARTING_ODB=$(RELEASE40_RESULTS)/2_floorplan.odb PLACED_ODB=$(RELEASE40_RESULTS)/3_place.odb \
+  SEAM_GDS=$(RELEASE41_GDS) SEAM_DEF=$(RELEASE41_DEF) SEAMS_DIR=$(ECO_CHECKS_DIR)/seams \
+  CURRENT_SIGNOFF=$(ECO_SIGNOFF_OUT) CURRENT_DEF=$(RELEASE41_DEF)
+
+# No result of the change is a prerequisite, so that a check never starts
+# the ECO or release 4.0's flow. A missing input fails the check instead.
+RELEASE41_CHECK_INPUTS = $(addprefix $(RELEASE41_RESULTS)/,6_final.odb 6_final.spef 6_final.def 6_final.gds scan_chains.tsv spares.tsv) \
+  $(RELEASE41_DEF) $(RELEASE41_GDS) $(RELEASE40_GDS) $(ECO_DESIGN_FILE) $(ECO_SPARES) \
+  $(foreach stage,2_floorplan 3_place,$(RELEASE40_RESULTS)/$(stage).odb)
+
+define release41_inputs
+@missing=; for file in $(RELEASE41_CHECK_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+  [ -z "$$missing" ] || { echo "release 4.1 inputs missing (make eco-final):$$missing"; exit 1; }
+endef
+
+# $(1) targets, each in a make of its own
+define release41_checks
+status=0; for target in $(1); do \
+  echo "== $$target"; $(MAKE) --no-print-directory $$target $(RELEASE41_CHECK_VARS) || { status=1; echo "== $$target FAIL"; }; \
+done; exit $$status
+endef
+
+ECO_CHECK_TARGETS := $(addprefix eco-,$(ECO_CHECK_NAMES) $(addsuffix -fails,$(ECO_CHECK_NAMES)))
+.PHONY: eco-checks eco-checks-fail $(ECO_CHECK_TARGETS)
+
+eco-checks: $(RELEASE41_SDC)
+	$(release41_inputs)
+	$(call release41_checks,check-eco-layers $(ECO_CHECK_NAMES))
+
+eco-checks-fail: $(RELEASE41_SDC)
+	$(release41_inputs)
+	$(call release41_checks,check-eco-layers-fails $(addsuffix -fails,$(ECO_CHECK_NAMES)))
+
+$(ECO_CHECK_TARGETS): $(RELEASE41_SDC)
+	$(release41_inputs)
+	$(MAKE) --no-print-directory $(@:eco-%=%) $(RELEASE41_CHECK_VARS)
+
+# HAND-OFF VIEWS OF RELEASE 4.1
+# Built as release 4.0's are (flow/handoff.mk), from the changed results
+# folder and GDS, with each mode's constraints from above. The LEF must
+# equal release 4.0's, since the change moves no pin, outline or blockage.
+RELEASE41_HANDOFF := build/eco/handoff
+RELEASE41_HANDOFF_WORK := build/eco/handoff_checks
+RELEASE41_HANDOFF_VARS = HANDOFF_FROM=$(RELEASE41_RESULTS) HANDOFF_GDS=$(RELEASE41_GDS) HANDOFF_DIR=$(RELEASE41_HANDOFF) \
+  HANDOFF_WORK=$(RELEASE41_HANDOFF_WORK) CLOCKS_ROUTED=$(RELEASE41_HANDOFF_WORK)/clocks_routed.txt \
+  REFERENCE_LEF=$(RELEASE40_HANDOFF)/$(TOP).lef SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+  SDC_FUNC=$(word 1,$(RELEASE41_SDC)) SDC_SHIFT=$(word 2,$(RELEASE41_SDC))
+
+.PHONY: eco-handoff eco-handoff-fails eco-handoff-table eco-check-handoff-spef
+eco-handoff: $(RELEASE41_DEF) $(RELEASE41_GDS) $(RELEASE41_SDC) $(RELEASE40_HANDOFF)/$(TOP).lef
+	$(MAKE) --no-print-directory handoff $(RELEASE41_HANDOFF_VARS)
+
+eco-handoff-fails eco-handoff-table eco-check-handoff-spef: eco-%: $(RELEASE41_DEF) $(RELEASE41_GDS) $(RELEASE41_SDC)
+	$(MAKE) --no-print-directory $* $(RELEASE41_HANDOFF_VARS)
+
+# The hand-off SDC of each mode and its slacks are read from the
+# constraints above, not from the project's own. These explicit rules take
+# precedence over the pattern rules of flow/handoff.mk.
+$(RELEASE41_HANDOFF)/$(TOP)_func.sdc $(RELEASE41_HANDOFF)/$(TOP)_shift.sdc: $(RELEASE41_SDC) $(ROUTED) $(HANDOFF_SPEF) \
+    flow/write_sdc.tcl flow/read_routed.tcl
+	mkdir -p $(@D)
+	$(TIMER_SESSION) SDC=$(RELEASE41_CONSTRAINTS)/$(@F) HANDOFF_SDC=$@ $(TIMER_RUN) flow/write_sdc.tcl \
+	  > $(@D)/$(patsubst $(TOP)_%.sdc,%,$(@F))_sdc.log 2>&1 || { tail -5 $(@D)/$(patsubst $(TOP)_%.sdc,%,$(@F))_sdc.log; exit 1; }
+	grep -E '^clk_(pix|fab): ' $(@D)/$(patsubst $(TOP)_%.sdc,%,$(@F))_sdc.log
+
+$(RELEASE41_HANDOFF_WORK)/func_project.tsv $(RELEASE41_HANDOFF_WORK)/shift_project.tsv: $(RELEASE41_SDC) $(ROUTED) $(HANDOFF_SPEF) \
+    scripts/sdc_slacks.tcl flow/read_routed.tcl
+	mkdir -p $(@D)
+	$(TIMER_SESSION) SDC=$(RELEASE41_CONSTRAINTS)/$(TOP)_$(patsubst %_project.tsv,%,$(@F)).sdc SLACKS=$@ $(TIMER_RUN) scripts/sdc_slacks.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
