@@ -604,6 +604,7 @@ utilization and TopMetal2    a TopMetal2 strap in the DEF                     re
 SRAM seams                   two SRAMs back to back 0.5 um apart              rejected
 supply current density       a Metal1 rail segment raised to 1 mA             rejected
 release 3.0 sources          one byte of the ID in the RTL, and in the table  rejected
+changed layers (4.1)         the changed GDS with a NAND gate moved a site    rejected
 ===========================  ===============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build of
@@ -638,6 +639,62 @@ layout. Two of its allowances are now the checks' own: ``u_flow.snap_clip``
 is in the reset bench's groups without reset, and the output unit's
 advance copy may reach the flow unit (``ADVANCE_REACH``), because the clip
 flags are decoded from it and counted there.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's routed layout with spare cells wired into the
+logic in the metal and via layers (``eco/layout.mk``). ``make eco-checks``
+runs the checks above on its final database in ``build/eco/flow``, each in
+a make of its own, with the patched design file (``eco/design.json``),
+each mode's constraints followed by the change's own, and the results in
+``build/eco/checks``. Every check runs, and any failure fails the target.
+``make eco-checks-fail`` runs the failing twins on the same inputs.
+Utilization lists release 4.0's floorplan, placement, clock tree and route
+with the changed final database. The channel mouths are left out, since
+placement and the global route are release 4.0's. The current density
+check reads the ``ir`` folder of release 4.1's sign-off run
+(``build/signoff/eco``), so it fails until ``make eco-signoff`` has run.
+
+The spare cells that the change uses are listed in
+``eco/spares_used.tsv``, with a header line and the columns ``instance``,
+``cell`` and ``register``. The register is the one a used flop holds, as
+the reference synthesis names it, and ``-`` for other cells. A listed cell
+counts as an ordinary cell in every check:
+
+* the scan check wants a used flop in a chain and an unused one in none,
+* the reset bench judges a used flop as its register, so a staged bit may
+  be unknown at the reset's assertion, like the rest of the staged set,
+* the power and replication checks count used flops with the others,
+* the spare check judges only the unused cells. A tie may lose its loads,
+  and once a module's gate is used its first flop's output may be open.
+  Once the first flop is used, the gate's enable must come from a tie of
+  its module, so that the gate stays shut. The list for the next change
+  gives each module's cells left by type and a ``used`` column. The
+  reach of the cells left is stated and not judged.
+
+A listed name that is not a spare cell of the layout stops every check.
+
+Changed layers
+~~~~~~~~~~~~~~
+
+``make check-eco-layers`` compares the final GDS of release 4.1 with
+release 4.0's, layer by layer, for the mask order. Each layer/datatype of
+either file is flattened into a hierarchical region and the two are
+XORed. Any area left is a difference. Texts are compared by string and
+place. Every layer is listed with its name from the kit's layer table
+(``sg13g2.lyp``), its shape counts and the XOR's shapes and area, in
+``build/eco/checks/layers.txt``. Only the routing stack may differ,
+Metal1 to TopMetal2 with Via1 to TopVia2, every datatype. A difference on
+any other layer fails, on the base layers (wells, implants, Activ,
+GatPoly, Cont and the others below Metal1) as well as on markers such as
+the placement boundary. The comparison took 98 s for 34 layers on
+release 4.0's final GDS.
+
+The bad input is a copy of the changed GDS with one NAND gate moved a site
+(0.48 um) east. Activ, GatPoly, Cont and pSD differ and the check fails.
+The NWell of the row hides the move, since the wells merge. A Metal2 box
+added to the top cell was listed as a difference on Metal2 and passed.
 
 Not covered
 -----------
