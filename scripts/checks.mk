@@ -18,9 +18,11 @@ LAYOUT_ODB ?= $(shell previous=; for stage in $(LAYOUT_STAGES); do \
 LAYOUT_SPEF ?= $(if $(filter %/6_final.odb,$(LAYOUT_ODB)),$(ORFS_RESULTS)/6_final.spef)
 SCAN_CHAINS ?= $(ORFS_RESULTS)/scan_chains.tsv
 # A change that wires spare cells into the logic lists them in a table
-# (instance, cell and the register of a flop), and the checks count them
-# as ordinary cells.
+# with a spare column, and the checks count them as ordinary cells. The
+# reset bench reads the register of the patched RTL that each used flop
+# holds from a table of its own (columns spare and register).
 USED_SPARES ?=
+USED_REGISTERS ?=
 export USED_SPARES
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -107,7 +109,7 @@ endef
 # $(1) netlist, $(2) log
 define reset_run
 $(call sim_run,reset_x_tb) $(SIM_MODELS) $(1) $(CHECK_TESTS)/scan/reset_x_tb.sv +period_ns=$(PIX_PERIOD_NS) \
-  $(if $(USED_SPARES),+used_spares=$(abspath $(USED_SPARES))) > $(2) 2>&1; \
+  $(if $(USED_REGISTERS),+used_registers=$(abspath $(USED_REGISTERS))) > $(2) 2>&1; \
   status=$$?; grep '^RESET' $(2) || tail -5 $(2); \
   test $$status -eq 0 && test $$(grep -c '^RESET .* PASS$$' $(2)) -eq 11
 endef

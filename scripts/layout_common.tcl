@@ -84,15 +84,15 @@ proc plain_name {name} { string map {\\ {}} $name }
 
 # SPARE CELLS
 # Spare cells are named spare_*. Those that a change has wired into the
-# logic are listed in the table that USED_SPARES names, by its instance
+# logic are listed in the table that USED_SPARES names, by its spare
 # column, and count as ordinary cells. Without the table every spare cell
 # is unused.
 set used_spares {}
 if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
   set file [open [need_file $::env(USED_SPARES)]]
   set header [split [gets $file] \t]
-  set column [lsearch -exact $header instance]
-  if {$column < 0} { error "no instance column in $::env(USED_SPARES)" }
+  set column [lsearch -exact $header spare]
+  if {$column < 0} { error "no spare column in $::env(USED_SPARES)" }
   while {[gets $file line] >= 0} {
     if {[string trim $line] eq ""} continue
     set fields [split $line \t]

@@ -113,15 +113,15 @@ def read_used(path):
     used = {}
     with open(path) as file:
         header = file.readline().rstrip("\n").split("\t")
-        if "instance" not in header:
-            sys.exit(f"spare_list: no instance column in {path}")
+        if "spare" not in header:
+            sys.exit(f"spare_list: no spare column in {path}")
         for line in file:
             if not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(header):
                 sys.exit(f"spare_list: unreadable line in {path}: {line.strip()}")
-            used[fields[header.index("instance")]] = dict(zip(header, fields))
+            used.setdefault(fields[header.index("spare")], []).append(dict(zip(header, fields)))
     return used
 
 
@@ -478,7 +478,7 @@ def main():
         print(f"used spare cells {len(used)}" + (": " + ", ".join(f"{count} {kind}" for kind, count in sorted(by_kind.items()))
                                                  if used else ""))
         for name in sorted(used):
-            print(f"  used {name} {used[name].get('register', '-')}")
+            print(f"  used {name}: " + "; ".join(row.get("function", "-") or "-" for row in used[name]))
         left = [name for name in all_spares if name not in used]
         print(f"spare cells left {len(left)}, flops on clk_pix "
               f"{sum(1 for name in left if SPARE_NAME.match(name).group(2) == 'pixflop')}, "

@@ -141,32 +141,31 @@ module reset_x_tb;
   endfunction
 
   // USED SPARE FLOPS
-  // A change that wires spare flops into the logic lists them in a table
-  // (+used_spares=FILE, columns instance, cell and register). Each is judged
-  // as the register it holds, so that a staged bit may be unknown at the
+  // A change that wires spare flops into the logic lists the register each
+  // one holds (+used_registers=FILE, columns spare and register). Each is
+  // judged as that register, so that a staged bit may be unknown at the
   // assertion like the rest of the staged set.
   string used_register [string];
   bit used_read = 1'b0;
   int used_flops = 0;
 
-  function automatic void read_used_spares();
+  function automatic void read_used_registers();
     string path;
     string line;
     string spare_name;
-    string cell_name;
     string register_name;
     int file;
     used_read = 1'b1;
-    if (!$value$plusargs("used_spares=%s", path)) return;
+    if (!$value$plusargs("used_registers=%s", path)) return;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot read %s", path);
     void'($fgets(line, file));
-    if ($sscanf(line, "%s %s %s", spare_name, cell_name, register_name) != 3 || spare_name != "instance" || register_name != "register")
-      $fatal(1, "%s has no instance, cell and register columns", path);
+    if ($sscanf(line, "%s %s", spare_name, register_name) != 2 || spare_name != "spare" || register_name != "register")
+      $fatal(1, "%s has no spare and register columns", path);
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "%s", spare_name) != 1) continue;
-      if ($sscanf(line, "%s %s %s", spare_name, cell_name, register_name) != 3) $fatal(1, "unreadable line in %s: %s", path, line);
-      if (register_name != "-") used_register[spare_name] = register_name;
+      if ($sscanf(line, "%s %s", spare_name, register_name) != 2) $fatal(1, "unreadable line in %s: %s", path, line);
+      used_register[spare_name] = register_name;
     end
     $fclose(file);
   endfunction
@@ -175,7 +174,7 @@ module reset_x_tb;
   function automatic string used_name(input string name);
     string watch;
     watch = ".u_reset_watch";
-    if (!used_read) read_used_spares();
+    if (!used_read) read_used_registers();
     if (name.len() > watch.len() && name.substr(name.len() - watch.len(), name.len() - 1) == watch)
       name = name.substr(0, name.len() - watch.len() - 1);
     if (used_register.exists(name)) return used_register[name];
