@@ -24,31 +24,38 @@ RELEASE41_RESULTS = $(CURDIR)/$(RELEASE41_FLOW)/results/ihp-sg13g2/$(TOP)/base
 RELEASE41_STAGE := $(RELEASE41_FLOW)/legalize
 RELEASE41_SDC_FUNC := constraints/$(TOP)_func.sdc
 ECO_SDC := constraints/$(TOP)_legalize.sdc
-ECO_SPARES := eco/spares_used.tsv
 RELEASE41_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RELEASE41_FLOW) \
   NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(RELEASE40_RESULTS)/1_2_yosys.v $(ORFS_TOOL_ARGS)
 
+# The ECO times the slow corner with the Liberty of the layout stages
+# (flow/config.mk) and writes the table of the spare cells that it uses.
+RELEASE41_ECO_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 RELEASE41_ECO_ENV = ECO_START_ODB=$(RELEASE40_ODB) ECO_OUT_ODB=$(CURDIR)/$(RELEASE41_STAGE)/legalize.odb \
   ECO_REPORT=$(CURDIR)/$(RELEASE41_STAGE)/legalize.rpt ECO_DIR=$(CURDIR)/$(RELEASE41_STAGE) \
-  SDC_FUNC_FILE=$(CURDIR)/$(RELEASE41_SDC_FUNC) ECO_SDC_FILE=$(CURDIR)/$(ECO_SDC) ECO_SPARE_LIST=$(CURDIR)/$(ECO_SPARES) \
+  ECO_DRC_REPORT=$(CURDIR)/$(RELEASE41_STAGE)/legalize_drc.rpt ECO_LIBERTY="$(RELEASE41_ECO_LIBERTY)" \
+  SDC_FUNC_FILE=$(CURDIR)/$(RELEASE41_SDC_FUNC) ECO_SDC_FILE=$(CURDIR)/$(ECO_SDC) \
+  ECO_SPARE_LIST=$(CURDIR)/$(RELEASE41_STAGE)/spares_used.tsv \
   SCAN_CHAINS_IN=$(RELEASE40_CHAINS) SCAN_CHAINS_OUT=$(CURDIR)/$(RELEASE41_STAGE)/scan_chains.tsv \
-  FLOW_SCRIPTS=$(CURDIR)/flow LIBERTY_SLOW="$(VIEW_SLOW_LIBS)" LIBERTY_FAST="$(VIEW_FAST_LIBS)"
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(CURDIR)/flow/fastroute.tcl FLOW_SCRIPTS=$(CURDIR)/flow \
+  $(LEGALIZE_TOOL_ENV)
 
 .PHONY: eco-layout eco-final
 eco-layout: $(RELEASE41_RESULTS)/6_1_fill.odb
 
 # The final report reads the functional constraints with the change's own.
 $(RELEASE41_RESULTS)/6_1_fill.odb: $(RELEASE40_ODB) $(RELEASE40_DEF) $(RELEASE40_CHAINS) eco/legalize.tcl \
-    $(ECO_SDC) $(ECO_SPARES) $(RELEASE41_SDC_FUNC)
+    $(ECO_SDC) $(RELEASE41_SDC_FUNC) $(LEGALIZE_TOOL_FILES)
 	rm -rf $(RELEASE41_STAGE) $(RELEASE41_RESULTS)
 	mkdir -p $(RELEASE41_STAGE) $(RELEASE41_RESULTS)
 	$(RELEASE41_ECO_ENV) $(PNR_RUN) eco/legalize.tcl > $(RELEASE41_STAGE)/legalize.log 2>&1 \
 	  || { tail -20 $(RELEASE41_STAGE)/legalize.log; exit 1; }
 	test -s $(RELEASE41_STAGE)/legalize.odb || { echo "no database from eco/legalize.tcl"; exit 1; }
 	test -s $(RELEASE41_STAGE)/scan_chains.tsv || { echo "no scan chains from eco/legalize.tcl"; exit 1; }
+	test -s $(RELEASE41_STAGE)/spares_used.tsv || { echo "no table of used spare cells from eco/legalize.tcl"; exit 1; }
 	cat $(RELEASE41_STAGE)/legalize.rpt
-	cp $(RELEASE41_STAGE)/scan_chains.tsv $(RELEASE41_RESULTS)/scan_chains.tsv
+	cp $(RELEASE41_STAGE)/scan_chains.tsv $(RELEASE41_STAGE)/spares_used.tsv $(RELEASE41_RESULTS)/
 	cp $(RELEASE40_RESULTS)/spares.tsv $(RELEASE41_RESULTS)/spares.tsv
 	cat $(RELEASE41_SDC_FUNC) $(ECO_SDC) > $(RELEASE41_RESULTS)/6_1_fill.sdc
 	cp $(RELEASE41_STAGE)/legalize.odb $@
@@ -105,12 +112,11 @@ check-eco-layers-fails:
 # SIGN-OFF OF RELEASE 4.1
 # The sign-off command on the changed layout, then the checks below. Every
 # one runs, and any failure fails the target.
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_compact_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_SIGNOFF_SCRIPTS ?= eco-checks eco-check-handoff-spef
 
 .PHONY: eco-signoff
-eco-signoff: eco-final eco-handoff
+eco-signoff: eco-final eco-handoff $(ECO_SOURCES) $(ECO_NETLIST)
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=$$?; \
 	for target in $(ECO_SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -134,16 +140,17 @@ $(RELEASE41_SDC): $(RELEASE41_CONSTRAINTS)/%: constraints/% $(ECO_SDC)
 # lists release 4.0's stages with the changed final database. The channel
 # mouths, read from the placed DEF and the global route, are release 4.0's
 # and are not checked again.
-ECO_DESIGN_FILE := eco/design.json
 ECO_CHECK_NAMES := $(filter-out check-mouths,$(CHECKS))
-RELEASE41_USED = $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(ECO_SPARES))
+RELEASE41_SPARES_USED = $(RELEASE41_RESULTS)/spares_used.tsv
+RELEASE41_USED = $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(RELEASE41_SPARES_USED) 2> /dev/null)
 RELEASE41_SPARE_WIRED = $(firstword $(filter-out $(RELEASE41_USED),$(foreach tile,a0 a1 a2,$(foreach k,0 1 2 3,spare_$(tile)_nand2_$(k)))))
 
 RELEASE41_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_FILE=$(ECO_DESIGN_FILE) \
   LAYOUT_ODB=$(RELEASE41_RESULTS)/6_final.odb LAYOUT_SPEF=$(RELEASE41_RESULTS)/6_final.spef \
   LAYOUT_DEF=$(RELEASE41_RESULTS)/6_final.def LAYOUT_GDS=$(RELEASE41_RESULTS)/6_final.gds \
   SCAN_CHAINS=$(RELEASE41_RESULTS)/scan_chains.tsv SPARE_REQUEST=$(RELEASE41_RESULTS)/spares.tsv \
-  USED_SPARES=$(ECO_SPARES) SPARE_WIRED=$(RELEASE41_SPARE_WIRED) \
+  USED_SPARES=$(RELEASE41_SPARES_USED) USED_REGISTERS=$(ECO_CHECKS_DIR)/used_registers.tsv \
+  SPARE_WIRED=$(RELEASE41_SPARE_WIRED) \
   SDC_FUNC=$(word 1,$(RELEASE41_SDC)) SDC_SHIFT=$(word 2,$(RELEASE41_SDC)) \
   UTILIZATION_ODBS='$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(RELEASE40_RESULTS)/$(stage).odb) $(RELEASE41_RESULTS)/6_final.odb' \
   STARTING_ODB=$(RELEASE40_RESULTS)/2_floorplan.odb PLACED_ODB=$(RELEASE40_RESULTS)/3_place.odb \
@@ -152,13 +159,26 @@ RELEASE41_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_FILE=$(ECO_DESIGN_FIL
 
 # No result of the change is a prerequisite, so that a check never starts
 # the ECO or release 4.0's flow. A missing input fails the check instead.
-RELEASE41_CHECK_INPUTS = $(addprefix $(RELEASE41_RESULTS)/,6_final.odb 6_final.spef 6_final.def 6_final.gds scan_chains.tsv spares.tsv) \
-  $(RELEASE41_DEF) $(RELEASE41_GDS) $(RELEASE40_GDS) $(ECO_DESIGN_FILE) $(ECO_SPARES) \
+RELEASE41_CHECK_INPUTS = $(addprefix $(RELEASE41_RESULTS)/,6_final.odb 6_final.spef 6_final.def 6_final.gds scan_chains.tsv spares.tsv \
+  spares_used.tsv) $(RELEASE41_DEF) $(RELEASE41_GDS) $(RELEASE40_GDS) $(ECO_DESIGN_FILE) \
   $(foreach stage,2_floorplan 3_place,$(RELEASE40_RESULTS)/$(stage).odb)
+
+# The reset bench judges each used spare flop as the register of the
+# patched RTL that it holds, found by its function in the ECO's table. The
+# staged bits belong to the staged set, which has no asynchronous reset.
+RELEASE41_FLOP_REGISTERS := 'staged KNEE_BYPASS' 'u_regs.g_staged[26].g_register.value[0]' \
+  'staged RECHECK_BYPASS' 'u_regs.g_staged[26].g_register.value[1]' \
+  'active KNEE_BYPASS' u_knee.knee_bypass 'active RECHECK_BYPASS' u_recheck.recheck_bypass
 
 define release41_inputs
 @missing=; for file in $(RELEASE41_CHECK_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
   [ -z "$$missing" ] || { echo "release 4.1 inputs missing (make eco-final):$$missing"; exit 1; }
+mkdir -p $(ECO_CHECKS_DIR)
+python3 -c 'import csv, sys; names = dict(zip(sys.argv[2::2], sys.argv[3::2])); \
+  rows = list(csv.DictReader(open(sys.argv[1]), delimiter="\t")); \
+  print("spare\tregister"); [print(row["spare"] + "\t" + names[row["function"]]) for row in rows if row["function"] in names]' \
+  $(RELEASE41_SPARES_USED) $(RELEASE41_FLOP_REGISTERS) > $(ECO_CHECKS_DIR)/used_registers.tsv
+cat $(ECO_CHECKS_DIR)/used_registers.tsv
 endef
 
 # $(1) targets, each in a make of its own
