@@ -656,15 +656,16 @@ placement and the global route are release 4.0's. The current density
 check reads the ``ir`` folder of release 4.1's sign-off run
 (``build/signoff/eco``), so it fails until ``make eco-signoff`` has run.
 
-The spare cells that the change uses are listed in
-``eco/spares_used.tsv``, with a header line and the columns ``instance``,
-``cell`` and ``register``. The register is the one a used flop holds, as
-the reference synthesis names it, and ``-`` for other cells. A listed cell
-counts as an ordinary cell in every check:
+The ECO writes the table of the spare cells that it uses
+(``spares_used.tsv`` beside the changed databases, columns ``spare``,
+``cell``, ``function`` and ``pins``, a row for each wiring of a cell). A
+listed cell counts as an ordinary cell in every check:
 
 * the scan check wants a used flop in a chain and an unused one in none,
-* the reset bench judges a used flop as its register, so a staged bit may
-  be unknown at the reset's assertion, like the rest of the staged set,
+* the reset bench judges a used flop as the register of the patched RTL
+  that it holds, which ``eco/layout.mk`` finds by its function. The two
+  staged LEGALIZE bits belong to the staged set, so they may be unknown
+  at the reset's assertion, and the two active bits must be known there,
 * the power and replication checks count used flops with the others,
 * the spare check judges only the unused cells. A tie may lose its loads,
   and once a module's gate is used its first flop's output may be open.
