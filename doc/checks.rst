@@ -661,7 +661,13 @@ The ECO writes the table of the spare cells that it uses
 ``cell``, ``function`` and ``pins``, a row for each wiring of a cell). A
 listed cell counts as an ordinary cell in every check:
 
-* the scan check wants a used flop in a chain and an unused one in none,
+* the scan check wants a used flop in a chain and an unused one in none.
+  The change forces the gain registers of the knee and the re-check
+  through their scan multiplexers, so their chain data passes used spare
+  gates, which pass it while ``scan_en`` is high. The trace follows used
+  inverters, NAND and NOR gates as inverters and used buffers and
+  multiplexers as buffers. Other used cells end a path, as ordinary logic
+  does. The shift simulation confirms the polarity,
 * the reset bench judges a used flop as the register of the patched RTL
   that it holds, which ``eco/layout.mk`` finds by its function. The two
   staged LEGALIZE bits belong to the staged set, so they may be unknown

@@ -28,7 +28,19 @@ close $file
 
 # TRACE
 # Repair may leave buffers, delay cells and inverter pairs in a chain. The
-# inverters are counted, since an odd number turns the pattern over.
+# inverters are counted, since an odd number turns the pattern over. A
+# change may put used spare gates in a chain, which pass the scan data
+# while scan_en is high. The trace follows used inverters, NAND and NOR
+# gates as inverters and used buffers and multiplexers as buffers, and the
+# shift simulation confirms the polarity. Other used cells end a path, as
+# ordinary logic does.
+proc used_spare_inverts {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(inv|nand2|nor2)_[0-9]+$} $master]} { return 1 }
+  if {[regexp {^sg13g2_(buf|mux2)_[0-9]+$} $master]} { return 0 }
+  return ""
+}
+
 proc scan_loads {net inverters} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -42,6 +54,12 @@ proc scan_loads {net inverters} {
       lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] $inverters]
     } elseif {[is_inverter $master]} {
       lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] [expr {$inverters + 1}]]
+    } elseif {[string match spare_* [$inst getName]] && ![is_spare [$inst getName]] && ![is_flop $master]} {
+      set inverts [used_spare_inverts $inst]
+      set output [$inst getFirstOutput]
+      if {$inverts ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet] [expr {$inverters + $inverts}]]
+      }
     }
   }
   foreach bterm [$net getBTerms] {
