@@ -695,8 +695,10 @@ place. Every layer is listed with its name from the kit's layer table
 Metal1 to TopMetal2 with Via1 to TopVia2, every datatype. A difference on
 any other layer fails, on the base layers (wells, implants, Activ,
 GatPoly, Cont and the others below Metal1) as well as on markers such as
-the placement boundary. The comparison took 98 s for 34 layers on
-release 4.0's final GDS.
+the placement boundary. On release 4.1's final GDS the 34 layers took
+162 s. Metal2 to TopMetal1 and Via1 to TopVia1 differ, 10 layers, and
+nothing else. Metal1 gained 99 shapes, which lie within release 4.0's
+Metal1, so its mask does not change.
 
 The bad input is a copy of the changed GDS with one NAND gate moved a site
 (0.48 um) east. Activ, GatPoly, Cont and pSD differ and the check fails.

@@ -2,6 +2,7 @@ import argparse
 import re
 import sys
 import time
+from collections import Counter
 
 import klayout.db as db
 
@@ -52,7 +53,7 @@ def read_gds(path):
 
 
 def texts(top, index):
-    return {(text.string, text.x, text.y) for text in db.Texts(top.begin_shapes_rec(index)).each()}
+    return Counter((text.string, text.x, text.y) for text in db.Texts(top.begin_shapes_rec(index)).each())
 
 
 def main():
@@ -92,17 +93,17 @@ def main():
             index = layout.find_layer(db.LayerInfo(layer, datatype))
             if index is None:
                 regions.append(db.Region())
-                labels.append(set())
+                labels.append(Counter())
                 continue
             regions.append(db.Region(top.begin_shapes_rec(index), store))
             labels.append(texts(top, index))
         difference = regions[0] ^ regions[1]
         area = difference.area() * reference.dbu * reference.dbu
         polygons = difference.count()
-        text_changes = len(labels[0] ^ labels[1])
+        text_changes = sum(((labels[0] - labels[1]) + (labels[1] - labels[0])).values())
         name = names.get((layer, datatype))
         rows.append((f"{layer}/{datatype}", name or "-", group(name), regions[0].count(), regions[1].count(),
-                     polygons, area, len(labels[0]), len(labels[1]), text_changes))
+                     polygons, area, sum(labels[0].values()), sum(labels[1].values()), text_changes))
 
     failures = 0
     lines = [f"reference {args.reference}", f"changed   {args.changed}",
