@@ -229,7 +229,9 @@ include flow/handoff.mk
 # SIGN-OFF RUN
 # Every check of the sign-off command on the layout rebuilt from the RTL,
 # then the project's own checks on it, named in SIGNOFF_SCRIPTS as make
-# targets. A failure of any fails the target, but all always run.
+# targets, then the same for release 4.1's metal-only change on that
+# layout (eco/layout.mk). A failure of any fails the target, but all always
+# run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_SCRIPTS ?= checks check-handoff-spef
 SIGNOFF_FLAGS ?=
@@ -238,6 +240,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # CHECKS

@@ -236,3 +236,26 @@ $(RELEASE41_HANDOFF_WORK)/func_project.tsv $(RELEASE41_HANDOFF_WORK)/shift_proje
 	mkdir -p $(@D)
 	$(TIMER_SESSION) SDC=$(RELEASE41_CONSTRAINTS)/$(TOP)_$(patsubst %_project.tsv,%,$(@F)).sdc SLACKS=$@ $(TIMER_RUN) scripts/sdc_slacks.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+# REPORTS OF THE CHANGE
+# The specification's table of used spare cells, from the ECO's own list.
+.PHONY: eco-spare-table eco-timing
+eco-spare-table: $(RELEASE41_RESULTS)/6_1_fill.odb
+	python3 scripts/eco_spare_table.py $(RELEASE41_STAGE)/spares_used.tsv --out doc/spares-4.1.rst
+
+# Slack at the taps and clock arrival at the new flops and their partners,
+# from a sign-off run's layout and extraction (release 4.1's by default,
+# ECO_TIMING_RUN=build/signoff/full for release 4.0), each corner in a
+# session of its own.
+ECO_TIMING_RUN ?= $(ECO_SIGNOFF_OUT)
+ECO_TIMING_DIR = $(ECO_CHECKS_DIR)/timing/$(notdir $(ECO_TIMING_RUN))
+eco-timing:
+	mkdir -p $(ECO_TIMING_DIR)
+	for corner in slow_1p08V_125C fast_1p32V_m55C; do \
+	  SIGNOFF_RUN=$(ECO_TIMING_RUN) CORNER=$${corner/m55C/m40C} REPORT=$(ECO_TIMING_DIR)/$$corner.txt \
+	    LIBERTY="$(PLATFORM_LIB)/sg13g2_stdcell_$${corner/m55C/m40C}.lib $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$corner.lib" \
+	    SDC_FILES="$(CURDIR)/$(SDC_FUNC) $(CURDIR)/$(ECO_SDC)" \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_TIMING_DIR)/$$corner.log; exit 1; }; \
+	  cat $(ECO_TIMING_DIR)/$$corner.txt; \
+	done
