@@ -103,3 +103,8 @@ eco-rtl-equivalence-fails: $(ECO_SOURCES) $(ECO_MITER_OLD)
 	! cmp -s $(ECO_SRC_DIR)/rtl/mg_knee.sv $(ECO_MITER_DIR)/planted/mg_knee.sv
 	! ( $(call equivalence_runs,$(addprefix $(ECO_MITER_DIR)/planted/,$(notdir $(ECO_RTL_FILES))),$(ECO_MITER_DIR)/planted_runs,1,20000,$(ECO_MITER_OLD),$(ECO_MITER_ARGS)) )
 	@echo "the comparison rejects the planted difference, as it must"
+
+# The patched copy's bench, coverage and mutants, as CI runs them.
+.PHONY: eco-ci-bench
+eco-ci-bench: $(ECO_SOURCES)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/eco/ci_bench
