@@ -545,17 +545,23 @@ or register differs, and listed these points.
        1.14 mW more at 120 MHz), and moving a module gate onto a running
        leaf makes that leaf drive a ninth pin.
      - medium
-     - Open. A change either opens the spare clock and pays its power, or
-       takes a spare clock buffer as a new leaf beside the module, as the
-       specification says. No separate spare clock serves the pool.
-     - the next metal-only change
+     - Closed by release 4.1. No spare clock is opened. Each used flop or
+       gate hangs on a running leaf that had at most 7 loads (the fabric
+       word gate on ``write_phase``'s leaf, the active bits on leaves of
+       their units' coefficient gates), and the clock arrival at each new
+       flop and its partners is reported.
+     - release 4.1's ECO and ``make eco-timing``; sign-off ``clocks``,
+       ``electrical`` and ``power`` on release 4.1
    * - C18
      - Release 4.0 change: a spare flop linked into a scan chain or a spare
        cell wired into the logic fails the spare check and the floorplan
        and scan checks, which expect every spare unused.
      - medium
-     - Open. A change that uses spares must list them for the checks.
-     - the next metal-only change
+     - Closed by release 4.1. The ECO writes the table of the spares it
+       uses, and the spare, scan, reset, power and gated-share checks read
+       it: used spares count as ordinary cells, and the spare list states
+       the reach of those left.
+     - ``make eco-checks`` on release 4.1
    * - C19
      - Release 4.0 change: the reset check's expected count of passing
        lines rose without a change to its testbench in the change
@@ -607,6 +613,75 @@ or register differs, and listed these points.
        against 150 um). The clock pins are on the north edge east of
        the column.
      - ``make check-spares``
+
+Release 4.1
+-----------
+
+The plan for release 4.1 (``LEGALIZE`` as a metal-only change on release
+4.0) was reviewed before the work by one reviewer with the requirements,
+the plan and release 4.0's register bank, knee, re-check, constraints,
+specification and sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The decode of word 0x068 was planned in the data phase only, while
+       the ERROR response is decided in the address phase from the
+       staged-target term. A write to ``LEGALIZE`` right after COMMIT would
+       get OKAY and change the staged bit.
+     - high
+     - The address-phase decode of word 0x068 joins the refusal: with a
+       commit pending next, it clears the next state of ``write_phase`` and
+       ``HREADYOUT`` and sets that of ``HRESP``.
+     - ``+test=legalize`` (write while COMMIT_PENDING is set: ERROR, value
+       unchanged); sign-off ``equiv`` against the patched RTL
+   * - E2
+     - The new staged flops were planned with the domain's reset, unlike
+       the staged set, which has none and is cleared four fabric cycles
+       late through D. A fabric reset between the commit take and the load
+       could load a cleared ``LEGALIZE`` beside the old set, and the staged
+       set's exception would not cover the new flops.
+     - high
+     - Both staged flops have their reset pin tied high and take the
+       delayed clear through D and the word gate. The change's constraints
+       add them to the staged set's exception, and the qualified crossing
+       names them.
+     - ``+test=legalize`` (a fabric reset in each pixel cycle around a
+       commit); sign-off ``crossings``, ``exceptions`` and ``slack``
+   * - E3
+     - An active bit in the register bank and a second flop at each unit
+       would land late: on the stage clock the first pixel of a field is
+       corrected with the old setting, on the coefficient clock a field
+       late.
+     - medium
+     - No active flop in the register bank. Each unit's active bit is a
+       spare flop on a leaf of that unit's coefficient gate, reset with the
+       unit, so it changes in the load cycle with the rest of the set.
+     - ``+test=legalize`` (bypass changes at commits in back-to-back
+       traffic, with the fields' first and last pixels out of gamut)
+   * - E4
+     - Opening a spare clock's root gate clocks every module's gate, 1.14
+       mW at 120 MHz against 0.50 mW of power margin.
+     - medium
+     - No spare clock is opened (C17).
+     - sign-off ``power`` and ``electrical``, ``make eco-checks`` (idle
+       power)
+   * - E5
+     - With the gain at 4096 the knee outputs Y + SAT(C - Y), not its
+       input, so a model written as a pass-through would disagree with the
+       hardware.
+     - low
+     - The bypass is defined as the forced gain in the specification, the
+       model and the testbench.
+     - ``+test=legalize`` (the saturated example through the bypassed knee,
+       compared with the model)
 
 Found sound
 -----------

@@ -1011,6 +1011,126 @@ That commit holds the ECO's scripts and configuration and rebuilds it.
 Release 2.0 carries the same function in a layout of its own, and keeps
 release 1.1's pins and outline.
 
+Metal-only change (release 4.1)
+-------------------------------
+
+Release 4.1 is release 4.0's routed database with ``LEGALIZE`` wired from
+its spare cells (*Bypass controls (release 4.1)*, *Spare cells*). Every
+cell of release 4.0, fill included, keeps its master, place and
+orientation, so the layers below Metal1 are release 4.0's and a chip that
+carries release 4.0 takes the change in its metal and via masks.
+``eco/legalize.tcl`` makes the change: it connects and disconnects pins
+of named cells, routes only the nets whose pins changed, and stops if a
+cell was added, moved or resized, if a net it touched has more than 8
+loads, or if a marker or antenna violation is left. The patched RTL is
+synthesized only as the reference that sign-off's equivalence check
+compares the changed netlist with, register by register.
+
+Register bank
+~~~~~~~~~~~~~
+
+The pool modules in tiles ``m2x8`` and ``m2x7`` (and ``m1x7`` beside
+them) take the decode, the staged bits and the word gate, and the plain
+module in ``m2x9`` the read-back beside the ``ahb_hrdata`` output buffers.
+
+* The address-phase decode of word 0x068 is ANDed with the next state of
+  ``commit_pending`` (the OR of the next states of ``commit_req`` and
+  ``commit_wait``). A write to the word while a commit is pending then
+  takes the ERROR response: the term clears the next state of
+  ``write_phase`` and ``HREADYOUT`` and sets that of ``HRESP``. The next
+  state of ``write_phase`` already holds the transfer, the write and every
+  other refusal, so the term needs nothing else.
+* The data-phase decode of ``data_word`` gives the write strobe, the read
+  of word 0x068 and the read of word 0 for bit 0 of ``ID``.
+* The two staged flops (``spare_m2x8_fabflop_1`` and ``_2``) are built as
+  every staged word: the reset pin is tied high, the word gate
+  ``spare_m2x8_fabgate_0`` opens on the write strobe or the delayed staged
+  clear, and D is the write data ANDed with the inverted clear.
+
+Active bits and gain force
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The active ``KNEE_BYPASS`` bit is ``spare_m4x7_pixflop_1`` and the active
+``RECHECK_BYPASS`` bit ``spare_m4x4_pixflop_1``. Each takes D from its
+staged bit through one or two spare buffers, its clock from a leaf of its
+unit's coefficient clock gate and its reset from a reset net of its unit,
+so it loads in the commit's load cycle with the rest of the active set.
+
+On release 4.0's routed timing the D inputs of the gain registers
+(``gain_next`` to ``gain_g`` and to ``limit_g``) had 0.365 ns (knee) and
+0.235 ns (re-check) of setup slack at the slow corner, from sign-off's
+extraction. A gate in that path and its detour to a module would take
+about as much, so the force enters through each gain flop's scan
+multiplexer, which is at the same point of the logic:
+
+* the flop's scan enable becomes ``scan_en`` OR the active bit;
+* its scan data becomes the chain's data while ``scan_en`` is high and the
+  forced bit otherwise (0 for bits 11 to 0, 1 for bit 12).
+
+While the active bit is set, the register therefore loads 4096 at every
+advance, as the patched RTL's forced ``gain_next`` does. In shift mode the
+chains are unchanged. The functional D paths keep their slack, and the new
+paths (active bit to scan enable) have several nanoseconds.
+
+Clocks
+~~~~~~
+
+No spare clock's tree is started. Each used flop or gate hangs on a
+running net with at most 7 loads before the change:
+
+================================  ================================  =====
+used cell                         clock net                         loads
+================================  ================================  =====
+``spare_m2x8_fabgate_0``          ``clknet_leaf_12_clk_fab``        4
+(word gate, its flops follow)     (``write_phase``'s leaf)
+``spare_m4x7_pixflop_1``          ``clknet_leaf_0__000692_``        3
+                                  (knee coefficient gate)
+``spare_m4x4_pixflop_1``          ``clknet_leaf_2__000667_``        5
+                                  (re-check coefficient gate)
+================================  ================================  =====
+
+``make eco-timing`` reports the clock arrival at each new flop and at the
+flops it talks to on sign-off's layout and extraction (*Release 4.1 ECO*
+run record).
+
+Scan, reset and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each used flop is linked into a chain of its clock ahead of a flop on the
+  same clock net or gate: the knee's bit into chain 6 and the re-check's
+  into chain 5 (590 flops each, the other pixel chains 588 or 589), the
+  staged bits into chain 7 (721).
+* The staged bits have no reset, as every staged word, and the delayed
+  staged clear sets them to 0. The active bits clear with their unit.
+* ``constraints/mugwort_gl_legalize.sdc`` adds the two staged bits to the
+  staged set's exceptions (a bound of one pixel period on the copy into
+  the active bits, no hold check), in both modes. The qualified crossing
+  of the staged set names them as well. No other exception is added.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change uses 106 spare cells, with 241 nets routed again:
+
+===========================  =====
+cell                         count
+===========================  =====
+scan flops                   4
+clock gate                   1
+NAND2                        28
+inverters                    27
+MUX2                         16
+NOR2                         14
+a21oi, a22oi                 7
+buffers (``buf_2``, ``buf_4``)  9
+===========================  =====
+
+The tiles of the register bank take 54 of them (two buffers among them
+start the staged bits' runs to the units), those of the knee 26 and those
+of the re-check 26. The list below is the ECO's own.
+
+.. include:: spares-4.1.rst
+
 Revisions
 ---------
 
