@@ -11,8 +11,8 @@ RELEASE_FILES := design_148.json
 RELEASE_SECTIONS := doc/interface.rst\#Registers
 RELEASE_DIR := build/checks/release
 
-# $(1) tree, $(2) log
-release_check = python3 scripts/release_sources.py check --manifest $(RELEASE_MANIFEST) --root $(1) > $(2) 2>&1; \
+# $(1) tree, $(2) log, $(3) manifest if not release 3.0's
+release_check = python3 scripts/release_sources.py check --manifest $(or $(3),$(RELEASE_MANIFEST)) --root $(1) > $(2) 2>&1; \
   status=$$?; grep -v '^same ' $(2); exit $$status
 
 .PHONY: release-manifest check-release-sources check-release-sources-fails
@@ -61,3 +61,54 @@ check-release-sources-fails:
 	! cmp -s doc/interface.rst $(RELEASE_COPY)/doc/interface.rst
 	$(call release_check,$(RELEASE_COPY),$(RELEASE_DIR)/releases_text.txt)
 	@echo "the release sources check rejects one byte changed in the RTL or the register table, as it must"
+
+# RELEASE 4.0 SOURCES
+# Release 4.1 changes metals only, so the head keeps release 4.0's RTL,
+# model, testbench, design file, constraints, flow and sign-off
+# configuration, and make signoff can still rebuild release 4.0 first.
+RELEASE40_COMMIT := b35b08c
+RELEASE40_MANIFEST := tests/release/release-4.0.sha256
+RELEASE40_FOLDERS := rtl model tb flow
+RELEASE40_FILES := design_148.json constraints/mugwort_gl_func.sdc constraints/mugwort_gl_shift.sdc \
+  signoff/mugwort_gl_compact.toml signoff/mugwort_gl_compact.limits.toml \
+  tools/synth.tcl tools/pnr_settings.tcl tools/route_repair.tcl
+RELEASE40_DIR := build/checks/release40
+RELEASE40_COPY := $(RELEASE40_DIR)/copy
+
+.PHONY: release40-manifest check-release40-sources check-release40-sources-fails
+
+release40-manifest:
+	python3 scripts/release_sources.py manifest --commit $(RELEASE40_COMMIT) --release 4.0 \
+	  --folders $(RELEASE40_FOLDERS) --files $(RELEASE40_FILES) > $(RELEASE40_MANIFEST).new \
+	  || { rm -f $(RELEASE40_MANIFEST).new; exit 1; }
+	mv $(RELEASE40_MANIFEST).new $(RELEASE40_MANIFEST)
+
+check-release40-sources:
+	mkdir -p $(RELEASE40_DIR)
+	$(call release_check,.,$(RELEASE40_DIR)/release_sources.txt,$(RELEASE40_MANIFEST))
+
+# A copy of the sources must pass as it is, then fail with one byte changed
+# in the TopMetal1 stripes' offset of the supply grid script, and again with
+# one byte changed in the compact configuration's patience.
+define release40_copy
+rm -rf $(RELEASE40_COPY)
+mkdir -p $(RELEASE40_COPY)
+cp -r --parents $(RELEASE40_FOLDERS) $(RELEASE40_FILES) $(RELEASE40_COPY)/
+endef
+
+# $(1) sed expression, $(2) file, $(3) report
+define release40_byte_changed
+$(release40_copy)
+sed -i $(1) $(RELEASE40_COPY)/$(2)
+test $$(cmp -l $(2) $(RELEASE40_COPY)/$(2) | wc -l) -eq 1
+! ( $(call release_check,$(RELEASE40_COPY),$(RELEASE40_DIR)/$(3),$(RELEASE40_MANIFEST)) )
+grep -q '^CHANGED *$(2)$$' $(RELEASE40_DIR)/$(3)
+grep -q ', differences: 1$$' $(RELEASE40_DIR)/$(3)
+endef
+
+check-release40-sources-fails:
+	$(release40_copy)
+	$(call release_check,$(RELEASE40_COPY),$(RELEASE40_DIR)/copy.txt,$(RELEASE40_MANIFEST))
+	$(call release40_byte_changed,'s/-pitch 75.6 -offset 13.6$$/-pitch 75.6 -offset 13.7/',flow/pdn.tcl,flow_byte.txt)
+	$(call release40_byte_changed,'s/^patience = 4$$/patience = 5/',signoff/mugwort_gl_compact.toml,config_byte.txt)
+	@echo "the release 4.0 sources check rejects one byte changed in the flow or the compact configuration, as it must"
