@@ -304,11 +304,11 @@ ci-bench:
 # The whole continuous integration: bench, mutants and coverage, the flow
 # through global placement with its checks and equivalence proof, and the
 # early sign-off run on the placed layout, the field-start wait at both
-# clock ratios, release 3.0's sources with their failing twin, and release
-# 4.1's patched copy with its bench, coverage and mutants.
-ci: check-release-sources check-release-sources-fails ci-bench ci-flow early check-transfer-margin \
-    eco-sources-fails eco-ci-bench
-	@echo "ci: 9 passed, 0 failed"
+# clock ratios, release 3.0's and release 4.0's sources with their failing
+# twins, and release 4.1's patched copy with its bench, coverage and mutants.
+ci: check-release-sources check-release-sources-fails check-release40-sources check-release40-sources-fails \
+    ci-bench ci-flow early check-transfer-margin eco-sources-fails eco-ci-bench
+	@echo "ci: 11 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk
