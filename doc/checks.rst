@@ -7,18 +7,19 @@ register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
 utilization against the outline, the empty TopMetal2, the kit's DRC
 deck across the back-to-back SRAM seams, the current density in the supply
-grid, release 3.0's sources, the SRAM channel mouths and the spare cells. We
-measure these with our own short checks. Each prints its figures, writes
-them under ``build/checks/``, and exits non-zero on a miss or on anything
-it cannot read: a missing file, a section it cannot parse, a simulation
-that stops early, or a stage table entry that matches no register.
+grid, release 3.0's and release 4.0's sources, the SRAM channel mouths and
+the spare cells. We measure these with our own short checks. Each prints
+its figures, writes them under ``build/checks/``, and exits non-zero on a
+miss or on anything it cannot read: a missing file, a section it cannot
+parse, a simulation that stops early, or a stage table entry that matches
+no register.
 
 Running the checks
 ------------------
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all eleven checks, ``make check-scan`` and the like
+* ``make checks`` runs all twelve checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -78,6 +79,7 @@ starting utilization (floorplan)       70% +- 1%
 shapes on TopMetal2 (and TopVia2)      none
 supply current density                 the kit's limit of each layer (below)
 release 3.0 sources                    every hash as in the manifest, no file added
+release 4.0 sources                    every hash as in the manifest, no file added
 spare flops                            in no chain, known at and after the reset,
                                        each behind its module's gate
 spare modules                          the mix, ties and open outputs of
@@ -473,8 +475,42 @@ byte changed in the register table it reports the section and fails. A
 paragraph added to the copy under Releases must pass.
 
 Not covered: the constraints, the flow, the project's own benches under
-``tests/`` and the rest of the interface notes.
-=======
+``tests/`` and the rest of the interface notes. The release 4.0 check
+below holds the constraints and the flow.
+
+Release 4.0 sources
+-------------------
+
+Release 4.1 changes only metal and via layers of release 4.0's layout
+(commit ``b35b08c``), and ``make signoff`` rebuilds release 4.0 before it.
+The head must therefore keep release 4.0's sources byte for byte.
+``make check-release40-sources`` works as the release 3.0 check does, with
+its own manifest, ``tests/release/release-4.0.sha256``, written by ``make
+release40-manifest``. The manifest lists 75 files:
+
+* every file under ``rtl/``, ``model/``, ``tb/`` and ``flow/``, where a
+  file that the manifest does not list fails as well,
+* ``design_148.json``,
+* both modes' constraints in ``constraints/``,
+* the compact configuration and its limits in ``signoff/``,
+* the synthesis script, the layout settings and the route repair script
+  in ``tools/``.
+
+The RTL, model, testbench and design file are also release 3.0's, so both
+checks hold them. Every listed file was unchanged from ``b35b08c`` to the
+head when the manifest was written. The results are in
+``build/checks/release40/``.
+
+The bad inputs are copies of the listed files, and the unchanged copy must
+pass first. With the TopMetal1 stripes' offset in ``flow/pdn.tcl``
+changed by one byte (13.7 um) the check reports that file and fails, and
+it does the same with ``patience`` changed by one byte in
+``signoff/mugwort_gl_compact.toml``.
+
+Not covered: the release 4.1 patch under ``eco/``, the Makefile and its
+make includes, the other files of ``signoff/``, ``tools/`` and
+``scripts/``, the benches under ``tests/`` and the documents.
+
 Channel mouths
 --------------
 
@@ -604,6 +640,8 @@ utilization and TopMetal2    a TopMetal2 strap in the DEF                     re
 SRAM seams                   two SRAMs back to back 0.5 um apart              rejected
 supply current density       a Metal1 rail segment raised to 1 mA             rejected
 release 3.0 sources          one byte of the ID in the RTL, and in the table  rejected
+release 4.0 sources          one byte in the supply grid script, and in the   rejected
+                             compact configuration
 changed layers (4.1)         the changed GDS with a NAND gate moved a site    rejected
 ===========================  ===============================================  ========
 
@@ -616,7 +654,8 @@ check was added later, and ``make check-current-fails`` on the closing
 run's sign-off output and final DEF rejected the raised segment at 2.27
 times its limit. ``make check-release-sources-fails``, also added later,
 rejected both changed bytes and passed the copy with a paragraph added
-under Releases.
+under Releases. ``make check-release40-sources-fails`` passed the
+unchanged copy and rejected both changed bytes, each with its file named.
 
 Run times
 ---------
@@ -628,7 +667,8 @@ utilization and TopMetal2 2 s. All six took 69 s on the placed database
 and 73 s on the routed one, and the six failure tests 26 s and 34 s. The
 seam check took 227 s on the final GDS and its failure test 109 s, with
 one thread a job. The current density check and its failure test take
-14 s each, on one thread, and the release sources check under a second.
+14 s each, on one thread, and each release sources check under a second
+(their failure tests 2.5 s for release 3.0 and 1.7 s for release 4.0).
 
 Release 1.1
 -----------
