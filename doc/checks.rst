@@ -486,11 +486,13 @@ Release 4.1 changes only metal and via layers of release 4.0's layout
 The head must therefore keep release 4.0's sources byte for byte.
 ``make check-release40-sources`` works as the release 3.0 check does, with
 its own manifest, ``tests/release/release-4.0.sha256``, written by ``make
-release40-manifest``. The manifest lists 75 files:
+release40-manifest``. The manifest lists 76 files:
 
 * every file under ``rtl/``, ``model/``, ``tb/`` and ``flow/``, where a
   file that the manifest does not list fails as well,
 * ``design_148.json``,
+* release 2.0's pins (``signoff/release-2.0.def``), which the placement
+  reads,
 * both modes' constraints in ``constraints/``,
 * the compact configuration and its limits in ``signoff/``,
 * the synthesis script, the layout settings and the route repair script

@@ -69,7 +69,7 @@ check-release-sources-fails:
 RELEASE40_COMMIT := b35b08c
 RELEASE40_MANIFEST := tests/release/release-4.0.sha256
 RELEASE40_FOLDERS := rtl model tb flow
-RELEASE40_FILES := design_148.json constraints/mugwort_gl_func.sdc constraints/mugwort_gl_shift.sdc \
+RELEASE40_FILES := design_148.json signoff/release-2.0.def constraints/mugwort_gl_func.sdc constraints/mugwort_gl_shift.sdc \
   signoff/mugwort_gl_compact.toml signoff/mugwort_gl_compact.limits.toml \
   tools/synth.tcl tools/pnr_settings.tcl tools/route_repair.tcl
 RELEASE40_DIR := build/checks/release40
