@@ -456,3 +456,55 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# FAULTS
+# Each plants one error on a line of release 4.1's change in the patched RTL
+# copy, and the bench's legalize run must fail on it. They run only at a
+# release, since each costs a bench run.
+[[fault]]
+# the knee ignores KNEE_BYPASS
+patch = "tests/faults/legalize_knee_stuck.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# the re-check ignores RECHECK_BYPASS
+patch = "tests/faults/legalize_recheck_stuck.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# a write of LEGALIZE while a commit is pending is not refused
+patch = "tests/faults/legalize_refusal_missing.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# the re-check takes RECHECK_BYPASS from the staged set on its gain clock
+patch = "tests/faults/legalize_recheck_stage_clock.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# the knee applies KNEE_BYPASS one pixel late
+patch = "tests/faults/legalize_knee_late.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# LEGALIZE reads back with its two bits swapped
+patch = "tests/faults/legalize_readback_swap.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# ID keeps release 4.0's bit 0
+patch = "tests/faults/legalize_id_bit.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
+
+[[fault]]
+# the fabric reset clears LEGALIZE at once instead of by the delayed clear
+patch = "tests/faults/legalize_fabric_clear.patch"
+fails = "bench:run/test=bist,legalize"
+release = true
