@@ -546,10 +546,10 @@ or register differs, and listed these points.
        leaf makes that leaf drive a ninth pin.
      - medium
      - Closed by release 4.1. No spare clock is opened. Each used flop or
-       gate hangs on a running leaf that had at most 7 loads (the fabric
-       word gate on ``write_phase``'s leaf, the active bits on leaves of
-       their units' coefficient gates), and the clock arrival at each new
-       flop and its partners is reported.
+       gate hangs on a running net that had at most 7 loads (the fabric
+       word gate beside six other staged words' gates, the active bits on
+       leaves of their units' coefficient gates), and the clock arrival at
+       each new flop and its partners is reported.
      - release 4.1's ECO and ``make eco-timing``; sign-off ``clocks``,
        ``electrical`` and ``power`` on release 4.1
    * - C18

@@ -1050,11 +1050,13 @@ module in ``m2x9`` the read-back beside the ``ahb_hrdata`` output buffers.
 Active bits and gain force
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The active ``KNEE_BYPASS`` bit is ``spare_m4x7_pixflop_1`` and the active
-``RECHECK_BYPASS`` bit ``spare_m4x4_pixflop_1``. Each takes D from its
-staged bit through one or two spare buffers, its clock from a leaf of its
-unit's coefficient clock gate and its reset from a reset net of its unit,
-so it loads in the commit's load cycle with the rest of the active set.
+The active ``KNEE_BYPASS`` bit is ``spare_m5x5_pixflop_1`` and the active
+``RECHECK_BYPASS`` bit ``spare_m5x4_pixflop_1``, each in the module beside
+some of its unit's active coefficients. Each takes D from its staged bit
+through two spare buffers, its clock from the leaf of its unit's
+coefficient clock gate that clocks those coefficients, and its reset from a
+reset net of its unit, so it loads in the commit's load cycle with the rest
+of the active set.
 
 On release 4.0's routed timing the D inputs of the gain registers
 (``gain_next`` to ``gain_g`` and to ``limit_g``) had 0.365 ns (knee) and
@@ -1076,18 +1078,26 @@ Clocks
 ~~~~~~
 
 No spare clock's tree is started. Each used flop or gate hangs on a
-running net with at most 7 loads before the change:
+running net with at most 7 loads before the change, near its module and
+with a driver that keeps the clock slew where it was:
 
-================================  ================================  =====
-used cell                         clock net                         loads
-================================  ================================  =====
-``spare_m2x8_fabgate_0``          ``clknet_leaf_12_clk_fab``        4
-(word gate, its flops follow)     (``write_phase``'s leaf)
-``spare_m4x7_pixflop_1``          ``clknet_leaf_0__000692_``        3
-                                  (knee coefficient gate)
-``spare_m4x4_pixflop_1``          ``clknet_leaf_2__000667_``        5
-                                  (re-check coefficient gate)
-================================  ================================  =====
+================================  =================================  =====
+used cell                         clock net (driver)                 loads
+================================  =================================  =====
+``spare_m2x8_fabgate_0``          ``clknet_leaf_4_clk_fab``          7
+(word gate; its flops follow)     (``buf_16``, the net of six other
+                                  staged words' gates)
+``spare_m5x5_pixflop_1``          ``clknet_leaf_8__000692_``         7
+                                  (``buf_2``, knee coefficient gate,
+                                  ``knee_start`` and ``knee_span``)
+``spare_m5x4_pixflop_1``          ``clknet_leaf_4__000667_``         5
+                                  (``buf_2``, re-check coefficient
+                                  gate, ``gamut_high`` and ``k_g_cr``)
+================================  =================================  =====
+
+A first choice took the nearest leaves with the fewest loads, which had
+``buf_1`` drivers, and raised sign-off's clock slew from 106 to 129 ps
+(limit 150 ps). With the leaves above it stays at 106 ps.
 
 ``make eco-timing`` reports the clock arrival at each new flop and at the
 flops it talks to on sign-off's layout and extraction (*Release 4.1 ECO*
@@ -1097,9 +1107,8 @@ Scan, reset and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Each used flop is linked into a chain of its clock ahead of a flop on the
-  same clock net or gate: the knee's bit into chain 6 and the re-check's
-  into chain 5 (590 flops each, the other pixel chains 588 or 589), the
-  staged bits into chain 7 (721).
+  same clock net or gate: both active bits into chain 4 (590 flops, the
+  other pixel chains 588 or 589), the staged bits into chain 7 (721).
 * The staged bits have no reset, as every staged word, and the delayed
   staged clear sets them to 0. The active bits clear with their unit.
 * ``constraints/mugwort_gl_legalize.sdc`` adds the two staged bits to the
@@ -1110,7 +1119,7 @@ Scan, reset and constraints
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change uses 106 spare cells, with 241 nets routed again:
+The change uses 107 spare cells, with 245 nets routed again:
 
 ===========================  =====
 cell                         count
@@ -1122,11 +1131,11 @@ inverters                    27
 MUX2                         16
 NOR2                         14
 a21oi, a22oi                 7
-buffers (``buf_2``, ``buf_4``)  9
+buffers (``buf_2``, ``buf_4``)  10
 ===========================  =====
 
 The tiles of the register bank take 54 of them (two buffers among them
-start the staged bits' runs to the units), those of the knee 26 and those
+start the staged bits' runs to the units), those of the knee 27 and those
 of the re-check 26. The list below is the ECO's own.
 
 .. include:: spares-4.1.rst

@@ -104,14 +104,13 @@ if {[[$clear_gate getMaster] getName] ne "sg13g2_nand2_1"
 }
 
 # Clocks, resets, scan enables and ties
-tap fabric_leaf clkbuf_leaf_12_clk_fab X
-tap knee_coeff_leaf clkbuf_leaf_0__000692_ X
-tap recheck_coeff_leaf clkbuf_leaf_2__000667_ X
-tap knee_reset rebuffer10485 X
-tap recheck_reset rebuffer10176 X
+tap fabric_leaf clkbuf_leaf_4_clk_fab X
+tap knee_coeff_leaf clkbuf_leaf_8__000692_ X
+tap recheck_coeff_leaf clkbuf_leaf_4__000667_ X
+tap knee_reset rebuffer20358 X
+tap recheck_reset fanout12530 X
 tap staged_high {u_regs.g_staged\[6\].g_register.value\[8\]$_DFF_P__1110} L_HI
 tap fabric_scan_enable {u_regs.write_phase$_DFF_PN0_} SCE
-tap recheck_link_enable rebuffer12668 X
 tap fabric_link_enable rebuffer2135 Y
 tap word_clock spare_m2x8_fabgate_0 GCLK
 
@@ -210,7 +209,8 @@ wire output1394 "" A read_legal_1
 # 12), so the register loads 4096 while the bit is set.
 puts $report "== knee"
 wire spare_m2x8_buf_0 "KNEE_BYPASS towards the knee" A staged_knee X staged_knee_far
-wire spare_m4x7_pixflop_1 "active KNEE_BYPASS" CLK knee_coeff_leaf D staged_knee_far RESET_B knee_reset Q knee_bypass
+wire spare_m4x6_buf_0 "KNEE_BYPASS towards the knee" A staged_knee_far X staged_knee_far_2
+wire spare_m5x5_pixflop_1 "active KNEE_BYPASS" CLK knee_coeff_leaf D staged_knee_far_2 RESET_B knee_reset Q knee_bypass
 wire spare_m4x7_nor2_0 "gain scan enable, inverted" A knee_scan_enable B knee_bypass Y knee_force_n
 wire spare_m4x7_inv_0 "gain scan enable, bits 0 to 6" A knee_force_n Y knee_force_a
 wire spare_m4x7_inv_1 "gain scan enable, bits 7 to 12" A knee_force_n Y knee_force_b
@@ -239,7 +239,7 @@ for {set bit 0} {$bit < 13} {incr bit} {
 puts $report "== re-check"
 wire spare_m2x8_buf_1 "RECHECK_BYPASS towards the re-check" A staged_recheck X staged_recheck_far
 wire spare_m3x6_buf_0 "RECHECK_BYPASS towards the re-check" A staged_recheck_far X staged_recheck_far_2
-wire spare_m4x4_pixflop_1 "active RECHECK_BYPASS" CLK recheck_coeff_leaf D staged_recheck_far_2 RESET_B recheck_reset Q recheck_bypass
+wire spare_m5x4_pixflop_1 "active RECHECK_BYPASS" CLK recheck_coeff_leaf D staged_recheck_far_2 RESET_B recheck_reset Q recheck_bypass
 wire spare_m4x2_buf_0 "active RECHECK_BYPASS towards the gain" A recheck_bypass X recheck_bypass_far
 wire spare_m4x1_nor2_0 "gain scan enable, inverted" A recheck_scan_enable B recheck_bypass_far Y recheck_force_n
 wire spare_m4x1_inv_0 "gain scan enable, bits 0 to 6" A recheck_force_n Y recheck_force_a
@@ -296,8 +296,8 @@ proc link {flop before {enable ""}} {
   puts $::report "$flop joins chain $found ahead of $before"
 }
 
-link spare_m4x7_pixflop_1 {u_knee.gamut_low\[4\]$_DFF_PP0_} knee_scan_enable
-link spare_m4x4_pixflop_1 {u_recheck.k_g_cb\[5\]$_DFF_PP0_} recheck_link_enable
+link spare_m5x5_pixflop_1 {u_knee.knee_start\[10\]$_DFF_PP1_}
+link spare_m5x4_pixflop_1 {u_recheck.k_g_cr\[7\]$_DFF_PP1_}
 link spare_m2x8_fabflop_1 {u_regs.g_staged\[6\].g_register.value\[8\]$_DFF_P_} fabric_link_enable
 link spare_m2x8_fabflop_2 {u_regs.g_staged\[6\].g_register.value\[12\]$_DFF_P_} fabric_link_enable
 

@@ -29,7 +29,7 @@ set taps {
   "re-check gain register D"        {u_recheck.limit_g*/D}
   "re-check gain register scan enable" {u_recheck.limit_g*/SCE}
   "write phase, response, ready D"  {u_regs.write_phase*/D u_regs.ahb_hresp*/D u_regs.ahb_hreadyout*/D}
-  "active bits D"                   {spare_m4x7_pixflop_1/D spare_m4x4_pixflop_1/D}
+  "active bits D"                   {spare_m5x5_pixflop_1/D spare_m5x4_pixflop_1/D}
   "staged bits D"                   {spare_m2x8_fabflop_1/D spare_m2x8_fabflop_2/D}
   "word gate enable"                {spare_m2x8_fabgate_0/GATE}
 }
@@ -46,9 +46,9 @@ foreach port {ahb_hrdata[0] ahb_hrdata[1]} {
 # CLOCK ARRIVAL
 puts $out "== clock arrival at the new flops and their partners (ns)"
 foreach {flop partners} {
-  spare_m2x8_fabflop_1 {u_regs.write_phase$_DFF_PN0_ u_regs.g_staged\[6\].g_register.value\[8\]$_DFF_P_}
-  spare_m4x7_pixflop_1 {u_knee.gamut_low\[4\]$_DFF_PP0_ u_knee.gain_g\[0\]$_DFF_PP0_ u_knee.gain_g\[12\]$_DFF_PP0_}
-  spare_m4x4_pixflop_1 {u_recheck.k_g_cb\[5\]$_DFF_PP0_ u_recheck.limit_g\[0\]$_DFF_PP0_ u_recheck.limit_g\[12\]$_DFF_PP0_}
+  spare_m2x8_fabflop_1 {u_regs.g_staged\[6\].g_register.value\[8\]$_DFF_P_ u_regs.g_staged\[10\].g_register.value\[0\]$_DFF_P_ u_regs.write_phase$_DFF_PN0_}
+  spare_m5x5_pixflop_1 {u_knee.knee_start\[10\]$_DFF_PP1_ u_knee.gain_g\[0\]$_DFF_PP0_ u_knee.gain_g\[12\]$_DFF_PP0_}
+  spare_m5x4_pixflop_1 {u_recheck.k_g_cr\[7\]$_DFF_PP1_ u_recheck.limit_g\[0\]$_DFF_PP0_ u_recheck.limit_g\[12\]$_DFF_PP0_}
 } {
   set line [format "%-22s" $flop]
   foreach cell [concat $flop $partners] {
