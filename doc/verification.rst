@@ -84,6 +84,51 @@ run                cases
 ``random``         random geometry, coefficients, gaps, chroma timing and commits
 =================  =========================================================================
 
+Release 4.1
+~~~~~~~~~~~
+
+Release 4.1's bench is the patched copy under ``build/eco/src`` (*Bypass
+controls (release 4.1)* in the specification). Its model keeps
+``LEGALIZE`` beside the coefficient set and forces the knee's and the
+re-check's gains to 4096 for the bypassed unit. Every run checks ``ID``
+0x4D474C03, and the register-map loop of ``commit`` writes ``LEGALIZE``
+and restores it to 0. Only the legalize test reads ``LEGALIZE`` with the
+staged set, so the locked runs keep release 4.0's register traffic and
+random stimulus, and the workload's power is comparable with release
+4.0's. The legalize test runs after ``bist`` in one run
+(``+test=bist,legalize``), since sign-off takes at most 12 runs, and in
+both extra benches.
+
+=======================  ===================================================================
+part of ``legalize``     cases
+=======================  ===================================================================
+``legalize_register``    reset value, bits 1:0 read back and the others read zero and ignore
+                         writes, a read right after a write, neighbouring words untouched,
+                         a write right after COMMIT refused (ERROR, value unchanged), the
+                         fabric reset clearing it, the pixel reset clearing the active bits
+                         and keeping the staged value
+``legalize_cases``       settings 1, 2 and 3 on the 31 gamut cases and the saturated example
+                         (proc amp gain 2 at 45 degrees, Cb 0, Cr 1023, luma 264), at unity
+                         proc amp and with the example's matrix, the bypassed unit's counter
+                         at 0; the model checked against the example (B at -2048 before the
+                         knee and -1784 after)
+``legalize_reset``       18 fabric resets one pixel period apart around a commit whose new
+                         set differs in ``LEGALIZE`` too: each field matches one whole set,
+                         and ``LEGALIZE`` reads 0 after the reset and commits as 0
+``legalize_traffic``     7 back-to-back fields with ``LEGALIZE`` changing at each in-field
+                         commit (0, 3, 1, 3, 2, 3, 0), saturated patches at every line's
+                         ends so that each field's first and last pixels are out of gamut;
+                         each change lands exactly at the next field's first pixel
+=======================  ===================================================================
+
+The bench checks that every field it uses comes out differently under the
+other settings, so a case that cannot tell them apart fails. Eight faults
+on the new RTL lines are sign-off fault entries of release 4.1's release
+run (``tests/faults/legalize_*.patch``): each bypass ignored, the
+refusal term dropped, an active bit on the gain clock or a pixel late, the
+read-back bits swapped, ``ID`` bit 0, and ``LEGALIZE`` cleared at once by
+the fabric reset. The bench's ``bist,legalize`` run must fail on each.
+
 The design review table (*Design review*) names the run that covers each
 finding.
 
@@ -353,3 +398,12 @@ Known weaknesses
 * The comparison with the previous release runs at 11 taps only, on
   random traffic. It is a simulation, not a proof.
 * Only ``DECIM_TAPS = 11`` is run on the full design.
+* Release 4.1: a knee-only change while the re-check is active does not
+  show at a field's first pixel, because both paths land on the same
+  gamut edge, so the field-boundary checks use only transitions where the
+  changed bit shows; such a change is checked over the rest of the field.
+  The -1784 of the saturated example is checked in the model; the design
+  is compared at its ports, after the back matrix, decimation, re-check
+  and clip. The fabric-reset sweep uses one clock phase and ratio, in whole
+  pixel periods. Of the hand mutants on the new lines, eight are committed
+  as fault entries; they run only in the release run.
