@@ -45,6 +45,7 @@ class Layout:
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)       # net -> [(instance, pin)], ports as ("PIN", name)
     wires: dict = field(default_factory=dict)      # net -> routed length, nets with wires only
+    routes: dict = field(default_factory=dict)     # net -> [(x0, y0, x1, y1)], nets asked for only
 
     def microns(self, value):
         return value / self.units_per_micron
@@ -69,17 +70,16 @@ def oriented(rect, orient):
 
 # Routed length of a net's wire paths, read a line at a time. A path
 # restarts at each NEW, a VIRTUAL point joins without wire, and RECT patches
-# add nothing.
+# add nothing. Segments are kept where a list is given for them.
 class WireLength:
     def __init__(self):
-        self.point = None
-        self.virtual = False
-        self.length = 0
+        self.restart()
 
-    def restart(self):
+    def restart(self, segments=None):
         self.point = None
         self.virtual = False
         self.length = 0
+        self.segments = segments
 
     def read(self, text):
         for token in WIRE_TOKEN.finditer(text):
@@ -95,11 +95,14 @@ class WireLength:
             y = previous[1] if token.group(2) == "*" else int(token.group(2))
             if previous is not None and not self.virtual:
                 self.length += abs(x - previous[0]) + abs(y - previous[1])
+                if self.segments is not None and (x, y) != previous:
+                    self.segments.append((previous[0], previous[1], x, y))
             self.point = (x, y)
             self.virtual = False
 
 
-def read_def(path, nets=False, wires=False):
+# Wire segments are kept for the nets whose name the test routes accepts.
+def read_def(path, nets=False, wires=False, routes=None):
     layout = Layout(path)
     section = None
     pin_lines = []
@@ -181,7 +184,7 @@ def read_def(path, nets=False, wires=False):
                     net = unescape(words[1])
                     layout.nets[net] = []
                     collecting = True
-                    wire.restart()
+                    wire.restart(layout.routes.setdefault(net, []) if routes and routes(net) else None)
                 if collecting:
                     head = re.split(r"\s\+\s|;", line, maxsplit=1)
                     for instance, pin in CONNECTION.findall(head[0]):
@@ -190,9 +193,9 @@ def read_def(path, nets=False, wires=False):
                     if len(head) > 1:
                         collecting = False
                         rest = line[len(head[0]):]
-                if wires and rest and "(" in rest:
+                if (wires or wire.segments is not None) and rest and "(" in rest:
                     wire.read(rest)
-                    if wire.length:
+                    if wires and wire.length:
                         layout.wires[net] = wire.length
 
     if not layout.units_per_micron or not layout.die:
