@@ -15,6 +15,17 @@ RELEASE40_HANDOFF ?= $(RELEASE40_FLOW)/handoff
 # its own.
 $(RELEASE40_ODB) $(RELEASE40_CHAINS): $(RELEASE40_DEF)
 
+# The sub-makes of release 4.1's views and checks set SDC_FUNC and
+# SDC_SHIFT to the constraints with the change's own, which release 4.0's
+# rules read too. They run with RELEASE40_FIXED=1 and take release 4.0's
+# results as they stand, or the newer constraints would rebuild release 4.0
+# from synthesis with them.
+ifeq ($(RELEASE40_FIXED),1)
+RELEASE40_INPUTS :=
+else
+RELEASE40_INPUTS = $(RELEASE40_ODB) $(RELEASE40_DEF) $(RELEASE40_CHAINS)
+endif
+
 # ECO STAGE
 # eco/legalize.tcl rewires release 4.0's spare cells in the metal and via
 # layers of the routed database. Its result enters a work folder of the
@@ -45,7 +56,7 @@ RELEASE41_ECO_ENV = ECO_START_ODB=$(RELEASE40_ODB) ECO_OUT_ODB=$(CURDIR)/$(RELEA
 eco-layout: $(RELEASE41_RESULTS)/6_1_fill.odb
 
 # The final report reads the functional constraints with the change's own.
-$(RELEASE41_RESULTS)/6_1_fill.odb: $(RELEASE40_ODB) $(RELEASE40_DEF) $(RELEASE40_CHAINS) eco/legalize.tcl \
+$(RELEASE41_RESULTS)/6_1_fill.odb: $(RELEASE40_INPUTS) eco/legalize.tcl \
     $(ECO_SDC) $(RELEASE41_SDC_FUNC) $(LEGALIZE_TOOL_FILES)
 	rm -rf $(RELEASE41_STAGE) $(RELEASE41_RESULTS)
 	mkdir -p $(RELEASE41_STAGE) $(RELEASE41_RESULTS)
@@ -145,7 +156,7 @@ RELEASE41_SPARES_USED = $(RELEASE41_RESULTS)/spares_used.tsv
 RELEASE41_USED = $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(RELEASE41_SPARES_USED) 2> /dev/null)
 RELEASE41_SPARE_WIRED = $(firstword $(filter-out $(RELEASE41_USED),$(foreach tile,a0 a1 a2,$(foreach k,0 1 2 3,spare_$(tile)_nand2_$(k)))))
 
-RELEASE41_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_FILE=$(ECO_DESIGN_FILE) \
+RELEASE41_CHECK_VARS = RELEASE40_FIXED=1 CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_FILE=$(ECO_DESIGN_FILE) \
   LAYOUT_ODB=$(RELEASE41_RESULTS)/6_final.odb LAYOUT_SPEF=$(RELEASE41_RESULTS)/6_final.spef \
   LAYOUT_DEF=$(RELEASE41_RESULTS)/6_final.def LAYOUT_GDS=$(RELEASE41_RESULTS)/6_final.gds \
   SCAN_CHAINS=$(RELEASE41_RESULTS)/scan_chains.tsv SPARE_REQUEST=$(RELEASE41_RESULTS)/spares.tsv \
@@ -209,7 +220,7 @@ $(ECO_CHECK_TARGETS): $(RELEASE41_SDC)
 # equal release 4.0's, since the change moves no pin, outline or blockage.
 RELEASE41_HANDOFF := build/eco/handoff
 RELEASE41_HANDOFF_WORK := build/eco/handoff_checks
-RELEASE41_HANDOFF_VARS = HANDOFF_FROM=$(RELEASE41_RESULTS) HANDOFF_GDS=$(RELEASE41_GDS) HANDOFF_DIR=$(RELEASE41_HANDOFF) \
+RELEASE41_HANDOFF_VARS = RELEASE40_FIXED=1 HANDOFF_FROM=$(RELEASE41_RESULTS) HANDOFF_GDS=$(RELEASE41_GDS) HANDOFF_DIR=$(RELEASE41_HANDOFF) \
   HANDOFF_WORK=$(RELEASE41_HANDOFF_WORK) CLOCKS_ROUTED=$(RELEASE41_HANDOFF_WORK)/clocks_routed.txt \
   REFERENCE_LEF=$(RELEASE40_HANDOFF)/$(TOP).lef SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
   SDC_FUNC=$(word 1,$(RELEASE41_SDC)) SDC_SHIFT=$(word 2,$(RELEASE41_SDC))
