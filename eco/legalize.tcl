@@ -103,7 +103,7 @@ if {[[$clear_gate getMaster] getName] ne "sg13g2_nand2_1"
   error "_044709_ is not the staged clear of release 4.0"
 }
 
-# Clocks, resets, scan enables and ties
+# Clocks, resets and scan enables
 tap fabric_leaf clkbuf_leaf_4_clk_fab X
 tap knee_coeff_leaf clkbuf_leaf_8__000692_ X
 tap recheck_coeff_leaf clkbuf_leaf_4__000667_ X
@@ -120,9 +120,7 @@ for {set bit 0} {$bit < 13} {incr bit} {
   tap recheck_scan_$bit "u_recheck.limit_g\\\[$bit\\\]\$_DFF_PP0_" SCD
 }
 tap knee_scan_enable {u_knee.gain_g\[0\]$_DFF_PP0_} SCE
-tap knee_scan_enable_2 {u_knee.gain_g\[2\]$_DFF_PP0_} SCE
 tap recheck_scan_enable {u_recheck.limit_g\[0\]$_DFF_PP0_} SCE
-tap recheck_scan_enable_2 {u_recheck.limit_g\[12\]$_DFF_PP0_} SCE
 
 global_route -start_incremental
 
