@@ -56,6 +56,25 @@ mugwort_gl_compact,setup_slack_ns,0.089995
 mugwort_gl_compact,synth_cells,48578
 mugwort_gl_compact,timed_endpoints,29454
 mugwort_gl_compact,wire_length_um,2.88972e+06
+mugwort_gl_compact_eco,bench_cycles,92341
+mugwort_gl_compact_eco,bench_idle_end_ns,278919
+mugwort_gl_compact_eco,bench_idle_start_ns,144246
+mugwort_gl_compact_eco,bench_latency_cycles,42
+mugwort_gl_compact_eco,bench_pixels_per_cycle,0.998
+mugwort_gl_compact_eco,cell_area_um2,856288
+mugwort_gl_compact_eco,core_area_um2,2.12579e+06
+mugwort_gl_compact_eco,die_area_um2,2.18951e+06
+mugwort_gl_compact_eco,excepted_endpoints,3091
+mugwort_gl_compact_eco,exceptions,23
+mugwort_gl_compact_eco,hold_slack_ns,0.079313
+mugwort_gl_compact_eco,latency_spread_cycles,0
+mugwort_gl_compact_eco,max_delays_ns,63.401
+mugwort_gl_compact_eco,period_ns,6.734
+mugwort_gl_compact_eco,power_mw,42.6173
+mugwort_gl_compact_eco,setup_slack_ns,0.08937
+mugwort_gl_compact_eco,synth_cells,48357
+mugwort_gl_compact_eco,timed_endpoints,29474
+mugwort_gl_compact_eco,wire_length_um,2.90428e+06
 mugwort_gl_eco,bench_cycles,92333
 mugwort_gl_eco,bench_idle_end_ns,344748
 mugwort_gl_eco,bench_idle_start_ns,178077
