@@ -397,6 +397,25 @@ Firmware sets the bypass as it sets any coefficient:
 
 The fabric reset clears the staged value only. The active bits in the
 knee and the re-check hold until the next commit or the pixel reset.
+
+Release 4.1 is made in the metal and via layers of release 4.0. Every cell
+of release 4.0, fill included, keeps its master, place and orientation,
+and pins, outline, LEF and supply straps are release 4.0's. A chip that
+carries release 4.0 takes release 4.1 by new masks for Via1 to TopVia1
+and Metal2 to TopMetal1. Metal1 gains shapes only inside release 4.0's
+Metal1, so its mask does not change, and no layer below Metal1 differs
+(``make check-eco-layers``, ``runs/eco-4.1.rst``). The hand-off views of
+release 4.1 are built as release 4.0's (``make eco-handoff``); its
+Liberty views differ from release 4.0's on the AHB read data, whose
+latest clock-to-output grows from 8.104 to 8.638 ns at the slow corner
+(``ahb_hrdata[0]``, within the 7.5 ns budget of the 16.667 ns period).
+
+The change uses 107 spare cells: 4 scan flops, 1 clock gate, 92 cells of
+logic and 10 buffers, in the register bank's pool tiles and in modules
+beside the knee and the re-check (the list is in the specification,
+section Metal-only change (release 4.1)). Left for a later change are
+2,967 spare cells with 217 flops on ``clk_pix`` and 27 on ``clk_fab``;
+every standard cell lies within 127.6 um of an unused module.
 ``KNEE_BYPASS`` forces unity gain in the knee, which is not an exact
 pass-through for colors that the proc amp drives past the sample range
 (*Mugwort-GL specification*, section Bypass controls (release 4.1)).

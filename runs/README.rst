@@ -484,3 +484,39 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 75.59% final
      - ``release-4.0.rst``
+   * - eco-41 trials
+     - release 4.1's ECO on release 4.0's routed database, sign-off subsets
+       on the changed DEF: equivalence failed on ``ahb_hreadyout`` (held
+       inverted) and passed once mended; the first clock taps on
+       ``buf_1`` leaves raised the clock slew to 129 ps; the bench's
+       extra ``LEGALIZE`` read drew 43.65 mW; each mended
+     - +0.089
+     - 0
+     - +0.079
+     - release 4.0's
+     - 0 markers
+     - 75.59% final
+     - ``eco-4.1.rst``
+   * - signoff-41a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``b13d935``: release 4.0
+       (SIGNOFF PASS, 30 passed, DEF equal), then release 4.1 (SIGNOFF
+       PASS, 30 passed, 42.62 mW, 107 spares, 0 cells added or moved),
+       project checks, hand-off checks and SPEF comparisons pass
+     - +0.089
+     - 0
+     - +0.079
+     - release 4.0's
+     - 0
+     - 75.59% final
+     - ``release-4.1.rst``
+   * - release-41r
+     - ``signoff run signoff/mugwort_gl_compact_eco.toml --release`` on
+       signoff-41a's build: SIGNOFF PASS (32 passed, faults 8 of 8, record
+       21 of 21)
+     - +0.089
+     - 0
+     - +0.079
+     - release 4.0's
+     - 0
+     - 75.59% final
+     - ``release-4.1.rst``

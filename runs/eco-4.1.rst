@@ -84,19 +84,31 @@ bits sit on ``buf_2`` leaves of their units' coefficient gates, beside
 Clock arrival at the slow corner, mode ``func``, from ``make eco-timing``
 on the closing build (ns):
 
-==========================  =======  =======================================
+==========================  =======  =========================================
 new flop                    arrival  partners
-==========================  =======  =======================================
-``spare_m2x8_fabflop_1``    @STAGED@
-``spare_m5x5_pixflop_1``    @KNEE@
-``spare_m5x4_pixflop_1``    @RECHECK@
-==========================  =======  =======================================
+==========================  =======  =========================================
+``spare_m2x8_fabflop_1``    0.961    staged words 6 and 10: 1.154, 1.167;
+                                     ``write_phase``: 1.050
+``spare_m5x5_pixflop_1``    1.747    ``knee_start[10]`` (chain neighbour):
+                                     1.746; ``gain_g[0]``, ``gain_g[12]``:
+                                     1.737, 1.729
+``spare_m5x4_pixflop_1``    1.607    ``k_g_cr[7]`` (chain neighbour): 1.607;
+                                     ``limit_g[0]``, ``limit_g[12]``: 1.525
+==========================  =======  =========================================
+
+The staged bits are clocked 0.19 to 0.21 ns ahead of the other staged
+words, because the word gate hangs one level above their leaves; this is
+the new worst ``clk_fab`` port skew in sign-off's ``clocks`` check, 0.228
+ns against 0.149 ns in release 4.0 (limit 0.5 ns). Each active bit is
+clocked with its chain neighbour to the picosecond, and 0.01 to 0.08 ns
+after the gain registers whose scan enable it drives, which helps the
+hold of that path (0.458 and 0.517 ns at the fast corner).
 
 Routing
 -------
 
 The ECO routes only the nets whose pins changed (245 by its own count,
-``nets_rerouted`` @NETS@ in sign-off's ``frozen``, which also counts nets
+``nets_rerouted`` 260 in sign-off's ``frozen``, which also counts nets
 whose wires the router moved to make way). It runs in about 2 seconds and
 leaves no marker and no antenna violation, with the router's antenna cure
 held to metal bridges. Sign-off's ``frozen`` check finds no cell added,
@@ -105,7 +117,25 @@ release 4.0's.
 
 The GDS layers that differ from release 4.0's (``make check-eco-layers``):
 
-@LAYERS@
+::
+
+    layer     kit name             group    shapes before shapes after XOR shapes      XOR um2 verdict
+    1/0       Activ.drawing        base           3001203      3001203          0        0.000 same
+    5/0       GatPoly.drawing      base           2549397      2549397          0        0.000 same
+    6/0       Cont.drawing         base           6502111      6502111          0        0.000 same
+    8/0       Metal1.drawing       routing        5374324      5374424          0        0.000 same
+    10/0      Metal2.drawing       routing        2578711      2579316       7501      720.182 differs
+    19/0      Via1.drawing         routing        1927270      1927370       1641        9.183 differs
+    30/0      Metal3.drawing       routing        1081391      1082252       6649     1830.119 differs
+    50/0      Metal4.drawing       routing         196272       196795       3483     3333.450 differs
+    67/0      Metal5.drawing       routing          73045        73239        763     1354.778 differs
+    126/0     TopMetal1.drawing    routing          10708        10728         20     1094.110 differs
+    layers compared: 34, differing: 10 (... Via2, Via3, Via4 and TopVia1 as well)
+    layers outside the routing stack that differ: 0 PASS
+
+Metal1 gained 100 shapes that lie inside release 4.0's Metal1, so its mask
+does not change. The masks to order are Via1 to TopVia1 and Metal2 to
+TopMetal1.
 
 Before and after
 ----------------
@@ -116,7 +146,27 @@ closing run of this release:
 =============================  ==============  ==============
 figure                         release 4.0     release 4.1
 =============================  ==============  ==============
-@TABLE@
+setup, slow, ``func`` (ns)      +0.090          +0.089
+knee gain D, slow (ns)         +0.365          +0.346
+re-check gain D, slow (ns)     +0.235          +0.230
+``ahb_hrdata[0]``, slow (ns)   +1.943          +1.115
+hold, fast (ns)                +0.080          +0.079
+hold, slow (ns)                +0.223          +0.228
+workload power (mW)            42.602          42.617
+IR drop, worst rail            0.095%          0.095%
+clock slew, typical (ps)       105.5           105.5
+port skew ``clk_pix``, func    0.267 ns        0.267 ns
+port skew ``clk_fab``, func    0.149 ns        0.228 ns
+port skew, shift               0.910 ns        0.909 ns
+registers                      4,839           4,843
+timed endpoints                29,454          29,474
+wire length (um)               2,889,723       2,904,282
+vias                           440,774         441,497
+idle / work (project check)    3.47%           3.48%
+gated flops (project check)    98.37%          98.37%
+stage spread, worst            1.100 ns        1.100 ns
+current density, worst         0.186           0.186
+spare cells unused             3,074           2,967
 =============================  ==============  ==============
 
 What failed on the way
@@ -145,4 +195,10 @@ Not run or not checked
 * A scan-shift simulation with the bypass bits set was not run: the shift
   check runs with the reset values, where the forced scan data play no
   part.
-* Timing with the kit's Liberty 0.1.4: @LIB014@
+* Liberty 0.1.4, as information: timed with the PDK's cell Liberty revision 0.1.4 (which sign-off does
+  not read; the SRAM's from the flow platform) in OpenROAD with the
+  hand-off SPEF and the functional constraints with the change's own
+  (``scripts/sdc_slacks.tcl``), release 4.1 misses 148.5 MHz at the slow
+  corner by 0.149 ns on 39 of 11,086 endpoints (TNS -2.35 ns), with hold
+  at the fast corner +0.057 ns. Release 4.0 in the same kind of session:
+  -0.148 ns on 38 of 11,078 endpoints (TNS -2.38 ns), hold +0.057 ns.

@@ -490,6 +490,50 @@ listed apart. The capture registers are clocked 1.03 to 1.10 ns after
 their macros, as in release 3.0. The worst scan input setup time is now
 -0.260 ns (``scan_in[7]``), against -0.114 ns.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's layout with ``LEGALIZE`` wired from its spare
+cells in the metal and via layers. Its views come from the closing run of
+commit ``b13d935`` (``make signoff`` runs ``make eco-handoff``), built as
+release 4.0's from ``build/eco/flow`` with each mode's constraints followed
+by the change's own, into ``build/eco/handoff``; the table below was
+printed with ``make eco-handoff-table`` on that build. The LEF equals
+release 4.0's (``check-handoff-lef-same`` against it), and both SPEF files
+equal sign-off's extraction line for line (``eco-check-handoff-spef``).
+The only figure that moves is the AHB read data: ``ahb_hrdata[0]`` now
+passes the new read-back gates, and its clock-to-output grows from 8.104
+to 8.638 ns at the slow corner.
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_y_valid``        1.012      1.011       0.357      0.357
+    video in   hold                    ``vin_c_data[10]``     0.957      0.957       0.381      0.381
+    video in   clock to output, late   ``vin_c_ready``        3.895      3.894       1.520      1.520
+    video in   clock to output, early  ``vin_y_ready``        1.858      1.858       0.692      0.692
+    video out  clock to output, late   ``vout_valid``         2.952      2.952       1.127      1.126
+    video out  clock to output, early  ``vout_valid``         1.653      1.654       0.647      0.647
+    AHB-Lite   setup                   ``ahb_hwdata[0]``      3.599      3.599       1.202      1.202
+    AHB-Lite   hold                    ``ahb_hwdata[7]``      0.310      0.310       0.189      0.189
+    AHB-Lite   clock to output, late   ``ahb_hrdata[0]``      8.638      8.633       3.129      3.128
+    AHB-Lite   clock to output, early  ``ahb_hresp``          1.674      1.674       0.688      0.689
+    BIST       setup                   ``bist_en``            1.378      1.378       0.519      0.518
+    BIST       hold                    ``bist_select[3]``     0.957      0.957       0.438      0.438
+    BIST       clock to output, late   ``bist_data_out[42]``  3.407      3.406       1.274      1.274
+    BIST       clock to output, early  ``bist_data_out[32]``  2.380      2.380       0.938      0.938
+    scan       setup                   ``scan_in[7]``         -0.270     -0.270      -0.146     -0.146
+    scan       hold                    ``scan_in[5]``         1.061      1.061       0.427      0.427
+    scan       clock to output, late   ``scan_out[0]``        3.324      3.324       1.298      1.296
+    scan       clock to output, early  ``scan_out[7]``        2.090      2.090       0.813      0.814
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+No clock report was printed for release 4.1: ``flow/handoff.mk``'s clock
+rule reads the project's constraints without the change's own. The clock
+arrival at the new flops is in ``eco-4.1.rst``.
+
 Not checked
 -----------
 
