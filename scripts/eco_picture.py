@@ -5,11 +5,10 @@ import sys
 from collections import defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_def import LayoutError, component_box, read_def, read_lef_sizes, unescape  # noqa: E402
-from layout_picture import MACRO_COLOUR, TEXT_COLOUR, text_region  # noqa: E402
+from layout_picture import MACRO_COLOUR, TEXT_COLOUR, save_view, text_region  # noqa: E402
 from spare_list import SPARE_NAME  # noqa: E402
 
 # COLOURS
@@ -232,32 +231,11 @@ def main():
         top.shapes(layer("labels")).insert(text.moved(db.Vector(left + um(115), y - um(33))))
 
     # VIEW
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(picture, False)
-    view.clear_layers()
     colours = {"outline": OUTLINE_COLOUR, "cells": CELL_COLOUR, "macros": MACRO_COLOUR, "modules": MODULE_COLOUR,
                "nets": NET_COLOUR, "new_nets": NET_COLOUR, "reached": REACHED_COLOUR, "used": USED_COLOUR,
                "tags": 0xffffff, "labels": TEXT_COLOUR}
-    for key in colours:
-        properties = lay.LayerPropertiesNode()
-        info = picture.get_info(layer(key))
-        properties.source_layer = info.layer
-        properties.source_datatype = info.datatype
-        properties.fill_color = colours[key]
-        properties.frame_color = OUTLINE_COLOUR if key == "tags" else colours[key]
-        properties.dither_pattern = 1 if key == "outline" else 0
-        properties.width = 1 if key in ("outline", "tags") else 0
-        view.insert_layer(view.end_layers(), properties)
-
-    view.max_hier_levels = 1
-    frame = top.dbbox().enlarged(20, 20)
-    width = arguments.width
-    height = round(width * frame.height() / frame.width())
-    view.zoom_box(frame)
-    view.save_image(arguments.png, width, height)
+    width, height = save_view(picture, top, [(layer(key), colour, key) for key, colour in colours.items()],
+                              arguments.png, arguments.width, OUTLINE_COLOUR)
 
     print(f"eco_picture: {arguments.png} {width}x{height} from {arguments.def_file} and {arguments.spare_table}")
     print(f"eco_picture: {len(used)} used spares in tiles {' '.join(used_tiles)}, "

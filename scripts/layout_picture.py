@@ -48,6 +48,34 @@ def text_region(text, height, dbu):
     return generator.text(text, dbu, height / (generator.height() * generator.dbu()))
 
 
+def save_view(picture, top, drawn, png, width, tag_frame):
+    """Draws the layers in order, each (layer index, colour, key), and saves the whole cell as a PNG of the width
+    given. The outline is dithered, and the outline and the tags get a frame line."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(picture, False)
+    view.clear_layers()
+    for index, colour, key in drawn:
+        properties = lay.LayerPropertiesNode()
+        info = picture.get_info(index)
+        properties.source_layer = info.layer
+        properties.source_datatype = info.datatype
+        properties.fill_color = colour
+        properties.frame_color = tag_frame if key == "tags" else colour
+        properties.dither_pattern = 1 if key == "outline" else 0
+        properties.width = 1 if key in ("outline", "tags") else 0
+        view.insert_layer(view.end_layers(), properties)
+
+    view.max_hier_levels = 1
+    frame = top.dbbox().enlarged(20, 20)
+    height = round(width * frame.height() / frame.width())
+    view.zoom_box(frame)
+    view.save_image(png, width, height)
+    return width, height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -202,12 +230,6 @@ def main():
         entry(key, name)
 
     # VIEW
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(picture, False)
-    view.clear_layers()
     colours = {"straps": STRAP_COLOUR, "outline": 0x909090, "macros": MACRO_COLOUR, "macro_labels": 0xffffff,
                "tags": 0xffffff, "labels": TEXT_COLOUR, "notes": 0x606060}
     colours.update(dict(UNITS))
@@ -218,25 +240,8 @@ def main():
     drawing_order = ["straps", "outline"] + [name for name, _ in UNITS] + [OTHERS[0], "macros", "macro_labels",
                                                                            "tags", "labels", "notes"]
     drawing_order += [key for key in layers if isinstance(key, tuple)]
-    for key in drawing_order:
-        if key not in layers:
-            continue
-        properties = lay.LayerPropertiesNode()
-        info = picture.get_info(layers[key])
-        properties.source_layer = info.layer
-        properties.source_datatype = info.datatype
-        properties.fill_color = colours[key]
-        properties.frame_color = 0x909090 if key == "tags" else colours[key]
-        properties.dither_pattern = 1 if key == "outline" else 0
-        properties.width = 1 if key in ("outline", "tags") else 0
-        view.insert_layer(view.end_layers(), properties)
-
-    view.max_hier_levels = 1
-    frame = top.dbbox().enlarged(20, 20)
-    width = arguments.width
-    height = round(width * frame.height() / frame.width())
-    view.zoom_box(frame)
-    view.save_image(arguments.png, width, height)
+    width, height = save_view(picture, top, [(layers[key], colours[key], key) for key in drawing_order if key in layers],
+                              arguments.png, arguments.width, 0x909090)
 
     placed = sum(counts.values())
     print(f"layout_picture: {arguments.png} {width}x{height} from {arguments.def_file}")
