@@ -62,10 +62,12 @@ tiles                      function                                       cells
 ``m5x1`` (pool)
 =========================  =============================================  =====
 
-The ECO stops if a net it touches ends with more than 8 loads. Two first
-drafts stopped there: the delayed staged clear took 10 loads (a spare
-buffer now drives the new ones), and the scan enable of the re-check
-partner had 8 already (the active bit takes another scan enable net).
+The ECO stops if a net it touches ends with more than 8 loads. First
+drafts stopped there three times: the delayed staged clear took 10 loads
+(a spare buffer now drives the new ones), and the scan enable nets of the
+staged bits' chain partner and of two first chain partners of the active
+bits had 8 loads already (the staged bits take another scan enable net
+nearby, and the active bits partners with free ones).
 
 Clocks and skew
 ---------------
