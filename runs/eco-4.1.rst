@@ -67,7 +67,8 @@ drafts stopped there three times: the delayed staged clear took 10 loads
 (a spare buffer now drives the new ones), and the scan enable nets of the
 staged bits' chain partner and of two first chain partners of the active
 bits had 8 loads already (the staged bits take another scan enable net
-nearby, and the active bits partners with free ones).
+nearby, and the active bits take partners whose scan enable nets have
+room).
 
 Clocks and skew
 ---------------
