@@ -230,8 +230,9 @@ include flow/handoff.mk
 # Every check of the sign-off command on the layout rebuilt from the RTL,
 # then the project's own checks on it, named in SIGNOFF_SCRIPTS as make
 # targets, then the same for release 4.1's metal-only change on that
-# layout (eco/layout.mk). A failure of any fails the target, but all always
-# run.
+# layout (eco/layout.mk), then for release 4.2's timing ECO on release
+# 4.1 at the PDK's cell Liberty (lib014/layout.mk). A failure of any fails
+# the target, but all always run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_SCRIPTS ?= checks check-handoff-spef
 SIGNOFF_FLAGS ?=
@@ -241,6 +242,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory lib014-signoff || status=1; \
 	exit $$status
 
 # CHECKS
@@ -325,3 +327,6 @@ include scripts/picture.mk
 
 # RELEASE 4.1 LAYOUT
 include eco/layout.mk
+
+# RELEASE 4.2 LAYOUT
+include lib014/layout.mk
