@@ -213,7 +213,7 @@ $(LIB014_GDS): $(LIB014_RESULTS)/6_final.gds
 # any failure fails the target.
 LIB014_SIGNOFF_CONFIG := signoff/mugwort_gl_compact_lib014.toml
 LIB014_SIGNOFF_OUT ?= build/signoff/lib014
-LIB014_SIGNOFF_SCRIPTS ?= lib014-checks lib014-check-handoff-spef lib014-clocks lib014-timing-013
+LIB014_SIGNOFF_SCRIPTS ?= lib014-checks lib014-check-handoff-spef lib014-check-spares-kept lib014-clocks lib014-timing-013
 
 .PHONY: lib014-signoff
 lib014-signoff: lib014-final lib014-handoff $(ECO_SOURCES) $(ECO_NETLIST)
@@ -387,3 +387,26 @@ lib014-picture-fails:
 	grep -q '^change_picture: no cell of .* differs from ' $(LIB014_DIR)/picture/same.log
 	! test -f $(LIB014_DIR)/picture/same.png
 	@echo "change_picture refuses two layouts without a change, as it must"
+
+# SPARE CELLS KEPT
+# Every spare cell of release 4.1, used or not, keeps its master, place and
+# orientation in release 4.2, so the pool stays for later metal-only
+# changes (review row L3).
+.PHONY: lib014-check-spares-kept lib014-check-spares-kept-fails
+lib014-check-spares-kept:
+	python3 scripts/spares_kept.py $(RELEASE41_DEF) $(LIB014_DEF)
+
+# A copy of release 4.2's DEF with one unused spare moved a site east must fail.
+lib014-check-spares-kept-fails:
+	mkdir -p $(LIB014_CHECKS_DIR)
+	perl -pe 'if (!$$done && /^\s*-\s+spare_a0_nand2_3\s/) { s/\(\s*(\d+)\s+(\d+)\s*\)/"( " . ($$1 + 480) . " $$2 )"/e; $$done = 1 }' \
+	  $(LIB014_DEF) > $(LIB014_CHECKS_DIR)/spare_moved.def
+	! cmp -s $(LIB014_DEF) $(LIB014_CHECKS_DIR)/spare_moved.def
+	! python3 scripts/spares_kept.py $(RELEASE41_DEF) $(LIB014_CHECKS_DIR)/spare_moved.def > $(LIB014_CHECKS_DIR)/spare_moved.txt
+	grep -q '^FAIL spare spare_a0_nand2_3: ' $(LIB014_CHECKS_DIR)/spare_moved.txt
+	@echo "the spare comparison rejects the moved spare, as it must"
+
+# FAILING TWINS OF RELEASE 4.2
+# Every check above on its bad input, in one target.
+.PHONY: lib014-fails
+lib014-fails: lib014-checks-fail lib014-handoff-fails lib014-timing-013-fails lib014-check-spares-kept-fails lib014-picture-fails
