@@ -683,6 +683,68 @@ specification and sign-off configuration.
      - ``+test=legalize`` (the saturated example through the bypassed knee,
        compared with the model)
 
+Release 4.2
+-----------
+
+The plan for release 4.2 (release 4.1 signed off with the PDK's cell
+Liberty, revision 0.1.4) was reviewed before the work against the
+requirements, the plan, its locked limits file, release 4.1's records and
+configurations, release 3.0's record of the two Liberty revisions and both
+revisions' Liberty files. The power figure of L2 was an estimate from the
+Liberty files, not a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A sizing ECO aimed at 0.2 ns above the target asks sizing and
+       buffering for 0.349 ns on locked placement, and release 3.0's trials
+       saw layout repair fail to mend the knee's minimum and square stage
+       at 0.1.4. The 0.2 ns margin covers the gap between placement
+       estimates and extraction, which a routed database no longer has.
+     - high
+     - The routed ECO aims at release 4.0's routed-stage margins (0.05 ns
+       setup, 0.03 ns hold; the power recovery keeps 0.10 ns on every path
+       through a smaller cell) and delays a capture leaf where the next
+       stage of the same unit has the slack (useful skew); a new layout
+       and a moved stage boundary follow only if a stage cannot close.
+     - sign-off ``slack`` on each trial and on the closing run, with the
+       worst knee path (``u_knee.square_u``) in ``runs/lib014-4.2.rst``
+   * - L2
+     - The power analysis loads each driver with the upper end of the pin
+       capacitance ranges, which 0.1.4's typical library raises by about
+       12%; the unchanged layout could take the 0.48 mW margin before the
+       ECO adds a cell, and the plan's clock rule left no lever.
+     - high
+     - The baseline's power, by component and cell class, sets the ECO's
+       budget; power comes back by sizing down data cells with slack, and
+       the clock power recovery runs at 0.1.4 once its floors are met.
+       Power over the goal is listed with its figure.
+     - sign-off ``power`` on the baseline (43.72 mW) and on release 4.2's
+       layout; the goal stays open (``signoff/pending``)
+   * - L3
+     - "Unchanged cells are locked, so only new and resized cells and their
+       neighbors move" contradicts itself: with neighbors free, spares move
+       too; with everything locked, a larger cell is pushed to the nearest
+       free site, up to 135 um away. A moved-cell goal set from the first
+       trial passes that trial by construction.
+     - medium
+     - Every unchanged cell and every spare is locked; fill is taken out
+       only within 10 um of a changed cell; a larger cell keeps its origin
+       or moves left by its growth, and is made larger only where fill
+       stands beside it; a new cell stands on fill within 25 um of its
+       aim; a round stops beyond these or above 130 resized cells. The
+       moved-cell goal (400) was written from that rule before the first
+       trial.
+     - sign-off ``frozen`` and ``goals`` (``cells_moved``); ``make
+       lib014-checks`` (the spare check against release 4.1's spare list)
+
 Found sound
 -----------
 
