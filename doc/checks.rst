@@ -747,6 +747,45 @@ The bad input is a copy of the changed GDS with one NAND gate moved a site
 The NWell of the row hides the move, since the wells merge. A Metal2 box
 added to the top cell was listed as a difference on Metal2 and passed.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1's routed layout after a timing ECO at the PDK's
+cell Liberty 0.1.4 (``lib014/layout.mk``). ``make lib014-checks`` runs the
+checks above on its final database in ``build/lib014/flow``, as ``make
+eco-checks`` does for release 4.1: release 4.1's design file, constraints,
+scan chains and spare lists, results in ``build/lib014/checks``, every
+check in a make of its own, and ``make lib014-checks-fail`` for the twins.
+The layout checks read the PDK's cell Liberty, as they do for every
+release. The layer comparison of release 4.1 does not apply, since release
+4.2 is a new mask set, and the channel mouths are left out, since
+placement and the global route are release 4.0's. The current density
+check reads the ``ir`` folder of release 4.2's sign-off run
+(``build/signoff/lib014``).
+
+Three checks are release 4.2's own:
+
+* ``make lib014-check-spares-kept`` (``scripts/spares_kept.py``): every
+  spare cell of release 4.1's final DEF stands in release 4.2's with the
+  same master, place and orientation, and none is added or taken away.
+  The bad input is a copy of release 4.2's DEF with the unused spare
+  ``spare_a0_nand2_3`` moved a site east.
+* ``make lib014-timing-013`` (``scripts/slack_summary.py``): the same
+  layout's endpoint slacks in mode ``func`` with the flow platform's cell
+  Liberty (revision 0.1.3) and the hand-off SPEF, summed up as the worst
+  setup at the slow corner and hold at the fast one. It is information
+  beside sign-off's figures, not a bar; it fails only when the timer
+  cannot run or its table lacks a side or holds a line it cannot read. The
+  bad input is the table without its fast-corner hold rows.
+* ``make lib014-picture`` (``scripts/change_picture.py``) compares release
+  4.1's and release 4.2's final DEFs cell by cell (fill aside), writes the
+  table of resized, added, moved and removed cells and draws them. It
+  refuses two layouts with no change between them, or with another die or
+  other SRAM places; the bad input is release 4.1's DEF against itself.
+
+``make lib014-fails`` runs every failing twin of release 4.2: those of
+the checks above, of the hand-off views and of these three.
+
 Not covered
 -----------
 

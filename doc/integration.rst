@@ -266,8 +266,8 @@ capacitance ranges whose upper end, which setup timing uses, is on average
 corner: the worst by 0.148 ns, 38 endpoints in all, with hold still met
 at the fast corner by 0.057 ns (*Compact derivative 4.0*, section
 Liberty revision 0.1.4). A chip that signs off with revision 0.1.4 cannot
-take these views as they are; the block would need new views and closure
-at that revision.
+take these views as they are; release 4.2 is the block closed at that
+revision (section Cell Liberty revision (release 4.2)).
 The views' clock-to-output arcs leave out the block's 5% derates, so the
 chip must time them with its own derates.
 
@@ -419,6 +419,55 @@ every standard cell lies within 127.6 um of an unused module.
 ``KNEE_BYPASS`` forces unity gain in the knee, which is not an exact
 pass-through for colors that the proc amp drives past the sample range
 (*Mugwort-GL specification*, section Bypass controls (release 4.1)).
+
+Cell Liberty revision (release 4.2)
+-----------------------------------
+
+Each release's views are for one revision of the standard-cell Liberty:
+
+=======  ============================================  =====================
+release  cell Liberty of its sign-off and views        layout
+=======  ============================================  =====================
+4.0      flow platform's copies, revision 0.1.3        release 4.0's
+4.1      flow platform's copies, revision 0.1.3        release 4.0's cells,
+                                                       new metal and vias
+4.2      the PDK's, revision 0.1.4, at every corner    release 4.1's, with a
+                                                       timing ECO
+=======  ============================================  =====================
+
+A chip that signs off with the PDK's revision 0.1.4 takes release 4.2.
+Its function, registers (``ID`` 0x4D474C03), latency, pins, pin order,
+outline and supply straps are release 4.1's, and firmware sees no
+difference. Its hand-off views (``make lib014-handoff``) are built as
+release 4.1's, with every timing of the hand-off at revision 0.1.4: the
+Liberty views of the slow and the fast corner are each written with that
+revision in a session of their own, and the SPEF files are sign-off's
+extraction of release 4.2's layout. The SRAM Liberty is the PDK's in every
+release's views. The views' clock-to-output arcs leave out the block's 5%
+derates, as for release 4.0.
+
+Release 4.2 changes base layers: its timing ECO resized 1,557 cells of
+release 4.1 and added 36 clock buffers (useful skew) and one antenna
+diode (*Release 4.2 timing ECO at the PDK's cell Liberty 0.1.4*). A chip that carries release 4.0 or 4.1 takes
+release 4.2 as a new mask set. Its LEF keeps every pin's shape, edge and
+place in the order, the outline and the obstructions, but the antenna
+figures of eight pins changed with their rerouted nets (``scan_en``,
+``scan_mode``, ``vin_c_valid``, ``vin_y_valid``, ``vin_c_data[10]``,
+``bist_data_out[19]``, ``[20]`` and ``[47]``): a chip takes release 4.2's
+LEF with its GDS.
+
+Every spare cell of release 4.1 keeps its master, place and orientation
+(``make lib014-check-spares-kept``): 2,967 are left for later metal-only
+changes, 217 flops on ``clk_pix`` and 27 on ``clk_fab``, and every
+standard cell lies within 127.6 um of an unused module.
+
+Release 4.2 is not signed off: its workload power at the typical corner
+under revision 0.1.4 is 43.58 mW, over the 43.1 mW goal (release 4.1 drew
+42.62 mW under 0.1.3 and its layout 43.72 mW under 0.1.4). Setup at the
+slow corner is +0.025 ns and hold at the fast corner +0.036 ns (release
+4.1 under 0.1.3: +0.089 and +0.079 ns); the IR drop is 0.10%. Under the
+platform's revision 0.1.3 the same layout has +0.152 ns of setup and
++0.061 ns of hold, given as information only.
 
 What the chip provides
 ----------------------

@@ -991,6 +991,16 @@ the deep arithmetic stages about 0.25 ns of guard band at the slow corner
 (*Release 3.0 speed grade*, section Liberty revisions). The hold margins
 above were measured with the PDK's revision.
 
+Release 4.2 is signed off with the PDK's revision 0.1.4 at every corner.
+Its layout is release 4.1's after a timing ECO on the routed database that
+times with that revision in every session: the capture registers of a
+failing stage get a later clock through a buffer ahead of their clock pins
+where the stage that they launch has the slack (useful skew), cells on the
+paths left are sized up where fill stands beside them, and cells with 0.10
+ns to spare on every path through them are sized down for power, against
+margins of 0.05 ns setup and 0.03 ns hold. Unchanged cells and spares keep
+their places (*Release 4.2 timing ECO at the PDK's cell Liberty 0.1.4*).
+
 Each repair of slew and capacitance comes after the timing repair of its
 stage (global route and ECO), because buffers of the timing repair can
 drive more than their limit. In the ECO, hold is repaired once more after

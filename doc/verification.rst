@@ -132,6 +132,16 @@ the fabric reset. The bench's ``bist,legalize`` run must fail on each.
 The design review table (*Design review*) names the run that covers each
 finding.
 
+Release 4.2
+~~~~~~~~~~~
+
+Release 4.2 has release 4.1's function, so its configuration runs release
+4.1's patched bench, extra benches, coverage, mutants and eight fault
+entries unchanged, on the same design file. No run was added. Sign-off's
+gate-level simulation and its ``equiv`` and ``rtl`` checks run on release
+4.2's own netlist, which the timing ECO changed in cell sizes, clock
+buffers and one antenna diode.
+
 Counters
 --------
 

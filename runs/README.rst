@@ -520,3 +520,56 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 75.59% final
      - ``release-4.1.rst``
+   * - lib014-base
+     - sign-off under ``mugwort_gl_compact_lib014`` (PDK cell Liberty
+       0.1.4) on release 4.1's final layout as it stands: SIGNOFF FAIL,
+       setup and power (43.722 mW) failed; hold, electrical, DRC, LVS
+       passed
+     - -0.149
+     - -2.35
+     - +0.057
+     - release 4.0's
+     - 0
+     - 75.59% final
+     - ``lib014-4.2.rst``
+   * - lib014 trials
+     - release 4.2's timing ECO: the router's own setup repair changed
+       nothing (lib014-rsz); own skew and sizing stopped on a 19.5 um move
+       and a 17.7 um landing (d4, d6); rounds 1 and 2 reached +0.025 in
+       the ECO's timer (d8); a power recovery of every drive routed a BIST
+       net 3.4 times longer and failed at -0.737 (d10); the released flow
+       (t1) passed every check but power, 43.584 mW; clock power trials
+       with their bounds set aside drew 43.353 and 43.123 mW and broke a
+       port path (cpx, cpy)
+     - -0.737 (d10), +0.025 (t1)
+     - 0 (t1)
+     - +0.036 (t1)
+     - release 4.0's
+     - 0 (t1)
+     - 75.34% final (t1)
+     - ``lib014-4.2.rst``
+   * - signoff-42a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``6176e1a``: releases 4.0
+       and 4.1 SIGNOFF PASS (30 passed each, figures unchanged), then
+       release 4.2 SIGNOFF OPEN (29 passed, power 43.584 mW open; 36 cells
+       added, 1,557 resized, 10 moved), project checks, hand-off checks,
+       SPEF comparisons and the spare pool pass
+     - +0.025
+     - 0
+     - +0.036
+     - release 4.0's
+     - 0
+     - 75.34% final
+     - ``release-4.2.rst``
+   * - release-42r
+     - ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on
+       signoff-42a's build: SIGNOFF FAIL on the power goal alone (31
+       passed, faults 8 of 8, record 21 of 21, mutants 26 of 30 and 18 of
+       20)
+     - +0.025
+     - 0
+     - +0.036
+     - release 4.0's
+     - 0
+     - 75.34% final
+     - ``release-4.2.rst``

@@ -534,6 +534,60 @@ No clock report was printed for release 4.1: ``flow/handoff.mk``'s clock
 rule reads the project's constraints without the change's own. The clock
 arrival at the new flops is in ``eco-4.1.rst``.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1's layout after a timing ECO at the PDK's cell
+Liberty 0.1.4. Its views are built as release 4.1's from
+``build/lib014/flow`` with release 4.1's constraints into
+``build/lib014/handoff`` (``make lib014-handoff``, which ``make signoff``
+runs), with every timing of the hand-off at revision 0.1.4: the Liberty
+views of the slow and the fast corner are written with the PDK's cell and
+SRAM Liberty of their corner, each in a session of its own. Both SPEF files
+equal sign-off's extraction line for line (``lib014-check-handoff-spef``),
+the SDC check and the LEF checks pass, and the LEF's pins keep release
+2.0's edges and order. The LEF is not release 4.1's: the ECO routed some
+port nets again, and the antenna figures of eight pins changed (a first
+comparison with release 4.0's LEF listed them). The table below was
+printed with ``make lib014-handoff-table`` on trial ``lib014-t1``'s layout,
+which the closing run of commit ``6176e1a`` rebuilt with the same DEF.
+Against release 4.1's table (timed at 0.1.3) the figures grow with the
+larger pin capacitance: ``ahb_hrdata[0]``'s clock-to-output from 8.638 to
+9.178 ns at the slow corner, still within the AHB budget at sign-off.
+
+Views against the block, mode ``func``, ns::
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_y_valid``        1.291      1.291       0.476      0.476
+    video in   hold                    ``vin_c_data[10]``     1.098      1.098       0.443      0.443
+    video in   clock to output, late   ``vin_c_ready``        4.165      4.165       1.597      1.597
+    video in   clock to output, early  ``vin_y_ready``        2.048      2.048       0.754      0.754
+    video out  clock to output, late   ``vout_valid``         2.925      2.925       1.125      1.124
+    video out  clock to output, early  ``vout_valid``         1.836      1.837       0.704      0.705
+    AHB-Lite   setup                   ``ahb_hwdata[0]``      3.775      3.774       1.281      1.281
+    AHB-Lite   hold                    ``ahb_hwdata[7]``      0.354      0.354       0.209      0.209
+    AHB-Lite   clock to output, late   ``ahb_hrdata[0]``      9.178      9.169       3.319      3.318
+    AHB-Lite   clock to output, early  ``ahb_hresp``          1.658      1.658       0.678      0.678
+    BIST       setup                   ``bist_en``            1.361      1.361       0.536      0.536
+    BIST       hold                    ``bist_select[2]``     0.873      0.873       0.429      0.429
+    BIST       clock to output, late   ``bist_data_out[42]``  3.427      3.427       1.287      1.286
+    BIST       clock to output, early  ``bist_data_out[32]``  2.357      2.358       0.924      0.924
+    scan       setup                   ``scan_in[7]``         -0.244     -0.244      -0.132     -0.132
+    scan       hold                    ``scan_in[1]``         1.015      1.015       0.455      0.455
+    scan       clock to output, late   ``scan_out[0]``        3.685      3.685       1.426      1.425
+    scan       clock to output, early  ``scan_out[7]``        2.081      2.081       0.807      0.807
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+The clock report (``make lib014-clocks``, each mode and corner in a
+session of its own, at 0.1.4) gives ``clk_pix`` at the slow corner 1.374
+to 2.736 ns at the registers (mean 1.790), the SRAMs at 1.595 to 1.684 ns,
+and ``clk_fab`` 1.069 to 1.326 ns; the registers' clock slew is at most
+173.5 ps at the slow corner. Release 4.1's layout in the same report at
+0.1.4 (its hand-off SPEF): ``clk_pix`` 1.377 to 2.735 ns (mean 1.786),
+``clk_fab`` 1.065 to 1.327 ns, slew at most 173.6 ps.
+
 Not checked
 -----------
 
