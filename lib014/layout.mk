@@ -83,9 +83,9 @@ LIB014_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # settings change, not their dates: each stamp is rewritten only when the
 # digest of what it covers differs.
 LIB014_STAMPS := $(LIB014_DIR)/stamps
-LIB014_ROUND_FILES := lib014/timing_eco.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
+LIB014_ROUND_FILES := lib014/timing_eco.tcl lib014/session.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
   $(LIB014_SDC_FUNC) $(LIB014_SDC_SHIFT) tools/route_repair.tcl
-LIB014_POWER_FILES := lib014/power_recovery.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
+LIB014_POWER_FILES := lib014/power_recovery.tcl lib014/session.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
   $(LIB014_SDC_FUNC) $(LIB014_SDC_SHIFT) tools/route_repair.tcl
 LIB014_EXTRACT_FILES := flow/write_def.tcl flow/write_db.tcl flow/extract.tcl flow/config.mk
 LIB014_FINAL_FILES := flow/config.mk $(LIB014_SDC_FUNC)

@@ -14,32 +14,8 @@
 # their size. A smaller cell
 # keeps its origin, so nothing moves; the nets at its pins are routed again
 # and the sites that it frees are filled.
-foreach lib [concat $::env(ECO_LIBS_SLOW) $::env(ECO_LIBS_FAST)] { read_liberty $lib }
-read_db $::env(ECO_START_ODB)
-set ::clock_tree_built 1
-read_spef -name slow $::env(ECO_SPEF_SLOW)
-read_spef -name fast $::env(ECO_SPEF_FAST)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(ECO_TOOL_TCL)]} { source $::env(ECO_TOOL_TCL) }
+source [file join [file dirname [info script]] session.tcl]
 
-set scenes {}
-foreach {mode sdcs} [list func $::env(ECO_SDC_FUNC) shift $::env(ECO_SDC_SHIFT)] {
-  foreach corner {slow fast} {
-    set scene ${mode}_$corner
-    set libs [expr {$corner eq "slow" ? $::env(ECO_LIBS_SLOW) : $::env(ECO_LIBS_FAST)}]
-    set_mode $scene
-    define_scene $scene -mode $scene -liberty $libs -spef $corner
-    foreach sdc $sdcs { read_sdc -mode $scene $sdc }
-    lappend scenes $scene
-  }
-}
-set_mode func_slow
-
-set block [ord::get_db_block]
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
-source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 set report [open $::env(ECO_REPORT) w]
 proc report {line} {
   puts $::report $line
@@ -49,13 +25,6 @@ report "spare cells held: [hold_spare_cells]"
 set setup_floor $::env(POWER_SETUP_FLOOR)
 set hold_floor $::env(POWER_HOLD_FLOOR)
 
-proc slacks {} {
-  set result {}
-  foreach scene $::scenes {
-    dict set result $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
-  return $result
-}
 proc limit_counts {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
@@ -67,14 +36,6 @@ proc summary {when} {
   }
   report "slew, capacitance and fanout violations [limit_counts]"
 }
-proc path_slack {scene kind args} {
-  if {[catch {find_timing_paths -scenes $scene -path_delay $kind {*}$args -group_path_count 1 -endpoint_path_count 1} paths]} {
-    return ""
-  }
-  if {![llength $paths]} { return "" }
-  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-}
-
 summary "start, on the start layout's extraction"
 eco_record_state
 global_route -start_incremental

@@ -24,33 +24,9 @@
 #   round put it, or if it resizes more than ECO_MAX_RESIZED cells or adds
 #   more than ECO_MAX_ADDED;
 # - only the nets at changed pins are routed again.
-foreach lib [concat $::env(ECO_LIBS_SLOW) $::env(ECO_LIBS_FAST)] { read_liberty $lib }
-read_db $::env(ECO_START_ODB)
-set ::clock_tree_built 1
-read_spef -name slow $::env(ECO_SPEF_SLOW)
-read_spef -name fast $::env(ECO_SPEF_FAST)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(ECO_TOOL_TCL)]} { source $::env(ECO_TOOL_TCL) }
+source [file join [file dirname [info script]] session.tcl]
 
-set scenes {}
-foreach {mode sdcs} [list func $::env(ECO_SDC_FUNC) shift $::env(ECO_SDC_SHIFT)] {
-  foreach corner {slow fast} {
-    set scene ${mode}_$corner
-    set libs [expr {$corner eq "slow" ? $::env(ECO_LIBS_SLOW) : $::env(ECO_LIBS_FAST)}]
-    set_mode $scene
-    define_scene $scene -mode $scene -liberty $libs -spef $corner
-    foreach sdc $sdcs { read_sdc -mode $scene $sdc }
-    lappend scenes $scene
-  }
-}
-set_mode func_slow
-
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
-source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 set eco_report [open $::env(ECO_REPORT) w]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -60,14 +36,6 @@ puts $eco_report "spare cells held: [hold_spare_cells]"
 proc report {line} {
   puts $::eco_report $line
   flush $::eco_report
-}
-
-proc slacks {} {
-  set result {}
-  foreach scene $::scenes {
-    dict set result $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
-  return $result
 }
 
 proc summary {when} {
@@ -91,15 +59,6 @@ proc summary {when} {
   }
 }
 
-# Worst slack of the paths that match the arguments in a scene, over every
-# path group, or an empty string if there are none.
-proc path_slack {scene kind args} {
-  if {[catch {find_timing_paths -scenes $scene -path_delay $kind {*}$args -group_path_count 1 -endpoint_path_count 1} paths]} {
-    return ""
-  }
-  if {![llength $paths]} { return "" }
-  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-}
 # remove_buffers with no match takes out every buffer, so the one name is
 # looked up first.
 proc remove_one_buffer {name} {
