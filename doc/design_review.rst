@@ -727,7 +727,9 @@ Liberty files, not a run.
        the clock power recovery runs at 0.1.4 once its floors are met.
        Power over the goal is listed with its figure.
      - sign-off ``power`` on the baseline (43.72 mW) and on release 4.2's
-       layout; the goal stays open (``signoff/pending``)
+       layout (43.58 mW); the goal stays open (``signoff/pending``). The
+       clock power recovery did not run, since setup ends under its floor;
+       scratch trials with its bounds set aside still missed the goal
    * - L3
      - "Unchanged cells are locked, so only new and resized cells and their
        neighbors move" contradicts itself: with neighbors free, spares move
