@@ -5,7 +5,7 @@ module mg_knee (
   input  logic               scan_en,
   input  logic               advance,
   input  logic               load,
-  // Only the gamut limits and the knee terms of the staged set are used here.
+  // Only the gamut limits, the knee terms and the knee bypass of the staged set are used here.
   // verilator lint_off UNUSEDSIGNAL
   input  mg_pkg::coeff_set_t staged,
   // verilator lint_on UNUSEDSIGNAL
@@ -41,6 +41,7 @@ module mg_knee (
   logic [12:0]        knee_start;
   logic [12:0]        knee_span;
   logic signed [13:0] knee_curve;
+  logic               knee_bypass;
 
   mg_clock_gate u_gate_coeff (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(coeff_clk));
 
@@ -51,12 +52,14 @@ module mg_knee (
       knee_start <= RESET_SET.knee_start;
       knee_span <= RESET_SET.knee_span;
       knee_curve <= RESET_SET.knee_curve;
+      knee_bypass <= RESET_SET.knee_bypass;
     end else begin
       gamut_low <= staged.gamut_low;
       gamut_high <= staged.gamut_high;
       knee_start <= staged.knee_start;
       knee_span <= staged.knee_span;
       knee_curve <= staged.knee_curve;
+      knee_bypass <= staged.knee_bypass;
     end
   end
 
@@ -357,6 +360,8 @@ module mg_knee (
 
   mg_clock_gate u_gate_gain (.clk(clk), .enable(advance & stage_valid[4]), .test_enable(scan_en), .gated_clk(gain_clk));
 
+  // The bypass forces unity gain, which is not a pass-through: a difference
+  // vector saturated in stage 1 stays saturated.
   always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_y <= '0;
@@ -366,7 +371,7 @@ module mg_knee (
       end
     end else begin
       gain_y <= delay_y;
-      gain_g <= gain_next;
+      gain_g <= knee_bypass ? 13'd4096 : gain_next;
       for (int c = 0; c < 3; c++) begin
         gain_d[c] <= delay_d[c];
       end

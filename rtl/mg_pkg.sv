@@ -25,6 +25,8 @@ package mg_pkg;
     logic [13:0]           k_y_b;
     logic [13:0]           k_cb;
     logic [13:0]           k_cr;
+    logic                  knee_bypass;
+    logic                  recheck_bypass;
     logic [3:0][3:0][13:0] vinterp;       // [phase][tap]
     logic [11:0][13:0]     decim_h;       // [tap], taps above (T-1)/2 unused
   } coeff_set_t;
@@ -122,6 +124,8 @@ package mg_pkg;
     c.k_y_b = 14'sd296;
     c.k_cb = 14'sd2258;
     c.k_cr = 14'sd2660;
+    c.knee_bypass = 1'b0;
+    c.recheck_bypass = 1'b0;
     for (int phase = 0; phase < 4; phase++) begin
       if (phase % 2 == 0) begin
         c.vinterp[phase][0] = -14'sd96;

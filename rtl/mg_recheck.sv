@@ -5,7 +5,7 @@ module mg_recheck (
   input  logic               scan_en,
   input  logic               advance,
   input  logic               load,
-  // Only the color matrix terms and the gamut limits of the staged set are used here.
+  // Only the color matrix terms, the gamut limits and the re-check bypass of the staged set are used here.
   // verilator lint_off UNUSEDSIGNAL
   input  mg_pkg::coeff_set_t staged,
   // verilator lint_on UNUSEDSIGNAL
@@ -67,6 +67,7 @@ module mg_recheck (
   logic signed [13:0] k_b_cb;
   logic [9:0]         gamut_low;
   logic [9:0]         gamut_high;
+  logic               recheck_bypass;
 
   mg_clock_gate u_gate_coeff (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(coeff_clk));
 
@@ -78,6 +79,7 @@ module mg_recheck (
       k_b_cb <= RESET_SET.k_b_cb;
       gamut_low <= RESET_SET.gamut_low;
       gamut_high <= RESET_SET.gamut_high;
+      recheck_bypass <= RESET_SET.recheck_bypass;
     end else begin
       k_r_cr <= staged.k_r_cr;
       k_g_cb <= staged.k_g_cb;
@@ -85,6 +87,7 @@ module mg_recheck (
       k_b_cb <= staged.k_b_cb;
       gamut_low <= staged.gamut_low;
       gamut_high <= staged.gamut_high;
+      recheck_bypass <= staged.recheck_bypass;
     end
   end
 
@@ -577,7 +580,7 @@ module mg_recheck (
     if (!rst_n) begin
       limit_g <= '0;
     end else begin
-      limit_g <= gain_next;
+      limit_g <= recheck_bypass ? 13'd4096 : gain_next;
     end
   end
 

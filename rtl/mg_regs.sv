@@ -38,7 +38,7 @@ module mg_regs #(
 );
 
   localparam mg_pkg::coeff_set_t RESET_SET = mg_pkg::coeff_reset(DECIM_TAPS);
-  localparam logic [31:0] ID_VALUE = 32'h4D474C02;
+  localparam logic [31:0] ID_VALUE = 32'h4D474C03;
   localparam int DECIM_USED = (DECIM_TAPS - 1) / 2 + 1;
 
   // WORD ADDRESSES
@@ -68,6 +68,7 @@ module mg_regs #(
   localparam int WORD_K_Y_B         = 23;
   localparam int WORD_K_CB          = 24;
   localparam int WORD_K_CR          = 25;
+  localparam int WORD_LEGALIZE      = 26;
   localparam int WORD_VINTERP       = 32;
   localparam int WORD_DECIM_H       = 48;
   localparam int WORD_KNEE_COUNT    = 64;
@@ -84,6 +85,7 @@ module mg_regs #(
     int bits;
     case (word)
       WORD_WIDTH, WORD_LINES, WORD_GAMUT_LOW, WORD_GAMUT_HIGH: bits = 10;
+      WORD_LEGALIZE: bits = 2;
       WORD_LUMA_OFFSET: bits = 11;
       WORD_KNEE_START, WORD_KNEE_SPAN: bits = 13;
       WORD_LUMA_GAIN, WORD_KNEE_CURVE: bits = 14;
@@ -117,7 +119,7 @@ module mg_regs #(
   function automatic bit field_signed(input int word);
     bit is_signed;
     case (word)
-      WORD_WIDTH, WORD_LINES, WORD_GAMUT_LOW, WORD_GAMUT_HIGH, WORD_KNEE_START, WORD_KNEE_SPAN: is_signed = 1'b0;
+      WORD_WIDTH, WORD_LINES, WORD_GAMUT_LOW, WORD_GAMUT_HIGH, WORD_KNEE_START, WORD_KNEE_SPAN, WORD_LEGALIZE: is_signed = 1'b0;
       default: is_signed = 1'b1;
     endcase
     return is_signed;
@@ -417,6 +419,8 @@ module mg_regs #(
   assign staged.k_y_b = field_value[WORD_K_Y_B];
   assign staged.k_cb = field_value[WORD_K_CB];
   assign staged.k_cr = field_value[WORD_K_CR];
+  assign staged.knee_bypass = field_value[WORD_LEGALIZE][0];
+  assign staged.recheck_bypass = field_value[WORD_LEGALIZE][1];
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_vinterp_phase
     for (genvar tap = 0; tap < 4; tap++) begin : g_vinterp_tap

@@ -30,6 +30,7 @@ package mg_tb_pkg;
   localparam int ADDR_K_Y_B = 'h05C;
   localparam int ADDR_K_CB = 'h060;
   localparam int ADDR_K_CR = 'h064;
+  localparam int ADDR_LEGALIZE = 'h068;
   localparam int ADDR_VINTERP = 'h080;
   localparam int ADDR_DECIM_H = 'h0C0;
   localparam int ADDR_KNEE_COUNT = 'h100;
@@ -37,7 +38,7 @@ package mg_tb_pkg;
   localparam int ADDR_FIELD_COUNT = 'h108;
   localparam int ADDR_CLIP_COUNT = 'h10C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D47_4C02;
+  localparam logic [31:0] ID_VALUE = 32'h4D47_4C03;
 
   localparam int STATUS_COMMIT_PENDING = 0;
   localparam int STATUS_PIX_RESET = 1;
@@ -154,6 +155,7 @@ package mg_tb_pkg;
       ADDR_PARAMS: return "PARAMS";
       ADDR_WIDTH: return "WIDTH";
       ADDR_LINES: return "LINES";
+      ADDR_LEGALIZE: return "LEGALIZE";
       ADDR_KNEE_COUNT: return "KNEE_COUNT";
       ADDR_RECHECK_COUNT: return "RECHECK_COUNT";
       ADDR_FIELD_COUNT: return "FIELD_COUNT";
@@ -291,8 +293,10 @@ package mg_tb_pkg;
     // expectation, fixed when the field-start pixel is accepted
     bit expected;
     coeff_set_t set;
+    logic [1:0] legalize;            // LEGALIZE of the set
     bit either;                      // a second set is allowed as a whole
     coeff_set_t other_set;
+    logic [1:0] other_legalize;
     logic [19:0] video[];
     logic [19:0] other_video[];
     int knee_count;
@@ -343,7 +347,9 @@ package mg_tb_pkg;
       chroma_junk = 0;
       chroma_timing = CHROMA_EARLY;
       expected = 0;
+      legalize = 2'b00;
       either = 0;
+      other_legalize = 2'b00;
       knee_count = 0;
       recheck_count = 0;
       clip_count = 0;
