@@ -76,7 +76,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl signoff/release-2.0.def \
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl flow/frozen_pins.tcl signoff/release-4.1.def \
     flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_regions.tcl \
     flow/write_drivers.tcl flow/bist_trunks.tcl flow/port_buffers.tcl flow/pre_resize.tcl flow/spares.tcl
 	$(ORFS) do-place
@@ -229,10 +229,7 @@ include flow/handoff.mk
 # SIGN-OFF RUN
 # Every check of the sign-off command on the layout rebuilt from the RTL,
 # then the project's own checks on it, named in SIGNOFF_SCRIPTS as make
-# targets, then the same for release 4.1's metal-only change on that
-# layout (eco/layout.mk), then for release 4.2's timing ECO on release
-# 4.1 at the PDK's cell Liberty (lib014/layout.mk). A failure of any fails
-# the target, but all always run.
+# targets. A failure of any fails the target, but all always run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_SCRIPTS ?= checks check-handoff-spef
 SIGNOFF_FLAGS ?=
@@ -241,8 +238,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory lib014-signoff || status=1; \
 	exit $$status
 
 # CHECKS
@@ -283,7 +278,7 @@ clean-flow:
 
 # SIMULATION, BENCH AND SIGN-OFF
 
-SIGNOFF_CONFIG := signoff/mugwort_gl_compact.toml
+SIGNOFF_CONFIG := signoff/mugwort_gl_compact_lib014.toml
 BENCH_DIR := build/signoff_bench
 
 .PHONY: bench mutants early ci ci-bench
@@ -304,29 +299,19 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)
 
 # The whole continuous integration: bench, mutants and coverage, the flow
-# through global placement with its checks and equivalence proof, and the
-# early sign-off run on the placed layout, the field-start wait at both
-# clock ratios, release 3.0's and release 4.0's sources with their failing
-# twins, and release 4.1's patched copy with its bench, coverage and mutants.
-ci: check-release-sources check-release-sources-fails check-release40-sources check-release40-sources-fails \
-    ci-bench ci-flow early check-transfer-margin eco-sources-fails eco-ci-bench
-	@echo "ci: 11 passed, 0 failed"
+# through global placement with its checks and equivalence proof, the early
+# sign-off run on the placed layout and the field-start wait at both clock
+# ratios.
+ci: ci-bench ci-flow early check-transfer-margin
+	@echo "ci: 4 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk
 include tests/equivalence/equivalence.mk
 include tests/gaps/gaps.mk
 include tests/transfer/transfer.mk
-include tests/release/release.mk
 include scripts/seams.mk
 include tools/proofs.mk
-include eco/sources.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
-
-# RELEASE 4.1 LAYOUT
-include eco/layout.mk
-
-# RELEASE 4.2 LAYOUT
-include lib014/layout.mk

@@ -12,25 +12,18 @@ export SDC_FUNC_FILE = $(SDC_FILE)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # LIBRARIES
-# Placement, the clock tree, routing and the ECO time the standard cells
-# with the flow platform's Liberty (revision 0.1.3), the copies that
-# sign-off reads, so that their repairs follow the sign-off timing. The
-# PDK's copies (revision 0.1.4) have the same delay tables but give most
-# input pins more capacitance. On the 148.5 MHz layouts they read setup at
-# the slow corner about 0.25 ns below sign-off, and repairs made against
-# them cost 0.39 mW of hold and repair cells and clock buffers that sign-off
-# does not ask for (runs/speed-3.0.rst). Synthesis keeps the PDK's
-# revision as a guard band for the deepest stages: with sign-off's in
-# synthesis too, the knee's minimum and square missed by 0.15 ns. The
-# SRAM's Liberty is the PDK's, since the platform's copy gives A_DOUT a
-# capacitance limit of 6.4e-14 pF, and the two are otherwise the same.
-PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Every stage reads the PDK's cell Liberty (revision 0.1.4), as sign-off
+# does. The flow platform's copies are revision 0.1.3, with the same delay
+# tables but less input pin capacitance. The SRAM's Liberty is the PDK's,
+# since the platform's copy gives A_DOUT a capacitance limit of 6.4e-14 pF,
+# and the two are otherwise the same.
+CELL_LIB_DIR = $(KIT)/sg13g2_stdcell/lib
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
@@ -89,9 +82,9 @@ export PLACE_DENSITY = 0.75
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
-# The pins keep release 2.0's edges and their order along each edge
-# (release 2.0's pins are release 1.1's and release 3.0's).
-export PIN_ORDER_DEF = $(PROJECT_DIR)/signoff/release-2.0.def
+# Release 4.3 replaces release 4.1 at the top, so it takes release 4.1's
+# pins as they are (release 2.0's edges and order on release 4.0's outline).
+export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-4.1.def
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # UNIT REGIONS

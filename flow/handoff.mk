@@ -8,14 +8,12 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_WORK ?= $(FLOW_DIR)/handoff_checks
 CLOCKS_ROUTED ?= $(FLOW_DIR)/clocks_routed.txt
 
-# Every view and every timing of the hand-off reads the cell and SRAM
-# Liberty that sign-off reads, the flow platform's copies, so that they
-# agree with the sign-off timing.
-PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+# Every view and every timing of the hand-off reads the PDK's cell and SRAM
+# Liberty (cells at revision 0.1.4), which sign-off reads too.
+VIEW_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 ROUTED_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

@@ -29,7 +29,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current \
-  check-release-sources check-release40-sources check-mouths check-spares
+  check-mouths check-spares
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)

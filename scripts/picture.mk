@@ -7,7 +7,7 @@ PICTURE_PYTHON ?= python3
 CELLS_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF ?= $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: picture eco-picture eco-picture-fails integration-tables integration-tables-fails unit-wires
+.PHONY: picture integration-tables integration-tables-fails unit-wires
 
 # LAYOUT PICTURE
 # Drawn from the final DEF as it stands. The target never rebuilds the
@@ -15,39 +15,6 @@ SRAM_LEF ?= $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 picture:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png \
 	  --cells-lef $(CELLS_LEF) --macro-lef $(SRAM_LEF) --width 1000
-
-# RELEASE 4.1 CHANGE
-# The spare cells that the metal-only change uses and the nets that it made
-# or changed, from release 4.1's final DEF and table of used spares. Like
-# the layout picture it never builds its inputs.
-ECO_PICTURE_DEF ?= $(RELEASE41_DEF)
-ECO_PICTURE_SPARES ?= $(RELEASE41_STAGE)/spares_used.tsv
-eco_picture = $(PICTURE_PYTHON) scripts/eco_picture.py $(ECO_PICTURE_DEF) $(1) $(2) \
-  --cells-lef $(CELLS_LEF) --macro-lef $(SRAM_LEF) --width 1000
-
-eco-picture:
-	$(call eco_picture,$(ECO_PICTURE_SPARES),doc/eco-4.1.png)
-
-# Three tables must be refused: one with its first spare renamed to one
-# that the DEF lacks, one with the nets of the first two pins swapped and
-# one without its first row.
-eco-picture-fails:
-	bad=$$(mktemp -d); trap 'rm -rf $$bad' EXIT; \
-	awk -F'\t' -v OFS='\t' 'NR == 2 { $$1 = "spare_m9x9_nand2_0" } { print }' $(ECO_PICTURE_SPARES) > $$bad/renamed.tsv; \
-	awk -F'\t' -v OFS='\t' 'NR == 2 { split($$4, pin, " "); split(pin[1], a, "="); split(pin[2], b, "="); \
-	  $$4 = a[1] "=" b[2] " " b[1] "=" a[2] } { print }' $(ECO_PICTURE_SPARES) > $$bad/swapped.tsv; \
-	awk 'NR != 2' $(ECO_PICTURE_SPARES) > $$bad/shortened.tsv; \
-	for case in renamed swapped shortened; do \
-	  ! cmp -s $(ECO_PICTURE_SPARES) $$bad/$$case.tsv || { echo "the $$case table equals $(ECO_PICTURE_SPARES)"; exit 1; }; \
-	done; \
-	! $(call eco_picture,$$bad/renamed.tsv,$$bad/renamed.png) > $$bad/renamed.log 2>&1 && \
-	  grep -q "renamed.tsv names spare_m9x9_nand2_0, which .* lacks" $$bad/renamed.log || { cat $$bad/renamed.log; exit 1; }; \
-	! $(call eco_picture,$$bad/swapped.tsv,$$bad/swapped.png) > $$bad/swapped.log 2>&1 && \
-	  grep -q "swapped.tsv puts .* on .*, .* on " $$bad/swapped.log || { cat $$bad/swapped.log; exit 1; }; \
-	! $(call eco_picture,$$bad/shortened.tsv,$$bad/shortened.png) > $$bad/shortened.log 2>&1 && \
-	  grep -q "shortened.tsv lacks " $$bad/shortened.log || { cat $$bad/shortened.log; exit 1; }; \
-	! ls $$bad/*.png > /dev/null 2>&1 || { echo "a picture was drawn from a refused table"; exit 1; }; \
-	echo "eco_picture refuses a table that the DEF does not match, as it must"
 
 # INTEGRATION TABLES
 # Pins, supply straps, scan chains and the antenna state at the pins, as

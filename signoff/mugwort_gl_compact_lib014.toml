@@ -1,17 +1,16 @@
-# Release 4.2: release 4.1 signed off with the PDK's cell Liberty,
-# revision 0.1.4, at every corner. The design file names release 4.1's
-# patched RTL copy, the reference netlist is that copy synthesized, and the
-# layout is release 4.1's after the timing ECO of lib014/ (layout=...
-# names another folder, such as release 4.1's own for the baseline).
+# Release 4.3: release 4.1's function with the knee's and the re-check's
+# skip rules, laid out again on release 4.0's floorplan with the PDK's cell
+# Liberty, revision 0.1.4, in every stage and at every corner. layout=...
+# names another flow folder under build/, such as a trial's.
 include = "signoff/mugwort_gl_compact_lib014.limits.toml"
-design = "eco/design.json"
+design = "design_148.json"
 patience = 4
 
 [vars]
-layout = "build/lib014/flow"
+layout = "build/flow"
 
 [files]
-synth = "build/eco/synth/mugwort_gl.v"
+synth = "build/synth/mugwort_gl.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -42,7 +41,7 @@ reason = "scan flops and chains are added after synthesis; the RTL ties the chai
 # select fail. The main bench reaches nothing inside the design.
 [[extra_bench]]
 top = "mugwort_gl_tb"
-files = ["build/eco/src/model/mg_model_pkg.sv", "build/eco/src/tb/mg_tb_pkg.sv", "build/eco/src/tb/mugwort_gl_tb.sv", "build/eco/src/tb/mg_cell_probes.sv"]
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_cell_probes.sv"]
 plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +probes", "+test=gamut +probes",
             "+test=gaps +probes", "+test=chroma_timing +probes", "+test=commit +probes", "+test=reset_pix +probes",
             "+test=reset_fab +probes", "+test=reset_both +probes", "+test=bist,legalize +probes", "+test=random +seed=1 +probes"]
@@ -60,7 +59,7 @@ plusargs = ["+test=workload +probes", "+test=idle +probes", "+test=formats +prob
 # first and of its last pixel.
 [[extra_bench]]
 top = "mugwort_gl_tb"
-files = ["build/eco/src/model/mg_model_pkg.sv", "build/eco/src/tb/mg_tb_pkg.sv", "build/eco/src/tb/mugwort_gl_tb.sv", "build/eco/src/tb/mg_counter_probes.sv"]
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_counter_probes.sv"]
 plusargs = ["+test=commit +counter_probes", "+test=reset_fab +counter_probes", "+test=reset_both +counter_probes",
             "+test=reset_pix +counter_probes", "+test=gamut +counter_probes", "+test=workload +counter_probes",
             "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=16 +counter_probes",
@@ -94,7 +93,7 @@ reason = "the counter snapshots are held from the field start until the synchron
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.g_staged[*].g_register.value", "spare_m2x8_fabflop_1", "spare_m2x8_fabflop_2"]
+from = ["u_regs.g_staged[*].g_register.value"]
 reason = "the staged coefficient set is held while the commit request passes its synchronizer, which enables the copy into the active registers"
 
 # STRUCTURE
@@ -439,30 +438,20 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1215.00],
 ]
 
-# TIMING ECO ON RELEASE 4.1
-# Release 4.2 is a new mask set, so its base layers may differ; its pins
-# and outline are release 4.1's (and so release 2.0's edges and order).
+# PINS AND OUTLINE
+# Release 4.3 is a new mask set whose pins and outline are release 4.1's,
+# so a chip that carries release 4.1 or 4.2 takes it without a change at
+# the top. signoff/release-4.1.def holds release 4.1's die area, rows,
+# macros and pins.
 [frozen]
-start = "build/eco/flow/final.def"
+start = "signoff/release-4.1.def"
 keep = ["pins", "outline"]
-reason = "release 4.2 keeps release 4.1's pins and outline, so a chip that carries release 4.1 takes it without a change at the top"
-
-# The ECO (lib014/timing_eco.tcl) locks every cell that it does not change
-# and every spare cell before it legalizes; only a cell that it resizes may
-# move, by its growth and at most 5 um, and each of its three timing rounds
-# stops if it would resize more than 130 cells or add more than 200. The
-# power recovery (lib014/power_recovery.tcl) keeps every cell's origin. So
-# no more than 390 start cells can move, and the goal is 400. Fill is taken
-# out only within 10 um of a changed cell and put back, so the fill that
-# the change displaces counts as removed and added.
-[[goal]]
-figure = "cells_moved"
-max = 400
+reason = "release 4.3 replaces release 4.1 and 4.2 at the top, so it keeps their pins and outline"
 
 # FAULTS
-# Each plants one error on a line of release 4.1's change in the patched RTL
-# copy, which is release 4.2's function too, and the bench's legalize run
-# must fail on it. They run only at a release, since each costs a bench run.
+# Each plants one error on a line of release 4.1's LEGALIZE change in the
+# RTL, and the bench's legalize run must fail on it. They run only at a
+# release, since each costs a bench run.
 [[fault]]
 # the knee ignores KNEE_BYPASS
 patch = "tests/faults/legalize_knee_stuck.patch"

@@ -24,7 +24,7 @@
 #   round put it, or if it resizes more than ECO_MAX_RESIZED cells or adds
 #   more than ECO_MAX_ADDED;
 # - only the nets at changed pins are routed again.
-source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set dbu [$block getDbUnitsPerMicron]
 set eco_report [open $::env(ECO_REPORT) w]

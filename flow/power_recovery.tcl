@@ -14,7 +14,7 @@
 # their size. A smaller cell
 # keeps its origin, so nothing moves; the nets at its pins are routed again
 # and the sites that it frees are filled.
-source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set report [open $::env(ECO_REPORT) w]
 proc report {line} {
