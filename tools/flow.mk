@@ -59,9 +59,3 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-# RELEASE 4.1 ECO
-# The metal-only change cures antennas with metal bridges alone, so that
-# the route adds no cell (tools/eco_route.tcl).
-LEGALIZE_TOOL_FILES := tools/eco_route.tcl
-LEGALIZE_TOOL_ENV = ECO_TOOL_TCL=$(CURDIR)/tools/eco_route.tcl
