@@ -189,6 +189,97 @@ $(ORFS_RESULTS)/5_6_clock_power.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ECO3_DIR)/slo
 	  || { tail -20 $(ECO3_DIR)/clock_power.log; exit 1; }
 	tail -12 $(ECO3_DIR)/clock_power.rpt
 
+# POWER RECOVERY IN THE DATA CELLS AND LAST TIMING ROUND
+# Release 4.2's routed stages on the new layout. The data cells are sized
+# down where every path through them keeps the floors below
+# (flow/power_recovery.tcl), and a timing round (flow/timing_eco.tcl)
+# mends by useful skew, sizing and hold delay what the extraction of the
+# recovered layout shows under the ECO's margins. Each reads OpenROAD's
+# extraction of the layout before it, as the clock tree's power recovery
+# does, and each stage is redone when the content of its scripts or the
+# values of its settings change (ROUTED_STAMPS), not their dates.
+ROUTED_DIR := $(FLOW_DIR)/routed
+ROUTED_STAMPS := $(ROUTED_DIR)/stamps
+ROUTED_SDC_FUNC := constraints/$(TOP)_func.sdc
+ROUTED_SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+# Settings: the ECO's margins of flow/config.mk, release 4.2's floors of
+# the power recovery, and release 4.2's bounds on moves, new cells and
+# useful skew (runs/lib014-4.2.rst). Inverters and buffers of drive 2 keep
+# their size, since on release 4.2's first trial 904 of them saved 0.02 mW
+# together, and each resized cell routes its nets again.
+ROUTED_SETTINGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 POWER_SETUP_FLOOR=0.10 POWER_HOLD_FLOOR=0.08 \
+  ECO_FILL_WINDOW=10 ECO_MOVE_LIMIT=5 ECO_NEW_LIMIT=25 ECO_MAX_RESIZED=130 ECO_MAX_ADDED=200 \
+  ECO_SKEW_CELLS="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" \
+  ECO_SKEW_SLEW=0.16 ECO_SIZING_ROUNDS=3 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 POWER_KEEP="sg13g2_inv_2 sg13g2_buf_2"
+ROUTED_ENV = ECO_LIBS_SLOW="$(SLOW_LIBS)" ECO_LIBS_FAST="$(FAST_LIBS)" \
+  ECO_SDC_FUNC="$(CURDIR)/$(ROUTED_SDC_FUNC)" ECO_SDC_SHIFT="$(CURDIR)/$(ROUTED_SDC_SHIFT)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(CURDIR)/flow/fastroute.tcl FLOW_SCRIPTS=$(CURDIR)/flow \
+  DONT_USE_CELLS="$(ROUTED_DONT_USE)" FILL_CELLS="$(ROUTED_FILL_CELLS)" \
+  $(ROUTED_SETTINGS) $(ECO_TOOL_ENV)
+# The flow's lists, as flow/config.mk gives them.
+ROUTED_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
+ROUTED_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTED_STAGE_FILES := flow/eco_session.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
+  $(ROUTED_SDC_FUNC) $(ROUTED_SDC_SHIFT) tools/route_repair.tcl
+ROUTED_EXTRACT_FILES := flow/write_def.tcl flow/write_db.tcl flow/extract.tcl flow/config.mk
+
+# $(1) files, $(2) settings
+define routed_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+$(ROUTED_STAMPS)/power.sha: FORCE
+	$(call routed_stamp,flow/power_recovery.tcl $(ROUTED_STAGE_FILES),$(ROUTED_ENV) $(PNR_RUN))
+$(ROUTED_STAMPS)/round.sha: FORCE
+	$(call routed_stamp,flow/timing_eco.tcl $(ROUTED_STAGE_FILES),$(ROUTED_ENV) $(PNR_RUN))
+$(ROUTED_STAMPS)/extract.sha: FORCE
+	$(call routed_stamp,$(ROUTED_EXTRACT_FILES),$(ROUTED_LEFS))
+
+# $(1) database of the router, $(2) folder: slow.spef and fast.spef of the
+# DEF that the router writes, read into OpenROAD and extracted with the
+# kit's rules.
+define routed_extract
+rm -rf $(2)/extraction $(2)/*.spef
+mkdir -p $(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base
+ODB=$(1) DEF=$(abspath $(2))/layout.def $(PNR_RUN) flow/write_def.tcl > $(2)/def.log 2>&1 || { tail -5 $(2)/def.log; exit 1; }
+LEF_FILES="$(ROUTED_LEFS)" DEF=$(abspath $(2))/layout.def ODB=$(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base/layout.odb \
+  $(TIMER_RUN) flow/write_db.tcl > $(2)/database.log 2>&1 || { tail -5 $(2)/database.log; exit 1; }
+ECO_DIR=$(abspath $(2)) ECO_INPUT=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(2))/extraction NUM_CORES=$(THREADS) OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+  RUN_LOG_NAME_STEM=extract > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+test -s $(2)/slow.spef && test -s $(2)/fast.spef
+rm -rf $(2)/extraction $(2)/layout.def $(2)/nominal.spef
+endef
+
+# $(1) script, $(2) start database, $(3) folder of its extraction, $(4) this stage's folder
+define routed_stage
+rm -f $(4)/eco.odb
+mkdir -p $(4)
+$(ROUTED_ENV) ECO_START_ODB=$(abspath $(2)) ECO_SPEF_SLOW=$(abspath $(3))/slow.spef ECO_SPEF_FAST=$(abspath $(3))/fast.spef \
+  ECO_REPORT=$(abspath $(4))/eco.rpt ECO_DRC_REPORT=$(abspath $(4))/eco_drc.rpt ECO_OUT_ODB=$(abspath $(4))/eco.odb.new \
+  $(PNR_RUN) $(1) > $(4)/eco.log 2>&1 || { tail -20 $(4)/eco.log; exit 1; }
+mv $(4)/eco.odb.new $(4)/eco.odb
+grep -E '^(== |func_|shift_|resized|fill|nets|cells|  sg13g2|  inserted|sizing|sizes)' $(4)/eco.rpt
+endef
+
+ROUTED_START := $(ROUTED_DIR)/start
+ROUTED_POWER := $(ROUTED_DIR)/power
+ROUTED_ROUND := $(ROUTED_DIR)/round
+
+$(ROUTED_START)/slow.spef: $(ORFS_RESULTS)/5_6_clock_power.odb $(ROUTED_STAMPS)/extract.sha
+	$(call routed_extract,$<,$(ROUTED_START))
+
+$(ROUTED_POWER)/eco.odb: $(ROUTED_START)/slow.spef $(ROUTED_STAMPS)/power.sha
+	$(call routed_stage,flow/power_recovery.tcl,$(ORFS_RESULTS)/5_6_clock_power.odb,$(ROUTED_START),$(ROUTED_POWER))
+
+$(ROUTED_POWER)/slow.spef: $(ROUTED_POWER)/eco.odb $(ROUTED_STAMPS)/extract.sha
+	$(call routed_extract,$<,$(ROUTED_POWER))
+
+$(ROUTED_ROUND)/eco.odb: $(ROUTED_POWER)/slow.spef $(ROUTED_STAMPS)/round.sha
+	$(call routed_stage,flow/timing_eco.tcl,$(ROUTED_POWER)/eco.odb,$(ROUTED_POWER),$(ROUTED_ROUND))
+
 # HOLD MARGIN MEASUREMENT
 # Hold slack of every endpoint at the fast corner on the routed layout,
 # from the placement estimate and from the kit's extraction, by endpoint
@@ -210,8 +301,8 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_6_clock_power.odb
-	cp $(ORFS_RESULTS)/5_6_clock_power.odb $(ORFS_RESULTS)/6_1_fill.odb
+$(ORFS_RESULTS)/6_final.def: $(ROUTED_ROUND)/eco.odb
+	cp $(ROUTED_ROUND)/eco.odb $(ORFS_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
@@ -231,7 +322,7 @@ include flow/handoff.mk
 # then the project's own checks on it, named in SIGNOFF_SCRIPTS as make
 # targets. A failure of any fails the target, but all always run.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_SCRIPTS ?= checks check-handoff-spef
+SIGNOFF_SCRIPTS ?= checks check-handoff-spef power-second-draw
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
@@ -239,6 +330,20 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
+
+# SECOND DRAW OF THE WORKLOAD
+# Sign-off's own power check on the same layout, with the workload's random
+# data drawn from seed 2 instead of the bench's default of 1. The goal of
+# 43.1 mW holds for the locked draw; this figure is reported beside it.
+POWER_DRAW_OUT ?= build/signoff/draw2
+POWER_DRAW ?= +test=workload +seed=2
+
+.PHONY: power-second-draw
+power-second-draw:
+	test -s $(FINAL_DEF) || { echo "no final DEF in $(FLOW_DIR) (make final)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only power -D draw="$(POWER_DRAW)" --out $(POWER_DRAW_OUT)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print("second draw (%s): power_mw %.3f" % (sys.argv[2], figures["power_mw"]))' $(POWER_DRAW_OUT)/report.json "$(POWER_DRAW)"
 
 # CHECKS
 ci-flow: place check-placed check-floorplan check-floorplan-fails equiv-placed

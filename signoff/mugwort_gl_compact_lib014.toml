@@ -1,13 +1,16 @@
 # Release 4.3: release 4.1's function with the knee's and the re-check's
 # skip rules, laid out again on release 4.0's floorplan with the PDK's cell
 # Liberty, revision 0.1.4, in every stage and at every corner. layout=...
-# names another flow folder under build/, such as a trial's.
+# names another flow folder under build/, such as a trial's, and
+# draw=... another draw of the workload for the power check (the run's
+# plusargs, such as "+test=workload +seed=2").
 include = "signoff/mugwort_gl_compact_lib014.limits.toml"
 design = "design_148.json"
 patience = 4
 
 [vars]
 layout = "build/flow"
+draw = "test=workload"
 
 [files]
 synth = "build/synth/mugwort_gl.v"
@@ -111,6 +114,7 @@ reason = "the field identity that picks the vertical phase comes from the luma s
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps, as flow/power_sources.tcl writes them from the routed DEF.
 [power]
+workload = "$draw"
 sources.VDD = [
   ["TopMetal1", 1573.48, 45.00],
   ["TopMetal1", 1573.48, 225.00],
