@@ -34,6 +34,25 @@ def read_statements(path):
     return words(outside), words(header), pins
 
 
+def pin_failures(reference_pins, pins):
+    """Missing and extra pins, and pins whose direction, use or shapes differ, with the count of moved pins."""
+    failures = []
+    for name in sorted(set(reference_pins) - set(pins)):
+        failures.append(f"pin {name} missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        failures.append(f"pin {name} is not in the reference")
+    moved = 0
+    for name in sorted(set(pins) & set(reference_pins)):
+        for key in ("direction", "use"):
+            if pins[name][key] != reference_pins[name][key]:
+                failures.append(f"pin {name} {key} {pins[name][key]} against the reference's {reference_pins[name][key]}")
+        if sorted(pins[name]["shapes"]) != sorted(reference_pins[name]["shapes"]):
+            failures.append(f"pin {name} {sorted(pins[name]['shapes'])} against the reference's "
+                            f"{sorted(reference_pins[name]['shapes'])}")
+            moved += 1
+    return failures, moved
+
+
 def compare(reference_path, handoff_path):
     failures = []
     reference_size, reference_pins, reference_obstructions = read_lef(reference_path, MACRO)
@@ -49,19 +68,9 @@ def compare(reference_path, handoff_path):
             failures.append(f"{label} has {listed(set(ours) - set(theirs))} where the reference has {listed(set(theirs) - set(ours))}")
 
     # PINS
-    for name in sorted(set(reference_pins) - set(pins)):
-        failures.append(f"pin {name} missing")
-    for name in sorted(set(pins) - set(reference_pins)):
-        failures.append(f"pin {name} is not in the reference")
-    moved = 0
+    pin_faults, moved = pin_failures(reference_pins, pins)
+    failures += pin_faults
     for name in sorted(set(pins) & set(reference_pins)):
-        for key in ("direction", "use"):
-            if pins[name][key] != reference_pins[name][key]:
-                failures.append(f"pin {name} {key} {pins[name][key]} against the reference's {reference_pins[name][key]}")
-        if sorted(pins[name]["shapes"]) != sorted(reference_pins[name]["shapes"]):
-            failures.append(f"pin {name} {sorted(pins[name]['shapes'])} against the reference's "
-                            f"{sorted(reference_pins[name]['shapes'])}")
-            moved += 1
         ours, theirs = properties.get(name, set()), reference_properties.get(name, set())
         if ours != theirs:
             failures.append(f"pin {name} has {listed(ours - theirs)} where the reference has {listed(theirs - ours)}")
