@@ -417,6 +417,7 @@ include tests/gaps/gaps.mk
 include tests/transfer/transfer.mk
 include scripts/seams.mk
 include tools/proofs.mk
+include tests/skip/skip.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
