@@ -6,20 +6,19 @@ targets of ``mugwort_gl`` lie outside it: the scan chains as a shift
 register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
 utilization against the outline, the empty TopMetal2, the kit's DRC
-deck across the back-to-back SRAM seams, the current density in the supply
-grid, release 3.0's and release 4.0's sources, the SRAM channel mouths and
-the spare cells. We measure these with our own short checks. Each prints
-its figures, writes them under ``build/checks/``, and exits non-zero on a
-miss or on anything it cannot read: a missing file, a section it cannot
-parse, a simulation that stops early, or a stage table entry that matches
-no register.
+deck across the back-to-back SRAM seams, the current density in the
+supply grid, the SRAM channel mouths and the spare cells. We measure these
+with our own short checks. Each prints its figures, writes them under
+``build/checks/``, and exits non-zero on a miss or on anything it cannot
+read: a missing file, a section it cannot parse, a simulation that stops
+early, or a stage table entry that matches no register.
 
 Running the checks
 ------------------
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all twelve checks, ``make check-scan`` and the like
+* ``make checks`` runs all ten checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -41,9 +40,10 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   ``make signoff`` runs the checks after the sign-off command, so the
   folder is there. Without a sign-off run the check fails.
 * The database scripts time the cells with the PDK's Liberty (revision
-  0.1.4), as synthesis does. ``CELL_LIBERTY_DIR`` names another folder,
-  such as the flow platform's copies (revision 0.1.3), which sign-off and
-  the layout stages read; ``make stage-slacks`` names the file it read.
+  0.1.4), which synthesis, the layout stages and sign-off read as well.
+  ``CELL_LIBERTY_DIR`` names another folder, such as the flow platform's
+  copies (revision 0.1.3), with which releases 4.0 and 4.1 were signed
+  off. ``make stage-slacks`` names the file it read.
 * ``make check-rtl-equivalence`` compares the RTL with that of release
   2.0 in simulation, and ``make check-gap-bench`` runs the bench with the
   bound checkers (*Verification plan*, sections RTL against the previous
@@ -53,6 +53,15 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
 * The hand-off's own checks, ``check-handoff-lef-pins`` among them, which
   holds the LEF to release 2.0's pins and outline, run with
   ``make handoff``.
+
+``make signoff`` builds the hand-off views with their checks, runs the
+sign-off command, and then runs ``make checks`` and
+``check-handoff-spef``. ``make ci`` runs none of the checks of ``make
+checks``. Besides the bench, coverage, mutants and the early sign-off run, it runs
+the floorplan check with its twin (``check-floorplan``,
+``check-floorplan-fails``), ``check-placed``, ``equiv-placed`` and
+``check-transfer-margin``. The checks retired with release 4.3 are listed
+at the end.
 
 Database scripts are OpenROAD Tcl and run in the router, which reads the
 flow's databases. Simulations run in the simulator in four states with
@@ -78,8 +87,6 @@ advance copies                         ten, each with loads, each in its own uni
 starting utilization (floorplan)       70% +- 1%
 shapes on TopMetal2 (and TopVia2)      none
 supply current density                 the kit's limit of each layer (below)
-release 3.0 sources                    every hash as in the manifest, no file added
-release 4.0 sources                    every hash as in the manifest, no file added
 spare flops                            in no chain, known at and after the reset,
                                        each behind its module's gate
 spare modules                          the mix, ties and open outputs of
@@ -437,82 +444,6 @@ Not covered:
   are not seen, and the chip's grid on TopMetal2 is not part of the block.
 * A via array's current is taken as evenly shared by its cuts.
 
-Release 3.0 sources
--------------------
-
-The next release must keep release 3.0's RTL, reference model, locked
-testbench, design file and register map byte for byte (commit
-``b677599``). ``tests/release/release-3.0.sha256`` holds the SHA-256 of
-every file under ``rtl/``, ``model/`` and ``tb/``, of ``design_148.json``,
-and of section Registers of the interface notes (*Mugwort-GL interface*),
-listed as ``doc/interface.rst#Registers``. That section holds the
-register table, the reset values and the status and counter bits.
-The register map is defined there and in the RTL, and the testbench's
-package repeats it. Only the section of the document is hashed, so that
-the document can gain text about later releases.
-The section runs from its title to the next heading of its level, less
-the blank lines before that heading.
-
-The manifest is generated by ``make release-manifest``, which runs
-``scripts/release_sources.py`` on ``git show`` of each file at the
-release's commit and so needs the history back to it. ``make
-check-release-sources`` hashes the working tree and compares it with the
-manifest, so it needs no history and runs in a shallow clone as well. It
-fails on:
-
-* a file or the section that differs from the manifest,
-* a file or the section that is missing,
-* a file under ``rtl/``, ``model/`` or ``tb/`` that the manifest does not
-  list,
-* a manifest that cannot be read.
-
-It runs with ``make checks`` and in CI.
-
-The bad inputs are copies of the sources, and the unchanged copy must
-pass first. With the ID in ``rtl/mg_regs.sv`` changed by one byte
-(``32'h4D474C03``) the check reports that file and fails. With the same
-byte changed in the register table it reports the section and fails. A
-paragraph added to the copy under Releases must pass.
-
-Not covered: the constraints, the flow, the project's own benches under
-``tests/`` and the rest of the interface notes. The release 4.0 check
-below holds the constraints and the flow.
-
-Release 4.0 sources
--------------------
-
-Release 4.1 changes only metal and via layers of release 4.0's layout
-(commit ``b35b08c``), and ``make signoff`` rebuilds release 4.0 before it.
-The head must therefore keep release 4.0's sources byte for byte.
-``make check-release40-sources`` works as the release 3.0 check does, with
-its own manifest, ``tests/release/release-4.0.sha256``, written by ``make
-release40-manifest``. The manifest lists 76 files:
-
-* every file under ``rtl/``, ``model/``, ``tb/`` and ``flow/``, where a
-  file that the manifest does not list fails as well,
-* ``design_148.json``,
-* release 2.0's pins (``signoff/release-2.0.def``), which the placement
-  reads,
-* both modes' constraints in ``constraints/``,
-* the compact configuration and its limits in ``signoff/``,
-* the synthesis script, the layout settings and the route repair script
-  in ``tools/``.
-
-The RTL, model, testbench and design file are also release 3.0's, so both
-checks hold them. Every listed file was unchanged from ``b35b08c`` to the
-head when the manifest was written. The results are in
-``build/checks/release40/``.
-
-The bad inputs are copies of the listed files, and the unchanged copy must
-pass first. With the TopMetal1 stripes' offset in ``flow/pdn.tcl``
-changed by one byte (13.7 um) the check reports that file and fails, and
-it does the same with ``patience`` changed by one byte in
-``signoff/mugwort_gl_compact.toml``.
-
-Not covered: the release 4.1 patch under ``eco/``, the Makefile and its
-make includes, the other files of ``signoff/``, ``tools/`` and
-``scripts/``, the benches under ``tests/`` and the documents.
-
 Channel mouths
 --------------
 
@@ -616,8 +547,6 @@ supply current density           worst 0.178 of the limit (Metal1, a cell's
                                  supply pin), vias 0.017, TopMetal1 0.0075,
                                  measured later on the closing run's
                                  sign-off output
-release 3.0 sources              25 files and the register section as at
-                                 ``b677599``, added after the release
 ===============================  ==============================================
 
 Release 2.0's knee and re-check spread further than release 1.1's because
@@ -641,10 +570,6 @@ replicated registers         the knee's advance copy without its output       re
 utilization and TopMetal2    a TopMetal2 strap in the DEF                     rejected
 SRAM seams                   two SRAMs back to back 0.5 um apart              rejected
 supply current density       a Metal1 rail segment raised to 1 mA             rejected
-release 3.0 sources          one byte of the ID in the RTL, and in the table  rejected
-release 4.0 sources          one byte in the supply grid script, and in the   rejected
-                             compact configuration
-changed layers (4.1)         the changed GDS with a NAND gate moved a site    rejected
 ===========================  ===============================================  ========
 
 All seven were run by ``make checks-fail`` on the closing run's build of
@@ -654,10 +579,7 @@ ratio 102.22%), the regrouped knee (spread 4.248 ns), the copy that drives
 nothing, the strap and the SRAM pair 0.5 um apart. The current density
 check was added later, and ``make check-current-fails`` on the closing
 run's sign-off output and final DEF rejected the raised segment at 2.27
-times its limit. ``make check-release-sources-fails``, also added later,
-rejected both changed bytes and passed the copy with a paragraph added
-under Releases. ``make check-release40-sources-fails`` passed the
-unchanged copy and rejected both changed bytes, each with its file named.
+times its limit.
 
 Run times
 ---------
@@ -669,8 +591,7 @@ utilization and TopMetal2 2 s. All six took 69 s on the placed database
 and 73 s on the routed one, and the six failure tests 26 s and 34 s. The
 seam check took 227 s on the final GDS and its failure test 109 s, with
 one thread a job. The current density check and its failure test take
-14 s each, on one thread, and each release sources check under a second
-(their failure tests 2.5 s for release 3.0 and 1.7 s for release 4.0).
+14 s each, on one thread.
 
 Release 1.1
 -----------
@@ -682,8 +603,147 @@ is in the reset bench's groups without reset, and the output unit's
 advance copy may reach the flow unit (``ADVANCE_REACH``), because the clip
 flags are decoded from it and counted there.
 
-Release 4.1
+Not covered
 -----------
+
+* The power windows are short against a real field, and the picture is
+  synthetic. Idle power rests on the typical corner only.
+* The utilization limit covers the floorplan database only, the scan
+  netlist before placement. Later stages are reported.
+* The gated-flop count takes a flop as gated when a gate lies on its
+  clock path. It does not check that the gate's enable ever closes.
+* The idle ratio sits far below its limit, so one coarse gate held open
+  does not fail the check. With the re-check's coarse gate tied open, the
+  final database of the earlier run went from 3.3% to 5.2%.
+* The reset check cannot see a missing reset on a register of the groups
+  that the RTL leaves without one.
+
+Retired with release 4.3
+------------------------
+
+The head builds release 4.3 alone. Releases 4.0 to 4.2 are rebuilt from
+their commits (*Mugwort-GL releases*), so the checks that held the head
+to earlier releases' sources or ran on their layouts were retired with
+release 4.3, together with their failing twins and the folders that held
+them (``tests/release/``, ``eco/`` and ``lib014/``). None of them is run
+by ``make checks``, ``make signoff`` or ``make ci`` at the head. They
+still run at the commits of their releases, and the sections below
+describe them as they stood there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - retired targets
+     - what they did
+     - commits
+   * - ``check-release-sources``, ``release-manifest``
+     - release 3.0's RTL, model, testbench, design file and register table
+       against their manifest
+     - ``b35b08c`` to ``6176e1a``
+   * - ``check-release40-sources``, ``release40-manifest``
+     - release 4.0's sources, flow, constraints and configuration against
+       their manifest
+     - ``b13d935``, ``6176e1a``
+   * - ``eco-*``, ``check-eco-layers``
+     - release 4.1's patched copy with its bench, coverage and mutants,
+       and its layout, checks, views, sign-off, changed layers, timing and
+       picture
+     - ``b13d935``, ``6176e1a``
+   * - ``lib014-*``
+     - release 4.2's timing ECO, its checks, views, clock report, 0.1.3
+       timing, spare pool against release 4.1's, picture and sign-off
+     - ``6176e1a``
+
+The failing twins of these targets were retired with them.
+
+Release 3.0 sources
+~~~~~~~~~~~~~~~~~~~
+
+Releases 4.0 to 4.2 kept release 3.0's RTL, reference model, locked
+testbench, design file and register map byte for byte (commit
+``b677599``). ``tests/release/release-3.0.sha256`` holds the SHA-256 of
+every file under ``rtl/``, ``model/`` and ``tb/``, of ``design_148.json``,
+and of section Registers of the interface notes (*Mugwort-GL interface*),
+listed as ``doc/interface.rst#Registers``. That section holds the
+register table, the reset values and the status and counter bits.
+The register map is defined there and in the RTL, and the testbench's
+package repeats it. Only the section of the document is hashed, so that
+the document can gain text about later releases.
+The section runs from its title to the next heading of its level, less
+the blank lines before that heading.
+
+The manifest is generated by ``make release-manifest``, which runs
+``scripts/release_sources.py`` on ``git show`` of each file at the
+release's commit and so needs the history back to it. ``make
+check-release-sources`` hashes the working tree and compares it with the
+manifest, so it needs no history and runs in a shallow clone as well. It
+fails on:
+
+* a file or the section that differs from the manifest,
+* a file or the section that is missing,
+* a file under ``rtl/``, ``model/`` or ``tb/`` that the manifest does not
+  list,
+* a manifest that cannot be read.
+
+It ran with ``make checks`` and in CI.
+
+The bad inputs are copies of the sources, and the unchanged copy must
+pass first. With the ID in ``rtl/mg_regs.sv`` changed by one byte
+(``32'h4D474C03``) the check reports that file and fails. With the same
+byte changed in the register table it reports the section and fails. A
+paragraph added to the copy under Releases must pass.
+
+Added after release 3.0, the check found the 25 files and the register
+section as at ``b677599``. ``make check-release-sources-fails`` rejected
+both changed bytes and passed the copy with a paragraph added under
+Releases. The check took under a second and its failure test 2.5 s.
+
+Not covered: the constraints, the flow, the project's own benches under
+``tests/`` and the rest of the interface notes. The release 4.0 check
+below holds the constraints and the flow.
+
+Release 4.0 sources
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 changed only metal and via layers of release 4.0's layout
+(commit ``b35b08c``), and up to release 4.2 ``make signoff`` rebuilt
+release 4.0 before it, so the head had to keep release 4.0's sources byte
+for byte.
+``make check-release40-sources`` works as the release 3.0 check does, with
+its own manifest, ``tests/release/release-4.0.sha256``, written by ``make
+release40-manifest``. The manifest lists 76 files:
+
+* every file under ``rtl/``, ``model/``, ``tb/`` and ``flow/``, where a
+  file that the manifest does not list fails as well,
+* ``design_148.json``,
+* release 2.0's pins (``signoff/release-2.0.def``), which the placement
+  reads,
+* both modes' constraints in ``constraints/``,
+* the compact configuration and its limits in ``signoff/``,
+* the synthesis script, the layout settings and the route repair script
+  in ``tools/``.
+
+The RTL, model, testbench and design file are also release 3.0's, so both
+checks hold them. Every listed file was unchanged from ``b35b08c`` to the
+head when the manifest was written. The results are in
+``build/checks/release40/``.
+
+The bad inputs are copies of the listed files, and the unchanged copy must
+pass first. With the TopMetal1 stripes' offset in ``flow/pdn.tcl``
+changed by one byte (13.7 um) the check reports that file and fails, and
+it does the same with ``patience`` changed by one byte in
+``signoff/mugwort_gl_compact.toml``. ``make
+check-release40-sources-fails`` passed the unchanged copy and rejected
+both changed bytes, each with its file named. The check took under a
+second and its failure test 1.7 s.
+
+Not covered: the release 4.1 patch under ``eco/``, the Makefile and its
+make includes, the other files of ``signoff/``, ``tools/`` and
+``scripts/``, the benches under ``tests/`` and the documents.
+
+Release 4.1 layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.1 is release 4.0's routed layout with spare cells wired into the
 logic in the metal and via layers (``eco/layout.mk``). ``make eco-checks``
@@ -725,7 +785,7 @@ listed cell counts as an ordinary cell in every check:
 A listed name that is not a spare cell of the layout stops every check.
 
 Changed layers
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 ``make check-eco-layers`` compares the final GDS of release 4.1 with
 release 4.0's, layer by layer, for the mask order. Each layer/datatype of
@@ -747,8 +807,8 @@ The bad input is a copy of the changed GDS with one NAND gate moved a site
 The NWell of the row hides the move, since the wells merge. A Metal2 box
 added to the top cell was listed as a difference on Metal2 and passed.
 
-Release 4.2
------------
+Release 4.2 layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.2 is release 4.1's routed layout after a timing ECO at the PDK's
 cell Liberty 0.1.4 (``lib014/layout.mk``). ``make lib014-checks`` runs the
@@ -785,18 +845,3 @@ Three checks are release 4.2's own:
 
 ``make lib014-fails`` runs every failing twin of release 4.2: those of
 the checks above, of the hand-off views and of these three.
-
-Not covered
------------
-
-* The power windows are short against a real field, and the picture is
-  synthetic. Idle power rests on the typical corner only.
-* The utilization limit covers the floorplan database only, the scan
-  netlist before placement. Later stages are reported.
-* The gated-flop count takes a flop as gated when a gate lies on its
-  clock path. It does not check that the gate's enable ever closes.
-* The idle ratio sits far below its limit, so one coarse gate held open
-  does not fail the check. With the re-check's coarse gate tied open, the
-  final database of the earlier run went from 3.3% to 5.2%.
-* The reset check cannot see a missing reset on a register of the groups
-  that the RTL leaves without one.
