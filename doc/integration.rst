@@ -10,19 +10,30 @@ hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
 and fast corners, the final netlist, a SPEF for each of the two corners and
 both SDC files (see *Hand-off views*).
 
-These notes are for release 4.0, the compact derivative of release 3.0:
-the same function, registers, ports, clocks and budgets at 148.5 MHz, in
-an outline 23% smaller (2,189,505 um2 against 2,841,448 um2), with spare
-cells for metal-only changes. Every pin keeps release 3.0's edge and its
-place in the order along that edge, but not its position. A chip that
-took release 3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
+These notes are for release 4.3. It replaces release 4.2 for a chip that
+signs off with the PDK's cell Liberty revision 0.1.4, and it is a new mask
+set. Its pins and outline equal release 4.1's, which are release 4.0's,
+and its function, registers (``ID`` 0x4D474C03), latency, ports, clocks
+and budgets are release 4.1's. Its hand-off views will be built with
+revision 0.1.4 at the slow and fast corners (section Cell Liberty
+revision).
+
+Release 4.0 is the compact derivative of release 3.0: the same function,
+registers, ports, clocks and budgets at 148.5 MHz, in an outline 23%
+smaller (2,189,505 um2 against 2,841,448 um2), with spare cells for
+metal-only changes. Every pin keeps release 3.0's edge and its place in
+the order along that edge, but not its position. A chip that took release
+3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
 
 The tables of pins, straps, scan chains and pin antenna state are from the
-layout of release 4.0. They were printed by ``make integration-tables``
+layout of release 4.0, and so are the figures of the sections below unless
+a release is named. They were printed by ``make integration-tables``
 (``scripts/integration_tables.py``), which reads the final DEF and the
-scan chain list, and they change with every new layout. Positions are in
-block coordinates, with the origin at the south-west corner. The picture
-is of release 4.0.
+scan chain list, and they change with every new layout. The pin table
+holds for release 4.3 as well, since its pins are release 4.1's. The
+straps, scan chains, antenna state and figures will be printed again from
+release 4.3's layout. Positions are in block coordinates, with the origin
+at the south-west corner. The picture is of release 4.0.
 
 .. image:: layout.png
    :width: 1000
@@ -93,8 +104,9 @@ The sign-off IR-drop analysis assumed east-west TopMetal2 straps every
 VSS straps at y = 135 + 180k um. On the 1326.78 um die each VDD strap is
 fed at 8 points (y = 45 to 1305 um) and each VSS strap at 7 (y = 135 to
 1215 um), 168 points for VDD and 154 for VSS. The points are listed under
-``[power]`` in ``signoff/mugwort_gl_compact.toml`` and are written from
-the routed DEF by ``flow/power_sources.tcl``. In the sign-off run of this
+``[power]`` in the sign-off configuration (``signoff/mugwort_gl_compact.toml``
+for release 4.0, ``signoff/mugwort_gl_compact_lib014.toml`` for release
+4.3) and are written from the routed DEF by ``flow/power_sources.tcl``. In the sign-off run of this
 layout, with ideal supplies at those points, the static drop was 0.095% on
 VDD (1.14 mV) and 0.053% on VSS (0.63 mV) against 3%, at 42.60 mW on the
 workload (typical corner, 148.5 MHz), so nearly all of the budget is left
@@ -256,18 +268,18 @@ corner and 0.88 at the fast corner (``*C_UNIT``). Resistance is nominal at
 both. Each Liberty view was written from the SPEF of its corner, with the
 functional constraints and no port drivers.
 
-The Liberty views, like every timing of the hand-off, use the flow
-platform's standard-cell and SRAM libraries (revision 0.1.3), which
-sign-off reads, so the views agree with the block's own timing to a few
-picoseconds. The layout's repairs read the same cell revision. The PDK
+Release 4.0's Liberty views, like every timing of its hand-off, use the
+flow platform's standard-cell and SRAM libraries (revision 0.1.3), which
+its sign-off reads, so the views agree with the block's own timing to a
+few picoseconds. The layout's repairs read the same cell revision. The PDK
 carries a later one (0.1.4) with the same delay tables but input pin
 capacitance ranges whose upper end, which setup timing uses, is on average
 12% higher. Timed with it, the block's own paths miss 148.5 MHz at the slow
 corner: the worst by 0.148 ns, 38 endpoints in all, with hold still met
 at the fast corner by 0.057 ns (*Compact derivative 4.0*, section
 Liberty revision 0.1.4). A chip that signs off with revision 0.1.4 cannot
-take these views as they are; release 4.2 is the block closed at that
-revision (section Cell Liberty revision (release 4.2)).
+take these views as they are. Release 4.2 was the block closed at that
+revision, and release 4.3 replaces it (section Cell Liberty revision).
 The views' clock-to-output arcs leave out the block's 5% derates, so the
 chip must time them with its own derates.
 
@@ -401,14 +413,15 @@ knee and the re-check hold until the next commit or the pixel reset.
 Release 4.1 is made in the metal and via layers of release 4.0. Every cell
 of release 4.0, fill included, keeps its master, place and orientation,
 and pins, outline, LEF and supply straps are release 4.0's. A chip that
-carries release 4.0 takes release 4.1 by new masks for Via1 to TopVia1
-and Metal2 to TopMetal1. Metal1 gains shapes only inside release 4.0's
-Metal1, so its mask does not change, and no layer below Metal1 differs
-(``make check-eco-layers``, ``runs/eco-4.1.rst``). The hand-off views of
-release 4.1 are built as release 4.0's (``make eco-handoff``); its
-Liberty views differ from release 4.0's on the AHB read data, whose
-latest clock-to-output grows from 8.104 to 8.638 ns at the slow corner
-(``ahb_hrdata[0]``, within the 7.5 ns budget of the 16.667 ns period).
+carries release 4.0 takes release 4.1 by new masks for Via1 to TopVia1 and
+Metal2 to TopMetal1. Metal1 gains shapes only inside release 4.0's Metal1,
+so its mask does not change, and no layer below Metal1 differs (``make
+check-eco-layers`` at commit ``b13d935``, ``runs/eco-4.1.rst``). The
+hand-off views of release 4.1 are built as release 4.0's (``make
+eco-handoff`` at that commit); its Liberty views differ from release 4.0's
+on the AHB read data, whose latest clock-to-output grows from 8.104 to
+8.638 ns at the slow corner (``ahb_hrdata[0]``, within the 7.5 ns budget
+of the 16.667 ns period).
 
 The change uses 107 spare cells: 4 scan flops, 1 clock gate, 92 cells of
 logic and 10 buffers, in the register bank's pool tiles and in modules
@@ -420,8 +433,8 @@ every standard cell lies within 127.6 um of an unused module.
 pass-through for colors that the proc amp drives past the sample range
 (*Mugwort-GL specification*, section Bypass controls (release 4.1)).
 
-Cell Liberty revision (release 4.2)
------------------------------------
+Cell Liberty revision
+---------------------
 
 Each release's views are for one revision of the standard-cell Liberty:
 
@@ -433,18 +446,35 @@ release  cell Liberty of its sign-off and views        layout
                                                        new metal and vias
 4.2      the PDK's, revision 0.1.4, at every corner    release 4.1's, with a
                                                        timing ECO
+4.3      the PDK's, revision 0.1.4, at every corner    new, with release
+                                                       4.1's pins and outline
 =======  ============================================  =====================
 
-A chip that signs off with the PDK's revision 0.1.4 takes release 4.2.
-Its function, registers (``ID`` 0x4D474C03), latency, pins, pin order,
-outline and supply straps are release 4.1's, and firmware sees no
-difference. Its hand-off views (``make lib014-handoff``) are built as
-release 4.1's, with every timing of the hand-off at revision 0.1.4: the
-Liberty views of the slow and the fast corner are each written with that
-revision in a session of their own, and the SPEF files are sign-off's
-extraction of release 4.2's layout. The SRAM Liberty is the PDK's in every
-release's views. The views' clock-to-output arcs leave out the block's 5%
-derates, as for release 4.0.
+A chip that signs off with the PDK's revision 0.1.4 takes release 4.3,
+which replaces release 4.2. Release 4.3 is a new mask set: it is laid out
+again with revision 0.1.4 in every stage, so every layer may differ from
+release 4.1's and 4.2's. Its pins (shape, edge, place and order along the
+edge) and outline equal release 4.1's, which sign-off holds against
+release 4.1's final DEF, so the chip's floorplan and its wiring to the
+pins need not change. Its function, registers (``ID`` 0x4D474C03), latency
+and budgets are release 4.1's, and firmware sees no difference. Its
+hand-off views (``make handoff``) will be built with revision 0.1.4: the
+Liberty views at the slow and the fast corner, and the SPEF files from
+sign-off's extraction of its layout. The LEF's obstructions and the
+antenna figures of the pins follow the new layout, so a chip takes release
+4.3's LEF with its GDS. Its spare cells, straps, scan chains and power
+will be given here from its layout.
+
+Until release 4.3, a chip that signed off with the PDK's revision 0.1.4
+took release 4.2. Its function, registers (``ID`` 0x4D474C03), latency,
+pins, pin order, outline and supply straps are release 4.1's, and firmware
+sees no difference. Its hand-off views (``make lib014-handoff`` at commit
+``6176e1a``) are built as release 4.1's, with every timing of the hand-off
+at revision 0.1.4: the Liberty views of the slow and the fast corner are
+each written with that revision in a session of their own, and the SPEF
+files are sign-off's extraction of release 4.2's layout. The SRAM Liberty
+is the PDK's in every release's views. The views' clock-to-output arcs
+leave out the block's 5% derates, as for release 4.0.
 
 Release 4.2 changes base layers: its timing ECO resized 1,557 cells of
 release 4.1 and added 36 clock buffers (useful skew) and one antenna
@@ -457,7 +487,7 @@ figures of eight pins changed with their rerouted nets (``scan_en``,
 LEF with its GDS.
 
 Every spare cell of release 4.1 keeps its master, place and orientation
-(``make lib014-check-spares-kept``): 2,967 are left for later metal-only
+in release 4.2 (``make lib014-check-spares-kept`` at that commit): 2,967 are left for later metal-only
 changes, 217 flops on ``clk_pix`` and 27 on ``clk_fab``, and every
 standard cell lies within 127.6 um of an unused module.
 
