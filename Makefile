@@ -405,10 +405,10 @@ ci-bench:
 
 # The whole continuous integration: bench, mutants and coverage, the flow
 # through global placement with its checks and equivalence proof, the early
-# sign-off run on the placed layout and the field-start wait at both clock
-# ratios.
-ci: ci-bench ci-flow early check-transfer-margin
-	@echo "ci: 4 passed, 0 failed"
+# sign-off run on the placed layout, the field-start wait at both clock
+# ratios, and the sweep of the skip rules with its failing twin.
+ci: ci-bench ci-flow early check-transfer-margin check-skip-rules check-skip-rules-fails
+	@echo "ci: 6 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk
