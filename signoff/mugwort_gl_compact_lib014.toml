@@ -17,13 +17,17 @@ synth = "build/synth/mugwort_gl.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# LEGALIZE's staged bits are registers of the staged set again, which the
+# functional constraints cover. Release 4.1's constraints/mugwort_gl_legalize.sdc
+# named the two spare flops that carried them in its metal-only change; a
+# new layout has no such flops, and the file stays in that release's commit.
 [[mode]]
 name = "func"
-sdc = ["constraints/mugwort_gl_func.sdc", "constraints/mugwort_gl_legalize.sdc"]
+sdc = ["constraints/mugwort_gl_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mugwort_gl_shift.sdc", "constraints/mugwort_gl_legalize.sdc"]
+sdc = ["constraints/mugwort_gl_shift.sdc"]
 
 # The PDK's SRAM Liberty by role. It differs from the flow platform's copy
 # only in A_DOUT's capacitance limit (0.064 pF), which the platform's copy
