@@ -1,27 +1,31 @@
 # RTL EQUIVALENCE
-# The current RTL against that of release 2.0, every output in
-# every cycle, on random traffic with resets, stalls and commits.
-MITER_BASE ?= eae5ac8
+# The current RTL against release 4.1's merged RTL, every output in every
+# cycle, on random traffic with resets, stalls and commits.
+MITER_BASE ?= 53e5022
 MITER_DIR := build/miter
 MITER_SEEDS ?= 1 2 3
 MITER_CYCLES ?= 200000
 MITER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-MITER_OLD = $(addprefix $(MITER_DIR)/old/,$(notdir $(filter-out rtl/mg_pkg.sv,$(RTL_FILES))))
+MITER_BENCH := tests/equivalence/pipeline_miter_tb.sv
+
+# The older copy is the base's own file list, package included.
+MITER_BASE_FILES := $(shell git show $(MITER_BASE):$(DESIGN_FILE) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+MITER_OLD = $(addprefix $(MITER_DIR)/old/,$(notdir $(MITER_BASE_FILES)))
 
 .PHONY: check-rtl-equivalence check-rtl-equivalence-fails
 
-# Every module but the package gets the suffix _old.
+# Every module and package gets the suffix _old.
 $(MITER_DIR)/old/%.sv: FORCE
 	mkdir -p $(@D)
-	git show $(MITER_BASE):rtl/$*.sv | sed -E 's/\b(mugwort_gl|mg_[a-z0-9_]+)\b/\1_old/g; s/\bmg_pkg_old\b/mg_pkg/g' > $@
+	git show $(MITER_BASE):rtl/$*.sv | sed -E 's/\b(mugwort_gl|mg_[a-z0-9_]+)\b/\1_old/g' > $@
 
 # $(1) RTL files under test, $(2) log folder, $(3) seeds, $(4) cycles,
-# $(5) the older copy if not release 2.0's, $(6) further plusargs
+# $(5) the older copy if not the base's, $(6) further plusargs
 define equivalence_runs
 mkdir -p $(2); status=0; for seed in $(3); do \
-  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(or $(5),$(MITER_OLD)) tests/equivalence/pipeline_miter_tb.sv \
+  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(or $(5),$(MITER_OLD)) $(MITER_BENCH) \
     +seed=$$seed +cycles=$(4) $(6) > $(2)/seed_$$seed.log 2>&1 || status=1; \
   grep -h '^MITER\|^MISMATCH' $(2)/seed_$$seed.log | head -4 || tail -5 $(2)/seed_$$seed.log; \
   grep -q '^MITER PASS' $(2)/seed_$$seed.log || status=1; \
