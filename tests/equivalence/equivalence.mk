@@ -1,20 +1,23 @@
 # RTL EQUIVALENCE
 # The current RTL against release 4.1's merged RTL, every output in every
-# cycle, on random traffic with resets, stalls and commits.
+# cycle, on random traffic with resets, stalls and commits, and on directed
+# segments that put each component on the skip boundaries of the knee and
+# the re-check.
 MITER_BASE ?= 53e5022
 MITER_DIR := build/miter
 MITER_SEEDS ?= 1 2 3
 MITER_CYCLES ?= 200000
+MITER_SEGMENTS ?= knee_boundary recheck_boundary headroom_limits excursion_limits skipped_neighbour
 MITER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-MITER_BENCH := tests/equivalence/pipeline_miter_tb.sv
+MITER_BENCH := model/mg_model_pkg.sv tests/equivalence/pipeline_miter_tb.sv
 
 # The older copy is the base's own file list, package included.
 MITER_BASE_FILES := $(shell git show $(MITER_BASE):$(DESIGN_FILE) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 MITER_OLD = $(addprefix $(MITER_DIR)/old/,$(notdir $(MITER_BASE_FILES)))
 
-.PHONY: check-rtl-equivalence check-rtl-equivalence-fails
+.PHONY: check-rtl-equivalence check-rtl-equivalence-fails check-rtl-equivalence-hits-fails
 
 # Every module and package gets the suffix _old.
 $(MITER_DIR)/old/%.sv: FORCE
@@ -32,8 +35,19 @@ mkdir -p $(2); status=0; for seed in $(3); do \
 done; exit $$status
 endef
 
+# $(1) RTL files under test, $(2) log folder, $(3) segments, $(4) further plusargs
+define segment_runs
+mkdir -p $(2); status=0; for segment in $(3); do \
+  $(call sim_run,pipeline_miter_tb) $(MITER_MODELS) $(1) $(MITER_OLD) $(MITER_BENCH) \
+    +segment=$$segment +seed=1 $(4) > $(2)/$$segment.log 2>&1 || status=1; \
+  grep -h '^MITER\|^MISMATCH\|^MODEL' $(2)/$$segment.log | head -6 || tail -5 $(2)/$$segment.log; \
+  grep -q '^MITER PASS' $(2)/$$segment.log || status=1; \
+done; exit $$status
+endef
+
 check-rtl-equivalence: $(MITER_OLD)
 	$(call equivalence_runs,$(RTL_FILES),$(MITER_DIR)/runs,$(MITER_SEEDS),$(MITER_CYCLES))
+	$(call segment_runs,$(RTL_FILES),$(MITER_DIR)/segments,$(MITER_SEGMENTS))
 
 # The knee's store pointer resets to no slot in a copy of the RTL, so the
 # store is never written. The comparison must fail.
@@ -44,3 +58,14 @@ check-rtl-equivalence-fails: $(MITER_OLD)
 	! cmp -s rtl/mg_knee.sv $(MITER_DIR)/planted/mg_knee.sv
 	! ( $(call equivalence_runs,$(addprefix $(MITER_DIR)/planted/,$(notdir $(RTL_FILES))),$(MITER_DIR)/planted_runs,1,20000) )
 	@echo "the comparison rejects the planted difference, as it must"
+
+# Luma moved by 300 codes misses the boundaries, and a dropped write of
+# K_R_CR leaves the block on another set than the model. Each run must fail
+# on its own check and on nothing else.
+check-rtl-equivalence-hits-fails: $(MITER_OLD)
+	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/shifted,knee_boundary,+luma_shift=300) )
+	grep -q '^MITER MISSED' $(MITER_DIR)/shifted/knee_boundary.log
+	grep -q ' 0 mismatches, 0 model differences' $(MITER_DIR)/shifted/knee_boundary.log
+	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/dropped,knee_boundary,+drop_address=030) )
+	grep -q ' 0 mismatches, [1-9][0-9]* model differences' $(MITER_DIR)/dropped/knee_boundary.log
+	@echo "the segment check rejects missed boundaries and a set that did not land, as it must"
