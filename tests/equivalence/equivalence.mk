@@ -8,6 +8,7 @@ MITER_DIR := build/miter
 MITER_SEEDS ?= 1 2 3
 MITER_CYCLES ?= 200000
 MITER_SEGMENTS ?= knee_boundary recheck_boundary headroom_limits excursion_limits skipped_neighbour
+MITER_PLANTS ?= tests/equivalence/skip_plants.tsv
 MITER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -17,7 +18,8 @@ MITER_BENCH := model/mg_model_pkg.sv tests/equivalence/pipeline_miter_tb.sv
 MITER_BASE_FILES := $(shell git show $(MITER_BASE):$(DESIGN_FILE) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 MITER_OLD = $(addprefix $(MITER_DIR)/old/,$(notdir $(MITER_BASE_FILES)))
 
-.PHONY: check-rtl-equivalence check-rtl-equivalence-fails check-rtl-equivalence-hits-fails
+.PHONY: check-rtl-equivalence check-rtl-equivalence-fails check-rtl-equivalence-hits-fails \
+  check-rtl-equivalence-skip-fails check-rtl-equivalence-plants-fails
 
 # Every module and package gets the suffix _old.
 $(MITER_DIR)/old/%.sv: FORCE
@@ -69,3 +71,46 @@ check-rtl-equivalence-hits-fails: $(MITER_OLD)
 	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/dropped,knee_boundary,+drop_address=030) )
 	grep -q ' 0 mismatches, [1-9][0-9]* model differences' $(MITER_DIR)/dropped/knee_boundary.log
 	@echo "the segment check rejects missed boundaries and a set that did not land, as it must"
+
+# Each row of the plant table names a segment, an RTL file, a sed expression
+# and what the change does. The expression goes into a copy of the RTL under
+# test, and the row passes only if the segment's run then fails on the
+# comparison. The table must have rows, and every expression must change
+# its file.
+# $(1) table, $(2) folder
+define plant_runs
+rows=0; status=0; \
+while IFS=$$'\t' read -r segment file expression description; do \
+  case "$$segment" in ''|'#'*) continue ;; esac; \
+  rows=$$((rows + 1)); folder=$(2)/$$rows; \
+  rm -rf $$folder; mkdir -p $$folder/rtl; cp $(RTL_FILES) $$folder/rtl/; \
+  sed -i -e "$$expression" $$folder/$$file || { echo "plant $$rows: sed failed"; status=1; continue; }; \
+  if cmp -s $$file $$folder/$$file; then echo "plant $$rows: the expression leaves $$file unchanged"; status=1; continue; fi; \
+  if ( $(call segment_runs,$(addprefix $$folder/,$(RTL_FILES)),$$folder,$$segment) ) > $$folder/summary.txt 2>&1; then \
+    echo "plant $$rows ($$description): $$segment passes, so it does not see the wrong skip"; status=1; \
+  elif grep -q '^MITER segment.* [1-9][0-9]* mismatches, 0 model differences' $$folder/$$segment.log; then \
+    echo "plant $$rows ($$description): $$segment fails, as it must"; \
+  else \
+    echo "plant $$rows ($$description): $$segment did not run to a comparison"; tail -5 $$folder/$$segment.log; status=1; \
+  fi; \
+done < $(1); \
+if [ $$rows -eq 0 ]; then echo "$(1) has no rows"; status=1; fi; \
+exit $$status
+endef
+
+check-rtl-equivalence-skip-fails: $(MITER_OLD)
+	$(call plant_runs,$(MITER_PLANTS),$(MITER_DIR)/plants)
+
+# The plant check must reject a table without rows, an expression that
+# misses its file and a plant that adds only a comment, which every
+# segment passes.
+check-rtl-equivalence-plants-fails: $(MITER_OLD)
+	mkdir -p $(MITER_DIR)/doctored
+	head -1 $(MITER_PLANTS) > $(MITER_DIR)/doctored/empty.tsv
+	printf 'knee_boundary\trtl/mg_knee.sv\ts/no such line/x/\tmisses its file\n' > $(MITER_DIR)/doctored/unchanged.tsv
+	printf 'knee_boundary\trtl/mg_knee.sv\t$$a // end of the unit\tcomment only\n' > $(MITER_DIR)/doctored/comment.tsv
+	! ( $(call plant_runs,$(MITER_DIR)/doctored/empty.tsv,$(MITER_DIR)/doctored/empty) )
+	! ( $(call plant_runs,$(MITER_DIR)/doctored/unchanged.tsv,$(MITER_DIR)/doctored/unchanged) )
+	! ( $(call plant_runs,$(MITER_DIR)/doctored/comment.tsv,$(MITER_DIR)/doctored/comment) ) > $(MITER_DIR)/doctored/comment.txt
+	grep -q 'passes, so it does not see the wrong skip' $(MITER_DIR)/doctored/comment.txt
+	@echo "the plant check rejects an empty table, a missed expression and a plant without effect, as it must"
