@@ -205,11 +205,15 @@ ROUTED_SDC_SHIFT := constraints/$(TOP)_shift.sdc
 
 # Settings: the ECO's margins of flow/config.mk, release 4.2's floors of
 # the power recovery, and release 4.2's bounds on moves, new cells and
-# useful skew (runs/lib014-4.2.rst). Inverters and buffers of drive 2 keep
+# useful skew (runs/lib014-4.2.rst), but a resized cell may move 10 um
+# instead of 5, since release 4.3 has no moved-cell goal and the first
+# round on its layout moved one by 5.76 um. Cells on nets longer than 150 um keep
+# their size, since the incremental route can lengthen such a net several
+# times over (flow/power_recovery.tcl). Inverters and buffers of drive 2 keep
 # their size, since on release 4.2's first trial 904 of them saved 0.02 mW
 # together, and each resized cell routes its nets again.
-ROUTED_SETTINGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 POWER_SETUP_FLOOR=0.10 POWER_HOLD_FLOOR=0.08 \
-  ECO_FILL_WINDOW=10 ECO_MOVE_LIMIT=5 ECO_NEW_LIMIT=25 ECO_MAX_RESIZED=130 ECO_MAX_ADDED=200 \
+ROUTED_SETTINGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 POWER_SETUP_FLOOR=0.10 POWER_HOLD_FLOOR=0.08 POWER_NET_LIMIT=150 \
+  ECO_FILL_WINDOW=10 ECO_MOVE_LIMIT=10 ECO_NEW_LIMIT=25 ECO_MAX_RESIZED=130 ECO_MAX_ADDED=200 \
   ECO_SKEW_CELLS="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" \
   ECO_SKEW_SLEW=0.16 ECO_SIZING_ROUNDS=3 ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 POWER_KEEP="sg13g2_inv_2 sg13g2_buf_2"
 ROUTED_ENV = ECO_LIBS_SLOW="$(SLOW_LIBS)" ECO_LIBS_FAST="$(FAST_LIBS)" \

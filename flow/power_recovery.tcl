@@ -10,8 +10,8 @@
 #   with POWER_HOLD_FLOOR;
 # - no slew, capacitance or fanout violation is added.
 # Spare cells, cells held from the repairs, clock drivers, the cells of the
-# timing ECO (skew and hold buffers) and the masters in POWER_KEEP keep
-# their size. A smaller cell
+# timing ECO (skew and hold buffers), the masters in POWER_KEEP and cells
+# on a net with more than POWER_NET_LIMIT um of wire keep their size. A smaller cell
 # keeps its origin, so nothing moves; the nets at its pins are routed again
 # and the sites that it frees are filled.
 source [file join [file dirname [info script]] eco_session.tcl]
@@ -74,27 +74,39 @@ proc smaller_size {master} {
   return [lindex [lsort -integer -decreasing -index 0 [lsort -unique $smaller]] 0 1]
 }
 set keep [split $::env(POWER_KEEP)]
+# A resized cell's nets are routed again whole. On the first layout of
+# release 4.3 the incremental route gave the BIST inputs' trunk nets, 600 um
+# long, up to four times their wire capacitance (0.09 to 0.42 pF), and
+# their paths into the SRAMs missed setup by 0.43 ns, so cells on long
+# nets keep their size.
+set net_limit [expr {round($::env(POWER_NET_LIMIT) * [$block getDbUnitsPerMicron])}]
 set candidates {}
+set long_kept 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $keep $master] >= 0} continue
   if {![regexp {_([0-9]+)$} $master -> drive] || $drive < 2} continue
   set clock 0
+  set long 0
   set output ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire getLength] > $net_limit} { set long 1 }
+    if {![$iterm isOutputSignal]} continue
     if {[$net getSigType] eq "CLOCK"} { set clock 1 }
     set output "[$inst getName]/[[$iterm getMTerm] getName]"
   }
   if {$clock || $output eq ""} continue
+  if {$long} { incr long_kept; continue }
   set smaller [smaller_size $master]
   if {$smaller eq ""} continue
   lappend candidates [list $drive [$inst getName] $master $smaller $output]
 }
 set candidates [lsort -integer -decreasing -index 0 $candidates]
-report "candidates [llength $candidates]"
+report "candidates [llength $candidates], kept for a net over $::env(POWER_NET_LIMIT) um $long_kept"
 
 # TRIALS
 set changed {}
