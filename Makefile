@@ -425,3 +425,6 @@ include tests/skip/skip.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
+
+# POWER BY UNIT AND STAGE
+include scripts/power.mk
