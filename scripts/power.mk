@@ -1,11 +1,14 @@
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_INSTANCES = $(POWER_SIGNOFF)/power/instances.tsv
 POWER_BREAKDOWN ?= build/power/$(notdir $(POWER_SIGNOFF)).txt
+# The sums are compared with the report's power_mw. POWER_REPORT= leaves
+# the comparison out while the sign-off run is still going.
+POWER_REPORT ?= $(POWER_SIGNOFF)/report.json
 POWER_CHECK_DIR := build/power/fails
 
 .PHONY: power-breakdown power-breakdown-fails
 
-power_breakdown = python3 scripts/power_breakdown.py $(1) $(FINAL_DEF) $(POWER_SIGNOFF)/report.json \
+power_breakdown = python3 scripts/power_breakdown.py $(1) $(FINAL_DEF) $(POWER_REPORT) \
   --lef $(CELLS_LEF) --lef $(SRAM_LEF) --stages scripts/arithmetic_stages.tsv
 
 # POWER BY UNIT, STAGE AND CLASS
