@@ -1,0 +1,172 @@
+Release 4.3 power and timing at the PDK's cell Liberty 0.1.4
+============================================================
+
+Release 4.3 is release 4.1's function, register map (``ID`` 0x4D474C03),
+latency (42), pins and outline in a new layout with the PDK's cell
+Liberty, revision 0.1.4, in every stage, and with RTL changes for power
+and for the stages that miss at 0.1.4. This record gives the baseline
+before any RTL change, the workload's skip counts, the saving that the
+release needs with an estimate for each candidate, and then each change
+with its measured effect. It is the second attempt on the power goal;
+release 4.2's routed ECO (``runs/lib014-4.2.rst``) was the first.
+
+Baseline: release 4.1's RTL laid out at 0.1.4
+---------------------------------------------
+
+Trial ``base43``: ``make final THREADS=8`` on commit ``e374a87`` in an
+empty build folder, that is the merged release 4.1 RTL without power
+changes, synthesized and laid out with 0.1.4 in every stage on release
+4.0's compact floorplan, with release 4.1's pins. That commit's flow ends
+with the clock tree's power recovery; the data-cell power recovery and
+last timing round were wired in after it. Sign-off ran on it with
+``--only parasitics,slack,electrical,clocks,power`` (run ``base``):
+
+* power 44.799 mW on the workload (internal 27.514, switching 17.272,
+  leakage 0.013), over the goal of 43.1 mW by 1.70 mW. By sign-off's
+  groups: registers 18.140, combinational 18.184, clock network 7.315,
+  SRAMs 1.161 mW.
+* setup at the slow corner in ``func``, -0.140 ns on 20 of 10,999
+  endpoints, TNS -1.394 ns::
+
+      fail setup/func/slow_1p08V_125C: -0.13987 ns (at least 0),
+      u_knee.ratio_w[0][6]$_DFF_PP0_/Q to u_knee.square_u[11]$_DFF_PP0_/D;
+      20 of 10999 endpoints miss, by 1.394 ns in all
+
+* hold +0.098 ns at the fast corner, both modes; ``electrical`` and
+  ``clocks`` passed, clock slew at the registers 101.3 ps at the typical
+  corner.
+* The clock tree's power recovery sized no buffer (879 tried), since setup
+  stayed under its 0.10 ns floor.
+
+The stage slacks of the same layout (``make stage-slacks``, the router's
+final SPEF, slow corner) show three failing groups where release 4.2's
+baseline, release 4.1's layout under 0.1.4, had eight. The back matrix,
+the vertical interpolator and the re-check met in this layout:
+
+==============  ======================================  =========  ========
+unit            stage (capture registers)               slack ns   failing
+==============  ======================================  =========  ========
+knee            minimum and square (``square_u``)       -0.106     9
+knee            knee product and gain (``gain_g``)      -0.019     1
+decimator       mirrored sums (``sum_held``)            -0.075     7
+back matrix     luma products (``luma_y``)              +0.045
+back matrix     color-difference scales (``out_cr``)    +0.141
+decimator       last products (``filtered``)            +0.097
+vertical        taps 2 and 3 (``out_c``)                +0.180
+interpolator
+re-check        reciprocal (``recip_r``)                +0.086
+re-check        three-pixel minimum (``limit_g``)       +0.227
+==============  ======================================  =========  ========
+
+The first sign-off run on this layout stopped in every timing check on
+release 4.1's ``constraints/mugwort_gl_legalize.sdc``, whose guard found
+none of the two spare flops that carried ``LEGALIZE`` in release 4.1's
+metal-only change. In the merged RTL those bits are registers of the
+staged set, which the functional constraints cover, so the modes are the
+functional and shift constraints alone.
+
+Baseline power by class, unit and stage
+---------------------------------------
+
+``make power-breakdown POWER_SIGNOFF=<run base>`` on the same layout sums
+sign-off's instance table (``scripts/power_breakdown.py``; the sums equal
+sign-off's 44.799 mW). A combinational cell belongs to the stage of the
+registers that its output reaches first, split equally where it reaches
+several. By class:
+
+========  ======  =========  ========
+class     cells   total mW   share
+========  ======  =========  ========
+flops     5,091   18.140     40.5%
+logic     40,748  13.275     29.6%
+clock     1,481   7.279      16.2%
+repair    11,640  4.409      9.8%
+SRAMs     5       1.161      2.6%
+hold      1,542   0.407      0.9%
+ports     414     0.128      0.3%
+========  ======  =========  ========
+
+The knee and the re-check draw 7.84 and 10.60 mW. Their stages, in mW:
+
+=================================  =======  =========
+stage                              knee     re-check
+=================================  =======  =========
+re-interpolation                   .        0.719
+color matrix sums                  .        1.093
+(saturation,) vector and headroom  0.918    0.683
+reciprocal                         1.026    0.968
+ratio                              1.817    1.763
+minimum and square                 0.452    .
+three-pixel minimum                .        0.232
+knee product and gain              0.183    .
+apply                              0.999    0.442
+clock tree                         1.020    1.317
+other registers and control        1.425    3.380
+=================================  =======  =========
+
+The reciprocal and ratio stages, which every pixel runs through three
+times in each unit, come to 2.843 mW in the knee and 2.731 mW in the
+re-check. Most of the ratio stages' power is the products' logic (1.274
+and 1.292 mW); their registers draw about 0.28 mW each.
+
+Skip counts on the workload
+---------------------------
+
+``make skip-counts`` runs the locked bench's workload on the RTL with a
+probe that recomputes every field through the model and counts each skip
+test (``runs/skip-counts.txt``; the probe's model must reproduce the
+bench's own output words and counters, or no table is written). Of
+276,480 components in 92,160 pixels:
+
+========================================  ========  ========
+test                                      seed 1    seed 2
+========================================  ========  ========
+knee, components with h >= 2a             77.15%    77.59%
+knee, pixels with all three               54.08%    49.38%
+knee, pixels with gain 4096               66.57%    62.85%
+re-check, components with h >= a          95.09%    94.76%
+re-check, pixels with all three           86.18%    85.10%
+re-check, pairs with gain 4096            72.00%    69.42%
+========================================  ========  ========
+
+Seed 1 is the locked draw. The rules themselves hold over the whole
+domain of the model's ratio (``make check-skip-rules``: monotone in the
+headroom for every excursion from 0 to 2048, at least 4096 where h >= a,
+exactly 8191 where h >= 2a).
+
+Saving needed and estimates
+---------------------------
+
+The workload's power moved by about 2.5% between two draws of release
+4.1's stimulus (42.62 and 43.65 mW), so the release aims at about 42.1 mW
+on the locked draw, 2.7 mW under the baseline. The clock tree's power
+recovery could not run on the baseline, since setup was under its floor;
+on release 4.0's layout at 0.1.3 it took about 1 mW off once timing met
+(``runs/compact-4.0.rst``).
+
+Estimates, before the RTL was written, each from the baseline's stage
+power times the share of components that skip, less the registers that
+stay clocked:
+
+=================================================  =========  ======
+candidate                                          estimate   taken
+=================================================  =========  ======
+knee: reciprocal stage held on a skip              0.79 mW    yes
+knee: ratio products' operands held                1.18 mW    yes
+knee: excursion and headroom registers held        0.30 mW    yes
+re-check: reciprocal stage held on a skip          0.92 mW    yes
+re-check: ratio products' operands held            1.41 mW    yes
+re-check: excursion and headroom registers held    0.33 mW    yes
+clock tree power recovery once setup meets         about 1    flow
+knee apply products held at gain 4096              0.6 mW     no
+=================================================  =========  ======
+
+The six skip rows add up to about 4.9 mW at full effect. The held
+operands still toggle where a skipped and an unskipped component follow
+each other, and the new gates and flags draw a little, so we count on
+about 3.5 mW. That covers the 2.7 mW without the apply stage, whose
+bypass would put a multiplexer into the knee's apply stage and the gain
+test into its product and gain stage, which already misses at 0.1.4.
+Values that change once a pair were not counted: the coefficient set does
+not change within the workload, and the knee's inputs change on all but
+0.12% of pixels.
