@@ -419,6 +419,7 @@ include scripts/checks.mk
 include tests/equivalence/equivalence.mk
 include tests/gaps/gaps.mk
 include tests/transfer/transfer.mk
+include tests/knee/knee.mk
 include scripts/seams.mk
 include tools/proofs.mk
 include tests/skip/skip.mk

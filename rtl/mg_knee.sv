@@ -138,26 +138,66 @@ module mg_knee (
     end
   end
 
+  // EARLY SKIP TEST
+  // A component with h >= 2a leaves the ratio stage saturated, so it skips
+  // the reciprocal. The test is taken from the stage inputs, beside the
+  // vector arithmetic, so that vector_a and vector_h can hold as well. For
+  // |C - y| above 1023 twice the excursion exceeds any headroom, and within
+  // that bound neither the saturation of C - y nor the clamps of the
+  // headroom can change the outcome.
+  logic signed [13:0] margin_high [3];     // GAMUT_HIGH - y - 2 (C - y)
+  logic signed [13:0] margin_low [3];      // y - GAMUT_LOW + 2 (C - y)
+  logic [2:0]         skip_next;
+  logic [2:0]         operand_enable;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      margin_high[c] = $signed({4'b0000, gamut_high}) + 14'(y) - (14'(component[c]) <<< 1);
+      margin_low[c] = (14'(component[c]) <<< 1) - 14'(y) - $signed({4'b0000, gamut_low});
+      skip_next[c] = (component[c] == y)
+                   || (difference[c][12:10] == 3'b000 && difference[c][9:0] != 10'd0 && !margin_high[c][13])
+                   || (difference[c][12:10] == 3'b111 && difference[c][9:0] != 10'd0 && !margin_low[c][13]);
+      operand_enable[c] = advance & in_valid & ~skip_next[c];
+    end
+  end
+
+  // VECTOR REGISTERS
   logic               vector_clk;
   logic signed [11:0] vector_y;
   logic signed [11:0] vector_d [3];
+  logic [2:0]         vector_skip;
   logic [11:0]        vector_a [3];
   logic [10:0]        vector_h [3];
 
   mg_clock_gate u_gate_vector (.clk(clk), .enable(advance & in_valid), .test_enable(scan_en), .gated_clk(vector_clk));
 
+  // vector_y and vector_d feed the delay store, so they load for every pixel.
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_y <= '0;
+      vector_skip <= '0;
       for (int c = 0; c < 3; c++) begin
         vector_d[c] <= '0;
-        vector_a[c] <= '0;
-        vector_h[c] <= '0;
       end
     end else begin
       vector_y <= y;
+      vector_skip <= skip_next;
       for (int c = 0; c < 3; c++) begin
         vector_d[c] <= vector_next[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_operand
+    logic operand_clk;
+
+    mg_clock_gate u_gate_operand (.clk(clk), .enable(operand_enable[c]), .test_enable(scan_en), .gated_clk(operand_clk));
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vector_a[c] <= '0;
+        vector_h[c] <= '0;
+      end else begin
         vector_a[c] <= vector_next[c][11] ? 12'(-vector_next[c]) : vector_next[c];
         vector_h[c] <= vector_next[c][11] ? clamped_low : clamped_high;
       end
@@ -235,24 +275,37 @@ module mg_knee (
   logic [10:0]        recip_h [3];
   logic [15:0]        recip_r [3];
   logic [3:0]         recip_e [3];
-  logic [2:0]         recip_zero;
+  logic [2:0]         recip_skip;          // also set for a zero excursion
+  logic [2:0]         reciprocal_enable;
+
+  assign reciprocal_enable = {3{advance & stage_valid[1]}} & ~vector_skip;
 
   mg_clock_gate u_gate_recip (.clk(clk), .enable(advance & stage_valid[1]), .test_enable(scan_en), .gated_clk(recip_clk));
 
   always_ff @(posedge recip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_zero <= '0;
-      for (int c = 0; c < 3; c++) begin
+      recip_skip <= '0;
+    end else begin
+      recip_skip <= vector_skip;
+    end
+  end
+
+  // A skipped component keeps its reciprocal registers, and the ratio stage
+  // does not read them.
+  for (genvar c = 0; c < 3; c++) begin : g_recip_component
+    logic component_clk;
+
+    mg_clock_gate u_gate_component (.clk(clk), .enable(reciprocal_enable[c]), .test_enable(scan_en), .gated_clk(component_clk));
+
+    always_ff @(posedge component_clk or negedge rst_n) begin
+      if (!rst_n) begin
         recip_h[c] <= '0;
         recip_r[c] <= '0;
         recip_e[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < 3; c++) begin
+      end else begin
         recip_h[c] <= vector_h[c];
         recip_r[c] <= recip_next[c];
         recip_e[c] <= exponent_next[c];
-        recip_zero[c] <= vector_a[c] == 12'd0;
       end
     end
   end
@@ -260,6 +313,8 @@ module mg_knee (
   // STAGE 3 RATIO
   // The ratio is kept one bit wider than the scale, before its final rounding step
   // and limited to 16382, so that the minimum can be taken ahead of the rounding.
+  // A skipped component takes the limit, which is also what its unskipped
+  // product gives.
   logic [26:0] ratio_product [3];
   logic [26:0] ratio_shifted [3];
   logic [13:0] ratio_next [3];
@@ -268,7 +323,7 @@ module mg_knee (
     for (int c = 0; c < 3; c++) begin
       ratio_product[c] = recip_h[c] * recip_r[c];
       ratio_shifted[c] = ratio_product[c] >> (recip_e[c] + 4'd2);
-      if (recip_zero[c] || ratio_shifted[c] > 27'd16382) begin
+      if (recip_skip[c] || ratio_shifted[c] > 27'd16382) begin
         ratio_next[c] = 14'd16382;
       end else begin
         ratio_next[c] = ratio_shifted[c][13:0];
