@@ -349,33 +349,59 @@ module mg_knee (
   end
 
   // STAGE 4 MINIMUM AND SQUARE
-  logic [13:0]        ratio_min;
-  // rounded-off half
-  // verilator lint_off UNUSEDSIGNAL
-  logic [14:0]        ratio_rounded;
-  // verilator lint_on UNUSEDSIGNAL
+  // Rounding, the knee start and the clamp are monotone in the ratio, so they
+  // are taken on each component beside the compares, and the minimum only
+  // selects among the results. Equal ratios may be picked in either order.
+  logic [12:0]        component_scale [3];
+  logic [13:0]        knee_end;
+  logic signed [13:0] knee_offset [3];
+  logic signed [14:0] knee_excess [3];
+  logic [12:0]        component_position [3];
+  logic               lower_1_0;
+  logic               lower_2_0;
+  logic               lower_2_1;
   logic [12:0]        scale;
-  logic signed [13:0] knee_offset;
   logic [12:0]        knee_position;
   // rounded-off fraction
   // verilator lint_off UNUSEDSIGNAL
   logic [26:0]        square;
   // verilator lint_on UNUSEDSIGNAL
 
+  assign knee_end = {1'b0, knee_start} + {1'b0, knee_span};
+
+  // Rounding half up and halving give ratio_w[13:1] + ratio_w[0].
   always_comb begin
-    ratio_min = ratio_w[0];
-    if (ratio_w[1] < ratio_min) begin
-      ratio_min = ratio_w[1];
-    end
-    if (ratio_w[2] < ratio_min) begin
-      ratio_min = ratio_w[2];
+    for (int c = 0; c < 3; c++) begin
+      component_scale[c] = ratio_w[c][13:1] + 13'(ratio_w[c][0]);
+      knee_offset[c] = $signed({1'b0, ratio_w[c][13:1]}) + $signed({13'd0, ratio_w[c][0]}) - $signed({1'b0, knee_start});
+      knee_excess[c] = $signed({2'b00, ratio_w[c][13:1]}) + $signed({14'd0, ratio_w[c][0]}) - $signed({1'b0, knee_end});
+      if (knee_offset[c][13]) begin
+        component_position[c] = 13'd0;
+      end else if (knee_excess[c] > 15'sd0) begin
+        component_position[c] = knee_span;
+      end else begin
+        component_position[c] = knee_offset[c][12:0];
+      end
     end
   end
 
-  assign ratio_rounded = ratio_min + 15'd1;
-  assign scale = ratio_rounded[13:1];
-  assign knee_offset = $signed({1'b0, scale}) - $signed({1'b0, knee_start});
-  assign knee_position = knee_offset[13] ? 13'd0 : (knee_offset > $signed({1'b0, knee_span})) ? knee_span : knee_offset[12:0];
+  assign lower_1_0 = ratio_w[1] < ratio_w[0];
+  assign lower_2_0 = ratio_w[2] < ratio_w[0];
+  assign lower_2_1 = ratio_w[2] < ratio_w[1];
+
+  always_comb begin
+    if (lower_2_0 && lower_2_1) begin
+      scale = component_scale[2];
+      knee_position = component_position[2];
+    end else if (lower_1_0) begin
+      scale = component_scale[1];
+      knee_position = component_position[1];
+    end else begin
+      scale = component_scale[0];
+      knee_position = component_position[0];
+    end
+  end
+
   assign square = knee_position * knee_position + 27'd2048;
 
   logic               square_clk;

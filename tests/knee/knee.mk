@@ -32,3 +32,33 @@ check-knee-skip-test-fails:
 	! ( $(call knee_sweep,$(KNEE_RTL),$(KNEE_DIR)/loosened.log,+slack=1) )
 	grep -q '^SWEEP FAIL ratio below 16382' $(KNEE_DIR)/loosened.log
 	@echo "the sweep rejects the rule h >= 2a - 1, as it must"
+
+# KNEE MINIMUM AND SQUARE
+# The stage's logic in the RTL against release 4.1's, proved equal by SAT
+# for every ratio up to 16382 and every knee start and span, on the scale
+# and the rounded square that the stage registers.
+KNEE_BASE ?= 53e5022
+KNEE_MINIMUM_DIR := $(KNEE_DIR)/minimum
+
+.PHONY: check-knee-minimum check-knee-minimum-fails
+
+# $(1) knee RTL under test, $(2) folder
+knee_minimum_proof = mkdir -p $(2) && git show $(KNEE_BASE):rtl/mg_knee.sv > $(2)/base_knee.sv \
+  && python3 tests/knee/minimum_stage.py $(2)/base_knee.sv knee_minimum_base > $(2)/base.sv \
+  && python3 tests/knee/minimum_stage.py $(1) knee_minimum_now > $(2)/now.sv \
+  && { yosys -p "read_slang $(2)/base.sv $(2)/now.sv tests/knee/minimum_miter.sv --top knee_minimum_miter; \
+  proc; flatten; opt; sat -prove differ 0 -verify" > $(2)/proof.log 2>&1; status=$$?; \
+  grep -m1 -E 'SAT proof finished|proof did fail|ERROR' $(2)/proof.log || tail -5 $(2)/proof.log; \
+  test $$status -eq 0 && grep -q 'SAT proof finished - no model found: SUCCESS' $(2)/proof.log; }
+
+check-knee-minimum:
+	$(call knee_minimum_proof,rtl/mg_knee.sv,$(KNEE_MINIMUM_DIR)/good)
+
+# The clamp to the knee span taken one step late must fail the proof.
+check-knee-minimum-fails:
+	mkdir -p $(KNEE_MINIMUM_DIR)/planted
+	sed "s/knee_excess\[c\] > 15'sd0/knee_excess[c] > 15'sd1/" rtl/mg_knee.sv > $(KNEE_MINIMUM_DIR)/planted/mg_knee.sv
+	! cmp -s rtl/mg_knee.sv $(KNEE_MINIMUM_DIR)/planted/mg_knee.sv
+	! ( $(call knee_minimum_proof,$(KNEE_MINIMUM_DIR)/planted/mg_knee.sv,$(KNEE_MINIMUM_DIR)/planted) )
+	grep -q 'proof did fail' $(KNEE_MINIMUM_DIR)/planted/proof.log
+	@echo "the proof rejects the late clamp, as it must"
