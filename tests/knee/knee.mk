@@ -62,3 +62,58 @@ check-knee-minimum-fails:
 	! ( $(call knee_minimum_proof,$(KNEE_MINIMUM_DIR)/planted/mg_knee.sv,$(KNEE_MINIMUM_DIR)/planted) )
 	grep -q 'proof did fail' $(KNEE_MINIMUM_DIR)/planted/proof.log
 	@echo "the proof rejects the late clamp, as it must"
+
+# KNEE SKIP PROBES
+# The testbench with tb/mg_knee_skip_probes.sv bound into the knee, which
+# holds each skip gate's enable to the model's decision. Each run must end in
+# BENCH PASS with the probe reporting in and its count printed.
+KNEE_PROBE_DIR := build/knee_probes
+KNEE_PROBE_BENCH := model/mg_model_pkg.sv tb/mg_tb_pkg.sv tb/mugwort_gl_tb.sv tb/mg_knee_skip_probes.sv
+KNEE_PROBE_RUNS := gamut workload commit reset_pix idle random-1
+
+.PHONY: check-knee-skip-probes check-knee-skip-probes-fails
+
+# $(1) RTL files, $(2) folder of the logs, $(3) runs
+knee_probe_runs = mkdir -p $(2); failed=0; for run in $(3); do \
+  case $$run in *-*) args="+test=$${run%-*} +seed=$${run\#\#*-}" ;; *) args="+test=$$run" ;; esac; \
+  log=$(2)/$$run.log; \
+  if $(call sim_run,mugwort_gl_tb) $(SIM_MODELS) $(1) $(KNEE_PROBE_BENCH) $$args +knee_skip_probes +period_ns=$(PIX_PERIOD_NS) \
+      > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && grep -q '^knee skip probes: skip gates checked in ' $$log \
+      && grep -q '^knee skip probes: .* components skipped' $$log; then \
+    echo "$$run PASS: $$(grep -m1 'components skipped' $$log)"; \
+  else \
+    echo "$$run FAIL"; grep -m3 -E 'knee skip probe:|^ERROR|BENCH FAIL' $$log; failed=1; \
+  fi; \
+done; exit $$failed
+
+check-knee-skip-probes:
+	@$(period_given)
+	$(call knee_probe_runs,$(RTL_FILES),$(KNEE_PROBE_DIR)/good,$(KNEE_PROBE_RUNS))
+
+# Two copies of the RTL, one whose operand gates ignore the skip flag and one
+# whose reciprocal gates open on bubbles. Neither changes an output, so the
+# locked bench passes both, and the probe must reject each.
+KNEE_PROBE_BAD := $(KNEE_PROBE_DIR)/bad
+KNEE_PROBE_FAULTS := operand_open bubble_open
+KNEE_PROBE_EDIT_operand_open := 's/operand_enable\[c\] = advance & in_valid & ~skip_next\[c\];/operand_enable[c] = advance \& in_valid;/'
+KNEE_PROBE_RUNS_operand_open := gamut
+KNEE_PROBE_MESSAGE_operand_open := knee skip probe: operand gates .* where the model skips
+KNEE_PROBE_EDIT_bubble_open := 's/assign reciprocal_enable = {3{advance & stage_valid\[1\]}} & ~vector_skip;/assign reciprocal_enable = {3{advance}} \& ~vector_skip;/'
+KNEE_PROBE_RUNS_bubble_open := workload
+KNEE_PROBE_MESSAGE_bubble_open := knee skip probe: reciprocal gates .* open without an advancing pixel
+
+# $(1) fault
+define knee_probe_fault
+rm -rf $(KNEE_PROBE_BAD)/$(1); mkdir -p $(KNEE_PROBE_BAD)/$(1)
+cp $(RTL_FILES) $(KNEE_PROBE_BAD)/$(1)/
+sed -i $(KNEE_PROBE_EDIT_$(1)) $(KNEE_PROBE_BAD)/$(1)/mg_knee.sv
+! cmp -s rtl/mg_knee.sv $(KNEE_PROBE_BAD)/$(1)/mg_knee.sv
+! ( $(call knee_probe_runs,$(addprefix $(KNEE_PROBE_BAD)/$(1)/,$(notdir $(RTL_FILES))),$(KNEE_PROBE_BAD)/$(1)/runs,$(KNEE_PROBE_RUNS_$(1))) )
+grep -h -m1 '$(KNEE_PROBE_MESSAGE_$(1))' $(KNEE_PROBE_BAD)/$(1)/runs/*.log
+@echo "the knee skip probe rejects the fault $(1), as it must"
+
+endef
+
+check-knee-skip-probes-fails:
+	@$(period_given)
+	$(foreach fault,$(KNEE_PROBE_FAULTS),$(call knee_probe_fault,$(fault)))
