@@ -72,6 +72,17 @@ plusargs = ["+test=commit +counter_probes", "+test=reset_fab +counter_probes", "
             "+test=idle +counter_probes", "+test=random +seed=1 +counter_probes", "+test=random +seed=16 +counter_probes",
             "+test=legalize +counter_probes"]
 
+# KNEE SKIP PROBES
+# The same bench with a checker bound into the knee: each component's
+# operand and reciprocal gate enables against the model's skip decision
+# for every advancing pixel, and closed without one.
+[[extra_bench]]
+top = "mugwort_gl_tb"
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_knee_skip_probes.sv"]
+plusargs = ["+test=workload +knee_skip_probes", "+test=gamut +knee_skip_probes", "+test=commit +knee_skip_probes",
+            "+test=reset_pix +knee_skip_probes", "+test=idle +knee_skip_probes", "+test=legalize +knee_skip_probes",
+            "+test=random +seed=1 +knee_skip_probes"]
+
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]
 scheme = "synchroniser"
