@@ -392,34 +392,12 @@ module mg_recheck (
   end
 
   // STAGE 7 VECTOR AND HEADROOM
-  logic signed [12:0] headroom_high;
-  logic signed [12:0] headroom_low;
-  logic [10:0]        clamped_high;
-  logic [10:0]        clamped_low;
   logic signed [11:0] matrix_rgb [3];
-  logic signed [12:0] difference [3];
-  logic signed [11:0] vector_next [3];
-
-  assign headroom_high = $signed({3'b000, gamut_high}) - matrix_y;
-  assign headroom_low = matrix_y - $signed({3'b000, gamut_low});
-  assign clamped_high = headroom_high[12] ? 11'd0 : (headroom_high > 13'sd2047) ? 11'd2047 : headroom_high[10:0];
-  assign clamped_low = headroom_low[12] ? 11'd0 : (headroom_low > 13'sd2047) ? 11'd2047 : headroom_low[10:0];
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      matrix_rgb[c] = saturate(matrix_sum[c]);
-      difference[c] = matrix_rgb[c] - matrix_y;
-      if (difference[c] > 13'sd2047) begin
-        vector_next[c] = 12'sd2047;
-      end else if (difference[c] < -13'sd2048) begin
-        vector_next[c] = -12'sd2048;
-      end else begin
-        vector_next[c] = difference[c][11:0];
-      end
-    end
-  end
-
+  logic [11:0]        magnitude_next [3];
+  logic [10:0]        headroom_next [3];
+  logic [2:0]         skip_next;
   logic               vector_clk;
+  logic [2:0]         vector_skip;
   logic [11:0]        vector_a [3];
   logic [10:0]        vector_h [3];
 
@@ -427,14 +405,37 @@ module mg_recheck (
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
+      vector_skip <= '0;
+    end else begin
+      vector_skip <= skip_next;
+    end
+  end
+
+  // A skipped component holds its excursion and headroom, so its reciprocal does not switch.
+  for (genvar c = 0; c < 3; c++) begin : g_vector
+    logic lane_clk;
+
+    assign matrix_rgb[c] = saturate(matrix_sum[c]);
+
+    mg_recheck_vector u_vector (
+      .component (matrix_rgb[c]),
+      .luma      (matrix_y),
+      .gamut_low (gamut_low),
+      .gamut_high(gamut_high),
+      .magnitude (magnitude_next[c]),
+      .headroom  (headroom_next[c]),
+      .skip      (skip_next[c])
+    );
+
+    mg_clock_gate u_gate_lane (.clk(clk), .enable(advance & stage_valid[6] & ~skip_next[c]), .test_enable(scan_en), .gated_clk(lane_clk));
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
         vector_a[c] <= '0;
         vector_h[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < 3; c++) begin
-        vector_a[c] <= vector_next[c][11] ? 12'(-vector_next[c]) : vector_next[c];
-        vector_h[c] <= vector_next[c][11] ? clamped_low : clamped_high;
+      end else begin
+        vector_a[c] <= magnitude_next[c];
+        vector_h[c] <= headroom_next[c];
       end
     end
   end
@@ -451,35 +452,47 @@ module mg_recheck (
     );
   end
 
-  logic               recip_clk;
-  logic [10:0]        recip_h [3];
-  logic [15:0]        recip_r [3];
-  logic [3:0]         recip_e [3];
-  logic [2:0]         recip_zero;
+  logic        recip_clk;
+  logic [2:0]  recip_skip;
+  logic [10:0] recip_h [3];
+  logic [15:0] recip_r [3];
+  logic [3:0]  recip_e [3];
 
+  // The skip flag stays on the stage clock and also covers a = 0, which always skips.
   mg_clock_gate u_gate_recip (.clk(clk), .enable(advance & stage_valid[7]), .test_enable(scan_en), .gated_clk(recip_clk));
 
   always_ff @(posedge recip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_zero <= '0;
-      for (int c = 0; c < 3; c++) begin
+      recip_skip <= '0;
+    end else begin
+      recip_skip <= vector_skip;
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_recip
+    logic lane_clk;
+
+    mg_clock_gate u_gate_lane (.clk(clk), .enable(advance & stage_valid[7] & ~vector_skip[c]), .test_enable(scan_en), .gated_clk(lane_clk));
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
         recip_h[c] <= '0;
         recip_r[c] <= '0;
         recip_e[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < 3; c++) begin
+      end else begin
         recip_h[c] <= vector_h[c];
         recip_r[c] <= recip_next[c];
         recip_e[c] <= exponent_next[c];
-        recip_zero[c] <= vector_a[c] == 12'd0;
       end
     end
   end
 
   // STAGE 9 RATIO
   // As in the knee, the ratio is kept before its last rounding step and limited to
-  // 16382, so the minimum over pixels can be taken first.
+  // 16382, so the minimum over pixels can be taken first. A skipped component
+  // writes 16382 from the held operands. Its own ratio would be 8191 or more,
+  // which halves to 4096 or more, and the gain is clamped to 4096 after the
+  // minimum, so the pair's gain is the same either way.
   logic [26:0] ratio_product [3];
   logic [26:0] ratio_shifted [3];
   logic [13:0] ratio_next [3];
@@ -488,7 +501,7 @@ module mg_recheck (
     for (int c = 0; c < 3; c++) begin
       ratio_product[c] = recip_h[c] * recip_r[c];
       ratio_shifted[c] = ratio_product[c] >> (recip_e[c] + 4'd2);
-      if (recip_zero[c] || ratio_shifted[c] > 27'd16382) begin
+      if (recip_skip[c] || ratio_shifted[c] > 27'd16382) begin
         ratio_next[c] = 14'd16382;
       end else begin
         ratio_next[c] = ratio_shifted[c][13:0];
@@ -611,5 +624,47 @@ module mg_recheck (
   // The pulse is taken in the advancing cycle that moves the pixel on, so it is high
   // for exactly one cycle however long the pipeline is frozen.
   assign corrected = out_valid & apply_corrected & advance;
+
+endmodule
+
+// Excursion and headroom of one component in the re-check's vector stage, with its skip test.
+module mg_recheck_vector (
+  input  logic signed [11:0] component,
+  input  logic signed [11:0] luma,
+  input  logic [9:0]         gamut_low,
+  input  logic [9:0]         gamut_high,
+  output logic [11:0]        magnitude,
+  output logic [10:0]        headroom,
+  output logic               skip
+);
+
+  // HEADROOM
+  logic signed [12:0] headroom_high;
+  logic signed [12:0] headroom_low;
+  logic [10:0]        clamped_high;
+  logic [10:0]        clamped_low;
+
+  assign headroom_high = $signed({3'b000, gamut_high}) - luma;
+  assign headroom_low = luma - $signed({3'b000, gamut_low});
+  assign clamped_high = headroom_high[12] ? 11'd0 : (headroom_high > 13'sd2047) ? 11'd2047 : headroom_high[10:0];
+  assign clamped_low = headroom_low[12] ? 11'd0 : (headroom_low > 13'sd2047) ? 11'd2047 : headroom_low[10:0];
+
+  // EXCURSION
+  logic signed [12:0] difference;
+  logic signed [11:0] excursion;
+
+  assign difference = component - luma;
+  assign excursion = (difference > 13'sd2047) ? 12'sd2047 : (difference < -13'sd2048) ? -12'sd2048 : difference[11:0];
+  assign magnitude = excursion[11] ? 12'(-excursion) : excursion;
+  assign headroom = excursion[11] ? clamped_low : clamped_high;
+
+  // SKIP TEST
+  // The test is taken beside the subtraction, not from its result. Without the
+  // clamps, h >= a is C <= GAMUT_HIGH above luma and C >= GAMUT_LOW below it.
+  // Above luma the clamps add C = y (a = 0) and a headroom of 2047 or more,
+  // which covers any excursion. Below luma C >= GAMUT_LOW keeps y - C under
+  // 2048, so a saturated excursion of 2048 never skips.
+  assign skip = difference[12] ? (component >= $signed({2'b00, gamut_low}))
+                               : (component <= $signed({2'b00, gamut_high})) | (component == luma) | (headroom_high > 13'sd2046);
 
 endmodule
