@@ -553,7 +553,7 @@ module mg_recheck (
   logic [13:0] earlier_w;
   // rounded-off half
   // verilator lint_off UNUSEDSIGNAL
-  logic [14:0] pair_rounded;
+  logic [13:0] pair_rounded;
   // verilator lint_on UNUSEDSIGNAL
   logic [12:0] gain_next;
   logic        limit_clk;
@@ -571,8 +571,10 @@ module mg_recheck (
   assign own_min = smaller(smaller(wait_w[0], wait_w[1]), wait_w[2]);
   assign pair_min = smaller(own_min, smaller(smaller(ratio_w[0], ratio_w[1]), smaller(ratio_w[2], earlier_w)));
 
-  assign pair_rounded = pair_min + 15'd1;
-  assign gain_next = (pair_rounded[13:1] > 13'd4096) ? 13'd4096 : pair_rounded[13:1];
+  // A minimum of 8192 or more rounds to 4096 or more, so its top bit selects the
+  // clamp and the comparison after the increment is left out.
+  assign pair_rounded = {1'b0, pair_min[12:0]} + 14'd1;
+  assign gain_next = pair_min[13] ? 13'd4096 : pair_rounded[13:1];
 
   mg_clock_gate u_gate_limit (.clk(clk), .enable(advance & stage_valid[10]), .test_enable(scan_en), .gated_clk(limit_clk));
 
