@@ -423,6 +423,7 @@ include tests/knee/knee.mk
 include scripts/seams.mk
 include tools/proofs.mk
 include tests/skip/skip.mk
+include tests/recheck/recheck.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES
 include scripts/picture.mk
