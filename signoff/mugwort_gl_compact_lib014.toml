@@ -83,6 +83,15 @@ plusargs = ["+test=workload +knee_skip_probes", "+test=gamut +knee_skip_probes",
             "+test=reset_pix +knee_skip_probes", "+test=idle +knee_skip_probes", "+test=legalize +knee_skip_probes",
             "+test=random +seed=1 +knee_skip_probes"]
 
+# RE-CHECK SKIP PROBES
+# The same check bound into the re-check, on the runs that carry video.
+[[extra_bench]]
+top = "mugwort_gl_tb"
+files = ["model/mg_model_pkg.sv", "tb/mg_tb_pkg.sv", "tb/mugwort_gl_tb.sv", "tb/mg_recheck_skip_probes.sv"]
+plusargs = ["+test=workload +recheck_skip_probes", "+test=gamut +recheck_skip_probes", "+test=commit +recheck_skip_probes",
+            "+test=formats +recheck_skip_probes", "+test=idle +recheck_skip_probes", "+test=legalize +recheck_skip_probes",
+            "+test=random +seed=1 +recheck_skip_probes"]
+
 # CROSSINGS BETWEEN clk_fab AND clk_pix
 [[crossing]]
 scheme = "synchroniser"
