@@ -254,6 +254,41 @@ The output clip and ``CLIP_COUNT`` do not change. With ``LEGALIZE`` at 0
 the video, the latency of 42 cycles, the throughput and every other
 register are those of release 4.0.
 
+Skip rules (release 4.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most components of natural video lie well inside the gamut, and for them
+the knee's and the re-check's reciprocal and ratio change nothing. For a
+given ``a_C``, ``s_C`` is monotone in ``h_C``. It is at least 4096 where
+``h_C >= a_C`` (``a_C = 0`` included) and exactly 8191 where
+``h_C >= 2 * a_C``. Release 4.3 uses this per component:
+
+* In the knee, a component with ``h_C >= 2 * a_C`` skips its reciprocal
+  and ratio. Its ratio register takes 16382, the value that the ratio
+  stage writes for it anyway, so the minimum, the square and the gain see
+  what they saw before.
+* In the re-check, a component with ``h_C >= a_C`` does the same. Its
+  ratio register takes 16382 where the computed value, on the ratio
+  stage's doubled scale, is at least 8191, and both give the factor 4096
+  after the rounding and the clamp. So every reader (the odd pixel's wait
+  register, the three-pixel minimum, which also reads the ratio register
+  of the neighbouring pixel, and the clamp) gives the same result for
+  both.
+
+The test is taken in the vector stage beside the subtraction and the
+headroom clamps, from the same inputs (``C - y`` saturated to 12 bits,
+``h_C`` clamped to 0 and 2047). A skipped component's excursion and
+headroom registers and its reciprocal registers stay closed behind clock
+gates of their own, with the scan-mode override of every other gate, and
+its flag travels with the pixel into the ratio stage, where it joins the
+zero-excursion term of the saturation. The ratio registers stay clocked.
+
+The skip rules change no output, counter or register, and neither the
+latency nor the throughput. Firmware sees nothing of them, and they hold
+for every coefficient set, whether or not the knee's values agree with
+each other. On the workload 77% of the knee's components and 95% of the
+re-check's skip (``runs/skip-counts.txt``).
+
 Default coefficients
 ~~~~~~~~~~~~~~~~~~~~
 
