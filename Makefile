@@ -224,7 +224,7 @@ ROUTED_ENV = ECO_LIBS_SLOW="$(SLOW_LIBS)" ECO_LIBS_FAST="$(FAST_LIBS)" \
 # The flow's lists, as flow/config.mk gives them.
 ROUTED_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
 ROUTED_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTED_STAGE_FILES := flow/eco_session.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
+ROUTED_STAGE_FILES := scripts/spef_opens.py flow/eco_session.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/fastroute.tcl \
   $(ROUTED_SDC_FUNC) $(ROUTED_SDC_SHIFT) tools/route_repair.tcl
 ROUTED_EXTRACT_FILES := flow/write_def.tcl flow/write_db.tcl flow/extract.tcl flow/config.mk
 
@@ -257,16 +257,36 @@ test -s $(2)/slow.spef && test -s $(2)/fast.spef
 rm -rf $(2)/extraction $(2)/layout.def $(2)/nominal.spef
 endef
 
-# $(1) script, $(2) start database, $(3) folder of its extraction, $(4) this stage's folder
+# $(1) script, $(2) start database, $(3) folder of its extraction, $(4) this
+# stage's folder. Nets that the extraction shows open are routed again.
 define routed_stage
 rm -f $(4)/eco.odb
 mkdir -p $(4)
-$(ROUTED_ENV) ECO_START_ODB=$(abspath $(2)) ECO_SPEF_SLOW=$(abspath $(3))/slow.spef ECO_SPEF_FAST=$(abspath $(3))/fast.spef \
+python3 scripts/spef_opens.py $(3)/slow.spef $(4)/open_nets.txt
+$(ROUTED_ENV) ECO_OPEN_NETS=$(abspath $(4))/open_nets.txt ECO_START_ODB=$(abspath $(2)) ECO_SPEF_SLOW=$(abspath $(3))/slow.spef ECO_SPEF_FAST=$(abspath $(3))/fast.spef \
   ECO_REPORT=$(abspath $(4))/eco.rpt ECO_DRC_REPORT=$(abspath $(4))/eco_drc.rpt ECO_OUT_ODB=$(abspath $(4))/eco.odb.new \
   $(PNR_RUN) $(1) > $(4)/eco.log 2>&1 || { tail -20 $(4)/eco.log; exit 1; }
 mv $(4)/eco.odb.new $(4)/eco.odb
 grep -E '^(== |func_|shift_|resized|fill|nets|cells|  sg13g2|  inserted|sizing|sizes)' $(4)/eco.rpt
 endef
+
+# A small SPEF with one whole net and one whose second load hangs off a
+# resistor that reaches no other node must give exactly the second net,
+# and a resistor line cut short must stop the script.
+.PHONY: check-spef-opens-fails
+check-spef-opens-fails: scripts/spef_opens.py
+	bad=$$(mktemp -d); trap 'rm -rf $$bad' EXIT; \
+	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*NAME_MAP' '*1 whole' '*2 broken' '*3 u1' '*4 u2' '*5 u3' \
+	  '*D_NET *1 0.01' '*CONN' '*I *3:Y O' '*I *4:A I' '*RES' '1 *3:Y *1:1 1.0' '2 *1:1 *4:A 1.0' '*END' \
+	  '*D_NET *2 0.01' '*CONN' '*I *3:Z O' '*I *4:B I' '*I *5:A I' '*RES' '1 *3:Z *2:1 1.0' '2 *2:1 *4:B 1.0' \
+	  '3 *5:A *2:9 1.0' '*END' > $$bad/cut.spef; \
+	python3 scripts/spef_opens.py $$bad/cut.spef $$bad/open.txt | tee $$bad/open.log; \
+	[ "$$(cat $$bad/open.txt)" = "broken" ] || { echo "the cut net was not found alone"; exit 1; }; \
+	grep -q '^open broken: 1 pin(s) cut off, first u3:A$$' $$bad/open.log; \
+	sed 's/^2 \*1:1 \*4:A 1.0$$/2 *1:1 *4:A/' $$bad/cut.spef > $$bad/short.spef; \
+	! python3 scripts/spef_opens.py $$bad/short.spef $$bad/short.txt > $$bad/short.log 2>&1; \
+	grep -q 'resistor line with 3 fields' $$bad/short.log; \
+	echo "spef_opens finds the cut net and refuses a short line, as it must"
 
 ROUTED_START := $(ROUTED_DIR)/start
 ROUTED_POWER := $(ROUTED_DIR)/power
@@ -410,9 +430,10 @@ ci-bench:
 # The whole continuous integration: bench, mutants and coverage, the flow
 # through global placement with its checks and equivalence proof, the early
 # sign-off run on the placed layout, the field-start wait at both clock
-# ratios, and the sweep of the skip rules with its failing twin.
-ci: ci-bench ci-flow early check-transfer-margin check-skip-rules check-skip-rules-fails
-	@echo "ci: 6 passed, 0 failed"
+# ratios, the sweep of the skip rules with its failing twin, and the
+# failing twin of the open-net finder of the routed stages.
+ci: ci-bench ci-flow early check-transfer-margin check-skip-rules check-skip-rules-fails check-spef-opens-fails
+	@echo "ci: 7 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -31,6 +31,24 @@ set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 
+# Nets that the start's extraction shows with a pin cut off from the
+# driver (ECO_OPEN_NETS, one name a line) are routed again with the
+# stage's own nets. The second ECO round of a release 4.3 trial left a
+# spare tie net open at one input, which the stages before sign-off did
+# not see.
+proc open_nets {} {
+  set nets {}
+  set handle [open $::env(ECO_OPEN_NETS)]
+  foreach name [split [read $handle] "\n"] {
+    if {$name eq ""} continue
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "open net $name is not in the design" }
+    dict set nets $name $net
+  }
+  close $handle
+  return $nets
+}
+
 # Worst setup and hold slack of every scene.
 proc slacks {} {
   set result {}

@@ -146,6 +146,9 @@ dict for {name pair} $changed {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
   }
 }
+set open [open_nets]
+report "open nets routed again [dict size $open]"
+set touched [dict merge $touched $open]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -10,8 +10,9 @@
 #    that delay, and hold into it keeps the hold margin. The registers of
 #    one leaf share one buffer, which drives only them.
 # 2. Sizing: the cells on each path still under the margin are taken one
-#    size up, one at a time, and a change stays only if it gains on that
-#    path and costs no other path its margin.
+#    size up (a delay cell one delay step shorter), one at a time, and a
+#    change stays only if it gains on that path and costs no other path
+#    its margin.
 # 3. Hold: an end still under the hold margin gets a delay cell ahead of
 #    its data pin, if its setup allows.
 # Legalization and route:
@@ -283,8 +284,16 @@ dict for {leaf members} $groups {
 summary "after useful skew ([llength $skew_buffers] buffers)"
 
 # 2. SIZING
-# The next size of a cell: same function, next drive strength.
+# The next size of a cell: same function, next drive strength. A delay cell
+# of hold repair is taken one delay step shorter instead, which the check
+# of every scene's hold below allows only where hold keeps its margin. On
+# a release 4.3 trial at 0.1.4 two such cells on bist_en's path into an
+# SRAM held 1.28 ns of its delay, and the path missed setup by 0.133 ns.
 proc next_size {master} {
+  if {[regexp {^sg13g2_dlygate4sd([23])_1$} $master -> step]} {
+    set shorter sg13g2_dlygate4sd[expr {$step - 1}]_1
+    return [expr {[lsearch -exact $::dont_use $shorter] < 0 ? $shorter : ""}]
+  }
   if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> stem drive]} { return "" }
   set larger {}
   foreach cell [get_lib_cells -quiet */${stem}_*] {
@@ -471,6 +480,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
   }
 }
+set open [open_nets]
+report "open nets routed again [dict size $open]"
+set touched [dict merge $touched $open]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
