@@ -68,39 +68,30 @@ module mg_vinterp #(
     end
   end
 
-  // STAGE A: TAPS 0 AND 1
-  // Taps 2 and 3 of the line are picked up with its first pixel, so stage B
-  // multiplies by registers. Stage A selects by phase in front of its
-  // products, which roughly matches the extra operand and saturation of B.
+  // STAGE A: TAP PRODUCTS
+  // The phase and the coefficients hold for a whole line, so every tap can
+  // select its coefficient in front of its own product. The four products
+  // run side by side and stage B is left with the sum and the saturation.
   logic                     stage_a_clk;
-  logic                     line_clk;
   logic                     stage_a_valid_q;
-  logic signed [12:0]       stage_a_sum_q;
-  logic [1:0][9:0]          stage_a_taps_q;    // taps 2 and 3
+  logic signed [11:0]       stage_a_product_q [4];
   logic [9:0]               stage_a_y_q;
   logic                     stage_a_first_q;
   logic                     stage_a_last_q;
   logic                     stage_a_fstart_q;
   logic                     stage_a_field_q;
   logic                     stage_a_odd_q;
-  logic [1:0][13:0]         line_coeff_q;      // taps 2 and 3 of the line's phase
-  logic signed [12:0]       stage_a_sum;
+  logic signed [11:0]       stage_a_product [4];
 
-  assign stage_a_sum = 13'(tap_product($signed(in_taps[0]), $signed(coeff_q[in_phase][0])))
-                     + 13'(tap_product($signed(in_taps[1]), $signed(coeff_q[in_phase][1])));
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+    assign stage_a_product[tap] = tap_product($signed(in_taps[tap]), $signed(coeff_q[in_phase][tap]));
+  end
 
   mg_clock_gate u_gate_stage_a (
     .clk(clk),
     .enable(advance & in_valid),
     .test_enable(scan_en),
     .gated_clk(stage_a_clk)
-  );
-
-  mg_clock_gate u_gate_line (
-    .clk(clk),
-    .enable(advance & in_valid & in_first),
-    .test_enable(scan_en),
-    .gated_clk(line_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,8 +104,9 @@ module mg_vinterp #(
 
   always_ff @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_a_sum_q <= '0;
-      stage_a_taps_q <= '0;
+      for (int tap = 0; tap < 4; tap++) begin
+        stage_a_product_q[tap] <= '0;
+      end
       stage_a_y_q <= '0;
       stage_a_first_q <= 1'b0;
       stage_a_last_q <= 1'b0;
@@ -122,9 +114,9 @@ module mg_vinterp #(
       stage_a_field_q <= 1'b0;
       stage_a_odd_q <= 1'b0;
     end else begin
-      stage_a_sum_q <= stage_a_sum;
-      stage_a_taps_q[0] <= in_taps[2];
-      stage_a_taps_q[1] <= in_taps[3];
+      for (int tap = 0; tap < 4; tap++) begin
+        stage_a_product_q[tap] <= stage_a_product[tap];
+      end
       stage_a_y_q <= in_y;
       stage_a_first_q <= in_first;
       stage_a_last_q <= in_last;
@@ -134,22 +126,12 @@ module mg_vinterp #(
     end
   end
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_coeff_q <= '0;
-    end else begin
-      line_coeff_q[0] <= coeff_q[in_phase][2];
-      line_coeff_q[1] <= coeff_q[in_phase][3];
-    end
-  end
-
-  // STAGE B: TAPS 2 AND 3, SATURATION
+  // STAGE B: SUM AND SATURATION
   logic               out_clk;
   logic signed [13:0] stage_b_sum;
 
-  assign stage_b_sum = 14'(stage_a_sum_q)
-                     + 14'(tap_product($signed(stage_a_taps_q[0]), $signed(line_coeff_q[0])))
-                     + 14'(tap_product($signed(stage_a_taps_q[1]), $signed(line_coeff_q[1])));
+  assign stage_b_sum = 14'(stage_a_product_q[0]) + 14'(stage_a_product_q[1])
+                     + 14'(stage_a_product_q[2]) + 14'(stage_a_product_q[3]);
 
   mg_clock_gate u_gate_out (
     .clk(clk),
