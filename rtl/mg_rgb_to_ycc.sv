@@ -1,5 +1,7 @@
 // Back matrix from RGB to YCbCr: three luma products, then two color-difference scales.
-module mg_rgb_to_ycc (
+module mg_rgb_to_ycc #(
+  parameter int CHROMA_WIDTH = 12
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -23,8 +25,8 @@ module mg_rgb_to_ycc (
   output logic               out_fstart,
   output logic               out_field,
   output logic [11:0]        out_y,
-  output logic [11:0]        out_cb,
-  output logic [11:0]        out_cr,
+  output logic [CHROMA_WIDTH-1:0] out_cb,
+  output logic [CHROMA_WIDTH-1:0] out_cr,
   output logic               busy
 );
 
@@ -40,14 +42,31 @@ module mg_rgb_to_ycc (
     return full[25:12];
   endfunction
 
-  function automatic logic signed [11:0] saturate(input logic signed [15:0] value);
-    if (value > 16'sd2047) begin
+  function automatic logic signed [11:0] saturate(input logic signed [16:0] value);
+    if (value > 17'sd2047) begin
       return 12'sd2047;
     end
-    if (value < -16'sd2048) begin
+    if (value < -17'sd2048) begin
       return -12'sd2048;
     end
     return value[11:0];
+  endfunction
+
+  // With CHROMA_WIDTH at 14 the scales leave unsaturated, and the decimator
+  // saturates them as it takes them in. The scales have no slack left for the
+  // saturation at the slow corner, while the decimator's input paths have
+  // several nanoseconds.
+  localparam logic signed [13:0] CHROMA_HIGH = 14'(2 ** (CHROMA_WIDTH - 1) - 1);
+  localparam logic signed [13:0] CHROMA_LOW = -CHROMA_HIGH - 14'sd1;
+
+  function automatic logic signed [CHROMA_WIDTH-1:0] chroma_limit(input logic signed [13:0] value);
+    if (value > CHROMA_HIGH) begin
+      return CHROMA_HIGH[CHROMA_WIDTH-1:0];
+    end
+    if (value < CHROMA_LOW) begin
+      return CHROMA_LOW[CHROMA_WIDTH-1:0];
+    end
+    return value[CHROMA_WIDTH-1:0];
   endfunction
 
   // ACTIVE COEFFICIENTS
@@ -93,7 +112,7 @@ module mg_rgb_to_ycc (
   logic               luma_last;
   logic               luma_fstart;
   logic               luma_field;
-  logic signed [11:0] luma_y;
+  logic signed [15:0] luma_total;     // saturated in stage 2
   logic signed [11:0] luma_r;
   logic signed [11:0] luma_b;
 
@@ -101,22 +120,42 @@ module mg_rgb_to_ycc (
 
   always_ff @(posedge luma_clk or negedge rst_n) begin
     if (!rst_n) begin
-      luma_y <= '0;
+      luma_total <= '0;
       luma_r <= '0;
       luma_b <= '0;
     end else begin
-      luma_y <= saturate(luma_sum);
+      luma_total <= luma_sum;
       luma_r <= r;
       luma_b <= b;
     end
   end
 
   // STAGE 2 COLOR DIFFERENCES
+  // The luma saturation moves here from stage 1, which has no slack left for
+  // it. The differences are taken from the unsaturated sum and the saturated
+  // case is chosen after them, which keeps the saturation off the subtraction.
+  logic               luma_high;
+  logic               luma_low;
+  logic signed [11:0] luma_y;
   logic signed [11:0] b_minus_y;
   logic signed [11:0] r_minus_y;
 
-  assign b_minus_y = saturate(16'(luma_b - luma_y));
-  assign r_minus_y = saturate(16'(luma_r - luma_y));
+  assign luma_high = luma_total > 16'sd2047;
+  assign luma_low = luma_total < -16'sd2048;
+  assign luma_y = saturate(17'(luma_total));
+
+  always_comb begin
+    if (luma_high) begin
+      b_minus_y = saturate(17'(luma_b) - 17'sd2047);
+      r_minus_y = saturate(17'(luma_r) - 17'sd2047);
+    end else if (luma_low) begin
+      b_minus_y = saturate(17'(luma_b) + 17'sd2048);
+      r_minus_y = saturate(17'(luma_r) + 17'sd2048);
+    end else begin
+      b_minus_y = saturate(17'(luma_b) - 17'(luma_total));
+      r_minus_y = saturate(17'(luma_r) - 17'(luma_total));
+    end
+  end
 
   logic difference_clk;
 
@@ -129,8 +168,8 @@ module mg_rgb_to_ycc (
       out_cr <= '0;
     end else begin
       out_y <= luma_y;
-      out_cb <= saturate(16'(scaled(b_minus_y, k_cb)));
-      out_cr <= saturate(16'(scaled(r_minus_y, k_cr)));
+      out_cb <= chroma_limit(scaled(b_minus_y, k_cb));
+      out_cr <= chroma_limit(scaled(r_minus_y, k_cr));
     end
   end
 
