@@ -1,7 +1,5 @@
 // Back matrix from RGB to YCbCr: three luma products, then two color-difference scales.
-module mg_rgb_to_ycc #(
-  parameter int CHROMA_WIDTH = 12
-) (
+module mg_rgb_to_ycc (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -25,8 +23,8 @@ module mg_rgb_to_ycc #(
   output logic               out_fstart,
   output logic               out_field,
   output logic [11:0]        out_y,
-  output logic [CHROMA_WIDTH-1:0] out_cb,
-  output logic [CHROMA_WIDTH-1:0] out_cr,
+  output logic [11:0]        out_cb,
+  output logic [11:0]        out_cr,
   output logic               busy
 );
 
@@ -50,23 +48,6 @@ module mg_rgb_to_ycc #(
       return -12'sd2048;
     end
     return value[11:0];
-  endfunction
-
-  // With CHROMA_WIDTH at 14 the scales leave unsaturated, and the decimator
-  // saturates them as it takes them in. The scales have no slack left for the
-  // saturation at the slow corner, while the decimator's input paths have
-  // several nanoseconds.
-  localparam logic signed [13:0] CHROMA_HIGH = 14'(2 ** (CHROMA_WIDTH - 1) - 1);
-  localparam logic signed [13:0] CHROMA_LOW = -CHROMA_HIGH - 14'sd1;
-
-  function automatic logic signed [CHROMA_WIDTH-1:0] chroma_limit(input logic signed [13:0] value);
-    if (value > CHROMA_HIGH) begin
-      return CHROMA_HIGH[CHROMA_WIDTH-1:0];
-    end
-    if (value < CHROMA_LOW) begin
-      return CHROMA_LOW[CHROMA_WIDTH-1:0];
-    end
-    return value[CHROMA_WIDTH-1:0];
   endfunction
 
   // ACTIVE COEFFICIENTS
@@ -168,8 +149,8 @@ module mg_rgb_to_ycc #(
       out_cr <= '0;
     end else begin
       out_y <= luma_y;
-      out_cb <= chroma_limit(scaled(b_minus_y, k_cb));
-      out_cr <= chroma_limit(scaled(r_minus_y, k_cr));
+      out_cb <= saturate(17'(scaled(b_minus_y, k_cb)));
+      out_cr <= saturate(17'(scaled(r_minus_y, k_cr)));
     end
   end
 
