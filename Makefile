@@ -427,6 +427,20 @@ early: $(PLACED_DEF)
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)
 
+# RTL CHECKS OF THE SKIP RULES
+# The rules on the model, the knee's and the re-check's early tests, ratio
+# stages, skipped neighbour and gate probes, and the block against release
+# 4.1's RTL with its directed segments, each with its failing twin.
+SKIP_CHECKS := check-skip-rules check-knee-skip-test check-knee-minimum check-knee-skip-probes \
+  check-recheck-skip-test check-recheck-ratio-sweep check-recheck-neighbour check-recheck-skip-probe check-rtl-equivalence
+.PHONY: check-skip
+check-skip:
+	status=0; for target in $(SKIP_CHECKS) $(addsuffix -fails,$(SKIP_CHECKS)) check-rtl-equivalence-hits-fails \
+	  check-rtl-equivalence-skip-fails check-rtl-equivalence-plants-fails; do \
+	  $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/skip_$$target.log 2>&1 && echo "pass $$target" \
+	    || { status=1; echo "FAIL $$target"; tail -5 $(CHECKS_DIR)/skip_$$target.log; }; \
+	done; exit $$status
+
 # The whole continuous integration: bench, mutants and coverage, the flow
 # through global placement with its checks and equivalence proof, the early
 # sign-off run on the placed layout, the field-start wait at both clock
