@@ -747,6 +747,99 @@ Liberty files, not a run.
      - sign-off ``frozen`` and ``goals`` (``cells_moved``); ``make
        lib014-checks`` (the spare check against release 4.1's spare list)
 
+Release 4.3
+-----------
+
+The plan for release 4.3 (release 4.1's function with skip rules in the
+knee and the re-check, laid out again with the PDK's cell Liberty 0.1.4 in
+every stage) was reviewed before the work against the requirements, the
+plan, its locked limits, the specification's knee, reciprocal and re-check
+formulas, the knee and re-check RTL, the workload's stimulus and the power
+and timing records of releases 2.0, 3.0 and 4.2. The skip rules held in an
+exhaustive sweep of the specification's formulas. Figures of the findings
+were estimates, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A constant multiplexed in at the consumer breaks the re-check: its
+       three-pixel minimum also reads the ratio register of the odd
+       neighbour. With pixel 2 out of gamut and pixels 3 to 5 skipped, a
+       held ratio register gives pair 2 the factor 3000 instead of 4096.
+       Multiplexing every reader adds a level to the knee's minimum and
+       square and to the three-pixel minimum.
+     - high
+     - The ratio registers stay clocked. The skip flag joins the
+       zero-excursion term of the ratio stage's saturation, so a skipped
+       component's ratio register takes 16382. Only the vector operands
+       and the reciprocal registers are gated.
+     - ``make check-recheck-neighbour`` (the case above and random lines
+       against release 4.1's re-check), the miter's ``skipped_neighbour``
+       segment, planted faults 5, 9, 10 of
+       ``tests/equivalence/skip_plants.tsv``
+   * - P2
+     - A decision taken from the registered excursion and headroom can
+       close only the reciprocal stage's output registers. The vector
+       registers have loaded by then, so all six reciprocal circuits still
+       switch on every pixel.
+     - medium
+     - The test is taken in the vector stage beside the subtraction, with
+       the saturation of ``C - y`` and the headroom clamps reproduced, and
+       closes per-component gates on the excursion and headroom registers
+       as well.
+     - ``make check-knee-skip-test`` (sweep) and
+       ``check-recheck-skip-test`` (SAT proof over every input); the skip
+       paths' slack in ``runs/power-4.3.rst``; sign-off ``power`` by stage
+       (``make power-breakdown``)
+   * - P3
+     - With the default knee the gain is 4096 for every ``s`` above 4736,
+       so a wrong knee skip near ``h = 2a`` changes nothing, and a skip
+       that forgets the 2047 clamp is caught by no random run.
+     - medium
+     - Directed miter segments at both skip boundaries, at ``h`` 0 and
+       2047, at ``a`` 0, 2047 and 2048 and on the skipped neighbour, each
+       with the knee set ``KNEE_START`` 4096, ``KNEE_SPAN`` 4095,
+       ``KNEE_CURVE`` 6000; a probe bench holds each skip gate's enable to
+       the model's decision.
+     - ``make check-rtl-equivalence`` and
+       ``check-rtl-equivalence-skip-fails`` (11 planted wrong tests, each
+       caught by its segment); the sign-off extra benches with
+       ``+knee_skip_probes`` and ``+recheck_skip_probes``
+   * - P4
+     - Release 4.2's instance table is of a layout repaired at 0.1.3, and
+       the locked draw is the low one, so the needed saving was about
+       1.8 mW, not 0.48. Skipping whole pixels gives up exact skips.
+     - medium
+     - The baseline is a layout of the merged RTL at 0.1.4 in every stage,
+       and the saving is stated from it. Each component skips on its own
+       test.
+     - sign-off ``power`` on the baseline (44.80 mW) and on the release;
+       ``make skip-counts``; ``make power-second-draw``
+   * - P5
+     - Moving cuts cannot close the back matrix at 0.1.4, and the plan
+       left out three of release 4.2's eight failing groups.
+     - medium
+     - All eight groups are listed, and each is judged on the layout of
+       the merged RTL at 0.1.4, where three missed: the knee's minimum and
+       square and its product and gain, and the decimator's mirrored sums.
+       The knee's minimum takes its rounding and clamps beside the
+       compares, the re-check's limit takes its clamp from the minimum's
+       top bit, the vertical interpolator forms its four products in one
+       stage, and the back matrix moves its luma saturation into its
+       second stage. The back matrix met in that layout, so it borrows
+       nothing. The planned borrowing, a decimator that takes the scales'
+       saturation, was tried and left out, since that trial missed setup
+       elsewhere. The routed timing round's useful skew mends what remains.
+     - sign-off ``slack`` with the worst path of each group in
+       ``runs/power-4.3.rst``
+
 Found sound
 -----------
 
