@@ -142,6 +142,16 @@ gate-level simulation and its ``equiv`` and ``rtl`` checks run on release
 4.2's own netlist, which the timing ECO changed in cell sizes, clock
 buffers and one antenna diode.
 
+Release 4.3
+~~~~~~~~~~~
+
+Release 4.3 has release 4.1's function, so the locked bench, its runs,
+coverage, mutants and fault entries are unchanged and run on the merged
+RTL. The skip rules of the knee and the re-check change no port in any
+cycle, so the locked bench cannot tell a correct skip from a wrong one on
+most coefficient sets. Their checks are described in section Skip rules
+(release 4.3) below. Two extra benches were added for the skip gates.
+
 Counters
 --------
 
@@ -310,6 +320,15 @@ cycle, valid or not. Three seeds of 200,000 cycles run by default and
 gave no mismatch. ``make check-rtl-equivalence-fails`` resets the knee's
 store pointer to no slot in a copy and must see a mismatch. Release 2.0
 was compared the same way against release 1.1.
+
+With release 4.3 the base moved from release 2.0 to release 4.1's merged
+RTL (commit ``53e5022``). The older copy is built from the base's own
+design file, package included, and every module and the package get the
+suffix ``_old``, so a head that adds files or changes the package still
+builds against release 4.1 unchanged. The random traffic now writes
+``LEGALIZE`` as well, and directed segments on the skip boundaries were
+added (section Skip rules (release 4.3), below). Release 4.3 must match
+release 4.1 bit for bit.
 
 Clock ratio and field-start wait
 --------------------------------
