@@ -395,6 +395,216 @@ makes the two units equal from reset. Both proofs pass in about 7 s.
 2048 to 4095 through unclipped, and passes only when the second proof
 reports the difference.
 
+Skip rules (release 4.3)
+------------------------
+
+A knee component with ``h >= 2a`` and a re-check component with
+``h >= a`` skip their reciprocal and ratio (*Mugwort-GL specification*,
+*Skip rules (release 4.3)*). The skip test is taken early, in the vector
+stage, and its flag closes the clock gates of the excursion, headroom and
+reciprocal registers and makes the ratio stage write 16382. A wrong skip
+reaches the ports only for a few coefficient sets and pixel values, and a
+skip that is merely missed changes power alone. We therefore check the
+rules at four levels:
+
+* the rules themselves, on the model,
+* each unit's early test and ratio stage, on the unit alone,
+* the gate enables in the whole design, against the model's decision,
+* the whole block against release 4.1's RTL, on directed segments.
+
+Rules in the model
+~~~~~~~~~~~~~~~~~~
+
+``make check-skip-rules`` runs the model's ratio ``s`` over every
+excursion ``a`` from 0 to 2048 and every headroom ``h`` from 0 to 2047.
+Each rule must hold on every point and reach its closed-form count of
+points, so a sweep cut short or a boundary moved by one fails by its
+count as well:
+
+=====================================  ==========================  ===========
+rule                                   points                      count
+=====================================  ==========================  ===========
+``s`` monotone in ``h``                every ``h > 0``             4,194,303
+``s >= 4096``                          ``h >= a``, ``a <= 2047``   2,098,176
+``s >= 4096``                          ``a = 0``                   2,048
+``s = 8191``                           ``h >= 2a``                 1,049,600
+=====================================  ==========================  ===========
+
+The sweep takes about a second in the simulator. Its failing twin moves
+the saturation rule to ``h >= 2a - 1``, and the sweep must then report
+that rule broken and name a point that breaks it.
+
+Knee
+~~~~
+
+``make check-knee-skip-test`` runs the knee alone, with the kit's cell
+models for its clock gates. The scan enable is held high, which opens
+every gate, so that the vector and reciprocal registers also load for
+skipped components and can be read. Both the early test and the
+registered one see ``C`` and ``y`` only through ``D = C - y`` and the
+raw headroom, so the stimulus sends every pair of ``D`` and raw headroom
+that 12-bit samples and 10-bit gamut limits can reach, each once. The
+bench then checks that every pair ``(a, h)`` with ``a`` from 0 to 2048
+and ``h`` from 0 to 2047 was registered, and for every component:
+
+* the early flag (``vector_skip``) equals ``h >= 2a`` on the registered
+  ``vector_a`` and ``vector_h``,
+* the unskipped ratio of a component with ``h >= 2a`` and ``a > 0``
+  reaches 16382, so writing 16382 in its place changes nothing.
+
+The failing twin runs the sweep twice. An early test without its bound
+on ``C - y`` skips where the headroom clamp at 2047 or the saturation
+decides, and must fail the flag check. The rule loosened to
+``h >= 2a - 1`` (``+slack=1``) must fail the ratio check.
+
+``make check-knee-minimum`` covers the knee's minimum and square stage,
+which was rebuilt for timing and reads the skipped ratios. A SAT proof
+on the RTL shows the stage's registered scale and rounded square equal
+to release 4.1's for every ratio up to 16382 and every knee start and
+span. Its twin takes the clamp to the knee span one step late and must
+see the proof fail.
+
+Re-check
+~~~~~~~~
+
+``make check-recheck-skip-test`` proves by SAT on the vector stage
+(``mg_recheck_vector``) alone that its early test equals ``h >= a`` on the
+excursion and clamped headroom that the stage registers, for every
+``C``, ``y``, ``GAMUT_LOW`` and ``GAMUT_HIGH``. Its twin leaves out the
+term for a headroom of 2047 and more, and the proof must fail with a
+counterexample.
+
+``make check-recheck-ratio-sweep`` forces the vector registers and the
+skip flag, so that the reciprocal and ratio stages take one point per
+component in every cycle. Every ``a`` from 0 to 2048 with every ``h``
+from 0 to 2047 runs unskipped, and a grid of the same range (``a`` in
+steps of 7, ``h`` in steps of 13) runs skipped. The sweep checks that:
+
+* a skipped component writes 16382,
+* an unskipped component agrees with the model's ratio,
+* where ``h >= a``, the written ratio gives the pair gain 4096, as 16382
+  does.
+
+Its twin leaves the skip flag out of the ratio stage's saturation.
+
+``make check-recheck-neighbour`` compares the re-check with release
+4.1's (taken from commit ``53e5022`` and renamed) on every output in every
+cycle. The first line puts pixel 2 out of gamut above R and skips every
+component of pixels 3 to 5. Pair 2 carries Cb 100, which must leave
+unscaled, because the three-pixel minimum reads the ratio of the skipped
+odd neighbour. Forty random lines follow, near the gamut limits with
+stalls, gaps and a new coefficient set every eight lines, for seeds 1, 2
+and 3. The twin holds the ratio registers while all three components
+skip, so that the odd neighbour keeps the ratio of the pixel before it.
+
+Gate enables
+~~~~~~~~~~~~
+
+The locked bench reaches nothing inside the design, so it passes a skip
+gate that opens or closes at the wrong time as long as the ports are
+right. Two probe files bind a checker into each unit and compare every
+gate enable with the model's decision for the pixel:
+
+=================================  ========================  =============================================
+probe                              plusarg                   rule
+=================================  ========================  =============================================
+``tb/mg_knee_skip_probes.sv``      ``+knee_skip_probes``     operand gates open exactly for the components
+                                                             of an advancing pixel that the model does not
+                                                             skip, reciprocal gates the same for the pixel
+                                                             in stage 1, both closed otherwise
+``tb/mg_recheck_skip_probes.sv``   ``+recheck_skip_probes``  vector and reciprocal lane gates the same way,
+                                                             and at least one pixel reaches the vector stage
+=================================  ========================  =============================================
+
+Each probe prints its count of skipped components once the pixels stop.
+It takes the model's decision from the unit's inputs and gamut limits,
+with the model's own saturation and headroom functions.
+
+``make check-knee-skip-probes`` runs ``gamut``, ``workload``, ``commit``,
+``reset_pix``, ``idle`` and ``random`` seed 1 at the design file's
+period, and ``make check-recheck-skip-probe`` runs ``gamut``. Each run
+must end in ``BENCH PASS`` with its probe reporting in and its count
+printed. The failing twins plant gate faults that no port shows, so the
+locked bench passes them and the probe must reject each:
+
+* knee operand gates that ignore the skip flag (``gamut``),
+* knee reciprocal gates that open on bubbles (``workload``),
+* re-check vector gates left open on skipped components (``gamut``).
+
+In the sign-off configuration both probes stand as extra benches, each
+with seven runs (``workload``, ``gamut``, ``commit``, ``idle``,
+``legalize``, ``random`` seed 1, and ``reset_pix`` for the knee or
+``formats`` for the re-check). There they run in sign-off's Verilator
+bench.
+
+Block against release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Random traffic rarely commits a set that makes a wrong skip visible, so
+``make check-rtl-equivalence`` adds five directed segments to its three
+random seeds. Each segment is a short run of 5,000 to 9,400 cycles. Every
+field commits the steep knee (``KNEE_START`` 4096, ``KNEE_SPAN`` 4095,
+``KNEE_CURVE`` 6000), because with the default knee the gain is 4096 for
+every ``s`` above 4736, and a wrong knee skip near ``s = 8191`` would
+change nothing. The sets carry an excursion into one component at a
+time, and the bench searches the luma codes with the model's functions
+for pixels that land on each boundary on each of R, G and B.
+
+A segment fails on a mismatch, on a difference between the older copy's
+video and the model (the set did not land), or on a wanted boundary that
+no pixel hit. ``make check-rtl-equivalence-skip-fails`` applies each of
+the eleven rows of the plant table to a copy of the RTL under test, and
+each must make its own segment mismatch:
+
+=====================  =========================================  =============================================
+segment                boundaries, each on R, G and B             wrong skip it catches
+=====================  =========================================  =============================================
+``knee_boundary``      knee ``h = 2a`` and ``h = 2a - 1``         knee test at ``h >= 2a - 1``, knee
+                                                                  ``recip_skip`` a pixel late, knee saturation
+                                                                  without ``recip_skip``
+``recheck_boundary``   re-check ``h = a`` and ``h = a - 1``       re-check test at ``h >= a - 1``
+``headroom_limits``    knee ``h = 2047`` from the clamp with      knee test on the headroom before its clamp,
+                       ``2a > 2047``, knee and re-check           re-check test on the headroom wrapped to 11
+                       ``h = 0``                                  bits
+``excursion_limits``   knee and re-check ``a = 0``, ``a = 2047``  knee and re-check tests that take
+                       and ``a = 2048``                           ``a = 2048`` for zero
+``skipped_neighbour``  re-check pixel 2 out of gamut, pixels 3    re-check ``ratio_w`` gated by the flag,
+                       to 5 skipped                               re-check saturation without ``recip_skip``,
+                                                                  re-check ``recip_skip`` a pixel late
+=====================  =========================================  =============================================
+
+Four of the plants (both tests off by one, the knee's test before its
+clamp and the knee's zero test on 11 bits) pass all three random seeds,
+so only their segments see them. Every plant skips too often or brings a
+skip wrongly into the ratio. A test that skips too rarely is no plant for
+the miter, because the unskipped ratio saturates on its own and only the
+power changes. The gate probes see such a test. The segments, the plant
+table and the mismatch count of every plant on every segment are in the
+miter notes (*RTL equivalence*).
+
+Workload skip counts
+~~~~~~~~~~~~~~~~~~~~
+
+``make skip-counts`` runs the locked bench's ``workload`` run with seeds 1
+and 2 and a probe bound into the bench. The probe reads the four queued
+fields and their sets and counts the skip rules through the model, per
+component and per pixel. Its own line-by-line model must reproduce the
+bench's output words and counters, or no table is written. The table is
+generated into ``runs/skip-counts.txt`` and committed. The knee probe's
+count on the workload run agrees with seed 1 of that table. The twin uses
+a copy of the probe whose re-check ignores the odd neighbour, which must
+fail the comparison with the bench and give no table.
+
+Where they run
+~~~~~~~~~~~~~~
+
+``make ci`` runs the sweep of the model's rules and its twin. ``make
+check-skip`` runs every other check of this section and every twin.
+``make signoff`` runs the two probe benches as extra benches.
+``make skip-counts`` is run by hand when the workload or the rules change,
+since it rewrites a committed file. Each target with its twin is listed
+in *Project checks*.
+
 Known weaknesses
 ----------------
 
