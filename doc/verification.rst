@@ -635,7 +635,8 @@ Known weaknesses
 * The write-side rule assumes even chroma lines. The bench sends no odd
   line, so the flush of a half word is not exercised.
 * The comparison with the previous release runs at 11 taps only, on
-  random traffic. It is a simulation, not a proof.
+  random traffic and, from release 4.3, on five directed segments. It is a
+  simulation, not a proof.
 * Only ``DECIM_TAPS = 11`` is run on the full design.
 * Release 4.1: a knee-only change while the re-check is active does not
   show at a field's first pixel, because both paths land on the same
@@ -646,3 +647,24 @@ Known weaknesses
   and clip. The fabric-reset sweep uses one clock phase and ratio, in whole
   pixel periods. Of the hand mutants on the new lines, eight are committed
   as fault entries; they run only in the release run.
+* Release 4.3: the sweeps, the neighbour comparison and the probes ran on
+  the RTL in the simulator, and the probes also in sign-off's Verilator
+  bench. None of them runs on the synthesized or routed netlist, whose
+  equality with the RTL rests on sign-off's ``equiv`` and ``rtl`` checks.
+* Release 4.3: the timing of the early skip test and of the gate enables
+  is judged by sign-off's timing and clock-gating checks, not by these
+  checks, which run without delays.
+* Release 4.3: the skip probes bind into the knee and the re-check, which
+  the flat netlist of the mutant check does not contain. There a mutant
+  that changes only a skip gate's enable changes no port, and no bench
+  sees it.
+* Release 4.3: a skip test that skips too rarely changes power only. The
+  miter cannot see it. The early-test sweep and proof see it in each unit
+  alone, and the probes in the whole design on the pixels of their runs.
+* Release 4.3: the early tests are proved or swept exhaustively for each
+  unit alone. In the whole block the skip boundaries are reached only on
+  the directed segments, with one knee set (the steep knee) and the
+  gamut limits that the segments choose.
+* Release 4.3: the skip counts come from the model on the workload's two
+  draws. The power saved is measured by sign-off's power check on the
+  layout, not by these counts.
