@@ -44,23 +44,32 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   ``CELL_LIBERTY_DIR`` names another folder, such as the flow platform's
   copies (revision 0.1.3), with which releases 4.0 and 4.1 were signed
   off. ``make stage-slacks`` names the file it read.
-* ``make check-rtl-equivalence`` compares the RTL with that of release
-  2.0 in simulation, and ``make check-gap-bench`` runs the bench with the
-  bound checkers (*Verification plan*, sections RTL against the previous
-  release and Bound checkers). Each has a ``-fails`` twin.
+* ``make check-rtl-equivalence`` compares the RTL with release 4.1's
+  merged RTL (commit ``53e5022``) in simulation, on random traffic and on
+  directed segments at the skip boundaries, and ``make check-gap-bench``
+  runs the bench with the bound checkers (*Verification plan*, sections
+  RTL against the previous release and Bound checkers). Each has a
+  ``-fails`` twin. Up to release 4.2 the miter's base was release 2.0.
+* ``make check-skip`` runs the checks of the knee's and the re-check's
+  skip rules with their twins (section Skip rules and power, below).
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
-* The hand-off's own checks, ``check-handoff-lef-pins`` among them, which
-  holds the LEF to release 2.0's pins and outline, run with
-  ``make handoff``.
+* The hand-off's own checks run with ``make handoff``. Among them,
+  ``check-handoff-lef-pins`` holds the LEF to release 2.0's pins, each on
+  its edge and in its order, and ``check-handoff-lef-release41`` to release 4.1's pins
+  and outline as they are. ``make handoff-fails`` runs their twins.
 
 ``make signoff`` builds the hand-off views with their checks, runs the
-sign-off command, and then runs ``make checks`` and
-``check-handoff-spef``. ``make ci`` runs none of the checks of ``make
+sign-off command, and then runs the targets of ``SIGNOFF_SCRIPTS``:
+``make checks``, ``check-handoff-spef`` and, from release 4.3,
+``power-second-draw``. All of them run even when one fails, and any
+failure fails the target. ``make ci`` runs none of the checks of ``make
 checks``. Besides the bench, coverage, mutants and the early sign-off run, it runs
 the floorplan check with its twin (``check-floorplan``,
 ``check-floorplan-fails``), ``check-placed``, ``equiv-placed`` and
-``check-transfer-margin``. The checks retired with release 4.3 are listed
+``check-transfer-margin``. Release 4.3 added the sweep of the skip rules
+with its twin (``check-skip-rules``, ``check-skip-rules-fails``) and
+``check-spef-opens-fails``. The checks retired with release 4.3 are listed
 at the end.
 
 Database scripts are OpenROAD Tcl and run in the router, which reads the
