@@ -522,6 +522,167 @@ Neither mode's constraints limit the slew on clock paths
 own. If a limit is added, a check of the slew at every clock tree pin at
 each corner and mode is needed with it.
 
+Skip rules and power (release 4.3)
+----------------------------------
+
+Release 4.3 adds the checks of the knee's and the re-check's skip rules,
+a power breakdown by pipeline stage, a second draw of the workload, the
+hand-off LEF against release 4.1's and the finder of open nets in the
+routed stages. What the skip checks prove and how they work is in the
+verification plan (*Verification plan*, section Skip rules (release
+4.3)). ``make check-skip`` runs every skip check marked for it below,
+with its twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 26 14
+
+   * - target
+     - checks
+     - bad input of the ``-fails`` twin
+     - runs in
+   * - ``check-skip-rules``
+     - the model's ratio over every ``a`` from 0 to 2048 and ``h`` from 0
+       to 2047: monotone in ``h``, at least 4096 for ``h >= a`` and
+       ``a = 0``, 8191 for ``h >= 2a``, each on its closed-form count of
+       points
+     - the saturation rule moved to ``h >= 2a - 1``
+     - ``make ci``
+   * - ``check-knee-skip-test``
+     - the knee alone on every registered pair ``(a, h)``: the early flag
+       equals ``h >= 2a``, and the unskipped ratio of every such
+       component reaches 16382
+     - the early test without its bound on ``C - y``, and the rule
+       loosened to ``h >= 2a - 1``
+     - ``make check-skip``
+   * - ``check-knee-minimum``
+     - SAT proof of the knee's minimum and square stage against release
+       4.1's, for every ratio up to 16382 and every knee start and span
+     - the clamp to the knee span one step late
+     - ``make check-skip``
+   * - ``check-knee-skip-probes``
+     - the bench with the knee's skip probe, runs ``gamut``, ``workload``,
+       ``commit``, ``reset_pix``, ``idle`` and ``random`` seed 1
+     - operand gates that ignore the flag, and reciprocal gates that open
+       on bubbles
+     - ``make check-skip``
+   * - ``check-recheck-skip-test``
+     - SAT proof that the re-check's early test equals ``h >= a`` on the
+       registered values, for every ``C``, ``y`` and gamut limit
+     - the test without its term for a headroom of 2047 and more
+     - ``make check-skip``
+   * - ``check-recheck-ratio-sweep``
+     - the re-check's ratio stage on every ``a`` and ``h``, against the
+       model unskipped and at 16382 skipped
+     - the skip flag left out of the saturation
+     - ``make check-skip``
+   * - ``check-recheck-neighbour``
+     - the re-check against release 4.1's on the skipped neighbour and on
+       random lines, seeds 1 to 3
+     - ratio registers held while all three components skip
+     - ``make check-skip``
+   * - ``check-recheck-skip-probe``
+     - the bench with the re-check's skip probe, run ``gamut``
+     - vector gates left open on skipped components
+     - ``make check-skip``
+   * - ``check-rtl-equivalence``
+     - the block against release 4.1's merged RTL, three random seeds of
+       200,000 cycles and five directed segments
+     - the knee's store never written. ``-hits-fails``: a segment that
+       misses its boundaries, and one whose set did not land
+     - ``make check-skip``
+   * - ``check-rtl-equivalence-skip-fails``
+     - each of the eleven wrong skips of the plant table makes its own
+       segment mismatch
+     - ``-plants-fails``: an empty table, an expression that misses its
+       file, and a plant that only adds a comment
+     - ``make check-skip``
+   * - ``skip-counts``
+     - the workload's skip counts through the model, seeds 1 and 2,
+       written to ``runs/skip-counts.txt``
+     - a probe whose re-check ignores the odd neighbour
+     - by hand, the twin in ``make check-skip``
+   * - ``power-breakdown``
+     - sign-off's instance power by unit, pipeline stage and class
+     - a row cut to five columns, and an instance that the DEF lacks
+     - by hand, after a sign-off run
+   * - ``power-second-draw``
+     - sign-off's power check on the workload drawn from seed 2
+     - none, the figure is judged by sign-off
+     - ``make signoff``
+   * - ``check-handoff-lef-release41``
+     - each pin's direction, use and shapes and the outline against
+       release 4.1's hand-off LEF
+     - ``vout_valid`` moved one pitch (0.84 um) north
+     - ``make handoff``, the twin in ``make handoff-fails``
+   * - ``check-spef-opens-fails``
+     - the finder of open nets that every routed stage runs on the SPEF
+       of the stage before it
+     - a SPEF with a net whose second load hangs off a resistor that
+       reaches no other node, and one with a resistor line cut short
+     - ``make ci``
+
+The skip counts rewrite a committed file, so they are run by hand when
+the workload or the rules change, and the table says that it is
+generated. The two skip probes also stand as extra benches of the
+sign-off configuration, which ``make signoff`` runs.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``make power-breakdown`` reads sign-off's instance power of the run in
+``POWER_SIGNOFF`` (by default the folder of ``make signoff``) and the
+final DEF of the same layout (``FINAL_DEF``), and writes its tables to
+``build/power/``. Registers are assigned to a stage by the endpoint
+patterns of the stage table (``scripts/arithmetic_stages.tsv``), clock
+gates by the registers they clock, and clock buffers to the clock tree of
+their unit. Every other cell goes to the first registers that its output
+reaches in the DEF's nets, split equally where it reaches several. It
+writes one table by unit and stage, and one by stage and class for the
+knee and the re-check.
+
+The instance table must match the DEF's components one for one, and the
+sum must agree with the ``power_mw`` of the sign-off report within 1%. A short row, a
+stray instance or a missing report stops it. ``POWER_REPORT=`` (empty)
+leaves out the comparison with the report, so that the tables of a
+sign-off run still going can be read.
+
+Second draw of the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload's power moves with its random data, so ``make
+power-second-draw`` runs sign-off's power check alone on the final layout
+with the workload drawn from seed 2 in place of the bench's seed 1, and
+prints its ``power_mw``. The output goes to ``build/signoff/draw2``
+(``POWER_DRAW_OUT``). The goal of 43.1 mW applies to the locked draw, and
+this figure is reported beside it. The target fails without a final DEF
+and whenever the sign-off run fails. It has no twin, because it judges
+nothing of its own.
+
+Hand-off LEF against release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.3 keeps release 4.1's pins and outline.
+``check-handoff-lef-release41`` compares the hand-off LEF with release
+4.1's (``signoff/release-4.1.lef``, from its closing run at commit
+``b13d935``) pin by pin, in direction, use and shapes, and in outline.
+Obstructions and antenna figures follow the new layout and are left out.
+On release 4.2's LEF the comparison passes. The twin moves ``vout_valid``
+one pitch north and must fail on that pin.
+
+Open nets in the routed stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each routed stage (the data-cell power recovery and the last timing
+round) lists the nets whose extraction leaves a pin cut off from its
+driver (``scripts/spef_opens.py`` on the slow SPEF of the stage before
+it) and routes them again. A net left open this way once failed sign-off's
+parasitics check. A SPEF line that the finder cannot read stops the
+stage. ``check-spef-opens-fails`` feeds it a small SPEF with one whole net
+and one whose second load is cut off, which must give exactly the second
+net, and the same SPEF with a resistor line cut short, which must be
+refused.
+
 Figures
 -------
 
