@@ -751,6 +751,33 @@ check was added later, and ``make check-current-fails`` on the closing
 run's sign-off output and final DEF rejected the raised segment at 2.27
 times its limit.
 
+Release 4.3's twins that run without a layout were run on the head at
+commit ``7bca5e1``, one at a time, and each rejected its input. So did
+the checks themselves on the unchanged RTL. The simulations ran with one
+thread, except the knee sweep on the unchanged RTL, which ran with three:
+
+===================================  ====================================================  =========
+twin                                 outcome                                               time
+===================================  ====================================================  =========
+``check-skip-rules-fails``           saturation rule broken, first at ``a = 1``,           1 s
+                                     ``h = 1`` (``s = 4096``)
+``check-knee-skip-test-fails``       early flag wrong in 261,632 of 25,166,847             259 s
+                                     components, ratio below 16382 in 3,072 with
+                                     ``h >= 2a - 1``
+``check-knee-minimum-fails``         proof fails                                           1 s
+``check-recheck-skip-test-fails``    proof fails with a counterexample                     under 1 s
+``check-recheck-ratio-sweep-fails``  ratio 0 at ``a = 0``, where the model gives 8191      31 s
+``check-recheck-neighbour-fails``    41 mismatches in 1,734 cycles (seed 1)                2 s
+``check-spef-opens-fails``           the cut net found alone, the short line refused       1 s
+===================================  ====================================================  =========
+
+On the unchanged RTL the model's sweep took 1 s, the knee sweep about
+2 minutes, the knee minimum proof 48 s, the re-check proof 1 s, the ratio
+sweep 30 s (4,242,660 points, the least ratio where ``h >= a`` being
+8191) and the neighbour comparison 1 s for three seeds. The probe runs,
+the miter and its plants, the skip counts, the power breakdown and the
+second draw were not run for these figures.
+
 Run times
 ---------
 
