@@ -814,6 +814,13 @@ Not covered
   final database of the earlier run went from 3.3% to 5.2%.
 * The reset check cannot see a missing reset on a register of the groups
   that the RTL leaves without one.
+* The power breakdown assigns logic cells to stages by the registers
+  they reach, shared equally, so the split between stages is an
+  attribution and not a measurement. The second draw is a single other
+  seed of the same workload.
+* ``check-skip`` is a set of simulations and SAT proofs on the RTL. It
+  does not time the skip gates' enables, which sign-off's timing and
+  clock-gating checks cover.
 
 Retired with release 4.3
 ------------------------
