@@ -436,7 +436,7 @@ SKIP_CHECKS := check-skip-rules check-knee-skip-test check-knee-minimum check-kn
 .PHONY: check-skip
 check-skip:
 	status=0; for target in $(SKIP_CHECKS) $(addsuffix -fails,$(SKIP_CHECKS)) check-rtl-equivalence-hits-fails \
-	  check-rtl-equivalence-skip-fails check-rtl-equivalence-plants-fails; do \
+	  check-rtl-equivalence-skip-fails check-rtl-equivalence-plants-fails skip-counts-fails; do \
 	  $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/skip_$$target.log 2>&1 && echo "pass $$target" \
 	    || { status=1; echo "FAIL $$target"; tail -5 $(CHECKS_DIR)/skip_$$target.log; }; \
 	done; exit $$status
