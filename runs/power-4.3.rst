@@ -170,3 +170,80 @@ test into its product and gain stage, which already misses at 0.1.4.
 Values that change once a pair were not counted: the coefficient set does
 not change within the workload, and the knee's inputs change on all but
 0.12% of pixels.
+
+RTL changes
+-----------
+
+Each change keeps every output bit-exact with release 4.1 in every cycle
+(``make check-rtl-equivalence`` against ``53e5022``, three random seeds
+and five directed segments) and the latency of 42.
+
+* Knee skip rule (``1e75b68``): the test ``h >= 2a`` is taken in the
+  vector stage beside the subtraction and the headroom clamps
+  (``skip_next``), and registered as ``vector_skip``. Per component, one
+  gate closes ``vector_a`` and ``vector_h`` and another the reciprocal
+  registers; ``recip_skip`` replaces ``recip_zero`` in the ratio
+  stage's saturation. The flag's register had 0.73 ns of slack at
+  placement, the operand gates' enables 0.80 ns.
+* Knee minimum and square (``aa56970``): the rounding, knee start and
+  clamp are taken on each component beside three side-by-side compares, so
+  the minimum only selects; proved equal to release 4.1's stage by SAT
+  (``check-knee-minimum``).
+* Re-check skip rule (``a22cf96``): the same with ``h >= a``, the test in
+  a vector module of its own (``mg_recheck_vector``) that compares ``C``
+  with the gamut limits directly. The flag's register had 1.12 ns at
+  placement, the lane gates' enables 1.20 ns.
+* Re-check three-pixel minimum (``46de73f``): the clamp to 4096 comes from
+  the minimum's top bit beside the rounding increment.
+* Vertical interpolator (``d177452``): the first stage forms all four tap
+  products with the line's phase coefficients, the second sums and
+  saturates (13 flops fewer).
+* Back matrix (``85d8b9a``, ``44f2d81``): the luma saturation moves from
+  the luma stage into the color-difference stage, chosen after the two
+  subtractions.
+
+A decimator that registers the mirrored sums with its window and takes
+the back matrix's scales unsaturated (84 flops more) was tried and left
+out (trial ``t43a`` below).
+
+Trials
+------
+
+Each trial is ``make final`` on the head plus the named commits, then
+sign-off with ``--only parasitics,slack,electrical,power``. The routed
+stages of ``t43k`` and ``t43b`` were run again with the open-net and
+delay-cell changes of ``7bca5e1``; the figures are of that second run.
+
+=============  ==========================  ========  ========  ========
+trial          RTL                         power mW  setup ns  hold ns
+=============  ==========================  ========  ========  ========
+``base``       release 4.1 (``e374a87``)   44.799    -0.140    +0.098
+``t43k``       knee skip and minimum       43.620    +0.022    +0.038
+``t43a``       all, with the decimator     39.213    -0.294    +0.027
+``t43b``       all, without the decimator  40.483    +0.053    +0.090
+=============  ==========================  ========  ========  ========
+
+* The knee's changes took 1.18 mW off and the re-check's, with the two
+  timing changes, another 3.14 mW: 4.32 mW in all, against the estimate
+  of about 3.5 mW. The knee's share is under its estimate, the re-check's
+  over it, since 95% of its components skip.
+* ``t43a`` drew 1.27 mW less than ``t43b``, almost all of it in repair
+  buffers (2.10 against 3.98 mW, the decimator's 0.31 against 1.60 mW),
+  but missed setup by 0.294 ns at ``scan_out[6]`` and by 0.265 ns in the
+  re-check's ratio stage, and the timing round left it at -0.511 ns on
+  its own extraction. ``t43b`` met both goals, so the decimator change
+  stays out.
+* On ``t43k`` sign-off's ``parasitics`` failed on one spare tie net,
+  ``spare_m3x2_low_3``, open at ``spare_m3x2_nand2_3/B`` after the second
+  ECO round. The routed stages now route such nets again; on that trial
+  the route kept the same shape, and OpenROAD's extraction on the DEF
+  still cut the pin that the router's own extraction joined. No other
+  trial had an open net.
+* The first timing round on ``t43k`` stopped at a resized cell that moved
+  5.76 um, over release 4.2's 5 um; the limit is 10 um now. Its sign-off
+  missed setup by 0.133 ns on ``bist_en`` into S4, where two hold delay
+  cells held 1.28 ns; the round now takes such a cell one delay step
+  shorter where hold allows, and ended at +0.025 ns.
+* The clock tree's power recovery sized no buffer on any trial: it runs
+  before the last timing round, while setup is still under its 0.10 ns
+  floor.
