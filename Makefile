@@ -444,10 +444,11 @@ check-skip:
 # The whole continuous integration: bench, mutants and coverage, the flow
 # through global placement with its checks and equivalence proof, the early
 # sign-off run on the placed layout, the field-start wait at both clock
-# ratios, the sweep of the skip rules with its failing twin, and the
-# failing twin of the open-net finder of the routed stages.
-ci: ci-bench ci-flow early check-transfer-margin check-skip-rules check-skip-rules-fails check-spef-opens-fails
-	@echo "ci: 7 passed, 0 failed"
+# ratios, the RTL checks of the skip rules with their failing twins
+# (check-skip), and the failing twin of the open-net finder of the routed
+# stages.
+ci: ci-bench ci-flow early check-transfer-margin check-skip check-spef-opens-fails
+	@echo "ci: 6 passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk

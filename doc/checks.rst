@@ -67,9 +67,8 @@ failure fails the target. ``make ci`` runs none of the checks of ``make
 checks``. Besides the bench, coverage, mutants and the early sign-off run, it runs
 the floorplan check with its twin (``check-floorplan``,
 ``check-floorplan-fails``), ``check-placed``, ``equiv-placed`` and
-``check-transfer-margin``. Release 4.3 added the sweep of the skip rules
-with its twin (``check-skip-rules``, ``check-skip-rules-fails``) and
-``check-spef-opens-fails``. The checks retired with release 4.3 are listed
+``check-transfer-margin``. Release 4.3 added ``make check-skip`` (every
+RTL check of the skip rules with its twin) and ``check-spef-opens-fails``. The checks retired with release 4.3 are listed
 at the end.
 
 Database scripts are OpenROAD Tcl and run in the router, which reads the
@@ -530,8 +529,8 @@ a power breakdown by pipeline stage, a second draw of the workload, the
 hand-off LEF against release 4.1's and the finder of open nets in the
 routed stages. What the skip checks prove and how they work is in the
 verification plan (*Verification plan*, section Skip rules (release
-4.3)). ``make check-skip`` runs every skip check marked for it below,
-with its twin.
+4.3)). ``make check-skip``, which ``make ci`` runs, runs every skip
+check marked for it below, with its twin.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +546,7 @@ with its twin.
        ``a = 0``, 8191 for ``h >= 2a``, each on its closed-form count of
        points
      - the saturation rule moved to ``h >= 2a - 1``
-     - ``make ci``
+     - ``make check-skip``
    * - ``check-knee-skip-test``
      - the knee alone on every registered pair ``(a, h)``: the early flag
        equals ``h >= 2a``, and the unskipped ratio of every such

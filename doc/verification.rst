@@ -598,9 +598,9 @@ fail the comparison with the bench and give no table.
 Where they run
 ~~~~~~~~~~~~~~
 
-``make ci`` runs the sweep of the model's rules and its twin. ``make
-check-skip`` runs every other check of this section and every twin.
-``make signoff`` runs the two probe benches as extra benches.
+``make check-skip`` runs every check of this section and every twin, and
+``make ci`` runs it. Sign-off runs the two probe benches as extra benches
+(``make signoff``, and ``make ci``'s bench run).
 ``make skip-counts`` is run by hand when the workload or the rules change,
 since it rewrites a committed file. Each target with its twin is listed
 in *Project checks*.
