@@ -15,6 +15,8 @@
 #    its margin.
 # 3. Hold: an end still under the hold margin gets a delay cell ahead of
 #    its data pin, if its setup allows.
+# 4. Slew: a pin over its slew limit at the slow corner gets its driver one
+#    size up, or a buffer beside it.
 # Legalization and route:
 # - every cell that the round does not change, and every spare cell, is
 #   locked while the changed cells are legalized;
@@ -398,6 +400,66 @@ foreach scene {func_fast shift_fast} {
   }
 }
 summary "after hold repair ([dict size $hold_buffers] delay cells)"
+
+# 4. SLEW LIMITS
+# A pin over its slew limit in a slow scene gets its net's driver one size
+# up, or a buffer (ECO_SLEW_BUFFER) beside a driver that has no larger
+# size, kept if the pin's slew comes to ECO_SLEW_MARGIN inside the limit
+# and every scene keeps its margins. On release 4.3's layout an SRAM address
+# pin, whose limit at the slow corner is 0.595 ns, read 0.5986 ns at
+# sign-off after the repairs of the flow had met it on their extraction.
+set slew_sized 0
+foreach scene {func_slow shift_slow} {
+  set_mode $scene
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 4 }
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { report "slew at $name left: no single driver"; continue }
+    set cell [get_cells -of_objects $drivers]
+    set cell_name [get_full_name $cell]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} { report "slew at $name left: its driver is held"; continue }
+    set master [get_property $cell ref_name]
+    set larger [next_size $master]
+    if {$larger eq "" || [string match sg13g2_dlygate* $master] || [dict exists $grown $cell_name]} {
+      # Without a larger size, a buffer beside the driver takes the load.
+      set location [$inst getLocation]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [list $pin] \
+                    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                    -buffer_name slew_buf -net_name slew_net]
+      set new_slew [get_property $pin slew_max]
+      if {$new_slew <= $limit * (1.0 - $::env(ECO_SLEW_MARGIN)) && [floors_kept]} {
+        set box [$inst getBBox]
+        place_new [$block findInst [get_full_name $buffer]] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+        report [format "slew at %s: %.4f -> %.4f ns (limit %.4f), %s after %s" $name $slew $new_slew $limit \
+          [get_full_name $buffer] $cell_name]
+        incr slew_sized
+      } else {
+        remove_one_buffer [get_full_name $buffer]
+        report [format "slew at %s left: a buffer would give %.4f ns" $name $new_slew]
+      }
+      continue
+    }
+    set side [fits_in_place $cell_name $larger]
+    if {$side eq ""} { report "slew at $name left: no room beside $cell_name"; continue }
+    replace_cell $cell_name $larger
+    set new_slew [get_property $pin slew_max]
+    if {$new_slew <= $limit * (1.0 - $::env(ECO_SLEW_MARGIN)) && [floors_kept]} {
+      dict set sized $cell_name $larger
+      dict set grown $cell_name [list $side [[$inst getMaster] getWidth] [[[ord::get_db] findMaster $master] getWidth]]
+      report [format "slew at %s: %.4f -> %.4f ns (limit %.4f), %s to %s" $name $slew $new_slew $limit $cell_name $larger]
+      incr slew_sized
+    } else {
+      replace_cell $cell_name $master
+      report [format "slew at %s left: %s would give %.4f ns" $name $larger $new_slew]
+    }
+  }
+}
+set_mode func_slow
+summary "after slew repair ($slew_sized cells)"
 
 # CHANGED CELLS
 set resized {}
