@@ -7,7 +7,8 @@ MITER_BASE ?= 53e5022
 MITER_DIR := build/miter
 MITER_SEEDS ?= 1 2 3
 MITER_CYCLES ?= 200000
-MITER_SEGMENTS ?= knee_boundary recheck_boundary headroom_limits excursion_limits skipped_neighbour
+MITER_SEGMENTS ?= knee_boundary recheck_boundary headroom_limits excursion_limits skipped_neighbour \
+  saturation_limits
 MITER_PLANTS ?= tests/equivalence/skip_plants.tsv
 MITER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -61,16 +62,21 @@ check-rtl-equivalence-fails: $(MITER_OLD)
 	! ( $(call equivalence_runs,$(addprefix $(MITER_DIR)/planted/,$(notdir $(RTL_FILES))),$(MITER_DIR)/planted_runs,1,20000) )
 	@echo "the comparison rejects the planted difference, as it must"
 
-# Luma moved by 300 codes misses the boundaries, and a dropped write of
-# K_R_CR leaves the block on another set than the model. Each run must fail
-# on its own check and on nothing else.
+# Luma moved by 300 codes misses the boundaries, luma moved down by 500
+# codes keeps the back matrix and the re-check off their saturations, and a
+# dropped write of K_R_CR leaves the block on another set than the model.
+# Each run must fail on its own check and on nothing else.
 check-rtl-equivalence-hits-fails: $(MITER_OLD)
 	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/shifted,knee_boundary,+luma_shift=300) )
 	grep -q '^MITER MISSED' $(MITER_DIR)/shifted/knee_boundary.log
 	grep -q ' 0 mismatches, 0 model differences' $(MITER_DIR)/shifted/knee_boundary.log
+	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/lowered,saturation_limits,+luma_shift=-500) )
+	grep -q '^HITS back matrix Y above 2047 *0$$' $(MITER_DIR)/lowered/saturation_limits.log
+	grep -q '^HITS recheck G C-y below -2048, h from 512 *0$$' $(MITER_DIR)/lowered/saturation_limits.log
+	grep -q ' 0 mismatches, 0 model differences' $(MITER_DIR)/lowered/saturation_limits.log
 	! ( $(call segment_runs,$(RTL_FILES),$(MITER_DIR)/dropped,knee_boundary,+drop_address=030) )
 	grep -q ' 0 mismatches, [1-9][0-9]* model differences' $(MITER_DIR)/dropped/knee_boundary.log
-	@echo "the segment check rejects missed boundaries and a set that did not land, as it must"
+	@echo "the segment check rejects missed boundaries and saturations and a set that did not land, as it must"
 
 # Each row of the plant table names a segment, an RTL file, a sed expression
 # and what the change does. The expression goes into a copy of the RTL under

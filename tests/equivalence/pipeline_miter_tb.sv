@@ -482,6 +482,8 @@ module pipeline_miter_tb;
     view_t knee [3];
     view_t recheck [3];
     bit    knee_corrected;
+    int    back_sum;                     // back matrix luma before its saturation
+    int    recheck_difference [3];       // C - y in the re-check, before its saturation
   } probe_t;
 
   typedef enum {
@@ -530,10 +532,16 @@ module pipeline_miter_tb;
 
     cb_back = new[1];
     cr_back = new[1];
+    result.back_sum = mg_model_pkg::product(bent[0], mg_model_pkg::coeff(set.k_y_r))
+                      + mg_model_pkg::product(bent[1], mg_model_pkg::coeff(set.k_y_g))
+                      + mg_model_pkg::product(bent[2], mg_model_pkg::coeff(set.k_y_b));
     mg_model_pkg::rgb_to_ycc(bent, set, y_back, cb_back[0], cr_back[0]);
     mg_model_pkg::ycc_to_rgb(y_back, mg_model_pkg::decimate(cb_back, 0, set, DECIM_TAPS),
                              mg_model_pkg::decimate(cr_back, 0, set, DECIM_TAPS), set, rgb);
-    for (int c = 0; c < 3; c++) result.recheck[c] = component_view(y_back, rgb[c], set);
+    for (int c = 0; c < 3; c++) begin
+      result.recheck[c] = component_view(y_back, rgb[c], set);
+      result.recheck_difference[c] = rgb[c] - y_back;
+    end
     return result;
   endfunction
 
@@ -1070,6 +1078,79 @@ module pipeline_miter_tb;
     end
   endtask
 
+  // A field of one flat chroma code and a luma ramp that turns on odd lines.
+  // Every pixel sees the same chroma through the pass-through taps, so the
+  // probe of its luma code stands for it in the tally.
+  task automatic ramp_field(input mg_pkg::coeff_set_t set, input mg_model_pkg::legalize_t legalize,
+                            input int first_code, input int step, input int cb_code, input int cr_code);
+    localparam int WIDTH = 32;
+    localparam int LINES = 4;
+    set.width = 12'(WIDTH);
+    set.lines = 11'(LINES);
+    field_set = set;
+    field_legalize = legalize;
+    field_luma = new[WIDTH * LINES];
+    field_cb = new[WIDTH / 2 * LINES / 2];
+    field_cr = new[WIDTH / 2 * LINES / 2];
+    foreach (field_cb[i]) begin
+      field_cb[i] = cb_code;
+      field_cr[i] = cr_code;
+    end
+
+    for (int n = 0; n < LINES; n++) begin
+      for (int j = 0; j < WIDTH; j++) begin
+        int code;
+        probe_t p;
+        code = mg_model_pkg::clamp(first_code + step * ((n % 2 == 0) ? j : WIDTH - 1 - j) + n + luma_shift, 0, 1023);
+        field_luma[n * WIDTH + j] = code;
+        p = probe(set, legalize, code, cb_code, cr_code);
+        if (p.back_sum > 2047) tally("back matrix Y above 2047");
+        if (p.recheck_difference[1] < -2048) tally("recheck G C-y below -2048");
+        if (p.recheck_difference[1] < -2048 && p.recheck[1].h >= 512) tally("recheck G C-y below -2048, h from 512");
+      end
+    end
+  endtask
+
+  task automatic saturation_limits();
+    mg_pkg::coeff_set_t set;
+    mg_model_pkg::legalize_t bypass;
+    wanted.push_back("back matrix Y above 2047");
+    wanted.push_back("recheck G C-y below -2048, h from 512");
+
+    // Grey pixels with the three luma terms at unity give Y = 3y, which
+    // saturates from y = 683 on. The chroma scales are kept at 1/4 so that
+    // the color differences of the saturated branch stay inside the output
+    // clip.
+    set = base_set(4096);
+    set.k_y_r = 14'sd4096;
+    set.k_y_g = 14'sd4096;
+    set.k_y_b = 14'sd4096;
+    set.k_cb = 14'sd1024;
+    set.k_cr = 14'sd1024;
+    ramp_field(set, '0, 560, 14, 512, 512);
+    run_field();
+
+    // G alone carries chroma forward and leaves the color matrix 2048 below
+    // luma, where the bypassed knee keeps it. The back matrix takes half of
+    // G into luma, so Cb and Cr return near 2048 - y and the re-check's G
+    // lies about four times that below luma. A headroom of 512 or more
+    // makes the ratio of a = 2047 one code above that of a = 2048, and the
+    // chroma scale of 8000 keeps Cb and Cr off multiples of 1024, so the
+    // scaled chroma shows the difference.
+    set = base_set(8191);
+    set.luma_offset = 11'sd600;
+    set.k_g_cb = -14'sd8192;
+    set.k_g_cr = -14'sd8192;
+    set.k_y_r = 14'sd4096;
+    set.k_y_g = 14'sd2048;
+    set.k_cb = 14'sd8000;
+    set.k_cr = 14'sd8000;
+    bypass = '0;
+    bypass.knee_bypass = 1'b1;
+    ramp_field(set, bypass, 480, 14, 1000, 1000);
+    run_field();
+  endtask
+
   task automatic run_segment();
     int missed;
 
@@ -1086,6 +1167,7 @@ module pipeline_miter_tb;
       "headroom_limits": headroom_limits();
       "excursion_limits": excursion_limits();
       "skipped_neighbour": skipped_neighbour();
+      "saturation_limits": saturation_limits();
       default: $fatal(1, "no segment %s", segment);
     endcase
     repeat (50) @(negedge clk_pix);
