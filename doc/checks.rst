@@ -591,7 +591,8 @@ check marked for it below, with its twin.
        misses its boundaries, and one whose set did not land
      - ``make check-skip``
    * - ``check-rtl-equivalence-skip-fails``
-     - each of the eleven wrong skips of the plant table makes its own
+     - each of the thirteen plants of the table (eleven wrong skips and two
+       saturation mutants) makes its own
        segment mismatch
      - ``-plants-fails``: an empty table, an expression that misses its
        file, and a plant that only adds a comment
