@@ -379,6 +379,37 @@ The power rules catch mutants 31 and 91 in the mutant check, in the
 a survivor there. The mutant check's own proof leaves it undecided within
 its time limit.
 
+The release 4.3 RTL changes the draw. Of the 30 mutants over all modules
+the locked bench catches 25 (83.3%, against the release bar of 85%) and
+the probed benches one more (26, 86.7%), and of the 20 in control logic
+the locked bench catches 15 (75%, bar 70%) and the probed benches 18.
+The survivors and what covers them:
+
+* 2, the re-check's G excursion saturating at -2047 instead of -2048, and
+  15, the back matrix's low compare inverted in the branch taken when the
+  luma sum is over 2047. The locked bench never drives either condition.
+  The miter's ``saturation_limits`` segment reaches both, and plants 12
+  and 13 of ``tests/equivalence/skip_plants.tsv`` reproduce them and are
+  caught (70 and 377 mismatches).
+* 10, bit 2 of the proc amp's luma sum stuck at 0 in the saturation
+  compare, which ``make proof-procamp`` proves equivalent (section
+  Equivalent mutants).
+* 30, the snapshot clear above (mutant 29 of the earlier draw).
+* 7, the re-check's coarse gate enable stuck at 1, which changes only
+  power. The cell probes catch it, so it survives only the locked bench.
+* Control 98 and 108, two terms of the knee's early skip test
+  (``difference[c][9:0] != 0`` inverted and ``difference[c][12:10] == 0``
+  stuck at 0). Both only make the knee skip less often, which changes no
+  output, since an unskipped component with ``h >= 2a`` reaches 16382 in
+  the ratio stage anyway. ``make check-knee-skip-test`` fails on copies
+  with either mutant (2,095,104 components differ), and the knee's skip
+  probes hold the enables to the model's decision; neither is part of the
+  mutant check's flat netlist.
+
+So the release run fails its mutant bar on the locked bench alone, with
+every survivor either caught by a project check or shown to change no
+output. The design and the draw were left as they are.
+
 Equivalent mutants
 ------------------
 
@@ -553,8 +584,9 @@ for pixels that land on each boundary on each of R, G and B.
 A segment fails on a mismatch, on a difference between the older copy's
 video and the model (the set did not land), or on a wanted boundary that
 no pixel hit. ``make check-rtl-equivalence-skip-fails`` applies each of
-the eleven rows of the plant table to a copy of the RTL under test, and
-each must make its own segment mismatch:
+the thirteen rows of the plant table to a copy of the RTL under test, and
+each must make its own segment mismatch. The table below lists the
+eleven wrong skips; rows 12 and 13 are the two saturation mutants above:
 
 =====================  =========================================  =============================================
 segment                boundaries, each on R, G and B             wrong skip it catches
@@ -630,8 +662,8 @@ Known weaknesses
   synchronizer by the pixel reset and a gate held open during traffic at
   the decimation window or the chroma write side are caught only by the
   bound checkers, which count at no release.
-* The snapshot clear is seen only in the RTL, so mutant 29 survives the
-  mutant check.
+* The snapshot clear is seen only in the RTL, so it survives the mutant
+  check (mutant 29, and 30 in release 4.3's draw).
 * The write-side rule assumes even chroma lines. The bench sends no odd
   line, so the flush of a half word is not exercised.
 * The comparison with the previous release runs at 11 taps only, on
