@@ -573,3 +573,28 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 75.34% final
      - ``release-4.2.rst``
+   * - base43
+     - ``make final`` on ``e374a87`` (release 4.1's merged RTL, 0.1.4 in
+       every stage), sign-off with ``--only
+       parasitics,slack,electrical,clocks,power``: 44.799 mW, the
+       baseline of release 4.3; a full sign-off run on the same layout
+       passed every check but slack and record
+     - -0.140
+     - -1.394
+     - +0.098
+     - release 4.0's
+     - 0
+     - 76.6% final (cells and macros in the core)
+     - ``power-4.3.rst``
+   * - t43k, t43a, t43b
+     - trials of release 4.3's RTL: the knee's changes alone (t43k,
+       43.620 mW), all changes with the decimator's (t43a, 39.213 mW,
+       setup missed) and without it (t43b, 40.483 mW), each after the
+       routed stages of ``7bca5e1``
+     - +0.022 (t43k), -0.294 (t43a), +0.053 (t43b)
+     - 0 (t43b)
+     - +0.090 (t43b)
+     - release 4.0's
+     - 0
+     - not measured
+     - ``power-4.3.rst``
