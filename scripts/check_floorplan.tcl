@@ -154,9 +154,12 @@ foreach edge {north east west south none} {
 check "pins off their edge or channel mouth" [llength $misplaced] "0" [expr {![llength $misplaced]}]
 foreach item [lrange $misplaced 0 9] { puts "  $item" }
 
-# The order along each edge is that of the released pins in PIN_ORDER_DEF.
+# The order along each edge is that of the released pins: those that the
+# layout takes as they are (FROZEN_PINS_DEF), or else those whose order
+# it keeps (PIN_ORDER_DEF).
 source $project/flow/def_pins.tcl
-set released_def [string map [list {$(PROJECT_DIR)} $project] [setting PIN_ORDER_DEF]]
+set order_setting [expr {[dict exists $settings FROZEN_PINS_DEF] ? "FROZEN_PINS_DEF" : "PIN_ORDER_DEF"}]
+set released_def [string map [list {$(PROJECT_DIR)} $project] [setting $order_setting]]
 set released_pins [frozen_pins_read $released_def]
 lassign [def_die_size $released_def] released_width released_height
 proc along_edge {edge x1 y1 x2 y2} {
