@@ -435,6 +435,7 @@ SKIP_CHECKS := check-skip-rules check-knee-skip-test check-knee-minimum check-kn
   check-recheck-skip-test check-recheck-ratio-sweep check-recheck-neighbour check-recheck-skip-probe check-rtl-equivalence
 .PHONY: check-skip
 check-skip:
+	mkdir -p $(CHECKS_DIR)
 	status=0; for target in $(SKIP_CHECKS) $(addsuffix -fails,$(SKIP_CHECKS)) check-rtl-equivalence-hits-fails \
 	  check-rtl-equivalence-skip-fails check-rtl-equivalence-plants-fails skip-counts-fails; do \
 	  $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/skip_$$target.log 2>&1 && echo "pass $$target" \
