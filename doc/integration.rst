@@ -25,15 +25,15 @@ metal-only changes. Every pin keeps release 3.0's edge and its place in
 the order along that edge, but not its position. A chip that took release
 3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
 
-The tables of pins, straps, scan chains and pin antenna state are from the
-layout of release 4.0, and so are the figures of the sections below unless
-a release is named. They were printed by ``make integration-tables``
+The tables of pins, straps and scan chains are from the layout of release
+4.3 (closing run of ``0592af3``), printed by ``make integration-tables``
 (``scripts/integration_tables.py``), which reads the final DEF and the
-scan chain list, and they change with every new layout. The pin table
-holds for release 4.3 as well, since its pins are release 4.1's. The
-straps, scan chains, antenna state and figures will be printed again from
-release 4.3's layout. Positions are in block coordinates, with the origin
-at the south-west corner. The picture is of release 4.0.
+scan chain list. The pins and straps are release 4.0's, and only the scan
+chains changed: chains 1 to 5 differ by a flop from release 4.0's, and
+chain 7 holds 721 flops instead of 719. The figures of the sections below
+are release 4.0's unless a release is named.
+Positions are in block coordinates, with the origin at the south-west
+corner. The picture is of release 4.3.
 
 .. image:: layout.png
    :width: 1000
@@ -110,7 +110,8 @@ for release 4.0, ``signoff/mugwort_gl_compact_lib014.toml`` for release
 layout, with ideal supplies at those points, the static drop was 0.095% on
 VDD (1.14 mV) and 0.053% on VSS (0.63 mV) against 3%, at 42.60 mW on the
 workload (typical corner, 148.5 MHz), so nearly all of the budget is left
-to the chip grid. The worst supply segment carries 19% of the kit's current
+to the chip grid. Release 4.3 dropped 0.068% on VDD (0.82 mV) and 0.066%
+on VSS (0.80 mV) at 40.48 mW. The worst supply segment carries 19% of the kit's current
 density limit (a cell's Metal1 supply pin), and the straps under 1%
 (*Project checks*, section Supply current density). A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
@@ -320,13 +321,13 @@ joins chains of the two clocks needs a lockup latch between them.
 chain  clock    flops  input       output
 =====  =======  =====  ==========  ===========
 0      clk_pix  588    scan_in[0]  scan_out[0]
-1      clk_pix  589    scan_in[1]  scan_out[1]
-2      clk_pix  588    scan_in[2]  scan_out[2]
-3      clk_pix  589    scan_in[3]  scan_out[3]
-4      clk_pix  588    scan_in[4]  scan_out[4]
-5      clk_pix  589    scan_in[5]  scan_out[5]
+1      clk_pix  588    scan_in[1]  scan_out[1]
+2      clk_pix  589    scan_in[2]  scan_out[2]
+3      clk_pix  588    scan_in[3]  scan_out[3]
+4      clk_pix  589    scan_in[4]  scan_out[4]
+5      clk_pix  588    scan_in[5]  scan_out[5]
 6      clk_pix  589    scan_in[6]  scan_out[6]
-7      clk_fab  719    scan_in[7]  scan_out[7]
+7      clk_fab  721    scan_in[7]  scan_out[7]
 =====  =======  =====  ==========  ===========
 
 The project's scan check shifts each chain through in simulation and

@@ -66,13 +66,14 @@ Release table
        ``make signoff`` rebuilds releases 4.0 and 4.1, then the ECO on
        4.1
    * - 4.3
-     - the head
+     - ``0592af3``
      - release 4.1's function, register map, latency, pins and outline in
        a new layout with the PDK's cell Liberty 0.1.4 in every stage, and
        RTL changes for power and timing. It replaces release 4.2 for a
        chip at 0.1.4 and is a new mask set with release 4.1's pins and
        outline
-     - ``make signoff`` at the head (``README.rst``)
+     - ``make signoff`` at the head or at ``0592af3`` (``README.rst``,
+       ``runs/release-4.3.rst``)
 
 Up to release 4.2 the head carried its earlier releases along: it built
 release 4.0's layout, release 4.1's change on it and release 4.2's ECO on
@@ -87,28 +88,45 @@ limits files stay in ``signoff/``.
 Release 4.3
 -----------
 
-Release 4.2 closed timing at 0.1.4 but drew 43.58 mW on the workload
-against the 43.1 mW goal. Release 4.3 keeps release 4.1's function,
-register map (``ID`` 0x4D474C03), latency of 42 cycles, pins, pin order
-and outline, and is laid out again with 0.1.4 in synthesis and in every
-layout stage. Its outputs must equal release 4.1's bit for bit for every
-coefficient set, every input and every cycle.
+Release 4.3 is commit ``0592af3``. Release 4.2 closed timing at 0.1.4 but
+drew 43.58 mW on the workload against the 43.1 mW goal. Release 4.3 keeps
+release 4.1's function, register map (``ID`` 0x4D474C03), latency of 42
+cycles, pins, pin order and outline, and is laid out again with 0.1.4 in
+synthesis and in every layout stage. Its outputs equal release 4.1's bit
+for bit for every coefficient set, every input and every cycle.
 
 * RTL for power. Per component, the knee skips its reciprocal and ratio
   when ``h_C >= 2 * a_C`` and the re-check when ``h_C >= a_C``, because
-  the result is then known (*Mugwort-GL specification*, sections
-  Soft-knee legalizer and Re-check). The skipped result enters through
-  the ratio stage's existing saturation, so every consumer, including the
-  re-check's three-pixel minimum, reads the same values as before.
-* RTL for timing. The stages that miss at 0.1.4 are rebalanced within
-  their units with the latency unchanged.
+  the result is then known (*Mugwort-GL specification*, section Skip
+  rules (release 4.3)). The test is taken in the vector stage, clock
+  gates hold the skipped component's operands and reciprocal registers,
+  and the skipped result enters through the ratio stage's existing
+  saturation, so every consumer, including the re-check's three-pixel
+  minimum, reads the same values as before.
+* RTL for timing. The knee's minimum and the re-check's limit take their
+  clamps beside the compares, the vertical interpolator forms its four
+  products in one stage, and the back matrix moves its luma saturation
+  into its second stage.
 * Layout. Release 4.0's floorplan, column, channels, unit regions and
   spare plan. The pins are placed from ``signoff/release-4.1.def``,
   release 4.1's final DEF reduced to die area, rows, macros and pins.
+  After the clock tree's power recovery, release 4.2's data-cell power
+  recovery and a timing round run on the routed layout.
 * Sign-off. ``signoff/mugwort_gl_compact_lib014.toml`` names the head's
-  design file and layout, keeps release 4.1's modes and fault entries
-  (moved onto the merged RTL) and holds pins and outline to release
-  4.1's. The ECO's moved-cell goal is dropped.
+  design file and layout, runs the functional and shift constraints
+  (release 4.1's legalize constraints named spare flops that a new
+  layout does not have), keeps release 4.1's fault entries (moved onto
+  the merged RTL) and holds pins and outline to release 4.1's. The ECO's
+  moved-cell goal is dropped.
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of ``0592af3``, ended ``SIGNOFF PASS mugwort_gl_compact_lib014: 30
+passed``: setup +0.053 ns, hold +0.090 ns, power 40.48 mW on the workload
+and 40.68 mW on a second draw, against 44.80 mW for release 4.1's RTL laid
+out the same way (``runs/release-4.3.rst``, ``runs/power-4.3.rst``). The
+release run fails the mutant bar alone: the locked bench catches 25 of 30
+mutants (83.3%, bar 85%), with the two new survivors in saturation
+branches that it never drives and the project's miter catches.
 
 Release 4.2
 -----------

@@ -247,3 +247,45 @@ trial          RTL                         power mW  setup ns  hold ns
 * The clock tree's power recovery sized no buffer on any trial: it runs
   before the last timing round, while setup is still under its 0.10 ns
   floor.
+
+Release layout
+--------------
+
+The closing run of ``0592af3`` (signoff-43a, ``runs/release-4.3.rst``)
+draws 40.483 mW on the workload and 40.679 mW on the second draw
+(``+seed=2``), 4.32 mW under the baseline and 2.62 mW under the goal, with
+setup +0.053 ns and hold +0.090 ns. ``make power-breakdown`` on it,
+against the baseline:
+
+=================================  ========  ========  ========  ========
+stage                              knee      knee      re-check  re-check
+                                   base      4.3       base      4.3
+=================================  ========  ========  ========  ========
+vector and headroom                0.918     0.721     0.683     0.375
+reciprocal                         1.026     0.259     0.968     0.089
+ratio                              1.817     0.596     1.763     0.337
+minimum and square / three-pixel   0.452     0.343     0.232     0.201
+clock tree                         1.020     0.809     1.317     1.169
+unit, all stages                   7.840     5.110     10.598    7.546
+=================================  ========  ========  ========  ========
+
+The reciprocal and ratio stages fell from 2.84 to 0.86 mW in the knee and
+from 2.73 to 0.43 mW in the re-check, 4.29 mW together, close to the
+estimate at full effect (4.9 mW less the registers that stay clocked).
+By class the flops fell from 18.14 to 16.60 mW and the logic from 13.28
+to 10.98 mW, while the clock network stayed at 7.3 mW: the clock tree's
+power recovery sized no buffer, because it runs while setup is still
+under its 0.10 ns floor. The data-cell power recovery sized down 1,876
+cells (cells on nets over 150 um kept their size).
+
+Not run or not checked
+----------------------
+
+* A third attempt on the power goal was not needed.
+* The skip logic's gate enables are timed by sign-off's clock-gating
+  checks only; no project check times them apart.
+* The decimator's own rebalancing (trial ``t43a``) drew 1.27 mW less in
+  repair buffers but missed setup; it was not taken further.
+* The knee's and the re-check's ratio stages still draw 0.6 and 0.3 mW on
+  the components that do not skip; the apply products at gain 4096 were
+  not gated.
