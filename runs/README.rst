@@ -598,3 +598,27 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - not measured
      - ``power-4.3.rst``
+   * - signoff-43a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``0592af3``: SIGNOFF PASS
+       mugwort_gl_compact_lib014, 30 passed, 40.483 mW (second draw
+       40.679 mW); project checks, hand-off checks, LEF pins and outline
+       against release 4.1's and the SPEF comparison pass
+     - +0.053
+     - 0
+     - +0.090
+     - release 4.0's
+     - 0
+     - 76.53% final
+     - ``release-4.3.rst``
+   * - release-43r
+     - ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on
+       signoff-43a's build: SIGNOFF FAIL on the mutant bar alone (31
+       passed; mutants 25 of 30 on the locked bench against 85%, control
+       15 of 20; faults 8 of 8; record 21 of 21)
+     - +0.053
+     - 0
+     - +0.090
+     - release 4.0's
+     - 0
+     - 76.53% final
+     - ``release-4.3.rst``

@@ -80,8 +80,31 @@ files, with an empty ``build/``, at the default thread count of 8.
    the SRAM clocks 1.56 to 1.67 ns with their capture registers 0.93 to
    1.11 ns later.
 
-``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on the same build (release-43r)
-   See *Release run* below.
+``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on the same build (release-43r, 40 minutes)
+   ``SIGNOFF FAIL mugwort_gl_compact_lib014 (not signed off): 31 passed;
+   failed: mutants``. ``faults`` passed 8 of 8 (each LEGALIZE fault on
+   the merged RTL caught by the ``bist,legalize`` run), ``record`` 21 of
+   21 against the closing run's figures, ``goals`` 6 of 6. The mutant bar
+   counts the locked bench alone::
+
+       FAIL  mutants      1 of 2 items passed, 468 s
+               fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+               note: survivor 2 (all): rtl/mg_recheck.sv:659: bit 0 of a constant inverted in
+                 '(difference < -13'sd2048) ? -12'sd2048 : difference[11:0]', ... u_recheck.g_vector[1].u_vector.excursion
+               note: survivor 7 (all): rtl/mg_clock_gate.sv:9: u_gate_recheck.enable stuck at 1 at pin GATE of u_gate_recheck.u_cell
+               note: survivor 10 (all): rtl/mg_procamp.sv:42: u_procamp.luma_sum[2] stuck at 0 in 'value > 15'sd2047', ...
+               note: survivor 15 (all): rtl/mg_rgb_to_ycc.sv:47: 'value < -17'sd2048' inverted, in the logic of u_rgb_to_ycc.b_minus_y
+               note: survivor 30 (all): rtl/mg_flow.sv:546: bit 5 of a constant inverted in 'if (snapshot_clear) begin', ...
+
+   The control mutants passed, 15 of 20 (75%, bar 70%). Survivors 2 and
+   15 lie in saturation branches of the new RTL that the locked bench
+   never drives; the miter's ``saturation_limits`` segment drives both,
+   and plants 12 and 13 of its table reproduce and catch them. Survivor
+   10 is proved equivalent by ``make proof-procamp``, 30 cannot reach a
+   read, and 7 changes only power (*Verification plan*, Surviving
+   mutants). A mutant-only run with the bench's random run on seed 2, and
+   one with sign-off's patience at 12, left the same survivors. The
+   design, the locked bench and the draw were left as they are.
 
 Eight groups of release 4.2's baseline
 --------------------------------------
