@@ -582,7 +582,7 @@ routed figures from the sign-off command (extracted parasitics).
      - -0.140
      - -1.394
      - +0.098
-     - release 4.0's
+     - not recorded
      - 0
      - 76.6% final (cells and macros in the core)
      - ``power-4.3.rst``
@@ -594,7 +594,7 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.022 (t43k), -0.294 (t43a), +0.053 (t43b)
      - 0 (t43b)
      - +0.090 (t43b)
-     - release 4.0's
+     - not recorded
      - 0
      - not measured
      - ``power-4.3.rst``
@@ -606,7 +606,7 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.053
      - 0
      - +0.090
-     - release 4.0's
+     - not recorded
      - 0
      - 76.53% final
      - ``release-4.3.rst``
@@ -618,7 +618,7 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.053
      - 0
      - +0.090
-     - release 4.0's
+     - not recorded
      - 0
      - 76.53% final
      - ``release-4.3.rst``
