@@ -820,8 +820,9 @@ were estimates, not runs.
      - The baseline is a layout of the merged RTL at 0.1.4 in every stage,
        and the saving is stated from it. Each component skips on its own
        test.
-     - sign-off ``power`` on the baseline (44.80 mW) and on the release;
-       ``make skip-counts``; ``make power-second-draw``
+     - sign-off ``power`` on the baseline (44.80 mW) and on the release
+       (40.48 mW); ``make skip-counts``; ``make power-second-draw``
+       (40.68 mW)
    * - P5
      - Moving cuts cannot close the back matrix at 0.1.4, and the plan
        left out three of release 4.2's eight failing groups.
