@@ -1126,19 +1126,19 @@ No spare clock's tree is started. Each used flop or gate hangs on a
 running net with at most 7 loads before the change, near its module and
 with a driver that keeps the clock slew where it was:
 
-================================  =================================  =====
-used cell                         clock net (driver)                 loads
-================================  =================================  =====
-``spare_m2x8_fabgate_0``          ``clknet_leaf_4_clk_fab``          7
+================================  =====================================  =====
+used cell                         clock net (driver)                     loads
+================================  =====================================  =====
+``spare_m2x8_fabgate_0``          ``clknet_leaf_4_clk_fab``              7
 (word gate; its flops follow)     (``buf_16``, the net of six other
                                   staged words' gates)
-``spare_m5x5_pixflop_1``          ``clknet_leaf_8__000692_``         7
+``spare_m5x5_pixflop_1``          ``clknet_leaf_8__000692_``             7
                                   (``buf_2``, knee coefficient gate,
                                   ``knee_start`` and ``knee_span``)
-``spare_m5x4_pixflop_1``          ``clknet_leaf_4__000667_``         5
+``spare_m5x4_pixflop_1``          ``clknet_leaf_4__000667_``             5
                                   (``buf_2``, re-check coefficient
                                   gate, ``gamut_high`` and ``k_g_cr``)
-================================  =================================  =====
+================================  =====================================  =====
 
 A first choice took the nearest leaves with the fewest loads, which had
 ``buf_1`` drivers, and raised sign-off's clock slew from 106 to 129 ps
@@ -1166,18 +1166,18 @@ Spare cells used
 
 The change uses 107 spare cells, with 245 nets routed again:
 
-===========================  =====
-cell                         count
-===========================  =====
-scan flops                   4
-clock gate                   1
-NAND2                        28
-inverters                    27
-MUX2                         16
-NOR2                         14
-a21oi, a22oi                 7
+==============================  =====
+cell                            count
+==============================  =====
+scan flops                      4
+clock gate                      1
+NAND2                           28
+inverters                       27
+MUX2                            16
+NOR2                            14
+a21oi, a22oi                    7
 buffers (``buf_2``, ``buf_4``)  10
-===========================  =====
+==============================  =====
 
 The tiles of the register bank take 54 of them (two buffers among them
 start the staged bits' runs to the units), those of the knee 27 and those
