@@ -588,6 +588,42 @@ and ``clk_fab`` 1.069 to 1.326 ns; the registers' clock slew is at most
 0.1.4 (its hand-off SPEF): ``clk_pix`` 1.377 to 2.735 ns (mean 1.786),
 ``clk_fab`` 1.065 to 1.327 ns, slew at most 173.6 ps.
 
+Release 4.3
+-----------
+
+Release 4.3 is a new layout of release 4.1's function with release 4.1's
+pins and outline. ``make signoff`` of its closing run (signoff-43a on
+``0592af3``) built the views with ``make handoff`` from the final
+database, with the PDK's cell and SRAM Liberty (cells at 0.1.4) at the
+slow and the fast corner, each in a session of its own: GDS, LEF, Liberty
+at both corners, netlist, SPEF at both corners and the SDC of both modes.
+Every hand-off check passed. The LEF holds release 2.0's edges and order
+(``check-handoff-lef-pins``) and equals release 4.1's LEF in pins and
+outline (``check-handoff-lef-release41``: 383 pins, 0 with new shapes);
+its obstructions and antenna figures are those of the new layout. The
+hand-off SPEF equals sign-off's extraction (``check-handoff-spef``).
+
+``make handoff-table`` on the same build (view against block, ns):
+
+.. code-block:: text
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_y_valid``        1.286      1.286       0.481      0.481
+    video in   hold                    ``vin_c_data[0]``      0.964      0.964       0.388      0.388
+    video out  clock to output, late   ``vout_valid``         3.027      3.026       1.170      1.170
+    AHB-Lite   setup                   ``ahb_hwdata[2]``      3.275      3.275       1.103      1.103
+    AHB-Lite   clock to output, late   ``ahb_hrdata[4]``      8.282      8.275       2.986      2.984
+    BIST       setup                   ``bist_write``         1.133      1.133       0.508      0.508
+    scan       setup                   ``scan_in[1]``         0.173      0.173       -0.017     -0.017
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+The clock report (``make clocks-routed``, each mode and corner in a
+session of its own) gives ``clk_pix`` at the slow corner 1.491 to 2.767
+ns at the registers (mean 1.712, slew at most 172.3 ps), the SRAMs at
+1.558 to 1.666 ns, and ``clk_fab`` 1.240 to 1.332 ns.
+
 Not checked
 -----------
 
