@@ -14,7 +14,7 @@ These notes are for release 4.3. It replaces release 4.2 for a chip that
 signs off with the PDK's cell Liberty revision 0.1.4, and it is a new mask
 set. Its pins and outline equal release 4.1's, which are release 4.0's,
 and its function, registers (``ID`` 0x4D474C03), latency, ports, clocks
-and budgets are release 4.1's. Its hand-off views will be built with
+and budgets are release 4.1's. Its hand-off views are built with
 revision 0.1.4 at the slow and fast corners (section Cell Liberty
 revision).
 
@@ -25,15 +25,15 @@ metal-only changes. Every pin keeps release 3.0's edge and its place in
 the order along that edge, but not its position. A chip that took release
 3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
 
-The tables of pins, straps and scan chains are from the layout of release
-4.3 (closing run of ``0592af3``), printed by ``make integration-tables``
-(``scripts/integration_tables.py``), which reads the final DEF and the
-scan chain list. The pins and straps are release 4.0's, and only the scan
-chains changed: chains 1 to 5 differ by a flop from release 4.0's, and
-chain 7 holds 721 flops instead of 719. The figures of the sections below
-are release 4.0's unless a release is named.
-Positions are in block coordinates, with the origin at the south-west
-corner. The picture is of release 4.3.
+Every figure below is release 4.3's, from its closing run (signoff-43a on
+``0592af3``), unless another release is named. The tables of pins, straps,
+scan chains and the antenna state at the pins are printed by ``make
+integration-tables`` (``scripts/integration_tables.py``), which reads the
+final DEF and the scan chain list. The pins and straps are release 4.0's.
+Chains 1 to 5 differ by a flop from release 4.0's, chain 7 holds 721
+flops instead of 719, and the antenna state of the pins is the new
+layout's. Positions are in block coordinates, with the origin at the
+south-west corner. The picture is of release 4.3.
 
 .. image:: layout.png
    :width: 1000
@@ -106,14 +106,15 @@ fed at 8 points (y = 45 to 1305 um) and each VSS strap at 7 (y = 135 to
 1215 um), 168 points for VDD and 154 for VSS. The points are listed under
 ``[power]`` in the sign-off configuration (``signoff/mugwort_gl_compact.toml``
 for release 4.0, ``signoff/mugwort_gl_compact_lib014.toml`` for release
-4.3) and are written from the routed DEF by ``flow/power_sources.tcl``. In the sign-off run of this
-layout, with ideal supplies at those points, the static drop was 0.095% on
-VDD (1.14 mV) and 0.053% on VSS (0.63 mV) against 3%, at 42.60 mW on the
-workload (typical corner, 148.5 MHz), so nearly all of the budget is left
-to the chip grid. Release 4.3 dropped 0.068% on VDD (0.82 mV) and 0.066%
-on VSS (0.80 mV) at 40.48 mW. The worst supply segment carries 19% of the kit's current
-density limit (a cell's Metal1 supply pin), and the straps under 1%
-(*Project checks*, section Supply current density). A grid that crosses every strap of
+4.3) and are written from the routed DEF by ``flow/power_sources.tcl``.
+In run signoff-43a, with ideal supplies at those points, the static drop
+was 0.068% on VDD (0.82 mV) and 0.066% on VSS (0.80 mV) against 3%, at
+40.48 mW on the workload (typical corner, 148.5 MHz), so nearly all of
+the budget is left to the chip grid. Release 4.0 dropped 0.095% on VDD
+and 0.053% on VSS at 42.60 mW. The worst supply segment carries 23% of
+the kit's current density limit (a cell's Metal1 supply pin on VSS), and
+the straps under 1% (*Project checks*, section Supply current density).
+A grid that crosses every strap of
 each net at least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
 the feed points but keep their spacing. A coarser grid should be analysed
@@ -211,40 +212,75 @@ edge.
 
 The budgets of the 148.5 MHz grade are release 2.0's in nanoseconds, not
 scaled with the period, so the chip keeps the same margins on its side.
-In the slow view of this layout the inputs with the largest setup time
-at the pin are ``vin_y_valid`` (1.017 ns) and ``bist_en`` (1.378 ns), and
-the AHB read data leaves at 8.104 ns against the 9.167 ns that its budget
-leaves in the 16.667 ns fabric cycle (*Hand-off views of the routed
-block*, section Release 4.0).
+In the slow view of release 4.3 (run signoff-43a) the inputs with the
+largest setup time at the pin are ``vin_y_valid`` (1.286 ns) and
+``bist_write`` (1.133 ns), and the AHB read data (``ahb_hrdata[4]``)
+leaves at 8.282 ns against the 9.167 ns that its budget leaves in the
+16.667 ns fabric cycle (*Hand-off views of the routed block*, section
+Release 4.3). Release 4.0's slow view gave 1.017 ns (``vin_y_valid``),
+1.378 ns (``bist_en``) and 8.104 ns.
+
+Of the 249 inputs, 233 load the chip with at most 0.02 pF in the slow
+view (0.004 pF is typical). The largest loads are:
+
+=====================  ==========  ===============================================
+input                  load (pF)   inside the block
+=====================  ==========  ===============================================
+``scan_mode``          0.204       no port buffer, held by case analysis
+``scan_en``            0.157       no port buffer, held by case analysis
+``vin_c_data[10]``     0.157       first cell about 800 um east of the pin
+``vin_c_data[0]``      0.156       first cell about 800 um east of the pin
+``clk_fab``            0.084       root buffer of its tree 540 um from the pin
+``bist_en``            0.064       port buffer 280 um from the pin
+``vin_y_field_start``  0.059       port buffer 400 um from the pin
+``vin_y_line_start``   0.057       port buffer 400 um from the pin
+=====================  ==========  ===============================================
 
 Inside the block the SRAM read takes one cycle: each slot's capture
-registers are clocked about 1.0 ns after their macro at the slow corner
-(0.45 ns at the fast), by delay cells behind the capture clock gate. No
-multicycle or false path covers the read. The one timing exception new in
-this grade is the false setup path from ``rst_pix_n`` to the readies and
-``vout_valid`` (see *Clocks and resets*).
+registers are clocked 0.93 to 1.11 ns after their macro at the slow corner
+(0.39 to 0.47 ns at the fast), by delay cells behind the capture clock
+gate. No multicycle or false path covers the read. The one timing
+exception new in this grade is the false setup path from ``rst_pix_n`` to
+the readies and ``vout_valid`` (see *Clocks and resets*).
 
 Power
 -----
 
 On the sign-off workload at 148.5 MHz and the typical corner the block
-draws 42.60 mW, about 36 mA from the 1.2 V supply: 18.23 mW in the
-registers, 6.65 mW in the clock network, 16.56 mW in the other cells and
-1.16 mW in the SRAMs. The spare cells draw 0.003 mW. In the idle window of
-the power bench, with the clocks running, the standard cells draw 3.47% of
+draws 40.48 mW in run signoff-43a, about 34 mA from the 1.2 V supply.
+Sign-off's power report splits it as below, with release 4.0's closing
+run beside it:
+
+=================  ===========  ===========
+group              4.3 (mW)     4.0 (mW)
+=================  ===========  ===========
+registers          16.60        18.23
+clock network      7.36         6.65
+other cells        15.36        16.56
+SRAMs              1.16         1.16
+total              40.48        42.60
+=================  ===========  ===========
+
+The 3,074 spare cells draw 0.004 mW of the total. In the idle window of
+the power bench, with the clocks running, the standard cells draw 3.69% of
 their workload power (*Project checks*, section Idle power and clock
-gating). Release 3.0 drew 42.78 mW, and release 2.0 34.05 mW at 120 MHz.
+gating). A second draw of the workload (``+seed=2``) gives 40.68 mW, which
+is reported and is not a limit. Release 3.0 drew 42.78 mW, and release
+2.0 34.05 mW at 120 MHz.
 
 Hand-off views
 --------------
 
-The views of release 4.0 were built by ``make handoff`` in the closing
-run of release 4.0 and checked as recorded in ``runs/handoff-views.rst``.
-Their LEF has the compact outline and release 2.0's pins, pin shapes,
-edges and order along each edge (``check-handoff-lef-pins``), at new
-positions. Its obstructions and the antenna figures of the pins follow the
-new layout, so the chip's antenna check must read them from this LEF. The
-functional SDC is at 148.5 MHz.
+The views of release 4.3 were built by ``make handoff`` in run
+signoff-43a from the final database and passed every hand-off check
+(*Hand-off views of the routed block*, section Release 4.3). Each Liberty
+view was written with the PDK's cell and SRAM Liberty of its corner, cells
+at revision 0.1.4, in a session of its own. The LEF equals release 4.1's
+in pins and outline (383 pins, none with a new shape), so it keeps release
+2.0's pin shapes, edges and order along each edge. Its obstructions and
+the antenna figures of the pins follow the new layout, so the chip's
+antenna check must read them from this LEF. The functional SDC is at
+148.5 MHz.
 
 ========================  ==================================================
 file                      contents
@@ -374,12 +410,14 @@ pins                      count  ports
 ========================  =====  =============================================
 input, gates only         228    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-input, with a diode       1      clk_fab
-output, one driving cell  132    128 sg13g2_buf, 4 sg13g2_dlygate4sd
+input, with a diode       1      vin_c_data[0]
+output, one driving cell  132    93 sg13g2_buf, 39 sg13g2_dlygate4sd
 ========================  =====  =============================================
 
-Every port buffer stands at its pin, so the wire between them is short.
-Only ``clk_fab`` got a diode from the antenna repair. The chip's wire to an input adds to the antenna ratio of the gates behind it,
+Only ``vin_c_data[0]`` got a diode from the antenna repair. Most port
+buffers stand at their pins, but some inputs run a long wire inside the
+block (section Port budgets). The chip's wire to an input adds to the
+antenna ratio of the gates behind it,
 so the chip's antenna check must read the pins' gate, diffusion and partial
 metal areas from the LEF.
 
@@ -459,12 +497,12 @@ edge) and outline equal release 4.1's, which sign-off holds against
 release 4.1's final DEF, so the chip's floorplan and its wiring to the
 pins need not change. Its function, registers (``ID`` 0x4D474C03), latency
 and budgets are release 4.1's, and firmware sees no difference. Its
-hand-off views (``make handoff``) will be built with revision 0.1.4: the
-Liberty views at the slow and the fast corner, and the SPEF files from
-sign-off's extraction of its layout. The LEF's obstructions and the
-antenna figures of the pins follow the new layout, so a chip takes release
-4.3's LEF with its GDS. Its spare cells, straps, scan chains and power
-will be given here from its layout.
+hand-off views (``make handoff``) were built with revision 0.1.4 in run
+signoff-43a: the Liberty views at the slow and the fast corner, and the
+SPEF files from sign-off's extraction of its layout. The LEF's
+obstructions and the antenna figures of the pins follow the new layout,
+so a chip takes release 4.3's LEF with its GDS. Its spare cells, straps,
+scan chains and power are given in the sections above.
 
 Until release 4.3, a chip that signed off with the PDK's revision 0.1.4
 took release 4.2. Its function, registers (``ID`` 0x4D474C03), latency,
