@@ -582,7 +582,8 @@ routed figures from the sign-off command (extracted parasitics).
      - -0.140
      - -1.394
      - +0.098
-     - not recorded
+     - 366 edges over the adjusted capacity at global route, 226 after
+       its repairs, 0 over real
      - 0
      - 76.6% final (cells and macros in the core)
      - ``power-4.3.rst``
@@ -594,7 +595,9 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.022 (t43k), -0.294 (t43a), +0.053 (t43b)
      - 0 (t43b)
      - +0.090 (t43b)
-     - not recorded
+     - t43k: 376 edges over the adjusted capacity at global route, 226
+       after its repairs, 4 after the power recovery, 0 over real; t43a
+       and t43b not kept
      - 0
      - not measured
      - ``power-4.3.rst``
@@ -606,7 +609,8 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.053
      - 0
      - +0.090
-     - not recorded
+     - 733 edges over the adjusted capacity at global route, 318 after
+       its repairs, 12 after the power recovery, 0 over real
      - 0
      - 76.53% final
      - ``release-4.3.rst``
@@ -618,7 +622,8 @@ routed figures from the sign-off command (extracted parasitics).
      - +0.053
      - 0
      - +0.090
-     - not recorded
+     - signoff-43a's build: 733, 318 and 12 edges over the adjusted
+       capacity, 0 over real
      - 0
      - 76.53% final
      - ``release-4.3.rst``

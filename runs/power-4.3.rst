@@ -37,6 +37,9 @@ last timing round were wired in after it. Sign-off ran on it with
   corner.
 * The clock tree's power recovery sized no buffer (879 tried), since setup
   stayed under its 0.10 ns floor.
+* Global route overflow (``build/flow/logs/ihp-sg13g2/mugwort_gl/base/5_1_grt.log``):
+  366 gcell edges over the adjusted capacity, 226 after the stage's
+  repairs, none over the real capacity.
 
 The stage slacks of the same layout (``make stage-slacks``, the router's
 final SPEF, slow corner) show three failing groups where release 4.2's
@@ -247,6 +250,11 @@ trial          RTL                         power mW  setup ns  hold ns
 * The clock tree's power recovery sized no buffer on any trial: it runs
   before the last timing round, while setup is still under its 0.10 ns
   floor.
+* Global route overflow of ``t43k`` (``5_1_grt.log`` and
+  ``routed/power/eco.log`` of its build): 376 gcell edges over the
+  adjusted capacity, 226 after the stage's repairs, 4 after the power
+  recovery's reroute, none over the real capacity. The builds of ``t43a``
+  and ``t43b`` are not kept.
 
 Release layout
 --------------

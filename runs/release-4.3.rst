@@ -57,6 +57,10 @@ files, with an empty ``build/``, at the default thread count of 8.
    * Clock slew at the registers 110.8 ps at the typical corner; port
      skew 0.207 ns (``clk_pix``) and 0.053 ns (``clk_fab``) in ``func``,
      1.008 ns in ``shift`` (bound 1.2 ns, an SRAM capture register).
+   * Global route overflow (``build/flow/logs/ihp-sg13g2/mugwort_gl/base/5_1_grt.log``,
+     ``build/flow/routed/power/eco.log``): 733 gcell edges over the
+     adjusted capacity, 318 after the stage's repairs, 12 after the power
+     recovery's reroute, none over the real capacity.
    * ``mutants``: 26 of 30 (86.7%) and 18 of 20 (90%) with the probed
      benches; the locked bench alone 25 of 30 and 15 of 20.
    * ``rtl``: 4,288 of 4,842 registers' next states proved; 554 compare
