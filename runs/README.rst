@@ -627,3 +627,9 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 76.53% final
      - ``release-4.3.rst``
+
+Other files
+-----------
+
+* ``mutants-4.3.csv`` is the mutant table of run release-43r, the release
+  run on signoff-43a's build, as the sign-off command wrote it.

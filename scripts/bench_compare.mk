@@ -7,7 +7,8 @@ BENCH_BASE ?= 0592af3
 BENCH_FILES := tb/mg_tb_pkg.sv tb/mugwort_gl_tb.sv
 BENCH_COMPARE_DIR := $(CHECKS_DIR)/bench_compare
 
-.PHONY: check-bench-insertions check-bench-insertions-fails port-traces check-port-traces check-port-traces-fails
+.PHONY: check-bench-insertions check-bench-insertions-fails port-traces check-port-traces check-port-traces-fails \
+  check-mutants-kept check-mutants-kept-fails
 
 # $(1) folder
 define bench_base_copy
@@ -132,3 +133,31 @@ check-port-traces-fails:
 	grep -Eq "^$(TRACE_HOST) .* cannot run: the host's new log has 0 saturation lines, not one +FAIL$$" \
 	  $(DOCTORED_TRACES)/uncut/port_traces.txt
 	@echo "the trace comparison rejects a flipped value in the idle run and before the cut, and a missing cut, as it must"
+
+# MUTANTS KEPT
+# Release 4.3's mutant table is that of its release run, which counts the
+# main bench alone, so MUTANTS_AFTER must come from a release run too.
+MUTANTS_BEFORE := runs/mutants-4.3.csv
+MUTANTS_AFTER ?= build/signoff/release/mutants/mutants.csv
+
+check-mutants-kept:
+	python3 scripts/mutants_kept.py $(MUTANTS_BEFORE) $(MUTANTS_AFTER)
+
+# The first caught mutant turned survivor, and the change texts of the draw
+# over all modules moved on by one row, as another draw would give them.
+check-mutants-kept-fails:
+	mkdir -p $(BENCH_COMPARE_DIR)/mutants
+	sed -E '0,/^([0-9]+),([a-z]+),caught,[^,"]*,/s//\1,\2,survived,,/' $(MUTANTS_BEFORE) > $(BENCH_COMPARE_DIR)/mutants/lost.csv
+	! cmp -s $(MUTANTS_BEFORE) $(BENCH_COMPARE_DIR)/mutants/lost.csv
+	! python3 scripts/mutants_kept.py $(MUTANTS_BEFORE) $(BENCH_COMPARE_DIR)/mutants/lost.csv > $(BENCH_COMPARE_DIR)/mutants/lost.log
+	cat $(BENCH_COMPARE_DIR)/mutants/lost.log
+	grep -q '^moved: [0-9]* caught -> survived$$' $(BENCH_COMPARE_DIR)/mutants/lost.log
+	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1], newline=""))); \
+	  chosen = [row for row in rows[1:] if row[1] == "all"]; changes = [row[4] for row in chosen]; \
+	  [row.__setitem__(4, change) for row, change in zip(chosen, changes[1:] + changes[:1])]; \
+	  csv.writer(open(sys.argv[2], "w", newline=""), lineterminator="\n").writerows(rows)' \
+	  $(MUTANTS_BEFORE) $(BENCH_COMPARE_DIR)/mutants/redrawn.csv
+	! python3 scripts/mutants_kept.py $(MUTANTS_BEFORE) $(BENCH_COMPARE_DIR)/mutants/redrawn.csv > $(BENCH_COMPARE_DIR)/mutants/redrawn.log
+	cat $(BENCH_COMPARE_DIR)/mutants/redrawn.log
+	grep -q '^the tables are not of the same draw:$$' $(BENCH_COMPARE_DIR)/mutants/redrawn.log
+	@echo "the mutant comparison rejects a lost catch and another draw, as it must"
