@@ -683,6 +683,94 @@ and one whose second load is cut off, which must give exactly the second
 net, and the same SPEF with a resistor line cut short, which must be
 refused.
 
+Bench against release 4.3 (release 4.3.1)
+-----------------------------------------
+
+Release 4.3.1 is release 4.3 with a stronger main testbench. The RTL,
+model, constraints, flow and layout are release 4.3's, so the new bench
+may only add to the old one. Three checks hold it to that. They compare
+with the bench of ``BENCH_BASE`` (by default ``0592af3``, release 4.3 as
+signed off), read from git, and write under
+``build/checks/bench_compare/``. The targets are in
+``scripts/bench_compare.mk`` and are run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - checks
+     - bad input of the ``-fails`` twin
+   * - ``check-bench-insertions``
+     - ``tb/mugwort_gl_tb.sv`` and ``tb/mg_tb_pkg.sv`` hold every line of
+       the base's copies, in order and unchanged, and the check prints how
+       many lines each file gained
+     - one line changed in the bench and one removed from its package,
+       each named by its line number at the base. A copy with one line
+       added must pass first
+   * - ``port-traces``, ``check-port-traces``
+     - the bench nets at the ports of ``dut`` in every run of the design
+       file, equal between the base's bench and the new one
+     - one value flipped in the new ``idle`` trace, one flipped in the new
+       host trace before the cut, and the host's log without its cut line
+   * - ``check-mutants-kept``
+     - every mutant that release 4.3's release run caught is caught in
+       ``MUTANTS_AFTER``, on the same draw
+     - the first caught mutant turned survivor, and the change texts of the
+       draw over all modules moved on by one row
+
+Insertions only
+~~~~~~~~~~~~~~~
+
+A file passes when the base's lines form a subsequence of its own. A line
+that differs only in white space counts as changed. On a failure the
+check lists the first five lines of the base that were changed or removed.
+
+Port traces
+~~~~~~~~~~~
+
+``make port-traces`` runs the twelve runs of the design file's bench,
+each with ``+period_ns=6.734`` last, as sign-off does, once on the base's
+bench and once on the bench of ``TRACE_NEW_BENCH`` (by default the
+working tree's). A small module (``tests/traces/port_trace.sv``) is bound
+into the bench and dumps the 43 bench nets wired to the ports of ``dut``.
+The simulations run four at a time, each on one thread. The inputs'
+hashes are stored with the traces, and ``make check-port-traces`` refuses
+traces that are older than the bench, RTL, model or case files, or of
+another base.
+
+``scripts/compare_traces.py`` reads both dumps of each run. Every run
+except the host (``TRACE_HOST``, by default ``test=gamut``) must give the
+same value changes at the same times and end at the same time. The host
+run gains fields at its end, and the new bench prints
+``saturation fields start at <t> ns`` (``%0.3f``) just before their first
+register write. The host is compared on every change before that time,
+and both traces must reach it. The line must stand exactly once in the
+host's new log and in no other run's new log. Both sides of every run
+must exit 0 and end with ``BENCH PASS``. A dump whose signals are not
+exactly the nets at the ports of ``dut`` in its bench fails, and so does
+a line that the parser does not know. The table (run, changes compared,
+first difference, verdict) is written to
+``build/checks/bench_compare/port_traces.txt``.
+
+The 24 simulations took 30 to 34 s and the comparison 8 to 9 s. Each
+twin links the real traces and replaces the one file that it changes,
+and must leave exactly one run failing.
+
+Mutants kept
+~~~~~~~~~~~~
+
+``runs/mutants-4.3.csv`` is the mutant table of release 4.3's release
+run. ``make check-mutants-kept MUTANTS_AFTER=<folder>/mutants/mutants.csv``
+compares a later table with it. Both must list the same mutant numbers,
+each with the same draw and change text, and no mutant caught before may
+be anything else after. The check prints the count of each verdict for
+each draw and every mutant whose verdict moved. The release run counts
+the main bench alone, while other runs count the extra benches as well,
+so the later table must also come from a release run. By default
+``MUTANTS_AFTER`` is the table of ``build/signoff/release``, and the check
+fails while that run has not been made.
+
 Figures
 -------
 
