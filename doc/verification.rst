@@ -382,7 +382,7 @@ its time limit.
 The release 4.3 RTL changes the draw. Of the 30 mutants over all modules
 the locked bench catches 25 (83.3%, against the release bar of 85%) and
 the probed benches one more (26, 86.7%), and of the 20 in control logic
-the locked bench catches 15 (75%, bar 70%) and the probed benches 18.
+the locked bench catches 16 (80%, bar 70%) and the probed benches 18.
 The survivors and what covers them:
 
 * 2, the re-check's G excursion saturating at -2047 instead of -2048, and

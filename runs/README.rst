@@ -618,7 +618,7 @@ routed figures from the sign-off command (extracted parasitics).
      - ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on
        signoff-43a's build: SIGNOFF FAIL on the mutant bar alone (31
        passed; mutants 25 of 30 on the locked bench against 85%, control
-       15 of 20; faults 8 of 8; record 21 of 21)
+       16 of 20; faults 8 of 8; record 21 of 21)
      - +0.053
      - 0
      - +0.090

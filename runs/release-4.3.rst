@@ -62,7 +62,7 @@ files, with an empty ``build/``, at the default thread count of 8.
      adjusted capacity, 318 after the stage's repairs, 12 after the power
      recovery's reroute, none over the real capacity.
    * ``mutants``: 26 of 30 (86.7%) and 18 of 20 (90%) with the probed
-     benches; the locked bench alone 25 of 30 and 15 of 20.
+     benches; the locked bench alone 25 of 30 and 16 of 20.
    * ``rtl``: 4,288 of 4,842 registers' next states proved; 554 compare
      points of the decimator's outputs rest on 64 random runs of 20,000
      cycles. ``equiv`` proved the final netlist equal to the synthesized
@@ -100,7 +100,7 @@ files, with an empty ``build/``, at the default thread count of 8.
                note: survivor 15 (all): rtl/mg_rgb_to_ycc.sv:47: 'value < -17'sd2048' inverted, in the logic of u_rgb_to_ycc.b_minus_y
                note: survivor 30 (all): rtl/mg_flow.sv:546: bit 5 of a constant inverted in 'if (snapshot_clear) begin', ...
 
-   The control mutants passed, 15 of 20 (75%, bar 70%). Survivors 2 and
+   The control mutants passed, 16 of 20 (80%, bar 70%). Survivors 2 and
    15 lie in saturation branches of the new RTL that the locked bench
    never drives; the miter's ``saturation_limits`` segment drives both,
    and plants 12 and 13 of its table reproduce and catch them. Survivor
