@@ -239,6 +239,14 @@ the most loads are listed for comparison.
 
 The spare flops have tied data inputs. They are set aside and counted.
 
+``make listings`` copies both listings of a build into ``runs/`` with a
+first line that names the script, the target and the layout, and with the
+project's root taken off every path. It fails when a listing is missing or
+an absolute path is left. ``make listings-fails`` gives it a copy whose
+paths point elsewhere, and passes only when the copy is refused. The
+listings in ``runs/`` are release 4.3's, from the closing build of
+``0592af3`` (run signoff-43a).
+
 The other groups found are equal by arithmetic, not copies made for load:
 bit 0 of each knee magnitude equals bit 0 of its difference, and the top
 bits of the re-check's matrix sums and of the decimator's first partial

@@ -640,7 +640,16 @@ Not checked
   unchanged and not compared with the LEF.
 * The views were compared in mode ``func`` only. No view or SPEF was
   written at the typical corner, and no view for mode ``shift``.
-* The largest input loads in the slow view are ``scan_mode`` (0.063 pF)
-  and ``scan_en`` (0.061 pF), which have no port buffer because they are
-  held by case analysis. The video inputs are at most 0.016 pF, since
-  their port buffers stand at the pins (0.315 pF before that change).
+* In release 4.0's slow view the largest input loads were ``scan_mode``
+  (0.063 pF) and ``scan_en`` (0.061 pF), which have no port buffer because
+  they are held by case analysis, and the video inputs were at most
+  0.016 pF, since their port buffers stood at the pins (0.315 pF before
+  that change). Release 4.3's slow view gives 0.204 pF on ``scan_mode``,
+  0.157 pF on ``scan_en`` and 0.157 pF on ``vin_c_data[10]`` and
+  ``vin_c_data[0]``, whose input buffers already stand beside the
+  registers that they feed in the placed layout, about 800 um from the
+  pins (the hold repair later made the one of ``vin_c_data[0]`` a delay
+  cell). The specification's rule that every port's buffer stands at its
+  pin is therefore not met for these inputs in release 4.3's layout.
+  No check judges it, and the views carry the loads (*Mugwort-GL
+  integration notes*, section Port budgets).

@@ -148,8 +148,8 @@ its three failing registers got a buffer of their own, and
 
 Each unit's arithmetic stages, worst setup slack in ns from the project's
 stage check at the PDK's revision on each release's own final SPEF
-(``runs/stage_spread.txt`` for release 4.1, ``make lib014-checks`` for
-release 4.2; the check's own extraction reads a little apart from
+(``runs/stage_spread.txt`` at commit ``b13d935`` for release 4.1,
+``make lib014-checks`` for release 4.2; the check's own extraction reads a little apart from
 sign-off's):
 
 ==============  ====================================  ===========  ===========
