@@ -52,6 +52,8 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   ``-fails`` twin. Up to release 4.2 the miter's base was release 2.0.
 * ``make check-skip`` runs the checks of the knee's and the re-check's
   skip rules with their twins (section Skip rules and power, below).
+* ``make check-same-layout`` holds the final DEF and GDS of a build to
+  release 4.3's (section Release 4.3 layout, below).
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks run with ``make handoff``. Among them,
@@ -778,6 +780,97 @@ the main bench alone, while other runs count the extra benches as well,
 so the later table must also come from a release run. By default
 ``MUTANTS_AFTER`` is the table of ``build/signoff/release``, and the check
 fails while that run has not been made.
+
+Release 4.3 layout (release 4.3.1)
+----------------------------------
+
+Release 4.3.1 changes only the testbench, so a build of it must give
+release 4.3's layout. ``make check-same-layout`` compares the final DEF
+and GDS of a build (``SAME_DEF`` and ``SAME_GDS``, by default the
+``build/flow/final.def`` and ``final.gds`` that sign-off reads) with those
+of release 4.3's closing run (commit ``0592af3``, run signoff-43a). The
+results are in ``build/checks/same_layout/``.
+
+* The DEF must equal release 4.3's byte for byte. Its SHA-256 is compared
+  with the digest in ``runs/release-4.3-layout.txt``, and when the two
+  differ the check prints the first 20 lines of ``diff`` against release
+  4.3's DEF (``REF_DEF``).
+* The GDS holds the time at which the library and each cell were
+  written, so two builds of one layout never share its bytes. It is
+  compared with release 4.3's GDS (``REF_GDS``) by ``scripts/gds_xor.py``
+  in KLayout instead. The top cell is flattened on every layer/datatype
+  present in either file, the two are XORed, and the texts are compared
+  by string and place. Each layer is listed with its shape and text
+  counts, the polygons left by the XOR and the texts that differ. The
+  layers are shared among four processes (``XOR_JOBS``).
+* The reference GDS must have the digest recorded in the same file, so
+  that no other copy is taken for release 4.3's.
+
+The check fails on a DEF with another digest, on any polygon left by the
+XOR, on a layer whose shape count or texts differ, on a layer present in
+one file only, and on another top cell, set of cell names or top cell
+box. It also fails when it cannot run: a missing DEF, GDS or digest, a
+reference GDS with another digest, a file that KLayout cannot read, a
+comparison that writes no report or one that runs over 30 minutes
+(``XOR_TIMEOUT``).
+
+``make layout-digests`` writes ``runs/release-4.3-layout.txt`` from the
+copy of signoff-43a's build folder (``REF_BUILD``). Both digests equal
+the ones that the sign-off report of signoff-43a gives for its inputs
+``build/flow/final.def`` and ``build/flow/final.gds``:
+
+======  ================================================================
+file    SHA-256
+======  ================================================================
+DEF     ``868b8a005de0847d970655a9803da452b00c78ca5d4db2ce8e491614f8b3ff1e``
+GDS     ``dc0231d0f116b44b60edb7d6459b6e86b8b164515cdcb195bf2d9d24a0e32b78``
+======  ================================================================
+
+Note that the layout depends on the thread count, so the build under
+check must run at the default 8 threads, as release 4.3's did.
+
+We ran the check on release 4.3's own files and on a rebuild of commit
+``c57b637`` (``make final`` at 8 threads in a new build folder):
+
+==========================  ================  ==============================  ======
+layout                      DEF               GDS                             time
+==========================  ================  ==============================  ======
+release 4.3 against itself  release 4.3's     34 layers, 0 differences        66 s
+rebuild of ``c57b637``      release 4.3's     34 layers, 0 differences        68 s
+==========================  ================  ==============================  ======
+
+The rebuild's GDS differs from release 4.3's in 1,326 bytes, all of them
+in the time stamps of the library and cell header records (BGNLIB and
+BGNSTR).
+
+``make check-same-layout-fails`` runs the check on bad inputs made from
+release 4.3's files in ``build/checks/same_layout/bad/`` and passes only
+when each is rejected:
+
+=====================================================  ==================================================
+bad input                                              outcome
+=====================================================  ==================================================
+DEF with one cell (``ANTENNA_1``) moved 1 dbu          rejected, ``diff`` shows the line
+GDS with a 1 um square on empty Metal3 (30/0)          rejected, one shape more and 1 XOR polygon on 30/0
+GDS with pin ``ahb_haddr[0]`` (10/2) moved 1 dbu east  rejected, 2 XOR polygons on 10/2
+GDS cut short after 1 MB                               rejected, KLayout cannot read it, no report
+GDS that does not exist                                rejected
+=====================================================  ==================================================
+
+The twin took 169 s, most of it in the two XOR runs (71 and 86 s).
+
+Not covered:
+
+* Properties attached to shapes (net names) and the size and
+  orientation of texts are not compared in the GDS. The DEF holds the
+  nets.
+* Two equal shapes on one layer merge in the XOR, so a shape added on top
+  of an equal one shows only in the shape count.
+* The reference is a copy of signoff-43a's build folder outside the
+  repository. Only its digests are committed.
+* The check is not part of ``make checks``, ``make signoff`` or ``make
+  ci``, and the netlist, SPEF and hand-off views of the build are not
+  compared.
 
 Figures
 -------
