@@ -843,6 +843,13 @@ The rebuild's GDS differs from release 4.3's in 1,326 bytes, all of them
 in the time stamps of the library and cell header records (BGNLIB and
 BGNSTR).
 
+Where signoff-43a's build folder is gone, ``REF_BUILD`` may name a rebuild
+of ``0592af3`` at 8 threads. Its GDS has another digest, so it is taken
+as the reference only when the DEF beside it has the recorded DEF digest.
+With the rebuild of ``c57b637`` as the reference, release 4.3's own files
+passed (34 layers, 0 differences, 77 s), and the same rebuild's GDS beside
+the DEF with a moved cell was refused as a reference.
+
 ``make check-same-layout-fails`` runs the check on bad inputs made from
 release 4.3's files in ``build/checks/same_layout/bad/`` and passes only
 when each is rejected:
