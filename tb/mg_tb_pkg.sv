@@ -2,6 +2,7 @@
 package mg_tb_pkg;
 
   import mg_pkg::*;
+  import mg_model_pkg::*;
 
   // REGISTER MAP
   localparam int ADDR_ID = 'h000;
@@ -572,5 +573,119 @@ package mg_tb_pkg;
       end
     endfunction
   endclass
+
+  // SATURATION VARIANTS
+  // Each variant changes one saturation of the specification and takes every other step from
+  // the model, so that a field can count the samples that such a fault would move.
+  typedef enum int {WRONG_LOW_COMPARE, G_EXCURSION_2047} saturation_variant_t;
+
+  // SAT with its low compare inverted: in-range values go to -2048, values below -2048 keep 12 bits
+  function automatic int wrong_low_compare(input int value);
+    if (value > SAMPLE_MAX) return SAMPLE_MAX;
+    if (!(value < SAMPLE_MIN)) return SAMPLE_MIN;
+    return int'($signed(12'(value)));
+  endfunction
+
+  // back matrix with a wrong SAT(B - Y) and SAT(R - Y) where the luma sum saturates
+  function automatic void rgb_to_ycc_variant(input int rgb[3], input coeff_set_t set,
+                                             output int y, output int cb, output int cr);
+    int sum;
+    rgb_to_ycc(rgb, set, y, cb, cr);
+    sum = product(rgb[0], coeff(set.k_y_r)) + product(rgb[1], coeff(set.k_y_g)) + product(rgb[2], coeff(set.k_y_b));
+    if (sum >= SAMPLE_MIN && sum <= SAMPLE_MAX) return;
+    cb = sat(product(wrong_low_compare(rgb[2] - y), coeff(set.k_cb)));
+    cr = sat(product(wrong_low_compare(rgb[0] - y), coeff(set.k_cr)));
+  endfunction
+
+  // the re-check's limit with a G excursion below -2048 taken as a = 2047
+  function automatic int recheck_limit_variant(input int y, input int cb, input int cr, input coeff_set_t set);
+    int rgb[3];
+    int s;
+    ycc_to_rgb(y, cb, cr, set, rgb);
+    if (rgb[1] - y >= SAMPLE_MIN) return recheck_limit(y, cb, cr, set);
+    s = min3(component_scale(y, rgb[0], set), ratio(headroom(y, SAMPLE_MIN, set), SAMPLE_MAX),
+             component_scale(y, rgb[2], set));
+    return (s < UNITY) ? s : UNITY;
+  endfunction
+
+  // video of a field under the variant, step by step as in model_line
+  function automatic void variant_field(input coeff_set_t set, input legalize_t legalize, input int taps,
+                                        input int field, input int luma[], input int cb_lines[], input int cr_lines[],
+                                        input saturation_variant_t variant, output logic [19:0] video[]);
+    /* verilator no_inline_task */
+    int width;
+    int pairs;
+    int chroma_lines;
+    int cb_taps[4];
+    int cr_taps[4];
+    int cb_p[];
+    int cr_p[];
+    int y_back[];
+    int cb_back[];
+    int cr_back[];
+    int cb_d[];
+    int cr_d[];
+    int limit[];
+    int rgb[3];
+    int bent[3];
+
+    width = int'(set.width);
+    pairs = width / 2;
+    chroma_lines = int'(set.lines) / 2;
+    cb_p = new[pairs];
+    cr_p = new[pairs];
+    y_back = new[width];
+    cb_back = new[width];
+    cr_back = new[width];
+    cb_d = new[pairs];
+    cr_d = new[pairs];
+    limit = new[width];
+    video = new[luma.size()];
+
+    for (int line = 0; line < luma.size() / width; line++) begin
+      // chroma up to the proc amp
+      for (int i = 0; i < pairs; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          cb_taps[k] = cb_lines[chroma_tap_line(line, k, chroma_lines) * pairs + i] - 512;
+          cr_taps[k] = cr_lines[chroma_tap_line(line, k, chroma_lines) * pairs + i] - 512;
+        end
+        procamp_chroma(vinterp(cb_taps, 2 * field + line % 2, set), vinterp(cr_taps, 2 * field + line % 2, set),
+                       set, cb_p[i], cr_p[i]);
+      end
+
+      // color matrix, knee and back matrix
+      for (int j = 0; j < width; j++) begin
+        int y_p;
+        y_p = procamp_luma(luma[line * width + j], set);
+        ycc_to_rgb(y_p, rebuild(cb_p, j), rebuild(cr_p, j), set, rgb);
+        void'(knee(y_p, rgb, set, legalize.knee_bypass, bent));
+        if (variant == WRONG_LOW_COMPARE) rgb_to_ycc_variant(bent, set, y_back[j], cb_back[j], cr_back[j]);
+        else rgb_to_ycc(bent, set, y_back[j], cb_back[j], cr_back[j]);
+      end
+
+      // decimation and re-check
+      for (int i = 0; i < pairs; i++) begin
+        cb_d[i] = decimate(cb_back, 2 * i, set, taps);
+        cr_d[i] = decimate(cr_back, 2 * i, set, taps);
+      end
+      for (int j = 0; j < width; j++)
+        limit[j] = (variant == G_EXCURSION_2047) ? recheck_limit_variant(y_back[j], rebuild(cb_d, j), rebuild(cr_d, j), set)
+                                                 : recheck_limit(y_back[j], rebuild(cb_d, j), rebuild(cr_d, j), set);
+      for (int i = 0; i < pairs; i++) begin
+        int g;
+        g = min3((i > 0) ? limit[2 * i - 1] : UNITY, limit[2 * i], limit[2 * i + 1]);
+        if (legalize.recheck_bypass) g = UNITY;
+        video[line * width + 2 * i] = output_word(y_back[2 * i], scale_chroma(cb_d[i], g));
+        video[line * width + 2 * i + 1] = output_word(y_back[2 * i + 1], scale_chroma(cr_d[i], g));
+      end
+    end
+  endfunction
+
+  function automatic int chroma_differences(input logic [19:0] video[], input logic [19:0] other[]);
+    int count;
+    count = 0;
+    foreach (video[index]) if (video[index][9:0] != other[index][9:0]) count++;
+    return count;
+  endfunction
 
 endpackage
