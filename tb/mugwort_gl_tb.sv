@@ -1496,6 +1496,140 @@ module mugwort_gl_tb;
     f = natural_field(1024, 10, 1, 20);
     gamut_field(base, f);
     if (f.clip_count != 0) fail($sformatf("bench: the field meant to clip nothing has %0d clipped samples", f.clip_count));
+
+    // saturations of the back matrix and the re-check
+    saturation_fields();
+  endtask
+
+  // SATURATION FIELDS
+  // Both sets are written in full and LEGALIZE beside them, because write_set skips it. The
+  // fields come last in the gamut run, so that no later field inherits either set.
+
+  // vertical taps that take chroma line m for lines 2m and 2m+1, and a decimation filter of one tap
+  function automatic coeff_set_t pass_through_taps(input coeff_set_t set);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++) set.vinterp[p][k] = (k == 2 - p % 2) ? 14'sd4096 : 14'sd0;
+    for (int k = 0; k < 12; k++) set.decim_h[k] = (k == 0) ? 14'sd4096 : 14'sd0;
+    return set;
+  endfunction
+
+  // Gray pixels and three unity luma terms give a luma sum of 3 y_p, from -3264 at code 0 to
+  // 2874 at code 1023. The color matrix has no chroma terms, so the re-check sees R = G = B = Y
+  // and passes the back matrix's chroma unscaled. With the reset terms its G would lie above a
+  // saturated Y, where the headroom is 0, and every such sample would leave as 512.
+  function automatic coeff_set_t back_matrix_set();
+    coeff_set_t set;
+    set = '0;
+    set.width = 12'd1024;
+    set.lines = 11'd10;
+    set.luma_gain = 14'sd8191;
+    set.luma_offset = -11'sd1024;
+    set.chroma_m00 = 14'sd4096;
+    set.chroma_m01 = 14'sd0;
+    set.chroma_m10 = 14'sd0;
+    set.chroma_m11 = 14'sd4096;
+    set.k_r_cr = 14'sd0;
+    set.k_g_cb = 14'sd0;
+    set.k_g_cr = 14'sd0;
+    set.k_b_cb = 14'sd0;
+    set.gamut_low = 10'd64;
+    set.gamut_high = 10'd940;
+    set.knee_start = 13'd3456;
+    set.knee_span = 13'd1280;
+    set.knee_curve = 14'sd6554;
+    set.k_y_r = 14'sd4096;
+    set.k_y_g = 14'sd4096;
+    set.k_y_b = 14'sd4096;
+    set.k_cb = 14'sd1024;
+    set.k_cr = 14'sd1024;
+    return pass_through_taps(set);
+  endfunction
+
+  // G = y_p - 2 (cb + cr) with R = B = y_p. The back matrix turns a low G into a lower Y and a
+  // large Cb and Cr, and the re-check's G then lies more than 2048 below Y. R and B carry no
+  // chroma term, so that G alone sets the factor. KNEE_BYPASS must be set, because the knee
+  // would pull G up to GAMUT_LOW first.
+  function automatic coeff_set_t recheck_g_set();
+    coeff_set_t set;
+    set = '0;
+    set.width = 12'd1024;
+    set.lines = 11'd10;
+    set.luma_gain = 14'sd4096;
+    set.luma_offset = 11'sd600;
+    set.chroma_m00 = 14'sd4096;
+    set.chroma_m01 = 14'sd0;
+    set.chroma_m10 = 14'sd0;
+    set.chroma_m11 = 14'sd4096;
+    set.k_r_cr = 14'sd0;
+    set.k_g_cb = -14'sd8192;
+    set.k_g_cr = -14'sd8192;
+    set.k_b_cb = 14'sd0;
+    set.gamut_low = 10'd64;
+    set.gamut_high = 10'd940;
+    set.knee_start = 13'd3456;
+    set.knee_span = 13'd1280;
+    set.knee_curve = 14'sd6554;
+    set.k_y_r = 14'sd4096;
+    set.k_y_g = 14'sd2048;
+    set.k_y_b = 14'sd0;
+    set.k_cb = 14'sd8000;
+    set.k_cr = 14'sd8000;
+    return pass_through_taps(set);
+  endfunction
+
+  // luma from 384 to 895 along the line, one code every two pixels and one code higher on odd
+  // lines, with Cb = Cr from 1023 down by 16 codes on each chroma line
+  function automatic video_field recheck_g_field();
+    video_field f;
+    f = make_field(1024, 10, 1);
+    foreach (f.luma[index]) f.luma[index] = 384 + (index % 1024) / 2 + (index / 1024) % 2;
+    foreach (f.cb[index]) begin
+      f.cb[index] = 1023 - 16 * (index / 512);
+      f.cr[index] = f.cb[index];
+    end
+    return f;
+  endfunction
+
+  // chroma samples that the variant moves, from the model alone
+  function automatic int variant_count(input coeff_set_t set, input legalize_t legalize, input video_field f,
+                                       input saturation_variant_t variant);
+    logic [19:0] video[];
+    logic [19:0] other[];
+    int knee_count;
+    int recheck_count;
+    int clip_count;
+    model_field(set, legalize, taps, f.identity, f.luma, f.cb, f.cr, video, knee_count, recheck_count, clip_count);
+    variant_field(set, legalize, taps, f.identity, f.luma, f.cb, f.cr, variant, other);
+    return chroma_differences(video, other);
+  endfunction
+
+  task automatic saturation_field(input coeff_set_t set, input legalize_t legalize, input video_field f);
+    write_set(set, 1'b1);
+    reg_write(ADDR_LEGALIZE, 32'(legalize));
+    commit_stopped();
+    run_field(f);
+  endtask
+
+  task automatic saturation_fields();
+    video_field f;
+    int count;
+
+    // back matrix luma sum below -2048 and above 2047
+    f = make_field(1024, 10, 0);
+    stimulus.fill_gray_ramp(f);
+    count = variant_count(back_matrix_set(), 2'b00, f, WRONG_LOW_COMPARE);
+    $display("saturation field 1: %0d of %0d chroma samples differ under a wrong low compare", count, f.luma.size());
+    if (count == 0) fail("bench: saturation field 1 would leave the same under a wrong low compare");
+    $display("saturation fields start at %0.3f ns", $realtime);
+    saturation_field(back_matrix_set(), 2'b00, f);
+
+    // re-check G excursion below -2048, with the knee bypassed
+    f = recheck_g_field();
+    count = variant_count(recheck_g_set(), 2'b01, f, G_EXCURSION_2047);
+    $display("saturation field 2: %0d of %0d chroma samples differ under a ratio of a = 2047 for a = 2048", count,
+             f.luma.size());
+    if (count == 0) fail("bench: saturation field 2 would leave the same under a ratio of a = 2047");
+    saturation_field(recheck_g_set(), 2'b01, f);
   endtask
 
   // GAPS
