@@ -152,6 +152,98 @@ cycle, so the locked bench cannot tell a correct skip from a wrong one on
 most coefficient sets. Their checks are described in section Skip rules
 (release 4.3) below. Two extra benches were added for the skip gates.
 
+Saturation fields (release 4.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.3.1 is release 4.3 with two more fields at the end of the
+``gamut`` run. They drive two saturations of the specification that no
+other field reaches from the ports (*Products and saturation*, *Back
+matrix* and *Re-check* in the specification). The RTL, the model and the
+other eleven runs are unchanged. Both fields follow the field that clips
+nothing, so no later field inherits their sets.
+
+Each set is written in full over AHB, ``LEGALIZE`` included, and committed
+on the stopped channel at a field start. Every output is compared with the
+model in every valid cycle, and the counters after the field, as in the
+other fields. Both fields are 1024 x 10 pixels.
+
+* Field 1 sends a gray ramp, luma codes 0 to 1023 on even lines and back
+  on odd lines, with Cb and Cr at 512. With the three luma terms at
+  unity the back matrix's luma sum is ``3 y_p``, from -3264 at code 0 to
+  2874 at code 1023. Codes 0 to 202 take it below -2048 and codes 886 to
+  1023 above 2047, so every line takes both saturated branches of
+  ``B - Y`` and ``R - Y``. Cb and Cr leave at codes 752 to 853 in the low
+  branch and 171 to 240 in the high branch, inside the output clip.
+* Field 2 gives ``G = y_p - 2 (cb + cr)`` with ``R = B = y_p``. A low G
+  gives a lower Y and a large Cb and Cr after the back matrix, and the
+  re-check's G then lies more than 2048 below Y. Luma runs from 384 to
+  895 along the line, one code every two pixels and one code higher on
+  odd lines. Cb and Cr are equal, 1023 on the first chroma line and 16
+  codes lower on each of the next four.
+
+=========================================  ===================  ===================
+register                                   field 1              field 2
+=========================================  ===================  ===================
+``WIDTH``, ``LINES``                       1024, 10             1024, 10
+``LUMA_GAIN``, ``LUMA_OFFSET``             8191, -1024          4096, 600
+``CHROMA_M00`` to ``CHROMA_M11``           4096, 0, 0, 4096     4096, 0, 0, 4096
+``K_R_CR``, ``K_G_CB``, ``K_G_CR``,        0, 0, 0, 0           0, -8192, -8192, 0
+``K_B_CB``
+``GAMUT_LOW``, ``GAMUT_HIGH``              64, 940              64, 940
+``KNEE_START``, ``KNEE_SPAN``,             3456, 1280, 6554     3456, 1280, 6554
+``KNEE_CURVE``
+``K_Y_R``, ``K_Y_G``, ``K_Y_B``            4096, 4096, 4096     4096, 2048, 0
+``K_CB``, ``K_CR``                         1024, 1024           8000, 8000
+``VINTERP``                                4096 on the tap of   as field 1
+                                           chroma line m for
+                                           lines 2m and 2m+1,
+                                           0 elsewhere
+``DECIM_H``                                4096, then 0         as field 1
+``LEGALIZE``                               0                    1 (``KNEE_BYPASS``)
+=========================================  ===================  ===================
+
+The color matrix of field 1 has no chroma terms, so the knee and the
+re-check see ``R = G = B = Y`` and keep a factor of 4096. With the reset
+terms the re-check's G would lie above a saturated Y, where the headroom
+is 0, and the chroma of every such pixel would leave at 512 whether the
+saturation was right or not. Neither unit needs a bypass, so
+``LEGALIZE`` stays 0. Field 2 must bypass the knee, because the knee
+would pull G up to ``GAMUT_LOW`` before the back matrix. Its R and B
+chroma terms must be 0. With their reset values R saturates, its headroom
+is 0, and every chroma sample leaves at 512 whatever G does.
+
+Before each field the bench runs the model once more with the
+saturation changed and prints how many chroma samples differ. A count of
+0 fails the run. Only a pixel in the saturated branch can give a
+difference, so the count also shows that the field reaches it.
+
+=====  ====================================================  ==========================
+field  variant                                               chroma samples that differ
+=====  ====================================================  ==========================
+1      low compare of ``SAT(B - Y)`` and ``SAT(R - Y)``      3,410 of 10,240
+       inverted where the luma sum saturates
+2      the re-check's G ratio taken with ``a = 2047`` for    1,320 of 10,240
+       ``a = 2048``
+=====  ====================================================  ==========================
+
+Field 1 is aimed at mutant 15 of release 4.3's draw (section Surviving
+mutants) and at plant 12 of the miter (*RTL equivalence*), field 2 at
+mutant 2 and plant 13. With either plant applied to a copy of the RTL,
+the ``gamut`` run ends ``BENCH FAIL`` on output mismatches in its own
+field, the first ones at these pixels:
+
+.. code-block:: text
+
+   plant 12: ERROR at 686221.536 ns: field 16 line 0 pixel 886: {data,line,field start,field} expected 7f6558 got 7f6020
+   plant 13: ERROR at 760032.910 ns: field 17 line 0 pixel 174: {data,line,field start,field} expected 493789 got 493791
+
+On the unchanged RTL the run passes and ends at 829 us instead of 672 us
+(watchdog 1400 us). The bench prints ``saturation fields start at
+671390.140 ns`` before the first write of field 1, so a trace of the
+ports can be cut where the fields begin. We did not rerun the mutant
+check, so the catches of mutants 2 and 15 rest on the plants, which
+reproduce them.
+
 Counters
 --------
 
