@@ -60,7 +60,8 @@ run                cases
                    45 degree hue rotation, a gray ramp over every sample value (per-product
                    rounding), random pixels, other knee and gamut settings, fields
                    clipped only in their last or first pixel, the output clip at both
-                   limits of luma and chroma, then a field that clips nothing (below)
+                   limits of luma and chroma, a field that clips nothing (below), then
+                   from release 4.3.1 the two saturation fields (below)
 ``gaps``           gaps inside lines, no repeated pixel and ``vout_valid`` low in frozen
                    cycles, the status bits, and every flag frozen once at every stage
 ``chroma_timing``  chroma as early as the window allows (one field ahead) and as late as
