@@ -5,7 +5,7 @@
 # period, and leave the stated margin to the locked bench's allowance
 # (latency plus READY_SLACK, 66 cycles at 11 taps).
 TRANSFER_DIR ?= build/transfer
-TRANSFER_BENCH := tb/mg_tb_pkg.sv tests/transfer/transfer_tb.sv
+TRANSFER_BENCH := model/mg_model_pkg.sv tb/mg_tb_pkg.sv tests/transfer/transfer_tb.sv
 TRANSFER_PERIODS := 8.333 6.734
 TRANSFER_SEEDS ?= $(shell seq 1 20)
 
