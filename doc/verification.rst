@@ -503,6 +503,52 @@ So the release run fails its mutant bar on the locked bench alone, with
 every survivor either caught by a project check or shown to change no
 output. The design and the draw were left as they are.
 
+Snapshot clear against the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 30 can reach a port only through a counter register, and the
+fabric side copies the snapshot only while its synchronized count request
+is high and it has not yet seen the pixel reset. Both signals pass
+two-flop synchronizers. After ``rst_pix_n`` falls, the last copy can
+therefore be taken at the second ``clk_fab`` edge, at most 2 x 16.667 =
+33.3 ns later. The clear takes effect at the eighth ``clk_pix`` edge in
+reset, at least 7 x 6.734 = 47.1 ns after the fall (58.3 ns at 120 MHz).
+A read returns the cleared value only when two ``clk_fab`` periods are
+longer than seven ``clk_pix`` periods, which needs ``clk_fab`` below
+42.4 MHz at 148.5 MHz or below 34.3 MHz at 120 MHz. That is outside the
+interface's 60 MHz.
+
+We checked the bound in the simulator with a scratch testbench that runs
+the block and a mutated copy on the same inputs and compares every output
+at both clock edges. Each run sends two fields of 16 x 10 pixels, reads
+``RECHECK_COUNT`` in every ``clk_fab`` cycle from the end of the second
+field, and asserts ``rst_pix_n`` 41 to 45 cycles after that field's last
+luma pixel (the count request rises after 42). The reset falls at five
+points in the cycle, and ``clk_fab`` starts at eight phases.
+
+=============  =============  ====  ===========================
+``clk_pix``    ``clk_fab``    runs  runs with a differing output
+=============  =============  ====  ===========================
+148.5 MHz      60 MHz         200   0
+148.5 MHz      45.5 MHz       200   0
+148.5 MHz      40 MHz         200   5
+148.5 MHz      25 MHz         200   14
+120 MHz        60 MHz         200   0
+120 MHz        33.3 MHz       200   0
+120 MHz        25 MHz         200   63
+=============  =============  ====  ===========================
+
+Where the outputs differ, ``ahb_hrdata`` reads 32 against 0 for one
+``clk_fab`` cycle, before ``PIX_RESET`` clears the fabric copies. So no
+port-level test shows mutant 30 within the interface's clocks, but the
+change is not equivalent at the ports, and we have no proof for the
+stated clocks. A job of the equivalence checker cannot state a clock
+ratio, so the method of ``make proof-procamp`` does not apply. A
+model-checking miter of the flow control and the register bank, with the
+assumption of at most three ``clk_pix`` edges between two ``clk_fab``
+edges, failed induction without further invariants, and its base case
+reached 11 steps in 20 minutes.
+
 Equivalent mutants
 ------------------
 
