@@ -461,6 +461,7 @@ include scripts/seams.mk
 include tools/proofs.mk
 include tests/skip/skip.mk
 include tests/recheck/recheck.mk
+include tests/survivors/survivors.mk
 include scripts/bench_compare.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES

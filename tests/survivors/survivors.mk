@@ -1,0 +1,121 @@
+# SURVIVING MUTANTS
+# The RTL against a mutated copy of itself on the same inputs, every output
+# compared at the falling edge of both clocks. Each copy is made from rtl/
+# by a sed edit. A run counts only when it exits 0 with one RESULT line and
+# valid output pixels.
+SURVIVOR_DIR := $(CHECKS_DIR)/survivors
+SURVIVOR_BENCH := tests/survivors/compare_tb.sv
+SURVIVOR_TABLE := tests/survivors/result_table.py
+SURVIVOR_FILES := $(SURVIVOR_BENCH) tests/survivors/snapshot_clear.svh tests/survivors/gate_recheck_scan.svh $(SURVIVOR_TABLE)
+SURVIVOR_JOBS ?= 4
+SURVIVOR_TARGETS := check-snapshot-clear-ratio check-snapshot-clear-ratio-fails
+
+.PHONY: $(SURVIVOR_TARGETS)
+
+$(SURVIVOR_TARGETS): CHECK_THREADS = 1
+$(SURVIVOR_TARGETS): SIM_BUILD_THREADS = 1
+$(SURVIVOR_TARGETS): $(SURVIVOR_FILES)
+
+RENAME_TOP := -e 's/^module mugwort_gl /module mugwort_gl_mutant /'
+
+# $(1) folder, $(2) RTL file, $(3) sed expressions, $(4) name of the copy.
+# The edit must change the file.
+define mutant_copy
+mkdir -p $(1)
+sed $(3) $(2) > $(1)/$(4)
+! cmp -s $(2) $(1)/$(4)
+endef
+
+# $(1) folder with runs.tsv, $(2) mutated files. Each run is a job of its
+# own, SURVIVOR_JOBS at a time.
+define survivor_runs
+rm -rf $(1)/jobs $(1)/logs
+mkdir -p $(1)/jobs $(1)/logs
+@while IFS=$$'\t' read -r group required name plusargs; do \
+  echo "$(call sim_run,survivor_compare_tb) $(SIM_MODELS) $(RTL_FILES) $(2) $(SURVIVOR_BENCH) $$plusargs \
+    > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
+done < $(1)/runs.tsv
+@start=$$(date +%s); \
+ls $(1)/jobs/*.sh | xargs -P $(SURVIVOR_JOBS) -n 1 bash; \
+echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
+endef
+
+# SNAPSHOT CLEAR AGAINST THE CLOCK RATIO
+# Mutant 30: bit 5 of the snapshot clear value of snap_recheck set. Each
+# entry of SNAPSHOT_CLOCKS is clk_pix period, clk_fab period and what the
+# runs must show: none, some (the control) or any (reported only).
+SNAPSHOT_DIR := $(SURVIVOR_DIR)/snapshot_clear
+SNAPSHOT_CLOCKS ?= 6.734:16.667:none 6.734:22:any 6.734:25:any 6.734:40:some 8.333:16.667:none 8.333:30:any \
+  8.333:40:any
+SNAPSHOT_PHASES ?= 0 1 2 3 4 5 6 7
+SNAPSHOT_RESETS ?= 41 42 43 44 45
+SNAPSHOT_OFFSETS ?= 0.5 2.0 3.5 5.0 6.2
+RENAME_FLOW := -e 's/^module mg_flow /module mg_flow_mutant /'
+SNAPSHOT_EDIT := $(RENAME_FLOW) \
+  -e "/if (snapshot_clear) begin/,/end else/ s/snap_recheck <= 24'd0;/snap_recheck <= 24'd32;/"
+SNAPSHOT_TOP_EDIT := $(RENAME_TOP) -e 's/^  mg_flow /  mg_flow_mutant /'
+SNAPSHOT_HEADER := clk_pix|clk_fab
+
+# $(1) folder, $(2) clock entries, $(3) clk_fab phases in eighths of its
+# period, $(4) reset points, $(5) offsets
+define snapshot_list
+mkdir -p $(1)
+@for clocks in $(2); do \
+  IFS=: read -r pix fab required <<< "$$clocks"; \
+  group=$$(awk -v pix=$$pix -v fab=$$fab 'BEGIN { printf "%.1f MHz|%.1f MHz", 1000 / pix, 1000 / fab }'); \
+  for step in $(3); do \
+    phase=$$(awk -v fab=$$fab -v step=$$step 'BEGIN { printf "%.3f", fab * step / 8 }'); \
+    for after in $(4); do \
+      for offset in $(5); do \
+        printf '%s\t%s\t%s\t%s\n' "$$group" $$required pix$$pix-fab$$fab-phase$$step-after$$after-offset$$offset \
+          "+test=snapshot_clear +pix_period=$$pix +fab_period=$$fab +fab_phase=$$phase +reset_after=$$after +reset_offset=$$offset"; \
+      done; \
+    done; \
+  done; \
+done > $(1)/runs.tsv
+endef
+
+# $(1) folder, $(2) clock entries, $(3) mg_flow edit, $(4) top edit,
+# $(5) phases, resets and offsets if not the whole sweep
+define snapshot_sweep
+rm -rf $(1)
+$(call mutant_copy,$(1)/rtl,rtl/mg_flow.sv,$(3),mg_flow_mutant.sv)
+$(call mutant_copy,$(1)/rtl,rtl/mugwort_gl.sv,$(4),mugwort_gl_mutant.sv)
+$(call snapshot_list,$(1),$(2),$(or $(word 1,$(5)),$(SNAPSHOT_PHASES)),$(or $(word 2,$(5)),$(SNAPSHOT_RESETS)),$(or $(word 3,$(5)),$(SNAPSHOT_OFFSETS)))
+$(call survivor_runs,$(1),$(1)/rtl/mg_flow_mutant.sv $(1)/rtl/mugwort_gl_mutant.sv)
+endef
+
+check-snapshot-clear-ratio:
+	grep -c "snap_recheck <= 24'd32;" <(sed $(SNAPSHOT_EDIT) rtl/mg_flow.sv) | grep -qx 1
+	$(call snapshot_sweep,$(SNAPSHOT_DIR),$(SNAPSHOT_CLOCKS),$(SNAPSHOT_EDIT),$(SNAPSHOT_TOP_EDIT))
+	python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_DIR)/runs.tsv $(SNAPSHOT_DIR)/logs \
+	  $(SNAPSHOT_DIR)/table.txt
+
+# Three bad inputs, each of which must fail the check: a copy without the
+# mutant (only renamed) at the control's clocks, a copy whose snapshot
+# holds bit 5 in every field at the interface's clocks (one run), and the
+# first copy's logs with one RESULT line deleted and nothing required of
+# the rest.
+SNAPSHOT_BAD := $(SURVIVOR_DIR)/snapshot_clear_bad
+SNAPSHOT_EVERY_FIELD := $(RENAME_FLOW) \
+  -e 's/^      snap_recheck <= recheck_total;$$/      snap_recheck <= recheck_total | 24'"'"'d32;/'
+
+check-snapshot-clear-ratio-fails:
+	$(call snapshot_sweep,$(SNAPSHOT_BAD)/unmutated,$(filter %:some,$(SNAPSHOT_CLOCKS)),$(RENAME_FLOW),$(SNAPSHOT_TOP_EDIT))
+	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/unmutated/runs.tsv \
+	  $(SNAPSHOT_BAD)/unmutated/logs $(SNAPSHOT_BAD)/unmutated/table.txt
+	grep -Eq '^[0-9.]+ MHz +[0-9.]+ MHz +[1-9][0-9]* +0 +some +FAIL$$' $(SNAPSHOT_BAD)/unmutated/table.txt
+	grep -c "recheck_total | 24'd32;" <(sed $(SNAPSHOT_EVERY_FIELD) rtl/mg_flow.sv) | grep -qx 1
+	$(call snapshot_sweep,$(SNAPSHOT_BAD)/every_field,$(firstword $(filter %:none,$(SNAPSHOT_CLOCKS))),$(SNAPSHOT_EVERY_FIELD),$(SNAPSHOT_TOP_EDIT),0 43 2.0)
+	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/every_field/runs.tsv \
+	  $(SNAPSHOT_BAD)/every_field/logs $(SNAPSHOT_BAD)/every_field/table.txt
+	grep -Eq '^[0-9.]+ MHz +[0-9.]+ MHz +1 +1 +none +FAIL$$' $(SNAPSHOT_BAD)/every_field/table.txt
+	rm -rf $(SNAPSHOT_BAD)/cut; mkdir -p $(SNAPSHOT_BAD)/cut
+	cp -r $(SNAPSHOT_BAD)/unmutated/logs $(SNAPSHOT_BAD)/cut/
+	sed 's/\tsome\t/\tany\t/' $(SNAPSHOT_BAD)/unmutated/runs.tsv > $(SNAPSHOT_BAD)/cut/runs.tsv
+	first=$$(head -1 $(SNAPSHOT_BAD)/cut/runs.tsv | cut -f3) && \
+	sed -i '/^RESULT /d' $(SNAPSHOT_BAD)/cut/logs/$$first.log && \
+	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/cut/runs.tsv $(SNAPSHOT_BAD)/cut/logs \
+	  $(SNAPSHOT_BAD)/cut/table.txt && \
+	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(SNAPSHOT_BAD)/cut/table.txt
+	@echo "the snapshot clear check rejects the unmutated copy, the snapshot wrong in every field and a cut log, as it must"
