@@ -8,7 +8,8 @@ SURVIVOR_BENCH := tests/survivors/compare_tb.sv
 SURVIVOR_TABLE := tests/survivors/result_table.py
 SURVIVOR_FILES := $(SURVIVOR_BENCH) tests/survivors/snapshot_clear.svh tests/survivors/gate_recheck_scan.svh $(SURVIVOR_TABLE)
 SURVIVOR_JOBS ?= 4
-SURVIVOR_TARGETS := check-snapshot-clear-ratio check-snapshot-clear-ratio-fails
+SURVIVOR_TARGETS := check-snapshot-clear-ratio check-snapshot-clear-ratio-fails check-gate-recheck-scan \
+  check-gate-recheck-scan-fails
 
 .PHONY: $(SURVIVOR_TARGETS)
 
@@ -119,3 +120,65 @@ check-snapshot-clear-ratio-fails:
 	  $(SNAPSHOT_BAD)/cut/table.txt && \
 	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(SNAPSHOT_BAD)/cut/table.txt
 	@echo "the snapshot clear check rejects the unmutated copy, the snapshot wrong in every field and a cut log, as it must"
+
+# RE-CHECK GATE UNDER SCAN ENABLE
+# Mutant 7: the re-check's coarse clock gate enable stuck at 1. One field,
+# an idle gap of each length in GATE_IDLE, then eight clk_pix cycles with
+# scan_en high, where some run must differ (the control), and the same
+# with scan_en held low, where none may.
+GATE_DIR := $(SURVIVOR_DIR)/gate_recheck_scan
+GATE_IDLE ?= $(shell seq 96 119)
+GATE_SCAN_CYCLES := 8
+GATE_EDIT := $(RENAME_TOP) -e "/u_gate_recheck (/,/);/ s/\.enable      (busy_recheck | decim_valid | load)/.enable      (1'b1)/"
+GATE_HEADER := scan_en during the burst
+
+# $(1) folder, $(2) scan_en levels with what they require, as level:required
+define gate_list
+mkdir -p $(1)
+@for entry in $(2); do \
+  IFS=: read -r level required <<< "$$entry"; \
+  for idle in $(GATE_IDLE); do \
+    printf '%s\t%s\t%s\t%s\n' "$$( [ $$level = 1 ] && echo high || echo low )" $$required scan$$level-idle$$idle \
+      "+test=gate_recheck_scan +idle=$$idle +scan=$(GATE_SCAN_CYCLES) +scan_level=$$level"; \
+  done; \
+done > $(1)/runs.tsv
+endef
+
+# $(1) folder, $(2) levels, $(3) top edit
+define gate_sweep
+rm -rf $(1)
+$(call mutant_copy,$(1)/rtl,rtl/mugwort_gl.sv,$(3),mugwort_gl_mutant.sv)
+$(call gate_list,$(1),$(2))
+$(call survivor_runs,$(1),$(1)/rtl/mugwort_gl_mutant.sv)
+endef
+
+check-gate-recheck-scan:
+	grep -c "\.enable      (1'b1)" <(sed $(GATE_EDIT) rtl/mugwort_gl.sv) | grep -qx 1
+	$(call gate_sweep,$(GATE_DIR),1:some 0:none,$(GATE_EDIT))
+	python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_DIR)/runs.tsv $(GATE_DIR)/logs $(GATE_DIR)/table.txt
+
+# Three bad inputs, each of which must fail the check: a copy without the
+# mutant (only renamed) with the scan_en burst, a copy whose re-check gate
+# never opens with scan_en held low, and the first copy's logs with one
+# removed and nothing required of the rest.
+GATE_BAD := $(SURVIVOR_DIR)/gate_recheck_scan_bad
+GATE_CLOSED := $(RENAME_TOP) -e "/u_gate_recheck (/,/);/ s/\.enable      (busy_recheck | decim_valid | load)/.enable      (1'b0)/"
+
+check-gate-recheck-scan-fails:
+	$(call gate_sweep,$(GATE_BAD)/unmutated,1:some,$(RENAME_TOP))
+	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/unmutated/runs.tsv $(GATE_BAD)/unmutated/logs \
+	  $(GATE_BAD)/unmutated/table.txt
+	grep -Eq '^high +[1-9][0-9]* +0 +some +FAIL$$' $(GATE_BAD)/unmutated/table.txt
+	$(call gate_sweep,$(GATE_BAD)/closed,0:none,$(GATE_CLOSED))
+	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/closed/runs.tsv $(GATE_BAD)/closed/logs \
+	  $(GATE_BAD)/closed/table.txt
+	grep -Eq '^low +[1-9][0-9]* +[1-9][0-9]* +none +FAIL$$' $(GATE_BAD)/closed/table.txt
+	rm -rf $(GATE_BAD)/missing; mkdir -p $(GATE_BAD)/missing
+	cp -r $(GATE_BAD)/unmutated/logs $(GATE_BAD)/missing/
+	sed 's/\tsome\t/\tany\t/' $(GATE_BAD)/unmutated/runs.tsv > $(GATE_BAD)/missing/runs.tsv
+	first=$$(head -1 $(GATE_BAD)/missing/runs.tsv | cut -f3) && \
+	rm $(GATE_BAD)/missing/logs/$$first.log && \
+	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/missing/runs.tsv $(GATE_BAD)/missing/logs \
+	  $(GATE_BAD)/missing/table.txt && \
+	grep -qx "cannot run $$first: no log or exit status" $(GATE_BAD)/missing/table.txt
+	@echo "the re-check gate check rejects the unmutated copy, the closed gate and a missing log, as it must"
