@@ -10,12 +10,13 @@ valid rules, the ready rules of the chroma line window, the AHB responses
 and, after each field, the four counters against the model's counts for
 that field.
 
-Clock gating and the SRAM enables change only power, so the ports cannot
-show them. A second build of the same testbench adds ``tb/mg_cell_probes.sv``,
-which binds a probe into every clock gate cell and every SRAM macro, and
-runs each run with ``+probes``. The probes find their cells by instance
-path, which is the same in the RTL, in the flat netlist of the mutant
-check and in the synthesized netlist. With them the bench checks:
+With ``scan_en`` low, clock gating and the SRAM enables change only
+power, so the ports cannot show them. A second build of the same
+testbench adds ``tb/mg_cell_probes.sv``, which binds a probe into every
+clock gate cell and every SRAM macro, and runs each run with ``+probes``.
+The probes find their cells by instance path, which is the same in the
+RTL, in the flat netlist of the mutant check and in the synthesized
+netlist. With them the bench checks:
 
 * in every cycle, ``A_MEN``, ``A_WEN``, ``A_REN``, the address and the
   written word of each SRAM against the schedule of the line store, which
@@ -488,8 +489,11 @@ The survivors and what covers them:
   compare, which ``make proof-procamp`` proves equivalent (section
   Equivalent mutants).
 * 30, the snapshot clear above (mutant 29 of the earlier draw).
-* 7, the re-check's coarse gate enable stuck at 1, which changes only
-  power. The cell probes catch it, so it survives only the locked bench.
+* 7, the re-check's coarse gate enable stuck at 1. With ``scan_en`` low
+  it changes only power, and the cell probes catch it, so it survives only
+  the locked bench. With ``scan_en`` raised on the RTL after certain idle
+  gaps it changes ``vout_data`` while ``vout_valid`` is low (section
+  Re-check gate under scan enable).
 * Control 98 and 108, two terms of the knee's early skip test
   (``difference[c][9:0] != 0`` inverted and ``difference[c][12:10] == 0``
   stuck at 0). Both only make the knee skip less often, which changes no
@@ -518,25 +522,30 @@ longer than seven ``clk_pix`` periods, which needs ``clk_fab`` below
 42.4 MHz at 148.5 MHz or below 34.3 MHz at 120 MHz. That is outside the
 interface's 60 MHz.
 
-We checked the bound in the simulator with a scratch testbench that runs
-the block and a mutated copy on the same inputs and compares every output
-at both clock edges. Each run sends two fields of 16 x 10 pixels, reads
-``RECHECK_COUNT`` in every ``clk_fab`` cycle from the end of the second
-field, and asserts ``rst_pix_n`` 41 to 45 cycles after that field's last
+``make check-snapshot-clear-ratio`` checks the bound in the simulator
+with the side-by-side testbench in ``tests/survivors/``. It runs the block
+and a mutated copy, made from ``rtl/`` by a sed edit, on the same inputs
+and compares every output at the falling edge of both clocks. Each run
+sends two fields of 16 x 10 pixels, reads ``RECHECK_COUNT`` in every
+``clk_fab`` cycle from the end of the second field, and asserts ``rst_pix_n`` 41 to 45 cycles after that field's last
 luma pixel (the count request rises after 42). The reset falls at five
-points in the cycle, and ``clk_fab`` starts at eight phases.
+points in the cycle (0.5 to 6.2 ns after the edge), and ``clk_fab``
+starts at eight phases, so each pair of clocks has 200 runs. No run may
+differ at 60 MHz, and at 148.5 MHz with 25 MHz at least one must, which
+shows that the comparison sees the mutant. The other rows are reported
+only. The target printed this table on commit ``8e05af7``:
 
-=============  =============  ====  ===========================
-``clk_pix``    ``clk_fab``    runs  runs with a differing output
-=============  =============  ====  ===========================
-148.5 MHz      60 MHz         200   0
+=============  =============  ====  ============================  ========
+``clk_pix``    ``clk_fab``    runs  runs with a differing output  required
+=============  =============  ====  ============================  ========
+148.5 MHz      60 MHz         200   0                             none
 148.5 MHz      45.5 MHz       200   0
 148.5 MHz      40 MHz         200   5
-148.5 MHz      25 MHz         200   14
-120 MHz        60 MHz         200   0
+148.5 MHz      25 MHz         200   14                            some
+120 MHz        60 MHz         200   0                             none
 120 MHz        33.3 MHz       200   0
 120 MHz        25 MHz         200   63
-=============  =============  ====  ===========================
+=============  =============  ====  ============================  ========
 
 Where the outputs differ, ``ahb_hrdata`` reads 32 against 0 for one
 ``clk_fab`` cycle, before ``PIX_RESET`` clears the fabric copies. So no
@@ -548,6 +557,52 @@ model-checking miter of the flow control and the register bank, with the
 assumption of at most three ``clk_pix`` edges between two ``clk_fab``
 edges, failed induction without further invariants, and its base case
 reached 11 steps in 20 minutes.
+
+Re-check gate under scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 7 ties the enable of ``u_gate_recheck`` to 1, so the re-check's
+coarse gate stays open in every cycle. We looked for a port-level
+difference with the same side-by-side testbench. The only one found
+needs ``scan_en`` high on the RTL.
+
+``make check-gate-recheck-scan`` reproduces it. Each run resets the
+block, writes WIDTH=16 and LINES=10 and commits, sends one field of
+16 x 10 random pixels (seed 1), leaves both streams idle for a gap of 96
+to 119 ``clk_pix`` cycles, holds ``scan_en`` high for 8 ``clk_pix``
+cycles and runs 40 cycles more. The same 24 gaps then run with
+``scan_en`` held low over the burst. At least one run with ``scan_en``
+high must differ and no run with it low may. The target printed on
+commit ``8e05af7``:
+
+========================  ====  ============================  =============
+``scan_en`` in the burst  runs  runs with a differing output  gaps
+========================  ====  ============================  =============
+high                      24    3                             100, 102, 112
+low                       24    0
+========================  ====  ============================  =============
+
+In the three runs ``vout_data`` differs while ``vout_valid`` is low (for
+a gap of 100, ``0x872cc`` in the block against ``0x872c3`` in the copy)
+and keeps the difference
+to the end of the run. No comparison with ``vout_valid`` high differs.
+Earlier runs with ``scan_en`` random in 10, 30 and 60% of 2,000 cycles
+and no video (seeds 1 to 3) showed no difference either.
+
+Two runs of the equivalence checker on the whole top were made before.
+With ``scan_en`` and ``scan_mode`` held at 0 it ended inconclusive (exit
+status 2) after 938 s. With ``scan_en`` free it reported the two designs
+as not equivalent, with an incomplete witness of 132 frames that gave no
+difference when replayed in the simulator.
+
+In the RTL ``scan_en`` only opens the clock gates. In silicon it shifts
+the scan chains, which the RTL does not have, so the difference is
+behaviour of the RTL alone, and the specification does not define the
+outputs while ``scan_en`` is high (video may start only after a pixel
+reset that follows scan, specification, *Clock gating and scan*). The
+main testbench therefore has no expected value to hold these outputs to,
+and we added no field to it. Mutant 7 stays a survivor of the locked
+bench and is caught by the cell probes.
 
 Equivalent mutants
 ------------------
@@ -781,9 +836,11 @@ Known weaknesses
 
 * The checks of clock gating and SRAM enables need the probed build,
   which the bench check alone does not run. Extra benches do not count at
-  a release, so there the mutants that change only power (the re-check's
-  coarse gate enable stuck at 1, extra reads of S4, S1's BIST enable
-  without its select, and a hinterp busy bit stuck at 1) survive again.
+  a release, so there the mutants that change only power with ``scan_en``
+  low (the re-check's coarse gate enable stuck at 1, extra reads of S4,
+  S1's BIST enable without its select, and a hinterp busy bit stuck at 1)
+  survive again. The gate enable also changes ``vout_data`` on the RTL
+  with ``scan_en`` high, where the outputs are not specified.
 * In the fabric-reset sweep over a commit, the eight steps between the end
   of the write and eight pixel periods after it keep WIDTH and LINES equal
   in the old and new sets, because the bench cannot tell from the ports
