@@ -54,6 +54,9 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   skip rules with their twins (section Skip rules and power, below).
 * ``make check-same-layout`` holds the final DEF and GDS of a build to
   release 4.3's (section Release 4.3 layout, below).
+* ``make check-snapshot-clear-ratio`` and ``make check-gate-recheck-scan``
+  run the two survivors of release 4.3's mutant draw against the RTL
+  (section Surviving mutants, below).
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks run with ``make handoff``. Among them,
@@ -780,6 +783,65 @@ the main bench alone, while other runs count the extra benches as well,
 so the later table must also come from a release run. By default
 ``MUTANTS_AFTER`` is the table of ``build/signoff/release``, and the check
 fails while that run has not been made.
+
+Surviving mutants (release 4.3.1)
+---------------------------------
+
+Mutants 7 and 30 of release 4.3's draw survive the main bench
+(*Verification plan*, sections Snapshot clear against the clock ratio and
+Re-check gate under scan enable). One check for each runs it in the
+simulator beside the RTL. The testbench (``tests/survivors/``) drives the
+block and a mutated copy with the same inputs and compares every output
+at the falling edge of both clocks. The copy is made from ``rtl/`` by a
+sed edit at every run, and the edit must change the file. The targets are
+in ``tests/survivors/survivors.mk``, write under
+``build/checks/survivors/`` and are run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - checks
+     - bad input of the ``-fails`` twin
+   * - ``check-snapshot-clear-ratio``
+     - mutant 30 over 8 ``clk_fab`` phases, 5 reset points and 5 offsets
+       at seven clock pairs. No run differs at 60 MHz with 148.5 or
+       120 MHz, and at least one differs at 148.5 MHz with 25 MHz
+     - a copy without the mutant at 148.5/25 MHz, a copy whose snapshot
+       holds bit 5 in every field at 148.5/60 MHz (one run), and a log
+       without its RESULT line
+   * - ``check-gate-recheck-scan``
+     - mutant 7 with idle gaps of 96 to 119 cycles and a burst of 8
+       cycles. At least one run differs with ``scan_en`` high in the
+       burst, and none with it low
+     - a copy without the mutant with ``scan_en`` high, a copy whose
+       re-check gate never opens with ``scan_en`` low, and a missing log
+
+A run counts only when the simulator exits 0 and its log holds exactly
+one RESULT line with at least one valid output pixel. The check fails on
+any other run and names it, so a crash or a cut log is never taken for a
+run without differences. Each clock pair or ``scan_en`` level must show
+what ``SNAPSHOT_CLOCKS`` or the target requires: none, some, or any
+(reported only). The table (clocks or ``scan_en`` level,
+runs, runs with a difference, requirement, verdict) and up to eight
+differing runs per row are printed and written to ``table.txt`` in the
+check's folder.
+
+The simulations run four at a time (``SURVIVOR_JOBS``), each on one
+thread. Run on commit ``8e05af7`` while a sign-off run used about eight
+other cores:
+
+======================================  ===========  ===========
+target                                  simulations  time
+======================================  ===========  ===========
+``check-snapshot-clear-ratio``          1,400        98 to 116 s
+``check-snapshot-clear-ratio-fails``    201          20 s
+``check-gate-recheck-scan``             48           4 to 5 s
+``check-gate-recheck-scan-fails``       48           5 s
+======================================  ===========  ===========
+
+Each twin rejected its three inputs.
 
 Release 4.3 layout (release 4.3.1)
 ----------------------------------
