@@ -860,6 +860,16 @@ Known weaknesses
   bound checkers, which count at no release.
 * The snapshot clear is seen only in the RTL, so it survives the mutant
   check (mutant 29, and 30 in release 4.3's draw).
+* While ``rst_pix_n`` is low the pixel domain's gates are held open, so
+  the counter snapshot, which has no reset, loads the cleared counters and
+  advances its field count at every ``clk_pix`` edge until its clear at the
+  eighth. A counter transfer captured in that window returns zero counts
+  and a field count a few too high (4 to 6 after two fields, seen in the
+  survivor bench at 148.5 and 60 MHz, in the block and its mutant alike).
+  The specification's Resets section says that held data never changes
+  while the other side may capture it. No bench run reads a counter in
+  that window, and release 4.3.1 keeps release 4.3's RTL, so this stays
+  open (*Mugwort-GL integration notes*, section Clocks and resets).
 * The write-side rule assumes even chroma lines. The bench sends no odd
   line, so the flush of a half word is not exercised.
 * The comparison with the previous release runs at 11 taps only, on
