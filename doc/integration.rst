@@ -178,8 +178,7 @@ reaches its reset state. The counter snapshot has no reset of its own, so
 until its clear at the eighth ``clk_pix`` edge in reset it loads the
 cleared counters and advances its field count at every edge. A transfer
 that the fabric side captures in that window can return zero event counts
-and a field count a few above the true one (4 to 6 after two fields, in
-simulation at 148.5 and 60 MHz). This departs from the specification,
+and a field count above the true one. This departs from the specification,
 which holds the snapshot until the fabric side can no longer capture it
 (*Mugwort-GL specification*, section Resets). The chip should discard
 counts read in the first few ``clk_fab`` cycles of a pixel reset.

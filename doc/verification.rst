@@ -864,8 +864,9 @@ Known weaknesses
   the counter snapshot, which has no reset, loads the cleared counters and
   advances its field count at every ``clk_pix`` edge until its clear at the
   eighth. A counter transfer captured in that window returns zero counts
-  and a field count a few too high (4 to 6 after two fields, seen in the
-  survivor bench at 148.5 and 60 MHz, in the block and its mutant alike).
+  and a field count that is too high. This follows from the RTL (the
+  gates' test enable in ``mugwort_gl`` and the snapshot in ``mg_flow``);
+  no committed run shows it.
   The specification's Resets section says that held data never changes
   while the other side may capture it. No bench run reads a counter in
   that window, and release 4.3.1 keeps release 4.3's RTL, so this stays
