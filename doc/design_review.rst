@@ -841,6 +841,87 @@ were estimates, not runs.
      - sign-off ``slack`` with the worst path of each group in
        ``runs/power-4.3.rst``
 
+Release 4.3.1
+-------------
+
+The plan for release 4.3.1 (release 4.3 with a main testbench that drives
+the two saturation branches behind mutants 2 and 15 of release 4.3's draw)
+was reviewed before the work against the requirements, the plan, the
+locked bench, the miter's ``saturation_limits`` segment, the back matrix
+and re-check RTL, the sign-off configuration and sign-off's rules for the
+mutant check and the lock. The first field's arithmetic held: code 683
+through a unity proc amp and three unity luma terms gives a luma sum of
+2049, and with ``K_CB`` at 1024 Cb leaves at code 171, or at 4 under the
+mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - With only G's chroma terms named, R's and B's keep their reset
+       values. R then saturates at 2047 with no headroom, the re-check's
+       gain is 0 and every chroma sample leaves at 512 for ``a`` of 2047
+       or 2048, so the re-check field would see nothing.
+     - high
+     - Both sets are stated in every term (R's and B's chroma terms 0,
+       ``K_Y_R`` 4096, ``K_Y_G`` 2048, ``K_Y_B`` 0, ``LUMA_OFFSET`` 600,
+       pass-through taps), and the bench prints from the model how many
+       output samples the mutated saturation would change. A count of 0
+       fails the run.
+     - the ``gamut`` run (field 2: 1,320 of 10,240 chroma samples differ);
+       the ``gamut`` run on a copy with the miter's plant 13; the mutant
+       check's own command for mutant 2
+   * - Q2
+     - The bench's set writes skip ``LEGALIZE``, and most tests start from
+       the last staged set. Fields placed inside the ``gamut`` test would
+       leave ``KNEE_BYPASS`` set for its later fields, so the knee would
+       no longer be tested there.
+     - high
+     - Both fields go last in the ``gamut`` run, after its field that
+       clips nothing, and each writes ``LEGALIZE`` with its set.
+     - ``make check-port-traces`` (the ``gamut`` run equal to release
+       4.3's bench up to the fields' start at 671390.140 ns);
+       ``make check-mutants-kept``
+   * - Q3
+     - The locked bench prints no checksum, and only the workload prints
+       a cycle count. An edit to the pixel check, the case reading, the
+       reset set or the expected latency would leave outputs and cycle
+       counts equal and weaken every run.
+     - high
+     - The diff against release 4.3's bench is insertions only, every
+       mutant that release 4.3's bench caught is still caught on the same
+       draw, and the port traces of all twelve runs, inputs included, are
+       compared before and after.
+     - ``make check-bench-insertions`` (115 and 134 lines inserted, none
+       removed); ``make check-mutants-kept``; ``make check-port-traces``
+       (11 runs equal in full, the ``gamut`` run up to its new fields)
+   * - Q4
+     - The GDS writer stamps each library and structure with the time of
+       writing, so two builds of one layout differ, and release 4.3's
+       record held no digest.
+     - high
+     - The final DEF is compared by SHA-256 and the GDS by an XOR of every
+       layer, against release 4.3's closing build, and both digests are
+       recorded.
+     - ``make check-same-layout`` (``runs/release-4.3-layout.txt``)
+   * - Q5
+     - The survivor's compare lies in the saturation function that the
+       back matrix calls for the luma-high, luma-low and normal cases. The
+       bench's gray ramps never reach the luma-low call, so a field that
+       drives only luma above 2047 could miss it.
+     - low
+     - Field 1 runs with ``LUMA_GAIN`` 8191 and ``LUMA_OFFSET`` -1024, so
+       one ramp crosses both branches (luma sums -3264 to 2874).
+     - the ``gamut`` run (field 1: 3,410 of 10,240 chroma samples differ);
+       the mutant check's own command for mutant 15, whose first mismatch
+       is at pixel 0 of field 1, in the luma-low branch
+
 Found sound
 -----------
 
