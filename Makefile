@@ -462,6 +462,7 @@ include tools/proofs.mk
 include tests/skip/skip.mk
 include tests/recheck/recheck.mk
 include tests/survivors/survivors.mk
+include tests/snapshot_reset/snapshot_reset.mk
 include scripts/bench_compare.mk
 
 # LAYOUT PICTURE AND INTEGRATION TABLES

@@ -1,0 +1,78 @@
+# SNAPSHOT ACROSS A PIXEL RESET
+# Three fields, the last two with the same codes, then the counters read
+# back to back while rst_pix_n falls at each sweep point. Every read must
+# return the snapshot held before the reset or 0, and FIELD_COUNT only 2,
+# 3 or 0. A run counts only when it exits 0 with one RESULT line.
+RESET_SNAP_DIR := $(CHECKS_DIR)/snapshot_reset
+RESET_SNAP_BENCH := tests/snapshot_reset/snapshot_reset_tb.sv
+RESET_SNAP_TABLE := tests/snapshot_reset/reset_table.py
+RESET_SNAP_JOBS ?= 4
+RESET_SNAP_PHASES ?= 0 1 2 3 4 5 6 7
+RESET_SNAP_AFTER ?= $(shell seq 38 54)
+RESET_SNAP_OFFSETS ?= 0.5 2.0 3.5 5.0 6.2
+RESET_SNAP_PIX := 6.734
+RESET_SNAP_FAB := 16.667
+RESET_SNAP_TARGETS := check-snapshot-in-reset check-snapshot-in-reset-fixed
+
+.PHONY: $(RESET_SNAP_TARGETS)
+
+$(RESET_SNAP_TARGETS): CHECK_THREADS = 1
+$(RESET_SNAP_TARGETS): SIM_BUILD_THREADS = 1
+$(RESET_SNAP_TARGETS): $(RESET_SNAP_BENCH) $(RESET_SNAP_TABLE)
+
+# $(1) folder
+define reset_snap_list
+mkdir -p $(1)
+@for after in $(RESET_SNAP_AFTER); do \
+  for step in $(RESET_SNAP_PHASES); do \
+    phase=$$(awk -v fab=$(RESET_SNAP_FAB) -v step=$$step 'BEGIN { printf "%.3f", fab * step / 8 }'); \
+    for offset in $(RESET_SNAP_OFFSETS); do \
+      printf '%s\t%s\t%s\n' "$$after cycles" after$$after-phase$$step-offset$$offset \
+        "+pix_period=$(RESET_SNAP_PIX) +fab_period=$(RESET_SNAP_FAB) +fab_phase=$$phase +reset_after=$$after +reset_offset=$$offset"; \
+    done; \
+  done; \
+done > $(1)/runs.tsv
+endef
+
+# $(1) folder, $(2) RTL files. Each run is a job of its own,
+# RESET_SNAP_JOBS at a time.
+define reset_snap_sweep
+rm -rf $(1)/jobs $(1)/logs
+$(call reset_snap_list,$(1))
+mkdir -p $(1)/jobs $(1)/logs
+@while IFS=$$'\t' read -r group name plusargs; do \
+  echo "$(call sim_run,snapshot_reset_tb) $(SIM_MODELS) $(2) $(RESET_SNAP_BENCH) $$plusargs \
+    > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
+done < $(1)/runs.tsv
+@start=$$(date +%s); \
+ls $(1)/jobs/*.sh | xargs -P $(RESET_SNAP_JOBS) -n 1 bash; \
+echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
+endef
+
+# Fails on the design as released, whose pixel domain clock gates are held
+# open by the pixel reset, so the snapshot counts up until its clear.
+check-snapshot-in-reset:
+	$(call reset_snap_sweep,$(RESET_SNAP_DIR)/design,$(RTL_FILES))
+	python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_DIR)/design/runs.tsv $(RESET_SNAP_DIR)/design/logs \
+	  $(RESET_SNAP_DIR)/design/table.txt
+
+# The positive control runs a copy of mg_flow whose snapshot gate ignores
+# the held-open test enable while resetting, and must pass. The same logs
+# with one RESULT line deleted must then fail.
+RESET_SNAP_FIXED := $(RESET_SNAP_DIR)/fixed
+RESET_SNAP_EDIT := -e "/u_gate_snapshot (/,/);/ s/\.test_enable(scan_en),/.test_enable(scan_en \&\& !resetting),/"
+
+check-snapshot-in-reset-fixed:
+	rm -rf $(RESET_SNAP_FIXED)
+	$(call mutant_copy,$(RESET_SNAP_FIXED)/rtl,rtl/mg_flow.sv,$(RESET_SNAP_EDIT),mg_flow.sv)
+	grep -c 'test_enable(scan_en && !resetting)' $(RESET_SNAP_FIXED)/rtl/mg_flow.sv | grep -qx 1
+	$(call reset_snap_sweep,$(RESET_SNAP_FIXED),$(patsubst rtl/mg_flow.sv,$(RESET_SNAP_FIXED)/rtl/mg_flow.sv,$(RTL_FILES)))
+	python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_FIXED)/runs.tsv $(RESET_SNAP_FIXED)/logs $(RESET_SNAP_FIXED)/table.txt
+	rm -rf $(RESET_SNAP_DIR)/cut; mkdir -p $(RESET_SNAP_DIR)/cut
+	cp -r $(RESET_SNAP_FIXED)/logs $(RESET_SNAP_FIXED)/runs.tsv $(RESET_SNAP_DIR)/cut/
+	first=$$(head -1 $(RESET_SNAP_DIR)/cut/runs.tsv | cut -f2) && \
+	sed -i '/^RESULT /d' $(RESET_SNAP_DIR)/cut/logs/$$first.log && \
+	! python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_DIR)/cut/runs.tsv $(RESET_SNAP_DIR)/cut/logs \
+	  $(RESET_SNAP_DIR)/cut/table.txt > /dev/null && \
+	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(RESET_SNAP_DIR)/cut/table.txt
+	@echo "the snapshot in reset check passes on the fixed copy and rejects a cut log, as it must"
