@@ -57,6 +57,10 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
 * ``make check-snapshot-clear-ratio`` and ``make check-gate-recheck-scan``
   run the two survivors of release 4.3's mutant draw against the RTL
   (section Surviving mutants, below).
+* ``make check-snapshot-in-reset`` reads the counters through the start of
+  a pixel reset and fails on the design as released. It is a listed miss
+  and is not part of ``make ci`` or ``make signoff`` (section Snapshot
+  across a pixel reset, below).
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks run with ``make handoff``. Among them,
@@ -842,6 +846,67 @@ target                                  simulations  time
 ======================================  ===========  ===========
 
 Each twin rejected its three inputs.
+
+Snapshot across a pixel reset (release 4.3.1)
+---------------------------------------------
+
+The counter snapshot is held data for the fabric side. The
+specification's Resets section clears it eight ``clk_pix`` cycles after
+``rst_pix_n`` falls, so a transfer captured early in a pixel reset must
+still find the snapshot of the last completed field. The testbench
+(``tests/snapshot_reset/``) runs the block alone at 148.5 MHz and 60 MHz.
+It sends three fields with clipped samples, the last two with the same
+codes so that their counts are equal, and reads the four counter
+registers of the second field. While the third field drains, it reads
+``FIELD_COUNT`` in every other ``clk_fab`` cycle and the other three
+counters in between, and ``rst_pix_n`` falls at one sweep point and stays
+low for 20 ``clk_pix`` cycles.
+
+Every read must return the second field's count or 0, and
+``FIELD_COUNT`` must read 2, 3 or 0. Any other value is printed with its
+time and counts as a run outside the rule. A run counts only when the
+simulator exits 0 and its log holds exactly one RESULT line with at least
+one read, so a crash or a cut log fails the check. The sweep points are:
+
+* the reset 38 to 54 ``clk_pix`` cycles after the last luma pixel of the
+  third field (``RESET_SNAP_AFTER``),
+* 8 ``clk_fab`` phases in eighths of its period (``RESET_SNAP_PHASES``),
+* 5 offsets into the ``clk_pix`` cycle, 0.5 to 6.2 ns
+  (``RESET_SNAP_OFFSETS``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - target
+     - input
+     - outcome required
+   * - ``check-snapshot-in-reset``
+     - the RTL as released, 680 runs
+     - no read outside the rule. This fails on the design as released
+       and is kept as a listed miss
+   * - ``check-snapshot-in-reset-fixed``
+     - a copy of ``mg_flow`` made in the build folder by a sed edit, whose
+       snapshot gate takes the test enable only while not resetting,
+       680 runs
+     - no read outside the rule, and the same logs with one RESULT line
+       deleted must fail
+
+The fixed copy is the check's positive control and never a change to
+``rtl/``. Neither target is part of ``make ci`` or ``make signoff``. The
+targets are in ``tests/snapshot_reset/snapshot_reset.mk`` and write the
+table (reset delay, runs, runs that read ``FIELD_COUNT`` 3, runs with a
+read outside the rule, first bad read) to ``table.txt`` under
+``build/checks/snapshot_reset/``. The simulations run four at a time
+(``RESET_SNAP_JOBS``), each on one thread. Run on commit ``b1fec26``
+while a sign-off run used about eight other cores:
+
+=================================  ===========  ====  ==============================
+target                             simulations  time  result
+=================================  ===========  ====  ==============================
+``check-snapshot-in-reset``        680          51 s  FAIL, 164 runs outside the rule
+``check-snapshot-in-reset-fixed``  680          54 s  PASS, cut log rejected
+=================================  ===========  ====  ==============================
 
 Release 4.3 layout (release 4.3.1)
 ----------------------------------
