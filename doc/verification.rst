@@ -865,12 +865,19 @@ Known weaknesses
   advances its field count at every ``clk_pix`` edge until its clear at the
   eighth. A counter transfer captured in that window returns zero counts
   and a field count that is too high. This follows from the RTL (the
-  gates' test enable in ``mugwort_gl`` and the snapshot in ``mg_flow``);
-  no committed run shows it.
+  gates' test enable in ``mugwort_gl`` and the snapshot in ``mg_flow``).
   The specification's Resets section says that held data never changes
-  while the other side may capture it. No bench run reads a counter in
-  that window, and release 4.3.1 keeps release 4.3's RTL, so this stays
-  open (*Mugwort-GL integration notes*, section Clocks and resets).
+  while the other side may capture it. The main bench reads no counter in
+  that window. ``make check-snapshot-in-reset`` holds the block to the
+  rule at 148.5 MHz and 60 MHz and fails on commit ``b1fec26``. In 164
+  of its 680 runs, with the reset 43 to 48 ``clk_pix`` cycles after the
+  last luma pixel of a field, one read of ``FIELD_COUNT`` returned 4 to 8,
+  while the snapshot before the reset held 3. No read of
+  the other three counters fell outside the rule. A copy of ``mg_flow``
+  whose snapshot gate is not held open while resetting passes the same
+  sweep (``make check-snapshot-in-reset-fixed``). Release 4.3.1 keeps
+  release 4.3's RTL, so this stays open (*Mugwort-GL integration notes*,
+  section Clocks and resets).
 * The write-side rule assumes even chroma lines. The bench sends no odd
   line, so the flush of a half word is not exercised.
 * The comparison with the previous release runs at 11 taps only, on
