@@ -833,7 +833,7 @@ differing runs per row are printed and written to ``table.txt`` in the
 check's folder.
 
 The simulations run four at a time (``SURVIVOR_JOBS``), each on one
-thread. Run on commit ``8e05af7`` while a sign-off run used about eight
+thread. Run on commit ``c097971`` while a sign-off run used about eight
 other cores:
 
 ======================================  ===========  ===========
@@ -898,7 +898,7 @@ targets are in ``tests/snapshot_reset/snapshot_reset.mk`` and write the
 table (reset delay, runs, runs that read ``FIELD_COUNT`` 3, runs with a
 read outside the rule, first bad read) to ``table.txt`` under
 ``build/checks/snapshot_reset/``. The simulations run four at a time
-(``RESET_SNAP_JOBS``), each on one thread. Run on commit ``b1fec26``
+(``RESET_SNAP_JOBS``), each on one thread. Run on commit ``224c655``
 while a sign-off run used about eight other cores:
 
 =================================  ===========  ====  ==============================

@@ -533,7 +533,7 @@ points in the cycle (0.5 to 6.2 ns after the edge), and ``clk_fab``
 starts at eight phases, so each pair of clocks has 200 runs. No run may
 differ at 60 MHz, and at 148.5 MHz with 25 MHz at least one must, which
 shows that the comparison sees the mutant. The other rows are reported
-only. The target printed this table on commit ``8e05af7``:
+only. The target printed this table on commit ``c097971``:
 
 =============  =============  ====  ============================  ========
 ``clk_pix``    ``clk_fab``    runs  runs with a differing output  required
@@ -573,7 +573,7 @@ to 119 ``clk_pix`` cycles, holds ``scan_en`` high for 8 ``clk_pix``
 cycles and runs 40 cycles more. The same 24 gaps then run with
 ``scan_en`` held low over the burst. At least one run with ``scan_en``
 high must differ and no run with it low may. The target printed on
-commit ``8e05af7``:
+commit ``c097971``:
 
 ========================  ====  ============================  =============
 ``scan_en`` in the burst  runs  runs with a differing output  gaps
@@ -869,7 +869,7 @@ Known weaknesses
   The specification's Resets section says that held data never changes
   while the other side may capture it. The main bench reads no counter in
   that window. ``make check-snapshot-in-reset`` holds the block to the
-  rule at 148.5 MHz and 60 MHz and fails on commit ``b1fec26``. In 164
+  rule at 148.5 MHz and 60 MHz and fails on commit ``224c655``. In 164
   of its 680 runs, with the reset 43 to 48 ``clk_pix`` cycles after the
   last luma pixel of a field, one read of ``FIELD_COUNT`` returned 4 to 8,
   while the snapshot before the reset held 3. No read of
