@@ -473,10 +473,14 @@ The power rules catch mutants 31 and 91 in the mutant check, in the
 a survivor there. The mutant check's own proof leaves it undecided within
 its time limit.
 
-The release 4.3 RTL changes the draw. Of the 30 mutants over all modules
-the locked bench catches 25 (83.3%, against the release bar of 85%) and
-the probed benches one more (26, 86.7%), and of the 20 in control logic
-the locked bench catches 16 (80%, bar 70%) and the probed benches 18.
+The release 4.3 RTL changes the draw. In release 4.3's closing run
+(signoff-43a), of the 30 mutants over all modules the locked bench caught
+25 (83.3%, against the release bar of 85%) and the probed benches one
+more (26, 86.7%), and of the 20 in control logic the locked bench caught
+15 (75%, bar 70%) and the probed benches 18. In its release run
+(release-43r) the locked bench caught 16 of 20 in control logic (80%),
+since that run proved control mutant 92 equivalent and drew another in
+its place, where the closing run had counted it caught by an extra bench.
 The survivors and what covers them:
 
 * 2, the re-check's G excursion saturating at -2047 instead of -2048, and

@@ -62,7 +62,7 @@ files, with an empty ``build/``, at the default thread count of 8.
      adjusted capacity, 318 after the stage's repairs, 12 after the power
      recovery's reroute, none over the real capacity.
    * ``mutants``: 26 of 30 (86.7%) and 18 of 20 (90%) with the probed
-     benches; the locked bench alone 25 of 30 and 16 of 20.
+     benches; the locked bench alone 25 of 30 and 15 of 20.
    * ``rtl``: 4,288 of 4,842 registers' next states proved; 554 compare
      points of the decimator's outputs rest on 64 random runs of 20,000
      cycles. ``equiv`` proved the final netlist equal to the synthesized
