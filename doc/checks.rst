@@ -711,6 +711,18 @@ signed off), read from git, and write under
 ``build/checks/bench_compare/``. The targets are in
 ``scripts/bench_compare.mk`` and are run by hand.
 
+``make check-saturation-fields-fails`` shows that the two new fields see
+the faults that they are written for. It runs the ``gamut`` run on the
+RTL, which must pass, and on a copy for each ``saturation_limits`` row of
+the miter's plant table, which must end ``BENCH FAIL`` with its first
+mismatch after the fields start. A table with other than two such rows
+fails it. It took 20 s on the release's sources:
+
+.. code-block:: text
+
+   plant 1 (back matrix Cb saturation with its low compare inverted where luma is above 2047): first mismatch at 686221.536 ns, fields from 671390.140 ns, as it must
+   plant 2 (re-check G excursion saturates to -2047 below -2048): first mismatch at 760032.910 ns, fields from 671390.140 ns, as it must
+
 .. list-table::
    :header-rows: 1
    :widths: 24 40 36

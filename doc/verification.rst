@@ -232,7 +232,9 @@ Field 1 is aimed at mutant 15 of release 4.3's draw (section Surviving
 mutants) and at plant 12 of the miter (*RTL equivalence*), field 2 at
 mutant 2 and plant 13. With either plant applied to a copy of the RTL,
 the ``gamut`` run ends ``BENCH FAIL`` on output mismatches in its own
-field, the first ones at these pixels:
+field, the first ones at these pixels (``make
+check-saturation-fields-fails`` in the simulator, which also requires the
+run on the RTL itself to pass; the same pixels in Verilator):
 
 .. code-block:: text
 
@@ -242,9 +244,10 @@ field, the first ones at these pixels:
 On the unchanged RTL the run passes and ends at 829 us instead of 672 us
 (watchdog 1400 us). The bench prints ``saturation fields start at
 671390.140 ns`` before the first write of field 1, so a trace of the
-ports can be cut where the fields begin. We did not rerun the mutant
-check, so the catches of mutants 2 and 15 rest on the plants, which
-reproduce them.
+ports can be cut where the fields begin. In release 4.3.1's release run
+(release-431r) the mutant check's own commands for mutants 2 and 15 fail
+in the ``gamut`` run, mutant 2 first at pixel 174 of field 17 and
+mutant 15 first at pixel 0 of field 16, in the luma-low branch.
 
 Counters
 --------

@@ -161,3 +161,41 @@ check-mutants-kept-fails:
 	cat $(BENCH_COMPARE_DIR)/mutants/redrawn.log
 	grep -q '^the tables are not of the same draw:$$' $(BENCH_COMPARE_DIR)/mutants/redrawn.log
 	@echo "the mutant comparison rejects a lost catch and another draw, as it must"
+
+# SATURATION FIELDS ON PLANTED COPIES
+# The gamut run on a copy of the RTL for each saturation_limits row of the
+# miter's plant table, and on the RTL itself. Each planted run must end
+# BENCH FAIL, with its first mismatch after the saturation fields start,
+# and the unplanted run must pass.
+SATURATION_DIR := $(BENCH_COMPARE_DIR)/saturation
+saturation_sim = $(call sim_run,mugwort_gl_tb) $(SIM_MODELS) $(1) model/mg_model_pkg.sv $(BENCH_FILES) \
+  +test=gamut +period_ns=$(PIX_PERIOD_NS)
+
+check-saturation-fields-fails: CHECK_THREADS = 1
+check-saturation-fields-fails: SIM_BUILD_THREADS = 1
+
+check-saturation-fields-fails:
+	@$(period_given)
+	rm -rf $(SATURATION_DIR); mkdir -p $(SATURATION_DIR)
+	$(call saturation_sim,$(RTL_FILES)) > $(SATURATION_DIR)/plain.log 2>&1 || true
+	tail -1 $(SATURATION_DIR)/plain.log | grep -qx 'BENCH PASS' || { echo "the gamut run fails on the RTL itself"; exit 1; }
+	rows=0; status=0; \
+	while IFS=$$'\t' read -r segment file expression description; do \
+	  [ "$$segment" = saturation_limits ] || continue; \
+	  rows=$$((rows + 1)); folder=$(SATURATION_DIR)/$$rows; \
+	  mkdir -p $$folder/rtl; cp $(RTL_FILES) $$folder/rtl/; \
+	  sed -i -e "$$expression" $$folder/$$file || { echo "plant $$rows: sed failed"; status=1; continue; }; \
+	  if cmp -s $$file $$folder/$$file; then echo "plant $$rows: the expression leaves $$file unchanged"; status=1; continue; fi; \
+	  $(call saturation_sim,$(addprefix $$folder/,$(RTL_FILES))) > $$folder/gamut.log 2>&1; \
+	  start=$$(sed -n 's/^saturation fields start at \([0-9.]*\) ns$$/\1/p' $$folder/gamut.log); \
+	  first=$$(sed -n 's/^ERROR at \([0-9.]*\) ns:.*/\1/p' $$folder/gamut.log | head -1); \
+	  if [ -z "$$start" ] || [ -z "$$first" ] || ! grep -q '^BENCH FAIL' $$folder/gamut.log; then \
+	    echo "plant $$rows ($$description): the gamut run does not fail in the saturation fields"; status=1; \
+	  elif python3 -c 'import sys; sys.exit(not float(sys.argv[1]) > float(sys.argv[2]))' $$first $$start; then \
+	    echo "plant $$rows ($$description): first mismatch at $$first ns, fields from $$start ns, as it must"; \
+	  else \
+	    echo "plant $$rows ($$description): first mismatch at $$first ns, before the fields start at $$start ns"; status=1; \
+	  fi; \
+	done < $(MITER_PLANTS); \
+	if [ $$rows -ne 2 ]; then echo "$(MITER_PLANTS) has $$rows saturation_limits rows, not 2"; status=1; fi; \
+	exit $$status
