@@ -875,8 +875,8 @@ mutant.
        output samples the mutated saturation would change. A count of 0
        fails the run.
      - the ``gamut`` run (field 2: 1,320 of 10,240 chroma samples differ);
-       the ``gamut`` run on a copy with the miter's plant 13; the mutant
-       check's own command for mutant 2
+       ``make check-saturation-fields-fails`` (the miter's plant 13); the
+       mutant check's own command for mutant 2 in release-431r
    * - Q2
      - The bench's set writes skip ``LEGALIZE``, and most tests start from
        the last staged set. Fields placed inside the ``gamut`` test would
@@ -899,8 +899,10 @@ mutant.
        draw, and the port traces of all twelve runs, inputs included, are
        compared before and after.
      - ``make check-bench-insertions`` (115 and 134 lines inserted, none
-       removed); ``make check-mutants-kept``; ``make check-port-traces``
-       (11 runs equal in full, the ``gamut`` run up to its new fields)
+       removed); ``make check-mutants-kept`` (release-431r against
+       release-43r: none lost, 2 and 15 now caught); ``make
+       check-port-traces`` (11 runs equal in full, the ``gamut`` run up to
+       its new fields)
    * - Q4
      - The GDS writer stamps each library and structure with the time of
        writing, so two builds of one layout differ, and release 4.3's
@@ -909,7 +911,8 @@ mutant.
      - The final DEF is compared by SHA-256 and the GDS by an XOR of every
        layer, against release 4.3's closing build, and both digests are
        recorded.
-     - ``make check-same-layout`` (``runs/release-4.3-layout.txt``)
+     - ``make check-same-layout`` on signoff-431a's build (same DEF
+       digest, GDS XOR empty on 34 layers; ``runs/release-4.3-layout.txt``)
    * - Q5
      - The survivor's compare lies in the saturation function that the
        back matrix calls for the luma-high, luma-low and normal cases. The
@@ -919,8 +922,8 @@ mutant.
      - Field 1 runs with ``LUMA_GAIN`` 8191 and ``LUMA_OFFSET`` -1024, so
        one ramp crosses both branches (luma sums -3264 to 2874).
      - the ``gamut`` run (field 1: 3,410 of 10,240 chroma samples differ);
-       the mutant check's own command for mutant 15, whose first mismatch
-       is at pixel 0 of field 1, in the luma-low branch
+       the mutant check's own command for mutant 15 in release-431r, whose
+       first mismatch is at pixel 0 of field 1, in the luma-low branch
 
 Found sound
 -----------
