@@ -5,8 +5,9 @@ Mugwort-GL releases
 added the clip counter, lowered the power, raised the pixel clock to
 148.5 MHz, shrank the outline and added the legalizer bypass controls.
 Releases 4.2 and 4.3 move the compact block to the PDK's cell Liberty
-revision 0.1.4. Every release is rebuilt from its own commit with its own
-configuration, and the head builds release 4.3 alone.
+revision 0.1.4, and release 4.3.1 strengthens release 4.3's testbench.
+Every release is rebuilt from its own commit with its own configuration,
+and the head builds release 4.3.1 alone.
 
 Release table
 -------------
@@ -72,8 +73,14 @@ Release table
        RTL changes for power and timing. It replaces release 4.2 for a
        chip at 0.1.4 and is a new mask set with release 4.1's pins and
        outline
-     - ``make signoff`` at the head or at ``0592af3`` (``README.rst``,
-       ``runs/release-4.3.rst``)
+     - ``make signoff`` at ``0592af3`` (``runs/release-4.3.rst``)
+   * - 4.3.1
+     - ``2ee2930``
+     - release 4.3 with a main testbench that drives the saturation
+       branches release 4.3 added. Same RTL, layout and masks as release
+       4.3
+     - ``make signoff`` at the head or at ``2ee2930`` (``README.rst``,
+       ``runs/release-4.3.1.rst``)
 
 Up to release 4.2 the head carried its earlier releases along: it built
 release 4.0's layout, release 4.1's change on it and release 4.2's ECO on
@@ -84,6 +91,38 @@ Commit ``e374a87`` ended this. Release 4.1's patches are merged into
 them (*Project checks*, section Retired with release 4.3). The
 configurations of releases 2.0 to 4.2 stay at their commits. Their locked
 limits files stay in ``signoff/``.
+
+Release 4.3.1
+-------------
+
+Release 4.3.1 is commit ``2ee2930``. Release 4.3's release run failed the
+mutant bar alone, because its main testbench, which was release 4.1's and
+locked for the power work, never drove two saturation branches that
+release 4.3 added. Release 4.3.1 adds two fields at the end of the
+``gamut`` run and changes nothing else that the layout or the sign-off
+run reads.
+
+* Field 1 drives the back matrix's luma sum below -2048 and above 2047 on
+  a gray ramp, so that both saturated branches of ``B - Y`` and ``R - Y``
+  reach the outputs. Field 2 drives the re-check's G excursion below
+  -2048 with headroom left, with the knee bypassed. Before each field the
+  bench counts, from the model, the chroma samples that the wrong
+  saturation would change (3,410 and 1,320 of 10,240), and a count of 0
+  fails the run (*Mugwort-GL verification plan*, section Saturation
+  fields).
+* The two bench files only gain lines against release 4.3's, the port
+  traces of all twelve runs equal release 4.3's bench up to the new
+  fields, and every mutant that release 4.3's bench caught is still
+  caught.
+* The final DEF has release 4.3's SHA-256, and the GDS differs from
+  release 4.3's in no shape, so the masks are release 4.3's.
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of ``2ee2930``, ended ``SIGNOFF PASS mugwort_gl_compact_lib014: 30
+passed``, with every figure of release 4.3 unchanged but coverage, the
+mutant share and a run time. The release run ended ``SIGNOFF PASS``
+(32 passed): the main bench alone catches 27 of 30 mutants (90%, bar
+85%), and release 4.3's catches 25 (``runs/release-4.3.1.rst``).
 
 Release 4.3
 -----------

@@ -627,6 +627,32 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 76.53% final
      - ``release-4.3.rst``
+   * - signoff-431a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``2ee2930`` (release
+       4.3.1, the strengthened bench): SIGNOFF PASS
+       mugwort_gl_compact_lib014, 30 passed, 40.483 mW (second draw
+       40.679 mW); final DEF with release 4.3's digest and GDS XOR empty
+       (``make check-same-layout``); port traces equal to release 4.3's
+       bench
+     - +0.053
+     - 0
+     - +0.090
+     - same layout as signoff-43a (same DEF)
+     - 0
+     - 76.53% final
+     - ``release-4.3.1.rst``
+   * - release-431r
+     - ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on
+       signoff-431a's build: SIGNOFF PASS, 32 passed; mutants
+       27 of 30 on the main bench alone (90%), control 16 of 20; faults
+       8 of 8; record 21 of 21
+     - +0.053
+     - 0
+     - +0.090
+     - same layout as signoff-43a (same DEF)
+     - 0
+     - 76.53% final
+     - ``release-4.3.1.rst``
 
 Other files
 -----------
