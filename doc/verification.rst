@@ -497,8 +497,8 @@ The survivors and what covers them:
   Equivalent mutants).
 * 30, the snapshot clear above (mutant 29 of the earlier draw).
 * 7, the re-check's coarse gate enable stuck at 1. With ``scan_en`` low
-  it changes only power, and the cell probes catch it, so it survives only
-  the locked bench. With ``scan_en`` raised on the RTL after certain idle
+  no run has shown it at a port and no proof has settled it, and the cell
+  probes catch it, so it survives only the locked bench. With ``scan_en`` raised on the RTL after certain idle
   gaps it changes ``vout_data`` while ``vout_valid`` is low (section
   Re-check gate under scan enable).
 * Control 98 and 108, two terms of the knee's early skip test
@@ -513,6 +513,12 @@ The survivors and what covers them:
 So the release run fails its mutant bar on the locked bench alone, with
 every survivor either caught by a project check or shown to change no
 output. The design and the draw were left as they are.
+
+Release 4.3.1's bench adds the saturation fields (section Saturation
+fields), which catch 2 and 15 on the same draw. Its release run
+(release-431r) counts 27 of 30 on the main bench alone (90%, bar 85%)
+and 16 of 20 in control logic (80%), and passes. The survivors are 7, 10
+and 30. The design and the draw were again left as they are.
 
 Snapshot clear against the clock ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
