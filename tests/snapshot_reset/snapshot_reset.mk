@@ -18,7 +18,7 @@ RESET_SNAP_TARGETS := check-snapshot-in-reset check-snapshot-in-reset-fixed
 
 $(RESET_SNAP_TARGETS): CHECK_THREADS = 1
 $(RESET_SNAP_TARGETS): SIM_BUILD_THREADS = 1
-$(RESET_SNAP_TARGETS): $(RESET_SNAP_BENCH) $(RESET_SNAP_TABLE)
+$(RESET_SNAP_TARGETS): $(RESET_SNAP_BENCH) $(BENCH_INCLUDES) $(RESET_SNAP_TABLE)
 
 # $(1) folder
 define reset_snap_list
@@ -41,7 +41,7 @@ rm -rf $(1)/jobs $(1)/logs
 $(call reset_snap_list,$(1))
 mkdir -p $(1)/jobs $(1)/logs
 @while IFS=$$'\t' read -r group name plusargs; do \
-  echo "$(call sim_run,snapshot_reset_tb) $(SIM_MODELS) $(2) $(RESET_SNAP_BENCH) $$plusargs \
+  echo "$(call sim_run,snapshot_reset_tb) $(SIM_MODELS) $(2) +incdir+tests/survivors $(RESET_SNAP_BENCH) $$plusargs \
     > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
 done < $(1)/runs.tsv
 @start=$$(date +%s); \

@@ -1,34 +1,10 @@
 `timescale 1ns/1ps
 module snapshot_reset_tb;
-  real pix_period = 6.734;
-  real fab_period = 16.667;
-  real fab_phase = 0.0;
   int reset_after = 43;  // clk_pix cycles after the last luma pixel of field 3
   real reset_offset = 1.0;  // ns after the clk_pix edge
 
-  logic clk_pix = 0, clk_fab = 0, rst_pix_n = 0, rst_fab_n = 0;
-  logic vin_y_valid = 0, vin_y_line_start = 0, vin_y_field_start = 0, vin_y_field = 0;
-  logic [9:0] vin_y_data = 0;
-  logic vin_c_valid = 0, vin_c_line_start = 0, vin_c_field_start = 0, vin_c_field = 0;
-  logic [19:0] vin_c_data = 0;
-  logic ahb_hsel = 0, ahb_hwrite = 0, ahb_hready = 1;
-  logic [11:0] ahb_haddr = 0;
-  logic [1:0] ahb_htrans = 0;
-  logic [2:0] ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = 0;
-  logic bist_en = 0, bist_write = 0, bist_read = 0;
-  logic [4:0] bist_select = 0;
-  logic [8:0] bist_addr = 0;
-  logic [63:0] bist_data_in = 0, bist_mask = 0;
-  logic scan_en = 0, scan_mode = 0;
-  logic [7:0] scan_in = 0;
-
-  logic vin_y_ready, vin_c_ready, vout_valid, vout_line_start, vout_field_start, vout_field;
-  logic [19:0] vout_data;
-  logic ahb_hreadyout, ahb_hresp;
-  logic [31:0] ahb_hrdata;
-  logic [63:0] bist_data_out;
-  logic [7:0] scan_out;
+  `include "block_outputs.svh"
+  `include "block_bench.svh"
 
   mugwort_gl dut (.*);
 
@@ -38,90 +14,14 @@ module snapshot_reset_tb;
   localparam logic [11:0] CLIP_COUNT = 12'h10C;
   localparam int LUMA_GAIN = 6144;  // 1.5, so that the output clips
 
-  // CLOCKS
-  initial begin
-    $timeformat(-9, 3, " ns", 0);
-    void'($value$plusargs("pix_period=%f", pix_period));
-    void'($value$plusargs("fab_period=%f", fab_period));
-    void'($value$plusargs("fab_phase=%f", fab_phase));
-    void'($value$plusargs("reset_after=%d", reset_after));
-    void'($value$plusargs("reset_offset=%f", reset_offset));
-    fork
-      forever #(pix_period / 2) clk_pix = ~clk_pix;
-      begin
-        #(fab_phase);
-        forever #(fab_period / 2) clk_fab = ~clk_fab;
-      end
-    join_none
-  end
-
-  longint pix_cycles;
   always @(posedge clk_pix) pix_cycles++;
 
-  // SINGLE AHB TRANSFERS
-  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
-    @(posedge clk_fab) #1;
-    ahb_hsel = 1;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = 1;
-    ahb_haddr = address;
-    @(posedge clk_fab) #1;
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = data;
-    while (ahb_hreadyout !== 1'b1) @(posedge clk_fab) #1;
-  endtask
-
+  // SINGLE AHB READ
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
-    @(posedge clk_fab) #1;
-    ahb_hsel = 1;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = 0;
-    ahb_haddr = address;
-    @(posedge clk_fab) #1;
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
+    address_phase(address, 0);
     @(negedge clk_fab);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) $fatal(1, "read of %h not served", address);
     data = ahb_hrdata;
-  endtask
-
-  // VIDEO
-  int width = 16;
-  int lines = 10;
-  longint last_luma_cycle;
-
-  // A field of random 4:2:0 codes within the legal ranges, drawn from its seed.
-  task automatic send_field(input int seed);
-    int luma_total = width * lines;
-    int chroma_total = width / 2 * lines / 2;
-    int luma_sent = 0;
-    int chroma_sent = 0;
-
-    void'($urandom(seed));
-    while (luma_sent < luma_total || chroma_sent < chroma_total) begin
-      vin_y_valid = luma_sent < luma_total;
-      if (vin_y_valid) begin
-        vin_y_data = 10'(64 + $urandom % 876);
-        vin_y_line_start = luma_sent % width == 0;
-        vin_y_field_start = luma_sent == 0;
-      end
-      vin_c_valid = chroma_sent < chroma_total;
-      if (vin_c_valid) begin
-        vin_c_data = {10'(64 + $urandom % 896), 10'(64 + $urandom % 896)};
-        vin_c_line_start = chroma_sent % (width / 2) == 0;
-        vin_c_field_start = chroma_sent == 0;
-      end
-      @(posedge clk_pix);
-      if (vin_y_valid && vin_y_ready) begin
-        luma_sent++;
-        last_luma_cycle = pix_cycles;
-      end
-      if (vin_c_valid && vin_c_ready) chroma_sent++;
-      #0.5;
-    end
-    vin_y_valid = 0;
-    vin_c_valid = 0;
   endtask
 
   task automatic wait_field_count(input int count);
@@ -205,16 +105,11 @@ module snapshot_reset_tb;
   initial begin
     logic [31:0] value;
 
-    repeat (20) @(posedge clk_pix);
-    @(posedge clk_fab) #1;
-    rst_fab_n = 1;
-    #1 rst_pix_n = 1;
-    repeat (10) @(posedge clk_pix);
-    register_write(12'h010, width);
-    register_write(12'h014, lines);
+    void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("reset_offset=%f", reset_offset));
+    leave_reset();
     register_write(12'h018, LUMA_GAIN);
-    register_write(12'h004, 1);
-    repeat (20) @(posedge clk_fab);
+    start_block();
 
     // Fields 2 and 3 carry the same codes, so they give the same counts.
     send_field(1);

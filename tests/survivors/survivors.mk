@@ -6,7 +6,9 @@
 SURVIVOR_DIR := $(CHECKS_DIR)/survivors
 SURVIVOR_BENCH := tests/survivors/compare_tb.sv
 SURVIVOR_TABLE := tests/survivors/result_table.py
-SURVIVOR_FILES := $(SURVIVOR_BENCH) tests/survivors/snapshot_clear.svh tests/survivors/gate_recheck_scan.svh $(SURVIVOR_TABLE)
+BENCH_INCLUDES := tests/survivors/block_outputs.svh tests/survivors/block_bench.svh
+SURVIVOR_FILES := $(SURVIVOR_BENCH) $(BENCH_INCLUDES) tests/survivors/snapshot_clear.svh \
+  tests/survivors/gate_recheck_scan.svh $(SURVIVOR_TABLE)
 SURVIVOR_JOBS ?= 4
 SURVIVOR_TARGETS := check-snapshot-clear-ratio check-snapshot-clear-ratio-fails check-gate-recheck-scan \
   check-gate-recheck-scan-fails
