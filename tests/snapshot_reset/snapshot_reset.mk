@@ -5,7 +5,6 @@
 # 3 or 0. A run counts only when it exits 0 with one RESULT line.
 RESET_SNAP_DIR := $(CHECKS_DIR)/snapshot_reset
 RESET_SNAP_BENCH := tests/snapshot_reset/snapshot_reset_tb.sv
-RESET_SNAP_TABLE := tests/snapshot_reset/reset_table.py
 RESET_SNAP_JOBS ?= 4
 RESET_SNAP_PHASES ?= 0 1 2 3 4 5 6 7
 RESET_SNAP_AFTER ?= $(shell seq 38 54)
@@ -18,7 +17,7 @@ RESET_SNAP_TARGETS := check-snapshot-in-reset check-snapshot-in-reset-fixed
 
 $(RESET_SNAP_TARGETS): CHECK_THREADS = 1
 $(RESET_SNAP_TARGETS): SIM_BUILD_THREADS = 1
-$(RESET_SNAP_TARGETS): $(RESET_SNAP_BENCH) $(BENCH_INCLUDES) $(RESET_SNAP_TABLE)
+$(RESET_SNAP_TARGETS): $(RESET_SNAP_BENCH) $(BENCH_INCLUDES) $(RUN_TABLE)
 
 # $(1) folder
 define reset_snap_list
@@ -49,12 +48,14 @@ ls $(1)/jobs/*.sh | xargs -P $(RESET_SNAP_JOBS) -n 1 bash; \
 echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
 endef
 
+# $(1) folder with runs.tsv and logs
+reset_snap_table = python3 $(RUN_TABLE) snapshot-reset $(1)/runs.tsv $(1)/logs $(1)/table.txt
+
 # Fails on the design as released, whose pixel domain clock gates are held
 # open by the pixel reset, so the snapshot counts up until its clear.
 check-snapshot-in-reset:
 	$(call reset_snap_sweep,$(RESET_SNAP_DIR)/design,$(RTL_FILES))
-	python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_DIR)/design/runs.tsv $(RESET_SNAP_DIR)/design/logs \
-	  $(RESET_SNAP_DIR)/design/table.txt
+	$(call reset_snap_table,$(RESET_SNAP_DIR)/design)
 
 # The positive control runs a copy of mg_flow whose snapshot gate ignores
 # the held-open test enable while resetting, and must pass. The same logs
@@ -67,12 +68,11 @@ check-snapshot-in-reset-fixed:
 	$(call mutant_copy,$(RESET_SNAP_FIXED)/rtl,rtl/mg_flow.sv,$(RESET_SNAP_EDIT),mg_flow.sv)
 	grep -c 'test_enable(scan_en && !resetting)' $(RESET_SNAP_FIXED)/rtl/mg_flow.sv | grep -qx 1
 	$(call reset_snap_sweep,$(RESET_SNAP_FIXED),$(patsubst rtl/mg_flow.sv,$(RESET_SNAP_FIXED)/rtl/mg_flow.sv,$(RTL_FILES)))
-	python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_FIXED)/runs.tsv $(RESET_SNAP_FIXED)/logs $(RESET_SNAP_FIXED)/table.txt
+	$(call reset_snap_table,$(RESET_SNAP_FIXED))
 	rm -rf $(RESET_SNAP_DIR)/cut; mkdir -p $(RESET_SNAP_DIR)/cut
 	cp -r $(RESET_SNAP_FIXED)/logs $(RESET_SNAP_FIXED)/runs.tsv $(RESET_SNAP_DIR)/cut/
 	first=$$(head -1 $(RESET_SNAP_DIR)/cut/runs.tsv | cut -f2) && \
 	sed -i '/^RESULT /d' $(RESET_SNAP_DIR)/cut/logs/$$first.log && \
-	! python3 $(RESET_SNAP_TABLE) $(RESET_SNAP_DIR)/cut/runs.tsv $(RESET_SNAP_DIR)/cut/logs \
-	  $(RESET_SNAP_DIR)/cut/table.txt > /dev/null && \
+	! $(call reset_snap_table,$(RESET_SNAP_DIR)/cut) > /dev/null && \
 	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(RESET_SNAP_DIR)/cut/table.txt
 	@echo "the snapshot in reset check passes on the fixed copy and rejects a cut log, as it must"

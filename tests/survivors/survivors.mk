@@ -5,10 +5,10 @@
 # valid output pixels.
 SURVIVOR_DIR := $(CHECKS_DIR)/survivors
 SURVIVOR_BENCH := tests/survivors/compare_tb.sv
-SURVIVOR_TABLE := tests/survivors/result_table.py
 BENCH_INCLUDES := tests/survivors/block_outputs.svh tests/survivors/block_bench.svh
+RUN_TABLE := tests/survivors/run_table.py
 SURVIVOR_FILES := $(SURVIVOR_BENCH) $(BENCH_INCLUDES) tests/survivors/snapshot_clear.svh \
-  tests/survivors/gate_recheck_scan.svh $(SURVIVOR_TABLE)
+  tests/survivors/gate_recheck_scan.svh $(RUN_TABLE)
 SURVIVOR_JOBS ?= 4
 SURVIVOR_TARGETS := check-snapshot-clear-ratio check-snapshot-clear-ratio-fails check-gate-recheck-scan \
   check-gate-recheck-scan-fails
@@ -42,6 +42,9 @@ done < $(1)/runs.tsv
 ls $(1)/jobs/*.sh | xargs -P $(SURVIVOR_JOBS) -n 1 bash; \
 echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
 endef
+
+# $(1) names of the group's columns, $(2) folder with runs.tsv and logs
+survivor_table = python3 $(RUN_TABLE) compare --header '$(1)' $(2)/runs.tsv $(2)/logs $(2)/table.txt
 
 # SNAPSHOT CLEAR AGAINST THE CLOCK RATIO
 # Mutant 30: bit 5 of the snapshot clear value of snap_recheck set. Each
@@ -91,8 +94,7 @@ endef
 check-snapshot-clear-ratio:
 	grep -c "snap_recheck <= 24'd32;" <(sed $(SNAPSHOT_EDIT) rtl/mg_flow.sv) | grep -qx 1
 	$(call snapshot_sweep,$(SNAPSHOT_DIR),$(SNAPSHOT_CLOCKS),$(SNAPSHOT_EDIT),$(SNAPSHOT_TOP_EDIT))
-	python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_DIR)/runs.tsv $(SNAPSHOT_DIR)/logs \
-	  $(SNAPSHOT_DIR)/table.txt
+	$(call survivor_table,$(SNAPSHOT_HEADER),$(SNAPSHOT_DIR))
 
 # Three bad inputs, each of which must fail the check: a copy without the
 # mutant (only renamed) at the control's clocks, a copy whose snapshot
@@ -105,21 +107,18 @@ SNAPSHOT_EVERY_FIELD := $(RENAME_FLOW) \
 
 check-snapshot-clear-ratio-fails:
 	$(call snapshot_sweep,$(SNAPSHOT_BAD)/unmutated,$(filter %:some,$(SNAPSHOT_CLOCKS)),$(RENAME_FLOW),$(SNAPSHOT_TOP_EDIT))
-	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/unmutated/runs.tsv \
-	  $(SNAPSHOT_BAD)/unmutated/logs $(SNAPSHOT_BAD)/unmutated/table.txt
+	! $(call survivor_table,$(SNAPSHOT_HEADER),$(SNAPSHOT_BAD)/unmutated)
 	grep -Eq '^[0-9.]+ MHz +[0-9.]+ MHz +[1-9][0-9]* +0 +some +FAIL$$' $(SNAPSHOT_BAD)/unmutated/table.txt
 	grep -c "recheck_total | 24'd32;" <(sed $(SNAPSHOT_EVERY_FIELD) rtl/mg_flow.sv) | grep -qx 1
 	$(call snapshot_sweep,$(SNAPSHOT_BAD)/every_field,$(firstword $(filter %:none,$(SNAPSHOT_CLOCKS))),$(SNAPSHOT_EVERY_FIELD),$(SNAPSHOT_TOP_EDIT),0 43 2.0)
-	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/every_field/runs.tsv \
-	  $(SNAPSHOT_BAD)/every_field/logs $(SNAPSHOT_BAD)/every_field/table.txt
+	! $(call survivor_table,$(SNAPSHOT_HEADER),$(SNAPSHOT_BAD)/every_field)
 	grep -Eq '^[0-9.]+ MHz +[0-9.]+ MHz +1 +1 +none +FAIL$$' $(SNAPSHOT_BAD)/every_field/table.txt
 	rm -rf $(SNAPSHOT_BAD)/cut; mkdir -p $(SNAPSHOT_BAD)/cut
 	cp -r $(SNAPSHOT_BAD)/unmutated/logs $(SNAPSHOT_BAD)/cut/
 	sed 's/\tsome\t/\tany\t/' $(SNAPSHOT_BAD)/unmutated/runs.tsv > $(SNAPSHOT_BAD)/cut/runs.tsv
 	first=$$(head -1 $(SNAPSHOT_BAD)/cut/runs.tsv | cut -f3) && \
 	sed -i '/^RESULT /d' $(SNAPSHOT_BAD)/cut/logs/$$first.log && \
-	! python3 $(SURVIVOR_TABLE) --header '$(SNAPSHOT_HEADER)' $(SNAPSHOT_BAD)/cut/runs.tsv $(SNAPSHOT_BAD)/cut/logs \
-	  $(SNAPSHOT_BAD)/cut/table.txt && \
+	! $(call survivor_table,$(SNAPSHOT_HEADER),$(SNAPSHOT_BAD)/cut) && \
 	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(SNAPSHOT_BAD)/cut/table.txt
 	@echo "the snapshot clear check rejects the unmutated copy, the snapshot wrong in every field and a cut log, as it must"
 
@@ -157,7 +156,7 @@ endef
 check-gate-recheck-scan:
 	grep -c "\.enable      (1'b1)" <(sed $(GATE_EDIT) rtl/mugwort_gl.sv) | grep -qx 1
 	$(call gate_sweep,$(GATE_DIR),1:some 0:none,$(GATE_EDIT))
-	python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_DIR)/runs.tsv $(GATE_DIR)/logs $(GATE_DIR)/table.txt
+	$(call survivor_table,$(GATE_HEADER),$(GATE_DIR))
 
 # Three bad inputs, each of which must fail the check: a copy without the
 # mutant (only renamed) with the scan_en burst, a copy whose re-check gate
@@ -168,19 +167,16 @@ GATE_CLOSED := $(RENAME_TOP) -e "/u_gate_recheck (/,/);/ s/\.enable      (busy_r
 
 check-gate-recheck-scan-fails:
 	$(call gate_sweep,$(GATE_BAD)/unmutated,1:some,$(RENAME_TOP))
-	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/unmutated/runs.tsv $(GATE_BAD)/unmutated/logs \
-	  $(GATE_BAD)/unmutated/table.txt
+	! $(call survivor_table,$(GATE_HEADER),$(GATE_BAD)/unmutated)
 	grep -Eq '^high +[1-9][0-9]* +0 +some +FAIL$$' $(GATE_BAD)/unmutated/table.txt
 	$(call gate_sweep,$(GATE_BAD)/closed,0:none,$(GATE_CLOSED))
-	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/closed/runs.tsv $(GATE_BAD)/closed/logs \
-	  $(GATE_BAD)/closed/table.txt
+	! $(call survivor_table,$(GATE_HEADER),$(GATE_BAD)/closed)
 	grep -Eq '^low +[1-9][0-9]* +[1-9][0-9]* +none +FAIL$$' $(GATE_BAD)/closed/table.txt
 	rm -rf $(GATE_BAD)/missing; mkdir -p $(GATE_BAD)/missing
 	cp -r $(GATE_BAD)/unmutated/logs $(GATE_BAD)/missing/
 	sed 's/\tsome\t/\tany\t/' $(GATE_BAD)/unmutated/runs.tsv > $(GATE_BAD)/missing/runs.tsv
 	first=$$(head -1 $(GATE_BAD)/missing/runs.tsv | cut -f3) && \
 	rm $(GATE_BAD)/missing/logs/$$first.log && \
-	! python3 $(SURVIVOR_TABLE) --header '$(GATE_HEADER)' $(GATE_BAD)/missing/runs.tsv $(GATE_BAD)/missing/logs \
-	  $(GATE_BAD)/missing/table.txt && \
+	! $(call survivor_table,$(GATE_HEADER),$(GATE_BAD)/missing) && \
 	grep -qx "cannot run $$first: no log or exit status" $(GATE_BAD)/missing/table.txt
 	@echo "the re-check gate check rejects the unmutated copy, the closed gate and a missing log, as it must"
