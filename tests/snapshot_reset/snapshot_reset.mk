@@ -24,7 +24,7 @@ define reset_snap_list
 mkdir -p $(1)
 @for after in $(RESET_SNAP_AFTER); do \
   for step in $(RESET_SNAP_PHASES); do \
-    phase=$$(awk -v fab=$(RESET_SNAP_FAB) -v step=$$step 'BEGIN { printf "%.3f", fab * step / 8 }'); \
+    phase=$(call fab_phase,$(RESET_SNAP_FAB)); \
     for offset in $(RESET_SNAP_OFFSETS); do \
       printf '%s\t%s\t%s\n' "$$after cycles" after$$after-phase$$step-offset$$offset \
         "+pix_period=$(RESET_SNAP_PIX) +fab_period=$(RESET_SNAP_FAB) +fab_phase=$$phase +reset_after=$$after +reset_offset=$$offset"; \
@@ -33,19 +33,11 @@ mkdir -p $(1)
 done > $(1)/runs.tsv
 endef
 
-# $(1) folder, $(2) RTL files. Each run is a job of its own,
-# RESET_SNAP_JOBS at a time.
+# $(1) folder, $(2) RTL files
 define reset_snap_sweep
-rm -rf $(1)/jobs $(1)/logs
 $(call reset_snap_list,$(1))
-mkdir -p $(1)/jobs $(1)/logs
-@while IFS=$$'\t' read -r group name plusargs; do \
-  echo "$(call sim_run,snapshot_reset_tb) $(SIM_MODELS) $(2) +incdir+tests/survivors $(RESET_SNAP_BENCH) $$plusargs \
-    > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
-done < $(1)/runs.tsv
-@start=$$(date +%s); \
-ls $(1)/jobs/*.sh | xargs -P $(RESET_SNAP_JOBS) -n 1 bash; \
-echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
+$(call sim_jobs,$(1),group name plusargs,$(call sim_run,snapshot_reset_tb) $(SIM_MODELS) $(2) \
+  +incdir+tests/survivors $(RESET_SNAP_BENCH),$(RESET_SNAP_JOBS))
 endef
 
 # $(1) folder with runs.tsv and logs

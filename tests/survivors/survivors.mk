@@ -29,19 +29,26 @@ sed $(3) $(2) > $(1)/$(4)
 ! cmp -s $(2) $(1)/$(4)
 endef
 
-# $(1) folder with runs.tsv, $(2) mutated files. Each run is a job of its
-# own, SURVIVOR_JOBS at a time.
-define survivor_runs
+# $(1) folder with runs.tsv, $(2) names of its columns, the last two being
+# name and plusargs, $(3) simulation without the plusargs, $(4) jobs at a
+# time. Each run is a job of its own.
+define sim_jobs
 rm -rf $(1)/jobs $(1)/logs
 mkdir -p $(1)/jobs $(1)/logs
-@while IFS=$$'\t' read -r group required name plusargs; do \
-  echo "$(call sim_run,survivor_compare_tb) $(SIM_MODELS) $(RTL_FILES) $(2) $(SURVIVOR_BENCH) $$plusargs \
-    > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
+@while IFS=$$'\t' read -r $(2); do \
+  echo "$(3) $$plusargs > $(1)/logs/$$name.log 2>&1; echo \$$? > $(1)/logs/$$name.status" > $(1)/jobs/$$name.sh; \
 done < $(1)/runs.tsv
 @start=$$(date +%s); \
-ls $(1)/jobs/*.sh | xargs -P $(SURVIVOR_JOBS) -n 1 bash; \
+ls $(1)/jobs/*.sh | xargs -P $(4) -n 1 bash; \
 echo "$$(ls $(1)/jobs | wc -l) simulations in $$(( $$(date +%s) - start )) s" | tee $(1)/time.txt
 endef
+
+# clk_fab phase in ns of the sweep step $step, in eighths of a period of $(1) ns
+fab_phase = $$(awk -v fab=$(1) -v step=$$step 'BEGIN { printf "%.3f", fab * step / 8 }')
+
+# $(1) folder with runs.tsv, $(2) mutated files
+survivor_runs = $(call sim_jobs,$(1),group required name plusargs,$(call sim_run,survivor_compare_tb) $(SIM_MODELS) \
+  $(RTL_FILES) $(2) $(SURVIVOR_BENCH),$(SURVIVOR_JOBS))
 
 # $(1) names of the group's columns, $(2) folder with runs.tsv and logs
 survivor_table = python3 $(RUN_TABLE) compare --header '$(1)' $(2)/runs.tsv $(2)/logs $(2)/table.txt
@@ -70,7 +77,7 @@ mkdir -p $(1)
   IFS=: read -r pix fab required <<< "$$clocks"; \
   group=$$(awk -v pix=$$pix -v fab=$$fab 'BEGIN { printf "%.1f MHz|%.1f MHz", 1000 / pix, 1000 / fab }'); \
   for step in $(3); do \
-    phase=$$(awk -v fab=$$fab -v step=$$step 'BEGIN { printf "%.3f", fab * step / 8 }'); \
+    phase=$(call fab_phase,$$fab); \
     for after in $(4); do \
       for offset in $(5); do \
         printf '%s\t%s\t%s\t%s\n' "$$group" $$required pix$$pix-fab$$fab-phase$$step-after$$after-offset$$offset \
