@@ -2,10 +2,10 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000                      # ceiling: twice the planned 32,000 placed cells
 
-# COMPACT DERIVATIVE AT THE PDK'S CELL LIBERTY 0.1.4
-# The compact derivative's clocks, port budgets and goals, timed with the
-# cell Liberty that the PDK ships (revision 0.1.4) at every corner in place
-# of the flow platform's copies (revision 0.1.3).
+# 148.5 MHz GRADE AT THE PDK'S CELL LIBERTY 0.1.4
+# The 148.5 MHz grade's clocks, port budgets and goals on the outline frozen
+# at RTL freeze, timed with the cell Liberty that the PDK ships (revision
+# 0.1.4) at every corner in place of the flow platform's copies (revision 0.1.3).
 
 # CLOCKS
 [[timing.clock]]
@@ -108,12 +108,12 @@ max = 0
 figure = "power_mw"
 max = 43.1
 
-# OUTLINE, at most 2.22 mm2: 70% starting utilization of the synthesized
-# netlist and macros, about 2,189,000 um2 of die with the full-size core margins
+# OUTLINE, fixed at RTL freeze: die 1988.64 x 1428.84 um (core 1968.48 x 1406.16 um,
+# 1.4:1 at 54% starting utilization of the DECIM_TAPS = 11 netlist)
 [[goal]]
 figure = "die_area_um2"
-min = 2160000
-max = 2220000
+min = 2841000
+max = 2842000
 
 # CORNERS
 # The PDK's cell Liberty, revision 0.1.4.
