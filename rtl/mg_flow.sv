@@ -5,6 +5,7 @@ module mg_flow #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               snapshot_scan_en,
   input  logic               rst_fab_n,
   input  logic               vin_y_valid,
   output logic               vin_y_ready,
@@ -78,8 +79,9 @@ module mg_flow #(
     .q    (count_ack_sync)
   );
 
-  // These two keep sampling through a pixel reset, so they are valid in the
-  // first cycle after it and a toggle left high never reads as a new edge.
+  // These two keep sampling through a pixel reset. The clear toggle falls
+  // early in a pixel reset, and its edge passes while the status bits are
+  // still held clear.
   mg_sync u_sync_status_clear (
     .clk  (clk),
     .rst_n(1'b1),
@@ -95,8 +97,6 @@ module mg_flow #(
   );
 
   // STATUS CLEAR EDGE
-  // The toggle falls when the fabric side is reset. It passes one stage more
-  // than the fabric reset, so that fall is always masked by fab_running.
   logic clear_toggle_delayed;
   logic clear_toggle_previous;
   logic status_clear_pulse;
@@ -106,7 +106,7 @@ module mg_flow #(
     clear_toggle_previous <= clear_toggle_delayed;
   end
 
-  assign status_clear_pulse = (clear_toggle_delayed != clear_toggle_previous) && fab_running;
+  assign status_clear_pulse = clear_toggle_delayed != clear_toggle_previous;
 
   // STATE
   state_t      state;
@@ -515,6 +515,7 @@ module mg_flow #(
   // SNAPSHOT
   // The snapshot is held data for the fabric side, so a pixel reset clears it
   // only eight cycles after it is asserted, when no capture can be under way.
+  // Its gate takes scan_en alone and stays shut in reset until that clear.
   // The snapshot's field count is also the running field counter.
   logic       resetting;
   logic [6:0] reset_age;
@@ -538,7 +539,7 @@ module mg_flow #(
   mg_clock_gate u_gate_snapshot (
     .clk        (clk),
     .enable     (drain_done || snapshot_clear),
-    .test_enable(scan_en),
+    .test_enable(snapshot_scan_en),
     .gated_clk  (snapshot_clk)
   );
 

@@ -345,8 +345,11 @@ module mg_regs #(
   end
 
   // STATUS CLEAR TOGGLE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The fabric reset leaves the toggle alone, so that a clear answered OKAY
+  // still reaches the pixel side. The pixel reset, which clears the status
+  // bits itself, returns it to 0.
+  always_ff @(posedge clk) begin
+    if (pix_in_reset) begin
       status_clear <= 1'b0;
     end else if (control_write && ahb_hwdata[1]) begin
       status_clear <= !status_clear;

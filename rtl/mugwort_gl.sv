@@ -66,9 +66,11 @@ module mugwort_gl #(
   // Chains are stitched in the layout, which replaces these ties.
   assign scan_out = '0;
 
-  // Every pixel clock gate is held open during the pixel reset, so that each
-  // flop behind a gate sees clock edges while its reset is asserted. That
-  // keeps the reset state independent of the power-up state of the gates.
+  // Every pixel clock gate but the counter snapshot's is held open during the
+  // pixel reset, so that each flop behind a gate sees clock edges while its
+  // reset is asserted. That keeps the reset state independent of the
+  // power-up state of the gates. The snapshot has no reset and must hold
+  // until its delayed clear, so its gate takes scan_en alone.
   logic gate_test_pix;
 
   assign gate_test_pix = scan_en | !rst_pix_sync_n;
@@ -127,6 +129,7 @@ module mugwort_gl #(
     .clk                 (clk_pix),
     .rst_n               (rst_pix_sync_n),
     .scan_en             (gate_test_pix),
+    .snapshot_scan_en    (scan_en),
     .rst_fab_n           (rst_fab_n),
     .vin_y_valid         (vin_y_valid),
     .vin_y_ready         (luma_ready),
