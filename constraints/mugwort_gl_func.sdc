@@ -92,8 +92,10 @@ set_max_delay 6.734 -ignore_clock_latency -from $staged -to [get_clocks clk_pix]
 # The staged set does not change while it is copied, so hold is not checked.
 set_false_path -hold -from $staged -to [get_clocks clk_pix]
 
-# The counter snapshots are held from the field start until the fabric side
-# has seen the handshake, so their capture needs a bound of one fabric period.
+# The counter snapshots load at the end of a field's drain and hold until the
+# fabric side has captured them on the count request, through a pixel reset
+# too until its delayed clear, so their capture needs a bound of one fabric
+# period.
 set_max_delay 16.667 -ignore_clock_latency -from $snapshots -to [get_clocks clk_fab]
 # The snapshots do not change while they are captured, so hold is not checked.
 set_false_path -hold -from $snapshots -to [get_clocks clk_fab]

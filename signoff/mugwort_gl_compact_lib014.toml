@@ -1,9 +1,9 @@
-# Release 4.3: release 4.1's function with the knee's and the re-check's
-# skip rules, laid out again on release 4.0's floorplan with the PDK's cell
-# Liberty, revision 0.1.4, in every stage and at every corner. layout=...
-# names another flow folder under build/, such as a trial's, and
-# draw=... another draw of the workload for the power check (the run's
-# plusargs, such as "+test=workload +seed=2").
+# Release 4.4: release 4.3's function with the mended counter snapshot and
+# status clear crossings, laid out again on the outline frozen at RTL freeze
+# with the PDK's cell Liberty, revision 0.1.4, in every stage and at every
+# corner. layout=... names another flow folder under build/, such as a
+# trial's, and draw=... another draw of the workload for the power check
+# (the run's plusargs, such as "+test=workload +seed=2").
 include = "signoff/mugwort_gl_compact_lib014.limits.toml"
 design = "design_148.json"
 patience = 4
@@ -116,7 +116,7 @@ reason = "the pixel domain sees the fabric reset through its own two-flop synchr
 scheme = "qualified"
 from = ["u_flow.snap_recheck", "u_flow.snap_knee", "u_flow.snap_fields", "u_flow.snap_clip"]
 to = ["u_regs.recheck_count", "u_regs.knee_count", "u_regs.field_count", "u_regs.clip_count"]
-reason = "the counter snapshots are held from the field start until the synchronized count request has loaded them on the fabric side"
+reason = "the counter snapshots load only at the end of a field's drain, while the count request is low on both sides, and at the pixel reset's clear eight clk_pix cycles after the reset falls, once the fabric side has stopped capturing; they hold while the synchronized count request loads them on the fabric side"
 
 [[crossing]]
 scheme = "qualified"
@@ -140,6 +140,46 @@ reason = "the field identity that picks the vertical phase comes from the luma s
 [power]
 workload = "$draw"
 sources.VDD = [
+  ["TopMetal1", 1951.48, 45.00],
+  ["TopMetal1", 1951.48, 225.00],
+  ["TopMetal1", 1951.48, 405.00],
+  ["TopMetal1", 1951.48, 585.00],
+  ["TopMetal1", 1951.48, 765.00],
+  ["TopMetal1", 1951.48, 945.00],
+  ["TopMetal1", 1951.48, 1125.00],
+  ["TopMetal1", 1951.48, 1305.00],
+  ["TopMetal1", 1875.88, 45.00],
+  ["TopMetal1", 1875.88, 225.00],
+  ["TopMetal1", 1875.88, 405.00],
+  ["TopMetal1", 1875.88, 585.00],
+  ["TopMetal1", 1875.88, 765.00],
+  ["TopMetal1", 1875.88, 945.00],
+  ["TopMetal1", 1875.88, 1125.00],
+  ["TopMetal1", 1875.88, 1305.00],
+  ["TopMetal1", 1800.28, 45.00],
+  ["TopMetal1", 1800.28, 225.00],
+  ["TopMetal1", 1800.28, 405.00],
+  ["TopMetal1", 1800.28, 585.00],
+  ["TopMetal1", 1800.28, 765.00],
+  ["TopMetal1", 1800.28, 945.00],
+  ["TopMetal1", 1800.28, 1125.00],
+  ["TopMetal1", 1800.28, 1305.00],
+  ["TopMetal1", 1724.68, 45.00],
+  ["TopMetal1", 1724.68, 225.00],
+  ["TopMetal1", 1724.68, 405.00],
+  ["TopMetal1", 1724.68, 585.00],
+  ["TopMetal1", 1724.68, 765.00],
+  ["TopMetal1", 1724.68, 945.00],
+  ["TopMetal1", 1724.68, 1125.00],
+  ["TopMetal1", 1724.68, 1305.00],
+  ["TopMetal1", 1649.08, 45.00],
+  ["TopMetal1", 1649.08, 225.00],
+  ["TopMetal1", 1649.08, 405.00],
+  ["TopMetal1", 1649.08, 585.00],
+  ["TopMetal1", 1649.08, 765.00],
+  ["TopMetal1", 1649.08, 945.00],
+  ["TopMetal1", 1649.08, 1125.00],
+  ["TopMetal1", 1649.08, 1305.00],
   ["TopMetal1", 1573.48, 45.00],
   ["TopMetal1", 1573.48, 225.00],
   ["TopMetal1", 1573.48, 405.00],
@@ -310,6 +350,38 @@ sources.VDD = [
   ["TopMetal1", 61.48, 1305.00],
 ]
 sources.VSS = [
+  ["TopMetal1", 1913.68, 135.00],
+  ["TopMetal1", 1913.68, 315.00],
+  ["TopMetal1", 1913.68, 495.00],
+  ["TopMetal1", 1913.68, 675.00],
+  ["TopMetal1", 1913.68, 855.00],
+  ["TopMetal1", 1913.68, 1035.00],
+  ["TopMetal1", 1913.68, 1215.00],
+  ["TopMetal1", 1913.68, 1395.00],
+  ["TopMetal1", 1838.08, 135.00],
+  ["TopMetal1", 1838.08, 315.00],
+  ["TopMetal1", 1838.08, 495.00],
+  ["TopMetal1", 1838.08, 675.00],
+  ["TopMetal1", 1838.08, 855.00],
+  ["TopMetal1", 1838.08, 1035.00],
+  ["TopMetal1", 1838.08, 1215.00],
+  ["TopMetal1", 1838.08, 1395.00],
+  ["TopMetal1", 1762.48, 135.00],
+  ["TopMetal1", 1762.48, 315.00],
+  ["TopMetal1", 1762.48, 495.00],
+  ["TopMetal1", 1762.48, 675.00],
+  ["TopMetal1", 1762.48, 855.00],
+  ["TopMetal1", 1762.48, 1035.00],
+  ["TopMetal1", 1762.48, 1215.00],
+  ["TopMetal1", 1762.48, 1395.00],
+  ["TopMetal1", 1686.88, 135.00],
+  ["TopMetal1", 1686.88, 315.00],
+  ["TopMetal1", 1686.88, 495.00],
+  ["TopMetal1", 1686.88, 675.00],
+  ["TopMetal1", 1686.88, 855.00],
+  ["TopMetal1", 1686.88, 1035.00],
+  ["TopMetal1", 1686.88, 1215.00],
+  ["TopMetal1", 1686.88, 1395.00],
   ["TopMetal1", 1611.28, 135.00],
   ["TopMetal1", 1611.28, 315.00],
   ["TopMetal1", 1611.28, 495.00],
@@ -317,6 +389,7 @@ sources.VSS = [
   ["TopMetal1", 1611.28, 855.00],
   ["TopMetal1", 1611.28, 1035.00],
   ["TopMetal1", 1611.28, 1215.00],
+  ["TopMetal1", 1611.28, 1395.00],
   ["TopMetal1", 1535.68, 135.00],
   ["TopMetal1", 1535.68, 315.00],
   ["TopMetal1", 1535.68, 495.00],
@@ -324,6 +397,7 @@ sources.VSS = [
   ["TopMetal1", 1535.68, 855.00],
   ["TopMetal1", 1535.68, 1035.00],
   ["TopMetal1", 1535.68, 1215.00],
+  ["TopMetal1", 1535.68, 1395.00],
   ["TopMetal1", 1460.08, 135.00],
   ["TopMetal1", 1460.08, 315.00],
   ["TopMetal1", 1460.08, 495.00],
@@ -331,6 +405,7 @@ sources.VSS = [
   ["TopMetal1", 1460.08, 855.00],
   ["TopMetal1", 1460.08, 1035.00],
   ["TopMetal1", 1460.08, 1215.00],
+  ["TopMetal1", 1460.08, 1395.00],
   ["TopMetal1", 1384.48, 135.00],
   ["TopMetal1", 1384.48, 315.00],
   ["TopMetal1", 1384.48, 495.00],
@@ -338,6 +413,7 @@ sources.VSS = [
   ["TopMetal1", 1384.48, 855.00],
   ["TopMetal1", 1384.48, 1035.00],
   ["TopMetal1", 1384.48, 1215.00],
+  ["TopMetal1", 1384.48, 1395.00],
   ["TopMetal1", 1308.88, 135.00],
   ["TopMetal1", 1308.88, 315.00],
   ["TopMetal1", 1308.88, 495.00],
@@ -345,6 +421,7 @@ sources.VSS = [
   ["TopMetal1", 1308.88, 855.00],
   ["TopMetal1", 1308.88, 1035.00],
   ["TopMetal1", 1308.88, 1215.00],
+  ["TopMetal1", 1308.88, 1395.00],
   ["TopMetal1", 1233.28, 135.00],
   ["TopMetal1", 1233.28, 315.00],
   ["TopMetal1", 1233.28, 495.00],
@@ -352,6 +429,7 @@ sources.VSS = [
   ["TopMetal1", 1233.28, 855.00],
   ["TopMetal1", 1233.28, 1035.00],
   ["TopMetal1", 1233.28, 1215.00],
+  ["TopMetal1", 1233.28, 1395.00],
   ["TopMetal1", 1157.68, 135.00],
   ["TopMetal1", 1157.68, 315.00],
   ["TopMetal1", 1157.68, 495.00],
@@ -359,6 +437,7 @@ sources.VSS = [
   ["TopMetal1", 1157.68, 855.00],
   ["TopMetal1", 1157.68, 1035.00],
   ["TopMetal1", 1157.68, 1215.00],
+  ["TopMetal1", 1157.68, 1395.00],
   ["TopMetal1", 1082.08, 135.00],
   ["TopMetal1", 1082.08, 315.00],
   ["TopMetal1", 1082.08, 495.00],
@@ -366,6 +445,7 @@ sources.VSS = [
   ["TopMetal1", 1082.08, 855.00],
   ["TopMetal1", 1082.08, 1035.00],
   ["TopMetal1", 1082.08, 1215.00],
+  ["TopMetal1", 1082.08, 1395.00],
   ["TopMetal1", 1006.48, 135.00],
   ["TopMetal1", 1006.48, 315.00],
   ["TopMetal1", 1006.48, 495.00],
@@ -373,6 +453,7 @@ sources.VSS = [
   ["TopMetal1", 1006.48, 855.00],
   ["TopMetal1", 1006.48, 1035.00],
   ["TopMetal1", 1006.48, 1215.00],
+  ["TopMetal1", 1006.48, 1395.00],
   ["TopMetal1", 930.88, 135.00],
   ["TopMetal1", 930.88, 315.00],
   ["TopMetal1", 930.88, 495.00],
@@ -380,6 +461,7 @@ sources.VSS = [
   ["TopMetal1", 930.88, 855.00],
   ["TopMetal1", 930.88, 1035.00],
   ["TopMetal1", 930.88, 1215.00],
+  ["TopMetal1", 930.88, 1395.00],
   ["TopMetal1", 855.28, 135.00],
   ["TopMetal1", 855.28, 315.00],
   ["TopMetal1", 855.28, 495.00],
@@ -387,6 +469,7 @@ sources.VSS = [
   ["TopMetal1", 855.28, 855.00],
   ["TopMetal1", 855.28, 1035.00],
   ["TopMetal1", 855.28, 1215.00],
+  ["TopMetal1", 855.28, 1395.00],
   ["TopMetal1", 779.68, 135.00],
   ["TopMetal1", 779.68, 315.00],
   ["TopMetal1", 779.68, 495.00],
@@ -394,6 +477,7 @@ sources.VSS = [
   ["TopMetal1", 779.68, 855.00],
   ["TopMetal1", 779.68, 1035.00],
   ["TopMetal1", 779.68, 1215.00],
+  ["TopMetal1", 779.68, 1395.00],
   ["TopMetal1", 704.08, 135.00],
   ["TopMetal1", 704.08, 315.00],
   ["TopMetal1", 704.08, 495.00],
@@ -401,6 +485,7 @@ sources.VSS = [
   ["TopMetal1", 704.08, 855.00],
   ["TopMetal1", 704.08, 1035.00],
   ["TopMetal1", 704.08, 1215.00],
+  ["TopMetal1", 704.08, 1395.00],
   ["TopMetal1", 628.48, 135.00],
   ["TopMetal1", 628.48, 315.00],
   ["TopMetal1", 628.48, 495.00],
@@ -408,6 +493,7 @@ sources.VSS = [
   ["TopMetal1", 628.48, 855.00],
   ["TopMetal1", 628.48, 1035.00],
   ["TopMetal1", 628.48, 1215.00],
+  ["TopMetal1", 628.48, 1395.00],
   ["TopMetal1", 552.88, 135.00],
   ["TopMetal1", 552.88, 315.00],
   ["TopMetal1", 552.88, 495.00],
@@ -415,6 +501,7 @@ sources.VSS = [
   ["TopMetal1", 552.88, 855.00],
   ["TopMetal1", 552.88, 1035.00],
   ["TopMetal1", 552.88, 1215.00],
+  ["TopMetal1", 552.88, 1395.00],
   ["TopMetal1", 477.28, 135.00],
   ["TopMetal1", 477.28, 315.00],
   ["TopMetal1", 477.28, 495.00],
@@ -422,6 +509,7 @@ sources.VSS = [
   ["TopMetal1", 477.28, 855.00],
   ["TopMetal1", 477.28, 1035.00],
   ["TopMetal1", 477.28, 1215.00],
+  ["TopMetal1", 477.28, 1395.00],
   ["TopMetal1", 401.68, 135.00],
   ["TopMetal1", 401.68, 315.00],
   ["TopMetal1", 401.68, 495.00],
@@ -429,6 +517,7 @@ sources.VSS = [
   ["TopMetal1", 401.68, 855.00],
   ["TopMetal1", 401.68, 1035.00],
   ["TopMetal1", 401.68, 1215.00],
+  ["TopMetal1", 401.68, 1395.00],
   ["TopMetal1", 326.08, 135.00],
   ["TopMetal1", 326.08, 315.00],
   ["TopMetal1", 326.08, 495.00],
@@ -436,6 +525,7 @@ sources.VSS = [
   ["TopMetal1", 326.08, 855.00],
   ["TopMetal1", 326.08, 1035.00],
   ["TopMetal1", 326.08, 1215.00],
+  ["TopMetal1", 326.08, 1395.00],
   ["TopMetal1", 250.48, 135.00],
   ["TopMetal1", 250.48, 315.00],
   ["TopMetal1", 250.48, 495.00],
@@ -443,6 +533,7 @@ sources.VSS = [
   ["TopMetal1", 250.48, 855.00],
   ["TopMetal1", 250.48, 1035.00],
   ["TopMetal1", 250.48, 1215.00],
+  ["TopMetal1", 250.48, 1395.00],
   ["TopMetal1", 174.88, 135.00],
   ["TopMetal1", 174.88, 315.00],
   ["TopMetal1", 174.88, 495.00],
@@ -450,6 +541,7 @@ sources.VSS = [
   ["TopMetal1", 174.88, 855.00],
   ["TopMetal1", 174.88, 1035.00],
   ["TopMetal1", 174.88, 1215.00],
+  ["TopMetal1", 174.88, 1395.00],
   ["TopMetal1", 99.28, 135.00],
   ["TopMetal1", 99.28, 315.00],
   ["TopMetal1", 99.28, 495.00],
@@ -457,6 +549,7 @@ sources.VSS = [
   ["TopMetal1", 99.28, 855.00],
   ["TopMetal1", 99.28, 1035.00],
   ["TopMetal1", 99.28, 1215.00],
+  ["TopMetal1", 99.28, 1395.00],
   ["TopMetal1", 23.68, 135.00],
   ["TopMetal1", 23.68, 315.00],
   ["TopMetal1", 23.68, 495.00],
@@ -464,17 +557,17 @@ sources.VSS = [
   ["TopMetal1", 23.68, 855.00],
   ["TopMetal1", 23.68, 1035.00],
   ["TopMetal1", 23.68, 1215.00],
+  ["TopMetal1", 23.68, 1395.00],
 ]
 
 # PINS AND OUTLINE
-# Release 4.3 is a new mask set whose pins and outline are release 4.1's,
-# so a chip that carries release 4.1 or 4.2 takes it without a change at
-# the top. signoff/release-4.1.def holds release 4.1's die area, rows,
+# The outline frozen at RTL freeze, with release 2.0's pins, which release
+# 3.0 kept. signoff/release-2.0.def holds release 2.0's die area, rows,
 # macros and pins.
 [frozen]
-start = "signoff/release-4.1.def"
+start = "signoff/release-2.0.def"
 keep = ["pins", "outline"]
-reason = "release 4.3 replaces release 4.1 and 4.2 at the top, so it keeps their pins and outline"
+reason = "the outline and pins were frozen at RTL freeze and release 2.0 and 3.0 carry them, so release 4.4 takes them as they are"
 
 # FAULTS
 # Each plants one error on a line of release 4.1's LEGALIZE change in the
