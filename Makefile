@@ -76,7 +76,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2
 # PLACEMENT
 place: $(PLACED_DEF) $(FLOW_DIR)/placed_timing.rpt
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl flow/frozen_pins.tcl signoff/release-4.1.def \
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/pin_place.tcl flow/pin_order.tcl flow/def_pins.tcl flow/frozen_pins.tcl signoff/release-2.0.def \
     flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_regions.tcl \
     flow/write_drivers.tcl flow/bist_trunks.tcl flow/port_buffers.tcl flow/pre_resize.tcl flow/spares.tcl
 	$(ORFS) do-place

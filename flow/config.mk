@@ -30,18 +30,17 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
                         sg13g2_sdfbbp_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
 
 # FLOORPLAN
-# Release 4.0's core holds the synthesized scan netlist and the macros at
-# 70% (release 3.0: 53.74%), whatever its shape. The column's global-route
-# trial set the shape at 1.25:1, which leaves channels of 112 um
-# (runs/compact-4.0.rst). core_size.mk still gives the size for the present
-# netlist at CORE_ASPECT, so a drift of the netlist shows, but the outline
-# is fixed below.
-export CORE_UTILIZATION_TARGET = 70
-export CORE_ASPECT = 1.25
+# The outline frozen at RTL freeze: a 1.4:1 core sized for 54% starting
+# utilization (cells of the synthesized scan netlist and the macros over the
+# core) at 11 taps, release 2.0's die. core_size.mk still gives the size for
+# the present netlist at CORE_ASPECT, so a drift of the netlist shows, but
+# the outline is fixed below.
+export CORE_UTILIZATION_TARGET = 54
+export CORE_ASPECT = 1.4
 export PLACED_AREA_RATIO = 1.0
 -include $(WORK_HOME)/core_size.mk
-export CORE_WIDTH = 1630.08
-export CORE_HEIGHT = 1304.10
+export CORE_WIDTH = 1968.48
+export CORE_HEIGHT = 1406.16
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export CORE_AREA = $(shell awk 'BEGIN { x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
@@ -57,8 +56,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
-# At 1.4:1 (88 um channels) the global route used 93% of the real Metal5
-# tracks at channel B's mouth, and 82% at 112 um, which routed clean.
+# The frozen core leaves channels of 145.8 um. At 88 um the global route
+# used 93% of the real Metal5 tracks at channel B's mouth, and 82% at 112 um,
+# which routed clean.
 export MIN_CHANNEL = 110
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PIN_HALO = 6
@@ -73,7 +73,7 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
-# The core is sized for 54% utilization. Spreading the cells over all of it
+# The core holds the scan netlist at 54%. Spreading the cells over all of it
 # (density 0.55) left long clock leaves and data wires. At 0.7 the cells
 # pack closer, clock wire fell by a tenth and the workload power by 1.5 mW.
 # At 148.5 MHz a trial at 0.75 drew 0.39 mW less than one at 0.7, with
@@ -82,9 +82,8 @@ export PLACE_DENSITY = 0.75
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
-# Release 4.3 replaces release 4.1 at the top, so it takes release 4.1's
-# pins as they are (release 2.0's edges and order on release 4.0's outline).
-export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-4.1.def
+# The frozen outline takes release 2.0's pins as they are.
+export FROZEN_PINS_DEF = $(PROJECT_DIR)/signoff/release-2.0.def
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # UNIT REGIONS

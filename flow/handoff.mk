@@ -33,14 +33,13 @@ TIMER_SESSION = FLOW_SCRIPTS=$(CURDIR)/flow DEF=$(ROUTED) LEF_FILES="$(ROUTED_LE
 VIEW_RUN = sta -no_init -exit
 
 HANDOFF := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _func.sdc _shift.sdc) $(HANDOFF_SPEF)
-HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef check-handoff-lef-pins check-handoff-lef-release41
+HANDOFF_CHECKS := check-handoff-sdc check-handoff-lef check-handoff-lef-pins check-handoff-lef-frozen
 HANDOFF_FAILS := $(addsuffix -fails,$(HANDOFF_CHECKS) check-handoff-lef-same check-handoff-spef)
 
-# Release 4.0 keeps release 2.0's pins, each on its edge and in its order
-# along the edge, in an outline of its own. Release 4.3 keeps release
-# 4.1's pins and outline as they are.
+# The block keeps release 2.0's pins and outline, which were frozen at RTL
+# freeze, as they are.
 REFERENCE_PINS_LEF ?= signoff/release-2.0.lef
-RELEASE41_LEF ?= signoff/release-4.1.lef
+FROZEN_LEF ?= signoff/release-2.0.lef
 
 # A later release whose LEF must not change names the earlier LEF.
 ifdef REFERENCE_LEF
@@ -236,21 +235,21 @@ check-handoff-lef-pins-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_orde
 	grep '^FAIL pin ahb_hwdata' $(HANDOFF_WORK)/swapped_pins.txt
 	@echo "the pin comparison rejects the two pins out of order, as it must"
 
-# PINS AND OUTLINE AGAINST RELEASE 4.1
+# PINS AND OUTLINE AGAINST THE FROZEN OUTLINE
 # Each pin's direction, use and shapes, and the outline, must equal release
-# 4.1's. Obstructions and antenna figures follow the new layout.
-check-handoff-lef-release41: $(HANDOFF_DIR)/$(TOP).lef $(RELEASE41_LEF) scripts/compare_lef_pins.py scripts/compare_lef.py scripts/check_lef.py
-	python3 -B scripts/compare_lef_pins.py $(RELEASE41_LEF) $< | tee $(HANDOFF_DIR)/lef_release41.txt
+# 2.0's. Obstructions and antenna figures follow the new layout.
+check-handoff-lef-frozen: $(HANDOFF_DIR)/$(TOP).lef $(FROZEN_LEF) scripts/compare_lef_pins.py scripts/compare_lef.py scripts/check_lef.py
+	python3 -B scripts/compare_lef_pins.py $(FROZEN_LEF) $< | tee $(HANDOFF_DIR)/lef_frozen.txt
 
 # A copy with vout_valid moved one pitch north must fail.
-check-handoff-lef-release41-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_pins.py
+check-handoff-lef-frozen-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/compare_lef_pins.py
 	mkdir -p $(HANDOFF_WORK)
 	perl -pe 'if (/^  PIN vout_valid$$/ .. /^  END vout_valid$$/) { s/^(\s*RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)/sprintf("%s%.3f%s%.3f", $$1, $$2 + 0.84, $$3, $$4 + 0.84)/e }' \
-	  $< > $(HANDOFF_WORK)/moved_release41.lef
-	! cmp -s $< $(HANDOFF_WORK)/moved_release41.lef
-	! python3 -B scripts/compare_lef_pins.py $(RELEASE41_LEF) $(HANDOFF_WORK)/moved_release41.lef > $(HANDOFF_WORK)/moved_release41.txt
-	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_release41.txt
-	@echo "the comparison with release 4.1's pins rejects the moved pin, as it must"
+	  $< > $(HANDOFF_WORK)/moved_frozen.lef
+	! cmp -s $< $(HANDOFF_WORK)/moved_frozen.lef
+	! python3 -B scripts/compare_lef_pins.py $(FROZEN_LEF) $(HANDOFF_WORK)/moved_frozen.lef > $(HANDOFF_WORK)/moved_frozen.txt
+	grep '^FAIL pin vout_valid' $(HANDOFF_WORK)/moved_frozen.txt
+	@echo "the comparison with the frozen pins rejects the moved pin, as it must"
 
 # VIEWS AGAINST THE BLOCK
 # Port setup, hold and clock-to-output in the functional mode, from each

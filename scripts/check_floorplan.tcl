@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 check "placed cells" $cells "-" 1
 # The starting utilization, of the scan netlist before placement adds its
-# buffers, is held to 54% by the make target from the floorplan database.
+# buffers, is held to CORE_UTILIZATION_TARGET (54%) +- 1% by the make target
+# from the floorplan database.
 check "utilization placed (cells + macros) / core" [format "%.2f%%" $utilization] "reported" 1
 
 # MACRO COLUMN

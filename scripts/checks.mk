@@ -287,11 +287,10 @@ listings-fails:
 	@echo "the listing copy rejects the paths of another clone, as it must"
 
 # UTILIZATION AND TOPMETAL2
-# Utilization is reported at every stage present. The outline was sized for
-# 54% starting utilization, the cells of the scan netlist and the macros
-# over the core, so the floorplan stage, which holds the scan netlist before
-# placement adds port buffers, BIST trunks and repair buffers, is held to
-# 54 +- 1%. Nothing may be drawn on TopMetal2, which belongs to the chip
+# Utilization is reported at every stage present. The frozen outline holds
+# the cells of the scan netlist and the macros at 54% (CORE_UTILIZATION_TARGET),
+# so the floorplan stage, which holds the scan netlist before placement adds
+# port buffers, BIST trunks and repair buffers, is held to 54 +- 1%. Nothing may be drawn on TopMetal2, which belongs to the chip
 # grid, in the DEF and, once it exists, the GDS.
 LAYOUT_DIR := $(CHECKS_DIR)/layout
 UTILIZATION_STAGES := 2_floorplan $(LAYOUT_STAGES)
