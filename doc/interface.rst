@@ -2,7 +2,7 @@ Mugwort-GL interface
 ====================
 
 This note gives what is seen at the ports and registers of ``mugwort_gl``
-in release 3.0, enough to verify the block from outside. The arithmetic
+in release 4.4, enough to verify the block from outside. The arithmetic
 and the pipeline are in the specification (*Mugwort-GL specification*).
 
 Ports
@@ -96,11 +96,12 @@ port                    dir    width  function
 ======================  =====  =====  =============================================
 
 There is no backpressure. Chroma alternates Cb and Cr, starting each line
-with Cb. Every code lies in 4 to 1019. ``vout_valid`` is high for exactly
-one cycle per pixel, and the pixel accepted in cycle ``c`` leaves in cycle
-``c + L`` when the line had no gap (``L`` = 45 at 15 taps, see the
-specification, *Stages and latency*). While ``vout_valid`` is low,
-``vout_data`` and the three flags hold their last values.
+with Cb. Every code delivered with ``vout_valid`` lies in 4 to 1019.
+``vout_valid`` is high for exactly one cycle per pixel, and the pixel
+accepted in cycle ``c`` leaves in cycle ``c + L`` when no gap occurs while
+it is in the pipeline (``L`` = 45 at 15 taps, see the specification,
+*Stages and latency*). While ``vout_valid`` is low, ``vout_data`` and the
+three flags hold their last values, and the pixel reset clears them to 0.
 
 AHB-Lite slave (north)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -152,17 +153,21 @@ port                   dir    width  function
 ``bist_data_out``      out    64     read data
 =====================  =====  =====  ===============================================
 
-Both ready outputs follow their registers. They are low from the rising edge
-after the one that first samples ``bist_en`` high until ``bist_en`` is
-sampled low again. The BIST controller
-raises ``bist_en`` at least four cycles before its first access, keeps it
-high until four cycles after its last, and accesses only a stopped
-channel. A write goes to every selected macro. A read must select exactly
-one. If ``bist_read`` is sampled at rising edge ``k``, ``bist_data_out``
-changes to the read word at edge ``k + 3`` and holds it until the next
-read's data. ``bist_write`` and ``bist_read`` in the same cycle perform the
-write only. Video accepted while ``bist_en`` is high, or BIST writes on a
-running channel, leave the stored chroma unspecified until the next field.
+The BIST controller raises ``bist_en`` at least four cycles before its
+first access, keeps it high until four cycles after its last, and accesses
+only a stopped channel. A write goes to every selected macro. A read must
+select exactly one. If ``bist_read`` is sampled at rising edge ``k``,
+``bist_data_out`` changes to the read word at edge ``k + 3`` and holds it
+until the next read's data. ``bist_write`` and ``bist_read`` in the same
+cycle perform the write only.
+
+``vin_c_ready`` is low from the rising edge that first samples ``bist_en``
+high, and can rise again at the edge that first samples it low.
+``vin_y_ready`` follows a registered copy of ``bist_en``, so it goes low
+one edge later and can rise only at the edge after the one that first
+samples ``bist_en`` low. Video accepted while ``bist_en`` is high, or BIST
+writes on a running channel, leave the stored chroma unspecified until the
+next field.
 
 Registers
 ---------
@@ -176,7 +181,7 @@ copy.
 =======  =================  ======  ==========  ==============================================
 addr     name               access  reset       contents
 =======  =================  ======  ==========  ==============================================
-0x000    ID                 RO      0x4D474C02  block identity and release
+0x000    ID                 RO      0x4D474C03  block identity and release
 0x004    CONTROL            W       0           bit 0 COMMIT: 1 requests a commit.
                                                 bit 1 CLEAR_STATUS: 1 clears GAP, DROPPED,
                                                 LINE_ERROR. Reads give bit 0 = commit pending.
@@ -208,6 +213,9 @@ addr     name               access  reset       contents
 0x05C    K_Y_B              RW      296         coefficient
 0x060    K_CB               RW      2258        coefficient
 0x064    K_CR               RW      2660        coefficient
+0x068    LEGALIZE           RW      0           bit 0 KNEE_BYPASS, bit 1 RECHECK_BYPASS (see
+                                                the specification, *Bypass controls (release
+                                                4.1)*)
 0x080    VINTERP[p][k]      RW      below       coefficient at 0x080 + 16p + 4k, phase p
                                                 0 to 3, tap k 0 to 3
 0x0C0    DECIM_H[k]         RW      below       coefficient at 0x0C0 + 4k, k = 0 to 11. Taps
@@ -283,12 +291,14 @@ commit during a field                    taken when the field has drained, befor
                                          whole next field uses the new set
 commit on a stopped channel or after     taken at once, the next write is accepted once
 reset                                    ``COMMIT_PENDING`` has cleared (a few cycles)
-commit while the pixel domain is in      ERROR, nothing changes
-reset
+commit while ``STATUS.PIX_RESET`` is     ERROR, nothing changes
+set
 pixel reset with a commit pending        the commit is cancelled, ``COMMIT_PENDING``
                                          clears, the active set returns to reset values
-fabric reset with a commit pending       the commit is withdrawn, the active set keeps
-                                         the set it had; it is always one whole set
+fabric reset with a commit pending       the commit is withdrawn unless the pixel
+                                         domain takes it before it sees the reset. The
+                                         active set is the old or the new set, always
+                                         one whole set
 counter snapshot against a read of a     the read returns the value before or after the
 counter                                  update, and all four counters change in the
                                          same cycle
@@ -303,8 +313,8 @@ transfer                                 snapshot arrives, and always hold one w
                                          snapshot. A transfer in progress may be
                                          abandoned, and the next field's snapshot is
                                          then the first delivered
-BIST against traffic                     both ready outputs are low while ``bist_en`` is
-                                         set, stored chroma is unspecified
+BIST against traffic                     both ready outputs go low (see *SRAM BIST*),
+                                         stored chroma is unspecified
 chroma ahead of luma                     stored until its slot is free, up to one field
                                          ahead
 luma ahead of chroma                     held at the line start until its chroma lines
@@ -338,6 +348,23 @@ release 2.0's ports, pins, registers, latency (42 cycles), throughput and
 ``ID`` (0x4D474C02). Release 2.0 stays the 120 MHz grade. In release 3.0
 the readies and ``vout_valid`` also follow ``rst_pix_n`` low at once (see
 *Ports*). Firmware cannot tell the grades apart.
+
+Release 4.0 is the compact derivative of release 3.0. Its ports,
+registers, ``ID``, latency and throughput are release 3.0's, and its pins
+keep release 3.0's order in a smaller outline.
+
+Release 4.1 adds ``LEGALIZE`` at 0x068, and ``ID`` reads 0x4D474C03. With
+``LEGALIZE`` at 0 its video is release 4.0's. Ports, latency, throughput
+and every other register are release 4.0's.
+
+Releases 4.2 and 4.3 are release 4.1 at the PDK's cell Liberty revision
+0.1.4, release 4.2 by a timing ECO and release 4.3 in a new layout.
+Release 4.3.1 is release 4.3 with a stronger testbench. All three keep
+release 4.1's ports, registers (``ID`` 0x4D474C03), latency and
+throughput.
+
+Release 4.4, which these notes describe, keeps release 4.3.1's ports,
+registers (``ID`` 0x4D474C03), latency and throughput in a new layout.
 
 Reading the counters of one field
 ---------------------------------

@@ -14,9 +14,8 @@ The block is one flat hard macro, ``mugwort_gl``, on IHP SG13G2 with five
 single-port 512x64 SRAMs. The chip carries two copies, one per output
 channel. Ports and registers are listed in the interface notes
 (*Mugwort-GL interface*). This document fixes the arithmetic, the
-pipeline, the clocking and the floorplan of release 3.0, the 148.5 MHz
-speed grade, which has release 2.0's function, latency, register map,
-pins and outline. Release 2.0 is the 120 MHz grade.
+pipeline, the clocking and the floorplan of release 4.4, the 148.5 MHz
+speed grade. Release 2.0 is the 120 MHz grade.
 
 Sample formats
 --------------
@@ -626,11 +625,14 @@ reset                   effect of this reset alone                              
 ``rst_pix_n``           Pipeline, line store state, active registers (to their        16 ``clk_pix`` cycles
                         reset values) and counters reset. Both streams wait for
                         their field start. A pending commit is cancelled on the
-                        fabric side and a commit written during the reset gets an
-                        ERROR response.
+                        fabric side. A commit written while ``STATUS.PIX_RESET``
+                        is set gets an ERROR response, and one written earlier in
+                        the reset is cancelled like any pending commit.
 ``rst_fab_n``           AHB slave and staged registers reset. A pending commit is     8 ``clk_fab`` cycles
-                        withdrawn. The active set, the video and the counters in
-                        the pixel domain go on. A counter transfer in progress is
+                        withdrawn unless the pixel domain takes it before it sees
+                        the reset, so the active set is the old or the new set,
+                        always one whole set. The video and the counters in the
+                        pixel domain go on. A counter transfer in progress is
                         abandoned and the next field's snapshot is delivered.
 ======================  ===========================================================  ========================
 
