@@ -152,8 +152,9 @@ reset           assertion and release                 minimum length    clock ne
 ==============  ====================================  ================  ============================
 ``rst_pix_n``   asynchronous, released through the    16 ``clk_pix``    ``clk_pix``
                 block's own two-flop synchronizer     cycles
-``rst_fab_n``   released on a ``clk_fab`` edge, as    8 ``clk_fab``     ``clk_fab``
-                HRESETn, and timed like an AHB input  cycles
+``rst_fab_n``   asserted at any time, released on a   8 ``clk_fab``     ``clk_fab``
+                ``clk_fab`` edge as HRESETn and       cycles
+                timed like an AHB input
 ==============  ====================================  ================  ============================
 
 ``vin_y_ready``, ``vin_c_ready`` and ``vout_valid`` are their registers

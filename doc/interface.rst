@@ -27,8 +27,9 @@ port             dir    width  function
 ``clk_fab``      in     1      fabric clock, 60 MHz, asynchronous to ``clk_pix``
 ``rst_pix_n``    in     1      pixel domain reset, active low, asserted
                                asynchronously, at least 16 ``clk_pix`` cycles
-``rst_fab_n``    in     1      fabric domain reset (HRESETn), active low, released
-                               on a ``clk_fab`` edge, at least 8 ``clk_fab`` cycles
+``rst_fab_n``    in     1      fabric domain reset (HRESETn), active low, asserted
+                               at any time, released on a ``clk_fab`` edge, at
+                               least 8 ``clk_fab`` cycles
 ``scan_en``      in     1      scan shift enable, opens every clock gate
 ``scan_mode``    in     1      test mode: bypasses the reset synchronizer, disables
                                the SRAMs
@@ -48,7 +49,8 @@ port                    dir    width  function
 ``vin_y_data``          in     10     luma code
 ``vin_y_line_start``    in     1      first pixel of a line
 ``vin_y_field_start``   in     1      first pixel of a field (with line start)
-``vin_y_field``         in     1      field identity, 0 for progressive formats
+``vin_y_field``         in     1      field identity, 0 for progressive formats,
+                                      read with the field-start pixel only
 ======================  =====  =====  =============================================
 
 A transfer takes place in a cycle in which valid and ready are both high.
@@ -57,6 +59,13 @@ A luma line is a burst: once its first pixel is accepted, the reader keeps
 handled exactly (see the specification, *Advance and valid bits*) and
 sets ``STATUS.GAP``. ``vin_y_ready`` stays high inside a line unless
 ``bist_en`` is set, and may be low between lines and fields.
+
+The block counts pixels and lines with the committed ``WIDTH`` and
+``LINES`` and checks the flags against its count. A first pixel of a line
+without ``vin_y_line_start`` is taken as a line start anyway, and
+``vin_y_line_start`` on any other pixel of a line, or ``vin_y_field_start``
+on any pixel after the field start, is ignored. Each sets
+``STATUS.LINE_ERROR``.
 
 Chroma stream (west)
 ~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +101,8 @@ port                    dir    width  function
 ``vout_data``           out    20     luma code in bits 19:10, chroma code in 9:0
 ``vout_line_start``     out    1      first pixel of a line
 ``vout_field_start``    out    1      first pixel of a field
-``vout_field``          out    1      field identity of the pixel
+``vout_field``          out    1      field identity of the pixel, as read with
+                                      the field-start pixel of its field
 ======================  =====  =====  =============================================
 
 There is no backpressure. Chroma alternates Cb and Cr, starting each line
@@ -134,8 +144,13 @@ response, in which case nothing changes. ERROR is given for:
   ``STATUS.PIX_RESET`` is set. The response is decided in the address
   phase, before the write data is seen, so ``CLEAR_STATUS`` must wait too.
 
+A write whose address phase is the data phase of a ``CONTROL.COMMIT``
+write is treated as written while that commit is pending.
+
 Unmapped addresses read as zero, ignore writes and answer OKAY, as do
-read-only registers when written.
+read-only registers when written. The holes of the staged range (0x06C to
+0x07C) and the ``DECIM_H`` taps above (T-1)/2 are unmapped, so writes to
+them answer OKAY even while a commit is pending.
 
 SRAM BIST (north)
 ~~~~~~~~~~~~~~~~~
@@ -159,7 +174,14 @@ only a stopped channel. A write goes to every selected macro. A read must
 select exactly one. If ``bist_read`` is sampled at rising edge ``k``,
 ``bist_data_out`` changes to the read word at edge ``k + 3`` and holds it
 until the next read's data. ``bist_write`` and ``bist_read`` in the same
-cycle perform the write only.
+cycle perform the write only. Functional reads never change
+``bist_data_out``, and the pixel reset clears it to 0.
+
+After a pixel reset the first chroma line stored goes to slot 0 and each
+later line to the next slot, 0 to 4 in rotation. Slot ``k`` is macro
+``Sk``, selected by ``bist_select`` bit ``k``. Word ``w`` of a slot holds
+pairs ``2w`` and ``2w+1`` of its line as received, in the word format of
+the specification (*Data path*, Chroma line store).
 
 ``vin_c_ready`` is low from the rising edge that first samples ``bist_en``
 high, and can rise again at the edge that first samples it low.
@@ -261,12 +283,24 @@ T     DECIM_H[0], DECIM_H[1], ...
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
-``COMMIT_PENDING`` is set by the commit write and cleared once the pixel
-domain's acknowledge has been seen to rise and fall. ``PIX_RESET`` and
-``FIELD_ACTIVE`` are pixel domain states seen through a synchronizer, two
-to three ``clk_fab`` cycles late. ``GAP``, ``DROPPED`` and ``LINE_ERROR``
-are sticky in the pixel domain and cleared by ``CLEAR_STATUS`` or by
-``rst_pix_n``.
+==================  ==============================================================
+``STATUS`` bit      high
+==================  ==============================================================
+``COMMIT_PENDING``  from the commit write until the pixel domain's acknowledge has
+                    been seen to rise and fall
+``PIX_RESET``       while the pixel domain is in reset
+``GAP``             after a cycle without a transfer inside a luma line
+``DROPPED``         after a luma pixel dropped between fields (see the
+                    specification, *Lines and fields*). Chroma pairs dropped
+                    before a field start do not set it.
+``LINE_ERROR``      after a luma flag out of place (see *Luma stream*)
+``FIELD_ACTIVE``    from the field-start pixel until the drain of its field ends
+==================  ==============================================================
+
+``PIX_RESET`` and ``FIELD_ACTIVE`` are pixel domain states seen through a
+synchronizer, two to three ``clk_fab`` cycles late. ``GAP``, ``DROPPED``
+and ``LINE_ERROR`` are sticky in the pixel domain and cleared by
+``CLEAR_STATUS`` or by ``rst_pix_n``.
 
 ``CLIP_COUNT`` counts samples, not pixels. A luma or chroma sample is
 counted when the output clip changes its value to code 4 or 1019, so a
@@ -373,6 +407,8 @@ A snapshot can arrive between two reads, so reads of several counters can
 mix two fields. To get the four counters of one field, read
 ``FIELD_COUNT``, then the other three, then ``FIELD_COUNT`` again, and
 read all again if the two ``FIELD_COUNT`` values differ. Snapshots come
-once a field, so the second attempt always succeeds.
+once a field, so the second attempt always succeeds. This holds only if
+no pixel reset falls between the reads, because ``FIELD_COUNT`` then
+restarts at 0.
 
 ``CLIP_COUNT`` can never saturate: a field has at most 8,380,416 samples.

@@ -402,9 +402,8 @@ Lines and fields
 
 The active width ``W`` and the luma lines per field ``N`` come from the
 committed register set. The luma side counts pixels and lines with them.
-The line and field flags of the luma stream are checked, not trusted: a
-line-start pixel without ``vin_y_line_start`` sets the sticky bit
-``LINE_ERROR`` and is taken as a line start anyway.
+The line and field flags of the luma stream are checked against these
+counts, not trusted (*Mugwort-GL interface*, section Luma stream).
 
 The luma side has three states.
 
