@@ -89,7 +89,8 @@ holds ``vin_c_ready`` low at the start of a chroma line until its SRAM
 slot is free, which is never earlier than after luma line ``2j-6`` (see
 the specification, *Chroma line store*). It holds ``vin_y_ready`` low at
 the start of a luma line until the chroma lines that it needs are
-complete. Chroma may run up to one field ahead of luma.
+complete. The specification (*Response bounds*) gives the cycles after
+which each ready rises. Chroma may run up to one field ahead of luma.
 
 Video output (east)
 ~~~~~~~~~~~~~~~~~~~
@@ -297,8 +298,8 @@ Status and counters
 ``FIELD_ACTIVE``    from the field-start pixel until the drain of its field ends
 ==================  ==============================================================
 
-``PIX_RESET`` and ``FIELD_ACTIVE`` are pixel domain states seen through a
-synchronizer, two to three ``clk_fab`` cycles late. ``GAP``, ``DROPPED``
+Bits 1 to 5 are pixel domain states seen through a synchronizer, two to
+three ``clk_fab`` cycles late (see the specification, *Response bounds*). ``GAP``, ``DROPPED``
 and ``LINE_ERROR`` are sticky in the pixel domain and cleared by
 ``CLEAR_STATUS`` or by ``rst_pix_n``.
 
@@ -309,7 +310,8 @@ specification, *Data path*).
 
 The four counters come from one snapshot, which the pixel domain takes
 when a field has drained. They are written together in one ``clk_fab``
-cycle when the snapshot arrives, and read zero from a pixel reset until
+cycle when the snapshot arrives (see the specification, *Response
+bounds*), and read zero from a pixel reset until
 the first field after it has been delivered.
 
 Where requests meet
@@ -324,7 +326,8 @@ commit during a field                    taken when the field has drained, befor
                                          next field-start pixel is accepted, so the
                                          whole next field uses the new set
 commit on a stopped channel or after     taken at once, the next write is accepted once
-reset                                    ``COMMIT_PENDING`` has cleared (a few cycles)
+reset                                    ``COMMIT_PENDING`` has cleared (see the
+                                         specification, *Response bounds*)
 commit while ``STATUS.PIX_RESET`` is     ERROR, nothing changes
 set
 pixel reset with a commit pending        the commit is cancelled, ``COMMIT_PENDING``

@@ -454,23 +454,38 @@ cycle less. The wait is made of:
   cycles bring ``count_ack_sync`` low and then ``vin_y_ready`` high,
 * the cycle in which the field-start pixel is taken.
 
-A synchronizer samples a change at the first edge of its own clock after
-it. The four waits for an edge of the other clock therefore depend on the
-relative phase of the two clocks, and we take the bounds below over every
-phase. The two round trips cannot both take their longest, so the whole
-wait is less than the sum of the parts.
+A commit written after the drain adds its own handshake if the pixel
+domain sees its request before ``vin_y_ready`` rises. The latest such
+commit ends its data phase at the ``clk_fab`` edge at which ``count_ack``
+falls. Its request is then seen at the same ``clk_pix`` edge as that fall,
+and ``commit_ack`` rises two cycles later in place of ``vin_y_ready``. The
+commit's round trip follows: it waits for a ``clk_fab`` edge, takes two
+``clk_fab`` cycles through the synchronizer until ``commit_req`` falls,
+waits for a ``clk_pix`` edge and takes two ``clk_pix`` cycles until
+``vin_y_ready`` rises. A commit written before the drain ends is taken in
+the first cycle of ``IDLE``, and its handshake ends within the counter's.
 
-=============================  ==========  ===========
-part (``clk_pix`` cycles)      120 MHz     148.5 MHz
-=============================  ==========  ===========
-drain (``L`` at 11 taps)       42          42
-round trip of the rise         7 to 9      7 to 10
-round trip of the fall         7 to 9      7 to 10
-field-start pixel taken        1           1
-whole wait                     57 to 60    58 to 63
-allowance (``L`` + 24)         66          66
-margin                         6           3
-=============================  ==========  ===========
+A synchronizer samples a change at the first edge of its own clock after
+it. The waits for an edge of the other clock therefore depend on the
+relative phase of the two clocks, and we take the bounds below over every
+phase. The round trips cannot all take their longest, so the whole wait
+is less than the sum of the parts. Only the drain depends on the tap
+count. The other parts are set by the ratio of the two clocks, as the two
+columns show, and must be derived again for another ratio.
+
+=================================  ==========  ===========
+part (``clk_pix`` cycles)          120 MHz     148.5 MHz
+=================================  ==========  ===========
+drain (``L`` at 11 taps)           42          42
+round trip of the rise             7 to 9      7 to 10
+round trip of the fall             7 to 9      7 to 10
+field-start pixel taken            1           1
+whole wait                         57 to 60    58 to 63
+allowance (``L`` + 24)             66          66
+margin                             6           3
+round trip of the latest commit    7 to 9      8 to 10
+whole wait with that commit        65 to 68    66 to 73
+=================================  ==========  ===========
 
 At 120 MHz the clocks are close to 2 to 1. The wait is then 58 or 59
 cycles, and 57 or 60 only when an edge of one clock falls within a few
@@ -487,6 +502,54 @@ The integration allowance for a ready output held low is the latency plus
 periods. One more ``clk_fab`` register in the handshake would take the
 worst wait to 67 cycles, past the allowance, and one more stage in the
 ``clk_pix`` synchronizer of the acknowledge would take it to 64.
+
+The allowance holds only when no commit is written after the drain,
+because such a commit can take the wait to the last row of the table.
+Firmware that relies on the allowance writes its commit during the field
+or its drain.
+
+Response bounds
+~~~~~~~~~~~~~~~
+
+The other waits at the ports and registers are bounded in the same way.
+We count ``clk_pix`` edges from the edge that takes the pair or pixel
+named, and ``clk_fab`` edges from the event to the edge that ends the
+address phase of the first AHB transfer that sees it, because a transfer
+sees the state after that edge. At 148.5 MHz against 60 MHz:
+
+==============================  ====================================  ===========
+response                        path                                  edges
+==============================  ====================================  ===========
+``vin_y_ready`` rises at a      its last word is written (1), the     2
+line start, or at a field       ready register loads (1)              ``clk_pix``
+start once the handshakes are
+done, after the last pair of
+the last chroma line it needs
+``vin_c_ready`` rises for a     the luma line counts as done (3),     5
+chroma line's second pair,      the window register loads (1), the    ``clk_pix``
+after the last pixel of the     ready register loads (1)
+luma line that frees its slot
+``STATUS`` shows a change of    two-flop synchronizer (the first      2
+bits 1 to 5                     edge after the change, then one)      ``clk_fab``
+the counters show a new         ``count_req`` synchronizer (2), the   3
+snapshot, after the drain ends  capture (1)                           ``clk_fab``
+``STATUS`` shows ``GAP``,       toggle synchronizer, edge detect and  3
+``DROPPED`` and ``LINE_ERROR``  clear in 3 to 4 ``clk_pix`` cycles    ``clk_fab``
+cleared, after the data phase   (20.2 to 26.9 ns, between the first
+of ``CLEAR_STATUS``             and second ``clk_fab`` edge), status
+                                synchronizer (2)
+``COMMIT_PENDING`` clears on a  request seen and acknowledged in 2    6 to 8
+stopped channel, after the      to 3 ``clk_pix`` cycles (1 or 2       ``clk_fab``
+data phase of the commit        edges), acknowledge synchronizer and
+                                request fall (2), the same for the
+                                falling request (1 or 2, then 2)
+==============================  ====================================  ===========
+
+The ``clk_pix`` rows and the status and counter rows count the edges of
+one clock only and hold at any clock ratio. The ``CLEAR_STATUS`` and
+``COMMIT_PENDING`` rows place ``clk_pix`` cycles among ``clk_fab`` edges,
+like the round trips at a field start, and must be derived again for
+another ratio.
 
 Coefficient commit
 ~~~~~~~~~~~~~~~~~~
@@ -530,7 +593,7 @@ register, with ``vin_c_ready`` low, until the line's slot is free:
 * chroma one field ahead, ``j >= 5``: after the luma field starts.
 
 A luma line counts as done for this rule once its last pixel has passed
-the SRAM read stage, at most 16 cycles after it was accepted. Within a
+the SRAM read stage, at the third edge after the edge that takes it. Within a
 chroma line ``vin_c_ready`` is high unless ``bist_en`` is set. Chroma
 line ``j`` is complete once a later chroma line or field has started, or
 once ``W/2`` pairs of it are written. Luma line ``n`` can start once chroma
