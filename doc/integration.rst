@@ -172,19 +172,9 @@ released, firmware reads ``STATUS`` until ``PIX_RESET`` is 0 before it
 writes ``CONTROL``, because a write to ``CONTROL`` gets an ERROR response
 while it is set (see *Mugwort-GL interface*, section AHB-Lite slave).
 
-A counter read that overlaps the start of a pixel reset may return a
-wrong snapshot, in every release so far. While ``rst_pix_n`` is low the
-pixel domain's clock gates are held open, so that every gated register
-reaches its reset state. The counter snapshot has no reset of its own, so
-until its clear at the eighth ``clk_pix`` edge in reset it loads the
-cleared counters and advances its field count at every edge. A transfer
-that the fabric side captures in that window can return zero event counts
-and a field count above the true one (``make check-snapshot-in-reset``
-read ``FIELD_COUNT`` 4 to 8 in 164 of 680 runs, where 0, 2 or 3 was
-right). This departs from the specification,
-which holds the snapshot until the fabric side can no longer capture it
-(*Mugwort-GL specification*, section Resets). The chip should discard
-counts read in the first few ``clk_fab`` cycles of a pixel reset.
+A counter read or a ``CLEAR_STATUS`` may meet the start of either reset,
+with the outcome that *Mugwort-GL interface*, section Where requests
+meet, gives.
 
 The chip must reset each channel's frame-store reader with the same
 ``rst_pix_n`` as the instance, or restart it in step with it. After a

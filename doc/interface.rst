@@ -341,7 +341,8 @@ counter                                  update, and all four counters change in
                                          same cycle
 field start against the counter          the field-start pixel waits until the transfer
 transfer                                 is idle
-pixel reset against the counters         all four are cleared while
+pixel reset against the counters         a read returns one whole snapshot or zero.
+                                         All four are cleared while
                                          ``STATUS.PIX_RESET`` is set, and the samples of
                                          a field cut short by the reset are never
                                          delivered
@@ -358,6 +359,9 @@ luma ahead of chroma                     held at the line start until its chroma
                                          are complete
 pixel reset in mid-traffic               everything in flight is lost, the block waits
                                          for a field start on each stream
+fabric reset after ``CLEAR_STATUS``      the clear takes effect, even if ``rst_fab_n``
+                                         falls in the next cycle. No fabric reset alone
+                                         clears a status bit
 fabric reset in mid-traffic              video goes on unchanged
 AHB transfer in the first cycle after    served normally
 ``rst_fab_n`` rises
@@ -402,6 +406,11 @@ throughput.
 
 Release 4.4, which these notes describe, keeps release 4.3.1's ports,
 registers (``ID`` 0x4D474C03), latency and throughput in a new layout.
+Releases 1.0 to 4.3.1 differ from it at two crossings. In them a counter
+read that meets the start of a pixel reset can return a field count that
+was never true, and a ``CLEAR_STATUS`` can be lost to a fabric reset in
+the next ``clk_fab`` cycle. ``ID`` does not tell releases 4.1 to 4.4
+apart.
 
 Reading the counters of one field
 ---------------------------------

@@ -678,8 +678,16 @@ Request and acknowledge registers are reset at once. Staged registers
 clear synchronously four ``clk_fab`` cycles after ``rst_fab_n`` falls,
 and the counter snapshot eight ``clk_pix`` cycles after ``rst_pix_n``
 falls, so held data never changes while the other side may still capture
-it. Each side sees the other's reset through a synchronizer and returns
-its end of each handshake to idle.
+it. The snapshot's clock gate stays shut until that clear. Each side sees
+the other's reset through a synchronizer and returns its end of each
+handshake to idle.
+
+The status clear toggle is not reset by ``rst_fab_n``. The fabric side
+returns it to 0 while it sees the pixel reset, which clears the status
+bits itself, and the pixel side takes each of its edges. A
+``CLEAR_STATUS`` answered OKAY therefore takes effect whatever
+``rst_fab_n`` does after it, and no fabric reset alone clears a status
+bit.
 
 ======================  ===========================================================  ========================
 reset                   effect of this reset alone                                   minimum length
@@ -693,9 +701,10 @@ reset                   effect of this reset alone                              
 ``rst_fab_n``           AHB slave and staged registers reset. A pending commit is     8 ``clk_fab`` cycles
                         withdrawn unless the pixel domain takes it before it sees
                         the reset, so the active set is the old or the new set,
-                        always one whole set. The video and the counters in the
-                        pixel domain go on. A counter transfer in progress is
-                        abandoned and the next field's snapshot is delivered.
+                        always one whole set. The video, the status bits and the
+                        counters in the pixel domain go on. A counter transfer in
+                        progress is abandoned and the next field's snapshot is
+                        delivered.
 ======================  ===========================================================  ========================
 
 Clock gating and scan
@@ -732,10 +741,12 @@ and for the load strobe. The line store's own gates, the SRAM gates among
 them, also open while BIST is on. With ``vin_y_valid``
 low only the trunk to the coarse gates, the flow control registers and
 leakage remain. All gates are ``sg13g2_slgcp_1`` cells behind
-``mg_clock_gate``. The test enable of every pixel gate is ``scan_en`` or
-the pixel reset, so each gated flop sees clock edges while its
-asynchronous reset is asserted, whatever state the gate latch powers up
-in. The fabric gates take ``scan_en`` alone.
+``mg_clock_gate``. The test enable of every pixel gate but the counter
+snapshot's is ``scan_en`` or the pixel reset, so each gated flop sees
+clock edges while its asynchronous reset is asserted, whatever state the
+gate latch powers up in. The snapshot's gate and the fabric gates take
+``scan_en`` alone, because the snapshot has no reset and must hold until
+its delayed clear (section Resets).
 
 Standard-cell power over the 20,000-cycle idle run must be at most 15%
 of the workload's, and at least 90% of the flops must sit behind a clock
