@@ -178,12 +178,6 @@ until the next read's data. ``bist_write`` and ``bist_read`` in the same
 cycle perform the write only. Functional reads never change
 ``bist_data_out``, and the pixel reset clears it to 0.
 
-After a pixel reset the first chroma line stored goes to slot 0 and each
-later line to the next slot, 0 to 4 in rotation. Slot ``k`` is macro
-``Sk``, selected by ``bist_select`` bit ``k``. Word ``w`` of a slot holds
-pairs ``2w`` and ``2w+1`` of its line as received, in the word format of
-the specification (*Data path*, Chroma line store).
-
 ``vin_c_ready`` is low from the rising edge that first samples ``bist_en``
 high, and can rise again at the edge that first samples it low.
 ``vin_y_ready`` follows a registered copy of ``bist_en``, so it goes low
@@ -191,6 +185,12 @@ one edge later and can rise only at the edge after the one that first
 samples ``bist_en`` low. Video accepted while ``bist_en`` is high, or BIST
 writes on a running channel, leave the stored chroma unspecified until the
 next field.
+
+After a pixel reset the first chroma line stored goes to slot 0 and each
+later line to the next slot, 0 to 4 in rotation. Slot ``k`` is macro
+``Sk``, selected by ``bist_select`` bit ``k``. Word ``w`` of a slot holds
+pairs ``2w`` and ``2w+1`` of its line as received, in the word format of
+the specification (*Data path*, Chroma line store).
 
 Registers
 ---------
@@ -299,9 +299,9 @@ Status and counters
 ==================  ==============================================================
 
 Bits 1 to 5 are pixel domain states seen through a synchronizer, two to
-three ``clk_fab`` cycles late (see the specification, *Response bounds*). ``GAP``, ``DROPPED``
-and ``LINE_ERROR`` are sticky in the pixel domain and cleared by
-``CLEAR_STATUS`` or by ``rst_pix_n``.
+three ``clk_fab`` cycles late (see the specification, *Response bounds*).
+``GAP``, ``DROPPED`` and ``LINE_ERROR`` are sticky in the pixel domain and
+cleared by ``CLEAR_STATUS`` or by ``rst_pix_n``.
 
 ``CLIP_COUNT`` counts samples, not pixels. A luma or chroma sample is
 counted when the output clip changes its value to code 4 or 1019, so a
@@ -311,8 +311,8 @@ specification, *Data path*).
 The four counters come from one snapshot, which the pixel domain takes
 when a field has drained. They are written together in one ``clk_fab``
 cycle when the snapshot arrives (see the specification, *Response
-bounds*), and read zero from a pixel reset until
-the first field after it has been delivered.
+bounds*), and read zero from a pixel reset until the first field after it
+has been delivered.
 
 Where requests meet
 -------------------
@@ -407,9 +407,9 @@ throughput.
 Release 4.4, which these notes describe, keeps release 4.3.1's ports,
 registers (``ID`` 0x4D474C03), latency and throughput in a new layout.
 Releases 1.0 to 4.3.1 differ from it at two crossings. In them a counter
-read that meets the start of a pixel reset can return a field count that
-was never true, and a ``CLEAR_STATUS`` can be lost to a fabric reset in
-the next ``clk_fab`` cycle. ``ID`` does not tell releases 4.1 to 4.4
+read that meets the start of a pixel reset can return a field count above
+the true one, and a ``CLEAR_STATUS`` can be lost to a fabric reset in the
+next ``clk_fab`` cycle. ``ID`` does not tell releases 4.1 to 4.4
 apart.
 
 Reading the counters of one field
