@@ -248,7 +248,13 @@ define routed_extract
 rm -rf $(2)/extraction $(2)/*.spef
 mkdir -p $(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base
 ODB=$(1) DEF=$(abspath $(2))/layout.def $(PNR_RUN) flow/write_def.tcl > $(2)/def.log 2>&1 || { tail -5 $(2)/def.log; exit 1; }
-LEF_FILES="$(ROUTED_LEFS)" DEF=$(abspath $(2))/layout.def ODB=$(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base/layout.odb \
+$(call routed_extract_def,$(abspath $(2))/layout.def,$(2))
+endef
+
+# $(1) DEF, $(2) folder: the same extraction of a DEF as it stands.
+define routed_extract_def
+mkdir -p $(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base
+LEF_FILES="$(ROUTED_LEFS)" DEF=$(1) ODB=$(abspath $(2))/extraction/results/ihp-sg13g2/$(TOP)/base/layout.odb \
   $(TIMER_RUN) flow/write_db.tcl > $(2)/database.log 2>&1 || { tail -5 $(2)/database.log; exit 1; }
 ECO_DIR=$(abspath $(2)) ECO_INPUT=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(2))/extraction NUM_CORES=$(THREADS) OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
@@ -288,6 +294,28 @@ check-spef-opens-fails: scripts/spef_opens.py
 	grep -q 'resistor line with 3 fields' $$bad/short.log; \
 	echo "spef_opens finds the cut net and refuses a short line, as it must"
 
+# A net in two branches, spliced from a copy in path order, must pass, and
+# from a copy that lost a wire segment or a via must stop the script.
+.PHONY: check-splice-wires-fails
+check-splice-wires-fails: scripts/splice_wires.py
+	bad=$$(mktemp -d); trap 'rm -rf $$bad' EXIT; \
+	printf '%s\n' 'NETS 1 ;' '    - tie ( t L_LO ) ( g A ) + USE SIGNAL' \
+	  '      + ROUTED Metal2 ( 100 500 ) RECT ( 10 10 15 60 )' '      NEW Metal2 ( 100 500 ) ( * 900 )' \
+	  '      NEW Metal3 ( 100 900 ) ( 600 * )' '      NEW Metal2 ( 100 900 ) Via2_YX' '      NEW Metal2 ( 600 900 ) Via2_YX' \
+	  '      NEW Metal1 ( 100 500 ) Via1_XY' '      NEW Metal1 ( 600 900 ) Via1_XY ;' 'END NETS' > $$bad/layout.def; \
+	printf '%s\n' 'NETS 1 ;' '    - tie ( t L_LO ) ( g A ) + USE SIGNAL' \
+	  '      + ROUTED Metal1 ( 100 500 ) Via1_XY ( * 900 ) Via2_YX ( 600 * ) Via2_YX Via1_XY ;' 'END NETS' > $$bad/ordered.def; \
+	echo tie > $$bad/nets.txt; \
+	python3 scripts/splice_wires.py $$bad/layout.def $$bad/ordered.def $$bad/nets.txt $$bad/good.def; \
+	grep -q 'NEW Metal2 ( 100 500 ) RECT ( 10 10 15 60 ) ;' $$bad/good.def || { echo "the patch was not kept"; exit 1; }; \
+	sed 's/( \* 900 )/( * 800 )/' $$bad/ordered.def > $$bad/short.def; \
+	! python3 scripts/splice_wires.py $$bad/layout.def $$bad/short.def $$bad/nets.txt $$bad/short_out.def > $$bad/short.log 2>&1; \
+	grep -q 'do not cover the same shapes' $$bad/short.log; \
+	sed 's/ Via2_YX Via1_XY ;/ Via1_XY ;/' $$bad/ordered.def > $$bad/novia.def; \
+	! python3 scripts/splice_wires.py $$bad/layout.def $$bad/novia.def $$bad/nets.txt $$bad/novia_out.def > $$bad/novia.log 2>&1; \
+	cat $$bad/novia.log; \
+	echo "splice_wires keeps the patches of a whole copy and refuses a copy short of a wire or a via, as it must"
+
 ROUTED_START := $(ROUTED_DIR)/start
 ROUTED_POWER := $(ROUTED_DIR)/power
 ROUTED_ROUND := $(ROUTED_DIR)/round
@@ -325,9 +353,34 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ORFS_RESULTS)/6_final.def: $(ROUTED_ROUND)/eco.odb
+# WIRE ORDER OF THE FINAL DEF
+# A spare tie net of a routed trial came out of the router with every shape
+# joined, as LVS and the router's own check found, but its extraction cut
+# its loads off at a stacked via, in the flow and in sign-off alike. Each
+# net that the final DEF's extraction shows open takes the same shapes in
+# the path order that OpenROAD's database rebuilds from them, and keeps its
+# patch rectangles (scripts/splice_wires.py stops if any shape differs).
+# The extraction of the result must show no open net. Where none is open
+# the DEF stays as it is.
+ROUTED_FINAL := $(ROUTED_DIR)/final
+
+$(ORFS_RESULTS)/6_final.def: $(ROUTED_ROUND)/eco.odb flow/order_wires.py scripts/splice_wires.py scripts/spef_opens.py
 	cp $(ROUTED_ROUND)/eco.odb $(ORFS_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	rm -rf $(ROUTED_FINAL)
+	mkdir -p $(ROUTED_FINAL)
+	$(call routed_extract_def,$(ORFS_RESULTS)/6_final.def,$(ROUTED_FINAL))
+	python3 scripts/spef_opens.py $(ROUTED_FINAL)/slow.spef $(ROUTED_FINAL)/open_nets.txt
+	LEF_FILES="$(ROUTED_LEFS)" DEF=$(ORFS_RESULTS)/6_final.def OUT=$(abspath $(ROUTED_FINAL))/ordered.def \
+	  openroad -no_init -python -exit flow/order_wires.py > $(ROUTED_FINAL)/ordered.log 2>&1 \
+	  || { tail -5 $(ROUTED_FINAL)/ordered.log; exit 1; }
+	python3 scripts/splice_wires.py $(ORFS_RESULTS)/6_final.def $(ROUTED_FINAL)/ordered.def \
+	  $(ROUTED_FINAL)/open_nets.txt $(ROUTED_FINAL)/spliced.def
+	rm $(ROUTED_FINAL)/ordered.def
+	$(call routed_extract_def,$(abspath $(ROUTED_FINAL))/spliced.def,$(ROUTED_FINAL)/check)
+	python3 scripts/spef_opens.py $(ROUTED_FINAL)/check/slow.spef $(ROUTED_FINAL)/check/open_nets.txt
+	test ! -s $(ROUTED_FINAL)/check/open_nets.txt || { echo "open nets remain in the spliced DEF"; exit 1; }
+	mv $(ROUTED_FINAL)/spliced.def $(ORFS_RESULTS)/6_final.def
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds
@@ -448,7 +501,7 @@ check-skip:
 # ratios, the RTL checks of the skip rules with their failing twins
 # (check-skip), and the failing twin of the open-net finder of the routed
 # stages.
-ci: ci-bench ci-flow early check-transfer-margin check-skip check-spef-opens-fails
+ci: ci-bench ci-flow early check-transfer-margin check-skip check-spef-opens-fails check-splice-wires-fails
 	@echo "ci: 6 passed, 0 failed"
 
 # PROJECT CHECKS
