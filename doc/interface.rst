@@ -300,6 +300,8 @@ Status and counters
 
 Bits 1 to 5 are pixel domain states seen through a synchronizer, two to
 three ``clk_fab`` cycles late (see the specification, *Response bounds*).
+The fabric reset clears the synchronizer of bits 2 to 5, so a read in the
+first two ``clk_fab`` cycles after its release can return them as 0.
 ``GAP``, ``DROPPED`` and ``LINE_ERROR`` are sticky in the pixel domain and
 cleared by ``CLEAR_STATUS`` or by ``rst_pix_n``.
 
