@@ -102,7 +102,7 @@ stage-slacks:
 # CLOCK TREE AND GLOBAL ROUTE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/hold_repair.tcl flow/report_clocks.tcl \
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/hold_repair.tcl flow/report_clocks.tcl \
     flow/spare_cells.tcl
 	$(ORFS) do-cts
 

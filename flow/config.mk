@@ -128,12 +128,13 @@ export SCAN_CHAINS_PIXEL = 7
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. The coarse gates move next
-# to the clk_pix root before the tree is built. Port budgets follow the tree,
+# Liberty's fanout limit of 8 binds the tree too. Before the tree is built
+# the port buffers are fixed at their pins and the coarse gates move next
+# to the clk_pix root. Port budgets follow the tree,
 # so timing repair waits for the constraints to be read again. Clusters of
 # 60 um held 3 to 5 registers a leaf. At 120 um most leaves drive 8, with a
 # third fewer clock buffers.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_BUF_DISTANCE = 100         # the root's buffers on IHP
