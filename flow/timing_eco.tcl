@@ -257,16 +257,28 @@ dict for {leaf members} $groups {
   }
   set x [expr {$xs / double([llength $members]) / $dbu}]
   set y [expr {$ys / double([llength $members]) / $dbu}]
+
+  # The buffer takes the members' clock pins off the leaf, whose driver then
+  # sees another load, so the registers left on the leaf count too. On a
+  # trial of the frozen outline a buffer ahead of seven knee registers took
+  # an eighth on their leaf from +0.05 to -0.007 ns.
+  set leaf_registers $members
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name ni $leaf_registers && [llength [get_pins -quiet -of_objects [get_cells $name] -filter "name == CLK"]]} {
+      lappend leaf_registers $name
+    }
+  }
   set best ""
-  set best_score [member_score $members]
+  set best_score [member_score $leaf_registers]
   set start_score $best_score
   foreach cell $skew_cells {
     $net setDoNotTouch 0
     set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
                 -buffer_name skew_buf -net_name skew_net]
-    set score [member_score $members]
-    report [format "  leaf %s, %d registers: %s leaves the worst member %.3f ns (%.3f without)" \
-      $leaf [llength $members] $cell $score $start_score]
+    set score [member_score $leaf_registers]
+    report [format "  leaf %s, %d of %d registers: %s leaves the worst register %.3f ns (%.3f without)" \
+      $leaf [llength $members] [llength $leaf_registers] $cell $score $start_score]
     remove_one_buffer [get_full_name $inst]
     if {$score > $best_score + 0.002} { set best $cell; set best_score $score }
     if {$score >= 0} break
