@@ -1937,6 +1937,7 @@ module mugwort_gl_tb;
     check_counters(f);
 
     status_sweep(1'b1, 1'b0);
+    snapshot_in_reset();
   endtask
 
   // SWEPT RESETS
@@ -2040,6 +2041,146 @@ module mugwort_gl_tb;
       clear_status();
       expect_sticky(3'b000, $sformatf("after CLEAR_STATUS behind %s", name));
     end
+  endtask
+
+  // BACK-TO-BACK READS
+  // One read in every clk_fab cycle, each address phase in the data phase of
+  // the read before. The bus is driven here, so the AHB master must be idle.
+  typedef int address_list_t[$];
+
+  typedef struct {
+    int address;
+    logic [31:0] data;
+    real at_ns;
+  } burst_read_t;
+
+  burst_read_t burst[$];
+
+  task automatic read_back_to_back(input address_list_t order, input real end_ns);
+    int step;
+    int address;
+    bit pending;
+    if (ahb_issued != ahb_served) fail("bench: back-to-back reads started while the AHB master was busy");
+    burst.delete();
+    step = 0;
+    address = 0;
+    pending = 1'b0;
+    forever begin
+      @(negedge clk_fab);
+      if (pending) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("back-to-back read of %s not answered OKAY", register_name(address)));
+        burst.push_back('{address, ahb_hrdata, $realtime});
+      end
+      if ($realtime >= end_ns) break;
+      address = order[step % order.size()];
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      ahb_haddr = 12'(address);
+      pending = 1'b1;
+      step++;
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // COUNTERS THROUGH A PIXEL RESET
+  // Two 16 x 10 fields back to back, then rst_pix_n asserted 0 to 11 clk_pix
+  // cycles after the second field's drain ends, with one counter read in
+  // every clk_fab cycle from 12 clk_pix cycles before the reset. FIELD_COUNT
+  // must read the first field's count, the second's or 0, and each event
+  // count likewise one field's or 0. The first pass reads FIELD_COUNT alone,
+  // the second the three event counts in turn.
+  function automatic int field_counter(input video_field f, input int address);
+    case (address)
+      ADDR_KNEE_COUNT: return f.knee_count;
+      ADDR_RECHECK_COUNT: return f.recheck_count;
+      ADDR_CLIP_COUNT: return f.clip_count;
+      default: return f.field_number;
+    endcase
+  endfunction
+
+  task automatic snapshot_in_reset();
+    video_field first;
+    video_field second;
+    address_list_t order;
+    real drain_end;
+    real asserted;
+    int value;
+    int read_count[2];
+    int zero_reads[2];
+    int first_reads[2];
+    int second_reads[2];
+    foreach (read_count[pass]) begin
+      read_count[pass] = 0;
+      zero_reads[pass] = 0;
+      first_reads[pass] = 0;
+      second_reads[pass] = 0;
+    end
+    pix_drive_point();
+    pixel_reset_now();
+    for (int pass = 0; pass < 2; pass++)
+      for (int delay = 0; delay < 12; delay++) begin
+        wait_status_clear(STATUS_PIX_RESET, 10);
+        write_set(set_geometry(staged_set, 16, 10), 1'b0);
+        commit_stopped();
+        first = random_field(16, 10, 0);
+        stimulus.add_clipped(first, 3);
+        second = random_field(16, 10, 1);
+        stimulus.add_clipped(second, 6);
+        queue_field(first);
+        queue_field(second);
+        allow_all();
+        while (!second.complete) @(negedge clk_pix);
+
+        // The last pixel is taken at the rising edge after the falling edge
+        // that offers it. The drain ends and the count request rises at the
+        // rising edge a latency later.
+        drain_end = second.last_accept_ns + (0.5 + latency) * pix_period_ns;
+        asserted = drain_end + delay * pix_period_ns + pix_period_ns / 8.0;
+        order.delete();
+        if (pass == 0) order.push_back(ADDR_FIELD_COUNT);
+        else begin
+          order.push_back(ADDR_KNEE_COUNT);
+          order.push_back(ADDR_RECHECK_COUNT);
+          order.push_back(ADDR_CLIP_COUNT);
+        end
+        fork
+          begin
+            delay_until(asserted - 12.0 * pix_period_ns);
+            read_back_to_back(order, asserted + 10.0 * FAB_PERIOD_NS);
+          end
+          begin
+            delay_until(asserted);
+            rst_pix_n = 1'b0;
+            pixel_reset_hold(asserted);
+          end
+        join
+
+        if (burst[0].data !== 32'(field_counter(first, burst[0].address)))
+          fail($sformatf("bench: %s reads %0d at the start of the reads, not the first field's %0d",
+                         register_name(burst[0].address), burst[0].data, field_counter(first, burst[0].address)));
+        if (burst[burst.size() - 1].data !== 32'd0)
+          fail($sformatf("%s reads %0d ten clk_fab cycles after rst_pix_n fell, not 0",
+                         register_name(burst[burst.size() - 1].address), burst[burst.size() - 1].data));
+        foreach (burst[k]) begin
+          value = int'(burst[k].data);
+          read_count[pass]++;
+          if (value == 0) zero_reads[pass]++;
+          else if (value == field_counter(second, burst[k].address)) second_reads[pass]++;
+          else if (value == field_counter(first, burst[k].address)) first_reads[pass]++;
+          else fail($sformatf("%s reads %0d, %0.1f clk_pix cycles into a pixel reset at the drain end + %0d, not 0, %0d or %0d",
+                              register_name(burst[k].address), burst[k].data, (burst[k].at_ns - asserted) / pix_period_ns,
+                              delay, field_counter(first, burst[k].address), field_counter(second, burst[k].address)));
+        end
+      end
+    wait_status_clear(STATUS_PIX_RESET, 10);
+    if (second_reads[0] == 0) fail("bench: no FIELD_COUNT read returned the second field's snapshot");
+    $display("snapshot in reset: 24 pixel resets 0 to 11 clk_pix cycles after the drain; FIELD_COUNT read %0d times (0: %0d, field 1: %0d, field 2: %0d), the event counts %0d times (0: %0d, field 1: %0d, field 2: %0d)",
+             read_count[0], zero_reads[0], first_reads[0], second_reads[0],
+             read_count[1], zero_reads[1], first_reads[1], second_reads[1]);
   endtask
 
   // FABRIC RESET
