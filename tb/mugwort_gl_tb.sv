@@ -2183,6 +2183,64 @@ module mugwort_gl_tb;
              read_count[1], zero_reads[1], first_reads[1], second_reads[1]);
   endtask
 
+  // CLEAR_STATUS AHEAD OF A FABRIC RESET
+  // A CLEAR_STATUS whose data phase ends at the clk_fab edge E with OKAY,
+  // then rst_fab_n asserted 0.1 to 8.7 ns after E, held 8 clk_fab cycles and
+  // released on a falling edge. STATUS is read 12 clk_fab cycles after the
+  // release and GAP must read 0. A read of STATUS in place of the clear is
+  // the control, after which GAP must still read 1.
+  real clear_offsets[10] = '{0.1, 1.1, 2.1, 3.1, 4.1, 5.1, 6.1, 7.1, 8.1, 8.7};
+
+  // a field with a one-cycle gap inside a luma line, which sets GAP alone
+  function automatic video_field gap_field();
+    video_field f;
+    f = random_field(16, 10, 0);
+    f.luma_gap_after[4 * 16 + 7] = 1;
+    return f;
+  endfunction
+
+  task automatic transfer_then_fabric_reset(input bit write, input int address, input logic [31:0] data,
+                                            input real offset, input string name);
+    logic [31:0] unused;
+    logic [31:0] status;
+    bit error;
+    fork
+      ahb_access(write, address, data, 2, unused, error);
+      begin
+        // the address phase starts at this falling edge, and E is the second rising edge after it
+        @(negedge clk_fab);
+        @(posedge clk_fab);
+        @(posedge clk_fab);
+        #(offset);
+        fabric_reset_hold();
+      end
+    join
+    if (error) fail($sformatf("%s ahead of the fabric reset answered ERROR, not OKAY", name));
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    staged_cleared();
+    wait_fab(11);
+    reg_read(ADDR_STATUS, status);
+    if (status[4:2] !== (write ? 3'b000 : 3'b001))
+      fail($sformatf("STATUS reads %08h after %s and rst_fab_n %0.1f ns after its data phase, GAP expected %0d",
+                     status, name, offset, write ? 0 : 1));
+  endtask
+
+  task automatic clear_before_fabric_reset();
+    logic [31:0] status;
+    write_set(set_geometry(staged_set, 16, 10), 1'b0);
+    commit_stopped();
+    foreach (clear_offsets[k]) begin
+      run_field(gap_field());
+      reg_read(ADDR_STATUS, status);
+      if (status[4:2] !== 3'b001) fail($sformatf("STATUS reads %08h after a field with one gap, GAP alone expected", status));
+      transfer_then_fabric_reset(1'b0, ADDR_STATUS, 32'd0, clear_offsets[k], "a read of STATUS");
+      transfer_then_fabric_reset(1'b1, ADDR_CONTROL, 32'd2, clear_offsets[k], "CLEAR_STATUS");
+    end
+    $display("clear before fabric reset: rst_fab_n 0.1 to 8.7 ns after the data phase at %0d points, each after CLEAR_STATUS and after a read of STATUS",
+             $size(clear_offsets));
+  endtask
+
   // FABRIC RESET
   task automatic test_reset_fab();
     video_field f[2];
@@ -2281,6 +2339,7 @@ module mugwort_gl_tb;
     end
 
     status_sweep(1'b0, 1'b1);
+    clear_before_fabric_reset();
   endtask
 
   // BOTH RESETS
