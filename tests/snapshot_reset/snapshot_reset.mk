@@ -11,7 +11,7 @@ RESET_SNAP_AFTER ?= $(shell seq 38 54)
 RESET_SNAP_OFFSETS ?= 0.5 2.0 3.5 5.0 6.2
 RESET_SNAP_PIX := 6.734
 RESET_SNAP_FAB := 16.667
-RESET_SNAP_TARGETS := check-snapshot-in-reset check-snapshot-in-reset-fixed
+RESET_SNAP_TARGETS := check-snapshot-in-reset check-snapshot-in-reset-fails
 
 .PHONY: $(RESET_SNAP_TARGETS)
 
@@ -43,28 +43,31 @@ endef
 # $(1) folder with runs.tsv and logs
 reset_snap_table = python3 $(RUN_TABLE) snapshot-reset $(1)/runs.tsv $(1)/logs $(1)/table.txt
 
-# Fails on the design as released, whose pixel domain clock gates are held
-# open by the pixel reset, so the snapshot counts up until its clear.
+# Passes on the design, whose snapshot gate is not held open by the pixel
+# reset.
 check-snapshot-in-reset:
 	$(call reset_snap_sweep,$(RESET_SNAP_DIR)/design,$(RTL_FILES))
 	$(call reset_snap_table,$(RESET_SNAP_DIR)/design)
 
-# The positive control runs a copy of mg_flow whose snapshot gate ignores
-# the held-open test enable while resetting, and must pass. The same logs
-# with one RESULT line deleted must then fail.
-RESET_SNAP_FIXED := $(RESET_SNAP_DIR)/fixed
-RESET_SNAP_EDIT := -e "/u_gate_snapshot (/,/);/ s/\.test_enable(scan_en),/.test_enable(scan_en \&\& !resetting),/"
+# The twin runs a copy of mg_flow whose snapshot gate takes the test enable
+# that the pixel reset holds open, as the design did up to release 4.3.1,
+# and must fail with runs outside the rule. The same logs with one RESULT
+# line deleted must name that run as one that cannot run.
+RESET_SNAP_HELD := $(RESET_SNAP_DIR)/held_open
+RESET_SNAP_EDIT := -e "/u_gate_snapshot (/,/);/ s/\.test_enable(snapshot_scan_en),/.test_enable(scan_en),/"
 
-check-snapshot-in-reset-fixed:
-	rm -rf $(RESET_SNAP_FIXED)
-	$(call mutant_copy,$(RESET_SNAP_FIXED)/rtl,rtl/mg_flow.sv,$(RESET_SNAP_EDIT),mg_flow.sv)
-	grep -c 'test_enable(scan_en && !resetting)' $(RESET_SNAP_FIXED)/rtl/mg_flow.sv | grep -qx 1
-	$(call reset_snap_sweep,$(RESET_SNAP_FIXED),$(patsubst rtl/mg_flow.sv,$(RESET_SNAP_FIXED)/rtl/mg_flow.sv,$(RTL_FILES)))
-	$(call reset_snap_table,$(RESET_SNAP_FIXED))
+check-snapshot-in-reset-fails:
+	rm -rf $(RESET_SNAP_HELD)
+	$(call mutant_copy,$(RESET_SNAP_HELD)/rtl,rtl/mg_flow.sv,$(RESET_SNAP_EDIT),mg_flow.sv)
+	sed -n '/u_gate_snapshot (/,/);/p' $(RESET_SNAP_HELD)/rtl/mg_flow.sv | grep -q 'test_enable(scan_en),'
+	$(call reset_snap_sweep,$(RESET_SNAP_HELD),$(patsubst rtl/mg_flow.sv,$(RESET_SNAP_HELD)/rtl/mg_flow.sv,$(RTL_FILES)))
+	! $(call reset_snap_table,$(RESET_SNAP_HELD))
+	grep -Eq '^SNAPSHOT IN RESET FAIL: [0-9]+ runs, [1-9][0-9]* with a read outside the rule, 0 that cannot run$$' \
+	  $(RESET_SNAP_HELD)/table.txt
 	rm -rf $(RESET_SNAP_DIR)/cut; mkdir -p $(RESET_SNAP_DIR)/cut
-	cp -r $(RESET_SNAP_FIXED)/logs $(RESET_SNAP_FIXED)/runs.tsv $(RESET_SNAP_DIR)/cut/
+	cp -r $(RESET_SNAP_HELD)/logs $(RESET_SNAP_HELD)/runs.tsv $(RESET_SNAP_DIR)/cut/
 	first=$$(head -1 $(RESET_SNAP_DIR)/cut/runs.tsv | cut -f2) && \
 	sed -i '/^RESULT /d' $(RESET_SNAP_DIR)/cut/logs/$$first.log && \
 	! $(call reset_snap_table,$(RESET_SNAP_DIR)/cut) > /dev/null && \
 	grep -qx "cannot run $$first: 0 RESULT lines, not one" $(RESET_SNAP_DIR)/cut/table.txt
-	@echo "the snapshot in reset check passes on the fixed copy and rejects a cut log, as it must"
+	@echo "the snapshot in reset check fails on the held-open gate and rejects a cut log, as it must"
