@@ -1954,7 +1954,7 @@ module mugwort_gl_tb;
   endfunction
 
   // STATUS AGAINST RESETS
-  bit clear_toggle = 1'b0;         // parity of the CLEAR_STATUS writes since the fabric reset
+  bit clear_toggle = 1'b0;         // parity of the CLEAR_STATUS writes, restarted at each sweep's fabric reset
 
   // a short field that sets GAP, DROPPED and LINE_ERROR
   task automatic sticky_field();
@@ -1980,8 +1980,10 @@ module mugwort_gl_tb;
   endtask
 
   // CLEAR_STATUS swept against the pixel reset, the fabric reset or both, at
-  // eight points, each once with the clear toggle low before the write and
-  // once high. A fall of the toggle in a fabric reset is no clear, and a
+  // eight points, each twice, with the parity above low and then high before
+  // the write. The design keeps the toggle through a fabric reset and
+  // returns it to 0 in a pixel reset, so the parity follows the toggle only
+  // until the first reset; either way a clear is one toggle edge, and a
   // toggle edge taken during a pixel reset never clears bits set after it.
   task automatic status_sweep(input bit pixel, input bit fabric);
     logic [31:0] status;
