@@ -58,9 +58,8 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   run the two survivors of release 4.3's mutant draw against the RTL
   (section Surviving mutants, below).
 * ``make check-snapshot-in-reset`` reads the counters through the start of
-  a pixel reset and fails on the design as released. It is a listed miss
-  and is not part of ``make ci`` or ``make signoff`` (section Snapshot
-  across a pixel reset, below).
+  a pixel reset, with a ``-fails`` twin. Neither is part of ``make ci`` or
+  ``make signoff`` (section Snapshot across a pixel reset, below).
 * ``make hold-correlation`` measures the hold margins of the flow on the
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks run with ``make handoff``. Among them,
@@ -859,8 +858,8 @@ target                                  simulations  time
 
 Each twin rejected its three inputs.
 
-Snapshot across a pixel reset (release 4.3.1)
----------------------------------------------
+Snapshot across a pixel reset
+-----------------------------
 
 The counter snapshot is held data for the fabric side. The
 specification's Resets section clears it eight ``clk_pix`` cycles after
@@ -894,31 +893,30 @@ one read, so a crash or a cut log fails the check. The sweep points are:
      - input
      - outcome required
    * - ``check-snapshot-in-reset``
-     - the RTL as released, 680 runs
-     - no read outside the rule. This fails on the design as released
-       and is kept as a listed miss
-   * - ``check-snapshot-in-reset-fixed``
-     - a copy of ``mg_flow`` made in the build folder by a sed edit, whose
-       snapshot gate takes the test enable only while not resetting,
-       680 runs
-     - no read outside the rule, and the same logs with one RESULT line
-       deleted must fail
+     - the RTL, 680 runs
+     - no read outside the rule
+   * - ``check-snapshot-in-reset-fails``
+     - a copy of ``mg_flow`` in ``build/checks/snapshot_reset/held_open``
+       whose snapshot gate takes the test enable that the pixel reset
+       holds open, 680 runs
+     - runs outside the rule and none that cannot run, and the same logs
+       with one RESULT line deleted must name that log as one that cannot
+       run
 
-The fixed copy is the check's positive control and never a change to
-``rtl/``. Neither target is part of ``make ci`` or ``make signoff``. The
-targets are in ``tests/snapshot_reset/snapshot_reset.mk`` and write the
-table (reset delay, runs, runs that read ``FIELD_COUNT`` 3, runs with a
-read outside the rule, first bad read) to ``table.txt`` under
+The copy is made in the build folder by a sed edit and is never a change
+to ``rtl/``. The targets are in ``tests/snapshot_reset/snapshot_reset.mk``
+and write the table (reset delay, runs, runs that read ``FIELD_COUNT`` 3,
+runs with a read outside the rule, first bad read) to ``table.txt`` under
 ``build/checks/snapshot_reset/``. The simulations run four at a time
-(``RESET_SNAP_JOBS``), each on one thread. Run on commit ``224c655``
-while a sign-off run used about eight other cores:
+(``RESET_SNAP_JOBS``), each on one thread. Run on commit ``5c0859c``:
 
-=================================  ===========  ====  ==============================
-target                             simulations  time  result
-=================================  ===========  ====  ==============================
-``check-snapshot-in-reset``        680          51 s  FAIL, 164 runs outside the rule
-``check-snapshot-in-reset-fixed``  680          54 s  PASS, cut log rejected
-=================================  ===========  ====  ==============================
+================================  ===========  ====  ==========================================
+target                            simulations  time  result
+================================  ===========  ====  ==========================================
+``check-snapshot-in-reset``       680          74 s  PASS, 0 runs outside the rule
+``check-snapshot-in-reset-fails`` 680          61 s  fails as required: 164 runs read
+                                                     ``FIELD_COUNT`` 4 to 8, cut log named
+================================  ===========  ====  ==========================================
 
 Release 4.3 layout (release 4.3.1)
 ----------------------------------

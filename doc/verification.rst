@@ -73,11 +73,13 @@ run                cases
 ``reset_pix``      ``rst_pix_n`` alone at its minimum length within the last six lines of a
                    field that has clipped samples, with an uncommitted staged set, a commit
                    during the reset, an access on each interface in the first cycle after
-                   it, and the reset swept over ``CLEAR_STATUS`` (below)
+                   it, the reset swept over ``CLEAR_STATUS``, and the counters read in
+                   every ``clk_fab`` cycle through a pixel reset after a drain (below)
 ``reset_fab``      ``rst_fab_n`` alone in mid-traffic, an AHB write and read in the first
                    cycle after it, the reset swept over a commit (a new WIDTH and LINES
-                   where the outcome is fixed) and a counter transfer, and over
-                   ``CLEAR_STATUS``
+                   where the outcome is fixed) and a counter transfer, over
+                   ``CLEAR_STATUS``, and just after a ``CLEAR_STATUS`` answered OKAY
+                   (below)
 ``reset_both``     both resets together in mid-traffic, ``rst_pix_n`` swept over a commit
                    and a counter transfer, and both resets swept over ``CLEAR_STATUS``
 ``bist``           every address of the five macros with masks, the three-edge read latency,
@@ -303,6 +305,23 @@ The sweeps of a reset over a counter transfer (``reset_fab`` and
 differs from field to field, and all four counters must read one whole
 snapshot or zero. In ``reset_pix`` the field that the reset cuts short
 has clipped samples, which must not reach the next field's count.
+
+``reset_pix`` then sends two 16 x 10 fields back to back and asserts
+``rst_pix_n`` 0 to 11 ``clk_pix`` cycles after the second field's drain
+ends, held 16 cycles, 24 times. The bench drives one read in every
+``clk_fab`` cycle from 12 ``clk_pix`` cycles before the reset until 10
+``clk_fab`` cycles after it: ``FIELD_COUNT`` in the first 12 resets, which
+must read 0, 1 or 2, and the knee, re-check and clip counts in turn in the
+other 12, each of which must be one field's count or 0.
+
+``reset_fab`` then takes 10 points from 0.1 to 8.7 ns after the
+``clk_fab`` edge that ends the data phase of a write, none on a clock
+edge. At each it sends a field with one gap in a luma line, reads
+``STATUS``, asserts ``rst_fab_n`` for 8 ``clk_fab`` cycles and reads
+``STATUS`` 12 cycles after the release, where ``GAP`` must still be 1, since
+no fabric reset alone clears a bit. It then writes ``CLEAR_STATUS``,
+answered OKAY, asserts the same reset at the same point, and ``GAP`` must
+read 0.
 
 Reset sweeps
 ------------
@@ -873,24 +892,6 @@ Known weaknesses
   bound checkers, which count at no release.
 * The snapshot clear is seen only in the RTL, so it survives the mutant
   check (mutant 29, and 30 in release 4.3's draw).
-* While ``rst_pix_n`` is low the pixel domain's gates are held open, so
-  the counter snapshot, which has no reset, loads the cleared counters and
-  advances its field count at every ``clk_pix`` edge until its clear at the
-  eighth. A counter transfer captured in that window returns zero counts
-  and a field count that is too high. This follows from the RTL (the
-  gates' test enable in ``mugwort_gl`` and the snapshot in ``mg_flow``).
-  The specification's Resets section says that held data never changes
-  while the other side may capture it. The main bench reads no counter in
-  that window. ``make check-snapshot-in-reset`` holds the block to the
-  rule at 148.5 MHz and 60 MHz and fails on commit ``224c655``. In 164
-  of its 680 runs, with the reset 43 to 48 ``clk_pix`` cycles after the
-  last luma pixel of a field, one read of ``FIELD_COUNT`` returned 4 to 8,
-  while the snapshot before the reset held 3. No read of
-  the other three counters fell outside the rule. A copy of ``mg_flow``
-  whose snapshot gate is not held open while resetting passes the same
-  sweep (``make check-snapshot-in-reset-fixed``). Release 4.3.1 keeps
-  release 4.3's RTL, so this stays open (*Mugwort-GL integration notes*,
-  section Clocks and resets).
 * The write-side rule assumes even chroma lines. The bench sends no odd
   line, so the flush of a half word is not exercised.
 * The comparison with the previous release runs at 11 taps only, on
