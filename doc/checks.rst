@@ -64,7 +64,7 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   routed layout (*Mugwort-GL specification*, *Repair margins and ECO*).
 * The hand-off's own checks run with ``make handoff``. Among them,
   ``check-handoff-lef-pins`` holds the LEF to release 2.0's pins, each on
-  its edge and in its order, and ``check-handoff-lef-release41`` to release 4.1's pins
+  its edge and in its order, and ``check-handoff-lef-frozen`` to release 2.0's pins
   and outline as they are. ``make handoff-fails`` runs their twins.
 
 ``make signoff`` builds the hand-off views with their checks, runs the
@@ -626,9 +626,9 @@ check marked for it below, with its twin.
      - sign-off's power check on the workload drawn from seed 2
      - none, the figure is judged by sign-off
      - ``make signoff``
-   * - ``check-handoff-lef-release41``
+   * - ``check-handoff-lef-frozen``
      - each pin's direction, use and shapes and the outline against
-       release 4.1's hand-off LEF
+       release 2.0's hand-off LEF
      - ``vout_valid`` moved one pitch (0.84 um) north
      - ``make handoff``, the twin in ``make handoff-fails``
    * - ``check-spef-opens-fails``
@@ -636,6 +636,12 @@ check marked for it below, with its twin.
        of the stage before it
      - a SPEF with a net whose second load hangs off a resistor that
        reaches no other node, and one with a resistor line cut short
+     - ``make ci``
+   * - ``check-splice-wires-fails``
+     - the splice of path-ordered wires into the final DEF for nets that
+       its extraction shows open
+     - a copy of a net's paths short of a wire segment, and one short of a
+       via (a whole copy must pass and keep the patch)
      - ``make ci``
 
 The skip counts rewrite a committed file, so they are run by hand when
@@ -675,15 +681,14 @@ this figure is reported beside it. The target fails without a final DEF
 and whenever the sign-off run fails. It has no twin, because it judges
 nothing of its own.
 
-Hand-off LEF against release 4.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off LEF against the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 4.3 keeps release 4.1's pins and outline.
-``check-handoff-lef-release41`` compares the hand-off LEF with release
-4.1's (``signoff/release-4.1.lef``, from its closing run at commit
-``b13d935``) pin by pin, in direction, use and shapes, and in outline.
-Obstructions and antenna figures follow the new layout and are left out.
-On release 4.2's LEF the comparison passes. The twin moves ``vout_valid``
+The block keeps the pins and outline frozen at RTL freeze, which release
+2.0 and 3.0 carry. ``check-handoff-lef-frozen`` compares the hand-off LEF
+with release 2.0's (``signoff/release-2.0.lef``) pin by pin, in
+direction, use and shapes, and in outline. Obstructions and antenna
+figures follow the layout and are left out. The twin moves ``vout_valid``
 one pitch north and must fail on that pin.
 
 Open nets in the routed stages
@@ -698,6 +703,15 @@ stage. ``check-spef-opens-fails`` feeds it a small SPEF with one whole net
 and one whose second load is cut off, which must give exactly the second
 net, and the same SPEF with a resistor line cut short, which must be
 refused.
+
+The final DEF is extracted once more. Each net that shows open there
+takes the same shapes in the path order that OpenROAD's database rebuilds
+from them, with its patch rectangles kept (``scripts/splice_wires.py``),
+and the extraction of the result must show no open net. The splice stops
+unless every wire interval, via and patch of each net is the same before
+and after. ``check-splice-wires-fails`` splices a small net from a whole
+copy, which must pass and keep its patch, and from copies short of a wire
+segment and of a via, which must be refused.
 
 Bench against release 4.3 (release 4.3.1)
 -----------------------------------------
