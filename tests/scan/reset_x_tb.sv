@@ -103,10 +103,11 @@ module reset_x_tb;
                              "vout_field_start", "vout_field", "ahb_hreadyout", "ahb_hresp"};
 
   // REGISTERS WITHOUT AN ASYNCHRONOUS RESET
-  // The staged set and the counter snapshot clear synchronously, their
-  // delay lines and the reset-free synchronizers settle from clocked inputs.
-  // Every other flop must be known as soon as its reset is asserted.
-  string unreset [$] = '{"u_regs.g_staged[", "u_regs.reset_age[", "u_regs.u_sync_pix_reset.",
+  // The staged set, the counter snapshot and the status clear toggle clear
+  // synchronously, their delay lines and the reset-free synchronizers settle
+  // from clocked inputs. Every other flop must be known as soon as its reset
+  // is asserted.
+  string unreset [$] = '{"u_regs.g_staged[", "u_regs.reset_age[", "u_regs.u_sync_pix_reset.", "u_regs.status_clear",
                          "u_flow.snap_knee[", "u_flow.snap_recheck[", "u_flow.snap_fields[", "u_flow.snap_clip[",
                          "u_flow.reset_age[", "u_flow.clear_toggle_delayed", "u_flow.clear_toggle_previous",
                          "u_flow.u_sync_status_clear.", "u_flow.u_sync_fab_reset."};
