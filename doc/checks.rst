@@ -529,6 +529,23 @@ open output. ``make check-spares-fails`` passes only when both are
 rejected. Note that m0x0 stands in the empty south-west corner east of
 S0, so taking it out leaves every standard cell within the reach.
 
+Port reach
+----------
+
+``make check-port-reach`` reads the layout's DEF and, for every signal
+port, the Manhattan distance from the centre of its pin to the centre of
+the farthest cell on its net. No such cell may lie more than 60 um from
+the pin, which holds the specification's rule that every port's buffer
+stands at its pin (section Floorplan) and leaves room for a hold cell
+beside the buffer. The clock ports, whose nets feed the tree's root
+buffers, are listed and not judged, and the inputs that the sign-off
+configuration lets go unread are passed over. A net of any other port
+without a cell, or a cell that the LEF does not size, stops the check.
+
+The bad input is the final DEF with the first cell on ``vout_valid``'s
+net moved 200 um west, which must fail on that port alone
+(``make check-port-reach-fails``).
+
 Clock slew
 ----------
 

@@ -29,7 +29,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHECKS := check-scan check-reset check-power check-stages check-replicated check-layout check-seams check-current \
-  check-mouths check-spares
+  check-mouths check-spares check-port-reach
 .PHONY: checks checks-fail $(CHECKS) $(addsuffix -fails,$(CHECKS))
 
 checks: $(CHECKS)
@@ -397,6 +397,37 @@ check-mouths-fails: $(PLACED_DEF)
 	  > $(CHECKS_DIR)/mouths_half.txt
 	grep -q "^east mouths over 50% of a layer's real tracks: [1-9]" $(CHECKS_DIR)/mouths_half.txt
 	@echo "the mouth check rejects the route at half the real tracks, as it must"
+
+# PORT REACH
+# Every port's buffer stands at its pin (specification, Floorplan). The
+# flow fixes the buffers there before the clock tree, and hold cells that
+# the repairs put on a port net land beside them, so no cell on a port's
+# net may lie more than 60 um from the pin. The clock ports feed the
+# tree's root buffers and are listed apart.
+PORT_REACH_DEF ?= $(CHECK_DEF)
+PORT_REACH_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+port_reach = python3 scripts/port_reach.py --def $(1) $(PORT_REACH_LEFS) --limit 60 --skip clk_pix clk_fab \
+  --config signoff/mugwort_gl_compact_lib014.toml
+
+check-port-reach:
+	$(layout_def)
+	$(call port_reach,$(PORT_REACH_DEF)) | tee $(CHECKS_DIR)/port_reach.txt
+
+# The first cell on vout_valid's net moved 200 um west must fail on that port.
+check-port-reach-fails:
+	$(layout_def)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  cell = re.search(r"^    - vout_valid \( PIN vout_valid \) \( (\S+) ", text, re.M).group(1); \
+	  line = re.compile(r"^(    - " + re.escape(cell) + r" \S+ .*?\( )(-?\d+)( -?\d+ \))", re.M); \
+	  moved, count = line.subn(lambda match: match.group(1) + str(int(match.group(2)) - 200000) + match.group(3), text, 1); \
+	  sys.exit("no component line for " + cell) if count != 1 else sys.stdout.write(moved)' \
+	  $(PORT_REACH_DEF) > $(LAYOUT_DIR)/port_moved.def
+	! cmp -s $(PORT_REACH_DEF) $(LAYOUT_DIR)/port_moved.def
+	! $(call port_reach,$(LAYOUT_DIR)/port_moved.def) > $(LAYOUT_DIR)/port_moved.txt
+	grep -q '^vout_valid .* FAIL$$' $(LAYOUT_DIR)/port_moved.txt
+	grep -q '^port reach: .* 1 over 60 um FAIL$$' $(LAYOUT_DIR)/port_moved.txt
+	@echo "the port reach check rejects the moved port buffer, as it must"
 
 # SPARE CELLS
 # The spare modules of the layout under check, listed by module and type
