@@ -925,6 +925,84 @@ mutant.
        the mutant check's own command for mutant 15 in release-431r, whose
        first mismatch is at pixel 0 of field 1, in the luma-low branch
 
+Release 4.4
+-----------
+
+Release 4.4 was not reviewed as a plan. The rows below are the defects
+that it mends and what its layout trials found, each with its failing
+case, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - While the pixel domain is in reset its clock gates are held open,
+       and the counter snapshot, which has no reset, loads the cleared
+       counters and advances its field count at every ``clk_pix`` edge
+       until its clear at the eighth. A read in the first ``clk_fab``
+       cycles of the reset returns a field count that was never true (4
+       to 8 in 164 of 680 runs of ``make check-snapshot-in-reset`` on
+       release 4.3.1's RTL).
+     - high
+     - The snapshot's gate takes ``scan_en`` alone, so the snapshot holds
+       until its clear.
+     - the ``reset_pix`` run (fails on release 4.3.1's RTL: "FIELD_COUNT
+       reads 6, 5.6 clk_pix cycles into a pixel reset");
+       ``make check-snapshot-in-reset`` (0 of 680)
+   * - R2
+     - The status clear toggle is reset by ``rst_fab_n``, and the pixel
+       side masks its edges while it sees the fabric reset. When
+       ``rst_fab_n`` falls within about two ``clk_pix`` cycles after the
+       toggle's rise, the clear of a ``CLEAR_STATUS`` answered OKAY is
+       lost (``GAP`` still 1 at 9 of 10 points from 0.1 to 8.7 ns at
+       148.5 MHz, 10 of 10 at 120 MHz).
+     - high
+     - The fabric reset leaves the toggle alone and the pixel reset
+       returns it to 0, and the pixel side takes every edge.
+     - the ``reset_fab`` run (fails on release 4.3.1's RTL, and checks
+       that a fabric reset alone leaves ``GAP`` set); ``make check-reset``
+   * - R3
+     - Releases 4.0 to 4.3.1 use a compact outline (1.25:1 at 70%),
+       where the requirements fix a 1.4:1 rectangle at 54% starting
+       utilization at RTL freeze.
+     - high
+     - The frozen outline with release 2.0's pins, and the floorplan
+       checks hold 54 +- 1% and 1.4:1.
+     - sign-off's ``goals`` and ``frozen``; ``make check-floorplan``;
+       ``check-handoff-lef-frozen``
+   * - R4
+     - Port buffers left the pins: on the first routed trial of the
+       frozen outline 76 port nets had a cell more than 45 um from the
+       pin, up to 606 um (an inverter in place of ``vin_c_field_start``'s
+       buffer), and ``scan_en`` and ``scan_mode`` had no buffer.
+     - medium
+     - Every signal port gets a buffer at its pin, which the repairs may
+       not resize or replace and which is fixed after the detailed
+       placement.
+     - ``make check-port-reach`` (46.3 um at most, limit 60)
+   * - R5
+     - On the same trial a spare tie net, whole by LVS and by the router's
+       check, extracted with its eight loads cut off at a stacked via, and
+       sign-off's ``parasitics`` check failed on it.
+     - medium
+     - Each net that the final DEF's extraction shows open takes its
+       shapes in path order, with its patch rectangles, and the result
+       must extract whole.
+     - sign-off's ``parasitics``; ``check-splice-wires-fails``
+   * - R6
+     - The timing round's useful skew judged a leaf's buffer by the
+       registers it delays only. Taking seven knee registers off their
+       leaf took an eighth on it from above +0.05 ns to -0.007 ns.
+     - medium
+     - The buffer is judged by every register left on the leaf too.
+     - the timing round's report in the closing run (no leaf made worse)
+
 Found sound
 -----------
 
