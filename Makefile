@@ -502,7 +502,7 @@ check-skip:
 # (check-skip), and the failing twin of the open-net finder of the routed
 # stages.
 ci: ci-bench ci-flow early check-transfer-margin check-skip check-spef-opens-fails check-splice-wires-fails
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # PROJECT CHECKS
 include scripts/checks.mk
