@@ -80,20 +80,20 @@ mugwort_gl_compact_lib014,bench_idle_end_ns,278919
 mugwort_gl_compact_lib014,bench_idle_start_ns,144246
 mugwort_gl_compact_lib014,bench_latency_cycles,42
 mugwort_gl_compact_lib014,bench_pixels_per_cycle,0.998
-mugwort_gl_compact_lib014,cell_area_um2,876410
-mugwort_gl_compact_lib014,core_area_um2,2.12579e+06
-mugwort_gl_compact_lib014,die_area_um2,2.18951e+06
+mugwort_gl_compact_lib014,cell_area_um2,877611
+mugwort_gl_compact_lib014,core_area_um2,2.768e+06
+mugwort_gl_compact_lib014,die_area_um2,2.84145e+06
 mugwort_gl_compact_lib014,excepted_endpoints,3091
 mugwort_gl_compact_lib014,exceptions,21
-mugwort_gl_compact_lib014,hold_slack_ns,0.09047
+mugwort_gl_compact_lib014,hold_slack_ns,0.070931
 mugwort_gl_compact_lib014,latency_spread_cycles,0
 mugwort_gl_compact_lib014,max_delays_ns,63.401
 mugwort_gl_compact_lib014,period_ns,6.734
-mugwort_gl_compact_lib014,power_mw,40.483
-mugwort_gl_compact_lib014,setup_slack_ns,0.053142
-mugwort_gl_compact_lib014,synth_cells,48719
-mugwort_gl_compact_lib014,timed_endpoints,29491
-mugwort_gl_compact_lib014,wire_length_um,3.10394e+06
+mugwort_gl_compact_lib014,power_mw,38.9934
+mugwort_gl_compact_lib014,setup_slack_ns,0.028297
+mugwort_gl_compact_lib014,synth_cells,49026
+mugwort_gl_compact_lib014,timed_endpoints,29546
+mugwort_gl_compact_lib014,wire_length_um,2.88523e+06
 mugwort_gl_eco,bench_cycles,92333
 mugwort_gl_eco,bench_idle_end_ns,344748
 mugwort_gl_eco,bench_idle_start_ns,178077

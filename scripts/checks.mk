@@ -250,7 +250,7 @@ check-replicated-fails:
 # clone needs that clone's folder as LISTING_ROOT.
 LISTING_DIR ?= runs
 LISTING_ROOT ?= $(CURDIR)
-LISTING_NOTE ?= release 4.3's routed layout, closing build of commit 0592af3 (run signoff-43a)
+LISTING_NOTE ?= release 4.4's routed layout, closing build of commit bd42f8e (run signoff-44a)
 LISTING_SCRATCH := build/listings
 absolute_path := (^|[[:space:](=,:"'\''])/
 
