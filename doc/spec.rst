@@ -761,24 +761,22 @@ video may start only after a pixel reset that follows scan.
 Floorplan
 ---------
 
-Release 4.0 is the compact derivative of release 3.0. Its core holds the
-synthesized scan netlist and the macros at 70% starting utilization (cells
-of the scan netlist and macros over the core area, spare cells left out),
-against 53.74% in release 3.0, in a 1.25:1 rectangle that the column's
-global-route trial chose (below):
+The core is a 1.4:1 rectangle, wider than tall, sized at RTL freeze for
+54% starting utilization (cells of the synthesized scan netlist and the
+macros over the core area, spare cells left out):
 
 =================  ==============================================
-core               1630.08 x 1304.10 um (1.250:1), 2,125,787 um2
-die                1650.24 x 1326.78 um, 2,189,505 um2
+core               1968.48 x 1406.16 um (1.400:1), 2,767,998 um2
+die                1988.64 x 1428.84 um, 2,841,448 um2
 core margins       10.08 um east and west, 11.34 um north and south
-cells at 70%       737,051 um2 of scan netlist cells and 750,512 um2
-                   of macros (69.98% at the floorplan)
-east of column     843.60 x 1304.10 um, 1,100,138 um2
+cells at 54%       735,790 um2 of scan netlist cells and 750,512 um2
+                   of macros (53.70% at the floorplan)
+east of column     1182.00 x 1406.16 um, 1,662,081 um2
 =================  ==============================================
 
-About 760,000 um2 of release 3.0's final cells lie outside the channels,
-so the core east of the column is about 69% full (release 3.0: 46%),
-before the spare cells.
+In the final layout of run signoff-44a the cells and macros fill 58.8% of
+the core. The standard cells east of the column, spares included and fill
+left out, cover 817,095 um2, 49% of the area there.
 
 * The five SRAMs (784.48 x 191.34 um) form a column along the west core
   edge. From south to north: S0 (mirrored, pins up), channel A, S1 (pins
@@ -788,14 +786,14 @@ before the spare cells.
   S4) each share a channel.
 * S1 and S2, and S3 and S4, stand back to back 6 um apart. Each macro's
   Metal2 reaches within 0.025 um of its edge, which needs 2 um. The 6 um
-  were set when one run of the kit's DRC deck reported NW.b1 inside the
-  macros at 2 um. The seam check later marked the seam only below 0.62 um
-  (NW.b), and the gap stays at 6 um.
+  date from one run of the kit's DRC deck that reported NW.b1 inside the
+  macros at 2 um. The seam check marks the seam only below 0.62 um (NW.b),
+  and the gap stays at 6 um.
 * A channel's height is ``(H - 5 x 191.34 - 2 x 6) / 3`` and must be at
   least 110 um, so the core must be at least 1,299 um tall. The core gives
-  111.8 um. Each channel holds the capture registers, write drivers and
-  address registers of the macros that face it. Halos on the pin sides are
-  small and explicit.
+  145.8 um (*Outline shape*). Each channel holds the capture registers, write
+  drivers and address registers of the macros that face it. Halos on the
+  pin sides are small and explicit.
 * A net into macros of more than one channel (the shared write data)
   gets a write driver in each channel, beside the pins that it drives, so
   no branch of it crosses the column to reach a macro.
@@ -804,94 +802,116 @@ before the spare cells.
   driving the next and an x4 local driver for the channel's pins. The
   trunk is kept from the repairs, so that hold padding for the near
   channel goes on its local net and does not delay the far ones.
-* Every pin keeps the edge and the order along it that it has in release
-  2.0 (and 3.0). Luma pins sit at the west mouth of channel B and chroma
-  pins at channel A, mapped from their old mouth to the new one. North pins
-  over the column keep their place, and those east of it are spread in
-  proportion over what lies east of the column. East pins keep their
-  place. Pins are two tracks apart at least. Every port's buffer stands at
-  its pin, so that no port carries a long wire.
-* The register bank sits under the AHB pins on the north edge, and the
-  BIST output mux at the north end of the column next to channel C.
-* Power: Metal1 rails, TopMetal1 straps (4 um wide at a 75.6 um pitch, as
-  in release 3.0), which are the block's supply pins and reach the rails
+* Every pin is release 2.0's, in shape, edge and place, and sign-off holds
+  them and the outline to ``signoff/release-2.0.def``. Luma pins sit at
+  the west mouth of channel B and chroma pins at channel A. The data path
+  runs east in unit order to the output pins at the south end of the east
+  edge.
+* Every signal port has a buffer of its own at its pin, so that no port
+  carries a long wire. The placement puts each port buffer at its pin and
+  marks it so that the repairs neither resize nor replace it, and it is
+  fixed in place after the detailed placement. The hold repair may still
+  put delay cells between an input pin and its buffer (139 inputs in
+  signoff-44a). In the final DEF of signoff-44a the first cell on every
+  signal port's net lies within 46.3 um of its pin (Manhattan, pin centre
+  to cell centre, at ``bist_en``, whose first cell is such a delay cell),
+  and every port buffer within 44.9 um. The clock ports are left out,
+  since their nets feed the trees' root buffers.
+* The register bank, the flow control and the line store place freely
+  (*Unit regions*). In signoff-44a the register bank lies mostly in the
+  middle of the core between the two bands, where its coefficients reach
+  every unit, with about a sixth of its area under the AHB pins. The BIST
+  read-back registers stand beside the column's east edge, between S2 and
+  S4, and their outputs run north to the pins over the column.
+* Power: Metal1 rails, TopMetal1 straps (4 um wide at a 75.6 um pitch, 26
+  of each net), which are the block's supply pins and reach the rails
   through via stacks, and Metal5 straps over the SRAMs, crossing their
   Metal4 supply pins. Metal5 runs parallel to the rails, so straps over
   the standard cells would block the rails' via stacks, and there are
   none. Nothing is drawn on TopMetal2. The chip's TopMetal2 straps are
-  taken at release 3.0's pitch, east to west every 90 um, VDD and VSS in
-  turn, and feed each TopMetal1 strap where they cross it.
+  taken east to west every 90 um, VDD and VSS in turn, and feed each
+  TopMetal1 strap where they cross it (*Mugwort-GL integration notes*,
+  section Supply).
 
 Outline shape
 ~~~~~~~~~~~~~
 
-The stacked column leaves channels of ``(H - 968.70 um) / 3``, so the
-shape decides how many tracks reach the macros' pins. We placed and
-globally routed the block at three shapes of the same area, with release
-3.0's flow and the pins in their release order, and counted the tracks
-that the global route takes across each channel's east mouth on the two
-layers that cross it (Metal3 and Metal5, 0.42 um pitch):
+The outline is the one frozen at RTL freeze, release 2.0's die with its
+pins, which release 3.0 has too. The stacked column leaves channels of
+``(H - 968.70 um) / 3``, which the core's 1406.16 um make 145.8 um. That
+height is what the channel rule of 110 um (``MIN_CHANNEL``) is held
+against, so the channels keep 35.8 um in hand. The rule comes from a
+global-route trial of the column on the compact outline, where channel B's
+mouth took 93% of its real Metal5 tracks at 87.9 um and 82% at 111.8 um,
+which routed in detail with no marker (*Compact derivative 4.0*, section
+Column trial).
 
-=========  =======  ===============  ===============  ==============  ============
-shape      channel  mouth B Metal3   mouth B Metal5   edges over the  setup at
-                    (of real)        (of real)        adjusted cap.   global route
-=========  =======  ===============  ===============  ==============  ============
-1.40:1     87.9 um  154 of 209, 74%  195 of 209, 93%  533             +0.097 ns
-1.25:1     111.8    195 of 266, 73%  218 of 266, 82%  399             +0.071 ns
-1.12:1     135.7    196 of 323, 61%  248 of 323, 77%  201             +0.066 ns
-3.0        145.8    205 of 347, 59%  250 of 347, 72%  24              3.0's flow
-=========  =======  ===============  ===============  ==============  ============
+The mouth check (``make check-mouths``) counts the tracks that the global
+route takes across each channel's east mouth on the two layers that cross
+it (Metal3 and Metal5, 0.42 um pitch, 347 real tracks at 145.8 um) and
+holds each to 90% of the real tracks. On the global route of signoff-44a:
 
-No gcell edge went over its real capacity at any shape. Channel B carries
-the most: the luma crosses the column there, and the BIST trunks for S2
-and S3 enter it from the east. At 1.40:1 its mouth took 93% of the real
-Metal5 tracks, and the excess over the adjusted capacity lay in the
-channels. The 1.25:1 and 1.12:1 layouts both routed in detail with no
-marker. We took 1.25:1, which leaves the most room east of the column
-(69% full, against 73% at 1.12:1) with channels that route, and set the
-channel rule at 110 um.
+=======  ================  ================
+mouth    Metal3 (of real)  Metal5 (of real)
+=======  ================  ================
+A east   136, 39%          165, 48%
+B east   220, 63%          264, 76%
+C east   113, 33%          138, 40%
+=======  ================  ================
+
+Channel B carries the most, since the luma crosses the column there and
+the BIST trunks for S2 and S3 enter it from the east. Its Metal3 takes
+more than the router's adjusted capacity (174 tracks) but 63% of the real
+ones.
 
 Unit regions
 ~~~~~~~~~~~~
 
-Placed freely in the compact core, the units took release 3.0's
-arrangement: the back matrix split in two clusters, its luma products next
-to the knee and its chroma terms by the decimator, and the decimator south
-of the vertical interpolator, with the 41 registered signals from the
-matrix to the decimator 452 um long on average. Each arithmetic unit now
-has a region east of the column, in data-flow order. After global placement
-each unit's cells are mapped, in their arrangement, from the box of their
-middle 90% onto the region, and placement goes on from there. The regions
-guide the start and do not fence the cells, since the router's placer
-keeps every cell out of a region that does not belong to it, the
-repairs' buffers too. The flow control, the register bank and the line
-store, which talk to every unit, place freely.
+Each arithmetic unit has a region east of the column, in data-flow order
+(``UNIT_REGIONS`` gives them as fractions of the area east of the column).
+After global placement each unit's cells are mapped, in their
+arrangement, from the box of their middle 90% onto the region, and
+placement goes on from there. The regions guide the start and do not
+fence the cells, since the router's placer keeps every cell out of a
+region that does not belong to it, the repairs' buffers too. The flow
+control, the register bank and the line store, which talk to every unit,
+place freely.
 
-==============  ===========================  ==========  ================
-unit            region x0 y0 x1 y1 (um)      area um2    release 3.0
-                                                         final cells
-==============  ===========================  ==========  ================
-u_vinterp       872 663 999 1185             66,008      41,615 (63%)
-u_procamp       999 663 1092 1185            48,406      29,678 (61%)
-u_hinterp       1092 663 1159 1185           35,204      23,371 (66%)
-u_ycc_to_rgb    1159 663 1261 1185           52,807      32,347 (61%)
-u_knee          1261 663 1640 1185           198,025     143,820 (73%)
-u_rgb_to_ycc    1134 376 1320 663            53,247      43,605 (82%)
-u_decimate      872 11 1134 663              170,522     114,128 (67%)
-u_recheck       1320 11 1640 663             209,026     146,885 (70%)
-==============  ===========================  ==========  ================
+==============  ======================  ========  ===============  =========
+unit            region x0 y0 x1 y1      area um2  final cells um2  in the
+                (um)                              (of region)      region
+==============  ======================  ========  ===============  =========
+u_vinterp       903 714 1080 1277       99,725    33,964 (34%)     31%
+u_procamp       1080 714 1210 1277      73,132    30,642 (42%)     60%
+u_hinterp       1210 714 1305 1277      53,187    24,527 (46%)     23%
+u_ycc_to_rgb    1305 714 1447 1277      79,780    34,011 (43%)     10%
+u_knee          1447 714 1979 1277      299,175   134,687 (45%)    86%
+u_rgb_to_ycc    1269 405 1529 714       80,445    48,434 (60%)     58%
+u_decimate      903 11 1269 714         257,623   119,614 (46%)    74%
+u_recheck       1529 11 1979 714        315,795   151,243 (48%)    88%
+==============  ======================  ========  ===============  =========
+
+The last two columns are counted on the final DEF of signoff-44a, with the
+units that ``make unit-wires`` gives the cells. A unit's cells are the standard cells named by the unit
+and, since synthesis leaves most cells with generated names, those that
+take the unit of the cells they are wired to, fill left out. The last
+column is the share of that area whose cells have their centre inside the
+region.
 
 The north band runs west to east from the vertical interpolator, which
 faces channel B, to the knee. The back matrix turns the data south between
 the bands, and the south band runs west to east from the decimator to the
-re-check beside the output pins. On the final layout the back matrix is
-one cluster, and its 41 registered signals to the decimator are 349 um
-long on average (433 um in release 3.0). The bus from the knee into the
-matrix grew to 280 um on average, and the longest wires between units run
-from the line store's status registers to the flow control (up to
-5,978 um of routed wire for ``bist_active_q``) and from the register bank and
-the flow control, whose coefficients and strobes reach every unit
-(*Compact derivative 4.0*, section Wires between units).
+re-check beside the output pins. The knee, the decimator and the re-check
+keep most of their cells in their regions. The four small units of the
+north band keep their order but spread east and south of their regions,
+and most of the colour converter lies over the west end of the knee's.
+The back matrix is one cluster, and its 41 registered signals to the
+decimator are 312 um long on average, while the knee's 34 registered
+signals into the matrix average 762 um. The longest wires between units
+run from the line store's chroma word and status registers to the flow
+control (up to 3,497 um of routed wire for ``chroma_words_q[5]`` and
+3,209 um for ``bist_active_q``) and from the flow control's load strobe,
+which reaches every unit (3,465 um).
 
 Spare cells
 -----------
