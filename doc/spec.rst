@@ -941,16 +941,20 @@ No point of a tile lies more than half its width and half its height,
 under 140 um, from the centre. The step fails if a placed cell lies
 further from every centre. We state the reach as 150 um
 (``SPARE_REACH``): every placed standard cell lies within 150 um,
-Manhattan, of a module, which leaves 10 um to the legalizer. Nothing
-depends on the outline's size. On the compact outline the tiles are:
+Manhattan, of a module, which leaves 10 um to the legalizer. The tiles
+are:
 
 =====================  ======  ===================
 zone                   tiles   tile (um)
 =====================  ======  ===================
-channels A and B       6 each  131.1 x 99.8
-channel C              6       131.1 x 105.8
-east of the column     7 x 10  120.5 x 130.4
+channels A and B       6 each  131.1 x 133.8
+channel C              6       131.1 x 139.8
+east of the column     9 x 11  131.3 x 127.8
 =====================  ======  ===================
+
+That is 117 modules. East of the column, tile ``m<i>x<j>`` lies in column
+``i`` from the west and row ``j`` from the south, counted from 0. In the
+channels the tiles ``a0`` to ``c5`` run west to east.
 
 Module mix
 ~~~~~~~~~~
@@ -988,9 +992,18 @@ The pool is chosen from the placement. The tile that holds the most
 registers of ``u_regs`` takes the pool mix, then that of ``u_flow``, then
 that of ``u_output``, then each unit's next, until the pool carries 74
 flops, 24 of them on ``clk_fab``, and 330 cells (``SPARE_POOL_NEED``, tie
-cells left out). On the compact layout seven tiles do, three for
-``u_regs``, two for ``u_flow`` and two for ``u_output``, with 84 flops,
-28 on ``clk_fab``, and 364 cells.
+cells left out). In signoff-44a seven tiles do, with 84 flops, 28 on
+``clk_fab``, and 364 cells:
+
+========  ============  ===================
+unit      pool tiles    registers of the
+                        unit in the tile
+========  ============  ===================
+u_regs    m2x4, m2x7    80, 58
+u_flow    m2x10, m1x8,  52, 49, 45
+          m3x10
+u_output  m8x0, m7x0    12, 11
+========  ============  ===================
 
 Ties, outputs and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1006,30 +1019,29 @@ Ties, outputs and clocks
   each clock. The gate's scan enable is tied low and its enable comes
   from the output of the module's first flop, which reset holds at 0, so
   the gate stays shut.
-* A tie on the gate's enable does not serve. We tried it on the placed
-  layout: the router's timer carries the constant through the gate and
-  reports the flops as unclocked registers, and OpenROAD's timer takes
-  their clock pins for constants and leaves them without a clock, while
-  its ``check_setup`` stays silent. Both timers read a flop's output as
-  unknown, so with the flop on the enable the clock reaches every spare
-  flop in both modes, and the CI check asks each spare flop for it.
+* A tie on the gate's enable does not serve. The router's timer carries
+  the constant through the gate and reports the flops as unclocked
+  registers, and OpenROAD's timer takes their clock pins for constants and
+  leaves them without a clock, while its ``check_setup`` stays silent.
+  Both timers read a flop's output as unknown, so with the flop on the
+  enable the clock reaches every spare flop in both modes, and the CI
+  check asks each spare flop for it.
 * The modules' gates hang on a spare clock of each clock, the output of
   one more gate at the clock pin, shut in the same way. Of the spares only
   these two gates' clock pins toggle. With the modules' gates on the
-  free-running clocks instead, a trial on release 3.0's outline drew
-  1.14 mW more in the project's idle power check after global route
-  (2.14 against 1.00 mW, at 120 MHz), several times the margin under the
-  power goal.
+  free-running clocks instead, a trial on this outline drew 1.14 mW more
+  in the project's idle power check after global route (2.14 against
+  1.00 mW, at 120 MHz), several times the margin under the power goal.
 * A change that needs a clock in a module opens its spare clock's gate,
   which starts the spare clock's tree in every module, or moves the
   module gate's clock pin to a leaf of the running tree nearby. The
   clock buffers stand beside the flops, since a leaf drives at most 8.
 
-Every spare cell is named ``spare_<tile>_<type>_<n>``: ``spare_m2x7_fabflop_3``
-is the fourth fabric-clock flop of the pool module in tile ``m2x7``, and
-``spare_clockpix_pixgate_0`` is the gate of the pixel clock's spare clock.
-``make check-spares`` lists them by module and type (*Project checks*,
-Spare cells).
+Every spare cell is named ``spare_<tile>_<type>_<n>``:
+``spare_m2x7_fabflop_3`` is the fourth fabric-clock flop of the pool
+module in tile ``m2x7``, and ``spare_clockpix_pixgate_0`` is the gate of
+the pixel clock's spare clock. ``make check-spares`` lists them by module
+and type (*Project checks*, Spare cells).
 
 Repairs
 ~~~~~~~
@@ -1043,40 +1055,42 @@ Repairs
   they stand, and fixes the spare clocks' gates at their pins. Left free,
   the ``clk_pix`` one moved 700 um into the die with the tree.
 * The functional hold pass leaves out the spare gates' enables, which it
-  cannot pad. Their hold slack is about 0.17 ns.
-* The ECO rounds and the clock tree's power recovery mark the spares
-  again and pass over them. The power recovery sizes only tree buffers
-  that are not kept, and its walk down a branch stops at a spare gate.
+  cannot pad. In signoff-44a their hold slack is at least 0.161 ns at the
+  fast corner.
+* The ECO rounds, the clock tree's power recovery, the data cells' power
+  recovery and the timing round mark the spares again and pass over them.
+  The clock tree's power recovery sizes only tree buffers that are not
+  kept, and its walk down a branch stops at a spare gate.
 
 Cost
 ~~~~
 
-On the compact layout the spares are 88 modules and the two spare clocks,
-3,074 cells of 43,130 um2, 2.0% of the core:
+In signoff-44a the spares are 117 modules and the two spare clocks, 4,002
+cells of 55,180 um2, 2.0% of the core, counted by type on the final DEF:
 
 ================  =====  =========  ==================================
 type              cells  area um2   cell
 ================  =====  =========  ==================================
-flops, clk_pix    219    13,907     ``sg13g2_sdfrbpq_1``
+flops, clk_pix    277    17,591     ``sg13g2_sdfrbpq_1``
 flops, clk_fab    29     1,842      ``sg13g2_sdfrbpq_1``
-clock gates       97     2,992      ``sg13g2_slgcp_1``
-clock buffers     95     1,379      ``sg13g2_buf_4``
-buffers           176    1,597      ``sg13g2_buf_2``
-NAND2, NOR2       732    5,313      ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-inverters         366    1,992      ``sg13g2_inv_1``
-MUX2              190    3,447      ``sg13g2_mux2_1``
-XOR2              204    2,961      ``sg13g2_xor2_1``
-a21oi, a22oi      285    2,758      ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
-tie cells         681    4,942      ``sg13g2_tielo``
+clock gates       126    3,886      ``sg13g2_slgcp_1``
+clock buffers     124    1,800      ``sg13g2_buf_4``
+buffers           234    2,123      ``sg13g2_buf_2``
+NAND2, NOR2       964    6,996      ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+inverters         482    2,624      ``sg13g2_inv_1``
+MUX2              248    4,500      ``sg13g2_mux2_1``
+XOR2              262    3,803      ``sg13g2_xor2_1``
+a21oi, a22oi      372    3,600      ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+tie cells         884    6,416      ``sg13g2_tielo``
 ================  =====  =========  ==================================
 
 The flop and gate counts include one flop and one gate for each spare
-clock. The farthest standard cell lies 127 um from a module. The spare
+clock. The farthest standard cell lies 131.4 um from a module. The spare
 clocks' trees do not toggle, so the spares draw almost nothing on the
-workload. They take room from the logic, though: with them the knee's
-square stage closed only once the repairs after the tree and at global
-route aimed 0.2 ns above the target (*Compact derivative 4.0*, section
-Spares and setup margin).
+workload. They take room from the logic, though. The repairs after the
+tree and at global route aim 0.2 ns above the setup target, which the
+knee's square stage needed on the compact outline with the spares in
+place (*Compact derivative 4.0*, section Spares and setup margin).
 
 Repair margins and ECO
 ----------------------
