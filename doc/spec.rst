@@ -1121,29 +1121,38 @@ clock power, setup     0.10 ns     floor of the clock tree's power recovery: the
 clock power, hold      0.08 ns     the same, over the ECO's hold margin
 =====================  ==========  ==================================================
 
-From release 3.0 the clock tree's power recovery follows the ECO rounds:
-it takes clock buffers one size down where both modes at both corners keep
-these floors, the clock slew stays under the tree's aim and the mean clock
-arrival, from which the port budgets count, moves no further than the port
-paths allow. It times on sign-off's extraction (*Release 3.0 speed grade*,
-section Clock power recovery).
+The clock tree's power recovery follows the ECO rounds: it takes clock
+buffers one size down where both modes at both corners keep these floors,
+the clock slew stays under the tree's aim and the mean clock arrival, from
+which the port budgets count, moves no further than the port paths allow.
+It times on sign-off's extraction (*Release 3.0 speed grade*, section
+Clock power recovery).
 
-From release 3.0 the layout stages time the cells with the Liberty that
-sign-off reads (the flow platform's revision 0.1.3), and synthesis with the
-PDK's revision 0.1.4, whose higher input pin capacitance for setup gives
-the deep arithmetic stages about 0.25 ns of guard band at the slow corner
-(*Release 3.0 speed grade*, section Liberty revisions). The hold margins
-above were measured with the PDK's revision.
+Every stage, synthesis included, times the cells with the PDK's cell
+Liberty revision 0.1.4, which sign-off reads at every corner. The flow
+platform's copies (revision 0.1.3) have the same delay tables but less
+input pin capacitance (*Release 3.0 speed grade*, section Liberty
+revisions). The hold margins above were measured with the PDK's revision.
 
-Release 4.2 is signed off with the PDK's revision 0.1.4 at every corner.
-Its layout is release 4.1's after a timing ECO on the routed database that
-times with that revision in every session: the capture registers of a
-failing stage get a later clock through a buffer ahead of their clock pins
-where the stage that they launch has the slack (useful skew), cells on the
-paths left are sized up where fill stands beside them, and cells with 0.10
-ns to spare on every path through them are sized down for power, against
-margins of 0.05 ns setup and 0.03 ns hold. Unchanged cells and spares keep
-their places (*Release 4.2 timing ECO at the PDK's cell Liberty 0.1.4*).
+Two stages follow on the routed layout, each on OpenROAD's extraction of
+the layout before it, with unchanged cells and spares locked and only the
+nets at changed pins routed again:
+
+* The data cells' power recovery (``flow/power_recovery.tcl``) takes each
+  cell one size down where every path through it keeps 0.10 ns of setup at
+  the slow corner and the worst hold slack keeps 0.08 ns. In signoff-44a
+  it sized down 1,203 cells.
+* A timing round (``flow/timing_eco.tcl``) mends what that extraction
+  shows under the ECO's margins of 0.05 ns setup and 0.03 ns hold. The
+  capture registers of a failing stage get a later clock through a buffer
+  ahead of their clock pins where the stage that they launch has the
+  slack (useful skew). A leaf's buffer is judged by every register left
+  on the leaf as well as by those it delays, because taking clock pins off
+  the leaf changes its driver's load. Cells on the paths left are sized up
+  where fill stands beside them, and an end short of hold gets a delay
+  cell. In signoff-44a the round put 3 buffers ahead of 4 registers of the
+  knee's square stage and sized up 5 cells, and ended at +0.028 ns of
+  setup at the slow corner.
 
 Each repair of slew and capacitance comes after the timing repair of its
 stage (global route and ECO), because buffers of the timing repair can
@@ -1297,14 +1306,32 @@ of the re-check 26. The list below is the ECO's own.
 Revisions
 ---------
 
+Release 4.4 keeps release 4.3's function, register map (``ID``
+0x4D474C03), latency and 148.5 MHz grade, and mends two crossings: the
+counter snapshot holds through a pixel reset until its delayed clear, and
+a ``CLEAR_STATUS`` answered OKAY survives a fabric reset (*Resets*). It is
+laid out again on the outline frozen at RTL freeze, with release 2.0's
+pins as they are (*Floorplan*). Every signal port has a buffer fixed at
+its pin, and the timing round's useful skew judges a leaf's buffer by
+every register on the leaf (*Repair margins and ECO*).
+
+Release 4.3 lays out release 4.1 again on its pins and outline with the
+PDK's cell Liberty 0.1.4 in every stage, with the skip rules of *Skip
+rules (release 4.3)* and RTL changes for timing.
+
+Release 4.2 is release 4.1 at the PDK's cell Liberty 0.1.4, by a timing
+ECO on its routed database, and is not signed off because its workload
+power is over the goal.
+
 Release 4.1 adds ``LEGALIZE`` and its two bypass bits to release 4.0
 (*Bypass controls (release 4.1)*). ``ID`` reads 0x4D474C03. Everything
 else is release 4.0's.
 
 Release 4.0 keeps release 3.0's RTL, function, register map, latency and
-148.5 MHz grade, and its pins' edges and order, in the compact outline of
-*Floorplan* (2,189,505 um2 against 2,841,448 um2), with the arithmetic
-units guided into data-flow order and the spare cells of *Spare cells*.
+148.5 MHz grade, and its pins' edges and order, in a compact outline of
+1650.24 x 1326.78 um (2,189,505 um2 against 2,841,448 um2), with the
+arithmetic units guided into data-flow order and the spare cells of
+*Spare cells*.
 The repairs after the clock tree and at global route aim 0.2 ns above the
 setup target, and the clock tree's power recovery takes the buffers with
 the fewest registers below them first.
