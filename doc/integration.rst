@@ -1,7 +1,7 @@
 Mugwort-GL integration notes
 ============================
 
-``mugwort_gl`` is a flat hard macro of 1650.24 x 1326.78 um on IHP SG13G2.
+``mugwort_gl`` is a flat hard macro of 1988.64 x 1428.84 um on IHP SG13G2.
 The chip places two instances, one for each output channel. Each instance
 contains five SRAMs in a column along its west edge, its own standard cells
 and its own supply straps on TopMetal1. It uses Metal1 to TopMetal1 and
@@ -10,41 +10,38 @@ hand-off views (``make handoff``) are the GDS, the LEF, Liberty at the slow
 and fast corners, the final netlist, a SPEF for each of the two corners and
 both SDC files (see *Hand-off views*).
 
-These notes are for release 4.3. It replaces release 4.2 for a chip that
-signs off with the PDK's cell Liberty revision 0.1.4, and it is a new mask
-set. Its pins and outline equal release 4.1's, which are release 4.0's,
-and its function, registers (``ID`` 0x4D474C03), latency, ports, clocks
-and budgets are release 4.1's. Its hand-off views are built with
+These notes are for release 4.4, a new mask set on the outline frozen at
+RTL freeze: release 2.0's die and pins, which release 3.0 has too. Its
+function, registers (``ID`` 0x4D474C03), latency, ports, clocks and
+budgets are release 4.3's, with two crossings mended (see *Clocks and
+resets*), and its hand-off views are built with the PDK's cell Liberty
 revision 0.1.4 at the slow and fast corners (section Cell Liberty
-revision).
+revision). A chip that carries release 4.3 must change at the top to take
+it. The instance grows from 1650.24 x 1326.78 um to release 2.0's outline,
+and its pins and straps are those of release 2.0 and 3.0, not release
+4.3's, so the chip's floorplan, its wiring to the pins and its supply grid
+follow the new LEF. A chip built for release 3.0 keeps its floorplan,
+its wiring and its grid.
 
-Release 4.0 is the compact derivative of release 3.0: the same function,
-registers, ports, clocks and budgets at 148.5 MHz, in an outline 23%
-smaller (2,189,505 um2 against 2,841,448 um2), with spare cells for
-metal-only changes. Every pin keeps release 3.0's edge and its place in
-the order along that edge, but not its position. A chip that took release
-3.0 (or 2.0, 120 MHz) keeps its notes, at their commits.
-
-Every figure below is release 4.3's, from its closing run (signoff-43a on
-``0592af3``), unless another release is named. The tables of pins, straps,
-scan chains and the antenna state at the pins are printed by ``make
+Every figure below is release 4.4's, from its closing run (signoff-44a),
+unless another release is named. The tables of pins, straps, scan chains
+and the antenna state at the pins are printed by ``make
 integration-tables`` (``scripts/integration_tables.py``), which reads the
-final DEF and the scan chain list. The pins and straps are release 4.0's.
-Chains 1 to 5 differ by a flop from release 4.0's, chain 7 holds 721
-flops instead of 719, and the antenna state of the pins is the new
-layout's. Positions are in block coordinates, with the origin at the
-south-west corner. The picture is of release 4.3.
+final DEF and the scan chain list. Positions are in block coordinates,
+with the origin at the south-west corner.
 
 .. image:: layout.png
    :width: 1000
    :alt: The block with the SRAM column and channels A to C on the west,
          the standard cells coloured by unit, and the pins on the edges.
 
-The picture is drawn from the same DEF by ``make picture``
-(``scripts/layout_picture.py``). Synthesis leaves most cells with generated
-names, so a cell whose name carries no unit is coloured by the unit of the
-cells that it is wired to. The clock tree, the coarse clock gates and the
-reset and scan enable buffers stay grey.
+The picture is of release 4.3's compact layout (1650.24 x 1326.78 um),
+with the same column, channels, unit order and pin edges, drawn from its
+final DEF by ``make picture`` (``scripts/layout_picture.py``). Synthesis
+leaves most cells with generated names, so a cell whose name carries no
+unit is coloured by the unit of the cells that it is wired to. The clock
+tree, the coarse clock gates and the reset and scan enable buffers stay
+grey.
 
 Pins
 ----
@@ -56,13 +53,13 @@ each pin from outside the outline.
 =================  =====  ======  ====  ========================  ================
 interface          edge   layer   pins  span along the edge (um)  least pitch (um)
 =================  =====  ======  ====  ========================  ================
-luma stream        west   Metal3  15    799.68 to 811.44          0.84
-chroma stream      west   Metal3  25    208.74 to 313.32          0.84
+luma stream        west   Metal3  15    864.78 to 876.54          0.84
+chroma stream      west   Metal3  25    208.74 to 342.30          0.84
 video output       east   Metal3  24    13.02 to 121.38           0.84
-AHB-Lite slave     north  Metal2  86    796.32 to 1647.36         0.96
+AHB-Lite slave     north  Metal2  86    796.32 to 1985.76         0.96
 SRAM BIST          north  Metal2  209   13.92 to 794.40           0.96
-clocks and resets  north  Metal2  4     909.12 to 966.24          0.96
-scan               north  Metal2  18    795.36 to 1579.68         0.96
+clocks and resets  north  Metal2  4     954.72 to 1033.44         0.96
+scan               north  Metal2  18    795.36 to 1891.68         0.96
 =================  =====  ======  ====  ========================  ================
 
 =====  ======  ====  ================  =================================
@@ -75,11 +72,13 @@ west   Metal3  40    0.84              0.20 x 0.72
 
 The luma pins sit at the west mouth of channel B and the chroma pins at
 channel A, so the frame-store reader should be placed west of the instance.
-The south edge has no pins. Exact shapes are in the LEF. Against release
-3.0 the west pins moved with their channel mouths (the luma 65 um south),
-the north pins over the SRAM column kept their places, those east of it
-were spread over the shorter edge in the same order, and the east pins
-kept their places.
+The south edge has no pins. Exact shapes are in the LEF, and sign-off
+holds every pin and the outline to release 2.0's. Against release 4.3
+each pin keeps its edge and its place in the order along the edge, and
+the BIST pins over the column and the east pins keep their positions. The
+luma pins lie 65.1 um further north, the chroma pins up to 29.0 um
+further north over the taller mouth of channel A, and the north pins east
+of the column up to 338.4 um further east, spread over the longer edge.
 
 Supply
 ------
