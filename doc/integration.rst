@@ -216,34 +216,38 @@ edge.
 
 The budgets of the 148.5 MHz grade are release 2.0's in nanoseconds, not
 scaled with the period, so the chip keeps the same margins on its side.
-In the slow view of release 4.3 (run signoff-43a) the inputs with the
-largest setup time at the pin are ``vin_y_valid`` (1.286 ns) and
-``bist_write`` (1.133 ns), and the AHB read data (``ahb_hrdata[4]``)
-leaves at 8.282 ns against the 9.167 ns that its budget leaves in the
-16.667 ns fabric cycle (*Hand-off views of the routed block*, section
-Release 4.3). Release 4.0's slow view gave 1.017 ns (``vin_y_valid``),
-1.378 ns (``bist_en``) and 8.104 ns.
+In the slow view of release 4.4 (run signoff-44a, ``make handoff-table``)
+the inputs with the largest setup time at the pin are
+``vin_c_field_start`` (1.448 ns) and ``bist_write`` (1.236 ns), and the
+AHB read data (``ahb_hrdata[4]``) leaves at 8.719 ns against the 9.167 ns
+that its budget leaves in the 16.667 ns fabric cycle. Release 4.3's slow view gave
+1.286 ns (``vin_y_valid``), 1.133 ns (``bist_write``) and 8.282 ns.
 
-Of the 249 inputs, 233 load the chip with at most 0.02 pF in the slow
-view (0.004 pF is typical). The largest loads are:
+Of the 249 inputs, 247 load the chip with at most 0.013 pF in the slow
+view (0.004 pF is typical), since the first cell on every signal input's
+net stands within 46.3 um of its pin (*Mugwort-GL specification*,
+section Floorplan). The largest loads are:
 
 =====================  ==========  ===============================================
 input                  load (pF)   inside the block
 =====================  ==========  ===============================================
-``scan_mode``          0.204       no port buffer, held by case analysis
-``scan_en``            0.157       no port buffer, held by case analysis
-``vin_c_data[10]``     0.157       first cell about 800 um east of the pin
-``vin_c_data[0]``      0.156       first cell about 800 um east of the pin
-``clk_fab``            0.084       root buffer of its tree 540 um from the pin
-``bist_en``            0.064       port buffer 280 um from the pin
-``vin_y_field_start``  0.059       port buffer 400 um from the pin
-``vin_y_line_start``   0.057       port buffer 400 um from the pin
+``clk_pix``            0.067       three coarse clock gates and the spare clock's
+                                   gate within 38 um of the pin, root buffer of
+                                   its tree 217 um from it
+``clk_fab``            0.066       the spare clock's gate 34 um from the pin, root
+                                   buffer of its tree 422 um from it
+``vin_c_data[18]``     0.013       port buffer 45 um from the pin
+``vin_c_data[8]``      0.012       port buffer 37 um from the pin
+``bist_en``            0.010       hold delay cell 46 um from the pin, ahead of
+                                   its port buffer
 =====================  ==========  ===============================================
 
+Distances are Manhattan, from the pin's centre to the cell's.
+
 Inside the block the SRAM read takes one cycle: each slot's capture
-registers are clocked 0.93 to 1.11 ns after their macro at the slow corner
-(0.39 to 0.47 ns at the fast), by delay cells behind the capture clock
-gate. No multicycle or false path covers the read. The one timing
+registers are clocked 1.00 to 1.06 ns after their macro at the slow corner
+(0.41 to 0.46 ns at the fast, ``make clocks-routed``), by delay cells
+behind the capture clock gate. No multicycle or false path covers the read. The one timing
 exception new in this grade is the false setup path from ``rst_pix_n`` to
 the readies and ``vout_valid`` (see *Clocks and resets*).
 
@@ -275,16 +279,15 @@ is reported and is not a limit. Release 3.0 drew 42.78 mW, and release
 Hand-off views
 --------------
 
-The views of release 4.3 were built by ``make handoff`` in run
-signoff-43a from the final database and passed every hand-off check
-(*Hand-off views of the routed block*, section Release 4.3). Each Liberty
+The views of release 4.4 were built by ``make handoff`` in run signoff-44a
+from the final database and passed every hand-off check. Each Liberty
 view was written with the PDK's cell and SRAM Liberty of its corner, cells
-at revision 0.1.4, in a session of its own. The LEF equals release 4.1's
-in pins and outline (383 pins, none with a new shape), so it keeps release
-2.0's pin shapes, edges and order along each edge. Its obstructions and
-the antenna figures of the pins follow the new layout, so the chip's
-antenna check must read them from this LEF. The functional SDC is at
-148.5 MHz.
+at revision 0.1.4, in a session of its own. The LEF equals release 2.0's
+in pins and outline (``check-handoff-lef-frozen``, 383 pins, none with a
+new shape), so a chip built for release 2.0 or 3.0 keeps its wiring to the
+pins. Its obstructions and the antenna figures of the pins follow the new
+layout, so the chip's antenna check must read them from this LEF. The
+functional SDC is at 148.5 MHz.
 
 ========================  ==================================================
 file                      contents
@@ -309,20 +312,11 @@ corner and 0.88 at the fast corner (``*C_UNIT``). Resistance is nominal at
 both. Each Liberty view was written from the SPEF of its corner, with the
 functional constraints and no port drivers.
 
-Release 4.0's Liberty views, like every timing of its hand-off, use the
-flow platform's standard-cell and SRAM libraries (revision 0.1.3), which
-its sign-off reads, so the views agree with the block's own timing to a
-few picoseconds. The layout's repairs read the same cell revision. The PDK
-carries a later one (0.1.4) with the same delay tables but input pin
-capacitance ranges whose upper end, which setup timing uses, is on average
-12% higher. Timed with it, the block's own paths miss 148.5 MHz at the slow
-corner: the worst by 0.148 ns, 38 endpoints in all, with hold still met
-at the fast corner by 0.057 ns (*Compact derivative 4.0*, section
-Liberty revision 0.1.4). A chip that signs off with revision 0.1.4 cannot
-take these views as they are. Release 4.2 was the block closed at that
-revision, and release 4.3 replaces it (section Cell Liberty revision).
-The views' clock-to-output arcs leave out the block's 5% derates, so the
-chip must time them with its own derates.
+Every timing of the hand-off, like sign-off and every stage of the
+layout, reads revision 0.1.4. At every port figure of ``make
+handoff-table`` the views agree with the block's own timing within
+0.010 ns. The views' clock-to-output arcs leave out the block's 5%
+derates, so the chip must time them with its own derates.
 
 The SDC files need nothing outside themselves. Each clock's reference pin
 for the port budgets is written in, as resolved on this layout, and the
