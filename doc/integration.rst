@@ -372,9 +372,9 @@ checks*, section Scan shift). Capture, with ``scan_mode`` high and
 Spare cells
 -----------
 
-The block carries 88 modules of spare cells and two spare clocks for a
-metal-only change: 3,074 cells of 43,130 um2, among them 219 scan flops on
-``clk_pix`` and 29 on ``clk_fab``, 95 clock buffers, and NAND2, NOR2,
+The block carries 117 modules of spare cells and two spare clocks for a
+metal-only change: 4,002 cells of 55,180 um2, among them 277 scan flops
+on ``clk_pix`` and 29 on ``clk_fab``, 124 clock buffers, and NAND2, NOR2,
 inverters, MUX2, XOR2, AND-OR cells and buffers. One module stands in
 each tile of at most 140 um, so every standard cell lies within 150 um of
 one, and the seven modules of the pool near the register bank, the flow
@@ -385,10 +385,9 @@ flops held in reset, in no chain, behind clock gates that stay shut on a
 spare clock that does not toggle (*Mugwort-GL specification*, section
 Spare cells). ``make check-spares`` lists every spare by module, region
 and type in ``build/checks/spare_list.tsv`` from the final DEF, for the
-next change. Release 4.3 carries release 4.1's change in its RTL, so every
-spare cell is free. In run signoff-43a the check found all 90 modules,
-the two of the spare clocks included, with every standard cell within
-127.7 um of one.
+next change. Every spare cell is free. On the final DEF of signoff-44a the
+check finds all 119 modules, the two of the spare clocks included, with
+every standard cell within 131.4 um of one.
 
 Fill, density and antenna
 -------------------------
@@ -450,28 +449,14 @@ Firmware sets the bypass as it sets any coefficient:
 The fabric reset clears the staged value only. The active bits in the
 knee and the re-check hold until the next commit or the pixel reset.
 
-Release 4.1 is made in the metal and via layers of release 4.0. Every cell
-of release 4.0, fill included, keeps its master, place and orientation,
-and pins, outline, LEF and supply straps are release 4.0's. A chip that
-carries release 4.0 takes release 4.1 by new masks for Via1 to TopVia1 and
-Metal2 to TopMetal1. Metal1 gains shapes only inside release 4.0's Metal1,
-so its mask does not change, and no layer below Metal1 differs (``make
-check-eco-layers`` at commit ``b13d935``, ``runs/eco-4.1.rst``). The
-hand-off views of release 4.1 are built as release 4.0's (``make
-eco-handoff`` at that commit); its Liberty views differ from release 4.0's
-on the AHB read data, whose latest clock-to-output grows from 8.104 to
-8.638 ns at the slow corner (``ahb_hrdata[0]``, within the 7.5 ns budget
-of the 16.667 ns period).
-
-The change uses 107 spare cells: 4 scan flops, 1 clock gate, 92 cells of
-logic and 10 buffers, in the register bank's pool tiles and in modules
-beside the knee and the re-check (the list is in the specification,
-section Metal-only change (release 4.1)). Left for a later change are
-2,967 spare cells with 217 flops on ``clk_pix`` and 27 on ``clk_fab``;
-every standard cell lies within 127.6 um of an unused module.
 ``KNEE_BYPASS`` forces unity gain in the knee, which is not an exact
 pass-through for colors that the proc amp drives past the sample range
 (*Mugwort-GL specification*, section Bypass controls (release 4.1)).
+
+In release 4.1 the change is made in the metal and via layers of release
+4.0, with 107 of its spare cells (*Mugwort-GL specification*, section
+Metal-only change (release 4.1)). Release 4.4 carries it in its RTL and
+its own layout and uses no spare cell for it.
 
 Cell Liberty revision
 ---------------------
@@ -488,56 +473,30 @@ release  cell Liberty of its sign-off and views        layout
                                                        timing ECO
 4.3      the PDK's, revision 0.1.4, at every corner    new, with release
                                                        4.1's pins and outline
+4.4      the PDK's, revision 0.1.4, at every corner    new, on the outline
+                                                       frozen at RTL freeze
+                                                       with release 2.0's
+                                                       pins
 =======  ============================================  =====================
 
-A chip that signs off with the PDK's revision 0.1.4 takes release 4.3,
-which replaces release 4.2. Release 4.3 is a new mask set: it is laid out
-again with revision 0.1.4 in every stage, so every layer may differ from
-release 4.1's and 4.2's. Its pins (shape, edge, place and order along the
-edge) and outline equal release 4.1's, which sign-off holds against
-release 4.1's final DEF, so the chip's floorplan and its wiring to the
-pins need not change. Its function, registers (``ID`` 0x4D474C03), latency
-and budgets are release 4.1's, and firmware sees no difference. Its
-hand-off views (``make handoff``) were built with revision 0.1.4 in run
-signoff-43a: the Liberty views at the slow and the fast corner, and the
-SPEF files from sign-off's extraction of its layout. The LEF's
-obstructions and the antenna figures of the pins follow the new layout,
-so a chip takes release 4.3's LEF with its GDS. Its spare cells, straps,
-scan chains and power are given in the sections above.
+A chip that signs off with the PDK's revision 0.1.4 takes release 4.4. It
+is laid out again with revision 0.1.4 in every stage, so every layer may
+differ from earlier releases'. Its pins (shape, edge, place and order
+along the edge) and outline equal release 2.0's, which sign-off holds
+against release 2.0's final DEF. A chip built for release 2.0 or 3.0 keeps
+its floorplan and its wiring to the pins, and one that carries release 4.3
+must change at the top (see the opening of these notes). Its function,
+registers (``ID`` 0x4D474C03), latency and budgets are release 4.3's, with
+the two crossing mends. Its hand-off views (``make handoff``) were built
+with revision 0.1.4 in run signoff-44a: the Liberty views at the slow and
+the fast corner, and the SPEF files from sign-off's extraction of its
+layout. The LEF's obstructions and the antenna figures of the pins follow
+the new layout, so a chip takes release 4.4's LEF with its GDS.
 
-Until release 4.3, a chip that signed off with the PDK's revision 0.1.4
-took release 4.2. Its function, registers (``ID`` 0x4D474C03), latency,
-pins, pin order, outline and supply straps are release 4.1's, and firmware
-sees no difference. Its hand-off views (``make lib014-handoff`` at commit
-``6176e1a``) are built as release 4.1's, with every timing of the hand-off
-at revision 0.1.4: the Liberty views of the slow and the fast corner are
-each written with that revision in a session of their own, and the SPEF
-files are sign-off's extraction of release 4.2's layout. The SRAM Liberty
-is the PDK's in every release's views. The views' clock-to-output arcs
-leave out the block's 5% derates, as for release 4.0.
-
-Release 4.2 changes base layers: its timing ECO resized 1,557 cells of
-release 4.1 and added 36 clock buffers (useful skew) and one antenna
-diode (*Release 4.2 timing ECO at the PDK's cell Liberty 0.1.4*). A chip that carries release 4.0 or 4.1 takes
-release 4.2 as a new mask set. Its LEF keeps every pin's shape, edge and
-place in the order, the outline and the obstructions, but the antenna
-figures of eight pins changed with their rerouted nets (``scan_en``,
-``scan_mode``, ``vin_c_valid``, ``vin_y_valid``, ``vin_c_data[10]``,
-``bist_data_out[19]``, ``[20]`` and ``[47]``): a chip takes release 4.2's
-LEF with its GDS.
-
-Every spare cell of release 4.1 keeps its master, place and orientation
-in release 4.2 (``make lib014-check-spares-kept`` at that commit): 2,967 are left for later metal-only
-changes, 217 flops on ``clk_pix`` and 27 on ``clk_fab``, and every
-standard cell lies within 127.6 um of an unused module.
-
-Release 4.2 is not signed off: its workload power at the typical corner
-under revision 0.1.4 is 43.58 mW, over the 43.1 mW goal (release 4.1 drew
-42.62 mW under 0.1.3 and its layout 43.72 mW under 0.1.4). Setup at the
-slow corner is +0.025 ns and hold at the fast corner +0.036 ns (release
-4.1 under 0.1.3: +0.089 and +0.079 ns); the IR drop is 0.10%. Under the
-platform's revision 0.1.3 the same layout has +0.152 ns of setup and
-+0.061 ns of hold, given as information only.
+Release 4.3, the compact block at revision 0.1.4 (1650.24 x 1326.78 um,
+release 4.1's pins and outline), and release 4.2, which is not signed off
+because its workload power is over the goal, keep their notes at their
+commits (``0592af3`` and ``6176e1a``).
 
 What the chip provides
 ----------------------
