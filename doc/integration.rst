@@ -400,26 +400,26 @@ therefore fall to the chip: 35% to 60% on Metal1 to Metal5 (M1.j, M1.k,
 Mn.j, Mn.k) and 25% to 70% on TopMetal1 and TopMetal2 (TM1.c, TM1.d, TM2.c,
 TM2.d). The chip's fill step must cover the block area in the merged GDS or
 make up the difference elsewhere. The TopMetal1 straps alone cover about
-10% of the block.
+10.3% of the block.
 
-The sign-off antenna check found no net inside the block that breaks a
-rule. At the edge the state is:
+The sign-off antenna check of signoff-44a found no net inside the block
+that breaks a rule. At the edge the state is:
 
 ========================  =====  =============================================
 pins                      count  ports
 ========================  =====  =============================================
 input, gates only         228    the others
 input, wired to nothing   20     ahb_htrans[0], ahb_hwdata[31:14], vin_c_field
-input, with a diode       1      vin_c_data[0]
-output, one driving cell  132    93 sg13g2_buf, 39 sg13g2_dlygate4sd
+input, with a diode       1      clk_fab
+output, one driving cell  132    132 sg13g2_buf
 ========================  =====  =============================================
 
-Only ``vin_c_data[0]`` got a diode from the antenna repair. Most port
-buffers stand at their pins, but some inputs run a long wire inside the
-block (section Port budgets). The chip's wire to an input adds to the
-antenna ratio of the gates behind it,
-so the chip's antenna check must read the pins' gate, diffusion and partial
-metal areas from the LEF.
+Every signal port's first cell stands within 46.3 um of its pin, and no
+signal input got a diode. Only ``clk_fab``, whose net runs 422 um to the
+root buffer of its tree, got one from the antenna repair. The chip's wire to
+an input adds to the antenna ratio of the gates behind it, so the chip's
+antenna check must read the pins' gate, diffusion and partial metal areas
+from the LEF.
 
 Keep-outs
 ---------
