@@ -90,8 +90,8 @@ alternate, 37.8 um apart.
 ===  =========  ======  ==========  ==========  ============  ===========  ================
 net  layer      straps  width (um)  pitch (um)  first x (um)  last x (um)  y (um)
 ===  =========  ======  ==========  ==========  ============  ===========  ================
-VDD  TopMetal1  21      4.00        75.60       61.48         1573.48      11.12 to 1316.07
-VSS  TopMetal1  22      4.00        75.60       23.68         1611.28      10.71 to 1315.66
+VDD  TopMetal1  26      4.00        75.60       61.48         1951.48      11.12 to 1417.72
+VSS  TopMetal1  26      4.00        75.60       23.68         1913.68      10.71 to 1418.13
 ===  =========  ======  ==========  ==========  ============  ===========  ================
 
 The chip's grid on TopMetal2 lands on the straps through TopVia2 at every
@@ -100,21 +100,18 @@ crossing with a strap of its own net. A 4 um strap takes two TopVia2 across
 
 The sign-off IR-drop analysis assumed east-west TopMetal2 straps every
 90 um, VDD and VSS in turn. VDD straps are centred at y = 45 + 180k um and
-VSS straps at y = 135 + 180k um. On the 1326.78 um die each VDD strap is
-fed at 8 points (y = 45 to 1305 um) and each VSS strap at 7 (y = 135 to
-1215 um), 168 points for VDD and 154 for VSS. The points are listed under
-``[power]`` in the sign-off configuration (``signoff/mugwort_gl_compact.toml``
-for release 4.0, ``signoff/mugwort_gl_compact_lib014.toml`` for release
-4.3) and are written from the routed DEF by ``flow/power_sources.tcl``.
-In run signoff-43a, with ideal supplies at those points, the static drop
-was 0.068% on VDD (0.82 mV) and 0.066% on VSS (0.80 mV) against 3%, at
-40.48 mW on the workload (typical corner, 148.5 MHz), so nearly all of
-the budget is left to the chip grid. Release 4.0 dropped 0.095% on VDD
-and 0.053% on VSS at 42.60 mW. The worst supply segment carries 23% of
-the kit's current density limit (a cell's Metal1 supply pin on VSS), and
-the straps under 1% (*Project checks*, section Supply current density).
-A grid that crosses every strap of
-each net at least every 180 um feeds the block as analysed. Rows at other
+VSS straps at y = 135 + 180k um, so on the 1428.84 um die each strap is
+fed at 8 points (VDD at y = 45 to 1305 um, VSS at y = 135 to 1395 um),
+208 points a net. The points are listed under ``[power]`` in
+``signoff/mugwort_gl_compact_lib014.toml`` and are written from the routed
+DEF by ``flow/power_sources.tcl``. In run signoff-44a, with ideal supplies
+at those points, the static drop was 0.062% on VDD (0.74 mV) and 0.050% on
+VSS (0.60 mV) against 3%, at 38.99 mW on the workload (typical corner,
+148.5 MHz), so nearly all of the budget is left to the chip grid. The worst supply
+segment carries 20% of the kit's current density limit (a cell's Metal1
+supply pin on VSS), and the straps under 1% (*Project checks*, section
+Supply current density). A grid that crosses every strap of each net at
+least every 180 um feeds the block as analysed. Rows at other
 positions (those of an instance flipped north to south, for example) move
 the feed points but keep their spacing. A coarser grid should be analysed
 again with its own crossings.
