@@ -252,26 +252,26 @@ Power
 -----
 
 On the sign-off workload at 148.5 MHz and the typical corner the block
-draws 40.48 mW in run signoff-43a, about 34 mA from the 1.2 V supply.
-Sign-off's power report splits it as below, with release 4.0's closing
+draws 38.99 mW in run signoff-44a, about 32 mA from the 1.2 V supply.
+Sign-off's power report splits it as below, with release 4.3's closing
 run beside it:
 
 =================  ===========  ===========
-group              4.3 (mW)     4.0 (mW)
+group              4.4 (mW)     4.3 (mW)
 =================  ===========  ===========
-registers          16.60        18.23
-clock network      7.36         6.65
-other cells        15.36        16.56
+registers          16.31        16.60
+clock network      7.01         7.36
+other cells        14.51        15.36
 SRAMs              1.16         1.16
-total              40.48        42.60
+total              38.99        40.48
 =================  ===========  ===========
 
-The 3,074 spare cells draw 0.004 mW of the total. In the idle window of
-the power bench, with the clocks running, the standard cells draw 3.69% of
-their workload power (*Project checks*, section Idle power and clock
-gating). A second draw of the workload (``+seed=2``) gives 40.68 mW, which
-is reported and is not a limit. Release 3.0 drew 42.78 mW, and release
-2.0 34.05 mW at 120 MHz.
+The 4,002 spare cells draw 0.004 mW of the total. In the idle window
+of the power bench, with the clocks running, the standard cells draw
+4.09% of their workload power (*Project checks*, section Idle power and
+clock gating). A second draw of the workload (``+seed=2``) gives
+39.16 mW, which is reported and is not a limit. Release 3.0 drew
+42.78 mW on the same outline, and release 2.0 34.05 mW at 120 MHz.
 
 Hand-off views
 --------------
