@@ -217,25 +217,26 @@ In the slow view of release 4.4 (run signoff-44a, ``make handoff-table``)
 the inputs with the largest setup time at the pin are
 ``vin_c_field_start`` (1.448 ns) and ``bist_write`` (1.236 ns), and the
 AHB read data (``ahb_hrdata[4]``) leaves at 8.719 ns against the 9.167 ns
-that its budget leaves in the 16.667 ns fabric cycle. Release 4.3's slow view gave
-1.286 ns (``vin_y_valid``), 1.133 ns (``bist_write``) and 8.282 ns.
+that its budget leaves in the 16.667 ns fabric cycle. Release 4.3's slow
+view gave 1.286 ns (``vin_y_valid``), 1.133 ns (``bist_write``) and
+8.282 ns.
 
-Of the 249 inputs, 247 load the chip with at most 0.013 pF in the slow
-view (0.004 pF is typical), since the first cell on every signal input's
+Of the 249 inputs, 247 load the chip with at most 0.0129 pF in the slow
+view (0.0040 pF is typical), since the first cell on every signal input's
 net stands within 46.3 um of its pin (*Mugwort-GL specification*,
 section Floorplan). The largest loads are:
 
 =====================  ==========  ===============================================
 input                  load (pF)   inside the block
 =====================  ==========  ===============================================
-``clk_pix``            0.067       three coarse clock gates and the spare clock's
+``clk_pix``            0.0665      three coarse clock gates and the spare clock's
                                    gate within 38 um of the pin, root buffer of
                                    its tree 217 um from it
-``clk_fab``            0.066       the spare clock's gate 34 um from the pin, root
+``clk_fab``            0.0659      the spare clock's gate 34 um from the pin, root
                                    buffer of its tree 422 um from it
-``vin_c_data[18]``     0.013       port buffer 45 um from the pin
-``vin_c_data[8]``      0.012       port buffer 37 um from the pin
-``bist_en``            0.010       hold delay cell 46 um from the pin, ahead of
+``vin_c_data[18]``     0.0129      port buffer 45 um from the pin
+``vin_c_data[8]``      0.0115      port buffer 37 um from the pin
+``bist_en``            0.0096      hold delay cell 46 um from the pin, ahead of
                                    its port buffer
 =====================  ==========  ===============================================
 
@@ -244,8 +245,8 @@ Distances are Manhattan, from the pin's centre to the cell's.
 Inside the block the SRAM read takes one cycle: each slot's capture
 registers are clocked 1.00 to 1.06 ns after their macro at the slow corner
 (0.41 to 0.46 ns at the fast, ``make clocks-routed``), by delay cells
-behind the capture clock gate. No multicycle or false path covers the read. The one timing
-exception new in this grade is the false setup path from ``rst_pix_n`` to
+behind the capture clock gate. No multicycle or false path covers the
+read. The one timing exception new in this grade is the false setup path from ``rst_pix_n`` to
 the readies and ``vout_valid`` (see *Clocks and resets*).
 
 Power
