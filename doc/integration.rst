@@ -23,7 +23,8 @@ and its pins and straps are those of release 2.0 and 3.0, not release
 follow the new LEF. A chip built for release 3.0 keeps its floorplan,
 its wiring and its grid.
 
-Every figure below is release 4.4's, from its closing run (signoff-44a),
+Every figure below is release 4.4's, from its closing run (signoff-44a on
+``bd42f8e``),
 unless another release is named. The tables of pins, straps, scan chains
 and the antenna state at the pins are printed by ``make
 integration-tables`` (``scripts/integration_tables.py``), which reads the
@@ -35,9 +36,8 @@ with the origin at the south-west corner.
    :alt: The block with the SRAM column and channels A to C on the west,
          the standard cells coloured by unit, and the pins on the edges.
 
-The picture is of release 4.3's compact layout (1650.24 x 1326.78 um),
-with the same column, channels, unit order and pin edges, drawn from its
-final DEF by ``make picture`` (``scripts/layout_picture.py``). Synthesis
+The picture is drawn from signoff-44a's final DEF by ``make picture``
+(``scripts/layout_picture.py``). Synthesis
 leaves most cells with generated names, so a cell whose name carries no
 unit is coloured by the unit of the cells that it is wired to. The clock
 tree, the coarse clock gates and the reset and scan enable buffers stay

@@ -91,8 +91,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # of that area (left bottom right top). The north band runs west to east
 # from the vertical interpolator, at channel B, to the knee. The back matrix
 # turns south between the bands, and the south band runs west to east from
-# the decimator to the re-check at the output pins. Each region holds its
-# unit's final cells of release 3.0 at 61% to 82%. The flow control, the
+# the decimator to the re-check at the output pins. The fractions were set
+# on release 4.0's compact core, where each region held its unit's final
+# cells of release 3.0 at 61% to 82%. The flow control, the
 # register bank and the line store talk to every unit and place freely.
 # flow/unit_regions.tcl maps each unit onto its region after global
 # placement, and the placer goes on from there (runs/compact-4.0.rst).
