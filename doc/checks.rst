@@ -941,13 +941,13 @@ runs with a read outside the rule, first bad read) to ``table.txt`` under
 ``build/checks/snapshot_reset/``. The simulations run four at a time
 (``RESET_SNAP_JOBS``), each on one thread. Run on commit ``5c0859c``:
 
-================================  ===========  ====  ==========================================
-target                            simulations  time  result
-================================  ===========  ====  ==========================================
-``check-snapshot-in-reset``       680          74 s  PASS, 0 runs outside the rule
-``check-snapshot-in-reset-fails`` 680          61 s  fails as required: 164 runs read
-                                                     ``FIELD_COUNT`` 4 to 8, cut log named
-================================  ===========  ====  ==========================================
+=================================  ===========  ====  ==========================================
+target                             simulations  time  result
+=================================  ===========  ====  ==========================================
+``check-snapshot-in-reset``        680          74 s  PASS, 0 runs outside the rule
+``check-snapshot-in-reset-fails``  680          61 s  fails as required: 164 runs read
+                                                      ``FIELD_COUNT`` 4 to 8, cut log named
+=================================  ===========  ====  ==========================================
 
 Release 4.3 layout (release 4.3.1)
 ----------------------------------

@@ -624,6 +624,58 @@ session of its own) gives ``clk_pix`` at the slow corner 1.491 to 2.767
 ns at the registers (mean 1.712, slew at most 172.3 ps), the SRAMs at
 1.558 to 1.666 ns, and ``clk_fab`` 1.240 to 1.332 ns.
 
+Release 4.4
+-----------
+
+Release 4.4 is a new layout on the outline frozen at RTL freeze with
+release 2.0's pins. ``make signoff`` of its closing run (signoff-44a on
+``bd42f8e``) built the views with ``make handoff`` from the final
+database, with the PDK's cell and SRAM Liberty (cells at 0.1.4) at the
+slow and the fast corner, each in a session of its own: GDS, LEF, Liberty
+at both corners, netlist, SPEF at both corners and the SDC of both modes.
+Every hand-off check passed. The LEF holds release 2.0's edges and order
+(``check-handoff-lef-pins``) and equals release 2.0's LEF in pins and
+outline (``check-handoff-lef-frozen``: 383 pins, 0 with new shapes). The
+hand-off SPEF equals sign-off's extraction (``check-handoff-spef``: 0
+lines differ).
+
+``make handoff-table`` on the same build (view against block, ns):
+
+.. code-block:: text
+
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    interface  figure                  worst port             slow view  slow block  fast view  fast block
+    =========  ======================  =====================  =========  ==========  =========  ==========
+    video in   setup                   ``vin_c_field_start``  1.448      1.448       0.542      0.542
+    video in   hold                    ``vin_c_data[18]``     0.520      0.520       0.303      0.303
+    video in   clock to output, late   ``vin_c_ready``        3.659      3.657       1.499      1.498
+    video in   clock to output, early  ``vin_y_ready``        2.171      2.171       0.827      0.827
+    video out  clock to output, late   ``vout_valid``         2.925      2.924       1.106      1.105
+    video out  clock to output, early  ``vout_data[14]``      2.134      2.134       0.851      0.851
+    AHB-Lite   setup                   ``ahb_hwdata[4]``      2.901      2.901       0.973      0.973
+    AHB-Lite   hold                    ``rst_fab_n``          0.436      0.436       0.224      0.224
+    AHB-Lite   clock to output, late   ``ahb_hrdata[4]``      8.719      8.709       3.124      3.122
+    AHB-Lite   clock to output, early  ``ahb_hresp``          1.840      1.840       0.754      0.754
+    BIST       setup                   ``bist_write``         1.236      1.236       0.514      0.513
+    BIST       hold                    ``bist_en``            0.765      0.765       0.337      0.337
+    BIST       clock to output, late   ``bist_data_out[1]``   3.175      3.174       1.238      1.237
+    BIST       clock to output, early  ``bist_data_out[51]``  2.243      2.244       0.906      0.907
+    scan       setup                   ``scan_in[1]``         0.344      0.344       0.032      0.032
+    scan       hold                    ``scan_in[4]``         0.734      0.734       0.362      0.362
+    scan       clock to output, late   ``scan_out[0]``        3.160      3.159       1.253      1.252
+    scan       clock to output, early  ``scan_out[7]``        1.834      1.834       0.754      0.754
+    =========  ======================  =====================  =========  ==========  =========  ==========
+
+The clock report (``make clocks-routed``, each mode and corner in a
+session of its own) gives ``clk_pix`` at the slow corner 1.467 to 2.819
+ns at the registers (mean 1.731, slew at most 158.6 ps), the SRAMs at
+1.659 to 1.762 ns, and ``clk_fab`` 1.295 to 1.428 ns. In the slow view the
+largest signal input load is 0.0129 pF (``vin_c_data[18]``), with
+``scan_en`` at 0.0050 pF and ``scan_mode`` at 0.0058 pF, since every
+signal port has its own buffer at its pin. The clock inputs are
+0.0665 pF (``clk_pix``) and 0.0659 pF (``clk_fab``), whose nets run to the
+trees' root buffers.
+
 Not checked
 -----------
 
@@ -641,15 +693,9 @@ Not checked
 * The views were compared in mode ``func`` only. No view or SPEF was
   written at the typical corner, and no view for mode ``shift``.
 * In release 4.0's slow view the largest input loads were ``scan_mode``
-  (0.063 pF) and ``scan_en`` (0.061 pF), which have no port buffer because
-  they are held by case analysis, and the video inputs were at most
-  0.016 pF, since their port buffers stood at the pins (0.315 pF before
-  that change). Release 4.3's slow view gives 0.204 pF on ``scan_mode``,
-  0.157 pF on ``scan_en`` and 0.157 pF on ``vin_c_data[10]`` and
-  ``vin_c_data[0]``, whose input buffers already stand beside the
-  registers that they feed in the placed layout, about 800 um from the
-  pins (the hold repair later made the one of ``vin_c_data[0]`` a delay
-  cell). The specification's rule that every port's buffer stands at its
-  pin is therefore not met for these inputs in release 4.3's layout.
-  No check judges it, and the views carry the loads (*Mugwort-GL
-  integration notes*, section Port budgets).
+  (0.063 pF) and ``scan_en`` (0.061 pF), which had no port buffer because
+  they are held by case analysis. Release 4.3's slow view gave 0.157 pF on
+  ``vin_c_data[10]`` and ``vin_c_data[0]``, whose input buffers stood about
+  800 um from the pins, so release 4.3 did not meet the specification's
+  rule that every port's buffer stands at its pin. Release 4.4 meets it
+  (``make check-port-reach``).
