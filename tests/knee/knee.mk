@@ -64,9 +64,10 @@ check-knee-minimum-fails:
 	@echo "the proof rejects the late clamp, as it must"
 
 # KNEE SKIP PROBES
-# The testbench with tb/mg_knee_skip_probes.sv bound into the knee, which
-# holds each skip gate's enable to the model's decision. Each run must end in
-# BENCH PASS with the probe reporting in and its count printed.
+# The testbench with tb/mg_knee_skip_probes.sv bound into the knee and into
+# its clock gate cells, which holds each skip gate to the model's decision.
+# Each run must end in BENCH PASS with both checkers reporting in and the
+# count printed.
 KNEE_PROBE_DIR := build/knee_probes
 KNEE_PROBE_BENCH := model/mg_model_pkg.sv tb/mg_tb_pkg.sv tb/mugwort_gl_tb.sv tb/mg_knee_skip_probes.sv
 KNEE_PROBE_RUNS := gamut workload commit reset_pix idle random-1
@@ -79,6 +80,7 @@ knee_probe_runs = mkdir -p $(2); failed=0; for run in $(3); do \
   log=$(2)/$$run.log; \
   if $(call sim_run,mugwort_gl_tb) $(SIM_MODELS) $(1) $(KNEE_PROBE_BENCH) $$args +knee_skip_probes +period_ns=$(PIX_PERIOD_NS) \
       > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && grep -q '^knee skip probes: skip gates checked in ' $$log \
+      && grep -q '^knee skip probes: skip gate cells checked in ' $$log \
       && grep -q '^knee skip probes: .* components skipped' $$log; then \
     echo "$$run PASS: $$(grep -m1 'components skipped' $$log)"; \
   else \
