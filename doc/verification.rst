@@ -777,12 +777,26 @@ Each probe prints its count of skipped components once the pixels stop.
 It takes the model's decision from the unit's inputs and gamut limits,
 with the model's own saturation and headroom functions.
 
+The mutant check simulates a flat netlist in which the units' signals
+have no names, so a checker bound into a unit is never instantiated
+there. The knee's probe file therefore also binds a counter into the
+kit's clock gate cell, whose instances keep their paths in that netlist.
+A second checker counts the edges of the knee's vector, operand,
+reciprocal and component gates, takes each pixel that loads stage 1 as
+the oldest luma pixel accepted since the last pixel reset, and rebuilds
+its knee inputs from the field's codes with the model's functions. On a
+field that may take either of two sets, the decision of either set is
+accepted. Edges passed by the scan enable, which the pixel reset raises,
+are not judged. Both checkers run in every RTL build, and their counts
+of skipped components agree.
+
 ``make check-knee-skip-probes`` runs ``gamut``, ``workload``, ``commit``,
 ``reset_pix``, ``idle`` and ``random`` seed 1 at the design file's
 period, and ``make check-recheck-skip-probe`` runs ``gamut``. Each run
-must end in ``BENCH PASS`` with its probe reporting in and its count
-printed. The failing twins plant gate faults that no port shows, so the
-locked bench passes them and the probe must reject each:
+must end in ``BENCH PASS`` with its probe reporting in (both checkers
+for the knee) and its count printed. The failing twins plant gate faults
+that no port shows, so the locked bench passes them and the probe must
+reject each:
 
 * knee operand gates that ignore the skip flag (``gamut``),
 * knee reciprocal gates that open on bubbles (``workload``),
@@ -792,7 +806,8 @@ In the sign-off configuration both probes stand as extra benches, each
 with seven runs (``workload``, ``gamut``, ``commit``, ``idle``,
 ``legalize``, ``random`` seed 1, and ``reset_pix`` for the knee or
 ``formats`` for the re-check). There they run in sign-off's Verilator
-bench.
+bench. The knee's cell checker also runs in the mutant check, where on
+release 4.4's draw it fails all seven runs for mutants 98 and 108.
 
 Block against release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,7 +932,13 @@ Known weaknesses
 * Release 4.3: the skip probes bind into the knee and the re-check, which
   the flat netlist of the mutant check does not contain. There a mutant
   that changes only a skip gate's enable changes no port, and no bench
-  sees it.
+  sees it. Release 4.4 adds the knee's cell checker, which the flat
+  netlist does bind. The re-check's probe is still bound into the unit
+  alone, so a re-check skip mutant of that kind still escapes.
+* Release 4.4: the knee's cell checker rebuilds each pixel's knee inputs
+  from the field's codes, so it trusts the model as far as the knee. It
+  reads the bench's list of accepted pixels and does not judge edges
+  passed by the scan enable.
 * Release 4.3: a skip test that skips too rarely changes power only. The
   miter cannot see it. The early-test sweep and proof see it in each unit
   alone, and the probes in the whole design on the pixels of their runs.
