@@ -5,9 +5,10 @@ Mugwort-GL releases
 added the clip counter, lowered the power, raised the pixel clock to
 148.5 MHz, shrank the outline and added the legalizer bypass controls.
 Releases 4.2 and 4.3 move the compact block to the PDK's cell Liberty
-revision 0.1.4, and release 4.3.1 strengthens release 4.3's testbench.
-Every release is rebuilt from its own commit with its own configuration,
-and the head builds release 4.3.1 alone.
+revision 0.1.4, release 4.3.1 strengthens release 4.3's testbench, and
+release 4.4 mends two crossings and returns to the outline frozen at RTL
+freeze. Every release is rebuilt from its own commit with its own
+configuration, and the head builds release 4.4 alone.
 
 Release table
 -------------
@@ -79,8 +80,14 @@ Release table
      - release 4.3 with a main testbench that drives the saturation
        branches release 4.3 added. Same RTL, layout and masks as release
        4.3
-     - ``make signoff`` at the head or at ``2ee2930`` (``README.rst``,
-       ``runs/release-4.3.1.rst``)
+     - ``make signoff`` at ``2ee2930`` (``runs/release-4.3.1.rst``)
+   * - 4.4
+     - ``bd42f8e``
+     - release 4.3.1's function with the counter snapshot and the status
+       clear mended at the crossings, laid out again on the outline frozen
+       at RTL freeze with release 2.0's pins, a new mask set
+     - ``make signoff`` at the head or at ``bd42f8e`` (``README.rst``,
+       ``runs/release-4.4.rst``)
 
 Up to release 4.2 the head carried its earlier releases along: it built
 release 4.0's layout, release 4.1's change on it and release 4.2's ECO on
@@ -91,6 +98,47 @@ Commit ``e374a87`` ended this. Release 4.1's patches are merged into
 them (*Project checks*, section Retired with release 4.3). The
 configurations of releases 2.0 to 4.2 stay at their commits. Their locked
 limits files stay in ``signoff/``.
+
+Release 4.4
+-----------
+
+Release 4.4 is commit ``bd42f8e``. It keeps release 4.3.1's function,
+register map (``ID`` 0x4D474C03), latency of 42 cycles and testbench,
+mends two defects of the crossings between ``clk_pix`` and ``clk_fab``,
+and is laid out again on the outline that the requirements froze at RTL
+freeze, so it is a new mask set with a new outline and release 2.0's pins.
+
+* RTL. The counter snapshot's clock gate takes ``scan_en`` alone, so a
+  pixel reset no longer loads the snapshot before its delayed clear and
+  a counter read in the first cycles of the reset returns one whole
+  snapshot. The status clear toggle is kept through a fabric reset and
+  returned to 0 by the pixel reset, and the pixel side takes each of its
+  edges, so a ``CLEAR_STATUS`` answered OKAY is not lost to a fabric reset
+  in the next cycle, and no fabric reset alone clears a bit.
+* Testbench. ``reset_pix`` reads the counters in every ``clk_fab`` cycle
+  through 24 pixel resets after a drain, and ``reset_fab`` asserts
+  ``rst_fab_n`` 0.1 to 8.7 ns after a ``CLEAR_STATUS``. Both fail on
+  release 4.3.1's RTL and pass on release 4.4's.
+* Layout. Core 1968.48 x 1406.16 um (1.4:1) at 53.70% starting
+  utilization, die 1988.64 x 1428.84 um, release 2.0's pins as they are,
+  the SRAM column with channels of 145.8 um, and release 4.0's unit
+  regions and spare plan on this core. Every signal port gets a buffer at
+  its pin, which the repairs keep and the legalizer cannot move. The
+  timing round's useful skew counts every register on a leaf. A net that
+  the final DEF's extraction shows open takes its shapes in path order.
+* Sign-off. ``signoff/mugwort_gl_compact_lib014.toml`` holds the pins and
+  outline to release 2.0's, feeds the grid at the frozen outline's straps
+  and states the snapshot's crossing reason as the mended RTL makes it
+  true.
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of ``bd42f8e``, ended ``SIGNOFF PASS mugwort_gl_compact_lib014: 30
+passed``: setup +0.028 ns, hold +0.071 ns, power 38.99 mW on the workload
+and 39.16 mW on a second draw, die 2,841,448 um2, every project check and
+the hand-off checks passed. The release run ended ``SIGNOFF PASS`` (32
+passed): the main bench alone catches 27 of 30 mutants (90%, bar 85%) and
+16 of 20 in control logic (80%, bar 70%), faults 8 of 8, record 21 of 21
+(``runs/release-4.4.rst``).
 
 Release 4.3.1
 -------------

@@ -539,6 +539,19 @@ fields), which catch 2 and 15 on the same draw. Its release run
 and 16 of 20 in control logic (80%), and passes. The survivors are 7, 10
 and 30. The design and the draw were again left as they are.
 
+Release 4.4's RTL changes the draw again. In its closing run
+(signoff-44a) the main bench alone catches 27 of 30 over all modules and
+15 of 20 in control logic, and all benches 28 and 18. Its release run
+(release-44r) counts 27 of 30 (90%) and 16 of 20 (80%) on the main bench
+alone, and passes. Its survivors on the main bench are 7, 10 and 30 over
+all modules, as before, and 91, 94, 98 and 108 in control logic. The
+extra benches catch 7, 91 (the counter probes) and 94 (the cell probes).
+At ``bd42f8e`` no bench caught 98 and 108, because the knee's skip probes
+bind only into ``mg_knee``. The probe file's cell checker, added after
+that commit, fails every knee skip run of both mutants when the mutant
+check's own commands are run with it by hand. The full mutant check was
+not run again with it.
+
 Snapshot clear against the clock ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

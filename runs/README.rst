@@ -653,6 +653,84 @@ routed figures from the sign-off command (extracted parasitics).
      - 0
      - 76.53% final
      - ``release-4.3.1.rst``
+   * - t44a
+     - ``make final``: the frozen outline (1.4:1, 54%) with release 2.0's
+       pins, release 4.4's RTL; sign-off FAIL on ``parasitics`` (a spare
+       tie net extracted open) and ``record``
+     - +0.078
+     - 0
+     - +0.083
+     - 56 tracks on 50 gcell edges over the adjusted capacity at the end
+       of global route, 0 short of real tracks
+     - 0
+     - 58.67% final
+     - ``release-4.4.rst``
+   * - t44b
+     - t44a's layout with the final DEF's wire splice: every sign-off
+       check passed but ``record`` (38.342 mW)
+     - +0.078
+     - 0
+     - +0.083
+     - t44a's
+     - 0
+     - 58.67% final
+     - ``release-4.4.rst``
+   * - t44c
+     - port buffers kept from the repairs and fixed at their pins
+     - +0.062
+     - 0
+     - +0.091
+     - 65 tracks on 59 edges over the adjusted capacity, 0 short of real
+     - not run
+     - not run
+     - ``release-4.4.rst``
+   * - t44d
+     - every signal port buffered at its pin; the timing round's useful
+       skew made a leaf worse
+     - -0.007
+     - not read
+     - +0.067
+     - 70 tracks on 65 edges over the adjusted capacity, 0 short of real
+     - not run
+     - not run
+     - ``release-4.4.rst``
+   * - t44e
+     - t44d with the useful skew judged on the whole leaf; sign-off's
+       slack, clocks, electrical, parasitics, frozen, placement and power
+       checks passed (38.993 mW)
+     - +0.028
+     - 0
+     - +0.071
+     - t44d's
+     - not run
+     - 58.82% final
+     - ``release-4.4.rst``
+   * - signoff-44a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``bd42f8e`` (release
+       4.4, the frozen outline): SIGNOFF PASS mugwort_gl_compact_lib014,
+       30 passed, 38.993 mW (second draw 39.163 mW); final DEF equal to
+       t44e's; every project check, the hand-off checks and the SPEF
+       comparison passed
+     - +0.028
+     - 0
+     - +0.071
+     - t44e's layout (same DEF): 70 tracks on 65 edges over the adjusted
+       capacity at global route, 0 short of real tracks
+     - 0
+     - 58.82% final
+     - ``release-4.4.rst``
+   * - release-44r
+     - ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on
+       signoff-44a's build: SIGNOFF PASS, 32 passed; mutants 27 of 30 on
+       the main bench alone (90%), control 16 of 20; faults 8 of 8; record
+       21 of 21
+     - +0.028
+     - 0
+     - +0.071
+     - signoff-44a's layout
+     - 0
+     - 58.82% final
+     - ``release-4.4.rst``
 
 Other files
 -----------
