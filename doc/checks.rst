@@ -7,7 +7,8 @@ register, the control outputs after reset, idle power and clock gating,
 the balance of the arithmetic stages, the replicated advance registers,
 utilization against the outline, the empty TopMetal2, the kit's DRC
 deck across the back-to-back SRAM seams, the current density in the
-supply grid, the SRAM channel mouths and the spare cells. We measure these
+supply grid, the SRAM channel mouths, the spare cells and the distance from
+each port's pin to the cells on its net. We measure these
 with our own short checks. Each prints its figures, writes them under
 ``build/checks/``, and exits non-zero on a miss or on anything it cannot
 read: a missing file, a section it cannot parse, a simulation that stops
@@ -18,7 +19,7 @@ Running the checks
 
 The targets are in ``scripts/checks.mk`` and run from the repository root:
 
-* ``make checks`` runs all ten checks, ``make check-scan`` and the like
+* ``make checks`` runs all eleven checks, ``make check-scan`` and the like
   one of them.
 * ``make checks-fail`` runs each check on one bad input and passes only
   when every check rejects its input.
@@ -52,11 +53,12 @@ The targets are in ``scripts/checks.mk`` and run from the repository root:
   ``-fails`` twin. Up to release 4.2 the miter's base was release 2.0.
 * ``make check-skip`` runs the checks of the knee's and the re-check's
   skip rules with their twins (section Skip rules and power, below).
-* ``make check-same-layout`` holds the final DEF and GDS of a build to
-  release 4.3's (section Release 4.3 layout, below).
+* ``make check-same-layout`` held release 4.3.1's final DEF and GDS to
+  release 4.3's, and runs at commit ``833a90a`` (section Release 4.3
+  layout, below).
 * ``make check-snapshot-clear-ratio`` and ``make check-gate-recheck-scan``
-  run the two survivors of release 4.3's mutant draw against the RTL
-  (section Surviving mutants, below).
+  run two survivors of the mutant draw against the RTL (section Surviving
+  mutants, below).
 * ``make check-snapshot-in-reset`` reads the counters through the start of
   a pixel reset, with a ``-fails`` twin. Neither is part of ``make ci`` or
   ``make signoff`` (section Snapshot across a pixel reset, below).
