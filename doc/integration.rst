@@ -34,12 +34,12 @@ with the origin at the south-west corner.
 .. image:: layout.png
    :width: 1000
    :alt: The block with the SRAM column and channels A to C on the west,
-         the standard cells coloured by unit, and the pins on the edges.
+         the standard cells colored by unit, and the pins on the edges.
 
 The picture is drawn from signoff-44a's final DEF by ``make picture``
 (``scripts/layout_picture.py``). Synthesis
 leaves most cells with generated names, so a cell whose name carries no
-unit is coloured by the unit of the cells that it is wired to. The clock
+unit is colored by the unit of the cells that it is wired to. The clock
 tree, the coarse clock gates and the reset and scan enable buffers stay
 grey.
 

@@ -904,7 +904,7 @@ the bands, and the south band runs west to east from the decimator to the
 re-check beside the output pins. The knee, the decimator and the re-check
 keep most of their cells in their regions. The four small units of the
 north band keep their order but spread east and south of their regions,
-and most of the colour converter lies over the west end of the knee's.
+and most of the color converter lies over the west end of the knee's.
 The back matrix is one cluster, and its 41 registered signals to the
 decimator are 312 um long on average, while the knee's 34 registered
 signals into the matrix average 762 um. The longest wires between units
