@@ -180,6 +180,10 @@ has the SHA-256 of t44e's,
    twin of the wire splice among them, and the line counts them from
    ``3e5d430``.
 
+``.ci/run`` on a fresh clone of ``7723d99``, empty ``HOME`` (34 minutes)
+   ``ci: 7 passed, 0 failed``, with the knee skip probe's cell checker in
+   ``make check-skip``.
+
 ``signoff run signoff/mugwort_gl_compact_lib014.toml --release`` on the same build (release-44r, 59 minutes)
    ``SIGNOFF PASS mugwort_gl_compact_lib014: 32 passed; not applicable:
    rebuilt, levels``. ``faults`` passed 8 of 8 (each caught by the
